@@ -1,0 +1,328 @@
+Munnar-GFG interface
+====================
+
+This document gives everything that can be seen at the chip's pins and in its register ring.
+A testbench can be written from it and from the algorithms in the plan (the sections on the
+measurement datapath). Numbers that verification needs are given here once.
+
+Pins
+----
+
+All signal pins are 3.3 V I/O pads of the kit. Inputs use ``sg13g2_IOPadIn``, outputs
+``sg13g2_IOPadOut16mA``, the camera lanes ``sg13g2_IOPadAnalog``.
+
+============== ===== ====== ===========================================================
+pin            dir   side   function
+============== ===== ====== ===========================================================
+clk_ref        in    west   core clock, 100 MHz in operation, 20 MHz scan shift
+rst_n          in    west   chip reset, active low, asynchronous assertion
+spi_sck        in    west   register ring clock, up to 25 MHz, asynchronous to clk_ref
+spi_cs_n       in    west   ring select, active low
+spi_mosi       in    west   ring data in (ring head)
+spi_miso       out   west   ring data out (ring tail)
+strap[1:0]     in    west   virtual channel accepted by the packet unit
+strap[2]       in    west   swaps the two data lanes
+strap[3]       in    west   inverts ``proj_step`` at the pad
+csi_d0_p/n     ana   south  CSI-2 data lane 0, to the PHY
+csi_clk_p/n    ana   south  CSI-2 clock lane, to the PHY
+csi_d1_p/n     ana   south  CSI-2 data lane 1, to the PHY
+proj_step      out   east   projector step strobe
+proj_freq[1:0] out   east   fringe frequency of the next pattern (0, 1, 2 for 1, 8, 64)
+proj_phase[1:0] out  east   phase step of the next pattern (0 to 3)
+cam_trig       out   east   camera trigger
+stat_ready     out   east   a complete result is available
+stat_error     out   east   the last measurement was aborted
+scan_in[3:0]   in    north  scan chain inputs
+scan_en        in    north  scan shift enable
+test_mode      in    north  test mode (scan clocking, clock gates open, reset bypass)
+scan_out[3:0]  out   north  scan chain outputs
+============== ===== ====== ===========================================================
+
+In functional use ``test_mode`` and ``scan_en`` are tied low on the board, and
+``scan_in`` is don't-care.
+
+Straps
+~~~~~~
+
+``strap[2:0]`` are sampled once after every ``rst_n`` release, through two-stage
+synchronizers, in the first clock cycles after the internal reset ends, and are then held
+until the next ``rst_n``. A change of these straps while the chip runs has no effect.
+``strap[3]`` is not sampled. It is applied after the ``proj_step`` output register,
+straight from its pad, so ``proj_step`` idles at the board's level through and after reset
+and the register never shows a false step.
+
+Register ring
+-------------
+
+The host sees one shift register of 288 bits. With ``spi_cs_n`` low, every rising edge of
+``spi_sck`` shifts the ring by one bit toward its tail: ``spi_mosi`` enters bit 287 and bit 0
+drives ``spi_miso``. A transfer of 288 bits therefore leaves the first bit sent in bit 0 and
+the last bit sent in bit 287. The host sends bit 0 first.
+
+``spi_miso`` changes at most 12 ns after a rising ``spi_sck`` edge and holds at least 2 ns
+after it, and the host samples it on the following rising edge. At the first rising edge of a
+transfer the ring loads the status snapshot into its status fields and shifts in the same
+edge. So the host reads ring bit ``k`` of the loaded ring at rising edge ``k + 1`` of the
+transfer (edges counted from 1), for ``k`` from 1 to 287. The bit seen at edge 1 is bit 0 of
+the previous transfer and is not part of the snapshot. In a daisy chain the ring simply
+lengthens: a chip passes on, at ``spi_miso``, what it received 288 edges earlier.
+
+When ``spi_cs_n`` rises, the core synchronizes it (two ``clk_ref`` cycles) and then, if and
+only if ``cmd_code`` holds ``0x5A``, copies the configuration, command and memory access
+fields and acts on the command bits. A transfer of the wrong length leaves a wrong code in
+``cmd_code`` and is dropped whole. Status fields that the host writes are ignored.
+
+Host timing rules:
+
+* at least 50 ns from ``spi_cs_n`` falling to the first rising ``spi_sck`` edge;
+* ``spi_cs_n`` high for at least 100 ns between transfers;
+* at least 100 ns from ``rst_n`` rising to ``spi_cs_n`` falling.
+
+Ring fields
+~~~~~~~~~~~
+
+Reset values are those after ``rst_n``. "R/W" fields are copied to the core by a valid
+transfer and read back as the ring last held them. "Cmd" bits act once per valid transfer.
+"Status" fields are loaded from the core's snapshot at the first edge of each transfer.
+
+=========== ========= ======= ===== =========================================================
+bits        field     kind    reset effect
+=========== ========= ======= ===== =========================================================
+7:0         cmd_code  R/W     0     must be ``0x5A`` for the transfer to take effect
+8           cmd_start Cmd     0     start a measurement
+9           cmd_mem_read Cmd  0     request a read of the word at ``mem_addr``
+10          cmd_mem_write Cmd 0     request a write of ``mem_wdata`` to CAL at ``mem_addr``
+11          cmd_clear Cmd     0     clear ``stat_error``, ``abort_cause``, the sticky bits and both counters
+15:12       reserved  R/W     0
+16          soft_reset R/W    0     while 1, the measurement pipeline is held in reset
+17          phy_en    R/W     0     PHY control ``en``
+19:18       lane_en   R/W     0     PHY control ``lane_en[1:0]``
+22:20       term_en   R/W     0     PHY control ``term_en[2:0]``
+28:23       settle    R/W     0     PHY control ``settle[5:0]``
+31:29       reserved  R/W     0
+41:32       roi_col   R/W     0     first region column in the sensor line; bits 1:0 are ignored
+47:42       reserved  R/W     0
+57:48       roi_row   R/W     0     first region line, counted from 0 after the frame start
+63:58       reserved  R/W     0
+73:64       frame_lines R/W   1023  most RAW10 lines a frame may carry
+79:74       reserved  R/W     0
+87:80       mod_thr   R/W     16    pixels with modulation below this are flagged
+95:88       reserved  R/W     0
+111:96      resid_thr R/W     4096  pixels whose unwrap residual magnitude exceeds this are flagged
+123:112     mem_addr  R/W     0     CAL word (bits 7:0) or phase map pixel ``128 * row + column``
+124         mem_sel   R/W     0     0 selects CAL, 1 the phase map (read only)
+127:125     reserved  R/W     0
+159:128     mem_wdata R/W     0     data for ``cmd_mem_write``
+191:160     mem_rdata Status  0     data of the last served request
+203:192     mem_served_addr Status 0 address of the last served request
+204         mem_served_sel Status 0 ``mem_sel`` of the last served request
+205         mem_done  Status  0     the request last accepted has been served
+206         mem_dropped Status 0    sticky: a request was dropped
+207         start_dropped Status 0  sticky: a start was dropped
+211:208     abort_cause Status 0    cause of the last abort (table below)
+212         error     Status  0     same as the ``stat_error`` pin
+213         ready     Status  0     same as the ``stat_ready`` pin
+214         measuring Status  0     a measurement is accumulating frames
+215         pass_active Status 0    a phase pass or the profile fitter is running
+219:216     frame_count Status 0    frames accepted in the current or last measurement (0 to 12)
+220         result_buf Status 0     CAL row buffer of the last complete result (0: words 128 to 159, 1: 160 to 191)
+223:221     reserved  Status  0
+229:224     rows_measured Status 0  rows of the last complete result with both edges found
+231:230     reserved  Status  0
+239:232     ecc_corrected Status 0  headers corrected by the ECC, saturating at 255
+247:240     ignored_packets Status 0 packets of another virtual channel or data type, saturating at 255
+249:248     vc        Status  0     sampled ``strap[1:0]``
+250         lane_swap Status  0     sampled ``strap[2]``
+255:251     reserved  Status  0
+271:256     mean_gap  Status  0     mean gap of the last complete result, unsigned, 8 fraction bits, in columns
+287:272     mean_flush Status 0     mean flush of the last complete result, signed, in height units
+=========== ========= ======= ===== =========================================================
+
+Configuration fields take effect as follows. The PHY controls and ``soft_reset`` act in the
+cycle after the copy. ``roi_col``, ``roi_row``, ``frame_lines``, ``mod_thr`` and ``resid_thr``
+are taken into the measurement at its start, so a change during a measurement applies to the
+next one.
+
+Abort causes
+~~~~~~~~~~~~
+
+===== ============= ===================================================================
+code  name          condition, while a measurement accumulates
+===== ============= ===================================================================
+0     none
+1     header_ecc    a packet header with an uncorrectable ECC error
+2     payload_crc   a RAW10 line of the selected virtual channel with a CRC-16 mismatch
+3     short_frame   a frame end after fewer than 32 complete region lines
+4     frame_start   a frame start of the selected virtual channel inside a frame
+5     sync_error    ``rx_sync_err`` from the PHY on either lane
+6     long_frame    a RAW10 line beyond ``frame_lines`` lines in a frame
+7     overflow      the pixel FIFO of the packet unit overflowed
+===== ============= ===================================================================
+
+The first abort of a measurement sets ``abort_cause`` and ``stat_error`` and ends the
+measurement. Both stay until ``cmd_clear`` or the next accepted start.
+
+Measurement
+-----------
+
+A measurement is twelve frames. Frame ``k`` (0 to 11) is fringe frequency ``k / 4`` (0, 1, 2
+for 1, 8 and 64 periods per field) at phase step ``k mod 4``. The host configures the
+region and the PHY, and sends ``cmd_start``.
+
+Projector and camera
+~~~~~~~~~~~~~~~~~~~~
+
+``proj_freq`` and ``proj_phase`` always name the pattern that the projector shows after
+the next rising edge of ``proj_step`` (before the ``strap[3]`` inversion). They are stable
+while ``proj_step`` is high and change only at its falling edge, to name the pattern after
+that. Pattern ``k`` is frequency ``k / 4``, phase ``k mod 4``. The projector is at pattern 0
+after reset and after every complete measurement. After reset, ``proj_freq`` and
+``proj_phase`` name pattern 1.
+
+* ``cmd_start`` accepted: ``cam_trig`` rises in the next cycle or the one after and stays
+  high for exactly 100 ``clk_ref`` cycles (1 us).
+* Frame ``k`` ends (its frame end packet is accepted, with 32 complete region lines):
+  ``proj_step`` rises at most 12 cycles after the last byte of that packet left the PHY
+  (``bench_step_latency_cycles``), and stays high for exactly 100 cycles. At its falling edge
+  the next pattern is named, ``k + 2`` modulo 12. For ``k`` below 11 ``cam_trig`` rises in the
+  same cycle as ``proj_step`` falls and stays high for 100 cycles. After frame 11 the
+  projector is back at pattern 0 and no trigger follows.
+* After an abort, once a pulse in progress has ended, the chip issues one extra
+  ``proj_step`` with pattern 0 named, so the projector returns to pattern 0, and names
+  pattern 1 at its falling edge. No trigger follows.
+* ``soft_reset`` and ``rst_n`` stop any pulse at once and issue no step. After a soft reset
+  in the middle of a measurement the host must return the projection head to pattern 0
+  itself.
+
+So in a complete measurement the projector sees exactly twelve steps.
+
+Frames and the region
+~~~~~~~~~~~~~~~~~~~~~
+
+After the start, frames count only from a frame start packet (data type 0x00) of the
+virtual channel that ``strap[1:0]`` selects. A frame end (0x01) of that channel ends the
+frame. Lines are RAW10 long packets (data type 0x2B) of that channel, counted from 0 after
+the frame start. Lines ``roi_row`` to ``roi_row + 31`` are region lines, and columns
+``roi_col & ~3`` to ``(roi_col & ~3) + 127`` of each are region pixels. A region line is
+complete when its payload holds all 128 region pixels and its CRC matches. Line start and
+line end packets (0x02, 0x03) of the selected channel are accepted and ignored. Every other
+packet is skipped by its word count and counted in ``ignored_packets``.
+
+Because ``roi_col`` bits 1:0 are ignored, an unaligned origin shifts the region left to the
+next multiple of 4. The region then still starts on a RAW10 group, and the throughput is that
+of an aligned region.
+
+Passes and the result
+~~~~~~~~~~~~~~~~~~~~~
+
+After frames 3, 7 and 11 the phase pass of that frequency runs. After the last one the
+profile fitter writes the 32 row results to CAL and computes the means, and ``stat_ready``
+rises at most 10,000 cycles after the last byte of frame 11 left the PHY
+(``bench_result_latency_cycles``).
+
+``stat_ready`` rises when a result is complete and falls when the next start is accepted.
+It can therefore rise during the next measurement, when that measurement was started during
+the final pass of the previous one. ``result_buf`` names the CAL row buffer of the newest
+complete result, and the buffers alternate, so the previous result stays readable through
+the whole next measurement.
+
+Row result word (CAL word ``128 + 32 * result_buf + row``):
+
+======= ============================================================
+bits    content
+======= ============================================================
+31:16   flush, signed, height units
+15:8    gap, in columns (``R - L - 1``)
+7:3     zero
+2       right edge found
+1       left edge found
+0       row measured (both edges found)
+======= ============================================================
+
+A row that is not measured has gap and flush 0.
+
+Calibration word (CAL word ``column``, 0 to 127): bits 31:16 gain (unsigned), bits 15:0
+offset (signed). CAL words 192 to 255 are free for the host.
+
+Phase map word (read with ``mem_sel`` = 1, address ``128 * row + column``): the final
+unwrapped phase of the 64-period frequency of the last complete measurement.
+
+======= ============================================================
+bits    content
+======= ============================================================
+31      residual flag (any of the three frequencies)
+30      low modulation flag (any of the three frequencies)
+29:22   modulation of the 64-period frequency
+21:16   fringe order
+15:0    phase fraction, 1/65536 turn
+======= ============================================================
+
+The phase map holds the last complete measurement until the first pass of the next
+measurement (after its fourth frame) overwrites it.
+
+Memory access
+-------------
+
+A valid transfer with ``cmd_mem_read`` or ``cmd_mem_write`` makes a request for
+``mem_addr`` and ``mem_sel``. ``cmd_mem_write`` wins if both are set, and the read data of a
+write is the word written. At most one request is pending.
+
+* If no request is pending, the request is accepted: ``mem_done`` falls and the request waits.
+* If a request is still pending, the new one is dropped and ``mem_dropped`` is set.
+* A write with ``mem_sel`` = 1 is dropped and sets ``mem_dropped``.
+
+A pending request is served in the first cycle in which its memory is free: CAL when the
+profile fitter is idle, the phase map when no phase pass runs. Neither is free during the
+final pass. When it is served, ``mem_rdata``, ``mem_served_addr``, ``mem_served_sel`` and
+``mem_done`` (1) are set together. A host must therefore see ``mem_done`` with the address
+that it asked for before it sends its next request, for writes as well as reads.
+
+Start, abort and overlap
+------------------------
+
+* A start while a measurement accumulates frames is dropped and sets ``start_dropped``.
+* A start while ``soft_reset`` is 1 is dropped and sets ``start_dropped``.
+* A start during the final pass of the previous measurement is accepted. The new
+  measurement accumulates in the other accumulator bank, because every measurement begins
+  in the bank that the last final pass did not read. The final pass runs to its end.
+* An abort ends the accumulation, sets ``stat_error`` and ``abort_cause``, and leaves a phase
+  pass or the fitter of a previous measurement running to its end.
+* After any reset or abort the packet unit drops bytes until both ``rx_valid`` have been low
+  for 8 consecutive cycles. This is longer than any gap between bytes of a burst and shorter
+  than the low-power state between packets, so the unit restarts at a packet header.
+
+Resets
+------
+
+================ ===================================== ============================================
+reset            what it clears                        minimum length
+================ ===================================== ============================================
+``rst_n`` low    everything, configuration included    50 ns with ``clk_ref`` running
+``soft_reset``   the measurement pipeline, status,     one valid transfer with 1, then one with 0;
+                 counters and the pending request;     the core sees at least 2 cycles
+                 configuration and CAL are kept
+``spi_cs_n`` high the ring's transfer state (sck side) 100 ns
+================ ===================================== ============================================
+
+``rst_n`` is asserted asynchronously and released through a two-stage synchronizer in the
+``clk_ref`` domain. The ring's registers are reset directly by ``rst_n``. After ``rst_n`` the
+ring ignores ``spi_sck`` edges until ``spi_cs_n`` has been high, so a transfer cut by a chip
+reset is dropped whole, and the next complete transfer is exact.
+
+``soft_reset`` acts only on the ``clk_ref`` domain. The measurement in progress is lost, the
+phase passes and fitter stop, ``stat_ready``, ``stat_error`` and the status fields return
+to their reset values, and the packet unit restarts at a burst end. The configuration, the
+ring, the PHY controls and the contents of CAL and the phase map are kept.
+
+``spi_cs_n`` high acts only on the ``spi_sck`` side. It ends a transfer; a transfer with too
+few edges leaves a wrong code in ``cmd_code`` and is dropped.
+
+In test mode the reset synchronizer's output follows ``rst_n`` directly and the clear from
+``spi_cs_n`` is held off, so the tester controls every register.
+
+Test mode
+---------
+
+With ``test_mode`` = 1, the ring is clocked from ``clk_ref`` and every register of the chip
+is on one of four scan chains of equal length, ``scan_in[i]`` to ``scan_out[i]``, shifted
+while ``scan_en`` = 1. Clock gates are open. Shift runs at up to 20 MHz.

@@ -1,0 +1,286 @@
+Munnar-GFG plan
+===============
+
+Munnar-GFG measures the gap and flush between two car body panels. A projector shows
+fringe patterns at three frequencies (1, 8 and 64 periods per field) and four phase steps
+each, and a camera sends the twelve frames over a two-lane MIPI CSI-2 link. The chip
+accumulates the four steps of each frequency per pixel, turns the sums into wrapped phase
+and modulation with a CORDIC, unwraps the phase from coarse to fine, and fits both panel
+edges in every row of a 128 x 32 pixel region of interest. The host reads gap and flush per
+row, and their means, over SPI.
+
+The chip is one implementation level, ``munnar_chip``, in IHP SG13G2 at 100 MHz, with the
+CSI-2 D-PHY receiver ``csi_dphy_rx`` as a hard macro, nine SRAM macros and a 56-pad ring.
+What is seen at the pins and in the register ring is specified in the interface document
+(Munnar-GFG interface). This document gives the datapath exactly enough for a bit-exact
+model, the units and their interfaces, the clocks, the floorplan and the budgets.
+
+Data flow
+---------
+
+Every unit runs at one pixel per core cycle. The link brings at most 0.8 pixel per cycle,
+so the pipeline never throttles the camera.
+
+.. code-block:: text
+
+   PHY -> csi_phy_if -> csi_rx -> fringe_acc (ACC0..3)
+                                      |
+                                 phase_pass -> cordic_vec -> phase_unwrap (PHM0..3) -> profile_fit (CAL)
+                                                                                         |
+   SPI <-> spi_ring <-> reg_bank <-> step_seq, profile_fit, phase_unwrap               results
+
+================ ============== ============================================================
+unit             module         function
+================ ============== ============================================================
+PHY interface    csi_phy_if     capture registers for the PHY outputs, launch registers for its 12 controls
+packet unit      csi_rx         lane merge, header ECC, payload CRC-16, RAW10 unpack, region crop, line count, pixel FIFO
+accumulator      fringe_acc     sine and cosine sums per pixel by read-modify-write, ACC0 to ACC3
+phase pass       phase_pass     reads a finished bank at one pixel per cycle into the CORDIC
+CORDIC           cordic_vec     vectoring CORDIC, ``CORDIC_ITERATIONS`` stages
+unwrap           phase_unwrap   fringe order from the previous frequency, flags, PHM0 to PHM3
+profile fitter   profile_fit    height per pixel from CAL, edge search, line fits, gap, flush, means
+register ring    spi_ring       288-bit shift ring on ``spi_sck``
+register bank    reg_bank       ring to core transfer, status snapshot, memory requests, counters
+sequencer        step_seq       measurement order, banks, passes, projector and camera, status
+core             munnar_core    the units above, clock gates, reset synchronizer, ring clock mux
+chip             munnar_chip    pads, PHY, core, ``strap[3]`` at the step pad
+================ ============== ============================================================
+
+Measurement datapath
+--------------------
+
+All arithmetic below is two's complement. ``>>`` on a signed value is an arithmetic shift
+(floor). ``sat16`` clamps to the range -32768 to 32767.
+
+Link and packets
+~~~~~~~~~~~~~~~~
+
+The PHY delivers one byte per lane and cycle with a valid per lane. In each cycle the lane
+0 byte (if valid) comes before the lane 1 byte (if valid) in the byte stream. With
+``strap[2]`` = 1 the lanes are swapped before this merge.
+
+A packet starts with a four-byte header: data identifier (virtual channel in bits 7:6, data
+type in bits 5:0), word count low byte, word count high byte, ECC. The ECC protects the 24
+bits ``D[23:0]`` = {word count high, word count low, data identifier}. Its six parity bits
+are the XOR of these data bits, and bits 7:6 of the ECC byte are 0:
+
+=== ===========================================================================
+P0  D0 D1 D2 D4 D5 D7 D10 D11 D13 D16 D20 D21 D22 D23
+P1  D0 D1 D3 D4 D6 D8 D10 D12 D14 D17 D20 D21 D22 D23
+P2  D0 D2 D3 D5 D6 D9 D11 D12 D15 D18 D20 D21 D22
+P3  D1 D2 D3 D7 D8 D9 D13 D14 D15 D19 D20 D21 D23
+P4  D4 D5 D6 D7 D8 D9 D16 D17 D18 D19 D20 D22 D23
+P5  D10 D11 D12 D13 D14 D15 D16 D17 D18 D19 D21 D22 D23
+=== ===========================================================================
+
+The syndrome is the received ECC byte XOR the parity computed from the received data.
+Syndrome 0 means no error. A syndrome equal to the parity column of one data bit (the six
+bits that data bit appears in) flips that bit, and a syndrome with exactly one bit set is an
+error in the ECC byte only. Both count as corrected. Every other syndrome, including any
+with bit 6 or 7 set, is uncorrectable.
+
+Data types 0x00 to 0x0F are short packets: the header alone. Every other data type is a
+long packet: the header, ``word count`` payload bytes and a two-byte CRC, low byte first.
+The CRC-16 covers the payload only: polynomial x^16 + x^12 + x^5 + 1, bits taken least
+significant first (reflected form 0x8408), start value 0xFFFF, no final inversion. The CRC
+of the ASCII string ``123456789`` is 0x6F91.
+
+RAW10 (data type 0x2B) packs four pixels into five bytes: the upper eight bits of pixels
+0 to 3, then one byte holding bits 1:0 of pixel 0 in bits 1:0, pixel 1 in 3:2, pixel 2 in
+5:4 and pixel 3 in 7:6. A line of ``n`` pixels has a word count of ``5 n / 4``.
+
+Accumulation
+~~~~~~~~~~~~
+
+For each region pixel with intensity ``I`` (10 bits, unsigned) at phase step ``s`` of a
+frequency, the accumulator entry {C, S} (16 bits signed each) becomes:
+
+====== ===========================
+step   update
+====== ===========================
+0      C = I, S = 0 (written, not added)
+1      S = S - I
+2      C = C - I
+3      S = S + I
+====== ===========================
+
+So C = I0 - I2 and S = I3 - I1. Pixel (row, column) lives in word ``w = 64 * row +
+column / 2`` of the bank, the even column in bits 31:0 and the odd one in bits 63:32, with
+C in bits 15:0 and S in bits 31:16 of each half. Word bit 0 selects the even or odd macro
+of the bank, and ``w >> 1`` is the macro address.
+
+CORDIC
+~~~~~~
+
+``cordic_vec`` turns {C, S} into a wrapped phase ``phi`` (16 bits, 1/65536 turn) and a
+modulation ``mag`` (16 bits), with ``N = CORDIC_ITERATIONS``:
+
+#. ``x = C << 2`` and ``y = S << 2``, 20 bits signed. If C is negative, ``x = -x``,
+   ``y = -y`` and ``z = 0x800000``, else ``z = 0``. ``z`` is 24 bits, 1/2^24 turn, modulo 2^24.
+#. For ``i`` from 0 to N - 1, with ``A[i] = round(atan(2^-i) / (2 pi) * 2^24)``:
+   if ``y >= 0``: ``x, y, z = x + (y >> i), y - (x >> i), z + A[i]``;
+   else ``x, y, z = x - (y >> i), y + (x >> i), z - A[i]``.
+   Both updates use the old ``x`` and ``y``.
+#. ``phi = ((z + 128) >> 8) mod 65536`` and ``mag = min(65535, x >> 2)``.
+
+The first table entries are 2097152, 1238021, 654136, 332050, 166669, 83416, 41718, 20860,
+10430, 5215, 2608, 1304, 652, 326, 163, 81, 41, 20. The pipeline has one stage for the
+pre-rotation, one per iteration and one for the output, so its latency is ``N + 2`` cycles.
+
+Unwrap and flags
+~~~~~~~~~~~~~~~~
+
+Frequency index ``f`` (0, 1, 2) gives the wrapped phase ``phi`` and ``mag`` per pixel.
+The unwrapped phase ``U`` has 22 bits: fringe order in bits 21:16 and fraction in 15:0.
+
+* ``f`` = 0: ``U = phi`` and the residual is 0.
+* ``f`` = 1 or 2: ``P`` is the previous frequency's ``U`` of the pixel, ``p = P << 3``,
+  ``k = (p - phi + 0x8000) >> 16``, ``Ufull = (k << 16) + phi``, ``U = Ufull mod 2^22`` and
+  the residual is ``r = Ufull - p`` (from -32768 to 32767).
+
+``mod8 = min(255, mag >> 3)``. The low modulation flag is ``mod8 < mod_thr``, the residual
+flag ``|r| > resid_thr``. Each flag is ORed with the same flag of the previous frequency.
+
+A phase map entry is {residual flag, low modulation flag, mod8, U} in bits 31, 30, 29:22
+and 21:0. The pass of frequency 0 writes phase map bank 0. The pass of frequency 1 reads
+bank 0 and writes bank 1. The pass of frequency 2 reads bank 1, writes bank 0 (the map that
+the host can read) and streams every pixel into the profile fitter. Word and macro
+addressing is as in the accumulator, with pixel entries of 32 bits.
+
+Profile fitter
+~~~~~~~~~~~~~~
+
+Height of a pixel at column ``c``: ``h = sat16(((U * gain[c]) >> 16) + offset[c])``, with
+``U`` unsigned, ``gain`` unsigned and ``offset`` signed from CAL word ``c``. A pixel is valid
+when both its flags are 0.
+
+Each row is scanned from column 0 to 127. ``run`` is the number of consecutive valid pixels
+ending at the current column.
+
+* Left edge: at the first invalid column ``c`` whose preceding run is at least 8, ``L = c - 1``.
+  The left window is columns ``L - 7`` to ``L``.
+* Right edge: after the left edge, at the first column ``c`` where ``run`` reaches 8,
+  ``R = c - 7``. The right window is columns ``R`` to ``R + 7``.
+* The row is measured when both edges are found. Then ``gap = R - L - 1``.
+
+For a window with heights ``h[u]``, ``u`` = 0 to 7 from its left end, ``Sh = sum h[u]`` and
+``Sx = sum u * h[u]``, and ``N = 8 * Sx - 28 * Sh`` (8 times the least-squares slope times
+336). The fitted height at the gap centre ``(L + R) / 2``, times 672, is
+``84 * Sh + N * d`` with ``d = R - L + 7`` for the left window and ``d = L - R - 7`` for the
+right one. With ``F`` the left value minus the right value:
+
+``flush = sat16((F * 49932) >> 25)``
+
+(49932 is 2^25 / 672 rounded down.) For the rows of one result, ``n`` is the number of
+measured rows, ``mean_gap = (256 * sum gap) // n`` and ``mean_flush = (sum flush) // n``,
+both rounded toward minus infinity, and both 0 when ``n`` is 0.
+
+Unit interfaces
+---------------
+
+All units run on ``clk`` (or a gated copy of it) and use the rising edge. ``rst_n`` here is
+the synchronized chip reset, asynchronous in assertion. ``soft_rst`` is a synchronous clear,
+high for as long as the ring's ``soft_reset`` is 1, and every unit that it clears must have
+its clock enabled while it is high. Signals named ``*_valid`` or ``*_pulse`` are one cycle
+wide unless stated.
+
+csi_phy_if
+~~~~~~~~~~
+
+================== ===== ========================================================
+port               dir   meaning
+================== ===== ========================================================
+phy_rx_data0[7:0]  in    from the PHY, captured with no logic in front
+phy_rx_data1[7:0]  in
+phy_rx_valid[1:0]  in
+phy_rx_sync_err[1:0] in
+rx_data0/1, rx_valid, rx_sync_err out the captured values
+cfg_phy_en, cfg_lane_en[1:0], cfg_term_en[2:0], cfg_settle[5:0] in from reg_bank
+phy_en, phy_lane_en[1:0], phy_term_en[2:0], phy_settle[5:0] out launch registers, reset by ``rst_n`` only
+================== ===== ========================================================
+
+csi_rx
+~~~~~~
+
+======================= ===== =================================================================
+port                    dir   meaning
+======================= ===== =================================================================
+rx_data0/1, rx_valid[1:0], rx_sync_err[1:0] in from csi_phy_if
+lane_swap, vc_sel[1:0]  in    sampled straps
+meas_start              in    pulse: a measurement starts; frame tracking is cleared
+meas_active             in    a measurement accumulates; events and aborts count only then
+roi_col[9:0], roi_row[9:0], frame_lines[9:0] in taken at the start by step_seq
+pix_valid, pix_data[9:0], pix_col[6:0], pix_row[4:0] out region pixels in raster order, at most one per cycle
+frame_start             out   pulse: frame start of the selected channel accepted while active
+frame_end               out   pulse: frame end with 32 complete region lines while active
+abort, abort_cause[3:0] out   pulse and cause (interface document, abort causes)
+ecc_corrected_pulse     out   a header was corrected
+ignored_packet_pulse    out   a packet was skipped as another channel or type
+======================= ===== =================================================================
+
+``frame_end`` comes at most 5 cycles after the last byte of the frame end packet was
+captured, so that ``proj_step`` meets its 12-cycle bound.
+
+fringe_acc
+~~~~~~~~~~
+
+Holds ACC0 and ACC1 (bank 0, even and odd words) and ACC2 and ACC3 (bank 1). It takes the
+pixel stream, the bank and the step from step_seq, and serves the phase pass's reads of the
+other bank. ``acc_busy`` is high while a read-modify-write is still in flight.
+Each bank's datapath has its own clock gate, enabled while the bank accumulates, is read by
+a pass, or ``soft_rst`` is high.
+
+phase_pass and cordic_vec
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``pass_start`` (pulse) with ``pass_bank`` and ``pass_freq`` starts a pass. The pass reads
+words 0 to 2047 of the bank and sends pixels in raster order, one per cycle, with one idle
+cycle after every row of 128, so that the fitter has a free CAL cycle per row. Each pixel
+carries a tag {freq[1:0], last, row[4:0], col[6:0]} through the CORDIC. ``cordic_vec`` has
+ports ``in_valid, in_x[15:0], in_y[15:0], in_tag`` and ``out_valid, out_phase[15:0],
+out_mag[15:0], out_tag`` and a parameter ``TAG_WIDTH``.
+
+phase_unwrap
+~~~~~~~~~~~~
+
+Takes the CORDIC stream, reads the previous frequency's map a few cycles ahead of need,
+writes its own map, and for frequency 2 sends ``fit_valid, fit_row[4:0], fit_col[6:0],
+fit_phase[21:0], fit_flags[1:0], fit_last`` to the fitter. The host port for the phase map
+(``map_req`` pulse, ``map_addr[11:0]``, then ``map_done`` pulse with ``map_rdata[31:0]``) is
+used by reg_bank only while ``map_free`` is high.
+
+profile_fit
+~~~~~~~~~~~
+
+Holds CAL. Its host port (``cal_req`` pulse, ``cal_we``, ``cal_addr[7:0]``, ``cal_wdata[31:0]``,
+then ``cal_done`` pulse with ``cal_rdata[31:0]``) is used by reg_bank only while ``cal_free``
+is high. It writes row results in the idle cycles of the final pass and after it, and then
+raises ``result_done`` with ``rows_measured[5:0]``, ``mean_gap[15:0]``, ``mean_flush[15:0]``
+and ``result_buf``.
+
+step_seq
+~~~~~~~~
+
+Takes ``cmd_start``, the latched configuration, the packet unit's events, the units' busy
+signals and ``result_done``. It drives ``meas_start``, ``meas_active``, the accumulator's bank
+and step, the passes, the projector and camera outputs and the status.
+
+Bank order
+~~~~~~~~~~
+
+A measurement starts in the accumulator bank that the last final pass did not read, so
+consecutive measurements use banks 0, 1, 0 and then 1, 0, 1. After reset the first
+measurement starts in bank 0. The next measurement may start while the final pass of the
+previous one still reads its bank, and never touches that bank. A pass starts only when the
+previous pass has left the unwrap unit.
+
+spi_ring and reg_bank
+~~~~~~~~~~~~~~~~~~~~~
+
+``spi_ring`` is the 288-bit ring on the ring clock (``spi_sck``, or ``clk`` in test mode
+through the clock mux wrapper). It presents bits 159:0 to the core and loads bits 287:160
+from the core's snapshot at the first edge of a transfer. ``reg_bank`` synchronizes
+``spi_cs_n`` into ``clk`` with a two-stage synchronizer. On its rising edge with
+``cmd_code`` = 0x5A it copies the fields, which are stable because the ring does not shift
+while ``spi_cs_n`` is high. It holds the snapshot still while the synchronized ``spi_cs_n``
+is low, and otherwise updates it every cycle.
