@@ -164,8 +164,8 @@ ending at the current column.
 * The row is measured when both edges are found. Then ``gap = R - L - 1``.
 
 For a window with heights ``h[u]``, ``u`` = 0 to 7 from its left end, ``Sh = sum h[u]`` and
-``Sx = sum u * h[u]``, and ``N = 8 * Sx - 28 * Sh`` (8 times the least-squares slope times
-336). The fitted height at the gap centre ``(L + R) / 2``, times 672, is
+``Sx = sum u * h[u]``, and ``N = 8 * Sx - 28 * Sh``, which is 336 times the least-squares
+slope. The fitted height at the gap centre ``(L + R) / 2``, times 672, is
 ``84 * Sh + N * d`` with ``d = R - L + 7`` for the left window and ``d = L - R - 7`` for the
 right one. With ``F`` the left value minus the right value:
 
@@ -284,3 +284,128 @@ from the core's snapshot at the first edge of a transfer. ``reg_bank`` synchroni
 ``cmd_code`` = 0x5A it copies the fields, which are stable because the ring does not shift
 while ``spi_cs_n`` is high. It holds the snapshot still while the synchronized ``spi_cs_n``
 is low, and otherwise updates it every cycle.
+
+Clocks, resets and modes
+------------------------
+
+========= ========== ============================== ===============================================
+clock     source     period                         reaches
+========= ========== ============================== ===============================================
+``clk``   clk_ref    10 ns in ``func``, 50 ns in    every core register, the nine SRAMs, the PHY
+                     ``shift``                      clock pin, and in test mode the ring
+``sck``   spi_sck    40 ns in ``func``              the register ring
+========= ========== ============================== ===============================================
+
+========= ============= =========== ========================================
+mode      ``test_mode`` ``scan_en`` timed clocks
+========= ============= =========== ========================================
+func      0             0           ``clk`` and ``sck``
+shift     1             free        ``clk`` at 20 MHz, every register on it
+========= ============= =========== ========================================
+
+In test mode the ring clock mux (``u_ring_clock_mux``) puts the ring on ``clk_ref``, so one
+clock shifts all four chains and no lockup latch is needed. The ``shift`` constraints leave
+``scan_en`` free, so both shift and capture paths are timed at 50 ns. Every register is a scan
+register of one of four chains of equal length. Clock gates are ``clock_gate`` wrappers
+around ``sg13g2_slgcp_1`` with the test enable on ``test_mode``. All registers use the
+rising edge.
+
+Crossings between ``sck`` and ``clk`` are few and structured. ``spi_cs_n`` enters the core
+through ``sync_2ff``. The ring's fields reach the core as held data, copied two cycles after
+the synchronized ``spi_cs_n`` rises, while the ring cannot shift. The status snapshot reaches
+the ring as held data too, frozen by the core from two cycles after ``spi_cs_n`` falls, and
+loaded by the ring at least 50 ns after that fall. The straps go through ``sync_2ff`` and
+are then held. ``rst_n`` is released through ``reset_sync``.
+
+Floorplan
+---------
+
+Sizes
+~~~~~
+
+========================= ================== ================ =============
+object                    size (um)          with halo (um)   area (mm2)
+========================= ================== ================ =============
+1024x64 SRAM (8)          784.48 x 336.46    824.48 x 396.46  2.615
+256x32 SRAM (CAL)         416.64 x 118.78    456.64 x 178.78  0.082
+PHY with keep-out         420 x 300          470 x 350        0.165
+total blocked                                                 2.861
+========================= ================== ================ =============
+
+Halos are 40 um on a macro's pin edge and 20 um on the other three. With a cell area ``A``
+after placement, the tree and repair, the core side is ``sqrt(2.861 + A / 0.52)`` mm, so the
+estimated 0.65 to 0.70 mm2 gives 2.03 to 2.05 mm. The stacks-and-spine arrangement needs two
+macro widths with halos plus the PHY and its keep-out across the core, 2 x 824.48 + 470 =
+2119 um with outer halos, or about 2.04 mm with the keep-out touching the inner halos and
+the outer halos against the core ring. If the core comes out below 2.04 mm, the macros turn
+by 90 degrees into two rows of two facing pairs over a full-width south band that holds the
+PHY and ``csi_rx``.
+
+The die adds, on each side, the pad ring offset of 140 um (seal ring and bond pads), the pad
+cells of 180 um and about 60 um for the core ring and its clearance, so the die side is the
+core side plus about 760 um, about 2.8 mm. Fourteen pads of 80 um per side then leave ample
+room for I/O fillers.
+
+Arrangement
+~~~~~~~~~~~
+
+================ ============================================================================
+region           contents
+================ ============================================================================
+spine, south     PHY and keep-out, ``csi_phy_if`` at the keep-out's north edge, ``csi_rx``
+south channels   ACC0 facing ACC1 (west), ACC2 facing ACC3 (east), each bank's datapath between
+spine, middle    ``phase_pass``, ``cordic_vec``, ``phase_unwrap``
+north channels   PHM0 facing PHM1 (west), PHM2 facing PHM3 (east), map capture and write registers
+middle band, W   ``spi_ring`` and ``reg_bank``, beside the SPI pads
+middle band, E   ``profile_fit`` and CAL, ``step_seq`` and the sync and status output registers
+================ ============================================================================
+
+A macro's pins all lie on one long edge (Metal2), and that edge always faces logic. The
+macros and the PHY are placed by a script that finds them by name and computes their
+positions from the core size.
+
+Power grid
+~~~~~~~~~~
+
+The core ring is on TopMetal1 and TopMetal2, with straps on TopMetal1 (vertical) and
+TopMetal2 (horizontal) over the core, Metal5 straps over the SRAMs to reach their Metal4
+supply pins, and Metal1 rails along the rows. No strap enters the PHY keep-out. The PHY's
+VDD and VSS pins are reached by short wires across it. VDDA and VSSA join only their four
+pads and the PHY's south pins. Signals route on Metal1 to Metal5.
+
+Clock tree
+~~~~~~~~~~
+
+``clk_ref`` enters on the west side. The tree's root sits at the middle of the core. The PHY
+clock pin and every SRAM ``A_CLK`` are sinks of the same tree, and the kit's fanout limit of
+8 binds every level. Skew at the port registers and the arrival at the PHY clock pin are
+measured by the project's own script.
+
+Timing budgets
+--------------
+
+=========================== ==================================================================
+path                        budget at the slow corner
+=========================== ==================================================================
+PHY outputs to capture      10 - 6.5 = 3.5 ns, less 0.3 uncertainty and the 5% derate on the
+registers                   PHY arc and the setup, leaves about 2.7 ns for wire and skew. No
+                            logic in front of the register.
+launch registers to PHY     3.5 ns less the same. If the tree delivers the PHY clock up to its
+controls                    0.9 ns insertion early, outputs gain that and controls lose it.
+SRAM read                   7.3 to 7.4 ns from ``A_CLK`` to ``A_DOUT``, about 7.8 ns derated,
+                            leaves about 1.9 ns, so every ``A_DOUT`` bit goes to a register
+                            within about 100 um with no logic in front.
+SRAM inputs                 hold up to 1.38 ns (``A_ADDR``) and 1.05 ns (``A_DIN``) at slow,
+                            0.64 and 0.41 ns at fast, so about 660 pins get delay cells
+``spi_miso``                at most 12 ns after the ``spi_sck`` edge and at least 2 ns: output
+                            delay -max 28 and -min -2 at 40 ns
+``spi_mosi``, ``spi_cs_n``  launched by the previous device on the same edge, 2 ns hold and
+                            12 ns clock-to-out: input delay -min 2 and -max 12
+sync and status             10 pF each, resynchronized on the board
+step ready                  ``proj_step`` at most 12 cycles after the frame end's last byte at
+                            the PHY pins: capture (1), header and ECC (3), frame end event (1),
+                            sequencer (1), output register (1), about 8 cycles
+result                      final pass 2048 words at one pixel per cycle with one idle cycle
+                            per row (4,128 cycles), plus the pipeline and the fitter's last row
+                            and means, about 4,400 cycles against 10,000
+=========================== ==================================================================

@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the requirements in three
+independent passes (ordinary operation, limits, errors and mode changes, and the budgets),
+each working concrete cases with the kit's figures. A second reading of the plan added the
+cases S1 to S5. Every finding below is fixed in the plan or the interface document, and each
+row names the testbench run (``+test=NAME``), the flow run or the check that covers it.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The fitter reads CAL in every pixel cycle of the final pass and writes its row results
+       in the row bubbles. A host CAL access during the pass would corrupt a pixel's
+       calibration or be lost, and the rows of the next measurement would overwrite the
+       previous rows while the host still reads them.
+     - serious
+     - Host requests wait in the core and are served only in a free cycle, never during the
+       final pass. The snapshot returns the served address with a done bit. Row results
+       alternate between words 128 to 159 and 160 to 191, and ``result_buf`` names the
+       complete buffer.
+     - ``back_to_back``: host reads and writes throughout a final pass and a second
+       measurement, first measurement's rows read back afterwards
+   * - R2
+     - Gating the idle bank's datapath also stops the capture registers through which the
+       phase pass reads that bank, so every pixel of frequency 1 gets the same sums.
+     - serious
+     - A bank's clock gate is enabled while the bank accumulates, while a pass reads it, or
+       during a soft reset.
+     - ``workload`` compared with the model; mutants on the gate enables
+   * - R3
+     - A frame that ends after 20 region lines leaves rows 20 to 31 with the previous
+       measurement's sums, because the first step writes rather than adds, and the result is
+       reported as good. A lost sync during frame end merges two frames.
+     - serious
+     - The packet unit counts complete region lines. Fewer than 32 at frame end, a frame
+       start inside a frame, more lines than ``frame_lines``, or ``rx_sync_err`` abort the
+       measurement with their own causes.
+     - ``frame_errors``: short frame, long frame, missing frame end, sync error at the first
+       and last region line, each after a complete measurement
+   * - R4
+     - Releasing the soft reset in the middle of a long packet makes the packet unit parse
+       payload bytes as a header, and the next measurement aborts on a clean link.
+     - serious
+     - After any reset or abort the packet unit drops bytes until the burst ends, and frames
+       count only from a frame start of the selected virtual channel.
+     - ``soft_reset``: release at several byte positions of a long packet, then a complete
+       measurement that matches the model
+   * - R5
+     - With ``strap[3]`` = 1 the step output register resets to 0 and the strap is not yet
+       sampled, so ``proj_step`` shows the active level through every chip reset and the
+       projector advances one extra pattern.
+     - serious
+     - ``strap[3]`` is applied after the output register, straight from its pad.
+     - ``straps``: no step seen through and after ``rst_n``, steps at the pin equal frames
+   * - R6
+     - The first floorplan's spine held 77% of the logic in half the free area, about 80%
+       local density at 52% global, over 90% after the tree and repair.
+     - serious
+     - ``profile_fit`` and CAL move to the east band beside the unwrap unit.
+     - Placement run: per-region density from the floorplan script and the global-route
+       congestion map, recorded in runs/
+   * - R7
+     - At 52% the core comes to 2.0 to 2.06 mm, but the stacks-and-spine arrangement needs
+       at least 2.04 mm, so for most of the expected area it could not be built.
+     - serious
+     - The core is computed from the netlist's area. The PHY keep-out touches the inner
+       halos (floor 2.04 mm). Below that the macros turn into two rows of two facing pairs
+       over a full-width south band.
+     - First synthesis and placement run: core computed at 52%, arrangement chosen,
+       utilization measured by the floorplan check
+   * - R8
+     - A host that lowers ``spi_cs_n`` as ``rst_n`` rises, or a chip reset in mid-transfer,
+       lets the ring take a changing snapshot or reload it in mid-frame.
+     - minor
+     - After ``rst_n`` the ring ignores ``spi_sck`` until ``spi_cs_n`` has been high. The host
+       waits 100 ns after ``rst_n``.
+     - ``resets``: ``rst_n`` in mid-transfer and in each cycle of a ring-to-core transfer
+   * - R9
+     - In scan shift ``spi_cs_n`` idles high, and its asynchronous clear would hold part of
+       the ring at 0, so the chain flush fails.
+     - minor
+     - The clear from ``spi_cs_n`` is held off in test mode.
+     - Scan shift simulation through every chain with ``spi_cs_n`` high
+   * - R10
+     - A PHY flush with the core edge puts its keep-out over the core ring.
+     - minor
+     - The PHY body sits 25 um inside the core's south edge.
+     - PHY keep-out and supply isolation check on the placed and routed layout
+   * - R11
+     - Five pads before the lanes and three after them put the lanes one pitch off centre.
+       The east outputs had no IOVDD of their own. 10 pF exceeds every output pad's
+       Liberty capacitance limit.
+     - minor
+     - South order 4 + 6 + 4, an IOVDD on the east side, ``sg13g2_IOPadOut16mA`` output
+       pads held to their tables' range as macro pins.
+     - Pad order check of the floorplan script, and the electrical check of sign-off
+   * - R12
+     - The throughput figure reads 976 to 988 for a region whose column origin is not a
+       multiple of 4, and a single frame has no result to match.
+     - minor
+     - The column origin's two low bits are ignored, and the figure is printed only after
+       the measurement's results match.
+     - ``workload`` prints ``pixels_per_kcycle``; ``region`` runs an unaligned origin
+   * - R13
+     - The unit table added to 30,000 cells at 16 stages, so the stated range of 12 to 18
+       stages was wrong and 18 would have been picked.
+     - minor
+     - Table and range corrected (31,000 at 16; 28,400 to 32,300 over the range).
+     - Cell count per unit at the first synthesis, recorded in runs/ with the chosen stage
+       count
+   * - R14
+     - A 2.65 mm die for a 2.03 mm core leaves only about 2.06 mm inside the pads, because
+       the pad ring stands 140 um inside the die edge and its cells are 180 um tall, so the
+       core would overlap the pad cells.
+     - serious
+     - The die is the core plus twice the pad ring offset, the pad height, the core ring and
+       its clearance (about 2.8 mm), derived in the plan.
+     - Floorplan run: legality check in CI (no macro or pad overlap), ring and core spacing
+       in the floorplan check
+   * - S1
+     - Each lane carries 400 Mb/s, so ``rx_valid`` is high in only about one cycle of two.
+       A resync rule of "both valids low" ends inside the burst, and four zero bytes of dark
+       pixels then form a legal frame start header.
+     - serious
+     - A burst ends only after both valids have been low for 8 consecutive cycles, longer
+       than any byte gap and shorter than the low-power gap. The PHY model reproduces both
+       gaps.
+     - ``soft_reset``: releases inside a burst with byte gaps of 1 to 3 cycles over zero
+       pixels
+   * - S2
+     - Frequencies 1 and 64 use the same bank, so a measurement started within the final
+       pass writes the bank that the pass is reading, and one access is lost without an
+       error.
+     - serious
+     - Every measurement begins in the bank that the last final pass did not read (0, 1, 0
+       then 1, 0, 1). An abort of the new measurement leaves the pass running.
+     - ``back_to_back``: second start right after the twelfth step, first frame within 500
+       cycles, both results exact
+   * - S3
+     - ``proj_step`` had no minimum width, so a board sampling at 50 MHz misses half of the
+       10 ns pulses, and ``proj_freq`` and ``proj_phase`` changing with the step can be
+       sampled mixed.
+     - serious
+     - ``proj_step`` and ``cam_trig`` are exactly 100 cycles (1 us) wide. ``proj_freq`` and
+       ``proj_phase`` name the next pattern and change only at the falling edge of
+       ``proj_step``.
+     - Testbench assertions on pulse width and on pattern stability while ``proj_step`` is
+       high, in every run
+   * - S4
+     - A second host request while the first waits for the final pass was undefined, so one
+       calibration word could be lost without an error.
+     - serious
+     - At most one request is pending. A request that arrives while one is pending is
+       dropped and sets the sticky ``mem_dropped``. The host must see ``mem_done`` with its
+       address before the next request, for writes too.
+     - ``back_to_back`` and ``ring``: two requests in a row during a pass and while idle
+   * - S5
+     - In test mode the ring runs on ``clk_ref``, but capture (``test_mode`` 1, ``scan_en``
+       0) was timed in neither mode, so a late ring clock could let the ring capture the
+       new value in a scan pattern.
+     - serious
+     - The ``shift`` constraints set only ``test_mode`` to 1 and leave ``scan_en`` free, so
+       shift and capture paths are both timed at 50 ns for setup and hold.
+     - Sign-off timing of mode ``shift`` at both corners, and the early check of its SDC
