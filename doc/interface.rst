@@ -291,6 +291,39 @@ Start, abort and overlap
   for 8 consecutive cycles. This is longer than any gap between bytes of a burst and shorter
   than the low-power state between packets, so the unit restarts at a packet header.
 
+Corner cases
+------------
+
+The rules below settle the cases where two events meet.
+
+* A transfer is judged as a whole: its ``soft_reset`` value applies before its commands.
+  A transfer with ``soft_reset`` = 1 clears the status fields, both counters and a pending
+  request at its copy, and a start or memory request in that transfer is dropped and sets
+  ``start_dropped`` or ``mem_dropped``. One transfer can release ``soft_reset`` and start a
+  measurement.
+* The configuration takes effect at most four ``clk_ref`` cycles after ``spi_cs_n`` rises.
+* If ``cmd_clear`` and a counter event fall in the same cycle, the clear wins. A drop in the
+  same transfer as ``cmd_clear`` still sets its sticky bit.
+* ``ecc_corrected`` and ``ignored_packets`` count every header, inside or outside a
+  measurement.
+* A sync error or an uncorrectable header makes the packet unit drop bytes until the burst
+  ends, also outside a measurement.
+* A CRC mismatch on a RAW10 line of the selected channel aborts a running measurement even
+  when the line comes outside a frame.
+* If a frame end packet and another event of the same cycle both abort, the lower cause code
+  is kept.
+* After an abort with no step pulse in progress, ``proj_freq`` and ``proj_phase`` name pattern 0
+  in the next cycle. With a pulse in progress they name it at that pulse's falling edge. The
+  return step rises after 100 cycles low, and the whole return takes at most 300 cycles.
+* The bank of the last final pass is fixed when frame 11 ends. A soft reset returns the bank
+  order to its reset state, so the next measurement starts in bank 0.
+* A soft reset returns ``result_buf`` and the row buffer to 0, so the next result is
+  written to words 128 to 159.
+* ``mod_thr`` and ``resid_thr`` of a measurement apply to all three of its passes, also when
+  its final pass runs after the next measurement has started.
+* The pixel FIFO holds 16 pixels. A link that delivers more than one pixel per cycle for long
+  enough overflows it (abort cause 7).
+
 Resets
 ------
 

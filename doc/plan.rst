@@ -136,7 +136,7 @@ The unwrapped phase ``U`` has 22 bits: fringe order in bits 21:16 and fraction i
 * ``f`` = 0: ``U = phi`` and the residual is 0.
 * ``f`` = 1 or 2: ``P`` is the previous frequency's ``U`` of the pixel, ``p = P << 3``,
   ``k = (p - phi + 0x8000) >> 16``, ``Ufull = (k << 16) + phi``, ``U = Ufull mod 2^22`` and
-  the residual is ``r = Ufull - p`` (from -32768 to 32767).
+  the residual is ``r = Ufull - p`` (from -32767 to 32768).
 
 ``mod8 = min(255, mag >> 3)``. The low modulation flag is ``mod8 < mod_thr``, the residual
 flag ``|r| > resid_thr``. Each flag is ORed with the same flag of the previous frequency.
@@ -236,7 +236,8 @@ phase_pass and cordic_vec
 ``pass_start`` (pulse) with ``pass_bank`` and ``pass_freq`` starts a pass. The pass reads
 words 0 to 2047 of the bank and sends pixels in raster order, one per cycle, with one idle
 cycle after every row of 128, so that the fitter has a free CAL cycle per row. Each pixel
-carries a tag {freq[1:0], last, row[4:0], col[6:0]} through the CORDIC. ``cordic_vec`` has
+carries the 14-bit tag {freq[1:0], row[4:0], col[6:0]} through the CORDIC, and the final pixel
+of a pass is row 31, column 127. ``cordic_vec`` has
 ports ``in_valid, in_x[15:0], in_y[15:0], in_tag`` and ``out_valid, out_phase[15:0],
 out_mag[15:0], out_tag`` and a parameter ``TAG_WIDTH``.
 
@@ -247,14 +248,19 @@ Takes the CORDIC stream, reads the previous frequency's map a few cycles ahead o
 writes its own map, and for frequency 2 sends ``fit_valid, fit_row[4:0], fit_col[6:0],
 fit_phase[21:0], fit_flags[1:0], fit_last`` to the fitter. The host port for the phase map
 (``map_req`` pulse, ``map_addr[11:0]``, then ``map_done`` pulse with ``map_rdata[31:0]``) is
-used by reg_bank only while ``map_free`` is high.
+used by reg_bank only while ``map_free`` is high. The thresholds are those that the unit
+sees with the first pixel of a pass. ``step_seq`` takes them from the measurement's start
+values when it requests the pass, so they cannot change during it.
 
 profile_fit
 ~~~~~~~~~~~
 
 Holds CAL. Its host port (``cal_req`` pulse, ``cal_we``, ``cal_addr[7:0]``, ``cal_wdata[31:0]``,
 then ``cal_done`` pulse with ``cal_rdata[31:0]``) is used by reg_bank only while ``cal_free``
-is high. It writes row results in the idle cycles of the final pass and after it, and then
+is high. ``map_free`` and ``cal_free`` are combinational, and a request raised while its free
+signal is high is served at the next edge, with the done pulse three cycles later and the
+read data held until the next done. The fitter writes row results in the idle cycles of the
+final pass and after it, and then
 raises ``result_done`` with ``rows_measured[5:0]``, ``mean_gap[15:0]``, ``mean_flush[15:0]``
 and ``result_buf``.
 

@@ -1,0 +1,324 @@
+// Measurement sequencer.
+// An accepted start latches the configuration, picks the accumulator bank and triggers the camera
+// for frame 0. Every frame end steps the projector and, up to frame 10, triggers the camera again,
+// and after frames 3, 7 and 11 a phase pass of that frequency is requested. An abort ends the
+// accumulation and brings the projector back to pattern 0 with one extra step.
+
+module step_seq (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        soft_rst,
+  input  logic        cmd_start,
+  input  logic        cmd_clear,
+  input  logic [9:0]  cfg_roi_col,
+  input  logic [9:0]  cfg_roi_row,
+  input  logic [9:0]  cfg_frame_lines,
+  input  logic [7:0]  cfg_mod_thr,
+  input  logic [15:0] cfg_resid_thr,
+  output logic [9:0]  run_roi_col,
+  output logic [9:0]  run_roi_row,
+  output logic [9:0]  run_frame_lines,
+  output logic [7:0]  run_mod_thr,
+  output logic [15:0] run_resid_thr,
+  // Frames are counted at their end, so the frame start event is not needed here.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        frame_start,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        frame_end,
+  input  logic        abort,
+  input  logic [3:0]  abort_cause,
+  output logic        meas_start,
+  output logic        meas_active,
+  output logic        acc_enable,
+  output logic        acc_bank,
+  output logic [1:0]  acc_step,
+  input  logic        acc_busy,
+  output logic        pass_start,
+  output logic        pass_bank,
+  output logic [1:0]  pass_freq,
+  input  logic        pass_busy,
+  input  logic        fit_busy,
+  input  logic        result_done,
+  output logic        proj_step,
+  output logic [1:0]  proj_freq,
+  output logic [1:0]  proj_phase,
+  output logic        cam_trig,
+  output logic        stat_ready,
+  output logic        stat_error,
+  output logic [3:0]  stat_abort_cause,
+  output logic [3:0]  frame_count,
+  output logic        measuring,
+  output logic        start_dropped_pulse
+);
+
+  localparam logic [6:0] PULSE_LAST = 7'd99;
+  localparam logic [3:0] LAST_FRAME = 4'd11;
+  localparam logic [3:0] LAST_PATTERN = 4'd11;
+  localparam logic [1:0] FINAL_FREQ = 2'd2;
+
+  logic start_accepted;
+  logic frame_done;
+  logic last_frame;
+  logic abort_taken;
+  logic start_bank;
+  logic final_bank;
+
+  assign start_accepted = cmd_start && !meas_active;
+  assign frame_done = frame_end && meas_active;
+  assign last_frame = (frame_count == LAST_FRAME);
+  assign abort_taken = abort && meas_active;
+
+  // Measurement
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meas_start <= 1'b0;
+      meas_active <= 1'b0;
+      frame_count <= '0;
+      start_bank <= 1'b0;
+      final_bank <= 1'b1;
+      start_dropped_pulse <= 1'b0;
+    end else if (soft_rst) begin
+      meas_start <= 1'b0;
+      meas_active <= 1'b0;
+      frame_count <= '0;
+      start_bank <= 1'b0;
+      final_bank <= 1'b1;
+      start_dropped_pulse <= 1'b0;
+    end else begin
+      meas_start <= start_accepted;
+      start_dropped_pulse <= cmd_start && meas_active;
+      if (start_accepted) begin
+        meas_active <= 1'b1;
+        frame_count <= '0;
+        start_bank <= !final_bank;
+      end else if (abort_taken) begin
+        meas_active <= 1'b0;
+      end else if (frame_done) begin
+        frame_count <= frame_count + 4'd1;
+        if (last_frame) begin
+          meas_active <= 1'b0;
+          final_bank <= start_bank;
+        end
+      end
+    end
+  end
+
+  logic [7:0]  start_mod_thr;
+  logic [15:0] start_resid_thr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_roi_col <= '0;
+      run_roi_row <= '0;
+      run_frame_lines <= '0;
+      start_mod_thr <= '0;
+      start_resid_thr <= '0;
+    end else if (soft_rst) begin
+      run_roi_col <= '0;
+      run_roi_row <= '0;
+      run_frame_lines <= '0;
+      start_mod_thr <= '0;
+      start_resid_thr <= '0;
+    end else if (start_accepted) begin
+      run_roi_col <= cfg_roi_col;
+      run_roi_row <= cfg_roi_row;
+      run_frame_lines <= cfg_frame_lines;
+      start_mod_thr <= cfg_mod_thr;
+      start_resid_thr <= cfg_resid_thr;
+    end
+  end
+
+  // Pass thresholds
+  // The unwrap unit reads the thresholds with the first pixel of a pass, which can come after
+  // the next measurement has been started. They are therefore taken when the pass is
+  // requested, while the measurement that owns the pass still accumulates.
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_mod_thr <= '0;
+      run_resid_thr <= '0;
+    end else if (soft_rst) begin
+      run_mod_thr <= '0;
+      run_resid_thr <= '0;
+    end else if (frame_done && (frame_count[1:0] == 2'd3)) begin
+      run_mod_thr <= start_mod_thr;
+      run_resid_thr <= start_resid_thr;
+    end
+  end
+
+  // Accumulator
+  // Frequencies 0 and 2 use the start bank and frequency 1 the other one.
+
+  assign acc_enable = meas_active;
+  assign acc_bank = start_bank ^ (frame_count[3:2] == 2'd1);
+  assign acc_step = frame_count[1:0];
+  assign measuring = meas_active;
+
+  // Pass requests
+  // An abort cancels a waiting pass of its own measurement, never the final pass of the last one.
+
+  logic       pass_waiting;
+  logic       waiting_bank;
+  logic [1:0] waiting_freq;
+  logic       pass_ready;
+
+  assign pass_ready = !acc_busy && !pass_busy
+                   && ((waiting_freq != FINAL_FREQ) || !fit_busy);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_waiting <= 1'b0;
+      waiting_bank <= 1'b0;
+      waiting_freq <= '0;
+      pass_start <= 1'b0;
+      pass_bank <= 1'b0;
+      pass_freq <= '0;
+    end else if (soft_rst) begin
+      pass_waiting <= 1'b0;
+      waiting_bank <= 1'b0;
+      waiting_freq <= '0;
+      pass_start <= 1'b0;
+      pass_bank <= 1'b0;
+      pass_freq <= '0;
+    end else begin
+      pass_start <= 1'b0;
+      if (frame_done && (frame_count[1:0] == 2'd3)) begin
+        pass_waiting <= 1'b1;
+        waiting_bank <= acc_bank;
+        waiting_freq <= frame_count[3:2];
+      end else if (abort_taken && (waiting_freq != FINAL_FREQ)) begin
+        pass_waiting <= 1'b0;
+      end else if (pass_waiting && pass_ready) begin
+        pass_waiting <= 1'b0;
+        pass_start <= 1'b1;
+        pass_bank <= waiting_bank;
+        pass_freq <= waiting_freq;
+      end
+    end
+  end
+
+  // Status
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stat_ready <= 1'b0;
+      stat_error <= 1'b0;
+      stat_abort_cause <= '0;
+    end else if (soft_rst) begin
+      stat_ready <= 1'b0;
+      stat_error <= 1'b0;
+      stat_abort_cause <= '0;
+    end else begin
+      if (result_done) begin
+        stat_ready <= 1'b1;
+      end else if (start_accepted) begin
+        stat_ready <= 1'b0;
+      end
+      if (abort_taken) begin
+        stat_error <= 1'b1;
+        stat_abort_cause <= abort_cause;
+      end else if (start_accepted || cmd_clear) begin
+        stat_error <= 1'b0;
+        stat_abort_cause <= '0;
+      end
+    end
+  end
+
+  // Projector step
+  // The return step after an abort follows 100 low cycles with pattern 0 named, so the board sees
+  // two separate pulses and the new pattern settles before the step.
+
+  logic [6:0] step_count;
+  logic       step_gap;
+  logic       return_waiting;
+  logic       trigger_after_step;
+  logic [3:0] pattern;
+  logic       trigger_start;
+  logic [3:0] pattern_after;
+
+  assign proj_freq = pattern[3:2];
+  assign proj_phase = pattern[1:0];
+  assign pattern_after = (pattern == LAST_PATTERN) ? 4'd0 : pattern + 4'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      proj_step <= 1'b0;
+      step_gap <= 1'b0;
+      step_count <= '0;
+      return_waiting <= 1'b0;
+      trigger_after_step <= 1'b0;
+      pattern <= 4'd1;
+    end else if (soft_rst) begin
+      proj_step <= 1'b0;
+      step_gap <= 1'b0;
+      step_count <= '0;
+      return_waiting <= 1'b0;
+      trigger_after_step <= 1'b0;
+      pattern <= 4'd1;
+    end else begin
+      if (abort_taken) begin
+        return_waiting <= 1'b1;
+      end
+      if (proj_step || step_gap) begin
+        step_count <= step_count + 7'd1;
+      end
+
+      if (proj_step) begin
+        if (step_count == PULSE_LAST) begin
+          proj_step <= 1'b0;
+          if (return_waiting || abort_taken) begin
+            pattern <= 4'd0;
+            step_gap <= 1'b1;
+            step_count <= '0;
+          end else begin
+            pattern <= pattern_after;
+          end
+        end
+      end else if (step_gap) begin
+        if (step_count == PULSE_LAST) begin
+          step_gap <= 1'b0;
+          proj_step <= 1'b1;
+          step_count <= '0;
+          trigger_after_step <= 1'b0;
+          return_waiting <= 1'b0;
+        end
+      end else if (return_waiting || abort_taken) begin
+        pattern <= 4'd0;
+        step_gap <= 1'b1;
+        step_count <= '0;
+      end else if (frame_done) begin
+        proj_step <= 1'b1;
+        step_count <= '0;
+        trigger_after_step <= !last_frame;
+      end
+    end
+  end
+
+  // Camera trigger
+
+  logic [6:0] trigger_count;
+
+  assign trigger_start = start_accepted
+                      || (proj_step && (step_count == PULSE_LAST) && trigger_after_step
+                          && !return_waiting && !abort_taken);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cam_trig <= 1'b0;
+      trigger_count <= '0;
+    end else if (soft_rst) begin
+      cam_trig <= 1'b0;
+      trigger_count <= '0;
+    end else if (trigger_start) begin
+      cam_trig <= 1'b1;
+      trigger_count <= '0;
+    end else if (cam_trig) begin
+      trigger_count <= trigger_count + 7'd1;
+      if (trigger_count == PULSE_LAST) begin
+        cam_trig <= 1'b0;
+      end
+    end
+  end
+
+endmodule
