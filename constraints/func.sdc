@@ -1,0 +1,73 @@
+# Functional mode: the core at 100 MHz and the register ring on the SPI clock
+
+# Clocks
+create_clock -name clk -period 10.0 [get_ports clk_ref]
+create_clock -name sck -period 40.0 [get_ports spi_sck]
+set_clock_uncertainty -setup 0.3 [get_clocks {clk sck}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk sck}]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The analog pads have one timing view for every corner, so they take a typical-only derate.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sg13g2_IOPadAnalog]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sg13g2_IOPadAnalog]
+
+# Test inputs are tied low on the board in operation, and scan_in is ignored. test_mode low
+# also selects sck for the ring at its clock mux, so the ring sees no clk here.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_in*]
+
+# Board edges at the input pads
+set_input_transition 1.0 [all_inputs]
+
+# Every port is a pad, so the board budgets below count from the clock edge at its pad and not
+# from the registers' mean clock arrival. They name the clock alone, with no reference pin.
+
+# SPI daisy chain
+set_input_delay -clock sck -max 12.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock sck -min 2.0 [get_ports {spi_mosi spi_cs_n}]
+set_load 10.0 [get_ports spi_miso]
+set_output_delay -clock sck -max 28.0 [get_ports spi_miso]
+set_output_delay -clock sck -min -2.0 [get_ports spi_miso]
+
+# Projector, camera and status
+# The board resynchronizes these outputs, so each only has to settle within the clk_ref cycle
+# that launched it. A delay of 0 against the clk_ref pin gives exactly that cycle and keeps
+# the step latency, which is counted in cycles, true at the pad.
+set sync_outputs [get_ports {proj_* cam_* stat_*}]
+set_load 10.0 $sync_outputs
+set_output_delay -clock clk -max 0.0 $sync_outputs
+set_output_delay -clock clk -min 0.0 $sync_outputs
+
+# The PHY is timed through its Liberty view, so its pins need no delays here.
+
+# Crossings between clk and sck
+# clk and sck are unrelated, so each direction is bounded rather than cut. Toward clk the
+# bound takes in the 12 ns board delay of spi_cs_n on its way to the cs_n synchronizer, and the
+# ring's fields still settle before the copy, two clk cycles after that synchronizer. Toward
+# sck the snapshot and the arm level stand still for at least 20 ns before the first sck edge
+# of a transfer.
+set_max_delay 15.0 -ignore_clock_latency -from [get_clocks sck] -to [get_clocks clk]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks sck]
+set_false_path -hold -from [get_clocks sck] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks sck]
+
+# Asynchronous inputs
+# rst_n may fall at any time. The core sees its release through the reset synchronizer, and
+# the ring, which then waits for spi_cs_n, sees it directly. One clk period bounds it well
+# inside its 50 ns minimum and the 100 ns that the host waits before lowering spi_cs_n.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+# The straps are board levels. strap[2:0] are sampled through synchronizers after reset, and
+# strap[3] goes straight to the proj_step pad. One clk period bounds them too.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports strap*]
+set_false_path -hold -from [get_ports strap*]
+
+# Scan outputs
+set_load 10.0 [get_ports scan_out*]
+set_output_delay -clock clk -max 0.0 [get_ports scan_out*]
+set_output_delay -clock clk -min 0.0 [get_ports scan_out*]
+# scan_out shows the last register of each chain, which nobody reads in operation.
+set_false_path -to [get_ports scan_out*]
