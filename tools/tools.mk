@@ -1,0 +1,32 @@
+# Commands of the team's synthesis, layout, equivalence and simulation tools.
+# The top-level Makefile sets the inputs; nothing outside tools/ names these programs.
+
+SYNTH_CMD = gatesyn
+PNR_CMD = laypnr
+EQUIV_CMD = eqcheck
+SIM_CMD = poppy
+
+# synthesis
+synth_run = SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(TOP) \
+	SYNTH_FILES="$(RTL_FILES)" SYNTH_BLACKBOXES="$(BLACKBOXES)" \
+	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEF) $(MACRO_LEFS)" \
+	SYNTH_SDC="$(FUNC_SDC)" SYNTH_SDC_DIR=$(SDC_HELPER_DIR) \
+	$(SYNTH_CMD) --run-record $(1)/run.json tools/synth.tcl
+
+# Reference for equivalence: the RTL as one flat module, without the ports that the netlist lacks.
+# The analog pad's own description from synthesis goes ahead of the kit's here too. The checker
+# takes no cell twice, so it reads a copy of the kit's I/O library without that cell.
+EQUIV_LIBS = $(firstword $(SLOW_LIBS)) $(SYNTH_DIR)/analog_pad.lib $(wordlist 2,$(words $(SLOW_LIBS)),$(SLOW_LIBS))
+EQUIV_IO_LIB = $(EQ_DIR)/in/io_without_analog_pad.lib
+EQUIV_JOB_LIBS = $(subst $(IO_SLOW_LIB),$(EQUIV_IO_LIB),$(EQUIV_LIBS))
+equiv_io_lib = python3 tools/liberty_without.py $(IO_SLOW_LIB) sg13g2_IOPadAnalog > $(EQUIV_IO_LIB)
+equiv_reference = $(SYNTH_CMD) ref --top $(TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+	$(foreach box,$(BLACKBOXES),--blackbox $(box)) $(foreach port,$(SCAN_OUT_PORTS),--remove-port $(port)) \
+	--three-state --findings $(1).found -o $(1) $(RTL_FILES)
+
+# layout: one script a stage, in the flow's own Tcl
+PNR_SCRIPT = $(PNR_CMD) -threads $(PNR_THREADS) -exit -no_init
+pnr_run = $(PNR_SCRIPT) $(1)
+
+# equivalence, run where its inputs lie one folder below
+equiv_run = cd $(1) && $(EQUIV_CMD) --config $(2)
