@@ -1,0 +1,181 @@
+# Munnar-GFG implementation flow
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD ?= build/flow
+THREADS ?= 4
+PNR_THREADS ?= 8
+
+# design
+DESIGN_JSON ?= design.json
+TOP := munnar_chip
+RTL_FILES = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+BLACKBOXES := csi_dphy_rx
+FUNC_SDC ?= constraints/func.sdc
+SDC_HELPER_DIR := /opt/signoff
+SCAN_OUT_PORTS := scan_out
+SCAN_ENABLE_PAD := pad_scan_en.
+ANALOG_SUPPLIES := VDDA VSSA VDDA_PAD VSSA_PAD
+
+# kit views
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+IO_LEF := $(KIT)/sg13g2_io/lef/sg13g2_io.lef
+BOND_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+SRAMS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAM_LEFS := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(m).lef)
+RC_TCL := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# PHY views
+PHY_LEF ?= views/csi_dphy_rx.lef
+PHY_SLOW_LIB ?= views/csi_dphy_rx_slow.lib
+
+MACRO_LEFS = $(IO_LEF) $(BOND_LEF) $(SRAM_LEFS) $(PHY_LEF)
+IO_SLOW_LIB := $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+SLOW_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(IO_SLOW_LIB) \
+	$(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib) \
+	$(PHY_SLOW_LIB)
+
+include tools/tools.mk
+
+# Content stamps: a stamp changes only when the file's content does, so make redoes a stage
+# only for a real change of its inputs.
+STAMPS := $(BUILD)/stamps
+stamp = $(foreach f,$(1),$(STAMPS)/$(patsubst /%,abs/%,$(f)).md5)
+define update_stamp
+	@mkdir -p $(@D)
+	@md5sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMPS)/abs/%.md5: /% FORCE
+	$(update_stamp)
+
+$(STAMPS)/%.md5: % FORCE
+	$(update_stamp)
+
+FORCE:
+
+comma := ,
+space := $(subst ,, )
+
+SYNTH_DIR := $(BUILD)/1_synth
+FLOOR_DIR := $(BUILD)/2_floorplan
+SCAN_DIR := $(BUILD)/3_scan
+PDN_DIR := $(BUILD)/4_pdn
+GPL_DIR := $(BUILD)/5_gpl
+PLACE_DIR := $(BUILD)/6_place
+EQ_DIR := $(BUILD)/eq
+
+# layout session inputs
+export FLOW_TOP := $(TOP)
+export FLOW_TECH_LEF := $(TECH_LEF)
+export FLOW_LEFS = $(CELL_LEF) $(MACRO_LEFS)
+export FLOW_LIBS = $(SLOW_LIBS)
+export FLOW_SDC = $(FUNC_SDC)
+export FLOW_SDC_DIR := $(SDC_HELPER_DIR)
+export FLOW_RC := $(RC_TCL)
+export FLOW_SETTINGS := flow/settings.tcl
+export FLOW_SCRIPTS := flow/scripts
+
+VIEW_INPUTS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(FUNC_SDC)
+STAGE_COMMON = flow/settings.tcl flow/scripts/common.tcl $(VIEW_INPUTS)
+
+.PHONY: synth floorplan place ci-flow check-floorplan test-check-floorplan picture eqcheck ci \
+	cts route gds signoff clean-flow
+
+# 1 synthesis
+synth: $(SYNTH_DIR)/netlist.v $(SYNTH_DIR)/cells_per_unit.rpt
+
+$(SYNTH_DIR)/netlist.v: $(call stamp,$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk $(FUNC_SDC) \
+		$(SLOW_LIBS) $(TECH_LEF) $(MACRO_LEFS))
+	@mkdir -p $(@D)
+	$(call synth_run,$(@D)) 2>&1 | tee $(@D)/synth.log
+
+$(SYNTH_DIR)/cells_per_unit.rpt: $(SYNTH_DIR)/netlist.v flow/scripts/cell_report.py
+	python3 flow/scripts/cell_report.py --top $(TOP) --netlist $< $(foreach lib,$(SLOW_LIBS),--lib $(lib)) > $@
+	cat $@
+
+# 2 floorplan: die, pad ring, macros, rows, tracks
+floorplan: $(FLOOR_DIR)/floorplan.odb
+
+$(FLOOR_DIR)/floorplan.odb: $(call stamp,$(SYNTH_DIR)/netlist.v flow/scripts/floorplan.tcl $(STAGE_COMMON))
+	@mkdir -p $(@D)
+	FLOW_IN=$(SYNTH_DIR)/netlist.v FLOW_OUT=$(@D) $(call pnr_run,flow/scripts/floorplan.tcl) 2>&1 | tee $(@D)/floorplan.log
+
+# 3 scan swap, ahead of the power grid
+$(SCAN_DIR)/scan.odb: $(call stamp,$(FLOOR_DIR)/floorplan.odb flow/scripts/scan_swap.tcl $(STAGE_COMMON))
+	@mkdir -p $(@D)
+	FLOW_IN=$(FLOOR_DIR)/floorplan.odb FLOW_OUT=$(@D) $(call pnr_run,flow/scripts/scan_swap.tcl) 2>&1 | tee $(@D)/scan.log
+
+# 4 power grid
+$(PDN_DIR)/pdn.odb: $(call stamp,$(SCAN_DIR)/scan.odb flow/scripts/power_grid.tcl $(STAGE_COMMON))
+	@mkdir -p $(@D)
+	FLOW_IN=$(SCAN_DIR)/scan.odb FLOW_OUT=$(@D) $(call pnr_run,flow/scripts/power_grid.tcl) 2>&1 | tee $(@D)/power_grid.log
+
+# 5 global placement
+$(GPL_DIR)/gpl.odb: $(call stamp,$(PDN_DIR)/pdn.odb flow/scripts/global_place.tcl $(STAGE_COMMON))
+	@mkdir -p $(@D)
+	FLOW_IN=$(PDN_DIR)/pdn.odb FLOW_OUT=$(@D) $(call pnr_run,flow/scripts/global_place.tcl) 2>&1 | tee $(@D)/global_place.log
+
+# 6 resizing and detailed placement
+place: $(PLACE_DIR)/place.odb
+
+$(PLACE_DIR)/place.odb: $(call stamp,$(GPL_DIR)/gpl.odb flow/scripts/detail_place.tcl $(STAGE_COMMON))
+	@mkdir -p $(@D)
+	rm -f $(@D)/congestion.rpt
+	FLOW_IN=$(GPL_DIR)/gpl.odb FLOW_OUT=$(@D) $(call pnr_run,flow/scripts/detail_place.tcl) 2>&1 | tee $(@D)/detail_place.log
+	python3 flow/scripts/congestion_map.py --report $(@D)/congestion.rpt --def $(@D)/place.def | tee $(@D)/congestion_map.txt
+
+# CI: through global placement, then the floorplan check and equivalence
+ci-flow: $(GPL_DIR)/gpl.odb
+	FLOW_IN=$< FLOW_OUT=$(GPL_DIR) $(call pnr_run,flow/scripts/flow_checks.tcl) 2>&1 | tee $(GPL_DIR)/flow_checks.log
+
+# floorplan and scan targets, on the placed chip unless CHECK_DB names another database
+CHECK_DB ?= $(PLACE_DIR)/place.odb
+
+check-floorplan: $(CHECK_DB)
+	CHECK_DB=$< FLOW_OUT=$(dir $<) $(call pnr_run,flow/check_floorplan.tcl) 2>&1 | tee $(dir $<)check_floorplan.log
+
+test-check-floorplan: $(CHECK_DB)
+	python3 flow/tests/test_check_floorplan.py --pnr "$(PNR_SCRIPT)" --db $< --work $(BUILD)/check_test
+
+ci: ci-flow check-floorplan test-check-floorplan eqcheck
+
+# Equivalence of the last CI netlist (global placement) against the RTL. The netlist's copy loses
+# the scan outputs, the analog supply nets that the RTL leaves open, and the cells without a
+# function (bond pads, corners, I/O fillers). Its scan enable is held low behind the pad, which
+# the checker sees as a box. The checker refuses links and inputs in its own folder, so it runs
+# in the real folder with its inputs one level below.
+eqcheck: $(GPL_DIR)/gpl.odb tools/equiv.yaml
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(call equiv_reference,$(EQ_DIR)/in/reference.v) 2>&1 | tee $(EQ_DIR)/reference.log
+	python3 flow/scripts/equiv_netlist.py --netlist $(GPL_DIR)/gpl.v --drop-ports $(SCAN_OUT_PORTS) \
+		--open-nets $(ANALOG_SUPPLIES) --drop-cells bondpad_70x70 sg13g2_Corner 'sg13g2_Filler*' \
+		--hold-low $(SCAN_ENABLE_PAD)/p2c > $(EQ_DIR)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	$(equiv_io_lib)
+	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(foreach lib,$(EQUIV_JOB_LIBS),$(abspath $(lib)))))|' \
+		tools/equiv.yaml > $(EQ_DIR)/job.yaml
+	$(call equiv_run,$$(realpath $(EQ_DIR)),job.yaml) 2>&1 | tee $(abspath $(EQ_DIR))/eqcheck.log
+
+# picture of the placed chip, drawn by OpenROAD from the DEF
+picture: $(PLACE_DIR)/chip.png
+
+$(PLACE_DIR)/chip.png: $(PLACE_DIR)/place.odb flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(PLACE_DIR)/place.def FLOW_OUT=$(PLACE_DIR) \
+		openroad -no_init -exit flow/scripts/picture.tcl 2>&1 | tee $(PLACE_DIR)/picture.log
+
+# later stages
+cts route gds:
+	@echo "make $@: the $@ stage is not written yet" >&2; exit 1
+
+signoff:
+	@echo "make signoff: needs the routed chip, which the flow does not build yet" >&2; exit 1
+
+clean-flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,292 @@
+# Floorplan and scan targets of a placed chip and of the flow's settings
+
+source $::env(FLOW_SCRIPTS)/common.tcl
+read_views
+read_db $::env(CHECK_DB)
+
+set failures {}
+set notes {}
+proc fail {text} {
+    lappend ::failures $text
+}
+
+# targets of the specification
+set targets {util_target 0.52 phy_keepout 25.0 phy_inset 25.0 halo_pin 40.0 halo_other 20.0}
+dict for {name value} $targets {
+    if {[set $name] != $value} {
+        fail "settings: $name is [set $name], the target is $value"
+    }
+}
+if {$util_low > $util_target || $util_high < $util_target} {
+    fail "settings: the utilization band $util_low to $util_high leaves out the target $util_target"
+}
+set layer_numbers {Metal1 1 Metal2 2 Metal3 3 Metal4 4 Metal5 5 TopMetal1 6 TopMetal2 7}
+lassign [split $signal_layers -] low_layer high_layer
+if {![dict exists $layer_numbers $low_layer] || ![dict exists $layer_numbers $high_layer] ||
+    [dict get $layer_numbers $high_layer] > 5} {
+    fail "settings: signal layers $signal_layers reach beyond Metal1 to Metal5"
+}
+
+set core [[block] getCoreArea]
+set die [[block] getDieArea]
+set cx0 [microns [$core xMin]]
+set cy0 [microns [$core yMin]]
+set cx1 [microns [$core xMax]]
+set cy1 [microns [$core yMax]]
+
+# square core and die, with the pad ring and core ring between them
+set row_height 3.78
+if {abs(($cx1 - $cx0) - ($cy1 - $cy0)) > $row_height} {
+    fail [format "core: %.2f x %.2f um is not square" [expr {$cx1 - $cx0}] [expr {$cy1 - $cy0}]]
+}
+if {[$die dx] != [$die dy]} {
+    fail "die: not square"
+}
+set pad_height [microns [[[ord::get_db] findMaster sg13g2_IOPadIn] getHeight]]
+set margin [expr {$pad_ring_offset + $pad_height + $core_ring_margin}]
+foreach gap [list $cx0 $cy0 [expr {[microns [$die xMax]] - $cx1}] [expr {[microns [$die yMax]] - $cy1}]] {
+    if {$gap < $margin - 0.01} {
+        fail [format "die: the core lies %.2f um from the die edge, less than %.2f" $gap $margin]
+    }
+}
+
+# blocked areas: SRAMs with halos, the PHY with its keep-out
+set phy [[block] findInst $phy_instance]
+set phy_box [$phy getBBox]
+set keepout [list [expr {[microns [$phy_box xMin]] - $phy_keepout}] [expr {[microns [$phy_box yMin]] - $phy_keepout}] \
+    [expr {[microns [$phy_box xMax]] + $phy_keepout}] [expr {[microns [$phy_box yMax]] + $phy_keepout}]]
+set blocked [list $keepout]
+set srams [dict create]
+foreach tag [concat {*}$stack_pairs $band_macro] {
+    set inst [find_sram $tag]
+    dict set srams $tag $inst
+    set box [$inst getBBox]
+    set halo [dict create N $halo_other S $halo_other E $halo_other W $halo_other]
+    dict set halo [pin_side $inst] $halo_pin
+    lappend blocked [list \
+        [expr {[microns [$box xMin]] - [dict get $halo W]}] [expr {[microns [$box yMin]] - [dict get $halo S]}] \
+        [expr {[microns [$box xMax]] + [dict get $halo E]}] [expr {[microns [$box yMax]] + [dict get $halo N]}]]
+}
+
+# The specification counts every SRAM with its full halos and the PHY with its keep-out, also
+# where an outer halo lies outside the core.
+set blocked_area 0.0
+foreach rect $blocked {
+    lassign $rect x0 y0 x1 y1
+    set blocked_area [expr {$blocked_area + ($x1 - $x0) * ($y1 - $y0)}]
+}
+
+# utilization: standard cells over the core left after the blocked areas
+set cell_area 0.0
+set in_keepout {}
+lassign $keepout kx0 ky0 kx1 ky1
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {$inst ne $phy} {
+        set box [$inst getBBox]
+        if {[microns [$box xMax]] > $kx0 && [microns [$box xMin]] < $kx1 && [microns [$box yMax]] > $ky0 && [microns [$box yMin]] < $ky1} {
+            lappend in_keepout [$inst getName]
+        }
+    }
+    if {[$master isCore] && ![string match sg13g2_fill* [$master getName]] && ![string match sg13g2_decap* [$master getName]]} {
+        set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+}
+set free_area [expr {($cx1 - $cx0) * ($cy1 - $cy0) - $blocked_area}]
+set util [expr {$cell_area / $free_area}]
+lappend notes [format "utilization %.3f: cells %.0f um2 over %.0f um2 (core %.0f um2, blocked %.0f um2)" \
+    $util $cell_area $free_area [expr {($cx1 - $cx0) * ($cy1 - $cy0)}] $blocked_area]
+if {$util < $util_low || $util > $util_high} {
+    fail [format "utilization: %.3f lies outside %.2f to %.2f" $util $util_low $util_high]
+}
+
+# PHY keep-out: no instance inside it, and no supply wire but the feeds that end on a PHY pin
+if {$in_keepout ne {}} {
+    fail "keep-out: [llength $in_keepout] instances inside, such as [join [lrange $in_keepout 0 4] {, }]"
+}
+set phy_pins {}
+foreach iterm [$phy getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+        set box [$iterm getBBox]
+        lappend phy_pins [list [$net getName] [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    }
+}
+foreach net [[block] getNets] {
+    if {![$net isSpecial]} {
+        continue
+    }
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            set x0 [microns [$box xMin]]
+            set y0 [microns [$box yMin]]
+            set x1 [microns [$box xMax]]
+            set y1 [microns [$box yMax]]
+            if {!($x1 > $kx0 && $x0 < $kx1 && $y1 > $ky0 && $y0 < $ky1)} {
+                continue
+            }
+            set feeds_pin 0
+            foreach pin $phy_pins {
+                lassign $pin pin_net px0 py0 px1 py1
+                if {$pin_net eq [$net getName] && $x1 >= $px0 && $x0 <= $px1 && $y1 >= $py0 && $y0 <= $py1} {
+                    set feeds_pin 1
+                }
+            }
+            if {!$feeds_pin} {
+                set layer [expr {[$box isVia] ? "a via" : [[$box getTechLayer] getName]}]
+                fail [format "keep-out: %s wire on %s at (%.1f %.1f) - (%.1f %.1f) ends on no PHY pin" \
+                    [$net getName] $layer $x0 $y0 $x1 $y1]
+            }
+        }
+    }
+}
+
+# analog supply: VDDA and VSSA reach only their pads and the PHY
+foreach name {VDDA VSSA} {
+    set net [[block] findNet $name]
+    if {$net eq "NULL"} {
+        fail "supply: no $name net"
+        continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {!($inst eq $phy && $pin eq $name) && !([string match pad_[string tolower $name]_* [$inst getName]] && $pin eq "padres")} {
+            fail "supply: $name reaches [$inst getName]/$pin"
+        }
+        lappend pins [$inst getName]
+    }
+    if {[llength [lsearch -all $pins $phy_instance]] != 1 || [llength $pins] != 3} {
+        fail "supply: $name joins [llength $pins] pins, not its two pads and the PHY"
+    }
+}
+
+# pads: side and order from the corner
+set pads [pad_cells]
+set die_size [microns [$die xMax]]
+foreach side {south west north east} {
+    set placed {}
+    dict for {name inst} $pads {
+        set box [$inst getBBox]
+        set x [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}]
+        set y [expr {([microns [$box yMin]] + [microns [$box yMax]]) / 2}]
+        set distances [dict create south $y west $x north [expr {$die_size - $y}] east [expr {$die_size - $x}]]
+        set nearest [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+        if {$nearest eq $side} {
+            lappend placed [list $name [expr {$side in {south north} ? $x : $y}]]
+        }
+    }
+    set order [lmap entry [lsort -real -index 1 $placed] {lindex $entry 0}]
+    if {$order ne [set pads_$side]} {
+        fail "pads: $side side holds {$order}, not {[set pads_$side]}"
+    }
+
+    # Supply pads break the kit's rules where they abut another pad, so an I/O filler must
+    # stand between them.
+    foreach first [lrange $order 0 end-1] second [lrange $order 1 end] {
+        set a [[dict get $pads $first] getBBox]
+        set b [[dict get $pads $second] getBBox]
+        set gap [expr {$side in {south north} ? [$b xMin] - [$a xMax] : [$b yMin] - [$a yMax]}]
+        if {$gap <= 0 && ([regexp {^pad_(io)?v(dd|ss)_} $first] || [regexp {^pad_(io)?v(dd|ss)_} $second])} {
+            fail "pads: supply pad $first or $second abuts the other with no filler between"
+        }
+    }
+}
+
+# the PHY: inset from the core's south edge, centred, pins to the north, over its lane pads
+set phy_y0 [microns [$phy_box yMin]]
+if {abs($phy_y0 - $cy0 - $phy_inset) > 0.5} {
+    fail [format "PHY: %.2f um inside the core's south edge, not %.1f" [expr {$phy_y0 - $cy0}] $phy_inset]
+}
+set phy_middle [expr {([microns [$phy_box xMin]] + [microns [$phy_box xMax]]) / 2}]
+if {abs($phy_middle - ($cx0 + $cx1) / 2) > 1.0} {
+    fail "PHY: not centred on the core"
+}
+if {[pin_side $phy] ne "N"} {
+    fail "PHY: signal pins face [pin_side $phy], not the core to the north"
+}
+set lanes {}
+foreach name $pads_south {
+    if {[string match pad_csi_* $name]} {
+        set box [[dict get $pads $name] getBBox]
+        lappend lanes [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}]
+    }
+}
+if {$lanes ne {} && abs(([tcl::mathfunc::min {*}$lanes] + [tcl::mathfunc::max {*}$lanes]) / 2 - $phy_middle) > 1.0} {
+    fail "PHY: not centred over its lane pads"
+}
+
+# SRAM orientation: each of a facing pair turns its pins toward the other, and CAL away from
+# the core edge nearest to it
+foreach pairs $stack_pairs {
+    foreach {first second} $pairs {
+        foreach {from to} [list $first $second $second $first] {
+            set a [[dict get $srams $from] getBBox]
+            set b [[dict get $srams $to] getBBox]
+            set dx [expr {([$b xMin] + [$b xMax] - [$a xMin] - [$a xMax]) / 2.0}]
+            set dy [expr {([$b yMin] + [$b yMax] - [$a yMin] - [$a yMax]) / 2.0}]
+            set toward [expr {abs($dx) > abs($dy) ? ($dx > 0 ? "E" : "W") : ($dy > 0 ? "N" : "S")}]
+            set side [pin_side [dict get $srams $from]]
+            if {$side ne $toward} {
+                fail "SRAM: $from has its pins to the $side, away from $to"
+            }
+        }
+    }
+}
+set box [[dict get $srams $band_macro] getBBox]
+set edges [dict create W [expr {[microns [$box xMin]] - $cx0}] E [expr {$cx1 - [microns [$box xMax]]}] \
+    S [expr {[microns [$box yMin]] - $cy0}] N [expr {$cy1 - [microns [$box yMax]]}]]
+set nearest [lindex [lsort -real -stride 2 -index 1 $edges] 0]
+if {[pin_side [dict get $srams $band_macro]] eq $nearest} {
+    fail "SRAM: $band_macro has its pins toward the core edge"
+}
+
+# scan: every register a scan flip-flop
+set plain {}
+set scan_flops 0
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || ![$master isSequential] || [regexp {^sg13g2_s?lgcp} [$master getName]]} {
+        continue
+    }
+    if {[string match sg13g2_sdf* [$master getName]]} {
+        incr scan_flops
+    } else {
+        lappend plain "[$inst getName] ([$master getName])"
+    }
+}
+if {$plain ne {}} {
+    fail "scan: [llength $plain] registers without scan, such as [join [lrange $plain 0 4] {, }]"
+}
+lappend notes "scan: $scan_flops scan flip-flops; chains are traced once stitched"
+
+# routing layers of the signal wires
+set top_layer [dict get $layer_numbers $high_layer]
+set shape [odb::dbShape]
+set walker [odb::dbWireShapeItr]
+foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    $walker begin [$net getWire]
+    while {[$walker next $shape]} {
+        set layer [[$shape getTechLayer] getName]
+        if {[dict exists $layer_numbers $layer] && [dict get $layer_numbers $layer] > $top_layer} {
+            fail "routing: [$net getName] runs on $layer"
+            break
+        }
+    }
+}
+
+set report [open $::env(FLOW_OUT)/check_floorplan.rpt w]
+foreach line [concat $notes [lmap failure $failures {string cat "FAIL " $failure}]] {
+    puts $report $line
+    puts $line
+}
+close $report
+if {$failures ne {}} {
+    puts "check_floorplan: [llength $failures] failures"
+    exit 1
+}
+puts "check_floorplan: pass"

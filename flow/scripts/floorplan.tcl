@@ -1,0 +1,323 @@
+# Floorplan: core and die from the netlist's area, pad ring, PHY, SRAMs, rows and tracks
+
+source $::env(FLOW_SCRIPTS)/common.tcl
+read_views
+read_verilog $::env(FLOW_IN)
+link_design $::env(FLOW_TOP)
+read_constraints
+
+set db [ord::get_db]
+
+# cell area after the scan swap
+set scan_twin [dict create {*}$scan_pairs]
+set cell_area 0.0
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore]} {
+        continue
+    }
+    if {[dict exists $scan_twin [$master getName]]} {
+        set master [$db findMaster [dict get $scan_twin [$master getName]]]
+    }
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set grown_area [expr {$cell_area * $area_growth}]
+
+# SRAMs and PHY
+set srams [dict create]
+foreach tag [concat {*}$stack_pairs $band_macro] {
+    dict set srams $tag [find_sram $tag]
+}
+set phy [[block] findInst $phy_instance]
+if {$phy eq "NULL"} {
+    error "no PHY instance $phy_instance"
+}
+set sram_master [[dict get $srams [lindex $stack_pairs 0 0]] getMaster]
+set sram_long [microns [$sram_master getWidth]]
+set sram_short [microns [$sram_master getHeight]]
+set band_master [[dict get $srams $band_macro] getMaster]
+set band_width [microns [$band_master getWidth]]
+set band_height [microns [$band_master getHeight]]
+set phy_width [microns [[$phy getMaster] getWidth]]
+set phy_height [microns [[$phy getMaster] getHeight]]
+set pair_gap [expr {2 * $halo_pin + $bank_channel}]
+
+proc snap {value pitch} {
+    return [expr {floor($value / $pitch + 1e-6) * $pitch}]
+}
+
+# Square core: the cells fill the target share of the core less every SRAM with its full halos
+# and the PHY with its keep-out, whether or not an outer halo falls outside the core.
+set blocked [expr {$phy_width * $phy_height + 2 * $phy_keepout * ($phy_width + $phy_height + 2 * $phy_keepout)}]
+dict for {tag inst} $srams {
+    set width [microns [[$inst getMaster] getWidth]]
+    set height [microns [[$inst getMaster] getHeight]]
+    set blocked [expr {$blocked + ($width + 2 * $halo_other) * ($height + $halo_pin + $halo_other)}]
+}
+set core_side [expr {sqrt($blocked + $grown_area / $util_target)}]
+set site [[$db findMaster sg13g2_inv_1] getSite]
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+set pad_height [microns [[$db findMaster sg13g2_IOPadIn] getHeight]]
+set margin [expr {$pad_ring_offset + $pad_height + $core_ring_margin}]
+set cx0 [expr {ceil($margin / $track_pitch_x) * $track_pitch_x}]
+set cy0 [expr {ceil($margin / $row_height) * $row_height}]
+set cx1 [expr {$cx0 + ceil($core_side / $site_width) * $site_width}]
+set cy1 [expr {$cy0 + ceil($core_side / $row_height) * $row_height}]
+
+# Positions of the PHY and the SRAMs, each SRAM as {x y width height pin_side}.
+# The stacks need two SRAMs side by side with the PHY and its keep-out between them; a
+# narrower core takes the SRAMs upright, as two rows of facing pairs over the PHY's band.
+set core_middle [expr {($cx0 + $cx1) / 2}]
+set phy_x [snap [expr {$core_middle - $phy_width / 2}] $track_pitch_x]
+set phy_y [snap [expr {$cy0 + $phy_inset}] $track_pitch_y]
+set places [dict create]
+if {$cx1 - $cx0 >= 2 * $sram_long + $phy_width + 2 * $phy_keepout} {
+    set arrangement stacks
+    set y_south [snap $cy0 $track_pitch_y]
+    set y_north [snap [expr {$cy1 - $sram_short}] $track_pitch_y]
+    foreach pairs $stack_pairs east {0 1} {
+        lassign $pairs south_low south_high north_low north_high
+        set x [snap [expr {$east ? $cx1 - $sram_long : $cx0}] $track_pitch_x]
+        dict set places $south_low [list $x $y_south $sram_long $sram_short N]
+        dict set places $south_high [list $x [snap [expr {$y_south + $sram_short + $pair_gap}] $track_pitch_y] \
+            $sram_long $sram_short S]
+        dict set places $north_low [list $x [snap [expr {$y_north - $sram_short - $pair_gap}] $track_pitch_y] \
+            $sram_long $sram_short N]
+        dict set places $north_high [list $x $y_north $sram_long $sram_short S]
+    }
+    set band_low [expr {$y_south + 2 * $sram_short + $pair_gap + $halo_other}]
+    set band_high [expr {$y_north - $sram_short - $pair_gap - $halo_other}]
+} else {
+    set arrangement rows
+    set pair_width [expr {2 * $sram_short + $pair_gap}]
+    set x_start [expr {$core_middle - (2 * $pair_width + $bank_channel) / 2}]
+    # The lower row's halo may lie over the PHY's keep-out, as both are free of cells.
+    set y_low [snap [expr {$phy_y + $phy_height + $phy_keepout + $track_pitch_y}] $track_pitch_y]
+    set y_high [snap [expr {$cy1 - $sram_long}] $track_pitch_y]
+    foreach pairs $stack_pairs east {0 1} {
+        lassign $pairs south_low south_high north_low north_high
+        set x_left [snap [expr {$x_start + $east * ($pair_width + $bank_channel)}] $track_pitch_x]
+        set x_right [snap [expr {$x_left + $sram_short + $pair_gap}] $track_pitch_x]
+        dict set places $south_low [list $x_left $y_low $sram_short $sram_long E]
+        dict set places $south_high [list $x_right $y_low $sram_short $sram_long W]
+        dict set places $north_low [list $x_left $y_high $sram_short $sram_long E]
+        dict set places $north_high [list $x_right $y_high $sram_short $sram_long W]
+    }
+    # CAL shares the south band with the PHY, at its east end.
+    dict set places $band_macro [list [snap [expr {$cx1 - $band_width}] $track_pitch_x] [snap $cy0 $track_pitch_y] \
+        $band_width $band_height N]
+    set band_low [expr {$y_low + $sram_long + $halo_other}]
+    set band_high [expr {$y_high - $halo_other}]
+}
+if {$arrangement eq "stacks"} {
+    # CAL at the east end of the middle band, pins facing the band's logic
+    set band_y [snap [expr {($band_low + $band_high - $band_height) / 2}] $track_pitch_y]
+    dict set places $band_macro [list [snap [expr {$cx1 - $band_width}] $track_pitch_x] $band_y \
+        $band_width $band_height S]
+}
+
+# what no cell may take: each SRAM with its halos, and the PHY with its keep-out
+set blockers [list [list [expr {$phy_x - $phy_keepout}] [expr {$phy_y - $phy_keepout}] \
+    [expr {$phy_x + $phy_width + $phy_keepout}] [expr {$phy_y + $phy_height + $phy_keepout}]]]
+dict for {tag place} $places {
+    lassign $place x y width height side
+    set halo [dict create N $halo_other S $halo_other E $halo_other W $halo_other]
+    dict set halo $side $halo_pin
+    lappend blockers [list [expr {$x - [dict get $halo W]}] [expr {$y - [dict get $halo S]}] \
+        [expr {$x + $width + [dict get $halo E]}] [expr {$y + $height + [dict get $halo N]}]]
+}
+set die [expr {ceil(max($cx1, $cy1) + $margin)}]
+puts [format "floorplan: cells %.0f um2, grown %.0f um2, blocked %.0f um2, core %.2f um (%s), die %.0f um" \
+    $cell_area $grown_area $blocked $core_side $arrangement $die]
+set band [expr {$band_high - $band_low}]
+if {$band < ($arrangement eq "stacks" ? $band_height + $halo_pin + $halo_other : 0)} {
+    error [format "the middle band of %.0f um is too low for %s" $band $band_macro]
+}
+
+initialize_floorplan -site $row_site -die_area [list 0 0 $die $die] \
+    -core_area [list $cx0 $cy0 $cx1 $cy1]
+
+foreach layer $track_layers {
+    make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+set core [[block] getCoreArea]
+if {abs([microns [$core xMin]] - $cx0) > 0.001 || abs([microns [$core yMin]] - $cy0) > 0.001} {
+    error "the core moved from its planned place"
+}
+
+# supply nets, ahead of the pad ring so that abutment joins the named nets
+connect_supplies
+
+# pad ring
+make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite -corner_site sg13g2_cornerSite \
+    -offset $pad_ring_offset
+set pads [pad_cells]
+set pad_width [microns [[$db findMaster sg13g2_IOPadIn] getWidth]]
+set row_start [expr {$pad_ring_offset + $pad_height}]
+set row_end [expr {$die - $pad_ring_offset - $pad_height}]
+
+foreach {row names} [list IO_WEST $pads_west IO_NORTH $pads_north IO_EAST $pads_east] {
+    set pitch [expr {($row_end - $row_start) / [llength $names]}]
+    set index 0
+    foreach name $names {
+        set centre [expr {$row_start + $pitch * ($index + 0.5)}]
+        place_pad -row $row -location [expr {round($centre - $pad_width / 2)}] [[dict get $pads $name] getName]
+        incr index
+    }
+}
+
+# The PHY supply and lane pads sit at a tight pitch centred under the PHY, and the four
+# outer supply pads share what is left of the side.
+set first [lsearch $pads_south $south_group_first]
+set last [lsearch $pads_south $south_group_last]
+set group_start [expr {$core_middle - ($last - $first + 1) * $south_group_pitch / 2.0}]
+set group_end [expr {$group_start + ($last - $first + 1) * $south_group_pitch}]
+set outer_west [lrange $pads_south 0 [expr {$first - 1}]]
+set outer_east [lrange $pads_south [expr {$last + 1}] end]
+set index 0
+foreach name $pads_south {
+    if {$index < $first} {
+        set step [expr {($group_start - $row_start) / [llength $outer_west]}]
+        set centre [expr {$row_start + $step * ($index + 0.5)}]
+    } elseif {$index <= $last} {
+        set centre [expr {$group_start + $south_group_pitch * ($index - $first + 0.5)}]
+    } else {
+        set step [expr {($row_end - $group_end) / [llength $outer_east]}]
+        set centre [expr {$group_end + $step * ($index - $last - 0.5)}]
+    }
+    place_pad -row IO_SOUTH -location [expr {round($centre - $pad_width / 2)}] [[dict get $pads $name] getName]
+    incr index
+}
+
+place_corners $corner_cell
+foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
+    place_io_fill -row $row {*}$io_fillers
+}
+connect_by_abutment
+place_bondpad -bond $bond_pad_cell -offset $bond_pad_offset {*}[lmap inst [dict values $pads] {$inst getName}]
+remove_io_rows
+
+# PHY and SRAMs as planned. Each SRAM takes the orientation that turns its pin edge to the
+# planned side, the east stack mirrored.
+$phy setOrient R0
+$phy setLocation [dbu $phy_x] [dbu $phy_y]
+$phy setPlacementStatus FIRM
+
+dict for {tag place} $places {
+    lassign $place x y width height side
+    set inst [dict get $srams $tag]
+    set mirrored [expr {$x > $core_middle}]
+    set order [expr {$mirrored ? {MY R180 MYR90 R270 R0 MX R90 MXR90} : {R0 MX R90 MXR90 MY R180 MYR90 R270}}]
+    set placed 0
+    foreach orient $order {
+        $inst setOrient $orient
+        $inst setLocation [dbu $x] [dbu $y]
+        if {[pin_side $inst] eq $side && abs([microns [[$inst getBBox] dx]] - $width) < 0.01} {
+            set placed 1
+            break
+        }
+    }
+    if {!$placed} {
+        error "no orientation puts the pins of $tag to the $side"
+    }
+    $inst setPlacementStatus FIRM
+}
+
+# Rows stop a little short of the keep-out, so that the rails next to it still meet straps
+# that end at its edge.
+lassign [lindex $blockers 0] kx0 ky0 kx1 ky1
+lset blockers 0 [list [expr {$kx0 - $keepout_row_margin}] [expr {$ky0 - $keepout_row_margin}] \
+    [expr {$kx1 + $keepout_row_margin}] [expr {$ky1 + $keepout_row_margin}]]
+foreach rect $blockers {
+    create_blockage -region $rect
+}
+
+# Rows: cut each row around the blockers. Slivers are dropped, since the grid's straps may
+# miss them and their rails would float.
+foreach row [[block] getRows] {
+    set box [$row getBBox]
+    set y0 [microns [$box yMin]]
+    set y1 [microns [$box yMax]]
+    set spans {}
+    foreach rect $blockers {
+        lassign $rect bx0 by0 bx1 by1
+        if {$by0 < $y1 && $by1 > $y0} {
+            lappend spans [list $bx0 $bx1]
+        }
+    }
+    if {$spans eq {}} {
+        continue
+    }
+    set x [microns [$box xMin]]
+    set row_x1 [microns [$box xMax]]
+    set pieces {}
+    foreach span [lsort -real -index 0 $spans] {
+        lassign $span bx0 bx1
+        if {$bx0 > $x} {
+            lappend pieces [list $x $bx0]
+        }
+        set x [expr {max($x, $bx1)}]
+    }
+    if {$x < $row_x1} {
+        lappend pieces [list $x $row_x1]
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set origin_y [$box yMin]
+    set row_x0 [microns [$box xMin]]
+    odb::dbRow_destroy $row
+    set part 0
+    foreach piece $pieces {
+        lassign $piece px0 px1
+        set first_site [expr {int(ceil(($px0 - $row_x0) / $site_width - 1e-6))}]
+        set last_site [expr {int(floor(($px1 - $row_x0) / $site_width + 1e-6))}]
+        set count [expr {$last_site - $first_site}]
+        if {$count * $site_width < $row_min_width} {
+            continue
+        }
+        odb::dbRow_create [block] ${name}_$part $site [dbu [expr {$row_x0 + $first_site * $site_width}]] $origin_y \
+            $orient HORIZONTAL $count [$site getWidth]
+        incr part
+    }
+}
+
+# Routing obstructions over the PHY keep-out leave corridors only in front of the PHY's own
+# pins, so other nets cannot cross it.
+set tech [$db getTech]
+set corridors [dict create N {} S {}]
+foreach iterm [$phy getITerms] {
+    set pin [$iterm getBBox]
+    set side [expr {[microns [$pin yMin]] > $phy_y + $phy_height / 2 ? "N" : "S"}]
+    dict lappend corridors $side [microns [$pin xMin]] [microns [$pin xMax]]
+}
+set phy_box [$phy getBBox]
+set px0 [microns [$phy_box xMin]]
+set px1 [microns [$phy_box xMax]]
+set py0 [microns [$phy_box yMin]]
+set py1 [microns [$phy_box yMax]]
+set strips [list [list $kx0 $py0 $px0 $py1] [list $px1 $py0 $kx1 $py1]]
+foreach {side y0 y1} [list S $ky0 $py0 N $py1 $ky1] {
+    set xs [lsort -real [dict get $corridors $side]]
+    set open0 [expr {[lindex $xs 0] - 5.0}]
+    set open1 [expr {[lindex $xs end] + 5.0}]
+    lappend strips [list $kx0 $y0 $open0 $y1] [list $open1 $y0 $kx1 $y1]
+    foreach layer {Metal1 TopMetal2} {
+        odb::dbObstruction_create [block] [$tech findLayer $layer] [dbu $open0] [dbu $y0] [dbu $open1] [dbu $y1]
+    }
+}
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+    foreach strip $strips {
+        lassign $strip x0 y0 x1 y1
+        odb::dbObstruction_create [block] [$tech findLayer $layer] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    }
+}
+odb::dbObstruction_create [block] [$tech findLayer TopMetal2] [dbu $px0] [dbu $py0] [dbu $px1] [dbu $py1]
+
+puts [format "floorplan: core %.2f x %.2f um at (%.2f %.2f), die %.0f um" \
+    [expr {$cx1 - $cx0}] [expr {$cy1 - $cy0}] $cx0 $cy0 $die]
+save_stage floorplan

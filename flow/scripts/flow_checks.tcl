@@ -1,0 +1,98 @@
+# Checks of the globally placed chip that fail the CI flow
+
+source $::env(FLOW_SCRIPTS)/common.tcl
+read_views
+read_db $::env(FLOW_IN)
+set failures {}
+
+# constraints that match nothing
+tee -variable sdc_log -quiet {read_constraints}
+foreach line [split $sdc_log "\n"] {
+    if {[regexp {not found|does nothing|matches nothing} $line]} {
+        lappend failures "constraint: $line"
+    }
+}
+
+# unconstrained endpoints
+tee -variable setup_log -quiet {check_setup -verbose -unconstrained_endpoints}
+if {[regexp {There are (\d+) unconstrained endpoints} $setup_log -> count]} {
+    set names [lrange [lmap line [split $setup_log "\n"] {string trim $line}] 1 10]
+    lappend failures "timing: $count unconstrained endpoints, such as [join $names {, }]"
+}
+
+# macros and pads: placed, fixed, inside the die (SRAMs and PHY inside the core), on the
+# manufacturing grid, and clear of one another
+set die [[block] getDieArea]
+set core [[block] getCoreArea]
+set grid [expr {round(0.005 * [[block] getDbUnitsPerMicron])}]
+set fixed {}
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    set type [$master getType]
+    if {$type ne "BLOCK" && ![string match PAD* $type]} {
+        continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend failures "macro: $name is [$inst getPlacementStatus]"
+        continue
+    }
+    set area [expr {$type eq "BLOCK" ? $core : $die}]
+    if {[$box xMin] < [$area xMin] || [$box yMin] < [$area yMin] || [$box xMax] > [$area xMax] || [$box yMax] > [$area yMax]} {
+        lappend failures "macro: $name lies outside the [expr {$type eq "BLOCK" ? "core" : "die"}]"
+    }
+    lassign [$inst getLocation] x y
+    if {$x % $grid || $y % $grid} {
+        lappend failures "macro: $name is off the manufacturing grid"
+    }
+    if {$type ni {"PAD SPACER"}} {
+        lappend fixed [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set fixed [lsort -integer -index 1 $fixed]
+for {set i 0} {$i < [llength $fixed]} {incr i} {
+    lassign [lindex $fixed $i] name x0 y0 x1 y1
+    for {set j [expr {$i + 1}]} {$j < [llength $fixed]} {incr j} {
+        lassign [lindex $fixed $j] other u0 v0 u1 v1
+        if {$u0 >= $x1} {
+            break
+        }
+        if {$v0 < $y1 && $v1 > $y0} {
+            lappend failures "macro: $name overlaps $other"
+        }
+    }
+}
+
+# supplies: every supply pin on a supply net, and each core supply net joined up
+foreach inst [[block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $type} {
+            lappend failures "supply: [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+        }
+    }
+}
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net -floorplanning -error_file $::env(FLOW_OUT)/grid_$net.rpt} message]} {
+        lappend failures "supply: $net grid is not joined up ($message)"
+    }
+}
+
+set report [open $::env(FLOW_OUT)/flow_checks.rpt w]
+foreach failure $failures {
+    puts $report $failure
+}
+close $report
+if {$failures ne {}} {
+    puts "flow checks: [llength $failures] failures"
+    foreach failure [lrange $failures 0 29] {
+        puts "  $failure"
+    }
+    exit 1
+}
+puts "flow checks: constraints, endpoints, macros and supplies pass"

@@ -1,0 +1,70 @@
+# Flow settings by stage
+
+# floorplan: sizing
+set util_target 0.52
+# Cell area grows from the scan netlist by the clock tree, timing repair and about 660 hold
+# delay cells at the SRAM inputs, so the core is sized for the grown area.
+set area_growth 1.20
+# The placed chip is checked before the tree and hold repair have grown it, so its utilization
+# may lie up to 8 points below the target.
+set util_low 0.44
+set util_high 0.55
+
+# floorplan: die and pad ring
+set pad_ring_offset 140.0
+set core_ring_margin 60.0
+set corner_cell sg13g2_Corner
+set bond_pad_cell bondpad_70x70
+# The 70 um bond pad sits centred on the 80 um pad, outside its outer edge.
+set bond_pad_offset {5.0 -70.0}
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+set south_group_pitch 100.0
+set pads_south {pad_vdd_s0 pad_vss_s0 pad_vdda_s0 pad_vssa_s0 pad_csi_d0_p pad_csi_d0_n pad_csi_clk_p pad_csi_clk_n pad_csi_d1_p pad_csi_d1_n pad_vssa_s1 pad_vdda_s1 pad_iovdd_s0 pad_iovss_s0}
+set pads_west {pad_vdd_w0 pad_strap_3 pad_strap_2 pad_strap_1 pad_strap_0 pad_vss_w0 pad_clk_ref pad_rst_n pad_iovdd_w0 pad_spi_sck pad_spi_cs_n pad_spi_mosi pad_spi_miso pad_vdd_w1}
+set pads_north {pad_vdd_n0 pad_vss_n0 pad_scan_in_3 pad_scan_in_2 pad_scan_in_1 pad_scan_in_0 pad_scan_en pad_test_mode pad_scan_out_3 pad_scan_out_2 pad_scan_out_1 pad_scan_out_0 pad_iovss_n0 pad_vss_n1}
+set pads_east {pad_vdd_e0 pad_vss_e0 pad_proj_step pad_proj_freq_1 pad_proj_freq_0 pad_proj_phase_1 pad_proj_phase_0 pad_iovdd_e0 pad_cam_trig pad_stat_ready pad_stat_error pad_vdd_e1 pad_vss_e1 pad_iovss_e0}
+set south_group_first pad_vdda_s0
+set south_group_last pad_vdda_s1
+
+# floorplan: macros and the PHY
+set phy_instance u_phy
+set phy_inset 25.0
+set phy_keepout 25.0
+set keepout_row_margin 5.0
+set halo_pin 40.0
+set halo_other 20.0
+set bank_channel 60.0
+set stack_pairs {{ACC0 ACC1 PHM0 PHM1} {ACC2 ACC3 PHM2 PHM3}}
+set band_macro CAL
+
+# floorplan: rows and tracks
+set row_site CoreSite
+set row_min_width 40.0
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# scan
+set scan_pairs {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+set scan_enable_pad pad_scan_en
+
+# power grid
+set core_ring_width 10.0
+set core_ring_spacing 5.0
+set core_ring_offset 10.0
+set rail_width 0.44
+set tm1_strap_width 6.0
+set tm1_strap_pitch 100.0
+set tm2_strap_width 6.0
+set tm2_strap_pitch 100.0
+# An SRAM's VDD! pins run only 38.8 um up from its pin edge, so a VDD strap must pass at least
+# every 38 um; a pitch of 20 um puts two across them in either orientation.
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0
+set phy_feed_width 10.0
+set analog_wire_width 8.0
+
+# placement
+set signal_layers Metal2-Metal5
+set place_density 0.62
+set gr_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

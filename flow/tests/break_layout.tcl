@@ -1,0 +1,36 @@
+# A placed chip spoiled for the floorplan check
+
+source $::env(FLOW_SCRIPTS)/common.tcl
+read_views
+read_db $::env(FLOW_IN)
+
+# a cell in the PHY keep-out
+set phy [[block] findInst $phy_instance]
+set box [$phy getBBox]
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isCore]} {
+        $inst setLocation [$box xMin] [expr {[$box yMax] + [dbu 5.0]}]
+        break
+    }
+}
+
+# an SRAM turned away from its pair
+set sram [find_sram [lindex $stack_pairs 0 1]]
+$sram setPlacementStatus PLACED
+$sram setOrient [expr {[$sram getOrient] eq "R0" ? "MX" : "R0"}]
+
+# a signal wire on TopMetal1
+foreach net [[block] getNets] {
+    if {![$net isSpecial] && [$net getITermCount] > 1} {
+        set wire [odb::dbWire_create $net]
+        set encoder [odb::dbWireEncoder]
+        $encoder begin $wire
+        $encoder newPath [[[ord::get_db] getTech] findLayer TopMetal1] ROUTED
+        $encoder addPoint [dbu 1000] [dbu 1000]
+        $encoder addPoint [dbu 1000] [dbu 1100]
+        $encoder end
+        break
+    }
+}
+
+write_db $::env(FLOW_OUT)/broken.odb
