@@ -45,14 +45,6 @@ module munnar_chip (
   wire       stat_ready_core;
   wire       stat_error_core;
 
-  // PHY lanes after their pads
-  wire       csi_d0_p_phy;
-  wire       csi_d0_n_phy;
-  wire       csi_clk_p_phy;
-  wire       csi_clk_n_phy;
-  wire       csi_d1_p_phy;
-  wire       csi_d1_n_phy;
-
   // PHY to core
   wire [7:0] phy_rx_data0;
   wire [7:0] phy_rx_data1;
@@ -84,32 +76,32 @@ module munnar_chip (
 
   pad_analog pad_csi_d0_p (
     .pad    (csi_d0_p),
-    .padres (csi_d0_p_phy)
+    .padres ()
   );
 
   pad_analog pad_csi_d0_n (
     .pad    (csi_d0_n),
-    .padres (csi_d0_n_phy)
+    .padres ()
   );
 
   pad_analog pad_csi_clk_p (
     .pad    (csi_clk_p),
-    .padres (csi_clk_p_phy)
+    .padres ()
   );
 
   pad_analog pad_csi_clk_n (
     .pad    (csi_clk_n),
-    .padres (csi_clk_n_phy)
+    .padres ()
   );
 
   pad_analog pad_csi_d1_p (
     .pad    (csi_d1_p),
-    .padres (csi_d1_p_phy)
+    .padres ()
   );
 
   pad_analog pad_csi_d1_n (
     .pad    (csi_d1_n),
-    .padres (csi_d1_n_phy)
+    .padres ()
   );
 
   (* keep *)
@@ -330,12 +322,12 @@ module munnar_chip (
     .lane_en     (phy_lane_en),
     .term_en     (phy_term_en),
     .settle      (phy_settle),
-    .clk_p       (csi_clk_p_phy),
-    .clk_n       (csi_clk_n_phy),
-    .d0_p        (csi_d0_p_phy),
-    .d0_n        (csi_d0_n_phy),
-    .d1_p        (csi_d1_p_phy),
-    .d1_n        (csi_d1_n_phy)
+    .clk_p       (csi_clk_p),
+    .clk_n       (csi_clk_n),
+    .d0_p        (csi_d0_p),
+    .d0_n        (csi_d0_n),
+    .d1_p        (csi_d1_p),
+    .d1_n        (csi_d1_n)
   );
 
   munnar_core u_core (

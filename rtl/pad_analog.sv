@@ -1,4 +1,4 @@
-// Analog pad, pad pin straight through to padres
+// Analog pad; the core side uses pad, which has no series resistor
 module pad_analog (
   inout wire pad,
   inout wire padres
