@@ -1,0 +1,249 @@
+#!/usr/bin/env python3
+"""Clock, utilization and pad targets that sign-off does not measure.
+
+Inputs: --def LAYOUT.def, --lef for each LEF (technology first), --sdc constraints/func.sdc,
+--phy-lib slow=FILE and fast=FILE, --spef slow=FILE and fast=FILE for a routed layout, and
+--pads doc/integration.rst. The kit's cell, pad and SRAM Liberty come from $PDK_ROOT."""
+
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import layout_reader as layout  # noqa: E402
+import timing_session  # noqa: E402
+
+PHY = "u_phy"
+# Insertion delay inside the PHY behind its clock pin, by corner (data-sheet estimates).
+PHY_INSERTION_NS = {"slow": 0.9, "fast": 0.5}
+# Registers on port paths lie within the larger of a share of the period and a fixed time of
+# the registers' mean arrival; designs with macros get the wider pair.
+PORT_SKEW = {"plain": (0.02, 0.300), "macros": (0.03, 0.500)}
+UTILIZATION_TARGET = 0.52
+UTILIZATION_TOLERANCE = 0.02
+PHY_KEEPOUT_UM = 25.0
+HALO_PIN_EDGE_UM = 40.0
+HALO_UM = 20.0
+SUPPLY_PADS = {"sg13g2_IOPadVdd": "VDD", "sg13g2_IOPadVss": "VSS", "sg13g2_IOPadIOVdd": "IOVDD",
+               "sg13g2_IOPadIOVss": "IOVSS"}
+SIDES = ("south", "west", "north", "east")
+
+
+class Results:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def item(self, name, good, text):
+        print(f"{'PASS' if good else 'FAIL'} {name}: {text}")
+        if good:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+# pads
+
+def listed_pads(path):
+    """Pads per side in order from the corner, from the pad list of the integration notes."""
+    lines = open(path).read().splitlines()
+    if "Pad list" not in lines or not any(".. list-table::" in line for line in lines):
+        sys.exit(f"clock_targets: {path} has no pad list table")
+    start = next(index for index in range(lines.index("Pad list"), len(lines)) if ".. list-table::" in lines[index])
+    block = []
+    for line in lines[start + 1:]:
+        if line and not line[0].isspace():
+            break
+        block.append(line)
+    table = "\n".join(block)
+    sides = {}
+    for side, entries in re.findall(r"\*\s+-\s+(south|west|north|east)\s*\n\s+-\s+(.*?)(?=\n\s+\*|\Z)", table, re.S):
+        names = []
+        for entry in " ".join(entries.split()).split(","):
+            entry = entry.replace("`", "").strip()
+            span = re.fullmatch(r"(\w+)\[(\d+)\] to \1\[(\d+)\]", entry)
+            if span:
+                first, last = int(span.group(2)), int(span.group(3))
+                step = 1 if last >= first else -1
+                names += [f"{span.group(1)}[{index}]" for index in range(first, last + step, step)]
+            elif entry:
+                names.append(entry)
+        sides[side] = names
+    if sorted(sides) != sorted(SIDES):
+        sys.exit(f"clock_targets: the pad list in {path} names the sides {sorted(sides)}")
+    return sides
+
+
+def placed_pads(design):
+    """Pad cells per side in order, named by their supply or by the net of their pad pin."""
+    pin_nets = design.pin_nets()
+    die = design.die
+    sides = {side: [] for side in SIDES}
+    for component in design.components.values():
+        macro = design.library.macros.get(component.master)
+        if macro is None or not macro.kind.startswith("PAD") or macro.kind == "PAD SPACER":
+            continue
+        if component.master in SUPPLY_PADS:
+            label = SUPPLY_PADS[component.master]
+        else:
+            core_side = pin_nets.get((component.name, "padres"))
+            if core_side and design.nets[core_side].use in ("POWER", "GROUND"):
+                label = core_side
+            else:
+                label = pin_nets.get((component.name, "pad"), f"{component.name} (unconnected)")
+        x = (component.box[0] + component.box[2]) / 2
+        y = (component.box[1] + component.box[3]) / 2
+        distances = {"south": y - die[1], "west": x - die[0], "north": die[3] - y, "east": die[2] - x}
+        side = min(distances, key=distances.get)
+        sides[side].append((x if side in ("south", "north") else y, label.replace("\\", "")))
+    return {side: [label for _, label in sorted(found)] for side, found in sides.items()}
+
+
+def check_pads(design, path, results):
+    wanted = listed_pads(path)
+    found = placed_pads(design)
+    for side in SIDES:
+        good = found[side] == wanted[side]
+        text = f"{len(found[side])} pads in the listed order" if good else \
+            f"placed {', '.join(found[side])}; listed {', '.join(wanted[side])}"
+        results.item(f"pad order {side}", good, text)
+
+
+# utilization
+
+def pin_edge(macro):
+    sums = {"S": 0, "N": 0, "W": 0, "E": 0}
+    for pin in macro.pins.values():
+        if pin["use"] not in ("SIGNAL", "CLOCK"):
+            continue
+        for _, rect in pin["shapes"]:
+            gaps = {"S": rect[1], "N": macro.height - rect[3], "W": rect[0], "E": macro.width - rect[2]}
+            sums[min(gaps, key=gaps.get)] += 1
+    return max(sums, key=sums.get)
+
+
+def placed_edge(edge, orient):
+    """The side that a macro's edge faces once the macro is placed in an orientation."""
+    points = {"S": (0.5, 0), "N": (0.5, 1), "W": (0, 0.5), "E": (1, 0.5)}
+    x, y = layout.orient_point(*points[edge], 1, 1, orient)
+    return min({"S": y, "N": 1 - y, "W": x, "E": 1 - x}.items(), key=lambda item: item[1])[0]
+
+
+def check_utilization(design, results):
+    core = design.core()
+    scale = design.units
+    core_area = (core[2] - core[0]) * (core[3] - core[1]) / scale ** 2
+    cells = 0.0
+    blocked = 0.0
+    macros = 0
+    for component in design.components.values():
+        macro = design.library.macros[component.master]
+        if macro.kind.startswith("CORE"):
+            if macro.kind in ("CORE SPACER", "CORE WELLTAP") or "decap" in macro.name.lower():
+                continue
+            cells += macro.width * macro.height
+        elif macro.kind.startswith("BLOCK"):
+            macros += 1
+            if component.name == PHY:
+                blocked += (macro.width + 2 * PHY_KEEPOUT_UM) * (macro.height + 2 * PHY_KEEPOUT_UM)
+                continue
+            # Halos count in full, also where one lies outside the core.
+            halo = {side: HALO_UM for side in "SNWE"}
+            halo[placed_edge(pin_edge(macro), component.orient)] = HALO_PIN_EDGE_UM
+            width, height = layout.placed_size(macro.width, macro.height, component.orient)
+            blocked += (width + halo["W"] + halo["E"]) * (height + halo["S"] + halo["N"])
+    free = core_area - blocked
+    utilization = cells / free
+    good = abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE
+    results.item("utilization", good,
+                 f"{100 * utilization:.1f}% (target {100 * UTILIZATION_TARGET:.0f}% within "
+                 f"{100 * UTILIZATION_TOLERANCE:.0f} points): cells {cells:.0f} um2 over {free:.0f} um2, "
+                 f"the core of {core_area:.0f} um2 less {blocked:.0f} um2 for {macros} macros with halos and keep-out")
+    return macros
+
+
+# clocks
+
+def check_clocks(args, phy_libs, spefs, macros, results):
+    share, floor = PORT_SKEW["macros" if macros else "plain"]
+    print(f"port skew limit: the larger of {100 * share:.0f}% of the period and {floor:.3f} ns, "
+          f"as the layout {'has' if macros else 'has no'} macros")
+    for corner in timing_session.CORNERS:
+        rows = timing_session.run_corner(args, "clock_targets", "clock_targets.tcl", corner, phy_libs[corner],
+                                         spefs.get(corner), {"CHECK_PHY": PHY})
+        built = any(row[:2] == ["clock_tree", "1"] for row in rows)
+        if not built:
+            networks = [row for row in rows if row[0] == "clock_network"]
+            print(f"{corner}: no clock tree is built; " + "; ".join(
+                f"clock {row[1]} passes {row[2]} buffers, and its net {row[4]} drives {row[3]} pins" for row in networks))
+            for name in ("port register skew", "clock insertion", "PHY clock pin"):
+                results.item(f"{name} {corner}", False, "cannot be measured before the clock tree")
+            continue
+
+        periods = {row[1]: float(row[2]) for row in rows if row[0] == "period"}
+        arrivals = {}
+        ports = {}
+        for row in rows:
+            if row[0] == "register":
+                arrivals.setdefault(row[1], {})[row[2]] = float(row[3])
+                if len(row) > 4:
+                    ports.setdefault(row[1], {})[row[2]] = " ".join(row[4:])
+        means = {clock: sum(values.values()) / len(values) for clock, values in arrivals.items()}
+
+        for clock, values in sorted(arrivals.items()):
+            limit = max(share * periods[clock], floor)
+            deviations = {register: values[register] - means[clock] for register in ports.get(clock, {})}
+            if not deviations:
+                results.item(f"port register skew {clock} {corner}", False, "no register on a port or PHY path")
+                continue
+            worst = max(deviations, key=lambda register: abs(deviations[register]))
+            results.item(f"port register skew {clock} {corner}", abs(deviations[worst]) <= limit,
+                         f"{len(deviations)} registers, the farthest {deviations[worst]:+.3f} ns from the mean "
+                         f"{means[clock]:.3f} ns ({worst}, {ports[clock][worst]}), limit {limit:.3f} ns")
+            results.item(f"clock insertion {clock} {corner}", True,
+                         f"mean {means[clock]:.3f} ns, max {max(values.values()):.3f} ns, min {min(values.values()):.3f} ns "
+                         f"over {len(values)} registers (reported; the specification sets no bound)")
+
+        # The tree may feed the PHY's pin early by up to the PHY's own insertion, which
+        # the timing budgets allow, and by no more than the port skew beyond that.
+        phy_rows = [row for row in rows if row[0] == "phy_clock"]
+        if not phy_rows:
+            results.item(f"PHY clock pin {corner}", False, f"no clock reaches the clock pin of {PHY}")
+        for _, clock, pin, arrival in phy_rows:
+            limit = max(share * periods[clock], floor)
+            offset = float(arrival) - means[clock]
+            low, high = -PHY_INSERTION_NS[corner] - limit, limit
+            results.item(f"PHY clock pin {corner}", low <= offset <= high,
+                         f"{pin} at {float(arrival):.3f} ns, {offset:+.3f} ns from the registers' mean, "
+                         f"window {low:+.3f} to {high:+.3f} ns")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    timing_session.add_arguments(parser)
+    parser.add_argument("--pads", required=True, help="the integration notes with the pad list")
+    args = parser.parse_args()
+    phy_libs, spefs = timing_session.check_inputs(args, "clock_targets")
+    if not os.path.isfile(args.pads):
+        sys.exit(f"clock_targets: cannot read {args.pads}")
+
+    library = layout.Library()
+    for path in args.lef:
+        library.read(path)
+    design = layout.Design(args.layout, library, read_wiring=False)
+    missing = sorted({c.master for c in design.components.values() if c.master not in library.macros})
+    if missing:
+        sys.exit(f"clock_targets: no LEF for {', '.join(missing)}")
+    print(f"layout {args.layout}: {len(design.components)} instances")
+
+    results = Results()
+    macros = check_utilization(design, results)
+    check_pads(design, args.pads, results)
+    check_clocks(args, phy_libs, spefs, macros, results)
+    print(f"{results.passed} passed, {results.failed} failed")
+    sys.exit(1 if results.failed else 0)
+
+
+if __name__ == "__main__":
+    main()
