@@ -81,8 +81,10 @@ Host timing rules:
 Ring fields
 ~~~~~~~~~~~
 
-Reset values are those after ``rst_n``. "R/W" fields are copied to the core by a valid
-transfer and read back as the ring last held them. "Cmd" bits act once per valid transfer.
+The reset column gives the value that the core uses after ``rst_n``. The ring itself holds
+0 in every bit after ``rst_n``, so the first transfer after a chip reset reads 0 in the R/W
+fields whatever the core uses. "R/W" fields are copied to the core by a valid transfer and
+read back as the ring last held them. "Cmd" bits act once per valid transfer.
 "Status" fields are loaded from the core's snapshot at the first edge of each transfer.
 
 =========== ========= ======= ===== =========================================================
@@ -313,8 +315,13 @@ The rules below settle the cases where two events meet.
 * If a frame end packet and another event of the same cycle both abort, the lower cause code
   is kept.
 * After an abort with no step pulse in progress, ``proj_freq`` and ``proj_phase`` name pattern 0
-  in the next cycle. With a pulse in progress they name it at that pulse's falling edge. The
-  return step rises after 100 cycles low, and the whole return takes at most 300 cycles.
+  in the next cycle, and the return step rises 101 cycles after the abort. With a pulse in
+  progress they name pattern 0 at that pulse's falling edge, no trigger follows it, and the
+  return step rises 100 cycles later. The whole return takes at most 300 cycles.
+* When a measurement is started during the final pass of the previous one, ``stat_ready``
+  rises for the previous result and stays high through the new measurement, so its result
+  brings no new edge. The host sees it complete when ``result_buf`` changes.
+* The sampled straps (``vc``, ``lane_swap``) survive a soft reset.
 * The bank of the last final pass is fixed when frame 11 ends. A soft reset returns the bank
   order to its reset state, so the next measurement starts in bank 0.
 * A soft reset returns ``result_buf`` and the row buffer to 0, so the next result is
