@@ -18,7 +18,8 @@ FUNC_SDC ?= constraints/func.sdc
 SDC_HELPER_DIR := /opt/signoff
 SCAN_OUT_PORTS := scan_out
 SCAN_ENABLE_PAD := pad_scan_en.
-ANALOG_SUPPLIES := VDDA VSSA VDDA_PAD VSSA_PAD
+SCAN_OUT_PADS := pad_scan_out_
+ANALOG_SUPPLIES := VDDA VSSA
 
 # kit views
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -33,12 +34,17 @@ RC_TCL := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 # PHY views
 PHY_LEF ?= views/csi_dphy_rx.lef
 PHY_SLOW_LIB ?= views/csi_dphy_rx_slow.lib
+PHY_FAST_LIB ?= views/csi_dphy_rx_fast.lib
 
 MACRO_LEFS = $(IO_LEF) $(BOND_LEF) $(SRAM_LEFS) $(PHY_LEF)
 IO_SLOW_LIB := $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 SLOW_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(IO_SLOW_LIB) \
 	$(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib) \
 	$(PHY_SLOW_LIB)
+FAST_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+	$(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib) \
+	$(PHY_FAST_LIB)
 
 include tools/tools.mk
 
@@ -68,7 +74,11 @@ FLOOR_DIR := $(BUILD)/2_floorplan
 SCAN_DIR := $(BUILD)/3_scan
 PDN_DIR := $(BUILD)/4_pdn
 GPL_DIR := $(BUILD)/5_gpl
-PLACE_DIR := $(BUILD)/6_place
+STITCH_DIR := $(BUILD)/6_stitch
+PLACE_DIR := $(BUILD)/7_place
+CTS_DIR := $(BUILD)/8_cts
+GRT_DIR := $(BUILD)/9_grt
+ROUTE_DIR := $(BUILD)/10_route
 EQ_DIR := $(BUILD)/eq
 
 # layout session inputs
@@ -76,6 +86,8 @@ export FLOW_TOP := $(TOP)
 export FLOW_TECH_LEF := $(TECH_LEF)
 export FLOW_LEFS = $(CELL_LEF) $(MACRO_LEFS)
 export FLOW_LIBS = $(SLOW_LIBS)
+export FLOW_FAST_LIBS = $(FAST_LIBS)
+export FLOW_SHIFT_SDC := constraints/shift.sdc
 export FLOW_SDC = $(FUNC_SDC)
 export FLOW_SDC_DIR := $(SDC_HELPER_DIR)
 export FLOW_RC := $(RC_TCL)
@@ -84,9 +96,10 @@ export FLOW_SCRIPTS := flow/scripts
 
 VIEW_INPUTS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(FUNC_SDC)
 STAGE_COMMON = flow/settings.tcl flow/scripts/common.tcl $(VIEW_INPUTS)
+CORNER_COMMON = $(STAGE_COMMON) $(FAST_LIBS) $(FLOW_SHIFT_SDC)
 
 .PHONY: synth floorplan place ci-flow check-floorplan test-check-floorplan picture eqcheck ci \
-	cts route gds signoff clean-flow
+	cts route scan-shift four-state gds signoff clean-flow
 
 # 1 synthesis
 synth: $(SYNTH_DIR)/netlist.v $(SYNTH_DIR)/cells_per_unit.rpt
@@ -122,60 +135,98 @@ $(GPL_DIR)/gpl.odb: $(call stamp,$(PDN_DIR)/pdn.odb flow/scripts/global_place.tc
 	@mkdir -p $(@D)
 	FLOW_IN=$(PDN_DIR)/pdn.odb FLOW_OUT=$(@D) $(call pnr_run,flow/scripts/global_place.tcl) 2>&1 | tee $(@D)/global_place.log
 
-# 6 resizing and detailed placement
+# 6 scan stitching by location, and incremental placement
+$(STITCH_DIR)/stitch.odb: $(call stamp,$(GPL_DIR)/gpl.odb flow/scripts/scan_stitch.tcl $(STAGE_COMMON))
+	@mkdir -p $(@D)
+	FLOW_IN=$(GPL_DIR)/gpl.odb FLOW_OUT=$(@D) $(call pnr_run,flow/scripts/scan_stitch.tcl) 2>&1 | tee $(@D)/scan_stitch.log
+
+# 7 resizing and detailed placement
 place: $(PLACE_DIR)/place.odb
 
-$(PLACE_DIR)/place.odb: $(call stamp,$(GPL_DIR)/gpl.odb flow/scripts/detail_place.tcl $(STAGE_COMMON))
+$(PLACE_DIR)/place.odb: $(call stamp,$(STITCH_DIR)/stitch.odb flow/scripts/detail_place.tcl $(STAGE_COMMON))
 	@mkdir -p $(@D)
 	rm -f $(@D)/congestion.rpt
-	FLOW_IN=$(GPL_DIR)/gpl.odb FLOW_OUT=$(@D) $(call pnr_run,flow/scripts/detail_place.tcl) 2>&1 | tee $(@D)/detail_place.log
+	FLOW_IN=$(STITCH_DIR)/stitch.odb FLOW_OUT=$(@D) $(call pnr_run,flow/scripts/detail_place.tcl) 2>&1 | tee $(@D)/detail_place.log
 	python3 flow/scripts/congestion_map.py --report $(@D)/congestion.rpt --def $(@D)/place.def | tee $(@D)/congestion_map.txt
 
-# CI: through global placement, then the floorplan check and equivalence
-ci-flow: $(GPL_DIR)/gpl.odb
-	FLOW_IN=$< FLOW_OUT=$(GPL_DIR) $(call pnr_run,flow/scripts/flow_checks.tcl) 2>&1 | tee $(GPL_DIR)/flow_checks.log
+# 8 clock tree and timing repair at both corners
+cts: $(CTS_DIR)/cts.odb
+
+$(CTS_DIR)/cts.odb: $(call stamp,$(PLACE_DIR)/place.odb flow/scripts/cts.tcl $(CORNER_COMMON))
+	@mkdir -p $(@D)
+	FLOW_IN=$(PLACE_DIR)/place.odb FLOW_OUT=$(@D) $(call pnr_run,flow/scripts/cts.tcl) 2>&1 | tee $(@D)/cts.log
+
+# 9 global route, repair on its wires, antenna diodes
+$(GRT_DIR)/grt.odb: $(call stamp,$(CTS_DIR)/cts.odb flow/scripts/global_route.tcl $(CORNER_COMMON))
+	@mkdir -p $(@D)
+	FLOW_IN=$(CTS_DIR)/cts.odb FLOW_OUT=$(@D) $(call pnr_run,flow/scripts/global_route.tcl) 2>&1 | tee $(@D)/global_route.log
+
+# 10 detailed route
+route: $(ROUTE_DIR)/route.odb
+
+$(ROUTE_DIR)/route.odb: $(call stamp,$(GRT_DIR)/grt.odb flow/scripts/detail_route.tcl $(CORNER_COMMON))
+	@mkdir -p $(@D)
+	FLOW_IN=$(GRT_DIR)/grt.odb FLOW_OUT=$(@D) $(call pnr_run,flow/scripts/detail_route.tcl) 2>&1 | tee $(@D)/detail_route.log
+
+# CI: through global placement and scan stitching, then the floorplan check and equivalence
+ci-flow: $(STITCH_DIR)/stitch.odb
+	FLOW_IN=$< FLOW_OUT=$(STITCH_DIR) $(call pnr_run,flow/scripts/flow_checks.tcl) 2>&1 | tee $(STITCH_DIR)/flow_checks.log
 
 # floorplan and scan targets, on the placed chip unless CHECK_DB names another database
 CHECK_DB ?= $(PLACE_DIR)/place.odb
 
 check-floorplan: $(CHECK_DB)
-	CHECK_DB=$< FLOW_OUT=$(dir $<) $(call pnr_run,flow/check_floorplan.tcl) 2>&1 | tee $(dir $<)check_floorplan.log
+	CHECK_DB=$< FLOW_OUT=$(dir $<) FLOW_PENDING=signoff/pending $(call pnr_run,flow/check_floorplan.tcl) 2>&1 \
+		| tee $(dir $<)check_floorplan.log
 
 test-check-floorplan: $(CHECK_DB)
 	python3 flow/tests/test_check_floorplan.py --pnr "$(PNR_SCRIPT)" --db $< --work $(BUILD)/check_test
 
 ci: ci-flow check-floorplan test-check-floorplan eqcheck
 
-# Equivalence of the last CI netlist (global placement) against the RTL. The netlist's copy loses
+# Equivalence of the last CI netlist (stitched scan chains) against the RTL. The netlist's copy loses
 # the scan outputs, the analog supply nets that the RTL leaves open, and the cells without a
 # function (bond pads, corners, I/O fillers). Its scan enable is held low behind the pad, which
-# the checker sees as a box. The checker refuses links and inputs in its own folder, so it runs
-# in the real folder with its inputs one level below.
-eqcheck: $(GPL_DIR)/gpl.odb tools/equiv.yaml
+# the checker sees as a box, and the scan_out pads take the RTL's tie-low in place of the chains.
+# The checker refuses links and inputs in its own folder, so it runs in the real folder with its
+# inputs one level below.
+eqcheck: $(STITCH_DIR)/stitch.odb tools/equiv.yaml
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(call equiv_reference,$(EQ_DIR)/in/reference.v) 2>&1 | tee $(EQ_DIR)/reference.log
-	python3 flow/scripts/equiv_netlist.py --netlist $(GPL_DIR)/gpl.v --drop-ports $(SCAN_OUT_PORTS) \
+	python3 flow/scripts/equiv_netlist.py --netlist $(STITCH_DIR)/stitch.v --drop-ports $(SCAN_OUT_PORTS) \
 		--open-nets $(ANALOG_SUPPLIES) --drop-cells bondpad_70x70 sg13g2_Corner 'sg13g2_Filler*' \
-		--hold-low $(SCAN_ENABLE_PAD)/p2c > $(EQ_DIR)/in/netlist.v
+		--hold-low $(SCAN_ENABLE_PAD)/p2c --tie-low $(SCAN_OUT_PADS)/c2p > $(EQ_DIR)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	$(equiv_io_lib)
 	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(foreach lib,$(EQUIV_JOB_LIBS),$(abspath $(lib)))))|' \
 		tools/equiv.yaml > $(EQ_DIR)/job.yaml
 	$(call equiv_run,$$(realpath $(EQ_DIR)),job.yaml) 2>&1 | tee $(abspath $(EQ_DIR))/eqcheck.log
 
-# picture of the placed chip, drawn by OpenROAD from the DEF
-picture: $(PLACE_DIR)/chip.png
+# pictures of the placed and the routed chip, drawn by OpenROAD from the DEF
+picture: $(PLACE_DIR)/chip.png $(ROUTE_DIR)/chip.png
 
 $(PLACE_DIR)/chip.png: $(PLACE_DIR)/place.odb flow/scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(PLACE_DIR)/place.def FLOW_OUT=$(PLACE_DIR) \
 		openroad -no_init -exit flow/scripts/picture.tcl 2>&1 | tee $(PLACE_DIR)/picture.log
 
+$(ROUTE_DIR)/chip.png: $(ROUTE_DIR)/route.odb flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(ROUTE_DIR)/route.def FLOW_OUT=$(ROUTE_DIR) \
+		openroad -no_init -exit flow/scripts/picture.tcl 2>&1 | tee $(ROUTE_DIR)/picture.log
+
+# scan shift through every chain of the routed netlist, and the four-state reset check
+scan-shift: $(ROUTE_DIR)/route.odb
+	tools/sim_scan_shift.sh $(ROUTE_DIR)/route.v $(STITCH_DIR)/chains.txt --out $(BUILD)/scan_shift
+
+four-state:
+	tools/sim_four_state.sh --out $(BUILD)/four_state
+	tests/four_state/missing_reset.sh
+
 # later stages
-cts route gds:
+gds:
 	@echo "make $@: the $@ stage is not written yet" >&2; exit 1
 
 signoff:
-	@echo "make signoff: needs the routed chip, which the flow does not build yet" >&2; exit 1
+	@echo "make signoff: needs the final GDS, which the flow does not build yet" >&2; exit 1
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -16,8 +16,17 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sg13g2_IOPadAnalog]
 # Test inputs are tied low on the board in operation, and scan_in is ignored. test_mode low
 # also selects sck for the ring at its clock mux, so the ring sees no clk here.
 set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_in*]
+if {[info exists ::flow_scan_free] && $::flow_scan_free} {
+    # The layout flow leaves scan_en free, so that the shift paths between scan flops get
+    # their hold repair with the functional paths. A clk input delay of 2 ns keeps its buffer
+    # tree timed, where the tester gives 30 ns at 50 ns in shift mode.
+    set_input_delay -clock clk -max 2.0 [get_ports scan_en]
+    set_input_delay -clock clk -min 2.0 [get_ports scan_en]
+} else {
+    # scan_en is tied low on the board too.
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # Board edges at the input pads
 set_input_transition 1.0 [all_inputs]
@@ -45,11 +54,12 @@ set_output_delay -clock clk -min 0.0 $sync_outputs
 
 # Crossings between clk and sck
 # clk and sck are unrelated, so each direction is bounded rather than cut. Toward clk the
-# bound takes in the 12 ns board delay of spi_cs_n on its way to the cs_n synchronizer, and the
-# ring's fields still settle before the copy, two clk cycles after that synchronizer. Toward
-# sck the snapshot and the arm level stand still for at least 20 ns before the first sck edge
-# of a transfer.
-set_max_delay 15.0 -ignore_clock_latency -from [get_clocks sck] -to [get_clocks clk]
+# bound of half an sck period takes in the 12 ns board delay of spi_cs_n on its way to the
+# cs_n synchronizer. The ring's fields stand still from the last sck edge, and spi_cs_n stays
+# high for at least 100 ns, so they settle long before the copy two clk cycles after that
+# synchronizer. Toward sck the snapshot and the arm level stand still for at least 20 ns
+# before the first sck edge of a transfer.
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks sck] -to [get_clocks clk]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks sck]
 set_false_path -hold -from [get_clocks sck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks sck]
@@ -61,7 +71,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks sck]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # The straps are board levels. strap[2:0] are sampled through synchronizers after reset, and
-# strap[3] goes straight to the proj_step pad. One clk period bounds them too.
+# strap[3] goes straight to the proj_step pad. One clk period bounds them too. A bound from an
+# input without a clock leaves the first synchronizer stages among the unconstrained
+# endpoints, so the straps count from the clk edge at their pads.
+set_input_delay -clock clk 0.0 [get_ports strap*]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports strap*]
 set_false_path -hold -from [get_ports strap*]
 

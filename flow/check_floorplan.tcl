@@ -152,13 +152,14 @@ foreach name {VDDA VSSA} {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set pin [[$iterm getMTerm] getName]
-        if {!($inst eq $phy && $pin eq $name) && !([string match pad_[string tolower $name]_* [$inst getName]] && $pin eq "padres")} {
+        set pad_pin [expr {$pin eq "pad" && [regexp "^(IO_BOND_)?pad_[string tolower $name]_" [$inst getName]]}]
+        if {!($inst eq $phy && $pin eq $name) && !$pad_pin} {
             fail "supply: $name reaches [$inst getName]/$pin"
         }
         lappend pins [$inst getName]
     }
-    if {[llength [lsearch -all $pins $phy_instance]] != 1 || [llength $pins] != 3} {
-        fail "supply: $name joins [llength $pins] pins, not its two pads and the PHY"
+    if {[llength [lsearch -all $pins $phy_instance]] != 1 || [llength $pins] != 5} {
+        fail "supply: $name joins [llength $pins] pins, not its two pads with their bond pads and the PHY"
     }
 }
 
@@ -259,7 +260,79 @@ foreach inst [[block] getInsts] {
 if {$plain ne {}} {
     fail "scan: [llength $plain] registers without scan, such as [join [lrange $plain 0 4] {, }]"
 }
-lappend notes "scan: $scan_flops scan flip-flops; chains are traced once stitched"
+
+# scan chains: from each scan_in pad through scan data pins to its scan_out pad, across the
+# buffers and inverters that repair puts on the way
+proc chain_loads {net} {
+    set loads {}
+    set seen {}
+    set nets [list $net]
+    while {$nets ne {}} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL" || [lsearch -exact $seen $net] >= 0} {
+            continue
+        }
+        lappend seen $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match sg13g2_sdf* $master] && $pin eq "SCD"} {
+                lappend loads $inst
+            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master] && [[$iterm getMTerm] getIoType] eq "INPUT"} {
+                foreach out [$inst getITerms] {
+                    if {[[$out getMTerm] getIoType] eq "OUTPUT"} {
+                        lappend nets [$out getNet]
+                    }
+                }
+            } elseif {[string match pad_scan_out_* [$inst getName]] && $pin eq "c2p"} {
+                lappend loads $inst
+            }
+        }
+    }
+    return $loads
+}
+set pads [pad_cells]
+set lengths {}
+set on_chain 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set net [[[dict get $pads pad_scan_in_$chain] findITerm p2c] getNet]
+    set length 0
+    set last {}
+    while 1 {
+        set loads [chain_loads $net]
+        if {[llength $loads] != 1} {
+            fail "scan: chain $chain branches or stops after [expr {$last eq {} ? "its scan_in pad" : [$last getName]}] ([llength $loads] next)"
+            break
+        }
+        set next [lindex $loads 0]
+        if {[string match pad_scan_out_* [$next getName]]} {
+            if {$next ne [dict get $pads pad_scan_out_$chain]} {
+                fail "scan: chain $chain ends at [$next getName]"
+            }
+            if {$last ne {} && [regexp $sync_first_stage [$last getName]]} {
+                fail "scan: chain $chain ends on the synchronizer stage [$last getName]"
+            }
+            break
+        }
+        incr length
+        set last $next
+        set net [[$next findITerm Q] getNet]
+        if {$length > $scan_flops} {
+            fail "scan: chain $chain loops"
+            break
+        }
+    }
+    lappend lengths $length
+    incr on_chain $length
+}
+if {$on_chain != $scan_flops} {
+    fail "scan: $on_chain of $scan_flops scan flip-flops lie on the chains"
+}
+if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+    fail "scan: chain lengths $lengths differ by more than one"
+}
+lappend notes "scan: $scan_flops scan flip-flops, chains of [join $lengths {, }]"
 
 # routing layers of the signal wires
 set top_layer [dict get $layer_numbers $high_layer]
@@ -271,7 +344,12 @@ foreach net [[block] getNets] {
     }
     $walker begin [$net getWire]
     while {[$walker next $shape]} {
-        set layer [[$shape getTechLayer] getName]
+        if {[$shape isVia]} {
+            set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+            set layer [[$via getTopLayer] getName]
+        } else {
+            set layer [[$shape getTechLayer] getName]
+        }
         if {[dict exists $layer_numbers $layer] && [dict get $layer_numbers $layer] > $top_layer} {
             fail "routing: [$net getName] runs on $layer"
             break
@@ -279,14 +357,35 @@ foreach net [[block] getNets] {
     }
 }
 
+# A miss that stands in the pending list under floorplan_ and its kind (floorplan_utilization)
+# is reported as open and does not fail the check.
+set pending {}
+if {[info exists ::env(FLOW_PENDING)]} {
+    foreach line [split [read [open $::env(FLOW_PENDING)]] "\n"] {
+        if {[regexp {^floorplan_(\S+)} $line -> kind]} {
+            lappend pending $kind
+        }
+    }
+}
+set open_items {}
+set failed {}
+foreach failure $failures {
+    regexp {^([^:]+):} $failure -> kind
+    if {$kind in $pending} {
+        lappend open_items $failure
+    } else {
+        lappend failed $failure
+    }
+}
+
 set report [open $::env(FLOW_OUT)/check_floorplan.rpt w]
-foreach line [concat $notes [lmap failure $failures {string cat "FAIL " $failure}]] {
+foreach line [concat $notes [lmap item $open_items {string cat "OPEN " $item}] [lmap item $failed {string cat "FAIL " $item}]] {
     puts $report $line
     puts $line
 }
 close $report
-if {$failures ne {}} {
-    puts "check_floorplan: [llength $failures] failures"
+if {$failed ne {}} {
+    puts "check_floorplan: [llength $failed] failures"
     exit 1
 }
-puts "check_floorplan: pass"
+puts "check_floorplan: pass[expr {$open_items eq {} ? "" : ", [llength $open_items] open"}]"

@@ -47,6 +47,9 @@ set track_pitch_y 0.42
 # scan
 set scan_pairs {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
 set scan_enable_pad pad_scan_en
+set scan_chains 4
+set scan_band 20.0
+set sync_first_stage {(^|\.)first\$}
 
 # power grid
 set core_ring_width 10.0
@@ -63,8 +66,37 @@ set sram_strap_width 2.0
 set sram_strap_pitch 20.0
 set phy_feed_width 10.0
 set analog_wire_width 8.0
+# room for each lane's jog, which is drawn at the layer's own width
+set lane_track 1.0
+set analog_wire_gap 2.0
+
+# The camera lanes run from their analog pads to the PHY's lane pins and carry no digital
+# timing, so the CI flow does not count them as unconstrained endpoints.
+set analog_ports {csi_*}
 
 # placement
 set signal_layers Metal2-Metal5
 set place_density 0.62
 set gr_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# clock tree
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+# The kit's fanout limit of 8 binds the clock nets too.
+set cts_cluster_size 8
+set cts_cluster_diameter 60.0
+set cts_max_skew 0.15
+
+# timing repair
+set setup_margin 0.05
+# The detailed route takes up to about 0.1 ns of the hold slack that the global route leaves,
+# so repair keeps 0.15 ns in hand.
+set hold_margin 0.15
+
+# routing
+set grt_iterations 50
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set drt_iterations 64
+# A detailed route that has not closed within the hour is stopped, with its violations left.
+set drt_time_limit 3600

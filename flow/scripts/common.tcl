@@ -2,21 +2,78 @@
 
 source $::env(FLOW_SETTINGS)
 
-proc read_views {} {
+# Views of the cells: the slow corner alone, or both corners from the clock tree on, where the
+# scenes pick their libraries.
+proc read_views {{corners slow}} {
     read_lef $::env(FLOW_TECH_LEF)
     foreach lef $::env(FLOW_LEFS) {
         read_lef $lef
     }
-    foreach lib $::env(FLOW_LIBS) {
+    set libs $::env(FLOW_LIBS)
+    if {$corners ne "slow"} {
+        lappend libs {*}$::env(FLOW_FAST_LIBS)
+    }
+    foreach lib $libs {
         read_liberty $lib
     }
 }
 
+# The flow's constraints leave scan_en free (see the functional SDC).
 proc read_constraints {} {
+    set ::flow_scan_free 1
     foreach sdc $::env(FLOW_SDC) {
         read_sdc $sdc
     }
     source $::env(FLOW_RC)
+}
+
+# Both modes at both corners: functional with the flow's constraints, and shift as sign-off
+# reads it, so that the paths of test mode (the ring on clk_ref, the chains through it, the
+# open clock gates) get their hold repair too.
+proc read_mode_constraints {} {
+    set ::flow_scan_free 1
+    foreach sdc $::env(FLOW_SDC) {
+        read_sdc -mode func $sdc
+    }
+    read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
+    source $::env(FLOW_RC)
+}
+
+proc define_scenes {} {
+    foreach mode {func shift} {
+        define_scene ${mode}_slow -mode $mode -liberty $::env(FLOW_LIBS)
+        define_scene ${mode}_fast -mode $mode -liberty $::env(FLOW_FAST_LIBS)
+    }
+}
+
+proc propagate_clocks {} {
+    foreach mode {shift func} {
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+}
+
+# Worst setup and hold of each scene, and the totals over all
+proc timing_summary {file} {
+    set report [open $file w]
+    foreach scene {func_slow func_fast shift_slow shift_fast} {
+        foreach {kind delay} {setup max hold min} {
+            tee -variable ::summary_text -quiet [list report_checks -path_delay $delay -scenes $scene -format slack_only]
+            set worst {}
+            foreach line [split $::summary_text "\n"] {
+                if {[regexp {^(\S+)\s+(-?[0-9.]+)$} $line -> group slack] && ($worst eq {} || $slack < [lindex $worst 1])} {
+                    set worst [list $group $slack]
+                }
+            }
+            puts $report [format "%-11s %-6s %s" $scene $kind $worst]
+        }
+    }
+    close $report
+    tee -file $file -append -quiet {report_wns -max}
+    tee -file $file -append -quiet {report_tns -max}
+    tee -file $file -append -quiet {report_worst_slack -min}
+    tee -file $file -append -quiet {report_tns -min}
+    puts [read [open $file]]
 }
 
 # Supply rules: core, SRAM and PHY pins on VDD and VSS, the pad ring's own rails, and the PHY's
@@ -30,48 +87,74 @@ proc connect_supplies {} {
     add_global_connection -net VSSA -inst_pattern "^$::phy_instance\$" -pin_pattern {^VSSA$} -ground
     global_connect
 
-    # The analog supply pads hold signal pins, which the rules above pass over: padres goes to
-    # VDDA or VSSA, and the bond side to a net of its own (VDDA_PAD, VSSA_PAD). Synthesis leaves
-    # these pins open or tied low, and no other cell may drive them.
+    # The analog supply pads hold signal pins, which the rules above pass over. Their pad pin
+    # reaches the core side without the series resistor of padres, so it carries VDDA or VSSA.
+    # Synthesis leaves it open or tied low, and no other cell may drive it.
     foreach inst [[block] getInsts] {
         if {![regexp {^pad_(vdda|vssa)_} [$inst getName] -> supply]} {
             continue
         }
         set supply [string toupper $supply]
-        set type [expr {$supply eq "VDDA" ? "POWER" : "GROUND"}]
-        foreach {pin name} [list padres $supply pad ${supply}_PAD] {
-            set iterm [$inst findITerm $pin]
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getName] eq $name} {
-                continue
-            }
-            if {$net ne "NULL"} {
-                foreach other [$net getITerms] {
-                    set master [[[$other getInst] getMaster] getName]
-                    if {$other ne $iterm && [[$other getMTerm] getIoType] ne "INPUT" && ![regexp {^sg13g2_(tie|IOPadAnalog)} $master]} {
-                        error "[$inst getName]/$pin is on [$net getName], which [[$other getInst] getName] drives"
-                    }
-                }
-                $iterm disconnect
-                if {[$net getITermCount] == 0 && [$net getBTermCount] == 0} {
-                    odb::dbNet_destroy $net
-                }
-            }
-            set target [[block] findNet $name]
-            if {$target eq "NULL"} {
-                set target [odb::dbNet_create [block] $name]
-                $target setSpecial
-                $target setSigType $type
-            }
-            $iterm connect $target
+        set iterm [$inst findITerm pad]
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getName] eq $supply} {
+            continue
         }
+        if {$net ne "NULL"} {
+            foreach other [$net getITerms] {
+                set master [[[$other getInst] getMaster] getName]
+                if {$other ne $iterm && [[$other getMTerm] getIoType] ne "INPUT" && ![regexp {^sg13g2_(tie|IOPadAnalog)} $master]} {
+                    error "[$inst getName]/pad is on [$net getName], which [[$other getInst] getName] drives"
+                }
+            }
+            $iterm disconnect
+            if {[$net getITermCount] == 0 && [$net getBTermCount] == 0} {
+                odb::dbNet_destroy $net
+            }
+        }
+        set target [[block] findNet $supply]
+        if {$target eq "NULL"} {
+            set target [odb::dbNet_create [block] $supply]
+            $target setSpecial
+            $target setSigType [expr {$supply eq "VDDA" ? "POWER" : "GROUND"}]
+        }
+        $iterm connect $target
+    }
+
+    # Every analog pad's padres stays open, on a net of its own that repair leaves alone. Its
+    # Liberty gives padres a pad's capacitance, which repair would otherwise buffer.
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_IOPadAnalog"} {
+            continue
+        }
+        set iterm [$inst findITerm padres]
+        set name [$inst getName]_padres
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getName] eq $name} {
+            continue
+        }
+        if {$net ne "NULL"} {
+            $iterm disconnect
+            if {[$net getITermCount] == 0 && [$net getBTermCount] == 0} {
+                odb::dbNet_destroy $net
+            }
+        }
+        set open [odb::dbNet_create [block] $name]
+        $iterm connect $open
+        $open setDoNotTouch 1
     }
 }
 
-proc load_stage {} {
-    read_views
+proc load_stage {{corners slow}} {
+    read_views $corners
     read_db $::env(FLOW_IN)
-    read_constraints
+    if {$corners eq "slow"} {
+        read_constraints
+        return
+    }
+    read_mode_constraints
+    define_scenes
+    propagate_clocks
 }
 
 proc save_stage {name} {

@@ -13,6 +13,8 @@ def main():
     parser.add_argument("--open-nets", nargs="*", default=[])
     parser.add_argument("--drop-cells", nargs="*", default=[], help="patterns of masters")
     parser.add_argument("--hold-low", nargs="*", default=[], help="INSTANCE/PIN, the instance by the start of its name")
+    parser.add_argument("--tie-low", nargs="*", default=[],
+                        help="INSTANCE/PIN of inputs taken off their nets and tied low, each instance whose name starts so")
     args = parser.parse_args()
     text = open(args.netlist).read()
 
@@ -51,6 +53,15 @@ def main():
     if held:
         at = text.rindex("endmodule")
         text = text[:at] + "".join(f" assign {net} = 1'b0;\n" for net in held) + text[at:]
+
+    # inputs tied low in place of their nets
+    for target in args.tie_low:
+        prefix, pin = target.rsplit("/", 1)
+        instance = re.compile(r"^(\s*\w+\s+\\?" + re.escape(prefix) + r"\S*\s*\(.*?\.)" + re.escape(pin)
+                              + r"\(\s*[^()]*?\s*\)", re.M | re.S)
+        text, count = instance.subn(lambda found: found.group(1) + pin + "(1'b0)", text)
+        if count == 0:
+            sys.exit(f"no instance for {target}")
 
     # nets left open at every pin
     for net in args.open_nets:

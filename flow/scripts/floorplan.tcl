@@ -54,7 +54,31 @@ dict for {tag inst} $srams {
     set height [microns [[$inst getMaster] getHeight]]
     set blocked [expr {$blocked + ($width + 2 * $halo_other) * ($height + $halo_pin + $halo_other)}]
 }
-set core_side [expr {sqrt($blocked + $grown_area / $util_target)}]
+set target_side [expr {sqrt($blocked + $grown_area / $util_target)}]
+
+# The stacks need two SRAMs side by side with the PHY and its keep-out between them. Each
+# inner halo lies beside the keep-out, and each outer halo over the core ring's clearance.
+set stacks_side [expr {2 * ($sram_long + $halo_other) + $phy_width + 2 * $phy_keepout}]
+
+# The rotated SRAMs stand over the PHY's band, and the middle band between their two rows
+# must hold as much as the stacks leave for CAL with its halos.
+set rotated_height [expr {$phy_inset + $phy_height + $phy_keepout + 2 * ($sram_long + $halo_other) + \
+    $band_height + $halo_pin + $halo_other}]
+
+# Below the stacks' width the rotated rows are taken if they fit. Where neither fits at the
+# target, the core grows to the stacks' width and the utilization target is missed.
+if {$target_side >= $stacks_side} {
+    set arrangement stacks
+    set core_side $target_side
+} elseif {$target_side >= $rotated_height} {
+    set arrangement rows
+    set core_side $target_side
+} else {
+    set arrangement stacks
+    set core_side $stacks_side
+}
+puts [format "floorplan: core at %.0f%% %.2f um, stacks need %.2f um, rotated rows need %.2f um" \
+    [expr {100 * $util_target}] $target_side $stacks_side $rotated_height]
 set site [[$db findMaster sg13g2_inv_1] getSite]
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
@@ -65,15 +89,12 @@ set cy0 [expr {ceil($margin / $row_height) * $row_height}]
 set cx1 [expr {$cx0 + ceil($core_side / $site_width) * $site_width}]
 set cy1 [expr {$cy0 + ceil($core_side / $row_height) * $row_height}]
 
-# Positions of the PHY and the SRAMs, each SRAM as {x y width height pin_side}.
-# The stacks need two SRAMs side by side with the PHY and its keep-out between them; a
-# narrower core takes the SRAMs upright, as two rows of facing pairs over the PHY's band.
+# Positions of the PHY and the SRAMs, each SRAM as {x y width height pin_side}
 set core_middle [expr {($cx0 + $cx1) / 2}]
 set phy_x [snap [expr {$core_middle - $phy_width / 2}] $track_pitch_x]
 set phy_y [snap [expr {$cy0 + $phy_inset}] $track_pitch_y]
 set places [dict create]
-if {$cx1 - $cx0 >= 2 * $sram_long + $phy_width + 2 * $phy_keepout} {
-    set arrangement stacks
+if {$arrangement eq "stacks"} {
     set y_south [snap $cy0 $track_pitch_y]
     set y_north [snap [expr {$cy1 - $sram_short}] $track_pitch_y]
     foreach pairs $stack_pairs east {0 1} {
@@ -89,7 +110,6 @@ if {$cx1 - $cx0 >= 2 * $sram_long + $phy_width + 2 * $phy_keepout} {
     set band_low [expr {$y_south + 2 * $sram_short + $pair_gap + $halo_other}]
     set band_high [expr {$y_north - $sram_short - $pair_gap - $halo_other}]
 } else {
-    set arrangement rows
     set pair_width [expr {2 * $sram_short + $pair_gap}]
     set x_start [expr {$core_middle - (2 * $pair_width + $bank_channel) / 2}]
     # The lower row's halo may lie over the PHY's keep-out, as both are free of cells.
@@ -201,6 +221,28 @@ connect_by_abutment
 place_bondpad -bond $bond_pad_cell -offset $bond_pad_offset {*}[lmap inst [dict values $pads] {$inst getName}]
 remove_io_rows
 
+# The bond pad carries its pin on every metal, and the port pins of signals move from
+# TopMetal2 down to the top signal layer, so that no signal net lies above it.
+set tech [$db getTech]
+set top_signal [$tech findLayer [lindex [split $signal_layers -] 1]]
+foreach bterm [[block] getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {SIGNAL CLOCK}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        set rects {}
+        foreach box [$bpin getBoxes] {
+            lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        odb::dbBPin_destroy $bpin
+        set bpin [odb::dbBPin_create $bterm]
+        foreach rect $rects {
+            odb::dbBox_create $bpin $top_signal {*}$rect
+        }
+        $bpin setPlacementStatus FIRM
+    }
+}
+
 # PHY and SRAMs as planned. Each SRAM takes the orientation that turns its pin edge to the
 # planned side, the east stack mirrored.
 $phy setOrient R0
@@ -288,7 +330,6 @@ foreach row [[block] getRows] {
 
 # Routing obstructions over the PHY keep-out leave corridors only in front of the PHY's own
 # pins, so other nets cannot cross it.
-set tech [$db getTech]
 set corridors [dict create N {} S {}]
 foreach iterm [$phy getITerms] {
     set pin [$iterm getBBox]

@@ -13,11 +13,32 @@ foreach line [split $sdc_log "\n"] {
     }
 }
 
-# unconstrained endpoints
+# unconstrained endpoints, but for the analog ports
 tee -variable setup_log -quiet {check_setup -verbose -unconstrained_endpoints}
-if {[regexp {There are (\d+) unconstrained endpoints} $setup_log -> count]} {
-    set names [lrange [lmap line [split $setup_log "\n"] {string trim $line}] 1 10]
-    lappend failures "timing: $count unconstrained endpoints, such as [join $names {, }]"
+set open_ends {}
+set in_list 0
+foreach line [split $setup_log "\n"] {
+    if {[regexp {There are \d+ unconstrained endpoints} $line]} {
+        set in_list 1
+        continue
+    }
+    if {!$in_list || ![string match "  *" $line]} {
+        set in_list 0
+        continue
+    }
+    set name [string trim $line]
+    set analog 0
+    foreach pattern $analog_ports {
+        if {[string match $pattern $name]} {
+            set analog 1
+        }
+    }
+    if {!$analog} {
+        lappend open_ends $name
+    }
+}
+if {$open_ends ne {}} {
+    lappend failures "timing: [llength $open_ends] unconstrained endpoints, such as [join [lrange $open_ends 0 9] {, }]"
 }
 
 # macros and pads: placed, fixed, inside the die (SRAMs and PHY inside the core), on the

@@ -1,4 +1,4 @@
-# Power grid: core ring, straps, rails, SRAM straps, PHY feeds and the analog supply
+# Power grid: core ring, straps, rails, SRAM straps, PHY feeds and the analog wires
 
 source $::env(FLOW_SCRIPTS)/common.tcl
 load_stage
@@ -44,7 +44,7 @@ foreach layer {TopMetal1 TopMetal2} {
 foreach feed $feeds {
     lassign $feed net x0 y0 x1 y1
     lappend steering [odb::dbObstruction_create [block] [$tech findLayer TopMetal1] \
-        [dbu [expr {$x0 - 5}]] [dbu $y0] [dbu [expr {$x1 + 5}]] [dbu $y1]]
+        [dbu [expr {$x0 - 5}]] [dbu $y0] [dbu [expr {$x1 + 5}]] [dbu [expr {$y1 + 5}]]]
 }
 
 # core grid
@@ -73,7 +73,7 @@ foreach obstruction $steering {
     odb::dbObstruction_destroy $obstruction
 }
 
-proc supply_wire {net layer x0 y0 x1 y1} {
+proc wire_box {net layer x0 y0 x1 y1} {
     set wire [odb::dbSWire_create $net ROUTED]
     odb::dbSBox_create $wire [[[ord::get_db] getTech] findLayer $layer] \
         [dbu [expr {min($x0, $x1)}]] [dbu [expr {min($y0, $y1)}]] [dbu [expr {max($x0, $x1)}]] [dbu [expr {max($y0, $y1)}]] STRIPE
@@ -81,65 +81,165 @@ proc supply_wire {net layer x0 y0 x1 y1} {
 
 # PHY feeds
 foreach feed $feeds {
-    supply_wire {*}[linsert $feed 1 TopMetal1]
+    wire_box {*}[linsert $feed 1 TopMetal1]
 }
 
-# VDDA and VSSA: from each analog supply pad up on Metal2, along the gap between the pads and
-# the core ring on Metal3, and up to the nearest PHY pin of the net on the pin's own layer.
-# The pads farthest from the PHY take the lowest track, so that no two jogs of a side meet.
-set phy_middle [expr {($phy_x0 + [microns [$phy_box xMax]]) / 2}]
-set analog {}
-dict for {name pad} [pad_cells] {
-    set iterm [$pad findITerm padres]
-    if {$iterm eq "NULL"} {
-        continue
-    }
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getName] in {VDDA VSSA}} {
-        set pin [$iterm getBBox]
-        lappend analog [list $net [expr {([microns [$pin xMin]] + [microns [$pin xMax]]) / 2}] [microns [$pin yMax]]]
-    }
-}
-set analog [lsort -real -decreasing -command {apply {{a b} {
-    expr {abs([lindex $a 1] - $::phy_middle) < abs([lindex $b 1] - $::phy_middle) ? -1 : 1}
-}}} $analog]
-set half [expr {$analog_wire_width / 2}]
-set levels {W 0 E 0}
-foreach entry $analog {
-    lassign $entry net pad_x pad_y
-    set side [expr {$pad_x < $phy_middle ? "W" : "E"}]
-    set level [dict get $levels $side]
-    dict incr levels $side
-    set targets {}
-    foreach mterm [[$phy getMaster] getMTerms] {
-        if {[$mterm getName] ne [$net getName]} {
-            continue
-        }
-        foreach mpin [$mterm getMPins] {
-            foreach shape [$mpin getGeometry] {
-                lappend targets [list [expr {$phy_x0 + ([microns [$shape xMin]] + [microns [$shape xMax]]) / 2}] \
-                    [expr {$phy_y0 + [microns [$shape yMax]]}] [[$shape getTechLayer] getName]]
+# Analog wires run from the inner pin of their pads up on Metal2, along the gap between the
+# pads and the core on Metal3, and up to the PHY pins of the net on Metal2. Each lane has a
+# level of its own on its side, nearest the pads. Above them, VDDA and VSSA each cross the
+# whole group on one level, which joins both their pads and both their PHY pins. No two jogs
+# meet, and no upright reaches a jog of another net on its own layer.
+proc inner_pin {pad} {
+    set top {}
+    set transform [$pad getTransform]
+    foreach mpin [[[$pad getMaster] findMTerm pad] getMPins] {
+        foreach shape [$mpin getGeometry] {
+            if {[[$shape getTechLayer] getName] ne "Metal2"} {
+                continue
+            }
+            set rect [odb::Rect]
+            $rect init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+            $transform apply $rect
+            if {$top eq {} || [$rect yMax] > [lindex $top 3]} {
+                set top [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
             }
         }
     }
-    # A pin beside the jog's own layer lets the upright wire cross the other net's jog.
-    set beside [lsearch -all -inline -not -index 2 $targets Metal3]
-    if {$beside ne {}} {
-        set targets $beside
+    if {[$pad getOrient] ne "R0" || $top eq {}} {
+        error "[$pad getName] is no south pad with its pin toward the core"
     }
-    set best [lindex [lsort -real -command [list apply {{x a b} {
+    return [lmap value $top {microns $value}]
+}
+
+proc phy_pins {phy name} {
+    lassign [$phy getLocation] x0 y0
+    set pins {}
+    foreach mpin [[[$phy getMaster] findMTerm $name] getMPins] {
+        foreach shape [$mpin getGeometry] {
+            if {[[$shape getTechLayer] getName] eq "Metal2"} {
+                lappend pins [list [microns [expr {$x0 + ([$shape xMin] + [$shape xMax]) / 2}]] \
+                    [microns [expr {$y0 + [$shape yMax]}]]]
+            }
+        }
+    }
+    return $pins
+}
+
+set phy_middle [expr {($phy_x0 + [microns [$phy_box xMax]]) / 2}]
+set lanes {}
+set supplies {}
+dict for {name pad} [pad_cells] {
+    if {[[$pad getMaster] getName] ne "sg13g2_IOPadAnalog"} {
+        continue
+    }
+    set net [[$pad findITerm pad] getNet]
+    set phy_pin {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $phy} {
+            set phy_pin [[$iterm getMTerm] getName]
+        }
+    }
+    if {$phy_pin eq {}} {
+        error "$name is not joined to the PHY"
+    }
+    lassign [inner_pin $pad] pin_x0 pin_y0 pin_x1 pad_top
+    set pad_x [expr {($pin_x0 + $pin_x1) / 2}]
+    set targets [lsort -real -command [list apply {{x a b} {
         expr {abs([lindex $a 0] - $x) < abs([lindex $b 0] - $x) ? -1 : 1}
-    }} $pad_x] $targets] 0]
-    lassign $best pin_x pin_top pin_layer
-    set jog_y [expr {$pad_y + $level * 3 * $half + 2 * $half}]
-    supply_wire $net Metal2 [expr {$pad_x - $half}] $pad_y [expr {$pad_x + $half}] [expr {$jog_y + $half}]
-    supply_wire $net Metal3 [expr {min($pad_x, $pin_x) - $half}] [expr {$jog_y - $half}] \
-        [expr {max($pad_x, $pin_x) + $half}] [expr {$jog_y + $half}]
-    supply_wire $net $pin_layer [expr {$pin_x - $half}] [expr {$jog_y - $half}] [expr {$pin_x + $half}] $pin_top
+    }} $pad_x] [phy_pins $phy $phy_pin]]
+    lassign [lindex $targets 0] target_x target_top
+    set width [expr {[$net getSigType] eq "SIGNAL" ? $lane_track : $analog_wire_width}]
+    set entry [list $net $width $pin_x0 $pin_x1 $pad_top $target_x $target_top]
+    if {[$net getSigType] eq "SIGNAL"} {
+        lappend lanes $entry
+    } else {
+        lappend supplies $entry
+    }
+}
+
+set levels [dict create W {} E {}]
+set via [$tech findVia Via2_XX]
+set half [expr {$lane_track / 2}]
+foreach entry $lanes {
+    lassign $entry net width pin_x0 pin_x1 pad_top target_x target_top
+    set side [expr {$target_x < $phy_middle ? "W" : "E"}]
+    set level [dict get $levels $side]
+    if {$level eq {}} {
+        set level [expr {$pad_top + $analog_wire_gap}]
+    }
+    set jog_y [expr {$level + $half}]
+    dict set levels $side [expr {$jog_y + $half + $analog_wire_gap}]
+    set x [expr {min(max($target_x, $pin_x0 + $half), $pin_x1 - $half)}]
+
+    # A lane is a plain wire, which extraction reads, and the router leaves it as drawn.
+    $net clearSpecial
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    $encoder newPath [$tech findLayer Metal2] ROUTED
+    $encoder addPoint [dbu $x] [dbu [expr {$pad_top - 0.5}]]
+    $encoder addPoint [dbu $x] [dbu $jog_y]
+    $encoder addTechVia $via
+    $encoder addPoint [dbu $target_x] [dbu $jog_y]
+    $encoder addTechVia $via
+    $encoder addPoint [dbu $target_x] [dbu [expr {$target_top - 0.5}]]
+
+    # A stub across the seam between the bond pad and the pad's outer pin puts the bond pad
+    # into the extracted net.
+    foreach iterm [$net getITerms] {
+        set bond [$iterm getInst]
+        if {[[$bond getMaster] getName] eq $bond_pad_cell} {
+            set box [$bond getBBox]
+            set seam [expr {[$box yMax]}]
+            set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+            $encoder newPath [$tech findLayer Metal2] ROUTED
+            $encoder addPoint $middle [expr {$seam - [dbu 1.0]}]
+            $encoder addPoint $middle [expr {$seam + [dbu 1.0]}]
+        }
+    }
+    $encoder end
+    $net setDoNotTouch 1
+
+    # Extraction refuses a port pin that lies inside another pin of its net, as on the bond
+    # pad, so the lane's port pin sits on its wire just above the pad.
+    set metal2 [$tech findLayer Metal2]
+    set pin_half [expr {[microns [$metal2 getWidth]] / 2}]
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $metal2 [dbu [expr {$x - $pin_half}]] [dbu [expr {$pad_top + 0.5}]] \
+            [dbu [expr {$x + $pin_half}]] [dbu [expr {$pad_top + 1.0}]]
+        $bpin setPlacementStatus FIRM
+    }
+}
+
+# Supplies get their vias from the grid's second pass.
+set level [tcl::mathfunc::max {*}[dict values $levels]]
+set half [expr {$analog_wire_width / 2}]
+foreach name {VDDA VSSA} {
+    set entries [lsearch -all -inline -index 0 $supplies [[block] findNet $name]]
+    if {[llength $entries] != 2} {
+        error "$name should come from two pads, not [llength $entries]"
+    }
+    set net [[block] findNet $name]
+    set jog_y [expr {$level + $half}]
+    set level [expr {$jog_y + $half + $analog_wire_gap + $half}]
+    set xs {}
+    foreach entry $entries {
+        lassign $entry net width pin_x0 pin_x1 pad_top target_x target_top
+        set x [expr {min(max($target_x, $pin_x0 + $half), $pin_x1 - $half)}]
+        wire_box $net Metal2 [expr {$x - $half}] [expr {$pad_top - 1.0}] [expr {$x + $half}] [expr {$jog_y + $half}]
+        wire_box $net Metal2 [expr {$target_x - $half}] [expr {$jog_y - $half}] [expr {$target_x + $half}] $target_top
+        lappend xs $x $target_x
+    }
+    wire_box $net Metal3 [expr {[tcl::mathfunc::min {*}$xs] - $half}] [expr {$jog_y - $half}] \
+        [expr {[tcl::mathfunc::max {*}$xs] + $half}] [expr {$jog_y + $half}]
 }
 
 # A second pass over the wires as built puts in the vias of the feeds and the analog wires.
-# Until then the PHY's supply pins hang loose, which the first pass reports (PSM-9098).
+# Until then the PHY's supply pins hang loose, as the first pass reports.
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power {VDDA VSSA}
 define_pdn_grid -existing -name added

@@ -33,4 +33,12 @@ foreach net [[block] getNets] {
     }
 }
 
+# a scan chain cut
+foreach inst [[block] getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        [$inst findITerm SCD] disconnect
+        break
+    }
+}
+
 write_db $::env(FLOW_OUT)/broken.odb

@@ -62,7 +62,7 @@ def main():
     if broken.returncode != 0:
         sys.exit(f"could not spoil the layout:\n{broken.stdout[-2000:]}{broken.stderr[-2000:]}")
     code, failures = run_check(args.pnr, os.path.join(args.work, "broken.odb"), args.settings, args.work)
-    errors += expect("layout", code, failures, [r"^keep-out: \d+ instances", r"^SRAM: ", r"^routing: "], clean)
+    errors += expect("layout", code, failures, [r"^keep-out: \d+ instances", r"^SRAM: ", r"^routing: ", r"^scan: "], clean)
 
     for error in errors:
         print(error)

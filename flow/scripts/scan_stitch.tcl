@@ -1,0 +1,172 @@
+# Scan stitching by location after the first global placement
+
+source $::env(FLOW_SCRIPTS)/common.tcl
+load_stage
+set out $::env(FLOW_OUT)
+
+# scan flops by place
+set flops {}
+foreach inst [[block] getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        lappend flops [list $inst [microns $x] [microns $y]]
+    }
+}
+set count [llength $flops]
+if {$count < $scan_chains} {
+    error "only $count scan flops"
+}
+
+# Rows of a strip in bands, each band in the other direction from the one before.
+proc snake {flops downward} {
+    set keyed {}
+    foreach flop $flops {
+        lassign $flop inst x y
+        set band [expr {int(floor($y / $::scan_band))}]
+        if {$downward} {
+            set band [expr {-$band}]
+        }
+        lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+    }
+    return [lmap entry [lsort -index 0 -integer [lsort -index 1 -real $keyed]] {lindex $entry 2}]
+}
+
+# Four strips of equal count from west to east. A chain runs south down the west half of its
+# strip and back north up the east half, so it starts and ends near the test pads on the north.
+set flops [lsort -real -index 1 $flops]
+set chains [dict create]
+for {set strip 0} {$strip < $scan_chains} {incr strip} {
+    set first [expr {$strip * $count / $scan_chains}]
+    set last [expr {($strip + 1) * $count / $scan_chains - 1}]
+    set members [lrange $flops $first $last]
+    set middle [expr {[llength $members] / 2}]
+    set order [concat [snake [lrange $members 0 [expr {$middle - 1}]] 1] [snake [lrange $members $middle end] 0]]
+    dict set chains [expr {$scan_chains - 1 - $strip}] $order
+}
+
+# A synchronizer's first stage is followed by its own second stage, so that its output
+# reaches nothing else and no chain ends on it.
+proc driven_flop {inst} {
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "D" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return {}
+}
+proc locate {inst} {
+    dict for {chain order} $::chains {
+        set index [lsearch -exact $order $inst]
+        if {$index >= 0} {
+            return [list $chain $index]
+        }
+    }
+    error "[$inst getName] is on no chain"
+}
+proc swap {first second} {
+    lassign [locate $first] chain index
+    lassign [locate $second] other_chain other_index
+    dict set ::chains $chain [lreplace [dict get $::chains $chain] $index $index $second]
+    dict set ::chains $other_chain [lreplace [dict get $::chains $other_chain] $other_index $other_index $first]
+}
+foreach flop $flops {
+    set inst [lindex $flop 0]
+    if {![regexp $sync_first_stage [$inst getName]]} {
+        continue
+    }
+    set second [driven_flop $inst]
+    if {$second eq {}} {
+        error "no second stage behind [$inst getName]"
+    }
+    lassign [locate $inst] chain index
+    if {$index == [llength [dict get $chains $chain]] - 1} {
+        swap $inst [lindex [dict get $chains $chain] end-1]
+        incr index -1
+    }
+    set next [lindex [dict get $chains $chain] [expr {$index + 1}]]
+    if {$next ne $second} {
+        swap $next $second
+    }
+}
+
+# stitching
+set pads [pad_cells]
+set old_nets {}
+proc output_net {inst} {
+    set iterm [$inst findITerm Q]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [block] [$inst getName]_scan_q]
+        $iterm connect $net
+    }
+    return $net
+}
+set description [open $out/chains.txt w]
+dict for {chain order} [lsort -stride 2 -index 0 -integer $chains] {
+    set input [[dict get $pads pad_scan_in_$chain] findITerm p2c]
+    set net [$input getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [block] scan_in_$chain]
+        $input connect $net
+    }
+    set index 0
+    foreach inst $order {
+        set data [$inst findITerm SCD]
+        lappend old_nets [$data getNet]
+        $data disconnect
+        $data connect $net
+        puts $description "$chain $index [$inst getName]"
+        set net [output_net $inst]
+        incr index
+    }
+    set output [[dict get $pads pad_scan_out_$chain] findITerm c2p]
+    lappend old_nets [$output getNet]
+    $output disconnect
+    $output connect $net
+    puts "scan: chain $chain has [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
+}
+close $description
+
+# The tie cells that held scan data and scan_out low go with their nets.
+foreach net [lsort -unique $old_nets] {
+    if {$net eq "NULL"} {
+        continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} {
+            incr loads
+        }
+    }
+    if {$loads > 0} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    if {[$net getITermCount] == 0 && [$net getBTermCount] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+
+# incremental placement of the changed nets
+set_dont_use {sg13g2_IOPad*}
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $gr_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+save_stage stitch
+write_verilog $out/stitch.v
