@@ -206,7 +206,8 @@ virtual channel that ``strap[1:0]`` selects. A frame end (0x01) of that channel 
 frame. Lines are RAW10 long packets (data type 0x2B) of that channel, counted from 0 after
 the frame start. Lines ``roi_row`` to ``roi_row + 31`` are region lines, and columns
 ``roi_col & ~3`` to ``(roi_col & ~3) + 127`` of each are region pixels. A region line is
-complete when its payload holds all 128 region pixels and its CRC matches. Line start and
+complete when its payload holds all 128 region pixels and its CRC matches. Several packets
+can follow each other in one burst, at any byte position. Line start and
 line end packets (0x02, 0x03) of the selected channel are accepted and ignored. Every other
 packet is skipped by its word count and counted in ``ignored_packets``.
 
@@ -303,7 +304,8 @@ The rules below settle the cases where two events meet.
   request at its copy, and a start or memory request in that transfer is dropped and sets
   ``start_dropped`` or ``mem_dropped``. One transfer can release ``soft_reset`` and start a
   measurement.
-* The configuration takes effect at most four ``clk_ref`` cycles after ``spi_cs_n`` rises.
+* The configuration reaches the PHY control pins and the core at most six ``clk_ref`` cycles
+  after ``spi_cs_n`` rises.
 * If ``cmd_clear`` and a counter event fall in the same cycle, the clear wins. A drop in the
   same transfer as ``cmd_clear`` still sets its sticky bit.
 * ``ecc_corrected`` and ``ignored_packets`` count every header, inside or outside a

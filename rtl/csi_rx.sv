@@ -193,7 +193,13 @@ module csi_rx (
                 count_loaded = 1'b1;
               end
             end else begin
-              next_data[8 * next_count +: 8] = merge_byte[slot];
+              // The header byte is placed by a case. A variable part-select here is flattened into
+              // a select with a negative base, which simulators do not read alike.
+              case (next_count)
+                2'd0: next_data[7:0] = merge_byte[slot];
+                2'd1: next_data[15:8] = merge_byte[slot];
+                default: next_data[23:16] = merge_byte[slot];
+              endcase
               next_count = next_count + 2'd1;
             end
           end

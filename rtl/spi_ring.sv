@@ -26,12 +26,9 @@ module spi_ring (
 
   assign shift = armed & ~cs_n;
 
-  // First edge of a transfer. rst_n is listed again so that a simulation which starts
-  // with cs_n high still clears started at the reset edge. Both clears map to one pin.
-  always_ff @(posedge sck or negedge rst_n or negedge transfer_rst_n) begin
-    if (!rst_n) begin
-      started <= 1'b0;
-    end else if (!transfer_rst_n) begin
+  // First edge of a transfer
+  always_ff @(posedge sck or negedge transfer_rst_n) begin
+    if (!transfer_rst_n) begin
       started <= 1'b0;
     end else if (shift) begin
       started <= 1'b1;

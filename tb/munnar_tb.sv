@@ -14,7 +14,7 @@ module munnar_tb;
   localparam int PULSE_CYCLES = 100;
   localparam int STEP_LIMIT = 12;
   localparam int RESULT_LIMIT = 10000;
-  localparam int COPY_CYCLES = 4;
+  localparam int COPY_CYCLES = 6;
   localparam int LP_GAP = 10;
   localparam int MAX_PIXELS = 12 * 40 * 160;
   localparam int SAMPLE = 20;
@@ -290,6 +290,7 @@ module munnar_tb;
     logic [1:0] sync_err_lanes;
     int decoys;
     int short_decoys;
+    int glued_line;
     bit zero_pixels;
     bit full_rate;
   } frame_plan_t;
@@ -710,6 +711,7 @@ module munnar_tb;
       plan.sync_err_lanes = 2'b00;
       plan.decoys = 0;
       plan.short_decoys = 0;
+      plan.glued_line = -1;
       plan.zero_pixels = 0;
       plan.full_rate = 0;
       return plan;
@@ -810,6 +812,40 @@ module munnar_tb;
       push_idle(lp_gap());
     endfunction
 
+    // Three one-byte packets of another data type in front of a line, in the same burst. The
+    // second one starts in the second byte of a cycle, so its ECC byte and its payload byte
+    // arrive together.
+    function automatic void push_glued_line(input logic [1:0] vc, input logic [7:0] payload[$], input bit fix);
+      stream_byte_t burst[$];
+      logic [23:0] data_flip;
+      logic [7:0] ecc_flip;
+      logic [15:0] crc;
+      for (int packet = 0; packet < 3; packet++) begin
+        logic [7:0] filler[$];
+        filler.push_back(8'(random_below(256)));
+        add_header(burst, vc, 6'h12, 16'd1, 24'd0, 8'd0);
+        burst.push_back({filler[0], 16'd0});
+        crc = crc16(filler);
+        burst.push_back({crc[7:0], 16'd0});
+        burst.push_back({crc[15:8], 16'd0});
+        expected_ignored++;
+      end
+
+      data_flip = 0;
+      ecc_flip = 0;
+      if (fix) begin
+        correctable_flip(data_flip, ecc_flip);
+        expected_ecc++;
+      end
+      add_header(burst, vc, 6'h2b, 16'(payload.size()), data_flip, ecc_flip);
+      foreach (payload[i]) burst.push_back({payload[i], 16'd0});
+      crc = crc16(payload);
+      burst.push_back({crc[7:0], 16'd0});
+      burst.push_back({crc[15:8], 16'd0});
+      push_burst(burst, burst.size() - payload.size() - 2, full_rate ? 0 : payload.size());
+      push_idle(lp_gap());
+    endfunction
+
     function automatic void line_payload(input frame_plan_t plan, input int line, ref logic [7:0] payload[$]);
       logic [9:0] pixels[$];
       int base;
@@ -868,9 +904,12 @@ module munnar_tb;
           push_short(plan.vc, 6'h02, 16'(line + 1), 0, 0);
         line_payload(plan, line, payload);
         mark = (plan.mark_spans && region_line) ? span_mark(plan.frame, line - roi_row) : 0;
-        push_long(plan.vc, 6'h2b, payload,
-                  plan.ecc_fix_every > 0 && packet % plan.ecc_fix_every == 0,
-                  line == plan.bad_ecc_line, line == plan.bad_crc_line, mark, 5 * (region_col / 4));
+        if (line == plan.glued_line)
+          push_glued_line(plan.vc, payload, plan.ecc_fix_every > 0 && packet % plan.ecc_fix_every == 0);
+        else
+          push_long(plan.vc, 6'h2b, payload,
+                    plan.ecc_fix_every > 0 && packet % plan.ecc_fix_every == 0,
+                    line == plan.bad_ecc_line, line == plan.bad_crc_line, mark, 5 * (region_col / 4));
         packet++;
         if (plan.line_packets)
           push_short(plan.vc, 6'h03, 16'(line + 1), 0, 0);
@@ -1296,6 +1335,7 @@ module munnar_tb;
       for (int k = 0; k < 12; k++) begin
         plans[k].ecc_fix_every = (k < 6) ? 1 : 3 + k % 4;
         plans[k].line_packets = k % 3 == 0;
+        plans[k].glued_line = (k % 4 == 1) ? roi_row + 5 + k : -1;
       end
       camera_delay = 5;
       burst_gaps = 1;
@@ -1671,6 +1711,44 @@ module munnar_tb;
       load_cal();
       plain_plans();
       measure(0);
+
+      // Test mode
+      test_mode_start();
+    endtask
+
+    // In test mode rst_n reaches the core without the synchronizer and the ring shifts on
+    // clk_ref, so a start shifted in on clk_ref right after a reset must trigger the camera.
+    task automatic test_mode_start();
+      ring_config_t sent;
+      logic [RING_BITS-1:0] bits;
+      logic [RING_BITS-1:0] seen;
+      longint unsigned released;
+
+      test_mode = 1'b1;
+      chip_reset(RESET_MIN_NS);
+      #(RESET_TO_CS_NS);
+      sent = without_commands(shadow);
+      sent.cmd_start = 1;
+      bits = '0;
+      bits[159:0] = sent;
+      trig_base = trig_count;
+
+      @(negedge clk_ref);
+      spi_cs_n = 1'b0;
+      for (int i = 0; i < RING_BITS; i++) begin
+        host_mosi = bits[i];
+        seen[i] = spi_miso;
+        @(negedge clk_ref);
+      end
+      spi_cs_n = 1'b1;
+      released = cycle;
+      check_phy_later(sent);
+      expect_reset_status(seen[RING_BITS-1:160], "in test mode");
+
+      wait_trigger(trig_base + 1, 4 * COPY_CYCLES, "a start in test mode");
+      if (trig_count > trig_base && trig_rise_cycle - released > COPY_CYCLES + 2)
+        fail($sformatf("cam_trig came %0d cycles after spi_cs_n rose in test mode", trig_rise_cycle - released));
+      cycles(PULSE_CYCLES + 4);
     endtask
 
     task automatic run_straps();
