@@ -98,7 +98,8 @@ VIEW_INPUTS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(FUNC_SDC)
 STAGE_COMMON = flow/settings.tcl flow/scripts/common.tcl $(VIEW_INPUTS)
 CORNER_COMMON = $(STAGE_COMMON) $(FAST_LIBS) $(FLOW_SHIFT_SDC)
 
-.PHONY: synth floorplan place ci-flow check-floorplan test-check-floorplan picture eqcheck ci \
+.PHONY: synth floorplan place ci-flow ci-layout check-floorplan test-check-floorplan picture eqcheck ci \
+	phy-keepout phy-slack clock-targets test-checks \
 	cts route scan-shift four-state gds signoff clean-flow
 
 # 1 synthesis
@@ -182,7 +183,11 @@ check-floorplan: $(CHECK_DB)
 test-check-floorplan: $(CHECK_DB)
 	python3 flow/tests/test_check_floorplan.py --pnr "$(PNR_SCRIPT)" --db $< --work $(BUILD)/check_test
 
-ci: ci-flow check-floorplan test-check-floorplan eqcheck
+ci-layout: ci-flow check-floorplan test-check-floorplan eqcheck
+
+# the test command of the README: model, testbench and mutants, four-state check, layout checks
+ci:
+	tests/run_ci.sh
 
 # Equivalence of the last CI netlist (stitched scan chains) against the RTL. The netlist's copy loses
 # the scan outputs, the analog supply nets that the RTL leaves open, and the cells without a
@@ -220,6 +225,35 @@ scan-shift: $(ROUTE_DIR)/route.odb
 four-state:
 	tools/sim_four_state.sh --out $(BUILD)/four_state
 	tests/four_state/missing_reset.sh
+
+# PHY keep-out and supply isolation, PHY boundary slack and clock targets, on the routed chip
+# unless CHECK_LAYOUT names another DEF
+CHECK_LAYOUT ?= $(ROUTE_DIR)/route.def
+CHECKS_OUT := $(BUILD)/checks
+PHY_FAST_LIB ?= views/csi_dphy_rx_fast.lib
+LAYOUT_LEFS = $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(lef))
+TIMING_CHECK_ARGS = --def $(CHECK_LAYOUT) $(LAYOUT_LEFS) --sdc $(FUNC_SDC) --phy-lib slow=$(PHY_SLOW_LIB) \
+	--phy-lib fast=$(PHY_FAST_LIB) --rc $(RC_TCL) --timer "$(PNR_SCRIPT)" \
+	$(if $(CHECK_SPEF_SLOW),--spef slow=$(CHECK_SPEF_SLOW) --spef fast=$(CHECK_SPEF_FAST))
+
+phy-keepout: $(CHECK_LAYOUT)
+	@mkdir -p $(CHECKS_OUT)
+	python3 checks/phy_keepout.py --def $< $(LAYOUT_LEFS) | tee $(CHECKS_OUT)/phy_keepout.rpt
+
+phy-slack: $(CHECK_LAYOUT)
+	@mkdir -p $(CHECKS_OUT)
+	python3 checks/phy_slack.py $(TIMING_CHECK_ARGS) --work $(CHECKS_OUT) --report $(CHECKS_OUT)/phy_slack.rpt
+
+clock-targets: $(CHECK_LAYOUT)
+	@mkdir -p $(CHECKS_OUT)
+	python3 checks/clock_targets.py $(TIMING_CHECK_ARGS) --pads doc/integration.rst --work $(CHECKS_OUT) \
+		| tee $(CHECKS_OUT)/clock_targets.rpt
+
+test-checks: $(CHECK_LAYOUT)
+	python3 checks/tests/test_phy_keepout.py --def $< $(LAYOUT_LEFS) --work $(CHECKS_OUT)/test_phy_keepout
+	python3 checks/tests/test_timing_checks.py --def $< $(LAYOUT_LEFS) --sdc $(FUNC_SDC) \
+		--phy-lib slow=$(PHY_SLOW_LIB) --phy-lib fast=$(PHY_FAST_LIB) --pads doc/integration.rst \
+		--timer "$(PNR_SCRIPT)" --work $(CHECKS_OUT)/test_timing
 
 # later stages
 gds:

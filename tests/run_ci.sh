@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# CI checks: each step runs even if an earlier one failed, and the last line counts them.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    if "$@" > "$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name (log: $out/$name.log)"
+        tail -n 25 "$out/$name.log"
+    fi
+}
+
+# signoff's verdict line decides, not its exit code alone
+signoff_step() {
+    local log=$1
+    shift
+    signoff run signoff/munnar_chip.toml "$@" > "$log" 2>&1
+    local status=$?
+    cat "$log"
+    [ $status -eq 0 ] && tail -n 1 "$log" | grep -qE '^SIGNOFF (PASS|PARTIAL)'
+}
+
+# specification model
+step model python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+
+# testbench, lock and design on the RTL
+step signoff_function signoff_step "$out/signoff_function.txt" --only lock,design,bench,coverage,mutants --out "$out/so_function"
+
+# no unknown control output after reset
+step four_state make four-state
+
+# flow through global placement and scan stitching, with its own checks
+step flow make ci-flow
+step floorplan_check make check-floorplan CHECK_DB=build/flow/6_stitch/stitch.odb
+step floorplan_check_test make test-check-floorplan CHECK_DB=build/flow/6_stitch/stitch.odb
+
+# the last netlist of that flow against the RTL
+step equivalence make eqcheck
+
+# constraints and taps on the placed chip
+step signoff_early signoff_step "$out/signoff_early.txt" --early build/flow/6_stitch/stitch.def --out "$out/so_early"
+
+# PHY keep-out and supply isolation on the placed chip
+step phy_keepout make phy-keepout CHECK_LAYOUT=build/flow/6_stitch/stitch.def
+step layout_checks_test make test-checks CHECK_LAYOUT=build/flow/6_stitch/stitch.def
+
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ]
