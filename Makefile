@@ -19,7 +19,6 @@ SDC_HELPER_DIR := /opt/signoff
 SCAN_OUT_PORTS := scan_out
 SCAN_ENABLE_PAD := pad_scan_en.
 SCAN_OUT_PADS := pad_scan_out_
-ANALOG_SUPPLIES := VDDA VSSA
 
 # kit views
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -190,16 +189,16 @@ ci:
 	tests/run_ci.sh
 
 # Equivalence of the last CI netlist (stitched scan chains) against the RTL. The netlist's copy loses
-# the scan outputs, the analog supply nets that the RTL leaves open, and the cells without a
-# function (bond pads, corners, I/O fillers). Its scan enable is held low behind the pad, which
-# the checker sees as a box, and the scan_out pads take the RTL's tie-low in place of the chains.
+# the scan outputs and the cells without a function (bond pads, corners, I/O fillers). Its scan
+# enable is held low behind the pad, which the checker sees as a box, and the scan_out pads take
+# the RTL's tie-low in place of the chains.
 # The checker refuses links and inputs in its own folder, so it runs in the real folder with its
 # inputs one level below.
 eqcheck: $(STITCH_DIR)/stitch.odb tools/equiv.yaml
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(call equiv_reference,$(EQ_DIR)/in/reference.v) 2>&1 | tee $(EQ_DIR)/reference.log
 	python3 flow/scripts/equiv_netlist.py --netlist $(STITCH_DIR)/stitch.v --drop-ports $(SCAN_OUT_PORTS) \
-		--open-nets $(ANALOG_SUPPLIES) --drop-cells bondpad_70x70 sg13g2_Corner 'sg13g2_Filler*' \
+		--drop-cells bondpad_70x70 sg13g2_Corner 'sg13g2_Filler*' \
 		--hold-low $(SCAN_ENABLE_PAD)/p2c --tie-low $(SCAN_OUT_PADS)/c2p > $(EQ_DIR)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	$(equiv_io_lib)

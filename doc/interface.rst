@@ -9,7 +9,7 @@ Pins
 ----
 
 All signal pins are 3.3 V I/O pads of the kit. Inputs use ``sg13g2_IOPadIn``, outputs
-``sg13g2_IOPadOut16mA``, the camera lanes ``sg13g2_IOPadAnalog``.
+``sg13g2_IOPadOut16mA``, the camera lanes and the PHY's analog supply ``sg13g2_IOPadAnalog``.
 
 ============== ===== ====== ===========================================================
 pin            dir   side   function
@@ -26,6 +26,8 @@ strap[3]       in    west   inverts ``proj_step`` at the pad
 csi_d0_p/n     ana   south  CSI-2 data lane 0, to the PHY
 csi_clk_p/n    ana   south  CSI-2 clock lane, to the PHY
 csi_d1_p/n     ana   south  CSI-2 data lane 1, to the PHY
+VDDA           ana   south  PHY analog supply, 1.2 V, pads pad_vdda_s0 and pad_vdda_s1
+VSSA           ana   south  PHY analog ground, pads pad_vssa_s0 and pad_vssa_s1
 proj_step      out   east   projector step strobe
 proj_freq[1:0] out   east   fringe frequency of the next pattern (0, 1, 2 for 1, 8, 64)
 proj_phase[1:0] out  east   phase step of the next pattern (0 to 3)

@@ -70,9 +70,9 @@ set analog_wire_width 8.0
 set lane_track 1.0
 set analog_wire_gap 2.0
 
-# The camera lanes run from their analog pads to the PHY's lane pins and carry no digital
-# timing, so the CI flow does not count them as unconstrained endpoints.
-set analog_ports {csi_*}
+# The camera lanes and the PHY's analog supply run from their analog pads to PHY pins and
+# carry no digital timing, so the CI flow does not count them as unconstrained endpoints.
+set analog_ports {csi_* VDDA VSSA}
 
 # placement
 set signal_layers Metal2-Metal5

@@ -13,6 +13,10 @@ module munnar_chip (
   inout  wire       csi_clk_n,
   inout  wire       csi_d1_p,
   inout  wire       csi_d1_n,
+  // PHY analog supply. The ports join only the pads here, because the PHY's supply pins are
+  // left out of the RTL and the layout adds them.
+  inout  wire       VDDA,
+  inout  wire       VSSA,
   output wire       proj_step,
   output wire [1:0] proj_freq,
   output wire [1:0] proj_phase,
@@ -64,13 +68,13 @@ module munnar_chip (
 
   (* keep *)
   pad_analog pad_vdda_s0 (
-    .pad    (),
+    .pad    (VDDA),
     .padres ()
   );
 
   (* keep *)
   pad_analog pad_vssa_s0 (
-    .pad    (),
+    .pad    (VSSA),
     .padres ()
   );
 
@@ -106,13 +110,13 @@ module munnar_chip (
 
   (* keep *)
   pad_analog pad_vssa_s1 (
-    .pad    (),
+    .pad    (VSSA),
     .padres ()
   );
 
   (* keep *)
   pad_analog pad_vdda_s1 (
-    .pad    (),
+    .pad    (VDDA),
     .padres ()
   );
 

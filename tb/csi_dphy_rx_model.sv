@@ -62,6 +62,13 @@ module csi_dphy_rx (
     data1_q <= delivered[1] ? slot.data1 : 8'(cycle * 91);
   end
 
+  // Lane pins against the levels that the testbench puts on the lane pads
+  always @(posedge clk) begin
+    if ({clk_p, clk_n, d0_p, d0_n, d1_p, d1_n} !== lane_levels)
+      $error("PHY lane pins read %b where the lane pads carry %b",
+             {clk_p, clk_n, d0_p, d0_n, d1_p, d1_n}, lane_levels);
+  end
+
   assign rx_data0 = data0_q;
   assign rx_data1 = data1_q;
   assign rx_valid = valid_q;

@@ -42,9 +42,21 @@ module munnar_tb;
   wire stat_error;
   wire [3:0] scan_out;
 
-  // The lane pads only reach the PHY model, which ignores them.
-  wire lane_p = 1'b1;
-  wire lane_n = 1'b0;
+  // Lane pads carry slow test levels from the package, which the PHY model compares with its
+  // own lane pins, so a lane that is swapped or inverted on its way to the PHY shows up.
+  wire csi_clk_p = phy_stim_pkg::lane_levels[5];
+  wire csi_clk_n = phy_stim_pkg::lane_levels[4];
+  wire csi_d0_p = phy_stim_pkg::lane_levels[3];
+  wire csi_d0_n = phy_stim_pkg::lane_levels[2];
+  wire csi_d1_p = phy_stim_pkg::lane_levels[1];
+  wire csi_d1_n = phy_stim_pkg::lane_levels[0];
+
+  always @(negedge clk_ref) begin
+    if (phy_stim_pkg::cycle % 256 == 0)
+      phy_stim_pkg::lane_levels = phy_stim_pkg::lane_levels + 6'd1;
+  end
+  wire vdda = 1'b1;
+  wire vssa = 1'b0;
 
   munnar_chip dut (
     .clk_ref(clk_ref),
@@ -54,12 +66,14 @@ module munnar_tb;
     .spi_mosi(spi_mosi),
     .spi_miso(spi_miso),
     .strap(strap),
-    .csi_d0_p(lane_p),
-    .csi_d0_n(lane_n),
-    .csi_clk_p(lane_p),
-    .csi_clk_n(lane_n),
-    .csi_d1_p(lane_p),
-    .csi_d1_n(lane_n),
+    .csi_d0_p(csi_d0_p),
+    .csi_d0_n(csi_d0_n),
+    .csi_clk_p(csi_clk_p),
+    .csi_clk_n(csi_clk_n),
+    .csi_d1_p(csi_d1_p),
+    .csi_d1_n(csi_d1_n),
+    .VDDA(vdda),
+    .VSSA(vssa),
     .proj_step(proj_step),
     .proj_freq(proj_freq),
     .proj_phase(proj_phase),

@@ -29,6 +29,7 @@ package phy_stim_pkg;
   logic [1:0] phy_lane_en;
   logic [2:0] phy_term_en;
   logic [5:0] phy_settle;
+  logic [5:0] lane_levels;
   longint unsigned mark_cycle[MARKS];
 
   // Private generator, so that stimulus does not depend on the simulator's seed
@@ -43,6 +44,7 @@ package phy_stim_pkg;
     phy_lane_en = 0;
     phy_term_en = 0;
     phy_settle = 0;
+    lane_levels = 6'b101010;
     random_state = 32'h1d2c_3b4a;
     foreach (mark_cycle[i]) mark_cycle[i] = 0;
   endfunction

@@ -79,6 +79,16 @@ proc timing_summary {file} {
 # Supply rules: core, SRAM and PHY pins on VDD and VSS, the pad ring's own rails, and the PHY's
 # analog supply on VDDA and VSSA between its analog pads and its south pins only.
 proc connect_supplies {} {
+    # VDDA and VSSA arrive from the netlist as signal nets on chip ports of the same names
+    foreach {name type} {VDDA POWER VSSA GROUND} {
+        set net [[block] findNet $name]
+        if {$net eq "NULL" || [$net getBTermCount] != 1} {
+            error "the netlist has no $name port"
+        }
+        $net setSpecial
+        $net setSigType $type
+    }
+
     add_global_connection -net VDD -pin_pattern {^(VDD|vdd|VDD!|VDDARRAY!)$} -power
     add_global_connection -net VSS -pin_pattern {^(VSS|vss|VSS!)$} -ground
     add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
@@ -87,38 +97,15 @@ proc connect_supplies {} {
     add_global_connection -net VSSA -inst_pattern "^$::phy_instance\$" -pin_pattern {^VSSA$} -ground
     global_connect
 
-    # The analog supply pads hold signal pins, which the rules above pass over. Their pad pin
-    # reaches the core side without the series resistor of padres, so it carries VDDA or VSSA.
-    # Synthesis leaves it open or tied low, and no other cell may drive it.
+    # analog supply pads on their supply nets
     foreach inst [[block] getInsts] {
         if {![regexp {^pad_(vdda|vssa)_} [$inst getName] -> supply]} {
             continue
         }
-        set supply [string toupper $supply]
-        set iterm [$inst findITerm pad]
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getName] eq $supply} {
-            continue
+        set net [[$inst findITerm pad] getNet]
+        if {$net eq "NULL" || [$net getName] ne [string toupper $supply]} {
+            error "[$inst getName]/pad is not on [string toupper $supply]"
         }
-        if {$net ne "NULL"} {
-            foreach other [$net getITerms] {
-                set master [[[$other getInst] getMaster] getName]
-                if {$other ne $iterm && [[$other getMTerm] getIoType] ne "INPUT" && ![regexp {^sg13g2_(tie|IOPadAnalog)} $master]} {
-                    error "[$inst getName]/pad is on [$net getName], which [[$other getInst] getName] drives"
-                }
-            }
-            $iterm disconnect
-            if {[$net getITermCount] == 0 && [$net getBTermCount] == 0} {
-                odb::dbNet_destroy $net
-            }
-        }
-        set target [[block] findNet $supply]
-        if {$target eq "NULL"} {
-            set target [odb::dbNet_create [block] $supply]
-            $target setSpecial
-            $target setSigType [expr {$supply eq "VDDA" ? "POWER" : "GROUND"}]
-        }
-        $iterm connect $target
     }
 
     # Every analog pad's padres stays open, on a net of its own that repair leaves alone. Its
@@ -157,7 +144,15 @@ proc load_stage {{corners slow}} {
     propagate_clocks
 }
 
+# The supply rules, the pad ring and the power grid turn the ports of VDDA and VSSA into supply
+# ports, which the written Verilog leaves out. They go back to signal ports before each save, so that every
+# netlist of the layout has them as the RTL does.
 proc save_stage {name} {
+    foreach net {VDDA VSSA} {
+        foreach bterm [[[block] findNet $net] getBTerms] {
+            $bterm setSigType SIGNAL
+        }
+    }
     write_db $::env(FLOW_OUT)/$name.odb
     write_def $::env(FLOW_OUT)/$name.def
 }

@@ -10,7 +10,6 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--drop-ports", nargs="*", default=[])
-    parser.add_argument("--open-nets", nargs="*", default=[])
     parser.add_argument("--drop-cells", nargs="*", default=[], help="patterns of masters")
     parser.add_argument("--hold-low", nargs="*", default=[], help="INSTANCE/PIN, the instance by the start of its name")
     parser.add_argument("--tie-low", nargs="*", default=[],
@@ -62,10 +61,6 @@ def main():
         text, count = instance.subn(lambda found: found.group(1) + pin + "(1'b0)", text)
         if count == 0:
             sys.exit(f"no instance for {target}")
-
-    # nets left open at every pin
-    for net in args.open_nets:
-        text = re.sub(r"\(\s*" + re.escape(net) + r"\s*\)", "()", text)
     sys.stdout.write(text)
 
 

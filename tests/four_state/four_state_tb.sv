@@ -36,6 +36,8 @@ module four_state_tb;
 
   wire lane_p = 1'b1;
   wire lane_n = 1'b0;
+  wire vdda = 1'b1;
+  wire vssa = 1'b0;
 
   munnar_chip dut (
     .clk_ref    (clk_ref),
@@ -51,6 +53,8 @@ module four_state_tb;
     .csi_clk_n  (lane_n),
     .csi_d1_p   (lane_p),
     .csi_d1_n   (lane_n),
+    .VDDA       (vdda),
+    .VSSA       (vssa),
     .proj_step  (proj_step),
     .proj_freq  (proj_freq),
     .proj_phase (proj_phase),

@@ -20,6 +20,8 @@ module scan_shift_tb;
   wire test_mode = 1'b1;
   wire lane_p = 1'b1;
   wire lane_n = 1'b0;
+  wire vdda = 1'b1;
+  wire vssa = 1'b0;
 
   wire spi_miso;
   wire proj_step;
@@ -44,6 +46,8 @@ module scan_shift_tb;
     .csi_clk_n  (lane_n),
     .csi_d1_p   (lane_p),
     .csi_d1_n   (lane_n),
+    .VDDA       (vdda),
+    .VSSA       (vssa),
     .proj_step  (proj_step),
     .proj_freq  (proj_freq),
     .proj_phase (proj_phase),
