@@ -97,9 +97,9 @@ VIEW_INPUTS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(FUNC_SDC)
 STAGE_COMMON = flow/settings.tcl flow/scripts/common.tcl $(VIEW_INPUTS)
 CORNER_COMMON = $(STAGE_COMMON) $(FAST_LIBS) $(FLOW_SHIFT_SDC)
 
-.PHONY: synth floorplan place ci-flow ci-layout check-floorplan test-check-floorplan picture eqcheck ci \
+.PHONY: synth floorplan place ci-flow ci-layout check-floorplan test-check-floorplan picture equivalence ci \
 	phy-keepout phy-slack clock-targets test-checks \
-	cts route scan-shift four-state gds signoff clean-flow
+	cts route finish scan-shift four-state gds signoff clean-flow
 
 # 1 synthesis
 synth: $(SYNTH_DIR)/netlist.v $(SYNTH_DIR)/cells_per_unit.rpt
@@ -182,7 +182,7 @@ check-floorplan: $(CHECK_DB)
 test-check-floorplan: $(CHECK_DB)
 	python3 flow/tests/test_check_floorplan.py --pnr "$(PNR_SCRIPT)" --db $< --work $(BUILD)/check_test
 
-ci-layout: ci-flow check-floorplan test-check-floorplan eqcheck
+ci-layout: ci-flow check-floorplan test-check-floorplan equivalence
 
 # the test command of the README: model, testbench and mutants, four-state check, layout checks
 ci:
@@ -194,7 +194,7 @@ ci:
 # the RTL's tie-low in place of the chains.
 # The checker refuses links and inputs in its own folder, so it runs in the real folder with its
 # inputs one level below.
-eqcheck: $(STITCH_DIR)/stitch.odb tools/equiv.yaml
+equivalence: $(STITCH_DIR)/stitch.odb tools/equiv.yaml
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(call equiv_reference,$(EQ_DIR)/in/reference.v) 2>&1 | tee $(EQ_DIR)/reference.log
 	python3 flow/scripts/equiv_netlist.py --netlist $(STITCH_DIR)/stitch.v --drop-ports $(SCAN_OUT_PORTS) \
@@ -204,7 +204,7 @@ eqcheck: $(STITCH_DIR)/stitch.odb tools/equiv.yaml
 	$(equiv_io_lib)
 	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(foreach lib,$(EQUIV_JOB_LIBS),$(abspath $(lib)))))|' \
 		tools/equiv.yaml > $(EQ_DIR)/job.yaml
-	$(call equiv_run,$$(realpath $(EQ_DIR)),job.yaml) 2>&1 | tee $(abspath $(EQ_DIR))/eqcheck.log
+	$(call equiv_run,$$(realpath $(EQ_DIR)),job.yaml) 2>&1 | tee $(abspath $(EQ_DIR))/equivalence.log
 
 # pictures of the placed and the routed chip, drawn by OpenROAD from the DEF
 picture: $(PLACE_DIR)/chip.png $(ROUTE_DIR)/chip.png
@@ -254,12 +254,55 @@ test-checks: $(CHECK_LAYOUT)
 		--phy-lib slow=$(PHY_SLOW_LIB) --phy-lib fast=$(PHY_FAST_LIB) --pads doc/integration.rst \
 		--timer "$(PNR_SCRIPT)" --work $(CHECKS_OUT)/test_timing
 
-# later stages
-gds:
-	@echo "make $@: the $@ stage is not written yet" >&2; exit 1
+# 11 filler cells, then the GDS: merge with the kit's layouts, seal ring, fill, picture
+FINISH_DIR := $(BUILD)/11_finish
+GDS_DIR := $(BUILD)/12_gds
+KIT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds \
+	$(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(m).gds)
 
-signoff:
-	@echo "make signoff: needs the final GDS, which the flow does not build yet" >&2; exit 1
+finish: $(FINISH_DIR)/final.odb
+
+$(FINISH_DIR)/final.odb: $(call stamp,$(ROUTE_DIR)/route.odb flow/scripts/finish.tcl $(STAGE_COMMON))
+	@mkdir -p $(@D)
+	FLOW_IN=$(ROUTE_DIR)/route.odb FLOW_OUT=$(@D) $(call pnr_run,flow/scripts/finish.tcl) 2>&1 | tee $(@D)/finish.log
+
+gds: $(GDS_DIR)/munnar_chip.gds $(GDS_DIR)/chip.png
+
+$(GDS_DIR)/munnar_chip.gds: $(call stamp,$(FINISH_DIR)/final.odb flow/scripts/gds_merge.py flow/scripts/seal_ring.py \
+		flow/scripts/metal_fill.py)
+	@mkdir -p $(@D)
+	python3 flow/scripts/gds_merge.py --def $(FINISH_DIR)/final.def $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
+		$(foreach gds,$(CELL_GDS),--gds $(gds)) --map $(KIT_TECH)/tech/sg13g2.map --black-box csi_dphy_rx \
+		--top $(TOP) --out $(@D)/merged.gds 2>&1 | tee $(@D)/merge.log
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_TECH) klayout -n sg13g2 -zz -r flow/scripts/seal_ring.py \
+		-rd input=$(@D)/merged.gds -rd output=$(@D)/sealed.gds -rd top=$(TOP) 2>&1 | tee $(@D)/seal.log
+	python3 flow/scripts/metal_fill.py --gds $(@D)/sealed.gds --top $(TOP) --keep-out csi_dphy_rx=25 \
+		--out $@ 2>&1 | tee $(@D)/fill.log
+
+$(GDS_DIR)/chip.png: $(GDS_DIR)/munnar_chip.gds flow/scripts/picture.py
+	QT_QPA_PLATFORM=offscreen python3 flow/scripts/picture.py --gds $< --layers $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+		--out $@ --small $(GDS_DIR)/chip_small.png 2>&1 | tee $(GDS_DIR)/picture.log
+
+# later stages
+
+# The whole sign-off: the finished GDS, the sign-off command on it (the run that counts, written
+# to runs/signoff.csv with RECORD=--record), then the project's own checks on the finished layout
+# with the command's extracted parasitics, and the scan shift through every chain. The command's
+# verdict is kept and returned after the project's checks have run, so one failure hides none.
+SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_CORES ?= 8
+RECORD ?=
+FINAL_DEF := $(FINISH_DIR)/final.def
+
+signoff: gds
+	signoff run signoff/munnar_chip.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(RECORD); status=$$?; \
+	$(MAKE) phy-keepout phy-slack clock-targets CHECK_LAYOUT=$(FINAL_DEF) \
+		CHECK_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow.spef CHECK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast.spef \
+		CHECKS_OUT=$(BUILD)/checks_final || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)

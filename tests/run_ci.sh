@@ -49,7 +49,7 @@ step floorplan_check make check-floorplan CHECK_DB=build/flow/6_stitch/stitch.od
 step floorplan_check_test make test-check-floorplan CHECK_DB=build/flow/6_stitch/stitch.odb
 
 # the last netlist of that flow against the RTL
-step equivalence make eqcheck
+step equivalence make equivalence
 
 # constraints and taps on the placed chip
 step signoff_early signoff_step "$out/signoff_early.txt" --early build/flow/6_stitch/stitch.def --out "$out/so_early"
