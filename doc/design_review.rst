@@ -30,7 +30,8 @@ Findings
        alternate between words 128 to 159 and 160 to 191, and ``result_buf`` names the
        complete buffer.
      - ``back_to_back``: host reads and writes throughout a final pass and a second
-       measurement, first measurement's rows read back afterwards
+       measurement, first measurement's rows read back afterwards, and a CAL write timed
+       against the start of the final pass, which the pass uses only if it was served first
    * - R2
      - Gating the idle bank's datapath also stops the capture registers through which the
        phase pass reads that bank, so every pixel of frequency 1 gets the same sums.

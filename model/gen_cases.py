@@ -42,6 +42,7 @@ class Scene:
     noise: float = 2.0
     dirt: list = field(default_factory=list)
     glints: list = field(default_factory=list)
+    retuned: tuple = ()
 
 
 def calibration(scene):
@@ -58,6 +59,16 @@ def calibration_words(scene):
     gain, offset = calibration(scene)
     return [(int(gain_value) << 16) | model.unsigned(int(offset_value), 16)
             for gain_value, offset_value in zip(gain, offset)]
+
+
+def retuned_words(scene):
+    """The calibration with one column's offset moved by a step, as (column, step)."""
+    column, step = scene.retuned
+    words = calibration_words(scene)
+    gain = words[column] >> 16
+    offset = model.wrap(words[column] & 0xFFFF, 16) + step
+    words[column] = (gain << 16) | model.unsigned(offset, 16)
+    return words
 
 
 def surface(scene, rows, columns):
@@ -143,12 +154,13 @@ def scenes():
         seed=4101, gap_start=60.3, gap_slope=0.05, gap_width=4.6, left_height=24.0,
         right_height=-6.0, tilt=0.1, row_tilt=0.2, gain=480.0, right_panel_rows=30)
 
+    # column 44 lies in every row's left window, so its retuned offset moves every flush
     second = Scene(
         setup=model.Setup(sensor_width=136, sensor_lines=34, roi_col=0, roi_row=1, frame_lines=40,
                           mod_thr=20, resid_thr=4096, vc=0),
         seed=4102, gap_start=47.6, gap_slope=-0.04, gap_width=7.3, left_height=-35.0,
         right_height=-13.0, tilt=-0.08, row_tilt=-0.1, gain=420.0, gain_ripple=0.04,
-        gain_phase=1.3, ambient=450.0, contrast=(280.0, 250.0, 190.0))
+        gain_phase=1.3, ambient=450.0, contrast=(280.0, 250.0, 190.0), retuned=(44, 1500))
 
     flat = Scene(
         setup=model.Setup(sensor_width=144, sensor_lines=36, roi_col=12, roi_row=3,
@@ -196,6 +208,16 @@ def write_case(folder, scene, iterations):
     write_hex(folder / "means.hex", [result.mean_gap, model.unsigned(result.mean_flush, 16),
                                      result.rows_measured], 4)
     write_hex(folder / "map.hex", result.phase_map, 8)
+
+    # the same frames with the retuned calibration
+    if scene.retuned:
+        retuned_cal = retuned_words(scene)
+        retuned = model.measure(frames, retuned_cal, setup, iterations)
+        write_hex(folder / "cal_retuned.hex", retuned_cal, 8)
+        write_hex(folder / "rows_retuned.hex", retuned.row_words, 8)
+        write_hex(folder / "means_retuned.hex", [retuned.mean_gap,
+                                                 model.unsigned(retuned.mean_flush, 16),
+                                                 retuned.rows_measured], 4)
     return result
 
 

@@ -259,10 +259,18 @@ module munnar_tb;
   logic [11:0] sample_addr [2][SAMPLE];
   logic [31:0] sample_word [2][SAMPLE];
 
+  // Results of the case with one CAL word retuned, as {rows_measured, mean_gap, mean_flush}
+  logic [31:0] retuned_cal [0:127];
+  logic [31:0] retuned_rows [0:31];
+  logic [31:0] retuned_means [0:2];
+  logic [47:0] plain_result;
+  logic [47:0] retuned_result;
+
   // Register ring, as the host drives it
 
   realtime last_cs_rise;
   realtime last_reset_rise;
+  longint unsigned snapshot_cycle;
   realtime cs_gap_ns;
   int chip_resets;
   longint unsigned phy_check_due;
@@ -307,11 +315,16 @@ module munnar_tb;
     int glued_line;
     bit zero_pixels;
     bit full_rate;
+    int fast_line;
+    int fast_group;
+    int fast_groups;
+    bit tight_end;
   } frame_plan_t;
 
   frame_plan_t plans [12];
   bit frame_gate [12];
   int camera_delay;
+  int planned_fifo_peak;
   int lp_gap_min;
   int lp_gap_max;
   bit full_rate;
@@ -457,6 +470,7 @@ module munnar_tb;
         #(earliest - $realtime);
       seen = '0;
       spi_cs_n = 1'b0;
+      snapshot_cycle = cycle;
       host_mosi = bits[0];
       #(CS_LEAD_NS - SCK_HALF_NS);
       for (int i = 0; i < length; i++) begin
@@ -728,6 +742,10 @@ module munnar_tb;
       plan.glued_line = -1;
       plan.zero_pixels = 0;
       plan.full_rate = 0;
+      plan.fast_line = -1;
+      plan.fast_group = 0;
+      plan.fast_groups = 0;
+      plan.tight_end = 0;
       return plan;
     endfunction
 
@@ -796,10 +814,10 @@ module munnar_tb;
       push_idle(lp_gap());
     endfunction
 
-    function automatic void push_long(input logic [1:0] vc, input logic [5:0] data_type,
-                                      input logic [7:0] payload[$], input bit fix, input bit bad_ecc,
-                                      input bit bad_crc, input int first_mark, input int mark_offset);
-      stream_byte_t burst[$];
+    function automatic void long_burst(ref stream_byte_t burst[$], input logic [1:0] vc,
+                                       input logic [5:0] data_type, input logic [7:0] payload[$],
+                                       input bit fix, input bit bad_ecc, input bit bad_crc,
+                                       input int first_mark, input int mark_offset);
       logic [23:0] data_flip;
       logic [7:0] ecc_flip;
       logic [15:0] crc;
@@ -822,8 +840,64 @@ module munnar_tb;
         burst[4 + mark_offset].mark = 16'(first_mark);
         burst[4 + mark_offset + 159].mark = 16'(first_mark + 1);
       end
+    endfunction
+
+    function automatic void push_long(input logic [1:0] vc, input logic [5:0] data_type,
+                                      input logic [7:0] payload[$], input bit fix, input bit bad_ecc,
+                                      input bit bad_crc, input int first_mark, input int mark_offset);
+      stream_byte_t burst[$];
+      long_burst(burst, vc, data_type, payload, fix, bad_ecc, bad_crc, first_mark, mark_offset);
       push_burst(burst, 4, full_rate ? 0 : payload.size());
       push_idle(lp_gap());
+    endfunction
+
+    // A region line with an optional stretch of region groups at two bytes per cycle, and
+    // optionally the frame end packet in the same burst, right after the line's CRC
+    function automatic void push_region_line(input frame_plan_t plan, input logic [7:0] payload[$],
+                                             input bit fix, input int first_mark, input bit glue_end,
+                                             input bit end_fix, output int peak);
+      stream_byte_t burst[$];
+      int region_first;
+      region_first = 5 * (region_col / 4);
+      long_burst(burst, plan.vc, 6'h2b, payload, fix, 0, 0, first_mark, region_first);
+      if (glue_end) begin
+        logic [23:0] data_flip;
+        logic [7:0] ecc_flip;
+        data_flip = 0;
+        ecc_flip = 0;
+        if (end_fix) begin
+          correctable_flip(data_flip, ecc_flip);
+          expected_ecc++;
+        end
+        add_header(burst, plan.vc, 6'h01, 16'(plan.frame + 1), data_flip, ecc_flip);
+        burst[burst.size() - 1].mark = 16'(end_mark(plan.frame));
+      end
+      push_burst(burst, 4, full_rate ? 0 : payload.size(), region_first + 5 * plan.fast_group,
+                 5 * plan.fast_groups);
+      peak = fifo_peak(4 + region_first);
+      push_idle(lp_gap());
+    endfunction
+
+    // Peak fill of a 16-pixel FIFO behind the last burst, in pixels at a clock edge. A group
+    // enters in the slot of its fifth byte (plus the fixed parser delay), and one pixel leaves
+    // in every cycle that starts with the FIFO not empty.
+    function automatic int fifo_peak(input int region_byte);
+      int fill;
+      int peak;
+      longint unsigned arrival;
+      longint unsigned previous;
+      fill = 0;
+      peak = 0;
+      for (int group = 0; group < 32; group++) begin
+        arrival = burst_slot[region_byte + 5 * group + 4];
+        if (group > 0)
+          fill = (fill > int'(arrival - previous - 1)) ? fill - int'(arrival - previous - 1) : 0;
+        fill = fill - (fill > 0 ? 1 : 0) + 4;
+        if (fill > peak)
+          peak = fill;
+        previous = arrival;
+      end
+      return peak;
     endfunction
 
     // Three one-byte packets of another data type in front of a line, in the same burst. The
@@ -864,7 +938,7 @@ module munnar_tb;
       logic [9:0] pixels[$];
       int base;
       base = ((plan.frame % 12) * sensor_lines + ((line < sensor_lines) ? line : sensor_lines - 1)) * sensor_width;
-      for (int column = 0; column < sensor_width; column++)
+      for (int column = 0; column < (plan.tight_end ? region_col + 128 : sensor_width); column++)
         pixels.push_back(plan.zero_pixels ? 10'd0 : frame_pixels[base + column]);
       payload.delete();
       raw10_pack(pixels, payload);
@@ -899,17 +973,24 @@ module munnar_tb;
       logic [7:0] payload[$];
       int packet;
       int region_sent;
+      int lines;
+      bit end_glued;
       packet = 0;
       region_sent = 0;
+      end_glued = 0;
+      lines = plan.tight_end ? roi_row + 32 : plan.lines;
       full_rate = plan.full_rate;
       push_idle(lp_gap());
       push_short(plan.vc, 6'h00, 16'(plan.frame + 1),
                  plan.ecc_fix_every > 0 && packet % plan.ecc_fix_every == 0, 0);
       packet++;
-      for (int line = 0; line < plan.lines; line++) begin
+      for (int line = 0; line < lines; line++) begin
         bit region_line;
+        bit glue;
         int mark;
+        int peak;
         region_line = line >= roi_row && line < roi_row + 32;
+        glue = plan.tight_end && plan.frame_end && !plan.line_packets && line == lines - 1;
         if (line == plan.sync_err_line) begin
           push_sync_error(plan.sync_err_lanes);
           push_idle(lp_gap());
@@ -918,12 +999,19 @@ module munnar_tb;
           push_short(plan.vc, 6'h02, 16'(line + 1), 0, 0);
         line_payload(plan, line, payload);
         mark = (plan.mark_spans && region_line) ? span_mark(plan.frame, line - roi_row) : 0;
-        if (line == plan.glued_line)
+        if (line == plan.glued_line) begin
           push_glued_line(plan.vc, payload, plan.ecc_fix_every > 0 && packet % plan.ecc_fix_every == 0);
-        else
+        end else if (glue || (region_line && line - roi_row == plan.fast_line)) begin
+          push_region_line(plan, payload, plan.ecc_fix_every > 0 && packet % plan.ecc_fix_every == 0, mark,
+                           glue, glue && plan.ecc_fix_every > 0 && (packet + 1) % plan.ecc_fix_every == 0, peak);
+          if (peak > planned_fifo_peak)
+            planned_fifo_peak = peak;
+          end_glued = glue;
+        end else begin
           push_long(plan.vc, 6'h2b, payload,
                     plan.ecc_fix_every > 0 && packet % plan.ecc_fix_every == 0,
                     line == plan.bad_ecc_line, line == plan.bad_crc_line, mark, 5 * (region_col / 4));
+        end
         packet++;
         if (plan.line_packets)
           push_short(plan.vc, 6'h03, 16'(line + 1), 0, 0);
@@ -937,7 +1025,7 @@ module munnar_tb;
         if (region_sent == plan.region_limit)
           break;
       end
-      if (plan.frame_end)
+      if (plan.frame_end && !end_glued)
         push_short(plan.vc, 6'h01, 16'(plan.frame + 1),
                    plan.ecc_fix_every > 0 && packet % plan.ecc_fix_every == 0, end_mark(plan.frame));
       full_rate = 0;
@@ -1011,16 +1099,20 @@ module munnar_tb;
                    named[3:0]);
     endtask
 
+    task automatic camera_ready(input int k);
+      wait_trigger(trig_base + k + 1, 4 * PULSE_CYCLES, $sformatf("frame %0d", k));
+      if (k > 0 && trig_rise_cycle != step_fall_cycle)
+        fail($sformatf("cam_trig for frame %0d did not rise as proj_step fell", k));
+      if (projector_pattern != k)
+        fail($sformatf("projector shows pattern %0d when frame %0d is taken", projector_pattern, k));
+      while (!frame_gate[k])
+        @(negedge clk_ref);
+      cycles(camera_delay);
+    endtask
+
     task automatic camera(input int frames);
       for (int k = 0; k < frames; k++) begin
-        wait_trigger(trig_base + k + 1, 4 * PULSE_CYCLES, $sformatf("frame %0d", k));
-        if (k > 0 && trig_rise_cycle != step_fall_cycle)
-          fail($sformatf("cam_trig for frame %0d did not rise as proj_step fell", k));
-        if (projector_pattern != k)
-          fail($sformatf("projector shows pattern %0d when frame %0d is taken", projector_pattern, k));
-        while (!frame_gate[k])
-          @(negedge clk_ref);
-        cycles(camera_delay);
+        camera_ready(k);
         send_frame(plans[k]);
         expect_frame_step(k);
       end
@@ -1334,6 +1426,161 @@ module munnar_tb;
       if (second_buffer == first_buffer)
         fail("both results are in the same row buffer");
       check_rows(0, first_buffer, 8);
+
+      cal_write_race();
+    endtask
+
+    // One measurement with a CAL write released a given number of cycles from the frame end of
+    // frame 11, where the final pass begins. The means show whether the pass used the written
+    // word. CAL is not free during the pass, which takes at least 4,096 cycles, so a write that
+    // the pass used must show mem_done in a snapshot taken within 4,096 cycles of that frame end,
+    // and one that it did not use must not.
+    task automatic race_probe(input int offset, input int column, input logic [31:0] written,
+                              input logic [31:0] held, output bit used, output int latency);
+      ring_status_t snapshot;
+      ring_config_t sent;
+      mem_request_t request;
+      mem_request_t requests[$];
+      logic [31:0] answers[$];
+      logic [47:0] with_written;
+      logic [47:0] with_held;
+      logic [47:0] seen_means;
+      longint unsigned frame_end;
+      longint unsigned release_cycle;
+      bit early_done;
+      bit late_done;
+      bit retuned_used;
+      int polls;
+
+      request = cal_write(column, written);
+      plain_plans();
+      start_measurement(snapshot);
+      camera(11);
+      camera_ready(11);
+      mark_cycle[end_mark(11)] = 0;
+      queue_frame(plans[11]);
+      frame_end = 0;
+      foreach (lane_queue[i])
+        if (lane_queue[i].mark == end_mark(11))
+          frame_end = cycle + i + 1;
+      release_cycle = longint'(frame_end) + offset;
+
+      fork
+        begin
+          drain();
+          expect_frame_step(11);
+          if (mark_cycle[end_mark(11)] != frame_end)
+            fail("bench error: the frame end left the PHY in another cycle than planned");
+        end
+        begin
+          sent = with_request(request);
+          while (cycle + 1300 < release_cycle)
+            @(negedge clk_ref);
+          transfer_shift(sent, snapshot);
+          if (cycle >= release_cycle)
+            fail("bench error: the timed transfer ended after its release cycle");
+          while (cycle < release_cycle)
+            @(negedge clk_ref);
+          #(period_ns / 4.0);
+          transfer_release(sent);
+        end
+      join
+
+      // Snapshots until the result is complete and the write has been served
+      early_done = 0;
+      late_done = 0;
+      polls = 0;
+      do begin
+        status(snapshot);
+        polls++;
+        if (served(snapshot, request)) begin
+          if (snapshot_cycle + 4 < frame_end + 4096)
+            early_done = 1;
+          else
+            late_done = 1;
+        end
+      end while (!(snapshot.ready && (early_done || late_done)) && polls < 12);
+      latency = int'(ready_rise_cycle - frame_end);
+      if (!snapshot.ready || ready_rises == ready_base)
+        fail("stat_ready did not rise after the timed write");
+      if (!(early_done || late_done))
+        fail($sformatf("the write of CAL word %0d was never served", column));
+      expect_equal("mem_dropped after the timed write", snapshot.mem_dropped, 0);
+      expect_equal("read data of the timed write", snapshot.mem_rdata, written);
+
+      // Which calibration the pass used
+      with_written = (written == retuned_cal[column]) ? retuned_result : plain_result;
+      with_held = (held == retuned_cal[column]) ? retuned_result : plain_result;
+      seen_means = {10'd0, snapshot.rows_measured, snapshot.mean_gap, snapshot.mean_flush};
+      if ((seen_means == with_written) == (seen_means == with_held))
+        fail($sformatf("means 0x%0h match neither calibration of CAL word %0d", seen_means, column));
+      used = seen_means == with_written;
+      if (used && !early_done)
+        fail($sformatf("the final pass used CAL word %0d written at %0d cycles, but mem_done came after the pass",
+                       column, offset));
+      if (!used && early_done)
+        fail($sformatf("CAL word %0d written at %0d cycles was served before the final pass, which did not use it",
+                       column, offset));
+
+      // Two rows of the result, and the word itself
+      retuned_used = used == (written == retuned_cal[column]);
+      requests = {cal_read(128 + 32 * snapshot.result_buf), cal_read(128 + 32 * snapshot.result_buf + 31),
+                  cal_read(column)};
+      mem_batch(requests, answers);
+      expect_equal("row 0 after the timed write", answers[0], retuned_used ? retuned_rows[0] : case_rows[0]);
+      expect_equal("row 31 after the timed write", answers[1], retuned_used ? retuned_rows[31] : case_rows[31]);
+      expect_equal("CAL word after the timed write", answers[2], written);
+      cal_image[column] = written;
+      $display("[%t] CAL write at %0d cycles from the frame end: %0s by the final pass", $realtime, offset,
+               used ? "used" : "not used");
+    endtask
+
+    // Bisection for the last release cycle whose write the final pass still uses. A write
+    // released 8 cycles before frame 11 ends is copied before it and must be used. One released
+    // later than the result latency less the pass's 4,096 cycles cannot be. The probes next to
+    // the boundary check the writes that CAL takes in its last free cycles.
+    task automatic cal_write_race();
+      int column;
+      int early;
+      int late;
+      int latency;
+      bit used;
+      bit retuned_held;
+
+      $readmemh({"tests/cases/", case_name, "/cal_retuned.hex"}, retuned_cal);
+      $readmemh({"tests/cases/", case_name, "/rows_retuned.hex"}, retuned_rows);
+      $readmemh({"tests/cases/", case_name, "/means_retuned.hex"}, retuned_means);
+      column = -1;
+      for (int word = 0; word < 128; word++)
+        if (retuned_cal[word] !== case_cal[word])
+          column = word;
+      if (column < 0 || cal_image[column] !== case_cal[column]) begin
+        fail("bench error: no retuned CAL word, or CAL does not hold the case's calibration");
+        return;
+      end
+      plain_result = {10'd0, case_means[2][5:0], case_means[0][15:0], case_means[1][15:0]};
+      retuned_result = {10'd0, retuned_means[2][5:0], retuned_means[0][15:0], retuned_means[1][15:0]};
+      camera_delay = 4;
+
+      early = -8;
+      race_probe(early, column, retuned_cal[column], case_cal[column], used, latency);
+      retuned_held = 1;
+      if (!used)
+        fail("a CAL write that reached the core before the frame end missed the final pass");
+      late = latency - 4096;
+      while (late - early > 1) begin
+        int middle;
+        middle = (early + late) / 2;
+        race_probe(middle, column, retuned_held ? case_cal[column] : retuned_cal[column],
+                   retuned_held ? retuned_cal[column] : case_cal[column], used, latency);
+        retuned_held = !retuned_held;
+        if (used)
+          early = middle;
+        else
+          late = middle;
+      end
+      $display("[%t] the last CAL write that the final pass uses is released %0d cycles after the frame end",
+               $realtime, early);
     endtask
 
     task automatic run_ecc_crc();
@@ -1450,7 +1697,40 @@ module munnar_tb;
       load_cal();
       plain_plans();
       camera_delay = 3;
+
+      // Frames cut at the region's last line and column, with the frame end in the same burst,
+      // so that it arrives while the last pixels of the region still wait in the FIFO
+      for (int k = 2; k < 12; k += 4)
+        plans[k].tight_end = 1;
+
+      // Eight region groups at two bytes per cycle fill the FIFO to its 16 pixels and hold it
+      // there to the end of the line.
+      plans[4].fast_line = 9;
+      plans[4].fast_group = 3;
+      plans[4].fast_groups = 8;
+      plans[9].fast_line = 30;
+      plans[9].fast_group = 21;
+      plans[9].fast_groups = 8;
+
+      // The last line of frame 6 ends at two bytes per cycle, so that its frame end arrives
+      // while ten pixels still wait in the FIFO. Its step must still come within the limit.
+      plans[6].fast_line = 31;
+      plans[6].fast_group = 28;
+      plans[6].fast_groups = 4;
+      planned_fifo_peak = 0;
       measure(0);
+      if (planned_fifo_peak != 16)
+        fail($sformatf("bench error: the fast lines fill the FIFO to %0d pixels, not 16", planned_fifo_peak));
+
+      // One group more than the FIFO holds
+      bad = plain_frame(1);
+      bad.fast_line = 14;
+      bad.fast_group = 6;
+      bad.fast_groups = 9;
+      planned_fifo_peak = 0;
+      abort_in_frame(1, bad, 0, CAUSE_OVERFLOW);
+      if (planned_fifo_peak != 17)
+        fail($sformatf("bench error: the overfull line fills the FIFO to %0d pixels, not 17", planned_fifo_peak));
 
       bad = plain_frame(0);
       bad.region_limit = 20;
@@ -2082,6 +2362,7 @@ module munnar_tb;
     step_phase = 0;
     projector_pattern = 0;
     last_cs_rise = -1.0e6;
+    snapshot_cycle = 0;
     last_reset_rise = -1.0e6;
     cs_gap_ns = 150.0;
     chip_resets = 0;
@@ -2099,6 +2380,7 @@ module munnar_tb;
     result_buffer = 0;
     result_matched = 0;
     camera_delay = 10;
+    planned_fifo_peak = 0;
     lp_gap_min = LP_GAP;
     lp_gap_max = LP_GAP;
     full_rate = 0;

@@ -23,6 +23,10 @@ package phy_stim_pkg;
   bit swap_lanes;
   bit burst_gaps;
 
+  // Slots queued so far, and the slot of each byte of the last burst
+  longint unsigned slots_queued;
+  longint unsigned burst_slot[$];
+
   // Written by the model in every clk cycle
   longint unsigned cycle;
   logic phy_en;
@@ -39,6 +43,8 @@ package phy_stim_pkg;
     lane_queue.delete();
     swap_lanes = 0;
     burst_gaps = 0;
+    slots_queued = 0;
+    burst_slot.delete();
     cycle = 0;
     phy_en = 0;
     phy_lane_en = 0;
@@ -151,6 +157,7 @@ package phy_stim_pkg;
     else
       slot = '{data0: byte0, data1: byte1, valid: {valid1, valid0}, sync_err: sync_err, mark: mark};
     lane_queue.push_back(slot);
+    slots_queued++;
   endfunction
 
   function automatic void push_idle(input int count);
@@ -163,11 +170,14 @@ package phy_stim_pkg;
   endfunction
 
   // Sends one burst. Bytes inside [payload_first, payload_first + payload_count) go at five bytes
-  // every four cycles (two, then one on lane 0, lane 1, lane 0), the rest two per cycle.
+  // every four cycles (two, then one on lane 0, lane 1, lane 0), the rest two per cycle. A fast
+  // stretch of that window, counted from payload_first, goes at two per cycle as well.
   function automatic void push_burst(input stream_byte_t burst[$], input int payload_first,
-                                     input int payload_count);
+                                     input int payload_count, input int fast_first = 0,
+                                     input int fast_count = 0);
     int index;
     index = 0;
+    burst_slot.delete();
     while (index < burst.size()) begin
       int take;
       int single_lane;
@@ -175,7 +185,9 @@ package phy_stim_pkg;
       logic [15:0] mark;
       offset = index - payload_first;
       single_lane = 0;
-      if (offset >= 0 && offset < payload_count) begin
+      if (offset >= fast_first && offset < fast_first + fast_count && offset < payload_count) begin
+        take = (offset + 1 < fast_first + fast_count && offset + 1 < payload_count) ? 2 : 1;
+      end else if (offset >= 0 && offset < payload_count) begin
         take = (offset % 5 == 0) ? 2 : 1;
         if (take == 2 && offset + 1 >= payload_count)
           take = 1;
@@ -188,6 +200,8 @@ package phy_stim_pkg;
       if (index + take > burst.size())
         take = 1;
 
+      for (int i = 0; i < take; i++)
+        burst_slot.push_back(slots_queued);
       mark = burst[index].mark;
       if (take == 2) begin
         if (burst[index + 1].mark != 0)

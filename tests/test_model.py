@@ -16,6 +16,7 @@ import gen_cases  # noqa: E402
 import munnar_model as model  # noqa: E402
 
 CASE_FILES = ("setup.hex", "frames.hex", "cal.hex", "rows.hex", "means.hex", "map.hex")
+RETUNED_FILES = ("cal_retuned.hex", "rows_retuned.hex", "means_retuned.hex")
 
 
 def header_bytes(data):
@@ -405,8 +406,8 @@ def regenerated(tmp_path_factory):
 
 
 def test_cases_are_reproducible(regenerated):
-    for name in gen_cases.scenes():
-        for file_name in CASE_FILES:
+    for name, scene in gen_cases.scenes().items():
+        for file_name in CASE_FILES + (RETUNED_FILES if scene.retuned else ()):
             committed = ROOT / "tests" / "cases" / name / file_name
             assert committed.exists(), committed
             assert filecmp.cmp(committed, regenerated / name / file_name, shallow=False), committed
@@ -442,6 +443,18 @@ def test_case_outcomes(regenerated):
     for file_name in ("rows.hex", "map.hex"):
         assert read_hex(regenerated / "unaligned" / file_name) == \
             read_hex(regenerated / "workload" / file_name)
+
+
+def test_retuned_calibration_moves_the_mean_flush(regenerated):
+    # the bench tells the two calibrations apart by mean_flush alone
+    for name, scene in gen_cases.scenes().items():
+        if not scene.retuned:
+            continue
+        folder = regenerated / name
+        plain = read_hex(folder / "cal.hex")
+        retuned = read_hex(folder / "cal_retuned.hex")
+        assert [column for column in range(128) if plain[column] != retuned[column]] == [scene.retuned[0]]
+        assert read_hex(folder / "means.hex")[1] != read_hex(folder / "means_retuned.hex")[1]
 
 
 def test_scene_heights_and_flags():
