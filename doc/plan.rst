@@ -212,14 +212,19 @@ meas_active             in    a measurement accumulates; events and aborts count
 roi_col[9:0], roi_row[9:0], frame_lines[9:0] in taken at the start by step_seq
 pix_valid, pix_data[9:0], pix_col[6:0], pix_row[4:0] out region pixels in raster order, at most one per cycle
 frame_start             out   pulse: frame start of the selected channel accepted while active
-frame_end               out   pulse: frame end with 32 complete region lines while active
+frame_complete          out   pulse: frame end packet with 32 complete region lines while active
+frame_end               out   pulse: the same frame once its last pixels have left the FIFO
 abort, abort_cause[3:0] out   pulse and cause (interface document, abort causes)
 ecc_corrected_pulse     out   a header was corrected
 ignored_packet_pulse    out   a packet was skipped as another channel or type
 ======================= ===== =================================================================
 
-``frame_end`` comes at most 5 cycles after the last byte of the frame end packet was
-captured, so that ``proj_step`` meets its 12-cycle bound.
+``frame_complete`` comes at most 5 cycles after the last byte of the frame end packet was
+captured, and ``proj_step`` follows it, so that the step meets its 12-cycle bound however full
+the FIFO is. The frame's last pixels can then still wait in the FIFO, up to 16 of them when
+the link has sent two bytes per cycle. ``frame_end`` waits until they have entered the
+accumulator, and the frame count, the bank and the pass request follow it. The next frame
+cannot start before the camera trigger that the step's falling edge gives, 100 cycles later.
 
 fringe_acc
 ~~~~~~~~~~
@@ -352,6 +357,36 @@ cells of 180 um and about 60 um for the core ring and its clearance, so the die 
 core side plus about 760 um, about 2.8 mm. Fourteen pads of 80 um per side then leave ample
 room for I/O fillers.
 
+Each bond pad sits centred on its pad cell, outside the cell's outer edge. The pad cells offer
+only a 3 um pin strip there, while the kit recommends 7 um of metal leaving a bond pad, so every
+bond pad but the six lanes' stands 4.5 um clear of its cell with a bridge across the gap
+(fingers on Metal2, whose maximum width is 30 um, and plates on Metal3 to TopMetal2). The lane
+bond pads stay against their cells, since the router then leaves the lanes' drawn wires alone.
+VDDA and VSSA keep one port pin each, on their first pad, because the router's checker takes no
+signal port with two pins. Their second pads join the net through the wires to the PHY.
+
+Core at RTL freeze
+~~~~~~~~~~~~~~~~~~
+
+The frozen netlist (RTL freeze, run 005) synthesizes to 22,464 cells and 389,140 um2, and
+to 453,524 um2 once every register is a scan register. The floorplan script grows that by
+1.20 for the tree and repair (544,229 um2) and derives three sides:
+
+========================================= ============ ======================================
+core side                                 um           derivation
+========================================= ============ ======================================
+52% of the free core                      1976.8       sqrt(2,861,125 + 544,229 / 0.52)
+stacks and spine                          2079.0       2 x (784.48 + 20) + 420 + 2 x 25
+rotated rows                              2137.7       inset, PHY, keep-out and two SRAM rows
+========================================= ============ ======================================
+
+The 52% core is narrower than the stacks and lower than the rotated rows, so neither
+arrangement fits at the target. The core is therefore the smallest that holds the stacks,
+2079 um square, and the die is 2841 um (core plus 2 x 381 um). Standard cells then fill
+about 35% of the free core after routing, which misses the 52% target and stands in the
+pending list. The netlist is smaller than the plan's 31,000 cells mainly because a CORDIC
+stage takes 318 cells rather than 650.
+
 Arrangement
 ~~~~~~~~~~~
 
@@ -409,8 +444,9 @@ SRAM inputs                 hold up to 1.38 ns (``A_ADDR``) and 1.05 ns (``A_DIN
                             12 ns clock-to-out: input delay -min 2 and -max 12
 sync and status             10 pF each, resynchronized on the board
 step ready                  ``proj_step`` at most 12 cycles after the frame end's last byte at
-                            the PHY pins: capture (1), header and ECC (3), frame end event (1),
-                            sequencer (1), output register (1), about 8 cycles
+                            the PHY pins: capture (1), header and ECC (3), frame complete
+                            event (1), sequencer (1), output register (1), about 8 cycles,
+                            independent of the FIFO's fill
 result                      final pass 2048 words at one pixel per cycle with one idle cycle
                             per row (4,128 cycles), plus the pipeline and the fitter's last row
                             and means, about 4,400 cycles against 10,000

@@ -27,6 +27,7 @@ module csi_rx (
   output logic [6:0] pix_col,
   output logic [4:0] pix_row,
   output logic       frame_start,
+  output logic       frame_complete,
   output logic       frame_end,
   output logic       abort,
   output logic [3:0] abort_cause,
@@ -586,6 +587,7 @@ module csi_rx (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_start <= 1'b0;
+      frame_complete <= 1'b0;
       frame_end <= 1'b0;
       abort <= 1'b0;
       abort_cause <= '0;
@@ -593,6 +595,7 @@ module csi_rx (
       ignored_packet_pulse <= 1'b0;
     end else if (soft_rst) begin
       frame_start <= 1'b0;
+      frame_complete <= 1'b0;
       frame_end <= 1'b0;
       abort <= 1'b0;
       abort_cause <= '0;
@@ -600,6 +603,9 @@ module csi_rx (
       ignored_packet_pulse <= 1'b0;
     end else begin
       frame_start <= frame_start_now;
+      // The frame is complete when its frame end packet arrives, which the projector step
+      // follows at once. frame_end waits until the FIFO has drained into the accumulator.
+      frame_complete <= frame_end_now && !abort_now;
       frame_end <= (frame_end_now || frame_end_waiting) && fifo_empty && !abort_now;
       abort <= abort_now;
       abort_cause <= cause;

@@ -230,6 +230,7 @@ module munnar_core #(
   logic [6:0] pix_col;
   logic [4:0] pix_row;
   logic       frame_start;
+  logic       frame_complete;
   logic       frame_end;
   logic       abort;
   logic [3:0] abort_cause;
@@ -254,6 +255,7 @@ module munnar_core #(
     .pix_col              (pix_col),
     .pix_row              (pix_row),
     .frame_start          (frame_start),
+    .frame_complete       (frame_complete),
     .frame_end            (frame_end),
     .abort                (abort),
     .abort_cause          (abort_cause),
@@ -290,6 +292,7 @@ module munnar_core #(
     .run_mod_thr         (run_mod_thr),
     .run_resid_thr       (run_resid_thr),
     .frame_start         (frame_start),
+    .frame_complete      (frame_complete),
     .frame_end           (frame_end),
     .abort               (abort),
     .abort_cause         (abort_cause),

@@ -24,6 +24,7 @@ module step_seq (
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic        frame_start,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        frame_complete,
   input  logic        frame_end,
   input  logic        abort,
   input  logic [3:0]  abort_cause,
@@ -58,6 +59,7 @@ module step_seq (
 
   logic start_accepted;
   logic frame_done;
+  logic frame_step;
   logic last_frame;
   logic abort_taken;
   logic start_bank;
@@ -65,6 +67,7 @@ module step_seq (
 
   assign start_accepted = cmd_start && !meas_active;
   assign frame_done = frame_end && meas_active;
+  assign frame_step = frame_complete && meas_active;
   assign last_frame = (frame_count == LAST_FRAME);
   assign abort_taken = abort && meas_active;
 
@@ -287,7 +290,7 @@ module step_seq (
         pattern <= 4'd0;
         step_gap <= 1'b1;
         step_count <= '0;
-      end else if (frame_done) begin
+      end else if (frame_step) begin
         proj_step <= 1'b1;
         step_count <= '0;
         trigger_after_step <= !last_frame;
