@@ -297,9 +297,10 @@ RECORD ?=
 FINAL_DEF := $(FINISH_DIR)/final.def
 
 signoff: gds
-	signoff run signoff/munnar_chip.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(RECORD); status=$$?; \
+	status=0; signoff run signoff/munnar_chip.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(RECORD) || status=$$?; \
 	$(MAKE) phy-keepout phy-slack clock-targets CHECK_LAYOUT=$(FINAL_DEF) \
-		CHECK_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow.spef CHECK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast.spef \
+		CHECK_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+		CHECK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
 		CHECKS_OUT=$(BUILD)/checks_final || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	exit $$status

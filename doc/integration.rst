@@ -62,7 +62,10 @@ VDDA/VSSA 1.2 V   PHY analog front end only; two pads each, beside the lanes
 VDDA and VSSA run from their four pads to the PHY's south pins and never join the core
 grid or the pad ring's core rails. This is why they use analog pads rather than supply
 pads, whose rails would join the ring. On the board VDDA needs its own low-noise regulator
-or a filtered branch of the 1.2 V supply, with its own decoupling at the pads.
+or a filtered branch of the 1.2 V supply, with its own decoupling at the pads. Both pads of
+each pair must be bonded. The layout's port of each (``VDDA``, ``VSSA``) has its pin on the
+first pad only (``pad_vdda_s0``, ``pad_vssa_s0``), and the second pad reaches the same net
+through the chip's wiring.
 
 The static drop limit on each rail is 3% of its supply. The chip is one level, so the whole
 budget belongs to it.

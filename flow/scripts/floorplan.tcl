@@ -221,6 +221,121 @@ connect_by_abutment
 place_bondpad -bond $bond_pad_cell -offset $bond_pad_offset {*}[lmap inst [dict values $pads] {$inst getName}]
 remove_io_rows
 
+# bond pads moved out, with bridges to their pads
+set bridges 0
+set gap [dbu $bond_pad_gap]
+foreach bond [[block] getInsts] {
+    if {[[$bond getMaster] getName] ne $bond_pad_cell} {
+        continue
+    }
+    set pad [[block] findInst [string range [$bond getName] [string length IO_BOND_] end]]
+    set net [[$bond findITerm pad] getNet]
+    if {$pad eq "NULL" || $net eq "NULL"} {
+        error "bond pad [$bond getName] has no pad or no net"
+    }
+
+    # The lanes stay against their pads. Their nets become plain wires, and with a bridge the
+    # router ran a Metal4 wire into the analog pad's obstruction (144 violations).
+    if {[string match pad_csi_* [$pad getName]]} {
+        continue
+    }
+    set b [$bond getBBox]
+    set p [$pad getBBox]
+    if {[$b yMax] == [$p yMin]} {
+        set move [list 0 -$gap]
+        set bridge [list [$b xMin] [expr {[$b yMax] - $gap}] [$b xMax] [$b yMax]]
+    } elseif {[$b yMin] == [$p yMax]} {
+        set move [list 0 $gap]
+        set bridge [list [$b xMin] [$b yMin] [$b xMax] [expr {[$b yMin] + $gap}]]
+    } elseif {[$b xMin] == [$p xMax]} {
+        set move [list $gap 0]
+        set bridge [list [$b xMin] [$b yMin] [expr {[$b xMin] + $gap}] [$b yMax]]
+    } elseif {[$b xMax] == [$p xMin]} {
+        set move [list -$gap 0]
+        set bridge [list [expr {[$b xMax] - $gap}] [$b yMin] [$b xMax] [$b yMax]]
+    } else {
+        error "bond pad [$bond getName] does not abut [$pad getName]"
+    }
+    lassign $move dx dy
+    lassign [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]] bond_x0 bond_y0 bond_x1 bond_y1
+    lassign [$bond getLocation] x y
+    set status [$bond getPlacementStatus]
+    $bond setPlacementStatus PLACED
+    $bond setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+    $bond setPlacementStatus $status
+
+    # the port pins that sit on the bond pad move with it
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set shapes {}
+            set moved 0
+            foreach box [$bpin getBoxes] {
+                set inside [expr {[$box xMin] >= $bond_x0 && [$box xMax] <= $bond_x1 && [$box yMin] >= $bond_y0 && [$box yMax] <= $bond_y1}]
+                set moved [expr {$moved || $inside}]
+                lappend shapes [list [$box getTechLayer] [expr {[$box xMin] + $dx * $inside}] [expr {[$box yMin] + $dy * $inside}] \
+                    [expr {[$box xMax] + $dx * $inside}] [expr {[$box yMax] + $dy * $inside}]]
+            }
+            if {!$moved} {
+                continue
+            }
+            set status [$bpin getPlacementStatus]
+            odb::dbBPin_destroy $bpin
+            set bpin [odb::dbBPin_create $bterm]
+            foreach shape $shapes {
+                odb::dbBox_create $bpin {*}$shape
+            }
+            $bpin setPlacementStatus $status
+        }
+    }
+
+    # On Metal2 the bridge is six fingers with gaps of 2 um, as one plate together with the
+    # bond pad would exceed that layer's maximum width of 30 um. The layers above take a plate.
+    set wire [odb::dbSWire_create $net ROUTED]
+    foreach layer $bond_pad_bridge_layers {
+        odb::dbSBox_create $wire [[$db getTech] findLayer $layer] {*}$bridge STRIPE
+    }
+    lassign $bridge x0 y0 x1 y1
+    set along [expr {$dx == 0}]
+    set length [expr {$along ? $x1 - $x0 : $y1 - $y0}]
+    set space [dbu 2.0]
+    set finger [expr {($length - 5 * $space) / 6}]
+    for {set index 0} {$index < 6} {incr index} {
+        set start [expr {($along ? $x0 : $y0) + $index * ($finger + $space)}]
+        set end [expr {$index == 5 ? ($along ? $x1 : $y1) : $start + $finger}]
+        set box [expr {$along ? [list $start $y0 $end $y1] : [list $x0 $start $x1 $end]}]
+        odb::dbSBox_create $wire [[$db getTech] findLayer Metal2] {*}$box STRIPE
+    }
+    incr bridges
+}
+puts "floorplan: $bridges bond pad bridges"
+
+# VDDA and VSSA are signal ports in every netlist, and the router's checker refuses a signal
+# port with more than one pin (DRT-0302). Each keeps the pin on its first pad. The second pad
+# stays on the net through its own wires to the PHY.
+foreach {name first} {VDDA pad_vdda_s0 VSSA pad_vssa_s0} {
+    set bond [[block] findInst IO_BOND_$first.io_cell]
+    if {$bond eq "NULL"} {
+        error "no bond pad on $first"
+    }
+    set area [$bond getBBox]
+    set kept 0
+    foreach bterm [[[block] findNet $name] getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set box [$bpin getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$x > [$area xMin] && $x < [$area xMax] && $y > [$area yMin] && $y < [$area yMax]} {
+                incr kept
+            } else {
+                odb::dbBPin_destroy $bpin
+            }
+        }
+    }
+    if {$kept != 1} {
+        error "$name keeps $kept pins on $first, not one"
+    }
+}
+
 # The bond pad carries its pin on every metal, and the port pins of signals move from
 # TopMetal2 down to the top signal layer, so that no signal net lies above it.
 set tech [$db getTech]
