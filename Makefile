@@ -289,7 +289,8 @@ $(GDS_DIR)/chip.png: $(GDS_DIR)/munnar_chip.gds flow/scripts/picture.py
 
 # The whole sign-off: the finished GDS, the sign-off command on it (the run that counts, written
 # to runs/signoff.csv with RECORD=--record), then the project's own checks on the finished layout
-# with the command's extracted parasitics, and the scan shift through every chain. The command's
+# with the command's extracted parasitics, the scan shift through every chain, and the gate-level
+# runs, power and drop that stand in for the command's where it cannot run them. The command's
 # verdict is kept and returned after the project's checks have run, so one failure hides none.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_CORES ?= 8
@@ -303,7 +304,11 @@ signoff: gds
 		CHECK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
 		CHECKS_OUT=$(BUILD)/checks_final || status=1; \
 	$(MAKE) scan-shift || status=1; \
+	$(MAKE) gate-sim power-ir test-standin || status=1; \
 	exit $$status
+
+# the project's own gate-level run, power and static drop, which stand in for the command's
+include checks/standin.mk
 
 clean-flow:
 	rm -rf $(BUILD)

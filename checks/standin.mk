@@ -1,0 +1,44 @@
+# Gate-level testbench, power and static IR drop of the routed chip, which the sign-off command
+# cannot run on this chip, and the tests that these checks fail on bad inputs.
+# The top-level Makefile includes this file and sets the views and the layout folders.
+
+STANDIN_OUT ?= build/standin
+STANDIN_NETLIST ?= $(ROUTE_DIR)/route.v
+STANDIN_DEF ?= $(FINISH_DIR)/final.def
+STANDIN_ACTIVITY ?= $(STANDIN_OUT)/gate_sim/workload.saif
+
+# typical corner, 1.20 V and 25 C
+PHY_TYP_LIB ?= views/csi_dphy_rx_typ.lib
+STANDIN_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+	$(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib) \
+	$(PHY_TYP_LIB)
+
+# Parasitics are extracted in the session unless STANDIN_SPEF names a typical-corner SPEF of
+# the same layout.
+STANDIN_SPEF ?=
+STANDIN_RCX_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+POWER_IR_ARGS = --def $(STANDIN_DEF) $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
+	$(foreach lib,$(STANDIN_LIBS),--lib $(lib)) --sdc $(FUNC_SDC) \
+	$(if $(STANDIN_SPEF),--spef $(STANDIN_SPEF),--rcx-rules $(STANDIN_RCX_RULES)) \
+	--limits signoff/munnar_chip.limits.toml --openroad "openroad -no_init -exit -threads $(THREADS)"
+
+.PHONY: gate-sim power-ir test-standin
+
+# every testbench run, then the workload again for its activity
+gate-sim:
+	@mkdir -p $(STANDIN_OUT)
+	SIM_THREADS=$(THREADS) tools/sim_gate.sh $(STANDIN_NETLIST) --out $(STANDIN_OUT)/gate_sim \
+		--activity $(STANDIN_ACTIVITY) 2>&1 | tee $(STANDIN_OUT)/gate_sim.log
+
+# reads the activity that gate-sim leaves
+power-ir:
+	@mkdir -p $(STANDIN_OUT)
+	python3 checks/power_ir.py $(POWER_IR_ARGS) --activity $(STANDIN_ACTIVITY) --work $(STANDIN_OUT)/power_ir \
+		2>&1 | tee $(STANDIN_OUT)/power_ir.rpt
+
+test-standin:
+	SIM_THREADS=$(THREADS) tests/gate/lane_swap.sh $(STANDIN_NETLIST) --out $(STANDIN_OUT)/lane_swap
+	python3 checks/tests/test_power_ir.py $(POWER_IR_ARGS) --activity $(STANDIN_ACTIVITY) \
+		--work $(STANDIN_OUT)/test_power_ir
