@@ -1,12 +1,15 @@
 #!/usr/bin/env bash
-# Chip testbench on a routed netlist in Poppy
+# Chip testbench on a routed netlist, or on the RTL with --rtl, in Poppy
 set -euo pipefail
 
 repo=$(cd "$(dirname "$0")/.." && pwd)
-usage="usage: $0 NETLIST [--out DIR] [--tests 'NAME ...'] [--activity FILE]"
+usage="usage: $0 NETLIST|--rtl [--out DIR] [--tests 'NAME ...'] [--activity FILE]"
 [ $# -ge 1 ] || { echo "$usage" >&2; exit 2; }
-[ -f "$1" ] || { echo "sim_gate: no netlist $1" >&2; exit 1; }
-source_netlist=$1
+source_netlist=
+if [ "$1" != "--rtl" ]; then
+    [ -f "$1" ] || { echo "sim_gate: no netlist $1" >&2; exit 1; }
+    source_netlist=$1
+fi
 shift
 out=$repo/build/standin/gate_sim
 tests=
@@ -24,9 +27,22 @@ done
 command -v poppy >/dev/null || { echo "sim_gate: poppy not found" >&2; exit 1; }
 mkdir -p "$out"
 
-# Every run reads one copy, so that a layout rebuilt meanwhile cannot mix two netlists.
-netlist=$out/netlist.v
-cp "$source_netlist" "$netlist"
+# Every run reads one copy, so that a layout rebuilt meanwhile cannot mix two netlists. The RTL
+# leaves out the stubs of hard macros, whose models stand in.
+design=$out/design.f
+if [ -n "$source_netlist" ]; then
+    cp "$source_netlist" "$out/netlist.v"
+    echo "$out/netlist.v" > "$design"
+else
+    python3 - "$repo" > "$design" <<'EOF'
+import json, os, sys
+tree = sys.argv[1]
+description = json.load(open(os.path.join(tree, 'design.json')))
+for path in description['files']:
+    if os.path.splitext(os.path.basename(path))[0] not in description['macros']:
+        print(os.path.join(tree, path))
+EOF
+fi
 
 activity_file=
 if [ -n "$activity" ]; then
@@ -64,7 +80,7 @@ run_test() {
     local start status
     start=$(date +%s)
     set +e
-    (cd "$folder" && poppy sim -F "$repo/tests/gate/files.f" "$io_models" "$netlist" --timescale 1ns/1ps -nospecify \
+    (cd "$folder" && poppy sim -F "$repo/tests/gate/files.f" "$io_models" -f "$design" --timescale 1ns/1ps -nospecify \
         --top munnar_tb --seed 1 --threads "${SIM_THREADS:-4}" --build-threads "${SIM_THREADS:-4}" \
         --stop-after-errors 20 "+test=$test" "$@") > "$folder/sim.log" 2>&1
     status=$?
@@ -111,5 +127,5 @@ if [ -n "$activity" ]; then
     fi
 fi
 
-echo "gate_sim: $passed passed, $failed failed"
+echo "sim_gate: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
