@@ -24,7 +24,12 @@ POWER_IR_ARGS = --def $(STANDIN_DEF) $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MAC
 	$(if $(STANDIN_SPEF),--spef $(STANDIN_SPEF),--rcx-rules $(STANDIN_RCX_RULES)) \
 	--limits signoff/munnar_chip.limits.toml --openroad "openroad -no_init -exit -threads $(THREADS)"
 
-.PHONY: gate-sim power-ir test-standin
+.PHONY: gate-sim power-ir test-standin bench-rtl
+
+# every testbench run on the RTL in the team's simulator, as the sign-off runs them in Verilator
+bench-rtl:
+	@mkdir -p $(STANDIN_OUT)
+	SIM_THREADS=$(THREADS) tools/sim_gate.sh --rtl --out $(STANDIN_OUT)/bench_rtl 2>&1 | tee $(STANDIN_OUT)/bench_rtl.log
 
 # every testbench run, then the workload again for its activity
 gate-sim:

@@ -40,6 +40,9 @@ step model python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 # testbench, lock and design on the RTL
 step signoff_function signoff_step "$out/signoff_function.txt" --only lock,design,bench,coverage,mutants --out "$out/so_function"
 
+# the testbench in the team's simulator too
+step bench_rtl make bench-rtl
+
 # no unknown control output after reset
 step four_state make four-state
 

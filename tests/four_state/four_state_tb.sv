@@ -36,6 +36,9 @@ module four_state_tb;
 
   wire lane_p = 1'b1;
   wire lane_n = 1'b0;
+
+  // the PHY model checks its lane pins against these levels
+  initial phy_stim_pkg::lane_levels = {3{lane_p, lane_n}};
   wire vdda = 1'b1;
   wire vssa = 1'b0;
 
