@@ -358,10 +358,11 @@ core side plus about 760 um, about 2.8 mm. Fourteen pads of 80 um per side then 
 room for I/O fillers.
 
 Each bond pad sits centred on its pad cell, outside the cell's outer edge. The pad cells offer
-only a 3 um pin strip there, while the kit recommends 7 um of metal leaving a bond pad, so every
-bond pad but the six lanes' stands 4.5 um clear of its cell with a bridge across the gap
-(fingers on Metal2, whose maximum width is 30 um, and plates on Metal3 to TopMetal2). The lane
-bond pads stay against their cells, since the router then leaves the lanes' drawn wires alone.
+only a 3 um pin strip there, while the kit recommends 7 um of metal leaving a bond pad, so the
+bond pads of the 22 supply pads stand 4.5 um clear of their cells with a bridge across the gap
+(fingers on Metal2, whose maximum width is 30 um, and plates on Metal3 to TopMetal2). Signal
+bond pads stay against their cells with the 3 um exit, since a bridge would put signal wiring
+on the top metals, and the router then leaves the lanes' drawn wires alone.
 VDDA and VSSA keep one port pin each, on their first pad, because the router's checker takes no
 signal port with two pins. Their second pads join the net through the wires to the PHY.
 

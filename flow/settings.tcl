@@ -15,10 +15,10 @@ set pad_ring_offset 140.0
 set core_ring_margin 60.0
 set corner_cell sg13g2_Corner
 set bond_pad_cell bondpad_70x70
-# The 70 um bond pad is placed centred on the 80 um pad against its outer edge. All but the
-# lanes' then move 4.5 um out, and a bridge on Metal2 to TopMetal2 joins each to its pad's 3 um
-# pin strip, so that metal leaves the bond pad for 7.5 um, above the kit's recommended exit
-# length of 7 um (rule Pad.fR).
+# The 70 um bond pad is placed centred on the 80 um pad against its outer edge. The supply pads'
+# then move 4.5 um out, and a bridge on Metal2 to TopMetal2 joins each to its pad's 3 um pin
+# strip, so that metal leaves the bond pad for 7.5 um, above the kit's recommended exit length
+# of 7 um (rule Pad.fR).
 set bond_pad_offset {5.0 -70.0}
 set bond_pad_gap 4.5
 set bond_pad_bridge_layers {Metal3 Metal4 Metal5 TopMetal1 TopMetal2}

@@ -221,8 +221,8 @@ connect_by_abutment
 place_bondpad -bond $bond_pad_cell -offset $bond_pad_offset {*}[lmap inst [dict values $pads] {$inst getName}]
 remove_io_rows
 
-# bond pads moved out, with bridges to their pads
-set bridges 0
+# Supply bond pads moved out. The power grid stage bridges the gaps.
+set moved_pads 0
 set gap [dbu $bond_pad_gap]
 foreach bond [[block] getInsts] {
     if {[[$bond getMaster] getName] ne $bond_pad_cell} {
@@ -234,25 +234,22 @@ foreach bond [[block] getInsts] {
         error "bond pad [$bond getName] has no pad or no net"
     }
 
-    # The lanes stay against their pads. Their nets become plain wires, and with a bridge the
-    # router ran a Metal4 wire into the analog pad's obstruction (144 violations).
-    if {[string match pad_csi_* [$pad getName]]} {
+    # Signal bond pads stay against their pads. Their bridge would be signal wiring on the top
+    # metals (28 nets above Metal5 in run 009), and with a bridge the router ran each lane's
+    # Metal4 wire into the analog pad's obstruction (144 violations).
+    if {[$net getSigType] ni {POWER GROUND}} {
         continue
     }
     set b [$bond getBBox]
     set p [$pad getBBox]
     if {[$b yMax] == [$p yMin]} {
         set move [list 0 -$gap]
-        set bridge [list [$b xMin] [expr {[$b yMax] - $gap}] [$b xMax] [$b yMax]]
     } elseif {[$b yMin] == [$p yMax]} {
         set move [list 0 $gap]
-        set bridge [list [$b xMin] [$b yMin] [$b xMax] [expr {[$b yMin] + $gap}]]
     } elseif {[$b xMin] == [$p xMax]} {
         set move [list $gap 0]
-        set bridge [list [$b xMin] [$b yMin] [expr {[$b xMin] + $gap}] [$b yMax]]
     } elseif {[$b xMax] == [$p xMin]} {
         set move [list -$gap 0]
-        set bridge [list [expr {[$b xMax] - $gap}] [$b yMin] [$b xMax] [$b yMax]]
     } else {
         error "bond pad [$bond getName] does not abut [$pad getName]"
     }
@@ -288,26 +285,9 @@ foreach bond [[block] getInsts] {
         }
     }
 
-    # On Metal2 the bridge is six fingers with gaps of 2 um, as one plate together with the
-    # bond pad would exceed that layer's maximum width of 30 um. The layers above take a plate.
-    set wire [odb::dbSWire_create $net ROUTED]
-    foreach layer $bond_pad_bridge_layers {
-        odb::dbSBox_create $wire [[$db getTech] findLayer $layer] {*}$bridge STRIPE
-    }
-    lassign $bridge x0 y0 x1 y1
-    set along [expr {$dx == 0}]
-    set length [expr {$along ? $x1 - $x0 : $y1 - $y0}]
-    set space [dbu 2.0]
-    set finger [expr {($length - 5 * $space) / 6}]
-    for {set index 0} {$index < 6} {incr index} {
-        set start [expr {($along ? $x0 : $y0) + $index * ($finger + $space)}]
-        set end [expr {$index == 5 ? ($along ? $x1 : $y1) : $start + $finger}]
-        set box [expr {$along ? [list $start $y0 $end $y1] : [list $x0 $start $x1 $end]}]
-        odb::dbSBox_create $wire [[$db getTech] findLayer Metal2] {*}$box STRIPE
-    }
-    incr bridges
+    incr moved_pads
 }
-puts "floorplan: $bridges bond pad bridges"
+puts "floorplan: $moved_pads bond pads moved out"
 
 # VDDA and VSSA are signal ports in every netlist, and the router's checker refuses a signal
 # port with more than one pin (DRT-0302). Each keeps the pin on its first pad. The second pad

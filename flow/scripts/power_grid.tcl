@@ -248,4 +248,51 @@ add_pdn_connect -grid added -layers {Metal2 Metal3}
 add_pdn_connect -grid added -layers {Metal3 TopMetal1}
 pdngen
 
+# Bridges from the supply bond pads to their pads. They are drawn after the grid, whose
+# connections would otherwise put TopVia2 arrays onto the bond pads (560 markers of the
+# recommended rule Pad.gR in run 009). On Metal2 the bridge is six fingers with gaps of 2 um,
+# as one plate together with the bond pad would exceed that layer's maximum width of 30 um.
+set bridges 0
+foreach bond [[block] getInsts] {
+    if {[[$bond getMaster] getName] ne $bond_pad_cell} {
+        continue
+    }
+    set pad [[block] findInst [string range [$bond getName] [string length IO_BOND_] end]]
+    set b [$bond getBBox]
+    set p [$pad getBBox]
+    set gap [dbu $bond_pad_gap]
+    if {[$b yMax] + $gap == [$p yMin]} {
+        set bridge [list [$b xMin] [$b yMax] [$b xMax] [$p yMin]]
+    } elseif {[$b yMin] - $gap == [$p yMax]} {
+        set bridge [list [$b xMin] [$p yMax] [$b xMax] [$b yMin]]
+    } elseif {[$b xMin] - $gap == [$p xMax]} {
+        set bridge [list [$p xMax] [$b yMin] [$b xMin] [$b yMax]]
+    } elseif {[$b xMax] + $gap == [$p xMin]} {
+        set bridge [list [$b xMax] [$b yMin] [$p xMin] [$b yMax]]
+    } else {
+        continue
+    }
+    set net [[$bond findITerm pad] getNet]
+    set wire [odb::dbSWire_create $net ROUTED]
+    foreach layer $bond_pad_bridge_layers {
+        odb::dbSBox_create $wire [$tech findLayer $layer] {*}$bridge STRIPE
+    }
+    lassign $bridge x0 y0 x1 y1
+    set along [expr {$y1 - $y0 == $gap}]
+    set length [expr {$along ? $x1 - $x0 : $y1 - $y0}]
+    set space [dbu 2.0]
+    set finger [expr {($length - 5 * $space) / 6}]
+    for {set index 0} {$index < 6} {incr index} {
+        set start [expr {($along ? $x0 : $y0) + $index * ($finger + $space)}]
+        set end [expr {$index == 5 ? ($along ? $x1 : $y1) : $start + $finger}]
+        set box [expr {$along ? [list $start $y0 $end $y1] : [list $x0 $start $x1 $end]}]
+        odb::dbSBox_create $wire [$tech findLayer Metal2] {*}$box STRIPE
+    }
+    incr bridges
+}
+puts "power grid: $bridges bond pad bridges"
+if {$bridges != 22} {
+    error "$bridges bond pad bridges, not one for each of the 22 supply pads"
+}
+
 save_stage pdn
