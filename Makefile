@@ -312,3 +312,5 @@ include checks/standin.mk
 
 clean-flow:
 	rm -rf $(BUILD)
+# hand-off views of the finished chip: GDS, LEF, netlist, SPEF, Liberty, SDC (after make gds)
+include flow/handoff.mk
