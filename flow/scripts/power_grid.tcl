@@ -248,6 +248,41 @@ add_pdn_connect -grid added -layers {Metal2 Metal3}
 add_pdn_connect -grid added -layers {Metal3 TopMetal1}
 pdngen
 
+# The grid's connections also put TopVia2 arrays onto the supply bond pads, whose own layout
+# joins their metals. Those cuts break the kit's recommended TopMetal1 enclosure inside the
+# pad opening (Pad.gR, 560 markers in run 011), so they are taken out again.
+set bond_boxes {}
+foreach bond [[block] getInsts] {
+    if {[[$bond getMaster] getName] eq $bond_pad_cell} {
+        set box [$bond getBBox]
+        lappend bond_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set removed 0
+foreach net [[block] getNets] {
+    if {![$net isSpecial]} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} {
+                continue
+            }
+            set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+            set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+            foreach area $bond_boxes {
+                lassign $area x0 y0 x1 y1
+                if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+                    odb::dbSBox_destroy $sbox
+                    incr removed
+                    break
+                }
+            }
+        }
+    }
+}
+puts "power grid: $removed via arrays taken off the bond pads"
+
 # Bridges from the supply bond pads to their pads. They are drawn after the grid, whose
 # connections would otherwise put TopVia2 arrays onto the bond pads (560 markers of the
 # recommended rule Pad.gR in run 009). On Metal2 the bridge is six fingers with gaps of 2 um,
