@@ -11,7 +11,24 @@ run   commit     stage reached    WNS (ns)     TNS (ns)  hold (ns)  overflow DRC
 ===== ========== ================ ============ ========= ========== ======== ========== ===== ============ ======================
 001   9003f21    synthesis        n/a          n/a       n/a        n/a      n/a        22444 n/a          first_synthesis.rst
 002   9003f21    detailed place   -0.12        -0.25     -0.63      1166     n/a        22444 1977         rotated_floorplan.rst
+003   see below  detailed route   >= 0         0         +0.04      0        0 (router) 22464 2079         routed_chip.rst
+004   see below  sign-off         +1.547       0         +0.034     0        19330      22464 2079         signoff_first.rst
+005   7644f05    synthesis        n/a          n/a       n/a        n/a      n/a        22464 2079         plan, core at RTL freeze
+006   9f77785    GDS              >= 0         0         +0.04      0        0 (router) 22464 2079         signoff_full.rst
+007   9f77785    sign-off         +1.546       0         +0.018     0        0          22549 2079         signoff_full.rst
+008   659f0f4    GDS              >= 0         0         +0.06      0        0 (router) 22576 2079         signoff_second.rst
+009   659f0f4    sign-off         +1.541       0         +0.022     0        560        22548 2079         signoff_second.rst
+010   6ce5119    GDS              >= 0         0         +0.07      0        0 (router) 22576 2079         signoff_final.rst
+011   6ce5119    sign-off         +1.449       0         +0.044     0        560        22548 2079         signoff_final.rst
+012   4cd6762    GDS              >= 0         0         +0.07      0        0 (router) 22576 2079         signoff_final.rst
+013   4cd6762    sign-off         +1.449       0         +0.044     0        0          22548 2079         signoff_final.rst
 ===== ========== ================ ============ ========= ========== ======== ========== ===== ============ ======================
 
 Runs 001 and 002 were made on the tree of commit 9003f21 just before its last change, which
-joined the PHY lanes at the pads' direct pins and moves no cell.
+joined the PHY lanes at the pads' direct pins and moves no cell. Runs 003 and 004 were made on
+working trees whose scripts landed in commits 2bf2fd1 to 7644f05, and their layouts were not
+kept. The flow's own figures (runs 003, 006, 008, 010 and 012) are the router's estimates, with hold at the
+fast corner. Sign-off figures (runs 004, 007, 009, 011 and 013) are the sign-off command's:
+setup at the slow corner, hold at the fast one, the DRC count as the command counts it, and
+cells as it counts the synthesized netlist. Runs 006 and 007 rebuilt everything from a clean
+build folder. Run 013 is the last whole sign-off, and runs/signoff.csv holds its figures.
