@@ -3,8 +3,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# twice the planned 31,000 cells
-cells = 62000
+# twice the planned 22,500 cells
+cells = 45000
 
 # closed at slow 1.08 V 125 C, hold also at fast
 [[corner]]
@@ -86,3 +86,9 @@ max = 10000
 [[goal]]
 figure = "bench_step_latency_cycles"
 max = 12
+
+# die outline at RTL freeze: the core at 52% of the free core (1977 um for the frozen netlist)
+# plus the pad ring's 381 um on each side, 2740 um square
+[[goal]]
+figure = "die_area_um2"
+max = 7507600
