@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Clock, utilization and pad targets that sign-off does not measure.
-
-Inputs: --def LAYOUT.def, --lef for each LEF (technology first), --sdc constraints/func.sdc,
---phy-lib slow=FILE and fast=FILE, --spef slow=FILE and fast=FILE for a routed layout, and
---pads doc/integration.rst. The kit's cell, pad and SRAM Liberty come from $PDK_ROOT."""
+"""Clock, utilization and pad targets that sign-off does not measure."""
 
 import argparse
 import os
@@ -22,9 +18,6 @@ PHY_INSERTION_NS = {"slow": 0.9, "fast": 0.5}
 PORT_SKEW = {"plain": (0.02, 0.300), "macros": (0.03, 0.500)}
 UTILIZATION_TARGET = 0.52
 UTILIZATION_TOLERANCE = 0.02
-PHY_KEEPOUT_UM = 25.0
-HALO_PIN_EDGE_UM = 40.0
-HALO_UM = 20.0
 SUPPLY_PADS = {"sg13g2_IOPadVdd": "VDD", "sg13g2_IOPadVss": "VSS", "sg13g2_IOPadIOVdd": "IOVDD",
                "sg13g2_IOPadIOVss": "IOVSS"}
 SIDES = ("south", "west", "north", "east")
@@ -112,31 +105,15 @@ def check_pads(design, path, results):
 
 # utilization
 
-def pin_edge(macro):
-    sums = {"S": 0, "N": 0, "W": 0, "E": 0}
-    for pin in macro.pins.values():
-        if pin["use"] not in ("SIGNAL", "CLOCK"):
-            continue
-        for _, rect in pin["shapes"]:
-            gaps = {"S": rect[1], "N": macro.height - rect[3], "W": rect[0], "E": macro.width - rect[2]}
-            sums[min(gaps, key=gaps.get)] += 1
-    return max(sums, key=sums.get)
-
-
-def placed_edge(edge, orient):
-    """The side that a macro's edge faces once the macro is placed in an orientation."""
-    points = {"S": (0.5, 0), "N": (0.5, 1), "W": (0, 0.5), "E": (1, 0.5)}
-    x, y = layout.orient_point(*points[edge], 1, 1, orient)
-    return min({"S": y, "N": 1 - y, "W": x, "E": 1 - x}.items(), key=lambda item: item[1])[0]
-
-
 def check_utilization(design, results):
+    # The halos and the keep-out are the placement blockages that the layout holds, and only
+    # their parts inside the core count, as for the macros.
     core = design.core()
     scale = design.units
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / scale ** 2
     cells = 0.0
-    blocked = 0.0
     macros = 0
+    rects = list(design.placement_blockages)
     for component in design.components.values():
         macro = design.library.macros[component.master]
         if macro.kind.startswith("CORE"):
@@ -145,21 +122,19 @@ def check_utilization(design, results):
             cells += macro.width * macro.height
         elif macro.kind.startswith("BLOCK"):
             macros += 1
-            if component.name == PHY:
-                blocked += (macro.width + 2 * PHY_KEEPOUT_UM) * (macro.height + 2 * PHY_KEEPOUT_UM)
-                continue
-            # Halos count in full, also where one lies outside the core.
-            halo = {side: HALO_UM for side in "SNWE"}
-            halo[placed_edge(pin_edge(macro), component.orient)] = HALO_PIN_EDGE_UM
-            width, height = layout.placed_size(macro.width, macro.height, component.orient)
-            blocked += (width + halo["W"] + halo["E"]) * (height + halo["S"] + halo["N"])
+            rects.append(component.box)
+    if not design.placement_blockages:
+        results.item("utilization", False, "the layout holds no placement blockages for halos and keep-out")
+        return macros
+    blocked = layout.union_area(rects, core) / scale ** 2
     free = core_area - blocked
     utilization = cells / free
     good = abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE
     results.item("utilization", good,
                  f"{100 * utilization:.1f}% (target {100 * UTILIZATION_TARGET:.0f}% within "
                  f"{100 * UTILIZATION_TOLERANCE:.0f} points): cells {cells:.0f} um2 over {free:.0f} um2, "
-                 f"the core of {core_area:.0f} um2 less {blocked:.0f} um2 for {macros} macros with halos and keep-out")
+                 f"the core of {core_area:.0f} um2 less {blocked:.0f} um2 inside it for {macros} macros, "
+                 f"their halos and the keep-out")
     return macros
 
 

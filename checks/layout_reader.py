@@ -29,6 +29,24 @@ def grow(rect, amount):
     return (rect[0] - amount, rect[1] - amount, rect[2] + amount, rect[3] + amount)
 
 
+def union_area(rects, window):
+    """Area of the union of rectangles (x0, y0, x1, y1), clipped to a window."""
+    clipped = [r for r in (clip(rect, window) for rect in rects) if r and r[2] > r[0] and r[3] > r[1]]
+    xs = sorted({x for rect in clipped for x in (rect[0], rect[2])})
+    area = 0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((rect[1], rect[3]) for rect in clipped if rect[0] <= left and rect[2] >= right)
+        covered = 0
+        top = None
+        for low, high in spans:
+            if top is not None and high <= top:
+                continue
+            covered += high - (low if top is None else max(low, top))
+            top = high
+        area += (right - left) * covered
+    return area
+
+
 def bounding_box(points):
     xs = [p[0] for p in points]
     ys = [p[1] for p in points]
@@ -327,6 +345,7 @@ class Design:
         self.die = None
         self.rows = []
         self.row_names = []
+        self.placement_blockages = []
         self.components = {}
         self.pins = {}        # block pin name -> {"net":..., "shapes": [(layer, rect)]}
         self.nets = {}
@@ -357,9 +376,9 @@ class Design:
                     self.die = bounding_box(points_of(statement[1:]))
                 elif head == "ROW":
                     self._row(statement)
-                elif head in ("VIAS", "NONDEFAULTRULES", "COMPONENTS", "PINS", "SPECIALNETS", "NETS"):
+                elif head in ("VIAS", "NONDEFAULTRULES", "COMPONENTS", "PINS", "SPECIALNETS", "NETS", "BLOCKAGES"):
                     section = head
-                elif head in ("PROPERTYDEFINITIONS", "REGIONS", "BLOCKAGES", "GROUPS", "SCANCHAINS", "FILLS",
+                elif head in ("PROPERTYDEFINITIONS", "REGIONS", "GROUPS", "SCANCHAINS", "FILLS",
                               "PINPROPERTIES", "STYLES", "SLOTS"):
                     skip_section(tokens, head)
                 elif head == "END" and statement[1] == "DESIGN":
@@ -388,6 +407,16 @@ class Design:
                 self._via(statement)
             elif section == "NONDEFAULTRULES":
                 self._rule(statement)
+            elif section == "BLOCKAGES":
+                self._blockage(statement)
+
+    def _blockage(self, statement):
+        # Only full placement blockages keep cells out. Each holds one RECT here, as the flow writes them.
+        if statement[:2] != ["-", "PLACEMENT"] or "PARTIAL" in statement or "SOFT" in statement:
+            return
+        if "RECT" not in statement or "POLYGON" in statement:
+            raise ValueError(f"placement blockage without one RECT: {' '.join(statement)}")
+        self.placement_blockages.append(bounding_box(points_of(statement[statement.index("RECT") + 1:])))
 
     def _row(self, statement):
         site = self.library.sites.get(statement[2])

@@ -331,31 +331,120 @@ are then held. ``rst_n`` is released through ``reset_sync``.
 Floorplan
 ---------
 
+The PHY sits in the south-west corner of the core, under the west SRAM stack, which stands on
+a band as tall as the PHY with its keep-out. The band's logic (``csi_phy_if``, ``csi_rx`` and
+the pixel FIFO) lies between the keep-out and the spine, so it opens straight into the spine.
+The east stack stands on the core's south edge, and the space above it is the fitter's band
+with CAL. Data flows from the PHY up the spine to the fitter in the north-east.
+
+================ ============================================================================
+region           contents
+================ ============================================================================
+band             PHY 25 um inside the core's south and west edges with its keep-out, then
+                 ``csi_phy_if`` at the keep-out's east edge, ``csi_rx`` and the pixel FIFO
+lower pairs      ACC0 facing ACC1 (west, on the band), ACC2 facing ACC3 (east, on the core's
+                 south edge), each bank's accumulator datapath in its channel
+upper pairs      PHM0 facing PHM1 (west), PHM2 facing PHM3 (east), the map capture and write
+                 registers in each channel
+spine            pixel stream, ``phase_pass``, ``cordic_vec``, ``phase_unwrap``, ``spi_ring``,
+                 ``reg_bank``, ``step_seq``
+fitter band      ``profile_fit`` and CAL above the east stack, CAL in the core's north-east
+                 corner with its pins facing south
+================ ============================================================================
+
+The accumulator pairs lie low because the pixel stream leaves the band at the foot of the
+spine, and both lower channels open into the spine at that height. The phase map pairs lie
+high, next to the fitter's band, which takes the unwrapped stream of the last pass. The west
+stack is the lifted one, so the fitter's band lies on the east side, with the sync and status
+pads beside it, and the four SPI nets cross the west stack's channels to the ring.
+
+The first layouts put the PHY at the south end of a spine between the two stacks. That spine
+had to be as wide as the PHY with its keep-out (470 um), so the core could not be narrower
+than 2079 um, and standard cells filled only 34.7% of the free core (run 013). Rotating the
+SRAMs into rows needed a 2138 um core. A band under both stacks fails as well, because its
+halves would reach the rest of the core only through the strip between the keep-out and the
+lowest macros (R15 of the design review). Putting the PHY under one stack leaves the stack
+height as the only bound on the core.
+
 Sizes
 ~~~~~
 
-========================= ================== ================ =============
-object                    size (um)          with halo (um)   area (mm2)
-========================= ================== ================ =============
-1024x64 SRAM (8)          784.48 x 336.46    824.48 x 396.46  2.615
-256x32 SRAM (CAL)         416.64 x 118.78    456.64 x 178.78  0.082
-PHY with keep-out         420 x 300          470 x 350        0.165
-total blocked                                                 2.861
-========================= ================== ================ =============
+========================= ================== ================================================
+object                    size (um)          halo or keep-out
+========================= ================== ================================================
+1024x64 SRAM (8)          784.48 x 336.46    15 um on the pin edge, 10 um on the others
+256x32 SRAM (CAL)         416.64 x 118.78    15 um on the pin edge, 10 um on the others
+PHY                       420 x 300          25 um keep-out, 25 um inside the core's edges
+========================= ================== ================================================
 
-Halos are 40 um on a macro's pin edge and 20 um on the other three. With a cell area ``A``
-after placement, the tree and repair, the core side is ``sqrt(2.861 + A / 0.52)`` mm, so the
-estimated 0.65 to 0.70 mm2 gives 2.03 to 2.05 mm. The stacks-and-spine arrangement needs two
-macro widths with halos plus the PHY and its keep-out across the core, 2 x 824.48 + 470 =
-2119 um with outer halos, or about 2.04 mm with the keep-out touching the inner halos and
-the outer halos against the core ring. If the core comes out below 2.04 mm, the macros turn
-by 90 degrees into two rows of two facing pairs over a full-width south band that holds the
-PHY and ``csi_rx``.
+A macro's pins all lie on one long edge, on Metal2. A 1024x64 edge carries about 350 signal
+pins (the BIST inputs among them) at a mean pitch of 2.2 um, over 1,634 vertical Metal2 tracks
+at 0.48 um, so every pin escapes straight out on a track of its own and needs only its via and
+first turn outside the macro. The SRAM's supply pins lie inside it on Metal4 and are reached by
+Metal5 straps over the macro, so the pin halo holds nothing of the grid. 15 um covers the
+escape and the spacing to the first row. An edge without pins needs only the spacing to cells
+and to the grid's rails, 10 um. An outer halo may lie over the core ring's clearance and the
+bottom halo of ACC0 over the PHY keep-out, as neither holds cells.
+
+The channel between two facing pin edges holds that bank's logic. For an accumulator pair
+this is half of ``fringe_acc`` (13,050 um2 at synthesis), 2,600 um2 more once its 160
+registers are scan registers, one or two delay cells of 16.3 um2 on each of the 154 address,
+data and control inputs of the two macros (2,500 to 5,000 um2), and the tie cells of the BIST
+inputs, shared by neighbouring pins (under 100 um2). That is 18,000 to 21,000 um2, which at
+55% before the tree needs 33,000 to 38,000 um2, or 42 to 49 um of channel over the macro's
+784 um. The phase map channels hold less (the capture and write registers of
+``phase_unwrap``), so the accumulator channel sets the minimum of 45 um for all four. Each
+channel leaves its bank's nets to the spine on Metal3 and Metal5, about 150 horizontal
+tracks at its mouth after the router's adjustments, against about 80 nets for a channel whose
+registers sit inside it.
+
+Height budget and core
+~~~~~~~~~~~~~~~~~~~~~~
+
+The lifted stack binds. From the core's south edge it holds the band (25 um inset, 300 um of
+PHY and 25 um of keep-out, 350.2 um on the track grid), four macros (4 x 336.46 = 1345.84 um),
+four pin halos (4 x 15 um), the 20 um between the pairs (two edges without pins) and two
+channels, with the top macro's outer halo over the core ring's clearance. That is 1776.04 um
+plus two channels. The east stack has no band under it, so it ends 350 um lower and leaves
+the fitter's band 340 um tall, of which CAL with its halos takes 144 um. Across the core, two macro columns of
+794.48 um (macro and inner halo) leave the spine.
+
+At RTL freeze the core was derived from the netlist after synthesis, grown by 1.20 for the
+tree and repair. The revised core uses what that netlist became after routing instead: the
+layout of run 012 holds 506,579 um2 of standard cells. In the new arrangement the macros,
+their halos and the keep-out block 2,500,490 um2 inside the core, an area that does not
+change with the core side, because a taller core only widens the channels. So
+
+    core side = sqrt(2,500,490 + 506,579 / 0.52) um = 1864.1 um,
+
+which the floorplan script rounds up to whole rows and sites, 1867.68 x 1867.32 um. The die
+adds 381 um on each side for the core ring and its clearance (60 um), the pad cells (180 um)
+and the pad ring's offset (140 um), so it is 2630 um square (6.92 mm2, below the
+specification's 7.51 mm2 at RTL freeze). The core then leaves channels of 45.78 um and a spine
+of 278.72 um, and the floorplan script stops if the lifted stack leaves less than 45 um a
+channel or 250 um of spine.
+
+========================================= ============ ======================================
+core side                                 um           derivation
+========================================= ============ ======================================
+at RTL freeze, first arrangement          2079.0       2 x (784.48 + 20) + 420 + 2 x 25
+revised, PHY under the west stack         1867.68      sqrt(2,500,490 + 506,579 / 0.52)
+========================================= ============ ======================================
+
+Utilization is measured on the layout by the floorplan check and the clock target check: the
+core less the parts of the macros, of the placement blockages that hold their halos, and of
+the keep-out that lie inside it. Both checks read the halos from the layout.
+
+Pads
+~~~~
+
+The six lane pads sit at a pitch of 100 um centred on the PHY, so the first clears the
+south-west corner cell by 5.6 um, and the four PHY supply pads follow them at the same pitch
+on the side away from the corner. The other four south pads share what is left of the side.
 
 The die adds, on each side, the pad ring offset of 140 um (seal ring and bond pads), the pad
-cells of 180 um and about 60 um for the core ring and its clearance, so the die side is the
-core side plus about 760 um, about 2.8 mm. Fourteen pads of 80 um per side then leave ample
-room for I/O fillers.
+cells of 180 um and about 60 um for the core ring and its clearance. Fourteen pads of 80 um
+per side leave ample room for I/O fillers.
 
 Each bond pad sits centred on its pad cell, outside the cell's outer edge. The pad cells offer
 only a 3 um pin strip there, while the kit recommends 7 um of metal leaving a bond pad, so the
@@ -366,45 +455,13 @@ on the top metals, and the router then leaves the lanes' drawn wires alone.
 VDDA and VSSA keep one port pin each, on their first pad, because the router's checker takes no
 signal port with two pins. Their second pads join the net through the wires to the PHY.
 
-Core at RTL freeze
-~~~~~~~~~~~~~~~~~~
+PHY nets
+~~~~~~~~
 
-The frozen netlist (RTL freeze, run 005) synthesizes to 22,464 cells and 389,140 um2, and
-to 453,524 um2 once every register is a scan register. The floorplan script grows that by
-1.20 for the tree and repair (544,229 um2) and derives three sides:
-
-========================================= ============ ======================================
-core side                                 um           derivation
-========================================= ============ ======================================
-52% of the free core                      1976.8       sqrt(2,861,125 + 544,229 / 0.52)
-stacks and spine                          2079.0       2 x (784.48 + 20) + 420 + 2 x 25
-rotated rows                              2137.7       inset, PHY, keep-out and two SRAM rows
-========================================= ============ ======================================
-
-The 52% core is narrower than the stacks and lower than the rotated rows, so neither
-arrangement fits at the target. The core is therefore the smallest that holds the stacks,
-2079 um square, and the die is 2841 um (core plus 2 x 381 um). Standard cells then fill
-about 35% of the free core after routing, which misses the 52% target and stands in the
-pending list. The netlist is smaller than the plan's 31,000 cells mainly because a CORDIC
-stage takes 318 cells rather than 650.
-
-Arrangement
-~~~~~~~~~~~
-
-================ ============================================================================
-region           contents
-================ ============================================================================
-spine, south     PHY and keep-out, ``csi_phy_if`` at the keep-out's north edge, ``csi_rx``
-south channels   ACC0 facing ACC1 (west), ACC2 facing ACC3 (east), each bank's datapath between
-spine, middle    ``phase_pass``, ``cordic_vec``, ``phase_unwrap``
-north channels   PHM0 facing PHM1 (west), PHM2 facing PHM3 (east), map capture and write registers
-middle band, W   ``spi_ring`` and ``reg_bank``, beside the SPI pads
-middle band, E   ``profile_fit`` and CAL, ``step_seq`` and the sync and status output registers
-================ ============================================================================
-
-A macro's pins all lie on one long edge (Metal2), and that edge always faces logic. The
-macros and the PHY are placed by a script that finds them by name and computes their
-positions from the core size.
+The PHY's north pins face the bottom of ACC0, so their 33 nets run east inside the keep-out's
+north strip to ``csi_phy_if`` at its east edge, about 450 um at most. Routing obstructions
+close the rest of the keep-out on every layer, and in that corridor Metal1, TopMetal1,
+TopMetal2 and a 2 um strip of Metal5 under the stack, so that other nets cannot enter it.
 
 Power grid
 ~~~~~~~~~~

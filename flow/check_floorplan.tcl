@@ -11,7 +11,7 @@ proc fail {text} {
 }
 
 # targets of the specification
-set targets {util_target 0.52 phy_keepout 25.0 phy_inset 25.0 halo_pin 40.0 halo_other 20.0}
+set targets {util_target 0.52 phy_keepout 25.0 phy_inset 25.0}
 dict for {name value} $targets {
     if {[set $name] != $value} {
         fail "settings: $name is [set $name], the target is $value"
@@ -50,54 +50,58 @@ foreach gap [list $cx0 $cy0 [expr {[microns [$die xMax]] - $cx1}] [expr {[micron
     }
 }
 
-# blocked areas: SRAMs with halos, the PHY with its keep-out
+# halos and keep-out as the layout applies them, against the flow's settings
 set phy [[block] findInst $phy_instance]
 set phy_box [$phy getBBox]
 set keepout [list [expr {[microns [$phy_box xMin]] - $phy_keepout}] [expr {[microns [$phy_box yMin]] - $phy_keepout}] \
     [expr {[microns [$phy_box xMax]] + $phy_keepout}] [expr {[microns [$phy_box yMax]] + $phy_keepout}]]
-set blocked [list $keepout]
 set srams [dict create]
 foreach tag [concat {*}$stack_pairs $band_macro] {
     set inst [find_sram $tag]
     dict set srams $tag $inst
-    set box [$inst getBBox]
-    set halo [dict create N $halo_other S $halo_other E $halo_other W $halo_other]
-    dict set halo [pin_side $inst] $halo_pin
-    lappend blocked [list \
-        [expr {[microns [$box xMin]] - [dict get $halo W]}] [expr {[microns [$box yMin]] - [dict get $halo S]}] \
-        [expr {[microns [$box xMax]] + [dict get $halo E]}] [expr {[microns [$box yMax]] + [dict get $halo N]}]]
+    set applied [applied_halos $inst]
+    set side [pin_side $inst]
+    dict for {edge halo} $applied {
+        set planned [expr {$edge eq $side ? $halo_pin : $halo_other}]
+        if {abs($halo - $planned) > 0.5} {
+            fail [format "halo: %s has %.2f um on its %s edge, the settings give %.1f" $tag $halo $edge $planned]
+        }
+    }
+}
+dict for {edge halo} [applied_halos $phy] {
+    set planned [expr {$phy_keepout + $keepout_row_margin}]
+    if {abs($halo - $planned) > 0.5} {
+        fail [format "halo: the PHY's keep-out blockage reaches %.2f um on its %s edge, the settings give %.1f" $halo $edge $planned]
+    }
 }
 
-# The specification counts every SRAM with its full halos and the PHY with its keep-out, also
-# where an outer halo lies outside the core.
-set blocked_area 0.0
-foreach rect $blocked {
-    lassign $rect x0 y0 x1 y1
-    set blocked_area [expr {$blocked_area + ($x1 - $x0) * ($y1 - $y0)}]
-}
-
-# utilization: standard cells over the core left after the blocked areas
+# utilization: standard cells over the core less the macros, halos and keep-out inside it
+set core_rect [list $cx0 $cy0 $cx1 $cy1]
+set blocked_area [union_area [blocked_layout] $core_rect]
 set cell_area 0.0
 set in_keepout {}
 lassign $keepout kx0 ky0 kx1 ky1
 foreach inst [[block] getInsts] {
-    set master [$inst getMaster]
     if {$inst ne $phy} {
         set box [$inst getBBox]
         if {[microns [$box xMax]] > $kx0 && [microns [$box xMin]] < $kx1 && [microns [$box yMax]] > $ky0 && [microns [$box yMin]] < $ky1} {
             lappend in_keepout [$inst getName]
         }
     }
-    if {[$master isCore] && ![string match sg13g2_fill* [$master getName]] && ![string match sg13g2_decap* [$master getName]]} {
-        set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[counted_cell $inst]} {
+        set box [$inst getBBox]
+        set cell_area [expr {$cell_area + [microns [$box dx]] * [microns [$box dy]]}]
     }
 }
 set free_area [expr {($cx1 - $cx0) * ($cy1 - $cy0) - $blocked_area}]
 set util [expr {$cell_area / $free_area}]
-lappend notes [format "utilization %.3f: cells %.0f um2 over %.0f um2 (core %.0f um2, blocked %.0f um2)" \
+lappend notes [format "utilization %.3f: cells %.0f um2 over %.0f um2 (core %.0f um2, blocked inside it %.0f um2)" \
     $util $cell_area $free_area [expr {($cx1 - $cx0) * ($cy1 - $cy0)}] $blocked_area]
 if {$util < $util_low || $util > $util_high} {
     fail [format "utilization: %.3f lies outside %.2f to %.2f" $util $util_low $util_high]
+}
+foreach line [region_density] {
+    lappend notes "density: $line"
 }
 
 # PHY keep-out: no instance inside it, and no supply wire but the feeds that end on a PHY pin
@@ -195,15 +199,15 @@ foreach side {south west north east} {
     }
 }
 
-# the PHY: inset from the core's south edge, centred, pins to the north, over its lane pads
+# the PHY: inset from the core's south and west edges, pins to the north, centred over its lane pads
+set phy_x0 [microns [$phy_box xMin]]
 set phy_y0 [microns [$phy_box yMin]]
-if {abs($phy_y0 - $cy0 - $phy_inset) > 0.5} {
-    fail [format "PHY: %.2f um inside the core's south edge, not %.1f" [expr {$phy_y0 - $cy0}] $phy_inset]
+foreach {edge inset} [list south [expr {$phy_y0 - $cy0}] west [expr {$phy_x0 - $cx0}]] {
+    if {abs($inset - $phy_inset) > 0.5} {
+        fail [format "PHY: %.2f um inside the core's %s edge, not %.1f" $inset $edge $phy_inset]
+    }
 }
-set phy_middle [expr {([microns [$phy_box xMin]] + [microns [$phy_box xMax]]) / 2}]
-if {abs($phy_middle - ($cx0 + $cx1) / 2) > 1.0} {
-    fail "PHY: not centred on the core"
-}
+set phy_middle [expr {($phy_x0 + [microns [$phy_box xMax]]) / 2}]
 if {[pin_side $phy] ne "N"} {
     fail "PHY: signal pins face [pin_side $phy], not the core to the north"
 }
@@ -214,7 +218,7 @@ foreach name $pads_south {
         lappend lanes [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}]
     }
 }
-if {$lanes ne {} && abs(([tcl::mathfunc::min {*}$lanes] + [tcl::mathfunc::max {*}$lanes]) / 2 - $phy_middle) > 1.0} {
+if {$lanes eq {} || abs(([tcl::mathfunc::min {*}$lanes] + [tcl::mathfunc::max {*}$lanes]) / 2 - $phy_middle) > 1.0} {
     fail "PHY: not centred over its lane pads"
 }
 

@@ -2,9 +2,9 @@
 
 # floorplan: sizing
 set util_target 0.52
-# Cell area grows from the scan netlist by the clock tree, timing repair and about 660 hold
-# delay cells at the SRAM inputs, so the core is sized for the grown area.
-set area_growth 1.20
+# Standard-cell area of the frozen netlist after the tree, repair and routing (run 012). The
+# core is sized so that this area fills the target share of the free core.
+set routed_cell_area 506579.0
 # The placed chip is checked before the tree and hold repair have grown it, so its utilization
 # may lie up to 8 points below the target.
 set util_low 0.44
@@ -24,11 +24,11 @@ set bond_pad_gap 4.5
 set bond_pad_bridge_layers {Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 set south_group_pitch 100.0
-set pads_south {pad_vdd_s0 pad_vss_s0 pad_vdda_s0 pad_vssa_s0 pad_csi_d0_p pad_csi_d0_n pad_csi_clk_p pad_csi_clk_n pad_csi_d1_p pad_csi_d1_n pad_vssa_s1 pad_vdda_s1 pad_iovdd_s0 pad_iovss_s0}
+set pads_south {pad_csi_d0_p pad_csi_d0_n pad_csi_clk_p pad_csi_clk_n pad_csi_d1_p pad_csi_d1_n pad_vdda_s0 pad_vssa_s0 pad_vssa_s1 pad_vdda_s1 pad_vdd_s0 pad_vss_s0 pad_iovdd_s0 pad_iovss_s0}
 set pads_west {pad_vdd_w0 pad_strap_3 pad_strap_2 pad_strap_1 pad_strap_0 pad_vss_w0 pad_clk_ref pad_rst_n pad_iovdd_w0 pad_spi_sck pad_spi_cs_n pad_spi_mosi pad_spi_miso pad_vdd_w1}
 set pads_north {pad_vdd_n0 pad_vss_n0 pad_scan_in_3 pad_scan_in_2 pad_scan_in_1 pad_scan_in_0 pad_scan_en pad_test_mode pad_scan_out_3 pad_scan_out_2 pad_scan_out_1 pad_scan_out_0 pad_iovss_n0 pad_vss_n1}
 set pads_east {pad_vdd_e0 pad_vss_e0 pad_proj_step pad_proj_freq_1 pad_proj_freq_0 pad_proj_phase_1 pad_proj_phase_0 pad_iovdd_e0 pad_cam_trig pad_stat_ready pad_stat_error pad_vdd_e1 pad_vss_e1 pad_iovss_e0}
-set south_group_first pad_vdda_s0
+set south_group_first pad_csi_d0_p
 set south_group_last pad_vdda_s1
 
 # floorplan: macros and the PHY
@@ -36,9 +36,13 @@ set phy_instance u_phy
 set phy_inset 25.0
 set phy_keepout 25.0
 set keepout_row_margin 5.0
-set halo_pin 40.0
-set halo_other 20.0
-set bank_channel 60.0
+# Halos and channels are derived in the plan (Floorplan). A pin edge needs room for the Metal2
+# escape of its pins and the SRAM's supply straps, an edge without pins only the spacing to
+# cells and the grid. The channels take the stack's spare height.
+set halo_pin 15.0
+set halo_other 10.0
+set bank_channel_min 45.0
+set spine_min 250.0
 set stack_pairs {{ACC0 ACC1 PHM0 PHM1} {ACC2 ACC3 PHM2 PHM3}}
 set band_macro CAL
 
@@ -82,7 +86,7 @@ set analog_ports {csi_* VDDA VSSA}
 # placement
 set signal_layers Metal2-Metal5
 set place_density 0.62
-set gr_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set gr_adjustments {Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # clock tree
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""The PHY slack report and the clock target check must fail on spoiled inputs, for the
-reason that was planted, and refuse to run on a missing one."""
+"""The PHY slack and clock target checks must fail on spoiled inputs."""
 
 import argparse
 import os
@@ -29,6 +28,17 @@ def swap_pads(text, first, second):
     text = text[:one.start(2)] + two.group(2) + text[one.end(2):]
     two = re.search(pattern.format(re.escape(second)), text, re.M)
     return text[:two.start(2)] + one.group(2) + text[two.end(2):]
+
+
+def grow_halos(text, amount):
+    """Widen every placement blockage of the layout, which holds the halos and the keep-out."""
+    def grown(match):
+        x0, y0, x1, y1 = (int(value) for value in match.groups())
+        return f"- PLACEMENT RECT ( {x0 - amount} {y0 - amount} ) ( {x1 + amount} {y1 + amount} )"
+    text, count = re.subn(r"- PLACEMENT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", grown, text)
+    if count == 0:
+        sys.exit("the good layout holds no placement blockages")
+    return text
 
 
 def main():
@@ -76,10 +86,22 @@ def main():
         handle.write(swap_pads(open(args.layout).read(), "pad_csi_d0_p", "pad_csi_d0_n"))
     code, out, _ = run("clock_targets.py", args, swapped, args.sdc, args.phy_lib, os.path.join(args.work, "swapped"),
                        extra)
-    if code != 1 or not re.search(r"^FAIL pad order south: placed VDD, VSS, VDDA, VSSA, csi_d0_n, csi_d0_p", out, re.M):
+    if code != 1 or not re.search(r"^FAIL pad order south: placed csi_d0_n, csi_d0_p", out, re.M):
         errors.append(f"clock_targets with swapped lane pads: exit {code}, no failure of the south side")
     else:
         print("clock_targets with swapped lane pads: the south side fails")
+
+    # clock targets: halos of 20 um more on every side than the layout's
+    if "PASS utilization" not in good:
+        errors.append("clock_targets: utilization fails on the good layout, so a wrong halo cannot be told from it")
+    wide = os.path.join(args.work, "wide_halos.def")
+    with open(wide, "w") as handle:
+        handle.write(grow_halos(open(args.layout).read(), 20 * 1000))
+    code, out, _ = run("clock_targets.py", args, wide, args.sdc, args.phy_lib, os.path.join(args.work, "wide"), extra)
+    if code != 1 or not re.search(r"^FAIL utilization: ", out, re.M):
+        errors.append(f"clock_targets with halos 20 um too wide: exit {code}, no utilization failure")
+    else:
+        print("clock_targets with halos 20 um too wide: utilization fails")
 
     for error in errors:
         print(error)

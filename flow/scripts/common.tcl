@@ -219,3 +219,184 @@ proc pin_side {inst} {
     }
     return $best
 }
+
+# Area of the union of rectangles {x0 y0 x1 y1}, clipped to a window
+proc union_area {rects window} {
+    lassign $window wx0 wy0 wx1 wy1
+    set clipped {}
+    set xs [list $wx0 $wx1]
+    foreach rect $rects {
+        lassign $rect x0 y0 x1 y1
+        set x0 [expr {max($x0, $wx0)}]
+        set y0 [expr {max($y0, $wy0)}]
+        set x1 [expr {min($x1, $wx1)}]
+        set y1 [expr {min($y1, $wy1)}]
+        if {$x1 > $x0 && $y1 > $y0} {
+            lappend clipped [list $x0 $y0 $x1 $y1]
+            lappend xs $x0 $x1
+        }
+    }
+    set xs [lsort -real -unique $xs]
+    set area 0.0
+    foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
+        set spans {}
+        foreach rect $clipped {
+            lassign $rect x0 y0 x1 y1
+            if {$x0 <= $left && $x1 >= $right} {
+                lappend spans [list $y0 $y1]
+            }
+        }
+        set covered 0.0
+        set top -1e9
+        foreach span [lsort -real -index 0 $spans] {
+            lassign $span y0 y1
+            if {$y1 <= $top} {
+                continue
+            }
+            set covered [expr {$covered + $y1 - max($y0, $top)}]
+            set top $y1
+        }
+        set area [expr {$area + ($right - $left) * $covered}]
+    }
+    return $area
+}
+
+# What the layout keeps free of cells: the macros and the placement blockages of their halos
+# and of the PHY keep-out, as rectangles in um
+proc blocked_layout {} {
+    set rects {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getType] eq "BLOCK"} {
+            set box [$inst getBBox]
+            lappend rects [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+        }
+    }
+    foreach blockage [[block] getBlockages] {
+        if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} {
+            continue
+        }
+        set box [$blockage getBBox]
+        lappend rects [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    }
+    return $rects
+}
+
+# The halo applied on each side of a macro: how far the blockages that enclose it reach out
+# from the middle of that edge
+proc applied_halos {inst} {
+    set box [$inst getBBox]
+    set x0 [microns [$box xMin]]
+    set y0 [microns [$box yMin]]
+    set x1 [microns [$box xMax]]
+    set y1 [microns [$box yMax]]
+    set xm [expr {($x0 + $x1) / 2}]
+    set ym [expr {($y0 + $y1) / 2}]
+    set halos [dict create N 0.0 S 0.0 E 0.0 W 0.0]
+    foreach blockage [[block] getBlockages] {
+        if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} {
+            continue
+        }
+        set b [$blockage getBBox]
+        lassign [list [microns [$b xMin]] [microns [$b yMin]] [microns [$b xMax]] [microns [$b yMax]]] bx0 by0 bx1 by1
+        if {$bx0 > $x0 || $by0 > $y0 || $bx1 < $x1 || $by1 < $y1} {
+            continue
+        }
+        foreach {side px py reach} [list N $xm [expr {$y1 + 0.01}] [expr {$by1 - $y1}] S $xm [expr {$y0 - 0.01}] [expr {$y0 - $by0}] \
+            E [expr {$x1 + 0.01}] $ym [expr {$bx1 - $x1}] W [expr {$x0 - 0.01}] $ym [expr {$x0 - $bx0}]] {
+            if {$px > $bx0 && $px < $bx1 && $py > $by0 && $py < $by1 && $reach > [dict get $halos $side]} {
+                dict set halos $side $reach
+            }
+        }
+    }
+    return $halos
+}
+
+# Regions of the floorplan from the placed SRAMs: the band beside the PHY under the west stack,
+# the spine between the stacks, the channel of each facing pair, and the fitter's band above
+# the east stack
+proc floor_regions {} {
+    set core [[block] getCoreArea]
+    set cx0 [microns [$core xMin]]
+    set cy0 [microns [$core yMin]]
+    set cx1 [microns [$core xMax]]
+    set cy1 [microns [$core yMax]]
+    set boxes [dict create]
+    foreach tag [concat {*}$::stack_pairs] {
+        set box [[find_sram $tag] getBBox]
+        dict set boxes $tag [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    }
+    lassign $::stack_pairs west east
+    set west_x1 [tcl::mathfunc::max {*}[lmap tag $west {lindex [dict get $boxes $tag] 2}]]
+    set west_y0 [tcl::mathfunc::min {*}[lmap tag $west {lindex [dict get $boxes $tag] 1}]]
+    set east_x0 [tcl::mathfunc::min {*}[lmap tag $east {lindex [dict get $boxes $tag] 0}]]
+    set east_y1 [tcl::mathfunc::max {*}[lmap tag $east {lindex [dict get $boxes $tag] 3}]]
+    set regions [dict create band [list $cx0 $cy0 $west_x1 $west_y0] spine [list $west_x1 $cy0 $east_x0 $cy1] \
+        fitter_band [list $east_x0 $east_y1 $cx1 $cy1]]
+    foreach pairs $::stack_pairs {
+        foreach {south north} $pairs {
+            lassign [dict get $boxes $south] x0 - x1 y0
+            lassign [dict get $boxes $north] - y1
+            dict set regions channel_${south}_$north [list $x0 $y0 $x1 $y1]
+        }
+    }
+    return $regions
+}
+
+# Standard cells that count toward utilization: no fillers and no decaps
+proc counted_cell {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isCore] && ![string match sg13g2_fill* [$master getName]] && ![string match sg13g2_decap* [$master getName]]}]
+}
+
+# Density of each region: its counted cells over its area less what the layout blocks there.
+# Returns lines of a table, the last for the whole core.
+proc region_density {} {
+    set regions [floor_regions]
+    set blocked [blocked_layout]
+    set used [dict create]
+    dict for {name rect} $regions {
+        dict set used $name 0.0
+    }
+    dict set used other 0.0
+    foreach inst [[block] getInsts] {
+        if {![counted_cell $inst]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set area [expr {[microns [$box dx]] * [microns [$box dy]]}]
+        set home other
+        dict for {name rect} $regions {
+            lassign $rect x0 y0 x1 y1
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                set home $name
+                break
+            }
+        }
+        dict set used $home [expr {[dict get $used $home] + $area}]
+    }
+    set core [[block] getCoreArea]
+    set core_rect [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+    lassign $core_rect cx0 cy0 cx1 cy1
+    set core_free [expr {($cx1 - $cx0) * ($cy1 - $cy0) - [union_area $blocked $core_rect]}]
+    set lines [list [format "%-24s %12s %12s %8s" region cells_um2 free_um2 density]]
+    set total_used 0.0
+    set total_free 0.0
+    dict for {name rect} $regions {
+        lassign $rect x0 y0 x1 y1
+        set free [expr {($x1 - $x0) * ($y1 - $y0) - [union_area $blocked $rect]}]
+        set area [dict get $used $name]
+        set total_used [expr {$total_used + $area}]
+        set total_free [expr {$total_free + $free}]
+        lappend lines [format "%-24s %12.0f %12.0f %8s" $name $area $free \
+            [expr {$free > 0 ? [format %.3f [expr {$area / $free}]] : "-"}]]
+    }
+    set area [dict get $used other]
+    set free [expr {$core_free - $total_free}]
+    lappend lines [format "%-24s %12.0f %12.0f %8s" other $area $free \
+        [expr {$free > 1 ? [format %.3f [expr {$area / $free}]] : "-"}]]
+    set total_used [expr {$total_used + $area}]
+    lappend lines [format "%-24s %12.0f %12.0f %8.3f" core $total_used $core_free [expr {$total_used / $core_free}]]
+    return $lines
+}

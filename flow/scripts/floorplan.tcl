@@ -21,7 +21,6 @@ foreach inst [[block] getInsts] {
     }
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-set grown_area [expr {$cell_area * $area_growth}]
 
 # SRAMs and PHY
 set srams [dict create]
@@ -40,45 +39,11 @@ set band_width [microns [$band_master getWidth]]
 set band_height [microns [$band_master getHeight]]
 set phy_width [microns [[$phy getMaster] getWidth]]
 set phy_height [microns [[$phy getMaster] getHeight]]
-set pair_gap [expr {2 * $halo_pin + $bank_channel}]
 
 proc snap {value pitch} {
     return [expr {floor($value / $pitch + 1e-6) * $pitch}]
 }
 
-# Square core: the cells fill the target share of the core less every SRAM with its full halos
-# and the PHY with its keep-out, whether or not an outer halo falls outside the core.
-set blocked [expr {$phy_width * $phy_height + 2 * $phy_keepout * ($phy_width + $phy_height + 2 * $phy_keepout)}]
-dict for {tag inst} $srams {
-    set width [microns [[$inst getMaster] getWidth]]
-    set height [microns [[$inst getMaster] getHeight]]
-    set blocked [expr {$blocked + ($width + 2 * $halo_other) * ($height + $halo_pin + $halo_other)}]
-}
-set target_side [expr {sqrt($blocked + $grown_area / $util_target)}]
-
-# The stacks need two SRAMs side by side with the PHY and its keep-out between them. Each
-# inner halo lies beside the keep-out, and each outer halo over the core ring's clearance.
-set stacks_side [expr {2 * ($sram_long + $halo_other) + $phy_width + 2 * $phy_keepout}]
-
-# The rotated SRAMs stand over the PHY's band, and the middle band between their two rows
-# must hold as much as the stacks leave for CAL with its halos.
-set rotated_height [expr {$phy_inset + $phy_height + $phy_keepout + 2 * ($sram_long + $halo_other) + \
-    $band_height + $halo_pin + $halo_other}]
-
-# Below the stacks' width the rotated rows are taken if they fit. Where neither fits at the
-# target, the core grows to the stacks' width and the utilization target is missed.
-if {$target_side >= $stacks_side} {
-    set arrangement stacks
-    set core_side $target_side
-} elseif {$target_side >= $rotated_height} {
-    set arrangement rows
-    set core_side $target_side
-} else {
-    set arrangement stacks
-    set core_side $stacks_side
-}
-puts [format "floorplan: core at %.0f%% %.2f um, stacks need %.2f um, rotated rows need %.2f um" \
-    [expr {100 * $util_target}] $target_side $stacks_side $rotated_height]
 set site [[$db findMaster sg13g2_inv_1] getSite]
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
@@ -86,73 +51,90 @@ set pad_height [microns [[$db findMaster sg13g2_IOPadIn] getHeight]]
 set margin [expr {$pad_ring_offset + $pad_height + $core_ring_margin}]
 set cx0 [expr {ceil($margin / $track_pitch_x) * $track_pitch_x}]
 set cy0 [expr {ceil($margin / $row_height) * $row_height}]
-set cx1 [expr {$cx0 + ceil($core_side / $site_width) * $site_width}]
-set cy1 [expr {$cy0 + ceil($core_side / $row_height) * $row_height}]
 
-# Positions of the PHY and the SRAMs, each SRAM as {x y width height pin_side}
-set core_middle [expr {($cx0 + $cx1) / 2}]
-set phy_x [snap [expr {$core_middle - $phy_width / 2}] $track_pitch_x]
-set phy_y [snap [expr {$cy0 + $phy_inset}] $track_pitch_y]
-set places [dict create]
-if {$arrangement eq "stacks"} {
-    set y_south [snap $cy0 $track_pitch_y]
-    set y_north [snap [expr {$cy1 - $sram_short}] $track_pitch_y]
+# The PHY stands its inset inside the core's south and west edges, on the track grid.
+set phy_x [expr {ceil(($cx0 + $phy_inset) / $track_pitch_x - 1e-6) * $track_pitch_x}]
+set phy_y [expr {ceil(($cy0 + $phy_inset) / $track_pitch_y - 1e-6) * $track_pitch_y}]
+set keepout_rect [list [expr {$phy_x - $phy_keepout}] [expr {$phy_y - $phy_keepout}] \
+    [expr {$phy_x + $phy_width + $phy_keepout}] [expr {$phy_y + $phy_height + $phy_keepout}]]
+
+# Arrangement for a core of a given side. The PHY sits in the south-west corner under the west
+# stack, which stands on the band that the PHY and its keep-out need. The east stack stands on
+# the core's south edge, with the fitter's band and CAL above it. In each stack the accumulator
+# pair lies low and the phase map pair high, the pairs face each other across a channel, and
+# the stack's spare height goes to the two channels. Each SRAM is {x y width height pin_side}.
+proc arrange {width height} {
+    global cx0 cy0 sram_long sram_short keepout_rect halo_pin halo_other \
+        stack_pairs band_macro band_width band_height track_pitch_x track_pitch_y
+    set cx1 [expr {$cx0 + $width}]
+    set cy1 [expr {$cy0 + $height}]
+    set band [expr {ceil(([lindex $keepout_rect 3] - $cy0) / $track_pitch_y - 1e-6) * $track_pitch_y}]
+    set fixed [expr {$band + 4 * $sram_short + 4 * $halo_pin + 2 * $halo_other}]
+    set channel [snap [expr {($height - $fixed) / 2}] $track_pitch_y]
+    set pair_gap [expr {2 * $halo_pin + $channel}]
+    set places [dict create]
     foreach pairs $stack_pairs east {0 1} {
-        lassign $pairs south_low south_high north_low north_high
+        lassign $pairs low_south low_north high_south high_north
         set x [snap [expr {$east ? $cx1 - $sram_long : $cx0}] $track_pitch_x]
-        dict set places $south_low [list $x $y_south $sram_long $sram_short N]
-        dict set places $south_high [list $x [snap [expr {$y_south + $sram_short + $pair_gap}] $track_pitch_y] \
-            $sram_long $sram_short S]
-        dict set places $north_low [list $x [snap [expr {$y_north - $sram_short - $pair_gap}] $track_pitch_y] \
-            $sram_long $sram_short N]
-        dict set places $north_high [list $x $y_north $sram_long $sram_short S]
+        set y [expr {$cy0 + ($east ? 0 : $band)}]
+        foreach {tag pins} [list $low_south N $low_north S $high_south N $high_north S] {
+            dict set places $tag [list $x $y $sram_long $sram_short $pins]
+            set y [snap [expr {$y + $sram_short + ($pins eq "N" ? $pair_gap : 2 * $halo_other)}] $track_pitch_y]
+        }
     }
-    set band_low [expr {$y_south + 2 * $sram_short + $pair_gap + $halo_other}]
-    set band_high [expr {$y_north - $sram_short - $pair_gap - $halo_other}]
-} else {
-    set pair_width [expr {2 * $sram_short + $pair_gap}]
-    set x_start [expr {$core_middle - (2 * $pair_width + $bank_channel) / 2}]
-    # The lower row's halo may lie over the PHY's keep-out, as both are free of cells.
-    set y_low [snap [expr {$phy_y + $phy_height + $phy_keepout + $track_pitch_y}] $track_pitch_y]
-    set y_high [snap [expr {$cy1 - $sram_long}] $track_pitch_y]
-    foreach pairs $stack_pairs east {0 1} {
-        lassign $pairs south_low south_high north_low north_high
-        set x_left [snap [expr {$x_start + $east * ($pair_width + $bank_channel)}] $track_pitch_x]
-        set x_right [snap [expr {$x_left + $sram_short + $pair_gap}] $track_pitch_x]
-        dict set places $south_low [list $x_left $y_low $sram_short $sram_long E]
-        dict set places $south_high [list $x_right $y_low $sram_short $sram_long W]
-        dict set places $north_low [list $x_left $y_high $sram_short $sram_long E]
-        dict set places $north_high [list $x_right $y_high $sram_short $sram_long W]
-    }
-    # CAL shares the south band with the PHY, at its east end.
-    dict set places $band_macro [list [snap [expr {$cx1 - $band_width}] $track_pitch_x] [snap $cy0 $track_pitch_y] \
-        $band_width $band_height N]
-    set band_low [expr {$y_low + $sram_long + $halo_other}]
-    set band_high [expr {$y_high - $halo_other}]
-}
-if {$arrangement eq "stacks"} {
-    # CAL at the east end of the middle band, pins facing the band's logic
-    set band_y [snap [expr {($band_low + $band_high - $band_height) / 2}] $track_pitch_y]
-    dict set places $band_macro [list [snap [expr {$cx1 - $band_width}] $track_pitch_x] $band_y \
-        $band_width $band_height S]
+    dict set places $band_macro [list [snap [expr {$cx1 - $band_width}] $track_pitch_x] \
+        [snap [expr {$cy1 - $band_height}] $track_pitch_y] $band_width $band_height S]
+    return [list $places $channel]
 }
 
-# what no cell may take: each SRAM with its halos, and the PHY with its keep-out
-set blockers [list [list [expr {$phy_x - $phy_keepout}] [expr {$phy_y - $phy_keepout}] \
-    [expr {$phy_x + $phy_width + $phy_keepout}] [expr {$phy_y + $phy_height + $phy_keepout}]]]
-dict for {tag place} $places {
-    lassign $place x y width height side
-    set halo [dict create N $halo_other S $halo_other E $halo_other W $halo_other]
-    dict set halo $side $halo_pin
-    lappend blockers [list [expr {$x - [dict get $halo W]}] [expr {$y - [dict get $halo S]}] \
-        [expr {$x + $width + [dict get $halo E]}] [expr {$y + $height + [dict get $halo N]}]]
+
+# what no cell may take: the PHY with its keep-out, and each SRAM with its halos
+proc blocked_rects {places} {
+    global keepout_rect halo_pin halo_other
+    set rects [list $keepout_rect]
+    dict for {tag place} $places {
+        lassign $place x y width height side
+        set halo [dict create N $halo_other S $halo_other E $halo_other W $halo_other]
+        dict set halo $side $halo_pin
+        lappend rects [list [expr {$x - [dict get $halo W]}] [expr {$y - [dict get $halo S]}] \
+            [expr {$x + $width + [dict get $halo E]}] [expr {$y + $height + [dict get $halo N]}]]
+    }
+    return $rects
 }
+
+# Square core: the frozen netlist's routed cell area fills the target share of the core less
+# what the macros, their halos and the keep-out take of it. A stack's blocked area does not
+# change with the core, since its spare height goes to the channels, so two passes settle it.
+set core_side 1900.0
+for {set pass 0} {$pass < 3} {incr pass} {
+    lassign [arrange $core_side $core_side] places channel
+    set window [list $cx0 $cy0 [expr {$cx0 + $core_side}] [expr {$cy0 + $core_side}]]
+    set blocked [union_area [blocked_rects $places] $window]
+    set core_side [expr {sqrt($blocked + $routed_cell_area / $util_target)}]
+    set core_side [expr {ceil($core_side / $row_height) * $row_height}]
+}
+set cx1 [expr {$cx0 + ceil($core_side / $site_width) * $site_width}]
+set cy1 [expr {$cy0 + $core_side}]
+lassign [arrange [expr {$cx1 - $cx0}] [expr {$cy1 - $cy0}]] places channel
+set blockers [blocked_rects $places]
+set blocked [union_area $blockers [list $cx0 $cy0 $cx1 $cy1]]
+set spine [expr {($cx1 - $cx0) - 2 * ($sram_long + $halo_other)}]
+set core_middle [expr {($cx0 + $cx1) / 2}]
 set die [expr {ceil(max($cx1, $cy1) + $margin)}]
-puts [format "floorplan: cells %.0f um2, grown %.0f um2, blocked %.0f um2, core %.2f um (%s), die %.0f um" \
-    $cell_area $grown_area $blocked $core_side $arrangement $die]
-set band [expr {$band_high - $band_low}]
-if {$band < ($arrangement eq "stacks" ? $band_height + $halo_pin + $halo_other : 0)} {
-    error [format "the middle band of %.0f um is too low for %s" $band $band_macro]
+puts [format "floorplan: core %.2f um for %.0f um2 of routed cells at %.0f%%, blocked %.0f um2, channels %.2f um, spine %.2f um, die %.0f um" \
+    [expr {$cx1 - $cx0}] $routed_cell_area [expr {100 * $util_target}] $blocked $channel $spine $die]
+puts [format "floorplan: scan netlist %.0f um2, %.2f of the routed area" $cell_area [expr {$cell_area / $routed_cell_area}]]
+
+# The stack must leave each channel the room its bank's logic needs, and the spine its logic.
+if {$channel < $bank_channel_min} {
+    error [format "the west stack leaves channels of %.2f um, less than %.1f" $channel $bank_channel_min]
+}
+if {$spine < $spine_min} {
+    error [format "the spine of %.2f um is narrower than %.1f" $spine $spine_min]
+}
+set fitter_band [expr {$cy1 - [lindex [dict get $places [lindex $stack_pairs 1 3]] 1] - $sram_short - $halo_other}]
+if {$fitter_band < $band_height + $halo_pin + $halo_other} {
+    error [format "the fitter band of %.0f um is too low for %s" $fitter_band $band_macro]
 }
 
 initialize_floorplan -site $row_site -die_area [list 0 0 $die $die] \
@@ -190,12 +172,17 @@ foreach {row names} [list IO_WEST $pads_west IO_NORTH $pads_north IO_EAST $pads_
     }
 }
 
-# The PHY supply and lane pads sit at a tight pitch centred under the PHY, and the four
-# outer supply pads share what is left of the side.
+# The lane pads sit at a tight pitch centred on the PHY, with the PHY's supply pads after them
+# at the same pitch. The pads before and after that group share what is left of the side.
+set phy_middle [expr {$phy_x + $phy_width / 2}]
 set first [lsearch $pads_south $south_group_first]
 set last [lsearch $pads_south $south_group_last]
-set group_start [expr {$core_middle - ($last - $first + 1) * $south_group_pitch / 2.0}]
+set lanes [llength [lsearch -all $pads_south pad_csi_*]]
+set group_start [expr {$phy_middle - $lanes * $south_group_pitch / 2.0}]
 set group_end [expr {$group_start + ($last - $first + 1) * $south_group_pitch}]
+if {$group_start + ($south_group_pitch - $pad_width) / 2 < $row_start || $group_end > $row_end} {
+    error [format "the south pad group from %.1f to %.1f um leaves the pad row" $group_start $group_end]
+}
 set outer_west [lrange $pads_south 0 [expr {$first - 1}]]
 set outer_east [lrange $pads_south [expr {$last + 1}] end]
 set index 0
@@ -437,18 +424,29 @@ set px1 [microns [$phy_box xMax]]
 set py0 [microns [$phy_box yMin]]
 set py1 [microns [$phy_box yMax]]
 set strips [list [list $kx0 $py0 $px0 $py1] [list $px1 $py0 $kx1 $py1]]
+# The north corridor runs on to the keep-out's east edge, where csi_phy_if sits, because the
+# west stack stands right above the keep-out.
 foreach {side y0 y1} [list S $ky0 $py0 N $py1 $ky1] {
     set xs [lsort -real [dict get $corridors $side]]
     set open0 [expr {[lindex $xs 0] - 5.0}]
-    set open1 [expr {[lindex $xs end] + 5.0}]
+    set open1 [expr {$side eq "N" ? $kx1 : [lindex $xs end] + 5.0}]
     lappend strips [list $kx0 $y0 $open0 $y1] [list $open1 $y0 $kx1 $y1]
-    foreach layer {Metal1 TopMetal2} {
+
+    foreach layer {Metal1 TopMetal1 TopMetal2} {
         odb::dbObstruction_create [block] [$tech findLayer $layer] [dbu $open0] [dbu $y0] [dbu $open1] [dbu $y1]
     }
 }
+
+# Nets routed over the west stack on Metal5 dipped into the keep-out at its north edge (run 014),
+# so a strip of Metal5 under the stack stays shut. Metal5 below it is needed: the 33 PHY nets
+# overflowed the corridor with Metal3 alone.
+odb::dbObstruction_create [block] [$tech findLayer Metal5] [dbu $open0] [dbu [expr {$ky1 - 2.0}]] [dbu $kx1] [dbu $ky1]
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
     foreach strip $strips {
         lassign $strip x0 y0 x1 y1
+        if {$x1 <= $x0} {
+            continue
+        }
         odb::dbObstruction_create [block] [$tech findLayer $layer] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
     }
 }

@@ -231,8 +231,14 @@ foreach name {VDDA VSSA} {
         lassign $entry net width pin_x0 pin_x1 pad_top target_x target_top
         set x [expr {min(max($target_x, $pin_x0 + $half), $pin_x1 - $half)}]
         wire_box $net Metal2 [expr {$x - $half}] [expr {$pad_top - 1.0}] [expr {$x + $half}] [expr {$jog_y + $half}]
+        lappend xs $x
+    }
+
+    # every PHY pin of the net, since both pads may lie on one side of the lanes
+    foreach pin [phy_pins $phy $name] {
+        lassign $pin target_x target_top
         wire_box $net Metal2 [expr {$target_x - $half}] [expr {$jog_y - $half}] [expr {$target_x + $half}] $target_top
-        lappend xs $x $target_x
+        lappend xs $target_x
     }
     wire_box $net Metal3 [expr {[tcl::mathfunc::min {*}$xs] - $half}] [expr {$jog_y - $half}] \
         [expr {[tcl::mathfunc::max {*}$xs] + $half}] [expr {$jog_y + $half}]

@@ -164,6 +164,10 @@ foreach {layer adjustment} $gr_adjustments {
 }
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
+# The PHY's pins pull the launch registers of csi_phy_if into the keep-out's blockage during
+# global placement (9 of them in run 018), so the stitched chip is legalized here.
+detailed_placement
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

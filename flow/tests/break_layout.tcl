@@ -19,6 +19,11 @@ set sram [find_sram [lindex $stack_pairs 0 1]]
 $sram setPlacementStatus PLACED
 $sram setOrient [expr {[$sram getOrient] eq "R0" ? "MX" : "R0"}]
 
+# a pin halo of 40 um on an SRAM, where the settings give another
+set box [$sram getBBox]
+create_blockage -region [list [microns [expr {[$box xMin] - [dbu 40.0]}]] [microns [expr {[$box yMin] - [dbu 40.0]}]] \
+    [microns [expr {[$box xMax] + [dbu 40.0]}]] [microns [expr {[$box yMax] + [dbu 40.0]}]]]
+
 # a signal wire on TopMetal1
 foreach net [[block] getNets] {
     if {![$net isSpecial] && [$net getITermCount] > 1} {

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The floorplan check fails on a spoiled layout and on spoiled settings, for the planted reasons."""
+"""The floorplan check must fail on a spoiled layout and spoiled settings."""
 
 import argparse
 import os
@@ -62,7 +62,7 @@ def main():
     if broken.returncode != 0:
         sys.exit(f"could not spoil the layout:\n{broken.stdout[-2000:]}{broken.stderr[-2000:]}")
     code, failures = run_check(args.pnr, os.path.join(args.work, "broken.odb"), args.settings, args.work)
-    errors += expect("layout", code, failures, [r"^keep-out: \d+ instances", r"^SRAM: ", r"^routing: ", r"^scan: "], clean)
+    errors += expect("layout", code, failures, [r"^keep-out: \d+ instances", r"^SRAM: ", r"^halo: ", r"^routing: ", r"^scan: "], clean)
 
     for error in errors:
         print(error)
