@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
-# Chip testbench on a routed netlist, or on the RTL with --rtl, in Poppy
+# Chip testbench on a netlist or the RTL in Poppy
 set -euo pipefail
 
 repo=$(cd "$(dirname "$0")/.." && pwd)
-usage="usage: $0 NETLIST|--rtl [--out DIR] [--tests 'NAME ...'] [--activity FILE]"
+usage="usage: $0 NETLIST|--rtl [--name NAME] [--out DIR] [--tests 'NAME ...'] [--activity FILE]"
 [ $# -ge 1 ] || { echo "$usage" >&2; exit 2; }
 source_netlist=
 if [ "$1" != "--rtl" ]; then
@@ -12,10 +12,12 @@ if [ "$1" != "--rtl" ]; then
 fi
 shift
 out=$repo/build/standin/gate_sim
+name=
 tests=
 activity=
 while [ $# -gt 0 ]; do
     case $1 in
+        --name) name=$2; shift 2 ;;
         --out) mkdir -p "$2"; out=$(cd "$2" && pwd); shift 2 ;;
         --tests) tests=$2; shift 2 ;;
         --activity) activity=$2; shift 2 ;;
@@ -68,6 +70,9 @@ if grep -q 'sg13g2_IOPadAnalog' "$io_models"; then
     exit 1
 fi
 
+# netlist name in result lines
+label=${name:+$name/}
+
 # One run from X without delays, in a folder of its own that holds the case files where the
 # testbench looks for them. Only exit 0 with the testbench's pass line counts.
 run_test() {
@@ -88,10 +93,10 @@ run_test() {
     local verdict
     verdict=$(grep -E '^BENCH (PASS|FAIL)' "$folder/sim.log" | tail -n 1 || true)
     if [ "$status" -eq 0 ] && [ "$verdict" = "BENCH PASS" ]; then
-        echo "PASS $name ($(( $(date +%s) - start )) s)"
+        echo "PASS $label$name ($(( $(date +%s) - start )) s)"
         return 0
     fi
-    echo "FAIL $name (simulator exit $status, ${verdict:-no result line}), see $folder/sim.log"
+    echo "FAIL $label$name (simulator exit $status, ${verdict:-no result line}), see $folder/sim.log"
     grep -E '^(ERROR|\[.*\] ERROR|BENCH)' "$folder/sim.log" | head -n 5 || true
     return 1
 }
@@ -112,20 +117,20 @@ done
 if [ -n "$activity" ]; then
     mark=$(sed -nE 's/^\[ *([0-9.]+) ns\] CAL loaded for workload.*/\1/p' "$out/workload/sim.log" 2>/dev/null | head -n 1)
     if [ -z "$mark" ]; then
-        echo "FAIL activity: the workload run shows no end of the calibration load"
+        echo "FAIL ${label}activity: the workload run shows no end of the calibration load"
         failed=$((failed + 1))
     else
         from=$(awk -v ns="$mark" 'BEGIN {printf "%d", ns * 1000}')
         if run_test workload_activity workload --activity "$activity_file" --activity-scope munnar_tb.dut \
                 --activity-from "$from" && grep -q '^(TIMESCALE 1 ps)$' "$activity_file"; then
-            echo "activity from $mark ns: $activity"
+            echo "${label}activity from $mark ns: $activity"
             passed=$((passed + 1))
         else
-            echo "FAIL activity: no activity file in picoseconds at $activity"
+            echo "FAIL ${label}activity: no activity file in picoseconds at $activity"
             failed=$((failed + 1))
         fi
     fi
 fi
 
-echo "sim_gate: $passed passed, $failed failed"
+echo "sim_gate${name:+ $name}: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

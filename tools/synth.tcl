@@ -1,4 +1,4 @@
-# Chip synthesis for the layout flow; inputs come from tools.mk through the environment.
+# Chip synthesis for the layout flow
 
 set out $::env(SYNTH_OUT)
 set_thread_count $::env(SYNTH_THREADS)
