@@ -1,5 +1,4 @@
-# Clock arrival at every register, at the registers on port and PHY paths, and at the PHY
-# clock pin, at one corner
+# Clock arrival at one corner
 
 source [file join [file dirname [info script]] timing_setup.tcl]
 

@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""PHY keep-out and analog supply isolation of a placed or routed layout.
-
-Inputs: --def LAYOUT.def, and --lef once for each LEF that the layout was made with, the
-technology LEF first."""
+"""PHY keep-out and analog supply isolation of a placed or routed layout."""
 
 import argparse
 import os

@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Setup and hold slack at each signal pin of the PHY, at the slow and the fast corner.
-
-Inputs: --def LAYOUT.def, --lef for each LEF (technology first), --sdc constraints/func.sdc,
---phy-lib slow=FILE and fast=FILE, and for a routed layout --spef slow=FILE and fast=FILE.
-The kit's cell, pad and SRAM Liberty come from $PDK_ROOT."""
+"""Setup and hold slack at the PHY pins."""
 
 import argparse
 import os

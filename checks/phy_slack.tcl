@@ -1,4 +1,4 @@
-# Setup and hold slack at each signal pin of the PHY, and its clock pin's arrival, at one corner
+# PHY pin slack at one corner
 
 source [file join [file dirname [info script]] timing_setup.tcl]
 

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Total power and static IR drop of the finished chip at the typical corner, from the activity
-of a gate-level workload run."""
+"""Power and static IR drop of the finished chip."""
 
 import argparse
 import csv

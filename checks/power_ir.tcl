@@ -1,5 +1,4 @@
-# Power and static IR drop of the finished chip at the typical corner, from the POWER_*
-# variables that checks/power_ir.py sets
+# Power and static IR drop at the typical corner
 
 set work $::env(POWER_WORK)
 set result_file [open $work/power_ir.tsv w]

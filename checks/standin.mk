@@ -1,8 +1,7 @@
-# Gate-level testbench, power and static IR drop of the routed chip, which the sign-off command
-# cannot run on this chip, and the tests that these checks fail on bad inputs.
-# The top-level Makefile includes this file and sets the views and the layout folders.
+# Stand-ins for the sign-off command's gate-level runs, power and IR drop
 
 STANDIN_OUT ?= build/standin
+STANDIN_SYNTH_NETLIST ?= $(SYNTH_DIR)/netlist.v
 STANDIN_NETLIST ?= $(ROUTE_DIR)/route.v
 STANDIN_DEF ?= $(FINISH_DIR)/final.def
 STANDIN_ACTIVITY ?= $(STANDIN_OUT)/gate_sim/workload.saif
@@ -31,11 +30,17 @@ bench-rtl:
 	@mkdir -p $(STANDIN_OUT)
 	SIM_THREADS=$(THREADS) tools/sim_gate.sh --rtl --out $(STANDIN_OUT)/bench_rtl 2>&1 | tee $(STANDIN_OUT)/bench_rtl.log
 
-# every testbench run, then the workload again for its activity
+# Every testbench run on the synthesized and on the routed netlist, then the routed workload again
+# for its activity. The routed runs go ahead even when the synthesized netlist fails, so that one
+# failure hides none.
 gate-sim:
 	@mkdir -p $(STANDIN_OUT)
-	SIM_THREADS=$(THREADS) tools/sim_gate.sh $(STANDIN_NETLIST) --out $(STANDIN_OUT)/gate_sim \
-		--activity $(STANDIN_ACTIVITY) 2>&1 | tee $(STANDIN_OUT)/gate_sim.log
+	status=0; \
+	SIM_THREADS=$(THREADS) tools/sim_gate.sh $(STANDIN_SYNTH_NETLIST) --name synth --out $(STANDIN_OUT)/gate_sim/synth \
+		2>&1 | tee $(STANDIN_OUT)/gate_sim_synth.log || status=1; \
+	SIM_THREADS=$(THREADS) tools/sim_gate.sh $(STANDIN_NETLIST) --name routed --out $(STANDIN_OUT)/gate_sim/routed \
+		--activity $(STANDIN_ACTIVITY) 2>&1 | tee $(STANDIN_OUT)/gate_sim_routed.log || status=1; \
+	exit $$status
 
 # reads the activity that gate-sim leaves
 power-ir:
@@ -44,6 +49,7 @@ power-ir:
 		2>&1 | tee $(STANDIN_OUT)/power_ir.rpt
 
 test-standin:
-	SIM_THREADS=$(THREADS) tests/gate/lane_swap.sh $(STANDIN_NETLIST) --out $(STANDIN_OUT)/lane_swap
+	SIM_THREADS=$(THREADS) tests/gate/lane_swap.sh $(STANDIN_SYNTH_NETLIST) --name synth --out $(STANDIN_OUT)/lane_swap/synth
+	SIM_THREADS=$(THREADS) tests/gate/lane_swap.sh $(STANDIN_NETLIST) --name routed --out $(STANDIN_OUT)/lane_swap/routed
 	python3 checks/tests/test_power_ir.py $(POWER_IR_ARGS) --activity $(STANDIN_ACTIVITY) \
 		--work $(STANDIN_OUT)/test_power_ir

@@ -1,5 +1,4 @@
-"""Timing sessions of the layout checks: the kit's views at each corner, and one run of a
-timing script a corner in the layout tool."""
+"""Timing sessions of the layout checks."""
 
 import os
 import shlex

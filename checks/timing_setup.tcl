@@ -1,5 +1,4 @@
-# One corner of the layout for the timing checks, from the CHECK_* variables that
-# checks/timing_session.py sets
+# One corner of the layout for the timing checks
 
 foreach lef $::env(CHECK_LEFS) {
     read_lef $lef

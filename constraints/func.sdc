@@ -1,4 +1,4 @@
-# Functional mode: the core at 100 MHz and the register ring on the SPI clock
+# Functional mode
 
 # Clocks
 create_clock -name clk -period 10.0 [get_ports clk_ref]

@@ -1,4 +1,4 @@
-# Scan mode: shift and capture at 20 MHz on clk_ref
+# Scan mode
 
 # Clock
 create_clock -name clk -period 50.0 [get_ports clk_ref]

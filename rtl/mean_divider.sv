@@ -1,4 +1,4 @@
-// Floor division of a row total by the number of measured rows, one quotient bit per cycle.
+// Floor division of a row total by the number of measured rows
 module mean_divider (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,8 +1,6 @@
-// The 288-bit register ring on the SPI clock. While cs_n is low every rising sck edge
-// shifts mosi into bit 287 and bit 0 out on miso. The first edge of a transfer also loads
-// the status snapshot into bits 287:160, and bits 159:0 are handed to the core as they
-// stand. The core raises armed once it has seen cs_n high after rst_n, so a transfer cut by
-// a chip reset is dropped whole.
+// The 288-bit register ring on the SPI clock, which loads the status snapshot on the first
+// edge of a transfer. The core raises armed once it has seen cs_n high after rst_n, so a
+// transfer cut by a chip reset is dropped whole.
 module spi_ring (
   input  logic         sck,
   input  logic         rst_n,

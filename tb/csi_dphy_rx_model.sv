@@ -1,6 +1,4 @@
-// Simulation model of the CSI-2 D-PHY receiver, fed from phy_stim_pkg.
-// The data sheet's output window (valid 6.5 ns, held 1.2 ns after clk) is an estimate and is not
-// modelled. The outputs change just after the rising edge, as a register's would.
+// Simulation model of the CSI-2 D-PHY receiver
 `timescale 1ns / 1ps
 
 module csi_dphy_rx (
@@ -69,6 +67,8 @@ module csi_dphy_rx (
              {clk_p, clk_n, d0_p, d0_n, d1_p, d1_n}, lane_levels);
   end
 
+  // The outputs change just after the rising edge, as a register's would. The data sheet's
+  // output window (valid 6.5 ns, held 1.2 ns after clk) is an estimate and is not modelled.
   assign rx_data0 = data0_q;
   assign rx_data1 = data1_q;
   assign rx_valid = valid_q;

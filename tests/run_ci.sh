@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# CI checks: each step runs even if an earlier one failed, and the last line counts them.
+# CI checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

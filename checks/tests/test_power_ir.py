@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""The power and IR check must fail on a missing activity file, on activity under another
-scope and on an IR limit that no grid meets, each for its own reason."""
+"""The power and IR check must fail on bad inputs."""
 
 import argparse
 import os

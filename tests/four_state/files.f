@@ -1,5 +1,4 @@
-// Four-state reset check: PHY model, the kit's cell, pad and SRAM models and the testbench.
-// The run script adds the RTL from the design description.
+// Four-state reset check
 -DFUNCTIONAL
 ../../tb/ring_pkg.sv
 ../../tb/phy_stim_pkg.sv

@@ -1,6 +1,4 @@
-// Chip testbench on a routed netlist: the kit's cell and SRAM models, the analog pad without a
-// function, the PHY model and the testbench. The run script adds the netlist and a copy of the
-// kit's pad models without the analog pad.
+// Chip testbench on a gate-level netlist
 -DFUNCTIONAL
 ../../tb/phy_stim_pkg.sv
 ../../tb/ring_pkg.sv

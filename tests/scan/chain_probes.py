@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Turn a scan chain description into the scan shift testbench's include.
-
-The description has one line per scan flop, 'chain index instance', where chain is 0 to 3,
-index 0 is the flop that scan_in[chain] feeds and the highest index drives scan_out[chain].
-Instance names are written as in the netlist, without the backslash of an escaped name.
-Blank lines and lines starting with '#' are ignored.
-"""
+"""Turn a scan chain description into the scan shift testbench's include."""
 import argparse
 import re
 import sys
@@ -15,6 +9,9 @@ SIMPLE_NAME = re.compile(r'[A-Za-z_][A-Za-z0-9_$]*$')
 SCAN_FLOP = re.compile(r'^\s*sg13g2_sdf\w+\s+(\\\S+|\w+)\s*\(', re.M)
 
 
+# One line per scan flop, 'chain index instance'. Index 0 is the flop that scan_in[chain] feeds
+# and the highest index drives scan_out[chain]. Instance names are written as in the netlist,
+# without the backslash of an escaped name.
 def read_chains(path):
     chains = [dict() for _ in range(CHAINS)]
     seen = {}

@@ -1,5 +1,4 @@
-// Scan shift simulation: the kit's cell, pad and SRAM models, the PHY model and the testbench.
-// The stitched netlist and the generated chain include are added by the run script.
+// Scan shift simulation
 -DFUNCTIONAL
 ../../tb/phy_stim_pkg.sv
 ../../tb/csi_dphy_rx_model.sv
