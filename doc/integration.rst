@@ -1,16 +1,17 @@
-Integration notes
-=================
+Munnar-GFG integration notes
+============================
 
-Munnar-GFG comes as one square die in a 56-pin QFN, with a pad ring of 14 pads on each
-side, a seal ring and fill. This document is for the board and package designers and for
-the analog team that delivers the CSI-2 PHY. Pin functions and the register ring are in
+Munnar-GFG is one square die in a 56-pin QFN, with 14 pads on each side, a seal ring and fill.
+These notes describe release 1.0, built from commit (commit of the release), for the chip
+integrator and the board designer. The die and core sizes are given in the hand-off's LEF
+abstract and in the README. Pin functions, the register ring and the host's timing rules are in
 the interface document (Munnar-GFG interface).
 
 Pad list
 --------
 
-Pads are listed per side in order from the corner: south and north from west to east, west
-and east from south to north. Instance names are those of the layout.
+Pads are listed per side in order from the corner. South and north count from west to east,
+west and east from south to north.
 
 .. list-table::
    :header-rows: 1
@@ -18,8 +19,8 @@ and east from south to north. Instance names are those of the layout.
    * - side
      - pads in order
    * - south
-     - VDD, VSS, VDDA, VSSA, ``csi_d0_p``, ``csi_d0_n``, ``csi_clk_p``, ``csi_clk_n``,
-       ``csi_d1_p``, ``csi_d1_n``, VSSA, VDDA, IOVDD, IOVSS
+     - ``csi_d0_p``, ``csi_d0_n``, ``csi_clk_p``, ``csi_clk_n``, ``csi_d1_p``, ``csi_d1_n``,
+       VDDA, VSSA, VSSA, VDDA, VDD, VSS, IOVDD, IOVSS
    * - west
      - VDD, ``strap[3]``, ``strap[2]``, ``strap[1]``, ``strap[0]``, VSS, ``clk_ref``,
        ``rst_n``, IOVDD, ``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, VDD
@@ -31,111 +32,223 @@ and east from south to north. Instance names are those of the layout.
        ``proj_phase[0]``, IOVDD, ``cam_trig``, ``stat_ready``, ``stat_error``, VDD, VSS,
        IOVSS
 
-=================== ===== ====================================================
-group               pads  cell
-=================== ===== ====================================================
-camera lanes        6     ``sg13g2_IOPadAnalog``
-PHY supply          4     ``sg13g2_IOPadAnalog`` (VDDA, VSSA twice each)
-clock and reset     2     ``sg13g2_IOPadIn``
-SPI                 4     ``sg13g2_IOPadIn``, ``sg13g2_IOPadOut16mA`` for MISO
-sync and status     8     ``sg13g2_IOPadOut16mA``
-test                10    ``sg13g2_IOPadIn``, ``sg13g2_IOPadOut16mA`` for scan outputs
-straps              4     ``sg13g2_IOPadIn``
-core supply         12    ``sg13g2_IOPadVdd`` (6), ``sg13g2_IOPadVss`` (6)
-I/O supply          6     ``sg13g2_IOPadIOVdd`` (3), ``sg13g2_IOPadIOVss`` (3)
-=================== ===== ====================================================
+A signal pad is named after its signal (``pad_csi_d0_p``, ``pad_strap_3``) and a supply pad
+after its supply, side and number (``pad_vdda_s0``). In the layout the pad cell is
+``NAME.io_cell`` and its bond pad ``IO_BOND_NAME.io_cell``. The hand-off's pad list gives every
+pad with its cell and the centre of its bond pad, taken from the finished layout, and the
+hand-off stops when that list differs from the table above.
 
-Every side has core and I/O supply pads of both kinds. The eight east outputs switch 10 pF
-each from the I/O supply, so the east side has its own IOVDD and IOVSS.
+=================== ===== =========================================================
+group               pads  cell
+=================== ===== =========================================================
+camera lanes        6     ``sg13g2_IOPadAnalog``
+PHY supply          4     ``sg13g2_IOPadAnalog``
+clock and reset     2     ``sg13g2_IOPadIn``
+SPI                 4     ``sg13g2_IOPadIn``, ``sg13g2_IOPadOut16mA`` for ``spi_miso``
+sync and status     8     ``sg13g2_IOPadOut16mA``
+test                10    ``sg13g2_IOPadIn``, ``sg13g2_IOPadOut16mA`` for ``scan_out``
+straps              4     ``sg13g2_IOPadIn``
+core supply         12    ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``
+I/O supply          6     ``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``
+=================== ===== =========================================================
 
 Supplies
 --------
 
-========= ======= ==========================================================
-supply    voltage pads and use
-========= ======= ==========================================================
-VDD/VSS   1.2 V   core, SRAMs, the PHY's digital interface; six pads each
-IOVDD/IOVSS 3.3 V pad ring drivers and receivers; three pads each
-VDDA/VSSA 1.2 V   PHY analog front end only; two pads each, beside the lanes
-========= ======= ==========================================================
+.. list-table::
+   :header-rows: 1
 
-VDDA and VSSA run from their four pads to the PHY's south pins and never join the core
-grid or the pad ring's core rails. This is why they use analog pads rather than supply
-pads, whose rails would join the ring. On the board VDDA needs its own low-noise regulator
-or a filtered branch of the 1.2 V supply, with its own decoupling at the pads. Both pads of
-each pair must be bonded. The layout's port of each (``VDDA``, ``VSSA``) has its pin on the
-first pad only (``pad_vdda_s0``, ``pad_vssa_s0``), and the second pad reaches the same net
-through the chip's wiring.
+   * - supply
+     - voltage
+     - pads
+     - feeds
+   * - VDD
+     - 1.2 V
+     - ``pad_vdd_s0``, ``pad_vdd_w0``, ``pad_vdd_w1``, ``pad_vdd_n0``, ``pad_vdd_e0``,
+       ``pad_vdd_e1``
+     - core, SRAMs, PHY interface
+   * - VSS
+     - 0 V
+     - ``pad_vss_s0``, ``pad_vss_w0``, ``pad_vss_n0``, ``pad_vss_n1``, ``pad_vss_e0``,
+       ``pad_vss_e1``
+     - core, SRAMs, PHY interface
+   * - IOVDD
+     - 3.3 V
+     - ``pad_iovdd_s0``, ``pad_iovdd_w0``, ``pad_iovdd_e0``
+     - pad drivers and receivers
+   * - IOVSS
+     - 0 V
+     - ``pad_iovss_s0``, ``pad_iovss_n0``, ``pad_iovss_e0``
+     - pad drivers and receivers
+   * - VDDA
+     - 1.2 V
+     - ``pad_vdda_s0``, ``pad_vdda_s1``
+     - PHY analog front end only
+   * - VSSA
+     - 0 V
+     - ``pad_vssa_s0``, ``pad_vssa_s1``
+     - PHY analog front end only
 
-The static drop limit on each rail is 3% of its supply. The chip is one level, so the whole
-budget belongs to it.
+VDDA and VSSA are isolated on the die. Each runs from its two pads to the PHY's south pins and
+reaches nothing else, neither the core grid nor the pad ring's rails. Their pads are analog
+pads for this reason, because a supply pad would join the ring's rails. Both pads of each pair
+must be bonded. The layout's port of each net has its pin on the first pad (``pad_vdda_s0``,
+``pad_vssa_s0``), and the second pad reaches the net through the wires to the PHY.
 
-PHY hookup
-----------
+The east side has an IOVDD and an IOVSS pad of its own, because its eight outputs switch 10 pF
+each. The specification limits the static drop to 3% of the supply on each rail. The chip is
+one level, so the whole budget is its own. The drop of VDD and VSS is in the hand-off's IR
+report. VDDA and VSSA are not analysed, since the PHY's views give no power.
 
-``csi_dphy_rx`` is a hard macro from the analog team, 420 x 300 um, placed at the south end
-of the core's central spine directly above its six lane pads. Its digital pins face north,
-its lane and analog supply pins face south. A keep-out of 25 um surrounds it for substrate
-noise. No standard cell, filler, tap or power stripe is placed inside it, and only the
-PHY's own nets cross it. The PHY body sits 25 um inside the core's south edge, so the
-keep-out stays clear of the core ring.
+PHY placement
+-------------
 
-Our views of the PHY (LEF abstract, Liberty at three corners and a simulation model) are
-written from its data sheet, and every figure taken from the data sheet is an estimate
-until the analog team releases characterized views. The timing at its clock pin is:
+The CSI-2 D-PHY receiver ``csi_dphy_rx`` (instance ``u_phy``) is a hard macro of the analog
+team. It is placed in the south-west corner of the core, with its body 25 um inside the core's
+south edge and 25 um inside its west edge, above the six lane pads, which are centred on it.
+Its lane and analog supply pins face south and its digital pins face north. A keep-out of
+25 um surrounds the body for substrate noise. No standard cell, filler, tap or power strap
+stands in it, and only the PHY's own nets are routed through it. The PHY's VDD and VSS pins are
+reached by short wires across the keep-out.
 
-================== ================= =================
-figure             slow              fast
-================== ================= =================
-clock insertion    0.9 ns            0.5 ns
-output valid       6.5 ns after clk  6.5 ns after clk
-output hold        1.2 ns            1.2 ns
-control setup      6.5 ns            6.5 ns
-control hold       0.3 ns            0.3 ns
-================== ================= =================
+The PHY arrives as a data sheet, so its LEF abstract, its Liberty at the three corners and its
+simulation model are the project's own. Every figure taken from the data sheet is an estimate,
+and the typical Liberty is interpolated halfway between the slow and the fast one. These
+figures of the hand-off rest on the estimated views:
 
-The 12 control inputs come from launch registers in the core and the PHY outputs go to
-capture registers with no logic in front, placed at the keep-out's north edge. The PHY
-clock pin is a sink of the core clock tree.
+* every slack in the PHY boundary report,
+* the arrival at the PHY clock pin in the clock report, since the view's insertion delay steers
+  the tree,
+* every path that starts or ends at the PHY in the timing reports,
+* the power and the static drop, which leave out the PHY because its views give no power.
 
-Board timing
-------------
-
-=================================== ============================================================
-interface                           requirement
-=================================== ============================================================
-``clk_ref``                         100 MHz in operation, 20 MHz in scan shift
-``spi_sck``                         up to 25 MHz, asynchronous to ``clk_ref``
-``spi_mosi``, ``spi_cs_n``          launched on rising ``spi_sck``, 12 ns clock-to-out, 2 ns hold
-``spi_miso``                        valid at most 12 ns after rising ``spi_sck``, held 2 ns
-sync and status outputs             10 pF each, resynchronized on the board
-``rst_n``                           low for at least 50 ns with ``clk_ref`` running
-=================================== ============================================================
-
-The register ring can be daisy-chained with other devices on the same ``spi_sck`` and
-``spi_cs_n``. Each Munnar-GFG adds 288 bits to the chain.
-
-``proj_step`` and ``cam_trig`` pulses last exactly 1 us (100 cycles of ``clk_ref``), so a board
-that samples them at 50 MHz or more sees every pulse. ``proj_freq`` and ``proj_phase`` are
-stable while ``proj_step`` is high.
-
-Straps
+Clocks
 ------
 
-========= ============================================================
-strap     function
-========= ============================================================
-strap[1:0] virtual channel of the frames that the chip accepts
-strap[2]  1 swaps the two CSI-2 data lanes
-strap[3]  1 inverts ``proj_step`` at its pad (active-low step input on the projection head)
-========= ============================================================
+====== =========== ========================= ====================================================
+clock  source pad  period                    reaches
+====== =========== ========================= ====================================================
+clk    ``clk_ref`` 10 ns in func, 50 ns in   every core register, the SRAMs, the PHY clock pin,
+                   shift                     and in test mode the register ring
+sck    ``spi_sck`` 40 ns, in func only       the register ring
+====== =========== ========================= ====================================================
 
-``strap[2:0]`` are read once after each chip reset. ``strap[3]`` acts directly on the
-output, so ``proj_step`` sits at the board's idle level through reset.
+``clk_ref`` and ``spi_sck`` are asynchronous to each other. The constraints take a 1 ns
+transition at every input pad.
 
-Test
-----
+Timing at the pins
+------------------
 
-``test_mode`` and ``scan_en`` must be tied low on the application board. In production test
-``test_mode`` = 1 puts every register, the register ring included, on four scan chains
-clocked from ``clk_ref`` at up to 20 MHz.
+Every budget below counts from the clock edge at its pad. Outputs are timed into 10 pF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - requirement at the pads
+   * - ``spi_mosi``, ``spi_cs_n``
+     - change between 2 ns and 12 ns after the rising ``spi_sck`` edge, as the previous device
+       of a daisy chain launches them
+   * - ``spi_miso``
+     - valid at most 12 ns after the rising ``spi_sck`` edge and held at least 2 ns after it
+   * - ``proj_*``, ``cam_trig``, ``stat_*``
+     - settle within the ``clk_ref`` cycle that launched them, and are resynchronized on the
+       board
+   * - ``rst_n``, ``strap[3:0]``
+     - board levels, asynchronous to both clocks
+
+In the constraints these are input delays of -min 2 and -max 12 ns against ``sck``, output
+delays of -max 28 and -min -2 ns at the 40 ns period for ``spi_miso``, and output delays of
+0 ns against ``clk`` for the sync and status outputs. The chip's ring adds 288 bits to a daisy
+chain.
+
+Scan and test mode
+------------------
+
+On the application board ``test_mode`` and ``scan_en`` must be tied low, and ``scan_in`` is
+ignored. In production test ``test_mode`` = 1 puts every register, the register ring included,
+on four scan chains of equal length from ``scan_in[i]`` to ``scan_out[i]``, clocked from
+``clk_ref`` at up to 20 MHz and shifted while ``scan_en`` = 1. The clock gates are open, the
+reset synchronizer passes ``rst_n`` straight through and ``spi_sck`` is not used.
+
+The tester changes ``rst_n``, ``spi_cs_n``, ``spi_mosi``, ``strap``, ``scan_in`` and ``scan_en``
+between 5 ns and 20 ns after the rising edge of ``clk_ref``, and strobes ``spi_miso``,
+``proj_*``, ``cam_trig``, ``stat_*`` and ``scan_out`` 10 ns before the next rising edge, with
+10 pF on each output.
+
+Reset sequence
+--------------
+
+``clk_ref`` must run while ``rst_n`` is low. ``rst_n`` is asserted asynchronously and released
+through a two-stage synchronizer in the ``clk`` domain, and it clears the register ring
+directly. After its release the straps ``strap[2:0]`` are sampled once, and the ring ignores
+``spi_sck`` until ``spi_cs_n`` has been high. The host then waits at least 100 ns before it
+lowers ``spi_cs_n`` for the first transfer, which configures the PHY and the measurement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum length
+   * - ``rst_n`` low
+     - the whole chip, configuration included
+     - 50 ns with ``clk_ref`` running
+   * - ``soft_reset`` bit of the ring
+     - the measurement pipeline, status, counters and the pending request, and keeps the
+       configuration and CAL
+     - one valid transfer with 1, then one with 0, so the core sees at least 2 cycles
+   * - ``spi_cs_n`` high
+     - the ring's transfer state
+     - 100 ns
+
+Hand-off
+--------
+
+``make handoff`` builds the hand-off from the finished layout into ``build/flow/13_handoff``
+after ``make gds``. The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``. The hand-off stops when the pad list differs from these notes, when the
+PHY boundary check, a clock item of the clock report, a gate-level testbench run or the drop
+analysis fails, or when a report cannot be made. It writes its manifest last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``munnar_chip.gds``
+     - finished layout with seal ring and fill
+   * - ``munnar_chip.lef``
+     - abstract of the chip, with the die size
+   * - ``munnar_chip.v``
+     - netlist of the finished layout
+   * - ``munnar_chip_func.sdc``, ``munnar_chip_shift.sdc``
+     - constraints of the two modes
+   * - ``munnar_chip_CORNER.spef``
+     - parasitics at nominal RC, one file for each of the three corners
+   * - ``munnar_chip_CORNER.lib``
+     - timing model from the func constraints, for each of the three corners
+   * - ``phy/``
+     - the PHY's LEF, its Liberty at the three corners, its simulation model with the
+       stimulus package, and a note on the estimates
+   * - ``pads/munnar_chip_pads.csv``
+     - pad list from the layout
+   * - ``pads/pad_check.rpt``
+     - the pad list against the table above
+   * - ``timing/MODE_CORNER.rpt``
+     - summary and worst setup and hold paths of func and shift at the slow and the
+       fast corner
+   * - ``timing/phy_slack.rpt``
+     - setup and hold slack at every PHY pin, at the slow and the fast corner
+   * - ``timing/clock_targets.rpt``
+     - clock insertion, port register skew and the PHY clock pin arrival, at the slow
+       and the fast corner
+   * - ``power/power_ir.rpt``, ``power/RAIL.voltage.csv``
+     - power and static drop per rail at the typical corner, and the drop map of each rail
+   * - ``MANIFEST.txt``
+     - size, SHA-256 and commit of every file
+
+The platform's extraction rules hold one nominal model, so every SPEF carries nominal RC and
+the timing reports are made on it. The sign-off command times the chip with maximum and
+minimum RC at the slow and fast corners. The IR report is the project's own analysis, which
+stands in for the sign-off command's IR check while that is open in the pending list.
