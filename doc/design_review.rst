@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reading it against the requirements in three
 independent passes (ordinary operation, limits, errors and mode changes, and the budgets),
 each working concrete cases with the kit's figures. A second reading of the plan added the
-cases S1 to S5. Every finding below is fixed in the plan or the interface document, and each
+cases S1 to S5, and the reading of the revised floorplan the cases R15 to R18. Every finding below is fixed in the plan or the interface document, and each
 row names the testbench run (``+test=NAME``), the flow run or the check that covers it.
 
 Findings
@@ -174,3 +174,44 @@ Findings
      - The ``shift`` constraints set only ``test_mode`` to 1 and leave ``scan_en`` free, so
        shift and capture paths are both timed at 50 ns for setup and hold.
      - Sign-off timing of mode ``shift`` at both corners, and the early check of its SDC
+   * - R15
+     - A band under both stacks, 350 um tall for the PHY and its keep-out, reaches the rest
+       of the core only through the 10 um strip between the keep-out (470 um wide) and the
+       lowest macros, about 24 tracks a horizontal layer against more than 100 nets of the
+       CAL host port and the unwrap-to-fitter stream on one side alone.
+     - serious
+     - The PHY goes under the west stack only, in the core's south-west corner, with the
+       band's logic between the keep-out and the spine. The east stack stands on the core's
+       south edge with the fitter's band above it.
+     - Global route of runs 014 to 020 (runs/revised_floorplan.rst): no overflow at the
+       band's mouth or in the spine; 2 tracks over on 2 gcell edges inside a channel after
+       repair, 0 violations after detailed routing
+   * - R16
+     - With the fitter and CAL in one band east of the keep-out, that region is about 80%
+       full after routing, and the spine with ``csi_rx`` about 58%.
+     - serious
+     - The fitter has its own band above the east stack, with CAL. ``csi_rx`` sits in the
+       west stack's band toward the spine.
+     - Density per region from the floorplan check on the routed chip of run 020: band 45%,
+       spine 54%, fitter band 49%, channels 38% to 58%
+   * - R17
+     - Channels of 42 um hold the bank datapath, its scan registers, a delay cell on each of
+       154 macro inputs and a tie cell on each of about 286 BIST inputs, about 60% before the
+       tree. Each pin edge carries about 350 signal pins, not 200.
+     - minor
+     - Halos and channels derived from their contents in the plan: 15 um on a pin edge for
+       the Metal2 escape, 10 um elsewhere, BIST tie cells shared, channels of at least
+       45 um (45.36 um at the revised core).
+     - The plan's derivation (Floorplan, Sizes); the congestion map and the hold repair at the
+       SRAM inputs in runs/revised_floorplan.rst and the sign-off runs
+   * - R18
+     - The blocked area counted every halo inside the core, and the band-under-both-stacks
+       arrangement reached only about 40% at a 1.96 mm core, so the claim of 52% did not
+       hold.
+     - serious
+     - The plan states the lifted stack's height budget and derives the core from the
+       routed cell area (1867.68 um). Utilization is measured on the layout as the core less
+       the parts of the macros, their applied halos and the keep-out inside it.
+     - Utilization in the floorplan check and the clock target check, both reading the halos
+       from the layout and shown failing on a wrong halo (``make test-check-floorplan``,
+       ``make test-checks``); ``die_area_um2`` in the sign-off runs

@@ -1,9 +1,12 @@
 Munnar-GFG interface
 ====================
 
-This document gives everything that can be seen at the chip's pins and in its register ring.
-A testbench can be written from it and from the algorithms in the plan (the sections on the
-measurement datapath). Numbers that verification needs are given here once.
+Munnar-GFG takes twelve fringe frames from a camera over its CSI-2 lanes, drives the projector
+and camera through its sync pins, and gives its results and status to a host through a register
+ring on SPI. What is seen at its pins and in that ring is given here, fully enough to write a
+testbench from it and from the algorithms in the plan (the sections on the measurement
+datapath), and each number that verification needs is given once. It describes release 1.0,
+built from commit (commit of the release).
 
 Pins
 ----
@@ -11,34 +14,34 @@ Pins
 All signal pins are 3.3 V I/O pads of the kit. Inputs use ``sg13g2_IOPadIn``, outputs
 ``sg13g2_IOPadOut16mA``, the camera lanes and the PHY's analog supply ``sg13g2_IOPadAnalog``.
 
-============== ===== ====== ===========================================================
-pin            dir   side   function
-============== ===== ====== ===========================================================
-clk_ref        in    west   core clock, 100 MHz in operation, 20 MHz scan shift
-rst_n          in    west   chip reset, active low, asynchronous assertion
-spi_sck        in    west   register ring clock, up to 25 MHz, asynchronous to clk_ref
-spi_cs_n       in    west   ring select, active low
-spi_mosi       in    west   ring data in (ring head)
-spi_miso       out   west   ring data out (ring tail)
-strap[1:0]     in    west   virtual channel accepted by the packet unit
-strap[2]       in    west   swaps the two data lanes
-strap[3]       in    west   inverts ``proj_step`` at the pad
-csi_d0_p/n     ana   south  CSI-2 data lane 0, to the PHY
-csi_clk_p/n    ana   south  CSI-2 clock lane, to the PHY
-csi_d1_p/n     ana   south  CSI-2 data lane 1, to the PHY
-VDDA           ana   south  PHY analog supply, 1.2 V, pads pad_vdda_s0 and pad_vdda_s1
-VSSA           ana   south  PHY analog ground, pads pad_vssa_s0 and pad_vssa_s1
-proj_step      out   east   projector step strobe
-proj_freq[1:0] out   east   fringe frequency of the next pattern (0, 1, 2 for 1, 8, 64)
-proj_phase[1:0] out  east   phase step of the next pattern (0 to 3)
-cam_trig       out   east   camera trigger
-stat_ready     out   east   a complete result is available
-stat_error     out   east   the last measurement was aborted
-scan_in[3:0]   in    north  scan chain inputs
-scan_en        in    north  scan shift enable
-test_mode      in    north  test mode (scan clocking, clock gates open, reset bypass)
-scan_out[3:0]  out   north  scan chain outputs
-============== ===== ====== ===========================================================
+=============== ===== ====== ===========================================================
+pin             dir   side   function
+=============== ===== ====== ===========================================================
+clk_ref         in    west   core clock, 100 MHz in operation, 20 MHz scan shift
+rst_n           in    west   chip reset, active low, asynchronous assertion
+spi_sck         in    west   register ring clock, up to 25 MHz, asynchronous to clk_ref
+spi_cs_n        in    west   ring select, active low
+spi_mosi        in    west   ring data in (ring head)
+spi_miso        out   west   ring data out (ring tail)
+strap[1:0]      in    west   virtual channel accepted by the packet unit
+strap[2]        in    west   swaps the two data lanes
+strap[3]        in    west   inverts ``proj_step`` at the pad
+csi_d0_p/n      ana   south  CSI-2 data lane 0, to the PHY
+csi_clk_p/n     ana   south  CSI-2 clock lane, to the PHY
+csi_d1_p/n      ana   south  CSI-2 data lane 1, to the PHY
+VDDA            ana   south  PHY analog supply, 1.2 V, pads pad_vdda_s0 and pad_vdda_s1
+VSSA            ana   south  PHY analog ground, pads pad_vssa_s0 and pad_vssa_s1
+proj_step       out   east   projector step strobe
+proj_freq[1:0]  out   east   fringe frequency of the next pattern (0, 1, 2 for 1, 8, 64)
+proj_phase[1:0] out   east   phase step of the next pattern (0 to 3)
+cam_trig        out   east   camera trigger
+stat_ready      out   east   a complete result is available
+stat_error      out   east   the last measurement was aborted
+scan_in[3:0]    in    north  scan chain inputs
+scan_en         in    north  scan shift enable
+test_mode       in    north  test mode (scan clocking, clock gates open, reset bypass)
+scan_out[3:0]   out   north  scan chain outputs
+=============== ===== ====== ===========================================================
 
 In functional use ``test_mode`` and ``scan_en`` are tied low on the board, and
 ``scan_in`` is don't-care.
@@ -89,58 +92,58 @@ fields whatever the core uses. "R/W" fields are copied to the core by a valid tr
 read back as the ring last held them. "Cmd" bits act once per valid transfer.
 "Status" fields are loaded from the core's snapshot at the first edge of each transfer.
 
-=========== ========= ======= ===== =========================================================
-bits        field     kind    reset effect
-=========== ========= ======= ===== =========================================================
-7:0         cmd_code  R/W     0     must be ``0x5A`` for the transfer to take effect
-8           cmd_start Cmd     0     start a measurement
-9           cmd_mem_read Cmd  0     request a read of the word at ``mem_addr``
-10          cmd_mem_write Cmd 0     request a write of ``mem_wdata`` to CAL at ``mem_addr``
-11          cmd_clear Cmd     0     clear ``stat_error``, ``abort_cause``, the sticky bits and both counters
-15:12       reserved  R/W     0
-16          soft_reset R/W    0     while 1, the measurement pipeline is held in reset
-17          phy_en    R/W     0     PHY control ``en``
-19:18       lane_en   R/W     0     PHY control ``lane_en[1:0]``
-22:20       term_en   R/W     0     PHY control ``term_en[2:0]``
-28:23       settle    R/W     0     PHY control ``settle[5:0]``
-31:29       reserved  R/W     0
-41:32       roi_col   R/W     0     first region column in the sensor line; bits 1:0 are ignored
-47:42       reserved  R/W     0
-57:48       roi_row   R/W     0     first region line, counted from 0 after the frame start
-63:58       reserved  R/W     0
-73:64       frame_lines R/W   1023  most RAW10 lines a frame may carry
-79:74       reserved  R/W     0
-87:80       mod_thr   R/W     16    pixels with modulation below this are flagged
-95:88       reserved  R/W     0
-111:96      resid_thr R/W     4096  pixels whose unwrap residual magnitude exceeds this are flagged
-123:112     mem_addr  R/W     0     CAL word (bits 7:0) or phase map pixel ``128 * row + column``
-124         mem_sel   R/W     0     0 selects CAL, 1 the phase map (read only)
-127:125     reserved  R/W     0
-159:128     mem_wdata R/W     0     data for ``cmd_mem_write``
-191:160     mem_rdata Status  0     data of the last served request
-203:192     mem_served_addr Status 0 address of the last served request
-204         mem_served_sel Status 0 ``mem_sel`` of the last served request
-205         mem_done  Status  0     the request last accepted has been served
-206         mem_dropped Status 0    sticky: a request was dropped
-207         start_dropped Status 0  sticky: a start was dropped
-211:208     abort_cause Status 0    cause of the last abort (table below)
-212         error     Status  0     same as the ``stat_error`` pin
-213         ready     Status  0     same as the ``stat_ready`` pin
-214         measuring Status  0     a measurement is accumulating frames
-215         pass_active Status 0    a phase pass or the profile fitter is running
-219:216     frame_count Status 0    frames accepted in the current or last measurement (0 to 12)
-220         result_buf Status 0     CAL row buffer of the last complete result (0: words 128 to 159, 1: 160 to 191)
-223:221     reserved  Status  0
-229:224     rows_measured Status 0  rows of the last complete result with both edges found
-231:230     reserved  Status  0
-239:232     ecc_corrected Status 0  headers corrected by the ECC, saturating at 255
-247:240     ignored_packets Status 0 packets of another virtual channel or data type, saturating at 255
-249:248     vc        Status  0     sampled ``strap[1:0]``
-250         lane_swap Status  0     sampled ``strap[2]``
-255:251     reserved  Status  0
-271:256     mean_gap  Status  0     mean gap of the last complete result, unsigned, 8 fraction bits, in columns
-287:272     mean_flush Status 0     mean flush of the last complete result, signed, in height units
-=========== ========= ======= ===== =========================================================
+=========== =============== ======= ===== =========================================================
+bits        field           kind    reset effect
+=========== =============== ======= ===== =========================================================
+7:0         cmd_code        R/W     0     must be ``0x5A`` for the transfer to take effect
+8           cmd_start       Cmd     0     start a measurement
+9           cmd_mem_read    Cmd     0     request a read of the word at ``mem_addr``
+10          cmd_mem_write   Cmd     0     request a write of ``mem_wdata`` to CAL at ``mem_addr``
+11          cmd_clear       Cmd     0     clear ``stat_error``, ``abort_cause``, the sticky bits and both counters
+15:12       reserved        R/W     0
+16          soft_reset      R/W     0     while 1, the measurement pipeline is held in reset
+17          phy_en          R/W     0     PHY control ``en``
+19:18       lane_en         R/W     0     PHY control ``lane_en[1:0]``
+22:20       term_en         R/W     0     PHY control ``term_en[2:0]``
+28:23       settle          R/W     0     PHY control ``settle[5:0]``
+31:29       reserved        R/W     0
+41:32       roi_col         R/W     0     first region column in the sensor line; bits 1:0 are ignored
+47:42       reserved        R/W     0
+57:48       roi_row         R/W     0     first region line, counted from 0 after the frame start
+63:58       reserved        R/W     0
+73:64       frame_lines     R/W     1023  most RAW10 lines a frame may carry
+79:74       reserved        R/W     0
+87:80       mod_thr         R/W     16    pixels with modulation below this are flagged
+95:88       reserved        R/W     0
+111:96      resid_thr       R/W     4096  pixels whose unwrap residual magnitude exceeds this are flagged
+123:112     mem_addr        R/W     0     CAL word (bits 7:0) or phase map pixel ``128 * row + column``
+124         mem_sel         R/W     0     0 selects CAL, 1 the phase map (read only)
+127:125     reserved        R/W     0
+159:128     mem_wdata       R/W     0     data for ``cmd_mem_write``
+191:160     mem_rdata       Status  0     data of the last served request
+203:192     mem_served_addr Status  0     address of the last served request
+204         mem_served_sel  Status  0     ``mem_sel`` of the last served request
+205         mem_done        Status  0     the request last accepted has been served
+206         mem_dropped     Status  0     sticky: a request was dropped
+207         start_dropped   Status  0     sticky: a start was dropped
+211:208     abort_cause     Status  0     cause of the last abort (table below)
+212         error           Status  0     same as the ``stat_error`` pin
+213         ready           Status  0     same as the ``stat_ready`` pin
+214         measuring       Status  0     a measurement is accumulating frames
+215         pass_active     Status  0     a phase pass or the profile fitter is running
+219:216     frame_count     Status  0     frames accepted in the current or last measurement (0 to 12)
+220         result_buf      Status  0     CAL row buffer of the last complete result (0: words 128 to 159, 1: 160 to 191)
+223:221     reserved        Status  0
+229:224     rows_measured   Status  0     rows of the last complete result with both edges found
+231:230     reserved        Status  0
+239:232     ecc_corrected   Status  0     headers corrected by the ECC, saturating at 255
+247:240     ignored_packets Status  0     packets of another virtual channel or data type, saturating at 255
+249:248     vc              Status  0     sampled ``strap[1:0]``
+250         lane_swap       Status  0     sampled ``strap[2]``
+255:251     reserved        Status  0
+271:256     mean_gap        Status  0     mean gap of the last complete result, unsigned, 8 fraction bits, in columns
+287:272     mean_flush      Status  0     mean flush of the last complete result, signed, in height units
+=========== =============== ======= ===== =========================================================
 
 Configuration fields take effect as follows. The PHY controls and ``soft_reset`` act in the
 cycle after the copy. ``roi_col``, ``roi_row``, ``frame_lines``, ``mod_thr`` and ``resid_thr``
@@ -338,15 +341,15 @@ The rules below settle the cases where two events meet.
 Resets
 ------
 
-================ ===================================== ============================================
-reset            what it clears                        minimum length
-================ ===================================== ============================================
-``rst_n`` low    everything, configuration included    50 ns with ``clk_ref`` running
-``soft_reset``   the measurement pipeline, status,     one valid transfer with 1, then one with 0;
-                 counters and the pending request;     the core sees at least 2 cycles
-                 configuration and CAL are kept
-``spi_cs_n`` high the ring's transfer state (sck side) 100 ns
-================ ===================================== ============================================
+================= ===================================== ============================================
+reset             what it clears                        minimum length
+================= ===================================== ============================================
+``rst_n`` low     everything, configuration included    50 ns with ``clk_ref`` running
+``soft_reset``    the measurement pipeline, status,     one valid transfer with 1, then one with 0;
+                  counters and the pending request;     the core sees at least 2 cycles
+                  configuration and CAL are kept
+``spi_cs_n`` high the ring's transfer state (sck side)  100 ns
+================= ===================================== ============================================
 
 ``rst_n`` is asserted asynchronously and released through a two-stage synchronizer in the
 ``clk_ref`` domain. The ring's registers are reset directly by ``rst_n``. After ``rst_n`` the

@@ -187,37 +187,79 @@ wide unless stated.
 csi_phy_if
 ~~~~~~~~~~
 
-================== ===== ========================================================
-port               dir   meaning
-================== ===== ========================================================
-phy_rx_data0[7:0]  in    from the PHY, captured with no logic in front
-phy_rx_data1[7:0]  in
-phy_rx_valid[1:0]  in
-phy_rx_sync_err[1:0] in
-rx_data0/1, rx_valid, rx_sync_err out the captured values
-cfg_phy_en, cfg_lane_en[1:0], cfg_term_en[2:0], cfg_settle[5:0] in from reg_bank
-phy_en, phy_lane_en[1:0], phy_term_en[2:0], phy_settle[5:0] out launch registers, reset by ``rst_n`` only
-================== ===== ========================================================
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - meaning
+   * - phy_rx_data0[7:0]
+     - in
+     - from the PHY, captured with no logic in front
+   * - phy_rx_data1[7:0]
+     - in
+     -
+   * - phy_rx_valid[1:0]
+     - in
+     -
+   * - phy_rx_sync_err[1:0]
+     - in
+     -
+   * - rx_data0/1, rx_valid, rx_sync_err
+     - out
+     - the captured values
+   * - cfg_phy_en, cfg_lane_en[1:0], cfg_term_en[2:0], cfg_settle[5:0]
+     - in
+     - from reg_bank
+   * - phy_en, phy_lane_en[1:0], phy_term_en[2:0], phy_settle[5:0]
+     - out
+     - launch registers, reset by ``rst_n`` only
 
 csi_rx
 ~~~~~~
 
-======================= ===== =================================================================
-port                    dir   meaning
-======================= ===== =================================================================
-rx_data0/1, rx_valid[1:0], rx_sync_err[1:0] in from csi_phy_if
-lane_swap, vc_sel[1:0]  in    sampled straps
-meas_start              in    pulse: a measurement starts; frame tracking is cleared
-meas_active             in    a measurement accumulates; events and aborts count only then
-roi_col[9:0], roi_row[9:0], frame_lines[9:0] in taken at the start by step_seq
-pix_valid, pix_data[9:0], pix_col[6:0], pix_row[4:0] out region pixels in raster order, at most one per cycle
-frame_start             out   pulse: frame start of the selected channel accepted while active
-frame_complete          out   pulse: frame end packet with 32 complete region lines while active
-frame_end               out   pulse: the same frame once its last pixels have left the FIFO
-abort, abort_cause[3:0] out   pulse and cause (interface document, abort causes)
-ecc_corrected_pulse     out   a header was corrected
-ignored_packet_pulse    out   a packet was skipped as another channel or type
-======================= ===== =================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - meaning
+   * - rx_data0/1, rx_valid[1:0], rx_sync_err[1:0]
+     - in
+     - from csi_phy_if
+   * - lane_swap, vc_sel[1:0]
+     - in
+     - sampled straps
+   * - meas_start
+     - in
+     - pulse: a measurement starts; frame tracking is cleared
+   * - meas_active
+     - in
+     - a measurement accumulates; events and aborts count only then
+   * - roi_col[9:0], roi_row[9:0], frame_lines[9:0]
+     - in
+     - taken at the start by step_seq
+   * - pix_valid, pix_data[9:0], pix_col[6:0], pix_row[4:0]
+     - out
+     - region pixels in raster order, at most one per cycle
+   * - frame_start
+     - out
+     - pulse: frame start of the selected channel accepted while active
+   * - frame_complete
+     - out
+     - pulse: frame end packet with 32 complete region lines while active
+   * - frame_end
+     - out
+     - pulse: the same frame once its last pixels have left the FIFO
+   * - abort, abort_cause[3:0]
+     - out
+     - pulse and cause (interface document, abort causes)
+   * - ecc_corrected_pulse
+     - out
+     - a header was corrected
+   * - ignored_packet_pulse
+     - out
+     - a packet was skipped as another channel or type
 
 ``frame_complete`` comes at most 5 cycles after the last byte of the frame end packet was
 captured, and ``proj_step`` follows it, so that the step meets its 12-cycle bound however full
