@@ -42,14 +42,16 @@ FRONT_LAYERS = {1, 5}
 # at a time and lets every polygon of it take its own grid, which packs the gaps far better than
 # one grid for the die. Space is to drawn metal, and the borders keep the passes apart.
 # Metal1 and Metal2 take the dense squares because the SRAMs and pads leave them the least
-# room. Metal5 takes sparse squares only, since it may also cover the SRAMs, and with the light
-# ones it reached 58 % against its global limit of 60 %.
-DENSE = [(3.6, 3.6, 4.2, 4.2), (1.0, 1.0, 1.6, 1.6)]
+# room, with gaps and spaces of 0.45 um against the kit's 0.42 um: with 0.6 and 0.5 um Metal2
+# reached 34.5 % of the 2630 um die against its global minimum of 35 % (run 019). Metal5 takes
+# sparse squares only, since it may also cover the SRAMs, and with the light ones it reached
+# 58 % against its global limit of 60 %.
+DENSE = [(3.6, 3.6, 4.05, 4.05), (1.0, 1.0, 1.45, 1.45)]
 LIGHT = [(3.0, 3.0, 3.9, 3.9), (1.0, 1.0, 1.6, 1.6)]
 SPARSE = [(2.6, 2.6, 3.9, 3.9)]
 METALS = {
-    "Metal1": (8, DENSE, 0.5),
-    "Metal2": (10, DENSE, 0.5),
+    "Metal1": (8, DENSE, 0.45),
+    "Metal2": (10, DENSE, 0.45),
     "Metal3": (30, LIGHT, 0.5),
     "Metal4": (50, LIGHT, 0.5),
     "Metal5": (67, SPARSE, 0.5),
