@@ -97,7 +97,7 @@ VIEW_INPUTS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(FUNC_SDC)
 STAGE_COMMON = flow/settings.tcl flow/scripts/common.tcl $(VIEW_INPUTS)
 CORNER_COMMON = $(STAGE_COMMON) $(FAST_LIBS) $(FLOW_SHIFT_SDC)
 
-.PHONY: synth floorplan place ci-flow ci-layout check-floorplan test-check-floorplan picture equivalence ci \
+.PHONY: synth floorplan place path-groups ci-flow ci-layout check-floorplan test-check-floorplan picture equivalence ci \
 	phy-keepout phy-slack clock-targets test-checks \
 	cts route finish scan-shift four-state gds signoff clean-flow
 
@@ -167,6 +167,10 @@ route: $(ROUTE_DIR)/route.odb
 $(ROUTE_DIR)/route.odb: $(call stamp,$(GRT_DIR)/grt.odb flow/scripts/detail_route.tcl $(CORNER_COMMON))
 	@mkdir -p $(@D)
 	FLOW_IN=$(GRT_DIR)/grt.odb FLOW_OUT=$(@D) $(call pnr_run,flow/scripts/detail_route.tcl) 2>&1 | tee $(@D)/detail_route.log
+
+# worst paths of the floorplan's critical groups on the global routes
+path-groups: $(GRT_DIR)/grt.odb flow/scripts/path_groups.tcl
+	FLOW_IN=$< FLOW_OUT=$(GRT_DIR) $(call pnr_run,flow/scripts/path_groups.tcl) 2>&1 | tee $(GRT_DIR)/path_groups.log
 
 # CI: through global placement and scan stitching, then the floorplan check and equivalence
 ci-flow: $(STITCH_DIR)/stitch.odb
