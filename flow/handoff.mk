@@ -1,5 +1,4 @@
 # Hand-off views of the finished chip
-# The top-level Makefile includes this file last, after its views and layout folders.
 
 HANDOFF_DIR := $(BUILD)/13_handoff
 HANDOFF_SCRIPT := flow/scripts/handoff.tcl

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Text map of the global route's congestion report: the overflow summed over tiles of the die."""
+"""Text map of the global route's overflow."""
 
 import argparse
 import os

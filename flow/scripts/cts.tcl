@@ -1,4 +1,4 @@
-# Clock tree, then timing repair in both modes at the slow and fast corners
+# Clock tree and timing repair
 
 source $::env(FLOW_SCRIPTS)/common.tcl
 load_stage both

@@ -1,4 +1,4 @@
-# Resizing and detailed placement, then timing, density by region and a trial global route
+# Detailed placement
 
 source $::env(FLOW_SCRIPTS)/common.tcl
 load_stage

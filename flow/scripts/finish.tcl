@@ -1,4 +1,4 @@
-# Filler cells in the routed rows, then the final database
+# Filler cells
 
 source $::env(FLOW_SCRIPTS)/common.tcl
 load_stage

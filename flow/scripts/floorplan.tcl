@@ -1,4 +1,4 @@
-# Floorplan: core and die from the netlist's area, pad ring, PHY, SRAMs, rows and tracks
+# Floorplan
 
 source $::env(FLOW_SCRIPTS)/common.tcl
 read_views

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Stream the final DEF into one GDS with the layouts of the kit's cells, pads, bond pads and SRAMs."""
+"""GDS of the final DEF with the kit's layouts."""
 
 import argparse
 import os

@@ -1,4 +1,4 @@
-# Global route, timing repair on its wires, antenna repair
+# Global route
 
 source $::env(FLOW_SCRIPTS)/common.tcl
 load_stage both

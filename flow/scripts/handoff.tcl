@@ -1,4 +1,4 @@
-# Hand-off views of the finished chip, one view a session, from the HANDOFF_* variables of flow/handoff.mk
+# Hand-off views
 
 proc require {path} {
     if {![file isfile $path] || [file size $path] == 0} {

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Pad list of the finished layout, and its comparison with the pad list of the integration notes."""
+"""Pad list of the finished layout."""
 
 import argparse
 import csv

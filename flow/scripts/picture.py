@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Pictures of the chip's GDS without its fill, a large one and a small one for the README."""
+"""Pictures of the chip's GDS."""
 
 import argparse
 

@@ -1,4 +1,4 @@
-# Pictures of a layout from its DEF: a large one of every layer, and a small one for the README
+# Pictures of a layout
 
 read_lef $::env(FLOW_TECH_LEF)
 foreach lef $::env(FLOW_LEFS) {

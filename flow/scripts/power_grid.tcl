@@ -1,4 +1,4 @@
-# Power grid: core ring, straps, rails, SRAM straps, PHY feeds and the analog wires
+# Power grid
 
 source $::env(FLOW_SCRIPTS)/common.tcl
 load_stage

@@ -1,5 +1,4 @@
-# Seal ring at the die edge from the kit's PCell, flattened into the top cell.
-# Needs the kit's technology: klayout -n sg13g2 -zz -r seal_ring.py -rd input=GDS -rd output=GDS -rd top=CELL
+# Seal ring from the kit's PCell
 
 import pya
 
