@@ -317,6 +317,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             if {$last ne {} && [regexp $sync_first_stage [$last getName]]} {
                 fail "scan: chain $chain ends on the synchronizer stage [$last getName]"
             }
+            if {$last ne {} && [regexp $sck_registers [$last getName]]} {
+                fail "scan: chain $chain ends on [$last getName], a register of spi_sck in func mode"
+            }
             break
         }
         incr length

@@ -59,6 +59,8 @@ set scan_enable_pad pad_scan_en
 set scan_chains 4
 set scan_band 20.0
 set sync_first_stage {(^|\.)first\$}
+# registers on spi_sck in func mode
+set sck_registers {^u_core\.u_ring\.}
 
 # power grid
 set core_ring_width 10.0

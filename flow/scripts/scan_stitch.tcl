@@ -93,6 +93,33 @@ foreach flop $flops {
     }
 }
 
+# In func mode the ring runs on spi_sck while the scan_out pads are timed on clk, so a chain
+# that ends on a ring register makes a crossing to the pad (chain 3 in run 021). Such a chain
+# ends instead on the nearest register before it that is neither a ring register nor a
+# synchronizer stage.
+foreach chain [dict keys $chains] {
+    set order [dict get $chains $chain]
+    set last [lindex $order end]
+    if {![regexp $sck_registers [$last getName]]} {
+        continue
+    }
+    set found 0
+    for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+        set inst [lindex $order $index]
+        set previous [expr {$index > 0 ? [lindex $order [expr {$index - 1}]] : {}}]
+        set synchronizer [expr {[regexp $sync_first_stage [$inst getName]] ||
+            ($previous ne {} && [regexp $sync_first_stage [$previous getName]])}]
+        if {![regexp $sck_registers [$inst getName]] && !$synchronizer} {
+            swap $last $inst
+            set found 1
+            break
+        }
+    }
+    if {!$found} {
+        error "chain $chain holds no register to end on"
+    }
+}
+
 # stitching
 set pads [pad_cells]
 set old_nets {}

@@ -43,17 +43,20 @@ def main():
     if code not in (0, 1):
         sys.exit(f"the check could not run on the unspoiled inputs (exit {code})")
 
-    # spoiled settings: two south pads swapped, signals up to TopMetal1, a narrower keep-out
+    # spoiled settings: two south pads swapped, signals up to TopMetal1, a narrower keep-out,
+    # every core register taken as one of spi_sck
     text = open(args.settings).read()
     text = text.replace("pad_csi_d0_p pad_csi_d0_n", "pad_csi_d0_n pad_csi_d0_p")
     text = re.sub(r"set signal_layers \S+", "set signal_layers Metal2-TopMetal1", text)
     text = re.sub(r"set phy_keepout \S+", "set phy_keepout 20.0", text)
+    text = re.sub(r"set sck_registers \S+", r"set sck_registers {^u_core\\.}", text)
     bad_settings = os.path.join(args.work, "settings.tcl")
     with open(bad_settings, "w") as handle:
         handle.write(text)
     code, failures = run_check(args.pnr, args.db, bad_settings, args.work)
     errors = expect("settings", code, failures,
-                    [r"^pads: south", r"^settings: signal layers", r"^settings: phy_keepout"], clean)
+                    [r"^pads: south", r"^settings: signal layers", r"^settings: phy_keepout",
+                     r"^scan: chain \d+ ends on .* spi_sck"], clean)
 
     # spoiled layout
     env = dict(os.environ, FLOW_IN=args.db, FLOW_OUT=args.work)
