@@ -22,6 +22,14 @@ run   commit     stage reached    WNS (ns)     TNS (ns)  hold (ns)  overflow DRC
 011   6ce5119    sign-off         +1.449       0         +0.044     0        560        22548 2079         signoff_final.rst
 012   4cd6762    GDS              >= 0         0         +0.07      0        0 (router) 22576 2079         signoff_final.rst
 013   4cd6762    sign-off         +1.449       0         +0.044     0        0          22548 2079         signoff_final.rst
+014   see below  detailed route   +1.11        0         +0.10      4        0 (router) 22576 1868         revised_floorplan.rst
+015   see below  detailed route   +1.15        0         +0.07      50       0 (router) 22576 1868         revised_floorplan.rst
+016   see below  detailed route   +1.11        0         +0.10      4        0 (router) 22576 1868         revised_floorplan.rst
+017   see below  detailed route   +1.11        0         +0.08      5        0 (router) 22576 1868         revised_floorplan.rst
+018   see below  GDS              +1.26        0         +0.08      2        0 (router) 22576 1868         revised_floorplan.rst
+019   see below  sign-off         +1.374       0         +0.060     0        1          22548 1868         revised_floorplan.rst
+020   0ef434e    GDS              +1.27        0         +0.10      3        0 (router) 22576 1868         revised_floorplan.rst
+021   483907a    sign-off         +1.358       0         +0.087     0        0          22548 1868         revised_floorplan.rst
 ===== ========== ================ ============ ========= ========== ======== ========== ===== ============ ======================
 
 Runs 001 and 002 were made on the tree of commit 9003f21 just before its last change, which
@@ -31,4 +39,11 @@ kept. The flow's own figures (runs 003, 006, 008, 010 and 012) are the router's 
 fast corner. Sign-off figures (runs 004, 007, 009, 011 and 013) are the sign-off command's:
 setup at the slow corner, hold at the fast one, the DRC count as the command counts it, and
 cells as it counts the synthesized netlist. Runs 006 and 007 rebuilt everything from a clean
-build folder. Run 013 is the last whole sign-off, and runs/signoff.csv holds its figures.
+build folder.
+
+Runs 014 to 018 built the revised floorplan on working trees after commit 329bbf1. Their
+scripts landed in commit 9a49fdf together with the two fixes that run 018's stitched chip
+called for, and run 020 is the first layout of a commit. Run 019 is the whole sign-off of run
+018's layout. The core column gives the core's side, 1867.68 um from run 014 on. For the flow's
+runs from 014 on, overflow is that of the routing stage's global route after repair, and for
+run 014 that of the trial route at placement.

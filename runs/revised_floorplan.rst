@@ -118,3 +118,27 @@ One register drives the write data of both phase map banks across the spine, so 
 the longest wire of the SRAM inputs. The flow repairs hold to 0.15 ns on the global routes,
 and detailed routing and extraction take about 90 ps of that, which leaves 60 ps (the layout
 of run 012 had 44 ps).
+
+Sign-off of run 020's layout
+----------------------------
+
+Run 021 was the whole sign-off of run 020's layout (commit 483907a). The DRC item passed with
+0 violations counted, so the wider Metal2 fill closed the density rule, and every other class
+of the command passed again: setup +1.358 ns at the slow corner, hold +0.087 ns at the fast
+one, shift +12.89 ns, LVS 26 of 26, routing 6 of 6, antennas, the grid, slew, capacitance
+and fanout. It gave ``SIGNOFF FAIL`` on one item of the crossings check::
+
+    fail unlisted/func: 1 crossings with no [[crossing]] entry: u_core.u_ring.ring[254] (sck)
+        to scan_out[3] (clk)
+
+Chain 3 ended on a ring register. In func mode the ring runs on ``spi_sck`` while the
+``scan_out`` pads are timed on ``clk``, so that chain's last register makes a crossing to its
+pad. The chains follow placement, and in the layouts before the revised floorplan no chain
+happened to end in the ring. The stitching now ends a chain on the nearest earlier register
+that is neither a ring register nor a synchronizer stage, and the floorplan check fails a
+chain that ends on one. Chain 3 then ends on ``u_regs.held_memory[25]``.
+
+The project's checks in run 021 all passed: PHY keep-out 9 of 9, PHY boundary 32 of 32, clock
+targets 15 of 15, scan shift 20 of 20, the gate-level runs 9 of 9 and 10 of 10, power
+10.20 mW at typical without the PHY, and static drop VDD 1.60 mV (0.133%) and VSS 1.47 mV
+(0.122%).
