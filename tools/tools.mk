@@ -1,5 +1,4 @@
-# Commands of the team's synthesis, layout, equivalence and simulation tools.
-# The top-level Makefile sets the inputs; nothing outside tools/ names these programs.
+# Commands of the team's tools
 
 SYNTH_CMD = gatesyn
 PNR_CMD = laypnr
