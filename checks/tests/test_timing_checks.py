@@ -91,17 +91,23 @@ def main():
     else:
         print("clock_targets with swapped lane pads: the south side fails")
 
-    # clock targets: halos of 20 um more on every side than the layout's
-    if "PASS utilization" not in good:
-        errors.append("clock_targets: utilization fails on the good layout, so a wrong halo cannot be told from it")
+    # clock targets: halos of 20 um more on every side than the layout's. On a chip before the
+    # tree the good figure may already lie below the target, so the wide halos must also raise it.
+    def utilization(text):
+        found = re.search(r"^(PASS|FAIL) utilization: (\d+\.\d)%", text, re.M)
+        return (found.group(1), float(found.group(2))) if found else (None, None)
+    _, good_figure = utilization(good)
     wide = os.path.join(args.work, "wide_halos.def")
     with open(wide, "w") as handle:
         handle.write(grow_halos(open(args.layout).read(), 20 * 1000))
     code, out, _ = run("clock_targets.py", args, wide, args.sdc, args.phy_lib, os.path.join(args.work, "wide"), extra)
-    if code != 1 or not re.search(r"^FAIL utilization: ", out, re.M):
-        errors.append(f"clock_targets with halos 20 um too wide: exit {code}, no utilization failure")
+    verdict, wide_figure = utilization(out)
+    if good_figure is None or code != 1 or verdict != "FAIL" or wide_figure < good_figure + 5:
+        errors.append(f"clock_targets with halos 20 um too wide: exit {code}, utilization {verdict} {wide_figure}% "
+                      f"against {good_figure}% on the good layout")
     else:
-        print("clock_targets with halos 20 um too wide: utilization fails")
+        print(f"clock_targets with halos 20 um too wide: utilization fails at {wide_figure}% ({good_figure}% on the "
+              f"good layout)")
 
     for error in errors:
         print(error)
