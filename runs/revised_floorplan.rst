@@ -142,3 +142,31 @@ The project's checks in run 021 all passed: PHY keep-out 9 of 9, PHY boundary 32
 targets 15 of 15, scan shift 20 of 20, the gate-level runs 9 of 9 and 10 of 10, power
 10.20 mW at typical without the PHY, and static drop VDD 1.60 mV (0.133%) and VSS 1.47 mV
 (0.122%).
+
+Critical paths of the revised floorplan
+---------------------------------------
+
+``make path-groups`` on the global routes of the layout of commit 5a22be5 (the layout that
+run 021's crossing called for; run 022 signs it off) gives the worst path of each group that
+the floorplan decides, at the slow corner for setup and the fast one for hold:
+
+================================================= ==========
+group                                             slack (ns)
+================================================= ==========
+accumulator SRAM reads to the read-modify-write   +1.68
+accumulator capture registers to the phase pass   +4.55
+pixel stream to the accumulators                  +8.49
+unwrapped stream to the fitter                    +6.30
+CAL reads                                         +3.42
+step ready to the east pads                       +1.83
+PHY outputs to the capture registers              +3.27
+hold at the SRAM inputs                           +0.15
+whole chip (setup)                                +1.25
+================================================= ==========
+
+The SRAM read into the accumulator's read-modify-write binds, as planned, and the streams
+that now run the length of the spine (pixels up to the accumulators, the unwrapped phase to
+the fitter) keep more than 6 ns. No group called for a pipeline register, so the RTL is
+unchanged. The whole chip's worst setup path lies inside the fitter's row solver (the carry
+chain of its accumulator, +1.25 ns), which does not depend on the floorplan. Hold repair put 913 cells on the way
+(414 delay cells and 499 buffers), most of them on the SRAM inputs in the channels.
