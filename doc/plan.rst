@@ -46,6 +46,11 @@ core             munnar_core    the units above, clock gates, reset synchronizer
 chip             munnar_chip    pads, PHY, core, ``strap[3]`` at the step pad
 ================ ============== ============================================================
 
+The chip synthesizes to 22,548 cells with 4,449 registers at 18 CORDIC iterations, the top of
+the accepted range of 12 to 18, and that is its planned size of about 22,500 cells. The first
+estimate of 31,000 assumed 650 cells for a CORDIC stage, which takes 318 (runs/first_synthesis.rst).
+Nothing was added to reach the first estimate, and nothing was cut from the function.
+
 Measurement datapath
 --------------------
 
