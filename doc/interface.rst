@@ -6,7 +6,7 @@ and camera through its sync pins, and gives its results and status to a host thr
 ring on SPI. What is seen at its pins and in that ring is given here, fully enough to write a
 testbench from it and from the algorithms in the plan (the sections on the measurement
 datapath), and each number that verification needs is given once. It describes release 1.0,
-built from commit (commit of the release).
+built from commit 43b9860 and tagged ``v1.0`` with its records.
 
 Pins
 ----

@@ -30,6 +30,7 @@ run   commit     stage reached    WNS (ns)     TNS (ns)  hold (ns)  overflow DRC
 019   see below  sign-off         +1.374       0         +0.060     0        1          22548 1868         revised_floorplan.rst
 020   0ef434e    GDS              +1.27        0         +0.10      3        0 (router) 22576 1868         revised_floorplan.rst
 021   483907a    sign-off         +1.358       0         +0.087     0        0          22548 1868         revised_floorplan.rst
+022   43b9860    sign-off         +1.372       0         +0.051     0        0          22548 1868         revised_floorplan.rst
 ===== ========== ================ ============ ========= ========== ======== ========== ===== ============ ======================
 
 Runs 001 and 002 were made on the tree of commit 9003f21 just before its last change, which
@@ -47,3 +48,7 @@ called for, and run 020 is the first layout of a commit. Run 019 is the whole si
 018's layout. The core column gives the core's side, 1867.68 um from run 014 on. For the flow's
 runs from 014 on, overflow is that of the routing stage's global route after repair, and for
 run 014 that of the trial route at placement.
+
+Run 022 is the release run of 1.0: a clean checkout of commit 43b9860 with an empty build
+folder, ``make signoff RECORD=--record`` and then ``make handoff``. It is the last whole
+sign-off, and runs/signoff.csv holds its figures.

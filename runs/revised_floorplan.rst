@@ -170,3 +170,32 @@ the fitter) keep more than 6 ns. No group called for a pipeline register, so the
 unchanged. The whole chip's worst setup path lies inside the fitter's row solver (the carry
 chain of its accumulator, +1.25 ns), which does not depend on the floorplan. Hold repair put 913 cells on the way
 (414 delay cells and 499 buffers), most of them on the SRAM inputs in the channels.
+
+Release run
+-----------
+
+Run 022 took a clean checkout of commit 43b9860 (the scan chain fix of run 021 and the records
+since) with an empty build folder through ``make signoff RECORD=--record`` and ``make handoff``
+in 1,959 s. The command gave ``SIGNOFF OPEN``: 25 passed, with gatesim, power and ir open for
+the command's fault in the pending list, and no failure. Crossings passed 11 of 11 with chain 3
+ending on ``u_regs.held_memory[25]``.
+
+=============================== ================ ================
+figure                          run 021          run 022
+=============================== ================ ================
+setup, func, slow (ns)          +1.358           +1.372
+setup, shift, slow (ns)         +12.89           +12.93
+hold, fast (ns)                 +0.087           +0.051
+DRC counted                     0                0
+crossings                       10 of 11         11 of 11
+utilization (own)               51.6%            51.4%
+power, typical (own, mW)        10.20            9.67
+drop VDD / VSS (own)            0.133% / 0.122%  0.129% / 0.129%
+=============================== ================ ================
+
+Hold at the fast corner fell to 51 ps with the new chain order. The worst paths are again the
+write data of the phase map SRAMs from ``u_unwrap.even_entry[16]`` into PHM3 and PHM2 (51 and
+54 ps), for the cause given above: one register drives both banks across the spine. The PHY
+boundary held 32 of 32 pins, worst slow setup 1.344 ns at ``en`` and worst fast hold 0.126 ns
+at ``settle[4]``. The hand-off held 29 files with the pad list check passing on all four sides.
+No class of the command was left failing on the routed database, so no ECO stage was needed.
