@@ -29,3 +29,12 @@ pnr_run = $(PNR_SCRIPT) $(1)
 
 # equivalence, run where its inputs lie one folder below
 equiv_run = cd $(1) && $(EQUIV_CMD) --config $(2)
+
+# Equivalence proofs of the mutant survivors. The target comes ahead of the Makefile's own, so
+# the default goal is cleared and left to them.
+PROVE_MUTANTS_OUT ?= build/prove_mutants
+
+.PHONY: prove-mutants
+prove-mutants:
+	tools/prove_mutants.sh --out $(PROVE_MUTANTS_OUT)
+.DEFAULT_GOAL :=
