@@ -18,26 +18,88 @@ survivor  mutant                                                 answer
 106       ``pixel_fifo``: ``full`` ignores a pop in the cycle    killed by ``frame_errors``:
                                                                  eight groups at two bytes per
                                                                  cycle fill the FIFO to 16
-1         ``cordic_stage`` 2: sign bit of ``in_x - y_shifted``   not killed, see below
-          stuck at 0
-9         ``phase_unwrap``: ``unwrap_low_mod`` without reset     not killed, see below
-11        ``phase_pass``: ``stage2_row`` without reset           not killed, see below
-30        ``csi_rx``: ``!abort`` stuck at 1 in ``abort_sync``    not killed, see below
+1         ``cordic_stage`` 2: sign bit of ``in_x - y_shifted``   proved equal for the sums that
+          stuck at 0                                             the accumulator forms
+9         ``phase_unwrap``: ``unwrap_low_mod`` without reset     proved equal, in unit steps
+11        ``phase_pass``: ``stage2_row`` without reset           proved equal, in unit steps
+30        ``csi_rx``: ``!abort`` stuck at 1 in ``abort_sync``    proved equal
 ========= ====================================================== ===============================
 
-The four survivors of the first draw remain. They are argued below from the RTL, and no proof
-was run for them.
+The four survivors of the first draw, which runs 013 and 022 still report, are proved equal to
+the RTL by ``make prove-mutants`` (``tools/prove_mutants.sh``). The script applies each mutant
+as a patch from ``tests/mutants/`` to a copy of ``rtl/`` in the build folder, so no mutated
+file is committed. For every proof, synthesis builds both sides alike, and the equivalence
+checker compares the two netlists from a reset held for two cycles and proves each netlist
+equal to its own RTL, so that the chain runs from RTL to RTL. A register that the mutant left
+without a reset may power up in any state. ``test_mode`` is held at 0, as the command holds it
+for its own mutant proofs. Every check has a budget of 600 s.
 
-* Survivor 1. In vectoring mode ``x`` stays positive, and stage 2 takes ``in_x - y_shifted``
-  only when ``y`` is negative, so the difference is ``x + |y| / 4``, positive and below the
-  19-bit range. Its sign bit is 0 whatever the input, and the mutant equals the design.
-* Survivors 9 and 11. Both are pipeline data registers that load in every cycle, and their
-  values are used only together with a valid bit that has its reset. One cycle after reset
-  they hold data of the current cycle, so removing the reset changes nothing that reaches an
-  output.
-* Survivor 30. ``abort`` is the registered abort pulse. In the cycle after any abort,
-  ``aborted`` is also set and ``active`` is low, so ``abort_sync`` is already false and the
-  term ``!abort`` is redundant.
+============================ ==================================================== ==== =========
+check                        claim                                                exit seconds
+============================ ==================================================== ==== =========
+mutant 1                     CORDIC fed with sums from -1024 to 1023, mutant       0    0.3
+                             against RTL
+mutant 1, 16-bit sums        the same with any 16-bit sums, where it must differ   1    0.5
+mutant 30                    ``csi_rx``                                            0    7.2
+mutant 11, pass              ``phase_pass`` with the tag row hidden in idle        0    0.5
+                             cycles
+mutant 11, every row         the same with the row always shown                    1    0.2
+CORDIC, 18 steps             the row of idle tags cleared from one stage more      0    6.0 to
+                             in each step, from none to every stage                     8.5 each
+CORDIC, input                that copy with and without rows in idle input         0    7.4
+                             cycles
+unwrap, input                ``phase_unwrap`` with and without rows in idle        0    3.0
+                             input cycles, its fitter row and flags hidden in
+                             idle cycles
+mutant 9, unwrap             mutant against RTL under the same hiding              0    2.8
+mutant 9, whole stream       the same with the fitter stream always shown          1    0.2
+fitter, 4 steps              row and good flag of idle cycles cleared from one     0    4.5 to
+                             stage more in each step, from the column stage back        4.9 each
+                             to the delay stage
+fitter, input                that copy with and without ``fit_row`` and            0    6.2
+                             ``fit_flags`` in idle cycles
+netlists against their RTL   58 checks, two for each proof with exit 0             0    0.2 to
+                                                                                        3.5 each
+============================ ==================================================== ==== =========
+
+All 90 checks ended as expected, with no undecided answer, in 313 s for the whole target. The
+three checks that must differ show that the views do not hide the mutants by themselves. On a
+copy of the fixtures whose pass view shows every tag row, the script ended with exit 1 (1 of 3
+checks otherwise than expected).
+
+* Survivor 1. The earlier argument holds only for the sums that the accumulator can form. ``C =
+  I0 - I2`` and ``S = I3 - I1`` of 10-bit pixels (specification, Accumulation) lie from -1023 to
+  1023, and ``tests/mutants/cordic_range_view.sv`` feeds the CORDIC with 11-bit signed sums.
+  With larger 16-bit sums, ``x`` after stage 2 reaches 2^18, which the mutant clears, and the
+  check finds a difference at ``out_mag``. No input at the chip's pins can leave the
+  accumulator's range, so no test can kill the mutant, and the proof rests on that range.
+* Survivor 30. ``abort`` is registered from ``abort_now``, which needs ``active`` and so never
+  comes with ``meas_start``, and sets ``aborted`` in the same edge unless ``soft_rst`` clears
+  both. Whenever ``abort`` is high, ``active`` is therefore low, and ``csi_rx`` alone is proved
+  equal to the RTL.
+* Survivors 9 and 11. The earlier argument was incomplete, because the unset value does get past
+  the first cycle. ``stage2_row`` goes into the tag of the pass's first cycle after a reset, and
+  a soft reset in the next cycle opens the CORDIC's clock gate, so the row travels down the
+  CORDIC's tag pipeline with its valid bit low and on through the unwrap into the fitter, and
+  into the map macros' address pins while they are idle. ``unwrap_low_mod`` reaches
+  ``result_entry``, and from there the fitter's flags and the map macros' ``A_DIN``, while
+  ``result_valid`` is low. No output shows either value, but one proof over the core, or over
+  the pass, CORDIC, unwrap and fitter together, ended undecided (exit 2), and so did the
+  CORDIC's own step in one piece at more than 12 stages, because the relation that they need
+  holds only beside a low valid bit. The proof is therefore split by unit, and every step is an
+  equality of all of that unit's outputs: the mutated unit equals the RTL once the row or the
+  flags of idle cycles are hidden, and each later unit gives the same outputs with and without
+  such rows or flags at its input. The CORDIC and the fitter take one pipeline stage per step
+  (copies made by ``cordic_mask_stage.patch`` and ``fit_mask_stage.patch``). Joined in the
+  core's order, the steps give the RTL's outputs for the mutated core. The joining is argued
+  here and not checked by a tool.
+
+In the unwrap and fitter proofs the SRAM wrappers are replaced by views that hold low the pins
+which the kit's macro ignores: address, enables and data while ``A_MEN`` is low, and data while
+``A_WEN`` is low, as the kit's behavioral model of the macro reads them. With the real wrappers
+the unset values of mutants 9 and 11 can reach those pins while the macro is idle. Test mode was
+not checked, and the command still reports the four mutants as survivors, since its own proof
+does not finish on them. Its bar of 26 of 30 is met with them.
 
 The ``frame_errors`` case written for survivor 93 also showed the step latency miss recorded
 in step_after_drain.rst.

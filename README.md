@@ -81,10 +81,16 @@ The chip is not signed off. Run 022 gave `SIGNOFF OPEN munnar_chip (not signed o
   static drop from the routed workload's activity in OpenROAD (`make power-ir`), each shown to
   fail on bad inputs (`make test-standin`).
 
-Four mutants of the command's first draw survive (1, 9, 11 and 30 in `runs/mutants.rst`),
-argued equivalent from the RTL there; until a proof or a killing test lands they stay listed
-as survivors. The rtl equivalence check rests 58 of its 15,843 compare points on 20,000 random
-cycles (`u_core.u_fit.product_high` and others) rather than on a proof.
+After the release, the four mutants that survive the command's draw (1, 9, 11 and 30) were
+proved equal to the RTL by the project's equivalence checker (`make prove-mutants`, 90 checks,
+all as expected, `runs/mutants.rst`). Mutant 1 is proved only for the sums that the
+accumulator can form, and the proofs of 9 and 11 are split into unit steps whose joining is
+argued in the record, not checked by a tool. The command still reports them as survivors.
+The rtl equivalence check still rests 58 of its 15,843 compare points (bits of the fitter's two
+height products and its window moment sum) on 20,000 random cycles, because the command's
+solver cannot decide the middle bits of this arithmetic. The project's equivalence checker
+proves the same final netlist equal to the RTL, those 58 points included
+(`runs/compare_points.rst`); the command's note remains.
 
 The floorplan was revised after RTL freeze to reach the 52% target. The PHY moved under the
 west SRAM stack, and the core was derived again from the frozen netlist's routed cell area
