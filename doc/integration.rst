@@ -2,8 +2,8 @@ Munnar-GFG integration notes
 ============================
 
 Munnar-GFG is one square die in a 56-pin QFN, with 14 pads on each side, a seal ring and fill.
-These notes describe release 1.0, built from commit 43b9860 and tagged ``v1.0`` with its records, for the chip
-integrator and the board designer. The die and core sizes are given in the hand-off's LEF
+These notes describe release 1.0 (commit bd16c29, which adds its records to the tree of commit
+43b9860), for the chip integrator and the board designer. The die and core sizes are given in the hand-off's LEF
 abstract and in the README. Pin functions, the register ring and the host's timing rules are in
 the interface document (Munnar-GFG interface).
 

@@ -31,6 +31,7 @@ run   commit     stage reached    WNS (ns)     TNS (ns)  hold (ns)  overflow DRC
 020   0ef434e    GDS              +1.27        0         +0.10      3        0 (router) 22576 1868         revised_floorplan.rst
 021   483907a    sign-off         +1.358       0         +0.087     0        0          22548 1868         revised_floorplan.rst
 022   43b9860    sign-off         +1.372       0         +0.051     0        0          22548 1868         revised_floorplan.rst
+023   d96d3e0    rtl, equiv       n/a          n/a       n/a        n/a      n/a        22548 1868         compare_points.rst
 ===== ========== ================ ============ ========= ========== ======== ========== ===== ============ ======================
 
 Runs 001 and 002 were made on the tree of commit 9003f21 just before its last change, which

@@ -61,7 +61,20 @@ run                       rtl check                      final netlist in the eq
                           random cycles
 rerun, ``--only rtl``     pass, the same 58 points,      exit 0, 5.3 s, every point proved
                           146 s
+clean rerun of bd16c29    pass, 110 of 15,843 points on  not run
+                          random cycles
+023, ``--only rtl,equiv`` pass, 58 of 15,843 points on   not run (the proof above holds for
+                          random cycles, 142 s           this layout, which is the same DEF)
 ========================= ============================== ======================================
+
+The number of points left to the random runs is not a property of the netlist. It moves from
+run to run with the command's solver, which gives up on a point at its conflict limit, and the
+order and load in which the points reach it differ between runs. A clean-checkout rerun of
+commit bd16c29 (``make signoff`` and ``make handoff`` after the release, whose log is not kept
+here) rested 110 points, and run 023 (``signoff run signoff/munnar_chip.toml --only rtl,equiv
+-j 4`` on the 1.0 layout rebuilt from commit d96d3e0, whose final DEF has the same SHA-256 as
+run 022's) rested 58 again. In every run the random cycles found no difference, and the
+project's own proof above covers every point whatever the command leaves.
 
 What stays open
 ---------------

@@ -16,9 +16,9 @@ and copied to `doc/chip.png`; `doc/floorplan.png` shows the placed cells of the 
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its figures come from run 022, a clean checkout of
-commit 43b9860 with an empty build folder, through `make signoff RECORD=--record` and then
-`make handoff`. The tagged commit adds to that tree only this README, the integration and
+Release 1.0 is commit bd16c29 (the history carries no tags). Its figures come from run 022, a
+clean checkout of commit 43b9860 with an empty build folder, through `make signoff RECORD=--record`
+and then `make handoff`. Commit bd16c29 adds to that tree only this README, the integration and
 interface notes' commit line, and the run's records (`runs/`, with `runs/signoff.csv` as the
 run wrote it), none of which the build reads. In a checkout outside the project's workspace
 the command finds no specification lock to compare (`lock` not applicable); in the workspace
@@ -86,9 +86,11 @@ proved equal to the RTL by the project's equivalence checker (`make prove-mutant
 all as expected, `runs/mutants.rst`). Mutant 1 is proved only for the sums that the
 accumulator can form, and the proofs of 9 and 11 are split into unit steps whose joining is
 argued in the record, not checked by a tool. The command still reports them as survivors.
-The rtl equivalence check still rests 58 of its 15,843 compare points (bits of the fitter's two
+The rtl equivalence check still rests some of its 15,843 compare points (bits of the fitter's two
 height products and its window moment sum) on 20,000 random cycles, because the command's
-solver cannot decide the middle bits of this arithmetic. The project's equivalence checker
+solver cannot decide the middle bits of this arithmetic. The number moves from run to run with
+the solver's conflict limit: 58 in runs 022 and 023, 110 in a clean-checkout rerun of commit
+bd16c29. The project's equivalence checker
 proves the same final netlist equal to the RTL, those 58 points included
 (`runs/compare_points.rst`); the command's note remains.
 
