@@ -5,8 +5,10 @@ Munnar-GFG takes twelve fringe frames from a camera over its CSI-2 lanes, drives
 and camera through its sync pins, and gives its results and status to a host through a register
 ring on SPI. What is seen at its pins and in that ring is given here, fully enough to write a
 testbench from it and from the algorithms in the plan (the sections on the measurement
-datapath), and each number that verification needs is given once. It describes release 1.0,
-built from commit 43b9860 and tagged ``v1.0`` with its records.
+datapath), and each number that verification needs is given once. It describes release 1.1,
+which adds the link CRC error counter ``crc_errors`` to release 1.0 and changes nothing else.
+Rules that came in with release 1.1 say so. Release 1.0 is commit bd16c29, which adds its
+records to the tree of commit 43b9860.
 
 Pins
 ----
@@ -99,7 +101,7 @@ bits        field           kind    reset effect
 8           cmd_start       Cmd     0     start a measurement
 9           cmd_mem_read    Cmd     0     request a read of the word at ``mem_addr``
 10          cmd_mem_write   Cmd     0     request a write of ``mem_wdata`` to CAL at ``mem_addr``
-11          cmd_clear       Cmd     0     clear ``stat_error``, ``abort_cause``, the sticky bits and both counters
+11          cmd_clear       Cmd     0     clear ``stat_error``, ``abort_cause``, the sticky bits and the three counters
 15:12       reserved        R/W     0
 16          soft_reset      R/W     0     while 1, the measurement pipeline is held in reset
 17          phy_en          R/W     0     PHY control ``en``
@@ -140,7 +142,7 @@ bits        field           kind    reset effect
 247:240     ignored_packets Status  0     packets of another virtual channel or data type, saturating at 255
 249:248     vc              Status  0     sampled ``strap[1:0]``
 250         lane_swap       Status  0     sampled ``strap[2]``
-255:251     reserved        Status  0
+255:251     crc_errors      Status  0     RAW10 lines of the selected virtual channel whose payload CRC-16 mismatched, saturating at 31 (release 1.1; reserved and 0 in 1.0)
 271:256     mean_gap        Status  0     mean gap of the last complete result, unsigned, 8 fraction bits, in columns
 287:272     mean_flush      Status  0     mean flush of the last complete result, signed, in height units
 =========== =============== ======= ===== =========================================================
@@ -285,6 +287,58 @@ final pass. When it is served, ``mem_rdata``, ``mem_served_addr``, ``mem_served_
 ``mem_done`` (1) are set together. A host must therefore see ``mem_done`` with the address
 that it asked for before it sends its next request, for writes as well as reads.
 
+Link counters
+-------------
+
+Three saturating counters in the status fields tell the host about the link between
+measurements. ``ecc_corrected`` counts headers that the ECC corrected, and ``ignored_packets``
+the packets of another virtual channel or data type. From release 1.1, ``crc_errors`` counts
+RAW10 lines of the selected virtual channel whose payload CRC-16 does not match. All three
+count inside and outside a measurement, so the host can watch the link while the camera
+streams, and they follow the same rules.
+
+* ``rst_n``, a valid transfer with ``soft_reset`` = 1 and a valid transfer with ``cmd_clear``
+  clear all three. The clear wins over a count that reaches the register bank in the same
+  cycle.
+* A counter stops at its maximum (255, 255 and 31) and never wraps.
+* The ring loads them from the snapshot at the first ``spi_sck`` edge of a transfer, like every
+  status field. The snapshot follows the counters while the synchronized ``spi_cs_n`` is high
+  and stands still while it is low, so a count that lands during a transfer shows in the next
+  one.
+
+A line is compared when the packet unit reaches its CRC bytes, which it does for every RAW10
+line of the selected channel whose header was good or corrected and whose bytes were not
+dropped. Each compared line with a mismatch counts exactly once, whatever happens to the
+measurement while the line is in flight. A start accepted in the middle of a bad line does not
+hide it. That line still does not abort the new measurement, as in release 1.0.
+
+A line that is not compared is not counted. The packet unit drops every byte after an abort,
+an uncorrectable header or a sync error until the burst ends, and this includes the line whose
+own header causes the abort (a line beyond ``frame_lines``, cause 6). For example, one burst
+that carries two bad lines of the selected channel counts 2 between measurements, but only 1
+inside a measurement, because the first mismatch aborts the measurement and the abort drops
+the second line.
+
+A count is dated by the ``clk_ref`` cycle in which its pulse reaches the register bank. Edges
+below are rising ``clk_ref`` edges, counted from the one after the event, with the input
+changing away from an edge.
+
+============================ =====================================================================
+event                        takes effect at
+============================ =====================================================================
+clear by a valid transfer    the 4th edge after ``spi_cs_n`` rises
+``crc_errors`` count         the 3rd edge after the one that samples the line's last CRC byte at
+                             the PHY outputs (release 1.1)
+``ecc_corrected`` and        the 4th edge after the one that samples the header's ECC byte at the
+``ignored_packets`` count    PHY outputs
+============================ =====================================================================
+
+So a bad line whose count falls on the clearing edge is lost, and the next transfer reads 0,
+while one whose count falls on the next edge counts after the clear and the next transfer
+reads 1. This holds for a transfer with ``soft_reset`` = 1 too, because its reset reaches the
+packet unit only at the 5th edge. After that nothing is compared until ``soft_reset`` is
+released and the packet unit has seen a burst end.
+
 Start, abort and overlap
 ------------------------
 
@@ -305,16 +359,17 @@ Corner cases
 The rules below settle the cases where two events meet.
 
 * A transfer is judged as a whole: its ``soft_reset`` value applies before its commands.
-  A transfer with ``soft_reset`` = 1 clears the status fields, both counters and a pending
+  A transfer with ``soft_reset`` = 1 clears the status fields, the three counters and a pending
   request at its copy, and a start or memory request in that transfer is dropped and sets
   ``start_dropped`` or ``mem_dropped``. One transfer can release ``soft_reset`` and start a
   measurement.
 * The configuration reaches the PHY control pins and the core at most six ``clk_ref`` cycles
   after ``spi_cs_n`` rises.
-* If ``cmd_clear`` and a counter event fall in the same cycle, the clear wins. A drop in the
-  same transfer as ``cmd_clear`` still sets its sticky bit.
-* ``ecc_corrected`` and ``ignored_packets`` count every header, inside or outside a
-  measurement.
+* If a clear of the counters and a count reach the register bank in the same cycle, the clear
+  wins and the count is lost (see Link counters for the cycle of each). A drop in the same
+  transfer as ``cmd_clear`` still sets its sticky bit.
+* ``ecc_corrected`` and ``ignored_packets`` count every header, and ``crc_errors`` every
+  compared line (release 1.1), inside or outside a measurement.
 * A sync error or an uncorrectable header makes the packet unit drop bytes until the burst
   ends, also outside a measurement.
 * A CRC mismatch on a RAW10 line of the selected channel aborts a running measurement even

@@ -556,3 +556,39 @@ result                      final pass 2048 words at one pixel per cycle with on
                             per row (4,128 cycles), plus the pipeline and the fitter's last row
                             and means, about 4,400 cycles against 10,000
 =========================== ==================================================================
+
+Release 1.1: link CRC error counter
+-----------------------------------
+
+Release 1.0 counts corrected headers and ignored packets, but a payload CRC mismatch is seen
+only as an abort, so a bad link leaves no trace between measurements. Release 1.1 adds the
+status field ``crc_errors`` (ring bits 255:251, snapshot bits 95:91), whose rules are in the
+interface document (Link counters). Nothing else changes.
+
+``csi_rx`` already compares the CRC of every RAW10 line of the selected channel that it does
+not drop. It gets one register, ``crc_line``, which records at each good header whether the
+packet is such a line and is cleared only by ``rst_n`` and the soft reset. We cannot reuse
+``packet_is_line``, because a start and an abort clear it, and a start accepted in the middle
+of a bad line would then hide the mismatch. The mismatch pulse ``crc_error_pulse`` leaves
+``csi_rx`` straight from the compare, without a register. ``reg_bank`` holds the 5-bit
+saturating counter ``crc_errors`` next to the two 1.0 counters, with the same clears, and its
+snapshot copy ``held_crc_errors``, which loads while the synchronized ``spi_cs_n`` is high.
+
+That is 11 new registers, which brings the chip from 4,449 to 4,460 registers, so the four
+scan chains become exactly 1,115 each. A registered pulse would have made 12 and left the
+chains one apart. The price is that a CRC count reaches the register bank one cycle sooner
+after its check than a header count does, which the interface gives as the cycle of each
+count.
+
+The change is an ECO on the routed database of release 1.0. The RTL, model and testbench
+changes form one patch, ``eco/eco1.patch``, which make applies to a copy of the sources. The
+1.0 files stay as they are, so ``make signoff`` still builds and signs release 1.0. The copy
+is synthesized with the 1.0 synthesis script, and the ECO stage works on the 1.0 routed
+database that the same make builds. It copies the fan-in cones of the new registers and of
+the five ring registers that load them, locks every 1.0 cell, places only the new cells in
+free sites outside the PHY keep-out, swaps the new registers to scan registers and stitches
+them into the chains, joins each one to a clock leaf that already drives ungated ``clk``
+registers of its own module, repairs the new nets, and routes, fills and streams the GDS. The
+ECO has its own sign-off configuration, ``signoff/munnar_chip_eco1.toml``, with the same
+locked limits, a ``[frozen]`` table started from the 1.0 routed database and the goals
+``cells_moved`` 0 and ``cells_added`` at most 200.
