@@ -304,7 +304,9 @@ streams, and they follow the same rules.
 * The ring loads them from the snapshot at the first ``spi_sck`` edge of a transfer, like every
   status field. The snapshot follows the counters while the synchronized ``spi_cs_n`` is high
   and stands still while it is low, so a count that lands during a transfer shows in the next
-  one.
+  one. Because of the two synchronizer stages, a count that lands on the first ``clk_ref`` edge
+  after ``spi_cs_n`` falls is still in that transfer's snapshot, and one on the second edge or
+  later is not.
 
 A line is compared when the packet unit reaches its CRC bytes, which it does for every RAW10
 line of the selected channel whose header was good or corrected and whose bytes were not
@@ -314,7 +316,8 @@ hide it. That line still does not abort the new measurement, as in release 1.0.
 
 A line that is not compared is not counted. The packet unit drops every byte after an abort,
 an uncorrectable header or a sync error until the burst ends, and this includes the line whose
-own header causes the abort (a line beyond ``frame_lines``, cause 6). For example, one burst
+own header causes the abort (a line beyond ``frame_lines``, cause 6). Outside a measurement
+nothing aborts, so such a line is compared and counted like any other. For example, one burst
 that carries two bad lines of the selected channel counts 2 between measurements, but only 1
 inside a measurement, because the first mismatch aborts the measurement and the abort drops
 the second line.
