@@ -318,3 +318,4 @@ clean-flow:
 	rm -rf $(BUILD)
 # hand-off views of the finished chip: GDS, LEF, netlist, SPEF, Liberty, SDC (after make gds)
 include flow/handoff.mk
+include flow/eco.mk
