@@ -202,7 +202,10 @@ $(HANDOFF_DIR)/timing/phy_slack.rpt $(HANDOFF_DIR)/timing/clock_targets.rpt: $(H
 	cp $< $@
 	$(call handoff_origin,$@)
 
-# Static drop, the project's stand-in while the sign-off command's ir item is open
+# Static drop, the project's stand-in while the sign-off command's ir item is open. An ECO's
+# hand-off names its own configuration's row.
+HANDOFF_PENDING_KEY ?= $(TOP)
+
 $(STANDIN_ACTIVITY): $(STANDIN_NETLIST)
 	$(MAKE) --no-print-directory gate-sim
 
@@ -214,10 +217,10 @@ $(HANDOFF_DIR)/power/power_ir.rpt: $(STANDIN_OUT)/power_ir.rpt signoff/pending
 	@mkdir -p $(@D)
 	{ echo "Power and static IR drop at the typical corner, from the activity of the gate-level workload run"; \
 	  echo; \
-	  if grep -qE '^$(TOP):ir\s' signoff/pending; then \
+	  if grep -qE '^$(HANDOFF_PENDING_KEY):ir\s' signoff/pending; then \
 		echo "This is the project's own analysis (make power-ir). It stands in for the sign-off command's"; \
 		echo "ir check, which is open in signoff/pending:"; \
-		grep -E '^$(TOP):ir\s' signoff/pending; \
+		grep -E '^$(HANDOFF_PENDING_KEY):ir\s' signoff/pending; \
 	  else \
 		echo "This is the project's own analysis (make power-ir). signoff/pending holds no open ir item."; \
 	  fi; \
