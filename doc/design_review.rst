@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reading it against the requirements in three
 independent passes (ordinary operation, limits, errors and mode changes, and the budgets),
 each working concrete cases with the kit's figures. A second reading of the plan added the
-cases S1 to S5, and the reading of the revised floorplan the cases R15 to R18. Every finding below is fixed in the plan or the interface document, and each
+cases S1 to S5, the reading of the revised floorplan the cases R15 to R18, and the reading of the
+release 1.1 ECO (link CRC error counter) the cases R19 to R24. Every finding below is fixed in the plan or the interface document, and each
 row names the testbench run (``+test=NAME``), the flow run or the check that covers it.
 
 Findings
@@ -215,3 +216,56 @@ Findings
      - Utilization in the floorplan check and the clock target check, both reading the halos
        from the layout and shown failing on a wrong halo (``make test-check-floorplan``,
        ``make test-checks``); ``die_area_um2`` in the sign-off runs
+   * - R19
+     - A new register joined to the nearest clock leaf can land behind the CORDIC's or the
+       unwrap's clock gate, or on the ring's ``sck`` leaf. The counter then counts only
+       during a pass, or its snapshot copy never loads, and equivalence fails on the
+       register's clock.
+     - serious
+     - Each new register joins a leaf that already drives ungated ``clk`` registers of its
+       own module, and the ECO stage traces every new clock pin back to the ``clk_ref`` pad
+       and fails on a clock gate or clock mux.
+     - The stage's clock path check, shown failing on a CORDIC leaf, an unwrap leaf and the
+       ``sck`` leaf (``make test-eco-clock-leaf``); ``crc_count`` on the ECO's routed netlist
+       (``make eco-gate-sim``); equiv and frozen ``clock_tree`` in the ECO's sign-off
+   * - R20
+     - A start accepted during a selected line clears ``packet_is_line``, so a CRC mismatch
+       at the end of that line would not be counted.
+     - minor
+     - ``csi_rx`` keeps its own record ``crc_line``, cleared only by ``rst_n`` and the soft
+       reset.
+     - ``crc_count``: a start in the middle of a bad line, which counts once and does not
+       abort the new measurement
+   * - R21
+     - An abort drops the rest of its burst, so two bad lines in one burst count 2 between
+       measurements and 1 inside one, and a line beyond ``frame_lines`` is aborted at its
+       header and never compared.
+     - minor
+     - The interface states that dropped bytes are neither compared nor counted, with the
+       two-line example.
+     - ``crc_count``: the two-line burst inside and outside a measurement, and the line
+       beyond ``frame_lines``
+   * - R22
+     - A line compared around the copy of a clearing transfer can land before or after the
+       clear, so the next transfer may read 0 or 1.
+     - minor
+     - A count is dated by the cycle its pulse reaches the register bank, for all three
+       counters, and the interface gives that edge for each. The CRC pulse is not registered
+       (11 registers keep the chains equal), so a line compared in the copy cycle is lost
+       with the clear, and one compared a cycle later counts after it.
+     - ``crc_timing``: counts one edge before, on, and one and two edges after the clearing
+       edge of a ``cmd_clear`` and of a ``soft_reset`` transfer
+   * - R23
+     - The 1.0 interface says that ``cmd_clear`` and ``soft_reset`` clear "both counters".
+     - minor
+     - The interface says "the three counters".
+     - ``crc_count``: a ``soft_reset`` transfer and ``rst_n`` clear a non-zero count;
+       ``crc_timing``: ``cmd_clear`` clears it
+   * - R24
+     - The chains were allowed to differ by one, against equal chains in the plan and the
+       interface.
+     - minor
+     - 11 new registers, stitched 2, 3, 3 and 3, give exactly 1,115 in each chain.
+     - ``make eco-floorplan`` on the ECO database (shown failing on 1.0's chains by
+       ``make test-eco-floorplan``) and the scan shift through every chain
+       (``make eco-scan-shift``, 20 passed)

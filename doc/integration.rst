@@ -3,7 +3,10 @@ Munnar-GFG integration notes
 
 Munnar-GFG is one square die in a 56-pin QFN, with 14 pads on each side, a seal ring and fill.
 These notes describe release 1.0 (commit bd16c29, which adds its records to the tree of commit
-43b9860), for the chip integrator and the board designer. The die and core sizes are given in the hand-off's LEF
+43b9860), for the chip integrator and the board designer. Release 1.1 adds one status field in
+the register ring (the interface document, Link counters) and changes nothing that these notes
+describe. Its pins, pads, supplies, pin timing and hand-off set are those of 1.0, and its hand-off
+is built by ``make eco-handoff``. The die and core sizes are given in the hand-off's LEF
 abstract and in the README. Pin functions, the register ring and the host's timing rules are in
 the interface document (Munnar-GFG interface).
 

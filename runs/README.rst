@@ -32,6 +32,13 @@ run   commit     stage reached    WNS (ns)     TNS (ns)  hold (ns)  overflow DRC
 021   483907a    sign-off         +1.358       0         +0.087     0        0          22548 1868         revised_floorplan.rst
 022   43b9860    sign-off         +1.372       0         +0.051     0        0          22548 1868         revised_floorplan.rst
 023   d96d3e0    rtl, equiv       n/a          n/a       n/a        n/a      n/a        22548 1868         compare_points.rst
+024   see below  GDS (ECO)        +1.25        0         +0.08      0        0 (router) 22591 1868         eco1.rst
+025   see below  sign-off (10)    +1.371       0         +0.055     0        n/a        22629 1868         eco1.rst
+026   see below  GDS (ECO)        +1.25        0         +0.08      0        0 (router) 22591 1868         eco1.rst
+027   see below  sign-off (10)    +1.371       0         +0.055     0        n/a        22629 1868         eco1.rst
+028   see below  sign-off         +1.371       0         +0.055     0        0          22629 1868         eco1.rst
+029   23fe3af    sign-off         +1.371       0         +0.055     0        0          22629 1868         eco1.rst
+030   45f8ae1    sign-off         +1.371       0         +0.055     0        0          22629 1868         eco1.rst
 ===== ========== ================ ============ ========= ========== ======== ========== ===== ============ ======================
 
 Runs 001 and 002 were made on the tree of commit 9003f21 just before its last change, which
@@ -52,4 +59,12 @@ run 014 that of the trial route at placement.
 
 Run 022 is the release run of 1.0: a clean checkout of commit 43b9860 with an empty build
 folder, ``make signoff RECORD=--record`` and then ``make handoff``. It is the last whole
-sign-off, and runs/signoff.csv holds its figures.
+sign-off of release 1.0, and runs/signoff.csv holds its figures under ``munnar_chip``.
+
+Runs 024 to 030 are those of release 1.1, the ECO on the routed database of 1.0, and their
+sign-off figures are those of ``signoff/munnar_chip_eco1.toml``. Runs 024 to 028 were made on
+working trees before the ECO stage landed in commit ae9d9f6, which rebuilds run 026's layout byte
+for byte. "sign-off (10)" is a run of ten layout and logic checks with ``--only``. Run 030 is the
+release run of 1.1: a clean checkout of commit 45f8ae1 with an empty build folder,
+``make eco-signoff RECORD=--record`` and then ``make eco-handoff``, and runs/signoff.csv holds its
+figures under ``munnar_chip_eco1``.

@@ -14,3 +14,18 @@ munnar_chip,setup_slack_ns,1.37247
 munnar_chip,synth_cells,22548
 munnar_chip,timed_endpoints,32517
 munnar_chip,wire_length_um,1.49475e+06
+munnar_chip_eco1,bench_pixels_per_kcycle,1000
+munnar_chip_eco1,bench_result_latency_cycles,4191
+munnar_chip_eco1,bench_step_latency_cycles,5
+munnar_chip_eco1,cell_area_um2,508188
+munnar_chip_eco1,core_area_um2,3.48756e+06
+munnar_chip_eco1,die_area_um2,6.9169e+06
+munnar_chip_eco1,excepted_endpoints,2004
+munnar_chip_eco1,exceptions,13
+munnar_chip_eco1,hold_slack_ns,0.055272
+munnar_chip_eco1,max_delays_ns,30
+munnar_chip_eco1,period_ns,10
+munnar_chip_eco1,setup_slack_ns,1.37097
+munnar_chip_eco1,synth_cells,22629
+munnar_chip_eco1,timed_endpoints,32594
+munnar_chip_eco1,wire_length_um,1.51592e+06

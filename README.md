@@ -14,63 +14,73 @@ south-west corner of the core under one of the two SRAM stacks.
 The picture is drawn by `flow/scripts/picture.py` from the finished GDS of run 022 (fill hidden)
 and copied to `doc/chip.png`; `doc/floorplan.png` shows the placed cells of the same layout.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit bd16c29 (the history carries no tags). Its figures come from run 022, a
-clean checkout of commit 43b9860 with an empty build folder, through `make signoff RECORD=--record`
-and then `make handoff`. Commit bd16c29 adds to that tree only this README, the integration and
-interface notes' commit line, and the run's records (`runs/`, with `runs/signoff.csv` as the
-run wrote it), none of which the build reads. In a checkout outside the project's workspace
-the command finds no specification lock to compare (`lock` not applicable); in the workspace
-`signoff lock` passes.
+Release 1.1 adds the link CRC error counter `crc_errors` (ring bits 255:251), which counts RAW10
+lines of the selected virtual channel whose payload CRC-16 mismatched, inside and outside a
+measurement. Nothing else changes. It is an ECO on the routed database of release 1.0: the RTL,
+model and testbench change is the patch `eco/eco1.patch`, applied by make to a copy of the
+sources, and `flow/scripts/eco_stage.tcl` puts the changed logic into the 1.0 database, which
+the same make rebuilds from the unchanged 1.0 sources and scripts (`doc/plan.rst`, Release 1.1,
+and `runs/eco1.rst`). The ECO adds 139 cells, removes 16 and moves none.
 
-* **Not signed off.** The sign-off command gave `SIGNOFF OPEN munnar_chip (not signed off): 25 passed; open: gatesim, power, ir`. Its three open items, gatesim,
-  power and ir, are a fault of the command (below); the project's own checks stand in for them
-  and pass.
-* Everything else that the command checks passes: function on the RTL, coverage, mutants,
-  equivalence, crossings, setup and hold in both modes at every corner with extracted
+* Release 1.1 is the commit that adds the records of run 030 and this note to commit 45f8ae1,
+  whose clean checkout made run 030. Release 1.0 is commit bd16c29 (the history carries no tags),
+  whose figures come from run 022, a clean checkout of commit 43b9860. Each release commit adds
+  to its run's tree only this README, the notes' commit line and the run's records, none of which
+  the build reads.
+* **Neither release is signed off.** Run 030 gave `SIGNOFF OPEN munnar_chip_eco1 (not signed off): 27 passed; open: gatesim, power, ir`, and run 022 gave
+  `SIGNOFF OPEN munnar_chip (not signed off): 25 passed; open: gatesim, power, ir`. The open
+  items of both are the same fault of the command (below). The project's own checks stand in
+  for them and pass.
+* Everything else that the command checks passes for both: function on the RTL, coverage,
+  mutants, equivalence, crossings, setup and hold in both modes at every corner with extracted
   parasitics, slew, capacitance and fanout, placement, routing, antennas, the power grid, DRC
-  and LVS.
-* Both PHY checks hold: the keep-out and supply isolation check, and the per-pin slack report
-  at the PHY boundary at the slow and fast corners.
+  and LVS. For 1.1 also frozen (ports, pins, pin order, outline, placement and clock tree of the
+  1.0 routed database, with the 11 new clock sinks and the 16 removed gates as named
+  exceptions) and the ECO's goals, `cells_moved` 0 and `cells_added` at most 200.
+* Both PHY checks hold on both releases: the keep-out and supply isolation check, and the
+  per-pin slack report at the PHY boundary at the slow and fast corners.
 * Known limits: the PHY's views are written from its data sheet, so every figure that rests on
   them is an estimate; the hand-off SPEF files carry nominal RC, as the kit's extraction rules
   have one model; the power figure leaves out the PHY, whose views give no power.
 
 ## Targets and results
 
-Figures are from run 022 (commit 43b9860; records in `runs/`). Setup is at the slow
-corner (1.08 V, 125 C), hold at the fast one, with extracted parasitics, 5% derates and the
-specification's uncertainty. The sign-off command measured everything but the rows marked
-"own", which come from the project's scripts that `make signoff` runs after it.
+Figures of 1.1 are from run 030 (commit 45f8ae1), those of 1.0 from run 022 (commit 43b9860);
+records in `runs/`. Setup is at the slow corner (1.08 V, 125 C), hold at the fast one, with
+extracted parasitics, 5% derates and the specification's uncertainty. The sign-off command
+measured everything but the rows marked "own", which come from the project's scripts that
+`make signoff` and `make eco-signoff` run after it.
 
-| target | specification | measured | status |
-|---|---|---|---|
-| core clock | 100 MHz, setup at slow | setup slack +1.372 ns (func), +12.93 ns (shift at 50 ns) | met |
-| hold | at fast, 50 ps uncertainty | +0.051 ns (func and shift) | met |
-| throughput | at least 1000 pixels per kcycle | 1000 (bench) | met |
-| result latency | at most 10,000 cycles | 4191 (bench) | met |
-| step ready | at most 12 cycles | 5 (bench workload), every frame of every run within 12 | met |
-| PHY boundary, both corners | 6.5 ns at the PHY pins | 32 pins met at slow and fast; worst slow setup 1.344 ns (`en`), worst fast hold 0.126 ns (`settle[4]`) (own) | met |
-| PHY keep-out and VDDA/VSSA isolation | no cell or stripe, only PHY nets | 9 of 9 checks pass (own) | met |
-| port register skew | the larger of 3% and 0.5 ns | 0.085 ns (`clk`, slow) (own) | met |
-| cells | about 22,500 planned, ceiling 45,000, CORDIC 12 to 18 | 22,548 at 18 iterations | met |
-| utilization | 52% of the free core | 51.4% (own) | met |
-| die outline at RTL freeze | at most 7,507,600 um2 | 6,916,900 um2 (2630 um square) | met |
-| layers | signals on Metal1 to Metal5 | Metal2 to Metal5 | met |
-| static IR drop | at most 3% per rail | VDD 1.55 mV (0.129%), VSS 1.55 mV (0.129%) (own) | met (own check) |
-| power | reported | 9.67 mW at typical, PHY excluded (own) | reported |
-| DRC | kit's deck, no waiver | 0 counted; 359 recommended Pad.fR markers where the signal bond pads meet their cells, inside the kit's cells, not counted | met |
-| LVS | every pin on its net | 26 of 26 items pass | met |
-| gate-level runs | every run on the netlists | 9 of 9 runs on the synthesized netlist, 10 of 10 on the routed one (the workload twice) (own) | open in sign-off |
-| scan | four chains of equal length | 1,113, 1,112, 1,112, 1,112 flops, shift passes (own) | met |
-| coverage | 90% of lines and branches | 99.59% of lines, 99.03% of branches | met |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 20 of 20 in control logic | met |
+| target | specification | 1.0 (run 022) | 1.1 (run 030) | status |
+|---|---|---|---|---|
+| core clock | 100 MHz, setup at slow | setup slack +1.372 ns (func), +12.93 ns (shift at 50 ns) | +1.371 ns (func), +12.93 ns (shift) | met |
+| hold | at fast, 50 ps uncertainty | +0.051 ns (func and shift) | +0.055 ns (func and shift) | met |
+| throughput | at least 1000 pixels per kcycle | 1000 (bench) | 1000 (bench) | met |
+| result latency | at most 10,000 cycles | 4191 (bench) | 4191 (bench) | met |
+| step ready | at most 12 cycles | 5 (bench workload), every frame of every run within 12 | 5 (bench workload), every frame of every run within 12 | met |
+| PHY boundary, both corners | 6.5 ns at the PHY pins | 32 pins met; worst slow setup 1.344 ns (`en`), worst fast hold 0.126 ns (`settle[4]`) (own) | 32 pins met; worst slow setup 1.343 ns (`en`), worst fast hold 0.126 ns (`settle[4]`) (own) | met |
+| PHY keep-out and VDDA/VSSA isolation | no cell or stripe, only PHY nets | 9 of 9 checks pass (own) | 9 of 9 checks pass (own) | met |
+| port register skew | the larger of 3% and 0.5 ns | 0.085 ns (`clk`, slow) (own) | 0.086 ns (`clk`, slow) (own) | met |
+| cells | about 22,500 planned, ceiling 45,000, CORDIC 12 to 18 | 22,548 at 18 iterations | 22,629 in the synthesized patched copy | met |
+| ECO size | `cells_moved` 0, `cells_added` at most 200 | n/a | 139 added, 16 removed, 0 resized, 0 moved, 310 nets rerouted | met |
+| utilization | 52% of the free core | 51.4% (own) | 51.5% (own) | met |
+| die outline at RTL freeze | at most 7,507,600 um2 | 6,916,900 um2 (2630 um square) | 6,916,900 um2 (the same outline) | met |
+| layers | signals on Metal1 to Metal5 | Metal2 to Metal5 | Metal2 to Metal5 | met |
+| static IR drop | at most 3% per rail | VDD 1.55 mV (0.129%), VSS 1.55 mV (0.129%) (own) | VDD 1.56 mV (0.130%), VSS 1.56 mV (0.130%) (own) | met (own check) |
+| power | reported | 9.67 mW at typical, PHY excluded (own) | 9.75 mW at typical, PHY excluded (own) | reported |
+| DRC | kit's deck, no waiver | 0 counted; 359 recommended Pad.fR markers inside the kit's pad cells, not counted | 0 counted; the same 359 Pad.fR markers, not counted | met |
+| LVS | every pin on its net | 26 of 26 items pass | 26 of 26 items pass | met |
+| gate-level runs | every run on the netlists | 9 of 9 on the synthesized netlist, 10 of 10 on the routed one (own) | 11 of 11 on the synthesized patched copy, 12 of 12 on the ECO netlist (own) | open in sign-off |
+| scan | four chains of equal length | 1,113, 1,112, 1,112, 1,112 flops, shift passes (own) | 1,115 flops in each chain, shift passes (own) | met (1.0: one apart) |
+| coverage | 90% of lines and branches | 99.59% of lines, 99.03% of branches | 99.73% of lines, 99.24% of branches | met |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 20 of 20 in control logic | 26 of 30 (86.7%), 20 of 20 in control logic; 84 of the 94 counter mutants caught, 10 argued equivalent (own) | met |
 
 ## Status
 
-The chip is not signed off. Run 022 gave `SIGNOFF OPEN munnar_chip (not signed off): 25 passed; open: gatesim, power, ir`, and its open items stand in
-`signoff/pending`:
+Neither release is signed off. Their open items stand in `signoff/pending`, under
+`munnar_chip` for 1.0 and `munnar_chip_eco1` for 1.1:
 
 * gatesim, power and ir are faults of the sign-off command, not of the chip. Its gate-level
   netlist drives each inout pad's port from itself (`assign n = csi_d0_n[0]` together with
@@ -79,7 +89,28 @@ The chip is not signed off. Run 022 gave `SIGNOFF OPEN munnar_chip (not signed o
   the workload passed on the final netlist (run 006). The project's own checks stand in: every
   testbench run on the synthesized and on the routed netlist (`make gate-sim`), and power and
   static drop from the routed workload's activity in OpenROAD (`make power-ir`), each shown to
-  fail on bad inputs (`make test-standin`).
+  fail on bad inputs (`make test-standin`). For 1.1 the same checks run on the ECO's netlists
+  with the patched copy's testbench (`make eco-checks`).
+
+What stays open in release 1.1, besides those three items:
+
+* The cones are copied whole from the patched netlist, CRC compare and ring load logic
+  included, so the ECO adds 139 cells against the plan's estimate of 70 to 90. That is within
+  its goal of 200.
+* The CRC mismatch pulse is not registered, so that the 11 new registers keep the four chains
+  equal. A line compared in the copy cycle of a clearing transfer is therefore cleared with the
+  counter, where the two header counters count a header checked in that cycle after the clear.
+  The interface gives the edge of each count.
+* 10 of the 94 mutants of the new RTL lines change no output (resets and the soft clear of
+  `crc_line` and `held_crc_errors`), which `make eco-mutants` lists as equivalent. That is
+  argued in the mutant list, not proved by a tool.
+* The check that the ECO's equivalence job fails on a wrong netlist (`make test-eco-equivalence`)
+  ends with the checker's "no answer" (exit 2), not "not equal", because the spoilt counter
+  reaches a port only through the snapshot and the ring. It is not in CI (4.5 minutes).
+* The self-tests of the 1.0 layout checks (`make test-checks`, `make test-check-floorplan`) were
+  not run on the ECO's database. `flow/handoff.mk` was changed after release 1.0 to quote the
+  ECO's own ir row; its output for 1.0 is unchanged.
+
 
 After the release, the four mutants that survive the command's draw (1, 9, 11 and 30) were
 proved equal to the RTL by the project's equivalence checker (`make prove-mutants`, 90 checks,
@@ -107,13 +138,21 @@ the configuration has no `[[rebuilt]]` entry.
 ## Building and testing
 
 The test command is `make ci` (it runs `tests/run_ci.sh`, which ends on a line
-`ci: N passed, N failed`). `make route` builds the layout through detailed routing, `make gds`
-the finished GDS, and `make signoff` builds everything that is out of date, runs the sign-off
-command on it and then the project's own layout checks, the scan shift, and the gate-level
-runs, power and drop that stand in for the command's (`RECORD=--record` writes
-`runs/signoff.csv`). The whole of it takes about 45 minutes here. Run it from a clean checkout,
-with `build` empty or a link to an empty folder, for a release. `make path-groups` reports the
-worst paths of the floorplan's critical groups on the global routes.
+`ci: N passed, N failed`). It also runs, for release 1.1, the sign-off command's function
+checks on the patched copy, the counter's mutants and the equivalence of the patched copy's
+synthesized netlist with its RTL. `make route` builds the layout of 1.0 through detailed
+routing and `make gds` its finished GDS. `make eco-route`, `make eco-finish` and `make eco-gds`
+build release 1.1 from there, in `build/eco1`.
+
+Both releases are built from the 1.1 commit. `make signoff` builds everything that is out of
+date, runs the sign-off command on release 1.0 and then the project's own layout checks, the
+scan shift, and the gate-level runs, power and drop that stand in for the command's, and then
+does the same for release 1.1 (`make eco-signoff`, which starts from the 1.0 routed database
+that it rebuilds). `make signoff SIGNOFF_ECOS=` signs release 1.0 alone, and `RECORD=--record`
+writes `runs/signoff.csv`. The whole of it takes about 80 minutes here, of which release 1.1
+alone takes about 35. Run it from a clean checkout, with `build` empty or a link to an empty
+folder, for a release. `make path-groups` reports the worst paths of the floorplan's critical
+groups on the global routes.
 
 `make handoff`, after `make signoff`, writes the hand-off set into `build/flow/13_handoff`:
 
@@ -130,13 +169,15 @@ worst paths of the floorplan's critical groups on the global routes.
 | `power/` | power and static drop per rail with the drop maps, the project's stand-in for the command's ir item |
 | `MANIFEST.txt` | size, SHA-256 and commit of every file |
 
-In run 022 the hand-off held 29 files.
+In run 022 the hand-off held 29 files and its manifest. `make eco-handoff`, after `make eco-signoff`, writes the
+same set for release 1.1 into `build/eco1/flow/17_handoff` (the same 30 files in run 030).
 
 The project needs, on the machine:
 
-* `signoff`, the sign-off command, configured in `signoff/munnar_chip.toml` with the
-  specification's limits in `signoff/munnar_chip.limits.toml`; only its `SIGNOFF PASS` counts as
-  signed off,
+* `signoff`, the sign-off command, configured in `signoff/munnar_chip.toml` (release 1.0) and
+  `signoff/munnar_chip_eco1.toml` (release 1.1) with the specification's limits in
+  `signoff/munnar_chip.limits.toml` and `signoff/munnar_chip_eco1.limits.toml`; only its
+  `SIGNOFF PASS` counts as signed off,
 * the synthesis, place-and-route, simulation and equivalence tools that `tools/` names, with their
   versions and the step each one runs in `tools/README.rst`,
 * OpenROAD (pictures, power, drop, hand-off views) and KLayout (GDS, seal ring, fill), Verilator,
@@ -148,12 +189,13 @@ The project needs, on the machine:
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `munnar_chip` is the top |
+| `eco/` | the patch of release 1.1 (RTL, model and testbench), applied to a copy of the sources |
 | `tb/` | chip testbench, PHY simulation model and its stimulus package |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/` | model tests, generated cases, four-state, scan shift and gate-level benches, CI script |
 | `views/` | the PHY's LEF and Liberty, written from its data sheet (estimates) |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | one layout script per stage, settings, floorplan check, hand-off |
+| `flow/` | one layout script per stage, settings, floorplan check, hand-off, the ECO stage |
 | `checks/` | PHY keep-out, PHY boundary slack, clock targets, power and static drop |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | plan, interface, integration notes, design review |
