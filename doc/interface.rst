@@ -7,7 +7,8 @@ ring on SPI. What is seen at its pins and in that ring is given here, fully enou
 testbench from it and from the algorithms in the plan (the sections on the measurement
 datapath), and each number that verification needs is given once. It describes release 1.1,
 which adds the link CRC error counter ``crc_errors`` to release 1.0 and changes nothing else.
-Rules that came in with release 1.1 say so. Release 1.0 is commit bd16c29, which adds its
+Rules that came in with release 1.1 say so. Release 1.1 is commit 474bd48, which adds its
+records to the tree of commit 45f8ae1. Release 1.0 is commit bd16c29, which adds its
 records to the tree of commit 43b9860.
 
 Pins

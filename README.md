@@ -24,8 +24,8 @@ sources, and `flow/scripts/eco_stage.tcl` puts the changed logic into the 1.0 da
 the same make rebuilds from the unchanged 1.0 sources and scripts (`doc/plan.rst`, Release 1.1,
 and `runs/eco1.rst`). The ECO adds 139 cells, removes 16 and moves none.
 
-* Release 1.1 is the commit that adds the records of run 030 and this note to commit 45f8ae1,
-  whose clean checkout made run 030. Release 1.0 is commit bd16c29 (the history carries no tags),
+* Release 1.1 is commit 474bd48, which adds the records of run 030 and this note to commit
+  45f8ae1, whose clean checkout made run 030. Release 1.0 is commit bd16c29 (the history carries no tags),
   whose figures come from run 022, a clean checkout of commit 43b9860. Each release commit adds
   to its run's tree only this README, the notes' commit line and the run's records, none of which
   the build reads.
