@@ -296,14 +296,6 @@ $(GDS_DIR)/chip.png: $(GDS_DIR)/munnar_chip.gds flow/scripts/picture.py
 # with the command's extracted parasitics, the scan shift through every chain, and the gate-level
 # runs, power and drop that stand in for the command's where it cannot run them. The command's
 # verdict is kept and returned after the project's checks have run, so one failure hides none.
-# Each ECO follows on its own database with its own sign-off and checks, after release 1.0's run,
-# which stays as it was. SIGNOFF_ECOS= signs release 1.0 alone.
-SIGNOFF_ECOS ?= eco-signoff
-SIGNOFF_OUT ?= build/signoff/full
-SIGNOFF_CORES ?= 8
-RECORD ?=
-FINAL_DEF := $(FINISH_DIR)/final.def
-
 signoff: gds
 	status=0; signoff run signoff/munnar_chip.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(RECORD) || status=$$?; \
 	$(MAKE) phy-keepout phy-slack clock-targets CHECK_LAYOUT=$(FINAL_DEF) \
@@ -312,7 +304,6 @@ signoff: gds
 		CHECKS_OUT=$(BUILD)/checks_final || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) gate-sim power-ir test-standin || status=1; \
-	$(foreach eco,$(SIGNOFF_ECOS),$(MAKE) $(eco) || status=1;) \
 	exit $$status
 
 # the project's own gate-level run, power and static drop, which stand in for the command's
@@ -322,6 +313,4 @@ clean-flow:
 	rm -rf $(BUILD)
 # hand-off views of the finished chip: GDS, LEF, netlist, SPEF, Liberty, SDC (after make gds)
 include flow/handoff.mk
-include flow/eco.mk
-include checks/eco_checks.mk
-include tools/eco_equiv.mk
+include flow/releases.mk

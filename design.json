@@ -72,7 +72,9 @@
       "+test=resets",
       "+test=straps",
       "+test=ring",
-      "+test=region"
+      "+test=region",
+      "+test=crc_count",
+      "+test=crc_timing"
     ]
   },
   "spec": "doc/plan.rst",

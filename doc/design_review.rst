@@ -5,7 +5,8 @@ The plan was reviewed before design work by reading it against the requirements 
 independent passes (ordinary operation, limits, errors and mode changes, and the budgets),
 each working concrete cases with the kit's figures. A second reading of the plan added the
 cases S1 to S5, the reading of the revised floorplan the cases R15 to R18, and the reading of the
-release 1.1 ECO (link CRC error counter) the cases R19 to R24. Every finding below is fixed in the plan or the interface document, and each
+release 1.1 ECO (link CRC error counter) the cases R19 to R24, and the reading of revision B
+(release 1.2, power recovery) the cases R25 to R32. Every finding below is fixed in the plan or the interface document, and each
 row names the testbench run (``+test=NAME``), the flow run or the check that covers it.
 
 Findings
@@ -269,3 +270,65 @@ Findings
      - ``make eco-floorplan`` on the ECO database (shown failing on 1.0's chains by
        ``make test-eco-floorplan``) and the scan shift through every chain
        (``make eco-scan-shift``, 20 passed)
+   * - R25
+     - Hold repair taken to about 90 ps on the global routes leaves 0 to -0.01 ns at sign-off,
+       since detailed routing and extraction take 0.09 to 0.10 ns on the worst path
+       (``u_unwrap.even_entry`` to ``A_DIN`` of PHM2 and PHM3).
+     - serious
+     - Hold repair keeps the target plus the measured loss, 0.15 ns as in 1.1. Hold cells are
+       saved only by structural changes with a measured gain.
+     - Sign-off hold at fast on the 1.2 layout, with the global-route and extracted slack of
+       the worst path in the run record
+   * - R26
+     - Half of 1.1's repair cells cannot be reached honestly. With the fanout limit of 8 the
+       reset and scan enable trees need about 600 buffers each and the 913 hold cells stay, and
+       leaving the designed trees out of the count would meet it by relabelling.
+     - serious
+     - Every non-clock buffer and delay cell is counted, whatever inserted it, with its floor.
+       The count is reported and the target is power.
+     - ``make buffer-census`` on 1.1 and 1.2, with the floors, in the run record
+   * - R27
+     - Utilization is held to 52% plus or minus 2 points and 1.1 is at 51.5%, so removing more
+       than about 14,800 um2 of cells fails the check, while the core is fixed and no logic may
+       be added to fill it.
+     - serious
+     - The breakdown derives the area and utilization that the fixes leave. No cell is kept or
+       added for utilization, and a fall below 50% stays a listed miss with its cause.
+     - Clock targets check on the 1.2 layout, with the derived and measured utilization in
+       the run record
+   * - R28
+     - The testbench is locked and mutants stand at 26 of 30 against a bar of 26, so a
+       power-only change whose mutants reach no port could add a survivor that no new test may
+       catch.
+     - serious
+     - A new clock gate's enable is its registers' own load condition, so a gate stuck open
+       changes no output and the command's proof covers that mutant. Any survivor left is
+       listed with the project's own proof.
+     - The command's mutants check on the 1.2 RTL, and an equivalence proof of any survivor
+   * - R29
+     - The plan proposed enabling the SRAMs only on access, but every wrapper already drives
+       the macro enable from a read or write and every access serves the function.
+     - minor
+     - The saving is sought in ungated registers and the clock network, and the macros' share
+       is taken from access counts.
+     - ``make power-breakdown`` on 1.1 and 1.2 in the run record
+   * - R30
+     - A copy of the phase map write-data register for each bank saves about 0.1 mW but adds
+       64 scan registers and hold cells on the chip's worst hold path.
+     - minor
+     - Dropped. A structural change is made only where the breakdown shows its gain.
+     - ``make power-breakdown`` in the run record
+   * - R31
+     - A new clock tree buffer list and clustering can move the offset between the PHY clock
+       pin and the PHY interface registers' leaves by the tree's skew (0.19 ns in 1.1), more
+       than the 0.1 ns that the PHY boundary may lose.
+     - minor
+     - The offset of 1.1 is kept and checked after the tree is built.
+     - PHY boundary report at both corners after the tree and at sign-off (``make phy-slack``)
+   * - R32
+     - The activity window and the power method lie in scripts outside the locked testbench,
+       so the power figure could move without the workload changing.
+     - minor
+     - The method of run 030 stays, or 1.1 is measured again with the new one and both
+       figures are given.
+     - Power of 1.1 and 1.2 by the same method in the run record

@@ -592,3 +592,70 @@ registers of its own module, repairs the new nets, and routes, fills and streams
 ECO has its own sign-off configuration, ``signoff/munnar_chip_eco1.toml``, with the same
 locked limits, a ``[frozen]`` table started from the 1.0 routed database and the goals
 ``cells_moved`` 0 and ``cells_added`` at most 200.
+
+From revision B on, the counter is part of the sources. ``rtl/``, ``model/`` and ``tb/`` hold
+the patched files, which equal the copy that release 1.1 was built from, and the patch, the ECO
+configuration and its make targets are kept only in commit a653631, from which releases 1.0 and
+1.1 are built (``make release-build``).
+
+Release 1.2: power recovery (revision B)
+----------------------------------------
+
+Release 1.1 draws 9.75 mW at typical on the workload, without the PHY (run 030). About 4.4 mW
+of that is the SRAMs, which are enabled only when they read or write, and every access serves
+the function, so that share stays. The rest is standard cells, the clock network and wires.
+Revision B is a full-layer revision with the function of release 1.1 that draws less power and
+distributes reset and scan enable through designed buffer trees in place of repair chains.
+
+What stays:
+
+* the function, with the RTL, model and testbench of release 1.1, and the locked testbench and
+  bench cases, so the workload that gives the activity for power cannot get lighter;
+* the power method of run 030: the routed netlist's workload run from the end of the
+  calibration load, activity copied to every pin, typical corner (1.20 V, 25 C) with parasitics
+  extracted from the kit's rules, and the PHY left out;
+* the package and floorplan: pad ring and order, the 2630 um die, the core, the PHY place, the
+  macro places and orientations, pin sides and the power grid;
+* the limits, the modes and both constraint files.
+
+What changes is the implementation below the floorplan, and the RTL only where the breakdown
+shows registers clocked in cycles in which they cannot change. Such registers get a clock gate
+behind the existing wrapper (``clock_gate``), whose enable is their own load condition, so a
+gate stuck open changes no output. The packet unit stays clocked while the link streams, since
+all three counters count outside a measurement.
+
+* Reset and scan enable are distributed by trees that a script builds from the placement: at
+  most eight loads a driver (the kit's fanout limit) and at most four buffer levels from the
+  root to any sink. Repair may size their buffers but adds none to them. Both are timed in
+  ``func`` (reset recovery and removal at both corners) and in ``shift``, where the reset
+  synchronizer is bypassed and ``scan_en`` switches at 20 MHz.
+* Repair settings come from the kit and the period. Hold repair keeps 0.15 ns, the target of
+  0.05 ns plus the 0.10 ns that detailed routing and extraction took on the worst path in
+  release 1.1 (design review, R25).
+* The clock tree's buffers and sink clustering are chosen from the clock network's share of
+  the power, and each clock gate is placed at the centroid of its registers. The PHY clock pin
+  and the PHY interface registers keep their arrival offset of release 1.1.
+* Power recovery downsizes cells on paths with slack, as a stage on the routed database, and
+  leaves the PHY boundary registers, the clock tree and both designed trees alone.
+
+Targets and margins, measured by the project's scripts on the locked workload at typical and
+compared with run 030:
+
+=================================== =========================================================
+item                                target
+=================================== =========================================================
+power                               at most 8.78 mW, 10% below release 1.1's 9.75 mW
+reset and scan enable trees         at most four buffer levels from the root to any sink
+buffer and delay cells              counted by net class and cause beside release 1.1's,
+                                    with the floors that fanout and SRAM hold set
+setup, slow corner, ``func``        at least +0.5 ns, since the PHY views are estimates
+hold, fast corner                   at least +0.05 ns
+PHY boundary, both corners          worst slack within 0.1 ns of release 1.1's (1.343 ns
+                                    setup at slow, 0.126 ns hold at fast)
+utilization                         52% plus or minus 2 points, with no cell kept or added
+                                    for it; a fall below 50% is listed with its cause
+limits and verdict                  every limit met, a verdict of release 1.1's or better
+=================================== =========================================================
+
+A target that three well-founded attempts miss stays in ``signoff/pending`` under a key of the
+project's own, with its best figure and cause.

@@ -26,6 +26,9 @@ ABORT_FRAME_START = 4
 ABORT_SYNC_ERROR = 5
 ABORT_LONG_FRAME = 6
 
+EVENT_COUNT_LIMIT = 255
+CRC_ERROR_LIMIT = 31
+
 HEADER_CLEAN = "clean"
 HEADER_CORRECTED = "corrected"
 HEADER_UNCORRECTABLE = "uncorrectable"
@@ -199,6 +202,7 @@ class ParseResult:
     abort_cause: int = ABORT_NONE
     ecc_corrected: int = 0
     ignored_packets: int = 0
+    crc_errors: int = 0
     region_pixels: int = 0
 
 
@@ -310,9 +314,210 @@ def parse_stream(bursts, vc, roi_col, roi_row, frame_lines, max_frames=FRAMES):
                     complete.add(line - roi_row)
 
             if crc16(payload) != crc_received:
+                result.crc_errors = 1
                 return stop(ABORT_PAYLOAD_CRC, index)
             if in_frame:
                 line += 1
+
+
+# Link counters
+#
+# The packet unit between measurements as well as inside one. Items are bursts (byte strings)
+# separated by a burst gap, SYNC_ERROR between two bursts, Start, CLEAR (cmd_clear) and
+# SOFT_RESET (a transfer with soft_reset = 1 and the one that releases it).
+
+CLEAR = "clear"
+SOFT_RESET = "soft_reset"
+
+
+@dataclass(frozen=True)
+class Start:
+    """A start accepted once this many bytes of the next burst have arrived."""
+    offset: int = 0
+
+
+@dataclass
+class LinkResult:
+    ecc_corrected: int = 0
+    ignored_packets: int = 0
+    crc_errors: int = 0
+    abort_cause: int = ABORT_NONE
+    measuring: bool = False
+    frames: int = 0
+
+
+@dataclass
+class _Packet:
+    selected_line: bool
+    remaining: int
+    region: bool = False
+    in_flight: bool = False
+    body: bytearray = field(default_factory=bytearray)
+
+
+class LinkUnit:
+    """Counts of the packet unit over a sequence of bursts, byte by byte."""
+
+    def __init__(self, vc, roi_col=0, roi_row=0, frame_lines=1023):
+        self.vc = vc
+        self.first_column = roi_col & ~3
+        self.roi_row = roi_row
+        self.frame_lines = frame_lines
+        self.result = LinkResult()
+        self.header = bytearray()
+        self.packet = None
+        self.dropping = False
+        self.in_frame = False
+        self.line = 0
+        self.complete = 0
+
+    def start(self):
+        if self.result.measuring:
+            return
+        self.result.measuring = True
+        self.result.abort_cause = ABORT_NONE
+        self.result.frames = 0
+        self.in_frame = False
+        self.line = 0
+        self.complete = 0
+        # A line whose header came before the start is still compared, but cannot abort.
+        if self.packet is not None:
+            self.packet.in_flight = True
+            self.packet.region = False
+
+    def clear(self):
+        self.result.ecc_corrected = 0
+        self.result.ignored_packets = 0
+        self.result.crc_errors = 0
+        self.result.abort_cause = ABORT_NONE
+
+    def soft_reset(self):
+        self.clear()
+        self.result.measuring = False
+        self.in_frame = False
+        self.drop()
+
+    def drop(self):
+        self.header = bytearray()
+        self.packet = None
+        self.dropping = True
+
+    def abort(self, cause):
+        if self.result.measuring:
+            self.result.abort_cause = cause
+            self.result.measuring = False
+            self.in_frame = False
+
+    def sync_error(self):
+        self.abort(ABORT_SYNC_ERROR)
+        self.drop()
+
+    def burst(self, data, start_offset=None):
+        # every item is preceded by a burst gap, which ends any drop
+        self.dropping = False
+        for index, byte in enumerate(data):
+            if index == start_offset:
+                self.start()
+            if self.dropping:
+                continue
+            if self.packet is None:
+                self.header.append(byte)
+                if len(self.header) == 4:
+                    self.take_header()
+            else:
+                self.packet.body.append(byte)
+                self.packet.remaining -= 1
+                if self.packet.remaining == 0:
+                    self.take_packet()
+        if start_offset is not None and start_offset >= len(data):
+            self.start()
+
+    def take_header(self):
+        status, data = check_header(self.header)
+        self.header = bytearray()
+        if status == HEADER_UNCORRECTABLE:
+            self.abort(ABORT_HEADER_ECC)
+            self.drop()
+            return
+        if status == HEADER_CORRECTED:
+            self.result.ecc_corrected = min(EVENT_COUNT_LIMIT, self.result.ecc_corrected + 1)
+        packet_vc = (data >> 6) & 3
+        data_type = data & 0x3F
+        word_count = data >> 8
+        is_long = data_type >= 0x10
+        selected = packet_vc == self.vc
+        measuring = self.result.measuring
+
+        if not selected or data_type not in (DT_FRAME_START, DT_FRAME_END, DT_LINE_START,
+                                             DT_LINE_END, DT_RAW10):
+            self.result.ignored_packets = min(EVENT_COUNT_LIMIT, self.result.ignored_packets + 1)
+        elif data_type == DT_FRAME_START and measuring:
+            if self.in_frame:
+                self.abort(ABORT_FRAME_START)
+                self.drop()
+                return
+            self.in_frame = True
+            self.line = 0
+            self.complete = 0
+        elif data_type == DT_FRAME_END and measuring and self.in_frame:
+            if self.complete != REGION_ROWS:
+                self.abort(ABORT_SHORT_FRAME)
+                self.drop()
+                return
+            self.in_frame = False
+            self.result.frames += 1
+            if self.result.frames == FRAMES:
+                self.result.measuring = False
+
+        if not is_long:
+            return
+        line = selected and data_type == DT_RAW10
+        region = False
+        if line and measuring and self.in_frame:
+            # aborted at its header, so never compared
+            if self.line >= self.frame_lines:
+                self.abort(ABORT_LONG_FRAME)
+                self.drop()
+                return
+            region = self.roi_row <= self.line < self.roi_row + REGION_ROWS
+            self.line += 1
+        self.packet = _Packet(selected_line=line, remaining=word_count + 2, region=region)
+
+    def take_packet(self):
+        packet = self.packet
+        self.packet = None
+        if not packet.selected_line:
+            return
+        payload = bytes(packet.body[:-2])
+        received = packet.body[-2] | (packet.body[-1] << 8)
+        if crc16(payload) != received:
+            self.result.crc_errors = min(CRC_ERROR_LIMIT, self.result.crc_errors + 1)
+            if self.result.measuring and not packet.in_flight:
+                self.abort(ABORT_PAYLOAD_CRC)
+                self.drop()
+        elif packet.region and len(raw10_unpack(payload)) >= self.first_column + REGION_COLUMNS:
+            self.complete += 1
+
+
+def link_counters(items, vc, roi_col=0, roi_row=0, frame_lines=1023, measuring=False):
+    """Counters and abort cause after a sequence of link items."""
+    unit = LinkUnit(vc, roi_col, roi_row, frame_lines)
+    if measuring:
+        unit.start()
+    start_offset = None
+    for item in items:
+        if isinstance(item, Start):
+            start_offset = item.offset
+        elif isinstance(item, str) and item == SYNC_ERROR:
+            unit.sync_error()
+        elif isinstance(item, str) and item == CLEAR:
+            unit.clear()
+        elif isinstance(item, str) and item == SOFT_RESET:
+            unit.soft_reset()
+        else:
+            unit.burst(bytes(item), start_offset)
+            start_offset = None
+    return unit.result
 
 
 # Accumulator

@@ -32,7 +32,8 @@ module csi_rx (
   output logic       abort,
   output logic [3:0] abort_cause,
   output logic       ecc_corrected_pulse,
-  output logic       ignored_packet_pulse
+  output logic       ignored_packet_pulse,
+  output logic       crc_error_pulse
 );
 
   localparam logic [5:0] TYPE_FRAME_START = 6'h00;
@@ -399,6 +400,24 @@ module csi_rx (
 
   assign crc_received = {parsed_crc_high, parsed_crc_low_valid ? parsed_crc_low : crc_low_byte};
   assign crc_match = (crc == crc_received);
+
+  // Link CRC error count
+  // The counter keeps its own record of the line in flight, because packet_is_line is also
+  // cleared by a start and an abort. The pulse reaches the register bank in the compare cycle.
+
+  logic crc_line;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc_line <= 1'b0;
+    end else if (soft_rst) begin
+      crc_line <= 1'b0;
+    end else if (good_header) begin
+      crc_line <= is_line;
+    end
+  end
+
+  assign crc_error_pulse = crc_check && crc_line && !crc_match;
 
   // RAW10 unpack
 

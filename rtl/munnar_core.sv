@@ -136,6 +136,7 @@ module munnar_core #(
   logic        start_dropped_pulse;
   logic        ecc_corrected_pulse;
   logic        ignored_packet_pulse;
+  logic        crc_error_pulse;
   logic        result_buf;
   logic [5:0]  rows_measured;
   logic [15:0] mean_gap;
@@ -183,6 +184,7 @@ module munnar_core #(
     .start_dropped_pulse  (start_dropped_pulse),
     .ecc_corrected_pulse  (ecc_corrected_pulse),
     .ignored_packet_pulse (ignored_packet_pulse),
+    .crc_error_pulse      (crc_error_pulse),
     .result_buf           (result_buf),
     .rows_measured        (rows_measured),
     .mean_gap             (mean_gap),
@@ -260,7 +262,8 @@ module munnar_core #(
     .abort                (abort),
     .abort_cause          (abort_cause),
     .ecc_corrected_pulse  (ecc_corrected_pulse),
-    .ignored_packet_pulse (ignored_packet_pulse)
+    .ignored_packet_pulse (ignored_packet_pulse),
+    .crc_error_pulse      (crc_error_pulse)
   );
 
   // Sequencer

@@ -54,6 +54,7 @@ module reg_bank (
   input  logic         start_dropped_pulse,
   input  logic         ecc_corrected_pulse,
   input  logic         ignored_packet_pulse,
+  input  logic         crc_error_pulse,
   input  logic         result_buf,
   input  logic [5:0]   rows_measured,
   input  logic [15:0]  mean_gap,
@@ -105,11 +106,13 @@ module reg_bank (
   logic        start_dropped;
   logic [7:0]  ecc_corrected;
   logic [7:0]  ignored_packets;
+  logic [4:0]  crc_errors;
 
   logic [47:0] held_memory;
   logic [12:0] held_progress;
   logic [5:0]  held_rows;
   logic [15:0] held_counters;
+  logic [4:0]  held_crc_errors;
   logic [31:0] held_means;
 
   // cs_n rising edge
@@ -295,15 +298,20 @@ module reg_bank (
     if (!rst_n) begin
       ecc_corrected   <= '0;
       ignored_packets <= '0;
+      crc_errors      <= '0;
     end else if (sticky_clear) begin
       ecc_corrected   <= '0;
       ignored_packets <= '0;
+      crc_errors      <= '0;
     end else begin
       if (ecc_corrected_pulse && ecc_corrected != 8'd255) begin
         ecc_corrected <= ecc_corrected + 8'd1;
       end
       if (ignored_packet_pulse && ignored_packets != 8'd255) begin
         ignored_packets <= ignored_packets + 8'd1;
+      end
+      if (crc_error_pulse && crc_errors != 5'd31) begin
+        crc_errors <= crc_errors + 5'd1;
       end
     end
   end
@@ -312,20 +320,22 @@ module reg_bank (
   // may start a transfer and never change after, so they are passed on directly.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_memory   <= '0;
-      held_progress <= '0;
-      held_rows     <= '0;
-      held_counters <= '0;
-      held_means    <= '0;
+      held_memory     <= '0;
+      held_progress   <= '0;
+      held_rows       <= '0;
+      held_counters   <= '0;
+      held_crc_errors <= '0;
+      held_means      <= '0;
     end else if (cs_n_sync) begin
-      held_memory   <= {start_dropped, mem_dropped, mem_done, mem_served_sel, mem_served_addr, mem_rdata};
-      held_progress <= {result_buf, frame_count, pass_active, measuring, stat_ready, stat_error, stat_abort_cause};
-      held_rows     <= rows_measured;
-      held_counters <= {ignored_packets, ecc_corrected};
-      held_means    <= {mean_flush, mean_gap};
+      held_memory     <= {start_dropped, mem_dropped, mem_done, mem_served_sel, mem_served_addr, mem_rdata};
+      held_progress   <= {result_buf, frame_count, pass_active, measuring, stat_ready, stat_error, stat_abort_cause};
+      held_rows       <= rows_measured;
+      held_counters   <= {ignored_packets, ecc_corrected};
+      held_crc_errors <= crc_errors;
+      held_means      <= {mean_flush, mean_gap};
     end
   end
 
-  assign snapshot = {held_means, 5'b0, lane_swap, vc, held_counters, 2'b0, held_rows, 3'b0, held_progress, held_memory};
+  assign snapshot = {held_means, held_crc_errors, lane_swap, vc, held_counters, 2'b0, held_rows, 3'b0, held_progress, held_memory};
 
 endmodule

@@ -20,6 +20,15 @@ module munnar_tb;
   localparam int SAMPLE = 20;
   localparam int CHAIN_BITS = 2 * RING_BITS;
 
+  // Dating of counts, in rising clk_ref edges. We read the clearing edge as the third edge
+  // after the first one that follows the rise of spi_cs_n, so that a copy lands two cycles after
+  // the synchronized spi_cs_n rises.
+  localparam int CLEAR_EDGE = 3;
+  localparam int CRC_COUNT_EDGE = 3;
+  localparam int HEADER_MARK = 3001;
+  localparam int CRC_MARK = 3002;
+  localparam int TIMED_LEAD = 1400;
+
   // Pins
 
   logic clk_ref;
@@ -283,6 +292,7 @@ module munnar_tb;
   logic expected_swap;
   int expected_ecc;
   int expected_ignored;
+  int expected_crc;
 
   typedef struct packed {
     logic        sel;
@@ -496,7 +506,7 @@ module munnar_tb;
     endfunction
 
     function automatic void check_snapshot(input ring_status_t snapshot);
-      if (snapshot.reserved_255 != 0 || snapshot.reserved_231 != 0 || snapshot.reserved_223 != 0)
+      if (snapshot.reserved_231 != 0 || snapshot.reserved_223 != 0)
         fail("reserved status bits are set");
       expect_equal("status vc", snapshot.vc, expected_vc);
       expect_equal("status lane_swap", snapshot.lane_swap, expected_swap);
@@ -535,6 +545,7 @@ module munnar_tb;
         if (sent.cmd_clear || sent.soft_reset) begin
           expected_ecc = 0;
           expected_ignored = 0;
+          expected_crc = 0;
         end
         check_phy_later(sent);
       end
@@ -685,6 +696,7 @@ module munnar_tb;
       expected_swap = strap[2];
       expected_ecc = 0;
       expected_ignored = 0;
+      expected_crc = 0;
       projector_pattern = 0;
       foreach (cal_known[i]) cal_known[i] = 0;
     endtask
@@ -1184,6 +1196,10 @@ module munnar_tb;
       return (count > 255) ? 8'd255 : count[7:0];
     endfunction
 
+    function automatic logic [4:0] crc_saturated(input int count);
+      return (count > 31) ? 5'd31 : count[4:0];
+    endfunction
+
     task automatic check_result(input int slot, output bit buffer);
       ring_status_t snapshot;
       status(snapshot);
@@ -1195,6 +1211,7 @@ module munnar_tb;
       expect_equal("pass_active", snapshot.pass_active, 0);
       expect_equal("ecc_corrected", snapshot.ecc_corrected, saturated(expected_ecc));
       expect_equal("ignored_packets", snapshot.ignored_packets, saturated(expected_ignored));
+      expect_equal("crc_errors", snapshot.crc_errors, crc_saturated(expected_crc));
       expect_equal("stat_ready pin", stat_ready, 1);
       check_means(slot, snapshot);
       check_rows(slot, buffer, 32);
@@ -1265,9 +1282,11 @@ module munnar_tb;
       expect_equal("status error", snapshot.error, 1);
       expect_equal("measuring after an abort", snapshot.measuring, 0);
       expect_equal("ready after an aborted start", snapshot.ready, 0);
+      expect_equal({"crc_errors after ", cause.name()}, snapshot.crc_errors, crc_saturated(expected_crc));
 
       command(0, 1, snapshot);
       status(snapshot);
+      expect_equal("crc_errors after clear", snapshot.crc_errors, 0);
       expect_equal("abort_cause after clear", snapshot.abort_cause, 0);
       expect_equal("error after clear", snapshot.error, 0);
       expect_equal("stat_error after clear", stat_error, 0);
@@ -1656,6 +1675,7 @@ module munnar_tb;
       start_measurement(snapshot);
       steps_before = step_count;
       send_frame(plans[0]);
+      expected_crc++;
       expect_abort(CAUSE_PAYLOAD_CRC, steps_before);
 
       // CRC error before the frame start
@@ -1667,6 +1687,7 @@ module munnar_tb;
         push_long(case_vc, 6'h2b, payload, 0, 0, 1, 0, 0);
         drain();
       end
+      expected_crc++;
       expect_abort(CAUSE_PAYLOAD_CRC, steps_before);
     endtask
 
@@ -2307,6 +2328,306 @@ module munnar_tb;
       end
     endtask
 
+    // CRC error counter
+
+    // A line of random pixels. Bad CRC, corrected or uncorrectable header on request.
+    function automatic void add_line(ref stream_byte_t burst[$], input logic [1:0] vc, input logic [5:0] data_type,
+                                     input int groups, input bit bad_crc, input bit fix, input bit bad_ecc);
+      logic [9:0] pixels[$];
+      logic [7:0] payload[$];
+      for (int i = 0; i < 4 * groups; i++)
+        pixels.push_back(10'(random_below(1024)));
+      raw10_pack(pixels, payload);
+      long_burst(burst, vc, data_type, payload, fix, bad_ecc, bad_crc, 0, 0);
+    endfunction
+
+    function automatic void push_lines(input int count, input logic [1:0] vc, input logic [5:0] data_type,
+                                       input int groups, input bit bad_crc);
+      for (int i = 0; i < count; i++) begin
+        stream_byte_t burst[$];
+        add_line(burst, vc, data_type, groups, bad_crc, 0, 0);
+        push_burst(burst, 0, 0);
+        push_idle(lp_gap());
+      end
+    endfunction
+
+    // Cycle in which the PHY model puts out the slot with this mark, called on a falling edge.
+    // The core captures the slot on the next rising edge.
+    function automatic longint unsigned slot_cycle(input int mark);
+      foreach (lane_queue[i])
+        if (lane_queue[i].mark == 16'(mark))
+          return cycle + i + 1;
+      fail($sformatf("bench error: mark %0d is not queued", mark));
+      return 0;
+    endfunction
+
+    // A bad line of the selected channel behind an idle lead, and the edge of its count
+    task automatic queue_counted_line(input int groups, output longint unsigned count_edge);
+      stream_byte_t burst[$];
+      @(negedge clk_ref);
+      push_idle(TIMED_LEAD);
+      add_line(burst, case_vc, 6'h2b, groups, 1, 0, 0);
+      burst[burst.size() - 1].mark = 16'(CRC_MARK);
+      push_burst(burst, 0, 0);
+      push_idle(LP_GAP);
+      mark_cycle[CRC_MARK] = 0;
+      count_edge = slot_cycle(CRC_MARK) + 1 + CRC_COUNT_EDGE;
+    endtask
+
+    // spi_cs_n rises on the falling edge of release_cycle, so the first rising edge after the
+    // rise is that of release_cycle + 1. It changes together with that edge and not between two
+    // edges, because in Verilator on the flattened netlist of the mutant runs a change with no
+    // clock event beside it reached the synchronizer one edge late.
+    task automatic timed_transfer(input ring_config_t sent, input longint unsigned release_cycle);
+      ring_status_t snapshot;
+      while (cycle + TIMED_LEAD - 100 < release_cycle)
+        @(negedge clk_ref);
+      transfer_shift(sent, snapshot);
+      if (cycle >= release_cycle)
+        fail("bench error: the timed transfer ended after its release cycle");
+      while (cycle < release_cycle)
+        @(negedge clk_ref);
+      transfer_release(sent);
+    endtask
+
+    task automatic check_counters(input string when);
+      ring_status_t snapshot;
+      drain();
+      cycles(8);
+      status(snapshot);
+      expect_equal({"crc_errors ", when}, snapshot.crc_errors, crc_saturated(expected_crc));
+      expect_equal({"ignored_packets ", when}, snapshot.ignored_packets, saturated(expected_ignored));
+      expect_equal({"ecc_corrected ", when}, snapshot.ecc_corrected, saturated(expected_ecc));
+    endtask
+
+    // Two counted lines, then a clearing transfer and a third line whose count reaches the
+    // counter offset edges after the clearing edge
+    task automatic clear_probe(input bit soft_reset, input int offset, input int expected);
+      ring_config_t sent;
+      ring_status_t snapshot;
+      longint unsigned count_edge;
+      string what;
+      what = $sformatf("%0s with a count %0d edges after its clearing edge", soft_reset ? "soft reset" : "cmd_clear", offset);
+      push_lines(2, case_vc, 6'h2b, 2, 1);
+      queue_counted_line(4, count_edge);
+      sent = without_commands(shadow);
+      sent.cmd_clear = !soft_reset;
+      sent.soft_reset = soft_reset;
+      timed_transfer(sent, longint'(count_edge) - 1 - CLEAR_EDGE - offset);
+      drain();
+      if (mark_cycle[CRC_MARK] + 1 + CRC_COUNT_EDGE != count_edge)
+        fail("bench error: the timed line left the PHY in another cycle than planned");
+      cycles(8);
+
+      // soft_reset is released in the reading transfer
+      status(snapshot);
+      expect_equal({"crc_errors after a ", what}, snapshot.crc_errors, expected);
+      command(0, 1, snapshot);
+    endtask
+
+    // Counts that land after the synchronized spi_cs_n has fallen and before the first sck edge
+    // of a transfer belong to the next snapshot.
+    task automatic snapshot_probe();
+      ring_status_t snapshot;
+      longint unsigned count_edge;
+      for (int edge_after = 2; edge_after < 4; edge_after++) begin
+        queue_counted_line(2, count_edge);
+        while (cycle + 1 + edge_after < count_edge)
+          @(negedge clk_ref);
+        status(snapshot);
+        if (snapshot_cycle + 1 + edge_after != count_edge)
+          fail("bench error: spi_cs_n fell in another cycle than planned");
+        expect_equal($sformatf("crc_errors of a transfer with a count %0d edges after spi_cs_n fell", edge_after),
+                     snapshot.crc_errors, crc_saturated(expected_crc));
+        expected_crc++;
+        status(snapshot);
+        expect_equal("crc_errors in the next transfer", snapshot.crc_errors, crc_saturated(expected_crc));
+      end
+
+      queue_counted_line(2, count_edge);
+      while (cycle < count_edge + 10)
+        @(negedge clk_ref);
+      expected_crc++;
+      status(snapshot);
+      expect_equal("crc_errors of a count ten edges before spi_cs_n fell", snapshot.crc_errors,
+                   crc_saturated(expected_crc));
+    endtask
+
+    // A start accepted in the middle of a bad line. The line still counts and does not abort the
+    // new measurement, and the next bad line does.
+    task automatic start_in_line();
+      stream_byte_t burst[$];
+      ring_config_t sent;
+      ring_status_t snapshot;
+      longint unsigned header_slot;
+      longint unsigned crc_slot;
+      int steps_before;
+      @(negedge clk_ref);
+      push_idle(TIMED_LEAD);
+      add_line(burst, case_vc, 6'h2b, 200, 1, 0, 0);
+      burst[3].mark = 16'(HEADER_MARK);
+      burst[burst.size() - 1].mark = 16'(CRC_MARK);
+      push_burst(burst, 0, 0);
+      push_idle(LP_GAP);
+      header_slot = slot_cycle(HEADER_MARK);
+      crc_slot = slot_cycle(CRC_MARK);
+      sent = without_commands(shadow);
+      sent.cmd_start = 1;
+      trig_base = trig_count;
+      step_base = step_count;
+      ready_base = ready_rises;
+      timed_transfer(sent, (header_slot + crc_slot) / 2);
+      wait_trigger(trig_base + 1, 4 * COPY_CYCLES, "a start inside a line");
+      drain();
+      cycles(8);
+      expected_crc++;
+      status(snapshot);
+      expect_equal("crc_errors of a bad line in flight at a start", snapshot.crc_errors, crc_saturated(expected_crc));
+      expect_equal("measuring after a bad line in flight at the start", snapshot.measuring, 1);
+      expect_equal("error after a bad line in flight at the start", snapshot.error, 0);
+
+      steps_before = step_count;
+      push_lines(1, case_vc, 6'h2b, 8, 1);
+      drain();
+      expected_crc++;
+      expect_abort(CAUSE_PAYLOAD_CRC, steps_before);
+    endtask
+
+    task automatic run_crc_count();
+      ring_status_t snapshot;
+      stream_byte_t burst[$];
+      frame_plan_t bad;
+      int steps_before;
+
+      load_case("workload");
+      bring_up({2'b00, case_vc});
+      configure_region();
+      cycles(COPY_CYCLES + LP_GAP);
+
+      // Between measurements, once per line
+      push_lines(1, case_vc, 6'h2b, 32, 1);
+      expected_crc = 1;
+      check_counters("after one bad line");
+      push_lines(2, case_vc, 6'h2b, 32, 0);
+      push_lines(2, case_vc, 6'h2b, 3, 1);
+      expected_crc += 2;
+      check_counters("after two good and two bad lines");
+
+      // Other channels and data types
+      push_lines(1, case_vc + 2'd1, 6'h2b, 8, 1);
+      push_lines(1, case_vc + 2'd3, 6'h2b, 8, 1);
+      push_lines(1, case_vc, 6'h2a, 8, 1);
+      push_lines(1, case_vc, 6'h12, 8, 1);
+      expected_ignored += 4;
+      check_counters("after bad packets of other channels and types");
+
+      // A corrected header is good. An uncorrectable one drops the rest of its burst.
+      burst.delete();
+      add_line(burst, case_vc, 6'h2b, 6, 1, 1, 0);
+      push_burst(burst, 0, 0);
+      push_idle(lp_gap());
+      expected_crc++;
+      burst.delete();
+      add_line(burst, case_vc, 6'h2b, 6, 1, 0, 1);
+      add_line(burst, case_vc, 6'h2b, 6, 1, 0, 0);
+      push_burst(burst, 0, 0);
+      push_idle(lp_gap());
+      push_lines(1, case_vc, 6'h2b, 6, 1);
+      expected_crc++;
+      check_counters("after corrected and uncorrectable headers");
+
+      // Sync error inside a bad line
+      burst.delete();
+      add_line(burst, case_vc, 6'h2b, 16, 1, 0, 0);
+      push_burst(burst[0:39], 0, 0);
+      push_sync_error(2'b10);
+      push_burst(burst[40:burst.size() - 1], 0, 0);
+      push_idle(lp_gap());
+      check_counters("after a sync error inside a bad line");
+
+      command(0, 1, snapshot);
+      check_counters("after cmd_clear");
+
+      // Two bad lines in one burst
+      burst.delete();
+      add_line(burst, case_vc, 6'h2b, 6, 1, 0, 0);
+      add_line(burst, case_vc, 6'h2b, 6, 1, 0, 0);
+      push_burst(burst, 0, 0);
+      push_idle(lp_gap());
+      expected_crc += 2;
+      check_counters("after a burst of two bad lines between measurements");
+
+      // Saturation
+      command(0, 1, snapshot);
+      push_lines(30, case_vc, 6'h2b, 1, 1);
+      expected_crc = 30;
+      check_counters("after 30 bad lines");
+      push_lines(1, case_vc, 6'h2b, 1, 1);
+      expected_crc++;
+      check_counters("after 31 bad lines");
+      push_lines(3, case_vc, 6'h2b, 1, 1);
+      expected_crc += 3;
+      check_counters("after 34 bad lines");
+
+      // Soft reset from the full count, then rst_n from a count of 5
+      shadow.soft_reset = 1;
+      status(snapshot);
+      expect_equal("crc_errors in a transfer with soft_reset", snapshot.crc_errors, 31);
+      shadow.soft_reset = 0;
+      check_counters("in the first transfer after a soft reset");
+      cycles(COPY_CYCLES + LP_GAP);
+      push_lines(5, case_vc, 6'h2b, 2, 1);
+      expected_crc = 5;
+      check_counters("after five bad lines");
+      chip_reset(RESET_MIN_NS);
+      check_after_reset();
+      status(snapshot);
+      expect_reset_status(snapshot, "after rst_n with five CRC errors");
+
+      // Inside a measurement, before its frame start
+      start_measurement(snapshot);
+      steps_before = step_count;
+      push_lines(1, case_vc, 6'h2b, 8, 1);
+      drain();
+      expected_crc = 1;
+      expect_abort(CAUSE_PAYLOAD_CRC, steps_before);
+
+      // The first mismatch of a burst aborts, and the abort drops the second line.
+      start_measurement(snapshot);
+      steps_before = step_count;
+      burst.delete();
+      add_line(burst, case_vc, 6'h2b, 6, 1, 0, 0);
+      add_line(burst, case_vc, 6'h2b, 6, 1, 0, 0);
+      push_burst(burst, 0, 0);
+      push_idle(lp_gap());
+      drain();
+      expected_crc = 1;
+      expect_abort(CAUSE_PAYLOAD_CRC, steps_before);
+
+      start_in_line();
+
+      // The last line that a frame may carry counts, the one beyond is aborted at its header.
+      bad = plain_frame(0);
+      bad.lines = frame_lines + 1;
+      bad.bad_crc_line = frame_lines - 1;
+      expected_crc = 1;
+      abort_in_frame(0, bad, 0, CAUSE_PAYLOAD_CRC);
+      bad.bad_crc_line = frame_lines;
+      abort_in_frame(0, bad, 0, CAUSE_LONG_FRAME);
+    endtask
+
+    task automatic run_crc_timing();
+      load_case("workload");
+      bring_up({2'b00, case_vc});
+      configure_region();
+      cycles(COPY_CYCLES + LP_GAP);
+      for (int offset = -1; offset <= 2; offset++)
+        clear_probe(0, offset, (offset > 0) ? 1 : 0);
+      for (int offset = -1; offset <= 2; offset++)
+        clear_probe(1, offset, (offset == 1) ? 1 : 0);
+      snapshot_probe();
+    endtask
+
   endclass
 
   bench_procedures host;
@@ -2375,6 +2696,7 @@ module munnar_tb;
     expected_swap = 0;
     expected_ecc = 0;
     expected_ignored = 0;
+    expected_crc = 0;
     worst_step_latency = 0;
     result_latency = -1;
     result_buffer = 0;
@@ -2406,6 +2728,8 @@ module munnar_tb;
       "straps":       host.run_straps();
       "ring":         host.run_ring();
       "region":       host.run_region();
+      "crc_count":    host.run_crc_count();
+      "crc_timing":   host.run_crc_timing();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

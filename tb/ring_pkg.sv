@@ -39,7 +39,7 @@ package ring_pkg;
   typedef struct packed {
     logic [15:0] mean_flush;
     logic [15:0] mean_gap;
-    logic [4:0]  reserved_255;
+    logic [4:0]  crc_errors;
     logic        lane_swap;
     logic [1:0]  vc;
     logic [7:0]  ignored_packets;

@@ -61,11 +61,8 @@ step signoff_early signoff_step "$out/signoff_early.txt" --early build/flow/6_st
 step phy_keepout make phy-keepout CHECK_LAYOUT=build/flow/6_stitch/stitch.def
 step layout_checks_test make test-checks CHECK_LAYOUT=build/flow/6_stitch/stitch.def
 
-# release 1.1: the ECO's patched copy, its function, its counter mutants and its equivalence
-step eco_tree make eco-tree
-step eco_function make eco-function ECO_FUNCTION_OUT="$out/so_eco_function"
-step eco_mutants make eco-mutants
-step eco_equivalence make eco-equivalence
+# the CRC error counter's mutants on the RTL
+step counter_mutants make counter-mutants
 
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -230,6 +230,119 @@ def test_abort_long_frame():
     assert aborted(bursts, frame_lines=33).abort_cause == model.ABORT_LONG_FRAME
 
 
+# Link counters
+
+def raw10_line(vc=0, groups=4, bad_crc=False, seed=0, data_type=model.DT_RAW10):
+    generator = random.Random(seed)
+    packet = bytearray(model.long_packet(vc, data_type, model.raw10_pack(
+        [generator.randrange(1024) for _ in range(4 * groups)])))
+    if bad_crc:
+        packet[-1] ^= 0x10
+    return bytes(packet)
+
+
+def counts(items, measuring=False, frame_lines=1023, vc=0):
+    return model.link_counters(items, vc=vc, frame_lines=frame_lines, measuring=measuring)
+
+
+def test_crc_error_counts_once_per_line_outside_a_measurement():
+    result = counts([raw10_line(bad_crc=True), raw10_line(), raw10_line(bad_crc=True, seed=1)])
+    assert (result.crc_errors, result.abort_cause) == (2, model.ABORT_NONE)
+
+
+def test_crc_error_inside_a_measurement_aborts_and_counts():
+    result = counts([raw10_line(bad_crc=True), raw10_line(bad_crc=True, seed=1)], measuring=True)
+    assert (result.crc_errors, result.abort_cause, result.measuring) == (2, model.ABORT_PAYLOAD_CRC, False)
+
+
+def test_two_bad_lines_in_one_burst():
+    burst = raw10_line(bad_crc=True) + raw10_line(bad_crc=True, seed=1)
+    assert counts([burst]).crc_errors == 2
+    inside = counts([burst], measuring=True)
+    assert (inside.crc_errors, inside.abort_cause) == (1, model.ABORT_PAYLOAD_CRC)
+
+
+def test_crc_errors_saturate_at_31():
+    lines = [raw10_line(groups=1, bad_crc=True, seed=seed) for seed in range(40)]
+    assert counts(lines[:30]).crc_errors == 30
+    assert counts(lines[:31]).crc_errors == 31
+    assert counts(lines).crc_errors == 31
+    assert counts(lines + [model.CLEAR] + lines[:3]).crc_errors == 3
+
+
+def test_other_channels_and_types_are_not_compared():
+    items = [raw10_line(vc=1, bad_crc=True), raw10_line(vc=3, bad_crc=True),
+             raw10_line(bad_crc=True, data_type=0x2A), raw10_line(bad_crc=True, data_type=0x12)]
+    result = counts(items, vc=0)
+    assert (result.crc_errors, result.ignored_packets) == (0, 4)
+    assert counts(items, vc=1).crc_errors == 1
+
+
+def test_corrected_header_is_compared():
+    line = flip(raw10_line(bad_crc=True)[:4], 11) + raw10_line(bad_crc=True)[4:]
+    result = counts([line])
+    assert (result.crc_errors, result.ecc_corrected) == (1, 1)
+
+
+def test_uncorrectable_header_drops_the_rest_of_the_burst():
+    broken = flip(flip(raw10_line(bad_crc=True), 2), 20)
+    result = counts([broken + raw10_line(bad_crc=True, seed=1), raw10_line(bad_crc=True, seed=2)])
+    assert (result.crc_errors, result.abort_cause) == (1, model.ABORT_NONE)
+    assert counts([broken + raw10_line(bad_crc=True, seed=1)], measuring=True).abort_cause == \
+        model.ABORT_HEADER_ECC
+
+
+def test_sync_error_drops_the_line_in_flight():
+    line = raw10_line(groups=8, bad_crc=True)
+    result = counts([line[:20], model.SYNC_ERROR, raw10_line(bad_crc=True, seed=1)])
+    assert (result.crc_errors, result.abort_cause) == (1, model.ABORT_NONE)
+
+
+def test_line_beyond_frame_lines_is_not_compared():
+    frame = [model.short_packet(0, model.DT_FRAME_START, 1), raw10_line(), raw10_line(seed=1),
+             raw10_line(bad_crc=True, seed=2)]
+    inside = counts(frame, measuring=True, frame_lines=2)
+    assert (inside.crc_errors, inside.abort_cause) == (0, model.ABORT_LONG_FRAME)
+    assert counts(frame, measuring=True, frame_lines=3).crc_errors == 1
+    assert counts(frame, frame_lines=2).crc_errors == 1
+
+
+def test_start_in_the_middle_of_a_bad_line():
+    line = raw10_line(groups=20, bad_crc=True)
+    in_flight = counts([model.Start(50), line])
+    assert (in_flight.crc_errors, in_flight.abort_cause, in_flight.measuring) == (1, model.ABORT_NONE, True)
+    later = counts([model.Start(50), line, raw10_line(bad_crc=True, seed=1)])
+    assert (later.crc_errors, later.abort_cause) == (2, model.ABORT_PAYLOAD_CRC)
+    # a start before the header is complete takes the line into the measurement
+    early = counts([model.Start(3), line])
+    assert (early.crc_errors, early.abort_cause) == (1, model.ABORT_PAYLOAD_CRC)
+
+
+def test_soft_reset_clears_and_drops():
+    line = raw10_line(groups=8, bad_crc=True)
+    result = counts([line, line[:30], model.SOFT_RESET, line[30:], raw10_line(bad_crc=True, seed=1)])
+    assert (result.crc_errors, result.abort_cause) == (1, model.ABORT_NONE)
+
+
+def test_link_counters_follow_the_measurement():
+    frames = small_frames(12, seed=9)
+    bursts = model.build_measurement_bytes(frames)
+    bursts[3] = flip(bursts[3][:4], 13) + bursts[3][4:]
+    bursts.insert(5, model.long_packet(2, model.DT_RAW10, bytes(20)))
+    clean = counts(bursts, measuring=True, frame_lines=34)
+    parsed = model.parse_stream(bursts, vc=0, roi_col=0, roi_row=1, frame_lines=34)
+    assert (clean.frames, clean.measuring, clean.abort_cause) == (12, False, model.ABORT_NONE)
+    assert (clean.ecc_corrected, clean.ignored_packets, clean.crc_errors) == \
+        (parsed.ecc_corrected, parsed.ignored_packets, parsed.crc_errors) == (1, 1, 0)
+
+    bursts[40] = flip(bursts[40], 8 * 30 + 1)
+    bad = model.link_counters(bursts, vc=0, roi_row=1, frame_lines=34, measuring=True)
+    parsed = model.parse_stream(bursts, vc=0, roi_col=0, roi_row=1, frame_lines=34)
+    assert bad.abort_cause == parsed.abort_cause == model.ABORT_PAYLOAD_CRC
+    assert bad.crc_errors == parsed.crc_errors == 1
+    assert bad.frames == 1
+
+
 # CORDIC
 
 def test_cordic_angle_table():

@@ -1,0 +1,37 @@
+# Earlier releases, each built from its release commit in a work tree of its own under build/.
+#
+# Releases 1.0 and 1.1 are both built from commit a653631, which names release 1.1 (commit
+# 474bd48) in its README and holds release 1.0's sources and flow unchanged beside the ECO that
+# made 1.1:
+#   make release-build RELEASE_GOALS="signoff SIGNOFF_ECOS= handoff"   release 1.0
+#   make release-build RELEASE_GOALS="eco-signoff eco-handoff"         release 1.1 (after 1.0's route)
+# The work tree has its own build folder. The lock of the current project holds 1.1's testbench,
+# so the lock check of a 1.0 run placed beside that lock fails; in the work tree the command
+# finds no lock and reports the check as not applicable.
+RELEASE_COMMIT ?= a653631
+RELEASE_TREE ?= build/release/$(RELEASE_COMMIT)
+RELEASE_GOALS ?= signoff
+
+.PHONY: release-tree release-build counter-mutants
+
+release-tree:
+	git cat-file -e $(RELEASE_COMMIT)^{commit}
+	if [ ! -e $(RELEASE_TREE)/.git ]; then mkdir -p $(dir $(RELEASE_TREE)) && git worktree add --detach $(RELEASE_TREE) $(RELEASE_COMMIT); fi
+	test "$$(git -C $(RELEASE_TREE) rev-parse HEAD)" = "$$(git rev-parse $(RELEASE_COMMIT)^{commit})"
+	test -z "$$(git -C $(RELEASE_TREE) status --porcelain --untracked-files=no)"
+
+release-build: release-tree
+	$(MAKE) -C $(RELEASE_TREE) $(RELEASE_GOALS)
+
+# Mutants of the lines that the CRC error counter of release 1.1 added to the RTL, each through
+# the testbench runs that must catch it. The counter's lines are those that differ from release
+# 1.0's csi_rx.sv and reg_bank.sv, which are read from commit bd16c29.
+COUNTER_MUTANTS_OUT ?= build/counter_mutants
+COUNTER_BEFORE_COMMIT := bd16c29
+
+counter-mutants:
+	@mkdir -p $(COUNTER_MUTANTS_OUT)/release_1.0/rtl
+	for file in csi_rx.sv reg_bank.sv; do \
+		git show $(COUNTER_BEFORE_COMMIT):rtl/$$file > $(COUNTER_MUTANTS_OUT)/release_1.0/rtl/$$file; done
+	python3 tools/counter_mutants.py --tree . --release $(COUNTER_MUTANTS_OUT)/release_1.0 \
+		--list tests/mutants/crc_counter_mutants.txt --out $(COUNTER_MUTANTS_OUT)

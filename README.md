@@ -18,11 +18,10 @@ and copied to `doc/chip.png`; `doc/floorplan.png` shows the placed cells of the 
 
 Release 1.1 adds the link CRC error counter `crc_errors` (ring bits 255:251), which counts RAW10
 lines of the selected virtual channel whose payload CRC-16 mismatched, inside and outside a
-measurement. Nothing else changes. It is an ECO on the routed database of release 1.0: the RTL,
-model and testbench change is the patch `eco/eco1.patch`, applied by make to a copy of the
-sources, and `flow/scripts/eco_stage.tcl` puts the changed logic into the 1.0 database, which
-the same make rebuilds from the unchanged 1.0 sources and scripts (`doc/plan.rst`, Release 1.1,
-and `runs/eco1.rst`). The ECO adds 139 cells, removes 16 and moves none.
+measurement. Nothing else changes. It was an ECO on the routed database of release 1.0, and its
+RTL, model and testbench change is now merged into the sources (`runs/merge_1_1.rst`). The head
+builds revision B (release 1.2, power recovery, `doc/plan.rst`), which is in progress and not
+yet released. Releases 1.0 and 1.1 are built from commit a653631 (below).
 
 * Release 1.1 is commit 474bd48, which adds the records of run 030 and this note to commit
   45f8ae1, whose clean checkout made run 030. Release 1.0 is commit bd16c29 (the history carries no tags),
@@ -79,8 +78,9 @@ measured everything but the rows marked "own", which come from the project's scr
 
 ## Status
 
-Neither release is signed off. Their open items stand in `signoff/pending`, under
-`munnar_chip` for 1.0 and `munnar_chip_eco1` for 1.1:
+Neither release is signed off. Their open items stood in `signoff/pending` of commit a653631,
+under `munnar_chip` for 1.0 and `munnar_chip_eco1` for 1.1. The head's list keeps the
+`munnar_chip` rows, with run 022's figures, until revision B's release run replaces them:
 
 * gatesim, power and ir are faults of the sign-off command, not of the chip. Its gate-level
   netlist drives each inout pad's port from itself (`assign n = csi_d0_n[0]` together with
@@ -89,8 +89,8 @@ Neither release is signed off. Their open items stand in `signoff/pending`, unde
   the workload passed on the final netlist (run 006). The project's own checks stand in: every
   testbench run on the synthesized and on the routed netlist (`make gate-sim`), and power and
   static drop from the routed workload's activity in OpenROAD (`make power-ir`), each shown to
-  fail on bad inputs (`make test-standin`). For 1.1 the same checks run on the ECO's netlists
-  with the patched copy's testbench (`make eco-checks`).
+  fail on bad inputs (`make test-standin`). For 1.1 the same checks ran on the ECO's netlists
+  with the patched copy's testbench (`make eco-checks` of commit a653631).
 
 What stays open in release 1.1, besides those three items:
 
@@ -102,9 +102,11 @@ What stays open in release 1.1, besides those three items:
   counter, where the two header counters count a header checked in that cycle after the clear.
   The interface gives the edge of each count.
 * 10 of the 94 mutants of the new RTL lines change no output (resets and the soft clear of
-  `crc_line` and `held_crc_errors`), which `make eco-mutants` lists as equivalent. That is
-  argued in the mutant list, not proved by a tool.
-* The check that the ECO's equivalence job fails on a wrong netlist (`make test-eco-equivalence`)
+  `crc_line` and `held_crc_errors`), which the mutant list marks as equivalent. That is
+  argued in the list, not proved by a tool. On the head the same list runs on the merged RTL
+  (`make counter-mutants`, in CI).
+* The check that the ECO's equivalence job fails on a wrong netlist (`make test-eco-equivalence`
+  of commit a653631)
   ends with the checker's "no answer" (exit 2), not "not equal", because the spoilt counter
   reaches a port only through the snapshot and the ring. It is not in CI (4.5 minutes).
 * The self-tests of the 1.0 layout checks (`make test-checks`, `make test-check-floorplan`) were
@@ -138,21 +140,29 @@ the configuration has no `[[rebuilt]]` entry.
 ## Building and testing
 
 The test command is `make ci` (it runs `tests/run_ci.sh`, which ends on a line
-`ci: N passed, N failed`). It also runs, for release 1.1, the sign-off command's function
-checks on the patched copy, the counter's mutants and the equivalence of the patched copy's
-synthesized netlist with its RTL. `make route` builds the layout of 1.0 through detailed
-routing and `make gds` its finished GDS. `make eco-route`, `make eco-finish` and `make eco-gds`
-build release 1.1 from there, in `build/eco1`.
+`ci: N passed, N failed`). It runs the model's tests, the sign-off command's function checks,
+the testbench in the team's simulator, the four-state check, the flow through scan stitching with
+its checks and equivalence, the command's early checks, the PHY keep-out and the CRC error
+counter's mutants (`make counter-mutants`). `make route` builds the head's layout through
+detailed routing and `make gds` its finished GDS.
 
-Both releases are built from the 1.1 commit. `make signoff` builds everything that is out of
-date, runs the sign-off command on release 1.0 and then the project's own layout checks, the
-scan shift, and the gate-level runs, power and drop that stand in for the command's, and then
-does the same for release 1.1 (`make eco-signoff`, which starts from the 1.0 routed database
-that it rebuilds). `make signoff SIGNOFF_ECOS=` signs release 1.0 alone, and `RECORD=--record`
-writes `runs/signoff.csv`. The whole of it takes about 80 minutes here, of which release 1.1
-alone takes about 35. Run it from a clean checkout, with `build` empty or a link to an empty
-folder, for a release. `make path-groups` reports the worst paths of the floorplan's critical
-groups on the global routes.
+`make signoff` builds everything that is out of date, runs the sign-off command and then the
+project's own layout checks, the scan shift, and the gate-level runs, power and drop that stand
+in for the command's. `RECORD=--record` writes `runs/signoff.csv`. Run it from a clean checkout,
+with `build` empty or a link to an empty folder, for a release. `make path-groups` reports the
+worst paths of the floorplan's critical groups on the global routes.
+
+Releases 1.0 and 1.1 are built from commit a653631, in a git work tree of their own under
+`build/release/a653631` with its own build folder:
+
+| release | command |
+|---|---|
+| 1.0 (commit bd16c29) | `make release-build RELEASE_GOALS="signoff SIGNOFF_ECOS= handoff"` |
+| 1.1 (commit 474bd48) | `make release-build RELEASE_GOALS="eco-signoff eco-handoff"` |
+
+The specification's lock now holds release 1.1's testbench, so a rebuild of release 1.0 placed
+beside the lock fails its lock check. In the work tree under `build/` the command finds no lock
+and reports that check as not applicable.
 
 `make handoff`, after `make signoff`, writes the hand-off set into `build/flow/13_handoff`:
 
@@ -169,15 +179,14 @@ groups on the global routes.
 | `power/` | power and static drop per rail with the drop maps, the project's stand-in for the command's ir item |
 | `MANIFEST.txt` | size, SHA-256 and commit of every file |
 
-In run 022 the hand-off held 29 files and its manifest. `make eco-handoff`, after `make eco-signoff`, writes the
-same set for release 1.1 into `build/eco1/flow/17_handoff` (the same 30 files in run 030).
+In run 022 the hand-off held 29 files and its manifest, and release 1.1's the same 30 files in
+run 030.
 
 The project needs, on the machine:
 
-* `signoff`, the sign-off command, configured in `signoff/munnar_chip.toml` (release 1.0) and
-  `signoff/munnar_chip_eco1.toml` (release 1.1) with the specification's limits in
-  `signoff/munnar_chip.limits.toml` and `signoff/munnar_chip_eco1.limits.toml`; only its
-  `SIGNOFF PASS` counts as signed off,
+* `signoff`, the sign-off command, configured in `signoff/munnar_chip.toml` with the
+  specification's limits in `signoff/munnar_chip.limits.toml`; only its `SIGNOFF PASS` counts as
+  signed off,
 * the synthesis, place-and-route, simulation and equivalence tools that `tools/` names, with their
   versions and the step each one runs in `tools/README.rst`,
 * OpenROAD (pictures, power, drop, hand-off views) and KLayout (GDS, seal ring, fill), Verilator,
@@ -189,13 +198,12 @@ The project needs, on the machine:
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `munnar_chip` is the top |
-| `eco/` | the patch of release 1.1 (RTL, model and testbench), applied to a copy of the sources |
 | `tb/` | chip testbench, PHY simulation model and its stimulus package |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/` | model tests, generated cases, four-state, scan shift and gate-level benches, CI script |
 | `views/` | the PHY's LEF and Liberty, written from its data sheet (estimates) |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | one layout script per stage, settings, floorplan check, hand-off, the ECO stage |
+| `flow/` | one layout script per stage, settings, floorplan check, hand-off, release builds |
 | `checks/` | PHY keep-out, PHY boundary slack, clock targets, power and static drop |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | plan, interface, integration notes, design review |
