@@ -98,7 +98,7 @@ STAGE_COMMON = flow/settings.tcl flow/scripts/common.tcl $(VIEW_INPUTS)
 CORNER_COMMON = $(STAGE_COMMON) $(FAST_LIBS) $(FLOW_SHIFT_SDC)
 
 .PHONY: synth floorplan place path-groups ci-flow ci-layout check-floorplan test-check-floorplan picture equivalence ci \
-	phy-keepout phy-slack clock-targets test-checks \
+	phy-keepout phy-slack phy-clock-offset test-phy-clock-offset clock-targets test-checks \
 	cts route finish scan-shift four-state gds signoff clean-flow
 
 # 1 synthesis
@@ -155,6 +155,8 @@ cts: $(CTS_DIR)/cts.odb
 $(CTS_DIR)/cts.odb: $(call stamp,$(PLACE_DIR)/place.odb flow/scripts/cts.tcl $(CORNER_COMMON))
 	@mkdir -p $(@D)
 	FLOW_IN=$(PLACE_DIR)/place.odb FLOW_OUT=$(@D) $(call pnr_run,flow/scripts/cts.tcl) 2>&1 | tee $(@D)/cts.log
+	$(MAKE) --no-print-directory phy-clock-offset CHECK_LAYOUT=$(@D)/cts.def CHECKS_OUT=$(@D) \
+		|| { mv $@ $(@D)/cts_offset_failed.odb; exit 1; }
 
 # 9 global route, repair on its wires, antenna diodes
 $(GRT_DIR)/grt.odb: $(call stamp,$(CTS_DIR)/cts.odb flow/scripts/global_route.tcl $(CORNER_COMMON))
@@ -252,6 +254,21 @@ clock-targets: $(CHECK_LAYOUT)
 	python3 checks/clock_targets.py $(TIMING_CHECK_ARGS) --pads doc/integration.rst --work $(CHECKS_OUT) \
 		| tee $(CHECKS_OUT)/clock_targets.rpt
 
+# The PHY clock pin's offset to the PHY interface registers' clock pins, against release 1.1's
+PHY_OFFSET_REFERENCE := checks/reference/phy_clock_offset_1_1.txt
+
+phy-clock-offset: $(CHECK_LAYOUT)
+	@mkdir -p $(CHECKS_OUT)
+	python3 checks/phy_clock_offset.py --def $< $(LAYOUT_LEFS) --sdc $(FUNC_SDC) --phy-lib slow=$(PHY_SLOW_LIB) \
+		--phy-lib fast=$(PHY_FAST_LIB) --rc $(RC_TCL) --timer "$(PNR_SCRIPT)" --reference $(PHY_OFFSET_REFERENCE) \
+		--work $(CHECKS_OUT)/phy_clock_offset | tee $(CHECKS_OUT)/phy_clock_offset.rpt
+
+# needs a layout with its clock tree
+test-phy-clock-offset: $(CHECK_LAYOUT)
+	python3 checks/tests/test_phy_clock_offset.py --def $< $(LAYOUT_LEFS) --sdc $(FUNC_SDC) \
+		--phy-lib slow=$(PHY_SLOW_LIB) --phy-lib fast=$(PHY_FAST_LIB) --timer "$(PNR_SCRIPT)" \
+		--work $(CHECKS_OUT)/test_phy_clock_offset
+
 test-checks: $(CHECK_LAYOUT)
 	python3 checks/tests/test_phy_keepout.py --def $< $(LAYOUT_LEFS) --work $(CHECKS_OUT)/test_phy_keepout
 	python3 checks/tests/test_timing_checks.py --def $< $(LAYOUT_LEFS) --sdc $(FUNC_SDC) \
@@ -298,7 +315,7 @@ $(GDS_DIR)/chip.png: $(GDS_DIR)/munnar_chip.gds flow/scripts/picture.py
 # verdict is kept and returned after the project's checks have run, so one failure hides none.
 signoff: gds
 	status=0; signoff run signoff/munnar_chip.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(RECORD) || status=$$?; \
-	$(MAKE) phy-keepout phy-slack clock-targets CHECK_LAYOUT=$(FINAL_DEF) \
+	$(MAKE) phy-keepout phy-slack clock-targets phy-clock-offset test-phy-clock-offset CHECK_LAYOUT=$(FINAL_DEF) \
 		CHECK_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 		CHECK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
 		CHECKS_OUT=$(BUILD)/checks_final || status=1; \
