@@ -98,7 +98,7 @@ STAGE_COMMON = flow/settings.tcl flow/scripts/common.tcl $(VIEW_INPUTS)
 CORNER_COMMON = $(STAGE_COMMON) $(FAST_LIBS) $(FLOW_SHIFT_SDC)
 
 .PHONY: synth floorplan place path-groups ci-flow ci-layout check-floorplan test-check-floorplan picture equivalence ci \
-	phy-keepout phy-slack phy-clock-offset test-phy-clock-offset clock-targets test-checks \
+	phy-keepout phy-slack phy-clock-offset test-phy-clock-offset clock-targets test-checks check-signal-trees test-signal-trees \
 	cts route finish scan-shift four-state gds signoff clean-flow
 
 # 1 synthesis
@@ -143,7 +143,8 @@ $(STITCH_DIR)/stitch.odb: $(call stamp,$(GPL_DIR)/gpl.odb flow/scripts/scan_stit
 # 7 resizing and detailed placement
 place: $(PLACE_DIR)/place.odb
 
-$(PLACE_DIR)/place.odb: $(call stamp,$(STITCH_DIR)/stitch.odb flow/scripts/detail_place.tcl $(STAGE_COMMON))
+$(PLACE_DIR)/place.odb: $(call stamp,$(STITCH_DIR)/stitch.odb flow/scripts/detail_place.tcl flow/scripts/signal_trees.tcl \
+		flow/scripts/clock_gate_place.tcl $(STAGE_COMMON))
 	@mkdir -p $(@D)
 	rm -f $(@D)/congestion.rpt
 	FLOW_IN=$(STITCH_DIR)/stitch.odb FLOW_OUT=$(@D) $(call pnr_run,flow/scripts/detail_place.tcl) 2>&1 | tee $(@D)/detail_place.log
@@ -152,7 +153,8 @@ $(PLACE_DIR)/place.odb: $(call stamp,$(STITCH_DIR)/stitch.odb flow/scripts/detai
 # 8 clock tree and timing repair at both corners
 cts: $(CTS_DIR)/cts.odb
 
-$(CTS_DIR)/cts.odb: $(call stamp,$(PLACE_DIR)/place.odb flow/scripts/cts.tcl $(CORNER_COMMON))
+$(CTS_DIR)/cts.odb: $(call stamp,$(PLACE_DIR)/place.odb flow/scripts/cts.tcl flow/scripts/phy_clock.tcl \
+		checks/reference/phy_clock_offset_1_1.txt $(CORNER_COMMON))
 	@mkdir -p $(@D)
 	FLOW_IN=$(PLACE_DIR)/place.odb FLOW_OUT=$(@D) $(call pnr_run,flow/scripts/cts.tcl) 2>&1 | tee $(@D)/cts.log
 	$(MAKE) --no-print-directory phy-clock-offset CHECK_LAYOUT=$(@D)/cts.def CHECKS_OUT=$(@D) \
@@ -173,6 +175,15 @@ $(ROUTE_DIR)/route.odb: $(call stamp,$(GRT_DIR)/grt.odb flow/scripts/detail_rout
 # worst paths of the floorplan's critical groups on the global routes
 path-groups: $(GRT_DIR)/grt.odb flow/scripts/path_groups.tcl
 	FLOW_IN=$< FLOW_OUT=$(GRT_DIR) $(call pnr_run,flow/scripts/path_groups.tcl) 2>&1 | tee $(GRT_DIR)/path_groups.log
+
+# reset and scan enable trees: every sink on its tree within the level and fanout bounds
+TREE_DB ?= $(PLACE_DIR)/place.odb
+
+check-signal-trees: $(TREE_DB)
+	CHECK_DB=$< FLOW_OUT=$(dir $<) $(call pnr_run,flow/scripts/signal_tree_check.tcl) 2>&1 | tee $(dir $<)signal_tree_check.log
+
+test-signal-trees: $(TREE_DB)
+	python3 flow/tests/test_signal_trees.py --pnr "$(PNR_SCRIPT)" --db $< --work $(BUILD)/signal_tree_test
 
 # CI: through global placement and scan stitching, then the floorplan check and equivalence
 ci-flow: $(STITCH_DIR)/stitch.odb

@@ -90,6 +90,50 @@ set signal_layers Metal2-Metal5
 set place_density 0.62
 set gr_adjustments {Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
+# reset and scan enable trees
+# Each tree starts at one root pin. Its sinks are the named pins of the matching cells,
+# less the instances that the skip patterns name: the ring's registers and the synchronizer's
+# own stages are reset straight from rst_n.
+set signal_trees {
+    reset {
+        root u_core.u_reset_sync.bypass/X
+        cells {sg13g2_*}
+        pins {RESET_B SET_B}
+        skip {{^u_core\.u_ring\.} {^u_core\.u_reset_sync\.}}
+    }
+    scan_enable {
+        root pad_scan_en.io_cell/p2c
+        cells {sg13g2_sdf*}
+        pins {SCE}
+        skip {}
+    }
+}
+set signal_tree_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# cells that the tree replaces, of which the inverters must pair up on every path
+set signal_tree_repeaters {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate*}
+set signal_tree_inverters {sg13g2_inv_*}
+set signal_tree_levels 4
+# the kit's default_max_fanout
+set signal_tree_fanout 8
+# Largest cluster span (Manhattan, um) at each level from the sinks up, 0 for none. At 120 um
+# the sink clusters stay nearly full (7.8 sinks on average). Each level above spans about three
+# times the one below, which leaves about ten buffers on level 2 and two on level 1.
+set signal_tree_diameters {120 400 1000 0}
+# The root's net and those of the first two levels run for up to 2.5 mm. They keep twice the
+# spacing to their neighbours and their buffers keep their sizes, so that switching neighbours
+# cannot flip them (RSZ-9971).
+set signal_tree_trunk_levels 2
+set signal_tree_trunk_spacing 2
+# share of the way from their centroids to the root that the root's own loads move
+set signal_tree_root_pull 0.5
+# A buf_1 gives 0.2 ns of output slew into 0.03 pF at the slow corner, and each doubling of
+# the drive doubles that load. The strong drivers keep the wires quiet as well.
+set signal_tree_load_per_drive 0.03
+# signal wire capacitance of the kit's RC settings, in pF per um
+set signal_tree_wire_cap 0.000173
+# Buffers whose loads see a slower edge than this on the placement estimate are upsized.
+set signal_tree_max_slew 0.4
+
 # clock tree
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
@@ -97,6 +141,14 @@ set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60.0
 set cts_max_skew 0.15
+
+# PHY clock pin: the mean offset of release 1.1 to the PHY interface registers, kept within
+# 0.02 ns at the slow corner, against the 0.1 ns that the PHY boundary may lose
+set phy_clock_reference checks/reference/phy_clock_offset_1_1.txt
+set phy_interface_registers {^u_core\.u_phy_if\.}
+set phy_clock_tolerance 0.02
+set phy_clock_steps 6
+set phy_clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 
 # timing repair
 set setup_margin 0.05

@@ -48,6 +48,10 @@ close $report
 puts [read [open $out/clock_arrivals.rpt]]
 report_clock_skew -setup -digits 3
 
+# PHY clock pin at release 1.1's offset
+source $::env(FLOW_SCRIPTS)/phy_clock.tcl
+keep_phy_clock_offset $out/phy_clock.rpt
+
 # repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin

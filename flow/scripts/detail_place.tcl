@@ -13,6 +13,14 @@ foreach {layer adjustment} $gr_adjustments {
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 
+# reset and scan enable trees
+source $::env(FLOW_SCRIPTS)/signal_trees.tcl
+build_signal_trees $out/signal_trees.rpt
+
+# clock gates next to their registers
+source $::env(FLOW_SCRIPTS)/clock_gate_place.tcl
+place_clock_gates $out/clock_gates.rpt
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
