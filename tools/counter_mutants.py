@@ -24,6 +24,7 @@ parser.add_argument('--list', help='mutant list, by default tests/mutants/crc_co
 parser.add_argument('--out', default='build/counter_mutants')
 parser.add_argument('--jobs', type=int, default=4, help='simulations side by side, one thread each')
 parser.add_argument('--timeout', type=int, default=900, help='seconds for one run')
+parser.add_argument('--write', metavar='DIR', help='write each mutant\'s file to DIR/NAME/FILE and stop, with no run')
 parser.add_argument('names', nargs='*', help='only these mutants')
 args = parser.parse_args()
 
@@ -37,11 +38,13 @@ tree = os.path.abspath(args.tree)
 out = os.path.abspath(args.out)
 if args.list is None:
     args.list = os.path.join(args.tree, 'tests', 'mutants', 'crc_counter_mutants.txt')
-for needed in (os.path.join(tree, 'design.json'), os.path.join(tree, 'tools', 'sim_gate.sh'),
-               os.path.join(args.release, 'rtl', 'csi_rx.sv'), os.path.join(args.release, 'rtl', 'reg_bank.sv')):
-    if not os.path.exists(needed):
-        stop(f'{needed} is missing')
-if shutil.which('poppy') is None:
+needed = [os.path.join(args.release, 'rtl', 'csi_rx.sv'), os.path.join(args.release, 'rtl', 'reg_bank.sv')]
+if not args.write:
+    needed += [os.path.join(tree, 'design.json'), os.path.join(tree, 'tools', 'sim_gate.sh')]
+for path in needed:
+    if not os.path.exists(path):
+        stop(f'{path} is missing')
+if not args.write and shutil.which('poppy') is None:
     stop('poppy not found')
 
 
@@ -77,13 +80,14 @@ if args.names:
         stop(f'no mutant named {", ".join(sorted(unknown))}')
     mutants = [mutant for mutant in mutants if mutant.name in args.names]
 
-description = json.load(open(os.path.join(tree, 'design.json')))
-bench_runs = [plusarg.split('=', 1)[1] for plusarg in description['bench']['plusargs']
-              if plusarg.startswith('+test=')]
-for mutant in mutants:
-    mutant.bench_runs = bench_runs if mutant.runs == 'equivalent' else mutant.runs.split(',')
-    if set(mutant.bench_runs) - set(bench_runs):
-        stop(f'{mutant.name}: no bench run {mutant.runs}')
+if not args.write:
+    description = json.load(open(os.path.join(tree, 'design.json')))
+    bench_runs = [plusarg.split('=', 1)[1] for plusarg in description['bench']['plusargs']
+                  if plusarg.startswith('+test=')]
+    for mutant in mutants:
+        mutant.bench_runs = bench_runs if mutant.runs == 'equivalent' else mutant.runs.split(',')
+        if set(mutant.bench_runs) - set(bench_runs):
+            stop(f'{mutant.name}: no bench run {mutant.runs}')
 
 
 # Lines of the tree that release 1.0 does not have
@@ -136,7 +140,7 @@ def mutate(mutant):
         places = [(index, match.start()) for index in sorted(eco_lines[path])
                   for match in re.finditer(re.escape(old), lines[index])]
         if len(places) < occurrence:
-            raise ValueError(f'{old!r} is found {len(places)} times on the counter's lines of {path}')
+            raise ValueError(f"{old!r} is found {len(places)} times on the counter's lines of {path}")
         index, column = places[occurrence - 1]
         lines[index] = lines[index][:column] + new + lines[index][column + len(old):]
     elif mutant.kind == 'stuck':
@@ -170,9 +174,27 @@ def mutate(mutant):
             elif in_reset and index in eco_lines[path] and re.match(rf'\s*{register}\s*<=', text):
                 found = index
         if found is None:
-            raise ValueError(f'no reset of {register} on the counter's lines of {path}')
+            raise ValueError(f"no reset of {register} on the counter's lines of {path}")
         del lines[found]
     return ''.join(lines)
+
+
+# Mutated files alone, for the equivalence proofs
+
+if args.write:
+    for mutant in mutants:
+        try:
+            text = mutate(mutant)
+        except ValueError as problem:
+            stop(f'{mutant.name}: {problem}')
+        if text == ''.join(patched_text[mutant.file]):
+            stop(f'{mutant.name} leaves {mutant.file} unchanged')
+        target = os.path.join(args.write, mutant.name, mutant.file)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        with open(target, 'w') as handle:
+            handle.write(text)
+        print(f'counter_mutants: {mutant.name} written to {target}')
+    sys.exit(0)
 
 
 # Runs, each in a work copy of the tree of its own

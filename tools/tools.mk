@@ -38,3 +38,12 @@ PROVE_MUTANTS_OUT ?= build/prove_mutants
 prove-mutants:
 	tools/prove_mutants.sh --out $(PROVE_MUTANTS_OUT)
 .DEFAULT_GOAL :=
+
+# Equivalence proofs of the CRC error counter's mutants that the list calls equivalent. The
+# counter's lines are those that differ from release 1.0's files at COUNTER_BEFORE_COMMIT.
+PROVE_COUNTER_MUTANTS_OUT ?= build/prove_counter_mutants
+
+.PHONY: prove-counter-mutants
+prove-counter-mutants:
+	tools/prove_counter_mutants.sh --out $(PROVE_COUNTER_MUTANTS_OUT) --before $(COUNTER_BEFORE_COMMIT)
+.DEFAULT_GOAL :=
