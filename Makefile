@@ -44,6 +44,12 @@ FAST_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
 	$(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib) \
 	$(PHY_FAST_LIB)
+PHY_TYP_LIB ?= views/csi_dphy_rx_typ.lib
+TYP_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+	$(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib) \
+	$(PHY_TYP_LIB)
+RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 include tools/tools.mk
 
@@ -78,6 +84,7 @@ PLACE_DIR := $(BUILD)/7_place
 CTS_DIR := $(BUILD)/8_cts
 GRT_DIR := $(BUILD)/9_grt
 ROUTE_DIR := $(BUILD)/10_route
+RECOVERY_DIR := $(BUILD)/11_recovery
 EQ_DIR := $(BUILD)/eq
 
 # layout session inputs
@@ -86,6 +93,8 @@ export FLOW_TECH_LEF := $(TECH_LEF)
 export FLOW_LEFS = $(CELL_LEF) $(MACRO_LEFS)
 export FLOW_LIBS = $(SLOW_LIBS)
 export FLOW_FAST_LIBS = $(FAST_LIBS)
+export FLOW_TYP_LIBS = $(TYP_LIBS)
+export FLOW_RCX_RULES := $(RCX_RULES)
 export FLOW_SHIFT_SDC := constraints/shift.sdc
 export FLOW_SDC = $(FUNC_SDC)
 export FLOW_SDC_DIR := $(SDC_HELPER_DIR)
@@ -99,7 +108,7 @@ CORNER_COMMON = $(STAGE_COMMON) $(FAST_LIBS) $(FLOW_SHIFT_SDC)
 
 .PHONY: synth floorplan place path-groups ci-flow ci-layout check-floorplan test-check-floorplan picture equivalence ci \
 	phy-keepout phy-slack phy-clock-offset test-phy-clock-offset clock-targets test-checks check-signal-trees test-signal-trees \
-	cts route finish scan-shift four-state gds signoff clean-flow
+	cts route recovery finish scan-shift four-state gds signoff clean-flow
 
 # 1 synthesis
 synth: $(SYNTH_DIR)/netlist.v $(SYNTH_DIR)/cells_per_unit.rpt
@@ -172,6 +181,15 @@ $(ROUTE_DIR)/route.odb: $(call stamp,$(GRT_DIR)/grt.odb flow/scripts/detail_rout
 	@mkdir -p $(@D)
 	FLOW_IN=$(GRT_DIR)/grt.odb FLOW_OUT=$(@D) $(call pnr_run,flow/scripts/detail_route.tcl) 2>&1 | tee $(@D)/detail_route.log
 
+# 11 power recovery: cells on paths with slack downsized on the routed chip, their nets routed again
+recovery: $(RECOVERY_DIR)/recovery.odb
+
+$(RECOVERY_DIR)/recovery.odb: $(call stamp,$(ROUTE_DIR)/route.odb flow/scripts/power_recovery.tcl $(CORNER_COMMON) \
+		$(TYP_LIBS) $(RCX_RULES))
+	@mkdir -p $(@D)
+	FLOW_IN=$(ROUTE_DIR)/route.odb FLOW_OUT=$(@D) $(call pnr_run,flow/scripts/power_recovery.tcl) 2>&1 \
+		| tee $(@D)/power_recovery.log
+
 # worst paths of the floorplan's critical groups on the global routes
 path-groups: $(GRT_DIR)/grt.odb flow/scripts/path_groups.tcl
 	FLOW_IN=$< FLOW_OUT=$(GRT_DIR) $(call pnr_run,flow/scripts/path_groups.tcl) 2>&1 | tee $(GRT_DIR)/path_groups.log
@@ -224,19 +242,19 @@ equivalence: $(STITCH_DIR)/stitch.odb tools/equiv.yaml
 	$(call equiv_run,$$(realpath $(EQ_DIR)),job.yaml) 2>&1 | tee $(abspath $(EQ_DIR))/equivalence.log
 
 # pictures of the placed and the routed chip, drawn by OpenROAD from the DEF
-picture: $(PLACE_DIR)/chip.png $(ROUTE_DIR)/chip.png
+picture: $(PLACE_DIR)/chip.png $(RECOVERY_DIR)/chip.png
 
 $(PLACE_DIR)/chip.png: $(PLACE_DIR)/place.odb flow/scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(PLACE_DIR)/place.def FLOW_OUT=$(PLACE_DIR) \
 		openroad -no_init -exit flow/scripts/picture.tcl 2>&1 | tee $(PLACE_DIR)/picture.log
 
-$(ROUTE_DIR)/chip.png: $(ROUTE_DIR)/route.odb flow/scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(ROUTE_DIR)/route.def FLOW_OUT=$(ROUTE_DIR) \
-		openroad -no_init -exit flow/scripts/picture.tcl 2>&1 | tee $(ROUTE_DIR)/picture.log
+$(RECOVERY_DIR)/chip.png: $(RECOVERY_DIR)/recovery.odb flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(RECOVERY_DIR)/recovery.def FLOW_OUT=$(RECOVERY_DIR) \
+		openroad -no_init -exit flow/scripts/picture.tcl 2>&1 | tee $(RECOVERY_DIR)/picture.log
 
 # scan shift through every chain of the routed netlist, and the four-state reset check
-scan-shift: $(ROUTE_DIR)/route.odb
-	tools/sim_scan_shift.sh $(ROUTE_DIR)/route.v $(STITCH_DIR)/chains.txt --out $(BUILD)/scan_shift
+scan-shift: $(RECOVERY_DIR)/recovery.odb
+	tools/sim_scan_shift.sh $(RECOVERY_DIR)/recovery.v $(STITCH_DIR)/chains.txt --out $(BUILD)/scan_shift
 
 four-state:
 	tools/sim_four_state.sh --out $(BUILD)/four_state
@@ -244,7 +262,7 @@ four-state:
 
 # PHY keep-out and supply isolation, PHY boundary slack and clock targets, on the routed chip
 # unless CHECK_LAYOUT names another DEF
-CHECK_LAYOUT ?= $(ROUTE_DIR)/route.def
+CHECK_LAYOUT ?= $(RECOVERY_DIR)/recovery.def
 CHECKS_OUT := $(BUILD)/checks
 PHY_FAST_LIB ?= views/csi_dphy_rx_fast.lib
 LAYOUT_LEFS = $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(lef))
@@ -286,9 +304,9 @@ test-checks: $(CHECK_LAYOUT)
 		--phy-lib slow=$(PHY_SLOW_LIB) --phy-lib fast=$(PHY_FAST_LIB) --pads doc/integration.rst \
 		--timer "$(PNR_SCRIPT)" --work $(CHECKS_OUT)/test_timing
 
-# 11 filler cells, then the GDS: merge with the kit's layouts, seal ring, fill, picture
-FINISH_DIR := $(BUILD)/11_finish
-GDS_DIR := $(BUILD)/12_gds
+# 12 filler cells, then the GDS: merge with the kit's layouts, seal ring, fill, picture
+FINISH_DIR := $(BUILD)/12_finish
+GDS_DIR := $(BUILD)/13_gds
 KIT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
 	$(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds \
@@ -296,9 +314,9 @@ CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg
 
 finish: $(FINISH_DIR)/final.odb
 
-$(FINISH_DIR)/final.odb: $(call stamp,$(ROUTE_DIR)/route.odb flow/scripts/finish.tcl $(STAGE_COMMON))
+$(FINISH_DIR)/final.odb: $(call stamp,$(RECOVERY_DIR)/recovery.odb flow/scripts/finish.tcl $(STAGE_COMMON))
 	@mkdir -p $(@D)
-	FLOW_IN=$(ROUTE_DIR)/route.odb FLOW_OUT=$(@D) $(call pnr_run,flow/scripts/finish.tcl) 2>&1 | tee $(@D)/finish.log
+	FLOW_IN=$(RECOVERY_DIR)/recovery.odb FLOW_OUT=$(@D) $(call pnr_run,flow/scripts/finish.tcl) 2>&1 | tee $(@D)/finish.log
 
 gds: $(GDS_DIR)/munnar_chip.gds $(GDS_DIR)/chip.png
 
@@ -336,6 +354,7 @@ signoff: gds
 
 # the project's own gate-level run, power and static drop, which stand in for the command's
 include checks/standin.mk
+include checks/breakdown.mk
 
 clean-flow:
 	rm -rf $(BUILD)

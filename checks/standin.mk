@@ -2,21 +2,17 @@
 
 STANDIN_OUT ?= build/standin
 STANDIN_SYNTH_NETLIST ?= $(SYNTH_DIR)/netlist.v
-STANDIN_NETLIST ?= $(ROUTE_DIR)/route.v
+STANDIN_NETLIST ?= $(RECOVERY_DIR)/recovery.v
 STANDIN_DEF ?= $(FINISH_DIR)/final.def
 STANDIN_ACTIVITY ?= $(STANDIN_OUT)/gate_sim/workload.saif
 
 # typical corner, 1.20 V and 25 C
-PHY_TYP_LIB ?= views/csi_dphy_rx_typ.lib
-STANDIN_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-	$(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
-	$(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib) \
-	$(PHY_TYP_LIB)
+STANDIN_LIBS = $(TYP_LIBS)
 
 # Parasitics are extracted in the session unless STANDIN_SPEF names a typical-corner SPEF of
 # the same layout.
 STANDIN_SPEF ?=
-STANDIN_RCX_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+STANDIN_RCX_RULES ?= $(RCX_RULES)
 
 POWER_IR_ARGS = --def $(STANDIN_DEF) $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
 	$(foreach lib,$(STANDIN_LIBS),--lib $(lib)) --sdc $(FUNC_SDC) \

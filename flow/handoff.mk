@@ -1,6 +1,6 @@
 # Hand-off views of the finished chip
 
-HANDOFF_DIR := $(BUILD)/13_handoff
+HANDOFF_DIR := $(BUILD)/14_handoff
 HANDOFF_SCRIPT := flow/scripts/handoff.tcl
 HANDOFF_RUN = openroad -no_init -exit -threads $(THREADS) $(HANDOFF_SCRIPT)
 HANDOFF_LEFS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
@@ -22,12 +22,8 @@ HANDOFF_GDS := $(GDS_DIR)/munnar_chip.gds
 
 # corners and their libraries
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-PHY_TYP_LIB ?= views/csi_dphy_rx_typ.lib
 HANDOFF_LIBS_slow_1p08V_125C = $(SLOW_LIBS)
-HANDOFF_LIBS_typ_1p20V_25C = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-	$(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
-	$(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib) \
-	$(PHY_TYP_LIB)
+HANDOFF_LIBS_typ_1p20V_25C = $(TYP_LIBS)
 HANDOFF_LIBS_fast_1p32V_m40C = $(FAST_LIBS)
 HANDOFF_SPEF_slow = $(HANDOFF_DIR)/$(TOP)_slow_1p08V_125C.spef
 HANDOFF_SPEF_typ = $(HANDOFF_DIR)/$(TOP)_typ_1p20V_25C.spef

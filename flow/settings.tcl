@@ -156,6 +156,21 @@ set setup_margin 0.05
 # so repair keeps 0.15 ns in hand.
 set hold_margin 0.15
 
+# power recovery
+# Setup at slow keeps the func target of +0.5 ns, 0.1 ns for the global-route estimate against
+# extraction, and 0.1 ns for the PHY's estimated views. The stage raises the floor to the chip's
+# worst setup slack, so that no path becomes the worst.
+set recovery_setup_floor 0.7
+# Hold at fast keeps the repair margin, the target and the loss to routing and extraction.
+set recovery_hold_floor $hold_margin
+# Hold repair names its buffers hold*, and delay cells serve hold alone.
+set recovery_hold_cells {^hold[0-9]+$}
+set recovery_delay_masters {sg13g2_dlygate*}
+# Reset leaves the synchronizer's bypass mux and reaches the ring from its pad, scan_en its pad.
+set recovery_tree_roots [list u_core.u_reset_sync.bypass/X pad_rst_n.io_cell/p2c $scan_enable_pad.io_cell/p2c]
+# The trees pass through buffers, inverters and the delay cells that hold repair put in them.
+set recovery_tree_masters {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate*}
+
 # routing
 set grt_iterations 50
 set antenna_diode sg13g2_antennanp
