@@ -1,0 +1,34 @@
+# Power breakdown and buffer census of a finished layout, on the work folder of its power run
+
+BREAKDOWN_DEF ?= $(STANDIN_DEF)
+BREAKDOWN_NETLIST ?= $(STANDIN_NETLIST)
+BREAKDOWN_POWER_WORK ?= $(STANDIN_OUT)/power_ir
+BREAKDOWN_OUT ?= $(STANDIN_OUT)/breakdown
+
+# Stage DEFs and logs in flow order, as NAME=DEF:LOG. The census finds at which stage each cell
+# first appears and reads there what the repair steps inserted.
+BREAKDOWN_STAGES ?= gpl=$(GPL_DIR)/gpl.def:$(GPL_DIR)/global_place.log \
+	stitch=$(STITCH_DIR)/stitch.def:$(STITCH_DIR)/scan_stitch.log \
+	place=$(PLACE_DIR)/place.def:$(PLACE_DIR)/detail_place.log \
+	cts=$(CTS_DIR)/cts.def:$(CTS_DIR)/cts.log \
+	grt=$(GRT_DIR)/grt.def:$(GRT_DIR)/global_route.log \
+	route=$(ROUTE_DIR)/route.def:$(ROUTE_DIR)/detail_route.log \
+	recovery=$(RECOVERY_DIR)/recovery.def:$(RECOVERY_DIR)/power_recovery.log
+
+BREAKDOWN_ARGS = --def $(BREAKDOWN_DEF) $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
+	$(foreach lib,$(STANDIN_LIBS),--lib $(lib)) --sdc $(FUNC_SDC) --power-work $(BREAKDOWN_POWER_WORK) \
+	--openroad "openroad -no_init -exit -threads $(THREADS)"
+CENSUS_ARGS = --netlist $(BREAKDOWN_NETLIST) $(foreach lib,$(FAST_LIBS),--fast-lib $(lib)) \
+	$(foreach stage,$(BREAKDOWN_STAGES),--stage $(stage))
+
+.PHONY: power-breakdown buffer-census test-breakdown
+
+power-breakdown:
+	python3 checks/power_breakdown.py $(BREAKDOWN_ARGS) --out $(BREAKDOWN_OUT)/power
+
+buffer-census:
+	python3 checks/buffer_census.py $(BREAKDOWN_ARGS) $(CENSUS_ARGS) --out $(BREAKDOWN_OUT)/census
+
+# both checks must fail on spoiled inputs
+test-breakdown:
+	python3 checks/tests/test_breakdown.py $(BREAKDOWN_ARGS) $(CENSUS_ARGS) --work $(BREAKDOWN_OUT)/test

@@ -1,0 +1,112 @@
+#!/usr/bin/env python3
+"""The power breakdown and the buffer census must fail on spoiled inputs."""
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+CHECKS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+POWER_OPTIONS = {"--power-work", "--def", "--lef", "--lib", "--sdc", "--scope", "--clock", "--quiet-share", "--openroad"}
+CENSUS_OPTIONS = {"--def", "--netlist", "--lef", "--lib", "--fast-lib", "--sdc", "--power-work", "--spef", "--stage",
+                  "--reset-sync", "--reset-port", "--scan-enable-port", "--test-mode-port", "--stack", "--hold-target",
+                  "--openroad"}
+
+
+def pick(arguments, options):
+    """The option and value pairs that one check takes."""
+    picked = []
+    for option, value in zip(arguments[0::2], arguments[1::2]):
+        if option in options:
+            picked += [option, value]
+    return picked
+
+
+def replace(arguments, option, value):
+    result = list(arguments)
+    result[result.index(option) + 1] = value
+    return result
+
+
+def run(script, arguments, out):
+    command = [sys.executable, os.path.join(CHECKS, script)] + arguments + ["--out", out]
+    result = subprocess.run(command, capture_output=True, text=True)
+    failures = [line[5:] for line in result.stdout.splitlines() if line.startswith("FAIL ")]
+    return result.returncode, failures, result.stdout + result.stderr
+
+
+def power_report_without(work, spoiled, edit):
+    """A copy of the power run's folder whose report is edited, its large files linked."""
+    os.makedirs(spoiled, exist_ok=True)
+    for name in os.listdir(work):
+        target = os.path.join(spoiled, name)
+        if os.path.lexists(target):
+            os.remove(target)
+        if name in ("power.rpt", "power_ir.tsv"):
+            shutil.copy(os.path.join(work, name), target)
+        else:
+            os.symlink(os.path.abspath(os.path.join(work, name)), target)
+    path = os.path.join(spoiled, "power.rpt")
+    text = open(path).read()
+    open(path, "w").write(edit(text))
+    return spoiled
+
+
+def def_without_synchronizer(layout, spoiled, instance):
+    """A copy of the DEF in which the reset synchronizer's cells carry another name."""
+    os.makedirs(os.path.dirname(spoiled), exist_ok=True)
+    pattern = re.escape(instance + ".")
+    renamed = instance.rsplit(".", 1)[0] + ".u_spare_sync."
+    with open(layout) as source, open(spoiled, "w") as target:
+        for line in source:
+            target.write(re.sub(pattern, renamed, line))
+    return spoiled
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--work", required=True, help="folder for the spoiled inputs and runs")
+    args, arguments = parser.parse_known_args()
+    if len(arguments) % 2 or "--power-work" not in arguments or "--def" not in arguments:
+        sys.exit("test_breakdown: give both checks' options, each with its value")
+    power = pick(arguments, POWER_OPTIONS)
+    census = pick(arguments, CENSUS_OPTIONS)
+    work = power[power.index("--power-work") + 1]
+    layout = census[census.index("--def") + 1]
+    instance = census[census.index("--reset-sync") + 1] if "--reset-sync" in census else "u_core.u_reset_sync"
+
+    def scale_total(text):
+        found = re.search(r"^(Total\s+\S+\s+\S+\s+\S+\s+)(\S+)", text, re.M)
+        return text[:found.start(2)] + f"{1.1 * float(found.group(2)):.2e}" + text[found.end(2):]
+
+    cases = [
+        ("power_missing_group", "power_breakdown.py",
+         replace(power, "--power-work", power_report_without(work, os.path.join(args.work, "no_clock_row"),
+                                                             lambda text: re.sub(r"^Clock .*\n", "", text, flags=re.M))),
+         "has no Clock row"),
+        ("power_total_off", "power_breakdown.py",
+         replace(power, "--power-work", power_report_without(work, os.path.join(args.work, "total_off"), scale_total)),
+         "is not the power run's"),
+        ("census_no_synchronizer", "buffer_census.py",
+         replace(census, "--def", def_without_synchronizer(layout, os.path.join(args.work, "no_sync", "final.def"),
+                                                           instance)),
+         "has no reset synchronizer"),
+    ]
+    failed = 0
+    for name, script, changed, reason in cases:
+        status, failures, output = run(script, changed, os.path.join(args.work, name))
+        seen = next((failure for failure in failures if reason in failure), None)
+        if status != 0 and seen:
+            print(f"PASS {name}: {seen}")
+        else:
+            failed += 1
+            print(f"FAIL {name}: exit {status}, failures {failures}, expected one with '{reason}'")
+            print(output[-2000:])
+    print(f"test_breakdown: {len(cases) - failed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
