@@ -85,6 +85,7 @@ CTS_DIR := $(BUILD)/8_cts
 GRT_DIR := $(BUILD)/9_grt
 ROUTE_DIR := $(BUILD)/10_route
 RECOVERY_DIR := $(BUILD)/11_recovery
+HOLD_DIR := $(BUILD)/12_hold
 EQ_DIR := $(BUILD)/eq
 
 # layout session inputs
@@ -108,7 +109,7 @@ CORNER_COMMON = $(STAGE_COMMON) $(FAST_LIBS) $(FLOW_SHIFT_SDC)
 
 .PHONY: synth floorplan place path-groups ci-flow ci-layout check-floorplan test-check-floorplan picture equivalence ci \
 	phy-keepout phy-slack phy-clock-offset test-phy-clock-offset clock-targets test-checks check-signal-trees test-signal-trees \
-	cts route recovery finish scan-shift four-state gds signoff clean-flow
+	cts route recovery hold finish scan-shift four-state gds signoff clean-flow
 
 # 1 synthesis
 synth: $(SYNTH_DIR)/netlist.v $(SYNTH_DIR)/cells_per_unit.rpt
@@ -190,6 +191,13 @@ $(RECOVERY_DIR)/recovery.odb: $(call stamp,$(ROUTE_DIR)/route.odb flow/scripts/p
 	FLOW_IN=$(ROUTE_DIR)/route.odb FLOW_OUT=$(@D) $(call pnr_run,flow/scripts/power_recovery.tcl) 2>&1 \
 		| tee $(@D)/power_recovery.log
 
+# 12 hold on extracted wires: delay cells at the endpoints that routing left short
+hold: $(HOLD_DIR)/hold.odb
+
+$(HOLD_DIR)/hold.odb: $(call stamp,$(RECOVERY_DIR)/recovery.odb flow/scripts/hold_eco.tcl $(CORNER_COMMON) $(RCX_RULES))
+	@mkdir -p $(@D)
+	FLOW_IN=$(RECOVERY_DIR)/recovery.odb FLOW_OUT=$(@D) $(call pnr_run,flow/scripts/hold_eco.tcl) 2>&1 | tee $(@D)/hold_eco.log
+
 # worst paths of the floorplan's critical groups on the global routes
 path-groups: $(GRT_DIR)/grt.odb flow/scripts/path_groups.tcl
 	FLOW_IN=$< FLOW_OUT=$(GRT_DIR) $(call pnr_run,flow/scripts/path_groups.tcl) 2>&1 | tee $(GRT_DIR)/path_groups.log
@@ -242,19 +250,19 @@ equivalence: $(STITCH_DIR)/stitch.odb tools/equiv.yaml
 	$(call equiv_run,$$(realpath $(EQ_DIR)),job.yaml) 2>&1 | tee $(abspath $(EQ_DIR))/equivalence.log
 
 # pictures of the placed and the routed chip, drawn by OpenROAD from the DEF
-picture: $(PLACE_DIR)/chip.png $(RECOVERY_DIR)/chip.png
+picture: $(PLACE_DIR)/chip.png $(HOLD_DIR)/chip.png
 
 $(PLACE_DIR)/chip.png: $(PLACE_DIR)/place.odb flow/scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(PLACE_DIR)/place.def FLOW_OUT=$(PLACE_DIR) \
 		openroad -no_init -exit flow/scripts/picture.tcl 2>&1 | tee $(PLACE_DIR)/picture.log
 
-$(RECOVERY_DIR)/chip.png: $(RECOVERY_DIR)/recovery.odb flow/scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(RECOVERY_DIR)/recovery.def FLOW_OUT=$(RECOVERY_DIR) \
-		openroad -no_init -exit flow/scripts/picture.tcl 2>&1 | tee $(RECOVERY_DIR)/picture.log
+$(HOLD_DIR)/chip.png: $(HOLD_DIR)/hold.odb flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(HOLD_DIR)/hold.def FLOW_OUT=$(HOLD_DIR) \
+		openroad -no_init -exit flow/scripts/picture.tcl 2>&1 | tee $(HOLD_DIR)/picture.log
 
 # scan shift through every chain of the routed netlist, and the four-state reset check
-scan-shift: $(RECOVERY_DIR)/recovery.odb
-	tools/sim_scan_shift.sh $(RECOVERY_DIR)/recovery.v $(STITCH_DIR)/chains.txt --out $(BUILD)/scan_shift
+scan-shift: $(HOLD_DIR)/hold.odb
+	tools/sim_scan_shift.sh $(HOLD_DIR)/hold.v $(STITCH_DIR)/chains.txt --out $(BUILD)/scan_shift
 
 four-state:
 	tools/sim_four_state.sh --out $(BUILD)/four_state
@@ -262,7 +270,7 @@ four-state:
 
 # PHY keep-out and supply isolation, PHY boundary slack and clock targets, on the routed chip
 # unless CHECK_LAYOUT names another DEF
-CHECK_LAYOUT ?= $(RECOVERY_DIR)/recovery.def
+CHECK_LAYOUT ?= $(HOLD_DIR)/hold.def
 CHECKS_OUT := $(BUILD)/checks
 PHY_FAST_LIB ?= views/csi_dphy_rx_fast.lib
 LAYOUT_LEFS = $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(lef))
@@ -304,9 +312,9 @@ test-checks: $(CHECK_LAYOUT)
 		--phy-lib slow=$(PHY_SLOW_LIB) --phy-lib fast=$(PHY_FAST_LIB) --pads doc/integration.rst \
 		--timer "$(PNR_SCRIPT)" --work $(CHECKS_OUT)/test_timing
 
-# 12 filler cells, then the GDS: merge with the kit's layouts, seal ring, fill, picture
-FINISH_DIR := $(BUILD)/12_finish
-GDS_DIR := $(BUILD)/13_gds
+# 13 filler cells, then the GDS: merge with the kit's layouts, seal ring, fill, picture
+FINISH_DIR := $(BUILD)/13_finish
+GDS_DIR := $(BUILD)/14_gds
 KIT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
 	$(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds \
@@ -314,9 +322,9 @@ CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg
 
 finish: $(FINISH_DIR)/final.odb
 
-$(FINISH_DIR)/final.odb: $(call stamp,$(RECOVERY_DIR)/recovery.odb flow/scripts/finish.tcl $(STAGE_COMMON))
+$(FINISH_DIR)/final.odb: $(call stamp,$(HOLD_DIR)/hold.odb flow/scripts/finish.tcl $(STAGE_COMMON))
 	@mkdir -p $(@D)
-	FLOW_IN=$(RECOVERY_DIR)/recovery.odb FLOW_OUT=$(@D) $(call pnr_run,flow/scripts/finish.tcl) 2>&1 | tee $(@D)/finish.log
+	FLOW_IN=$(HOLD_DIR)/hold.odb FLOW_OUT=$(@D) $(call pnr_run,flow/scripts/finish.tcl) 2>&1 | tee $(@D)/finish.log
 
 gds: $(GDS_DIR)/munnar_chip.gds $(GDS_DIR)/chip.png
 

@@ -13,7 +13,8 @@ BREAKDOWN_STAGES ?= gpl=$(GPL_DIR)/gpl.def:$(GPL_DIR)/global_place.log \
 	cts=$(CTS_DIR)/cts.def:$(CTS_DIR)/cts.log \
 	grt=$(GRT_DIR)/grt.def:$(GRT_DIR)/global_route.log \
 	route=$(ROUTE_DIR)/route.def:$(ROUTE_DIR)/detail_route.log \
-	recovery=$(RECOVERY_DIR)/recovery.def:$(RECOVERY_DIR)/power_recovery.log
+	recovery=$(RECOVERY_DIR)/recovery.def:$(RECOVERY_DIR)/power_recovery.log \
+	hold=$(HOLD_DIR)/hold.def:$(HOLD_DIR)/hold_eco.log
 
 BREAKDOWN_ARGS = --def $(BREAKDOWN_DEF) $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
 	$(foreach lib,$(STANDIN_LIBS),--lib $(lib)) --sdc $(FUNC_SDC) --power-work $(BREAKDOWN_POWER_WORK) \

@@ -459,7 +459,7 @@ def main():
         found = REPAIR_NAME.match(cell)
         prefix = found.group(1) if found else ""
         stage = first_stage.get(cell, "final")
-        if prefix == "hold":
+        if prefix in ("hold", "hold_eco"):
             return "hold"
         if prefix in TREE_PREFIXES:
             return "designed tree"

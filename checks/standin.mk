@@ -2,7 +2,7 @@
 
 STANDIN_OUT ?= build/standin
 STANDIN_SYNTH_NETLIST ?= $(SYNTH_DIR)/netlist.v
-STANDIN_NETLIST ?= $(RECOVERY_DIR)/recovery.v
+STANDIN_NETLIST ?= $(HOLD_DIR)/hold.v
 STANDIN_DEF ?= $(FINISH_DIR)/final.def
 STANDIN_ACTIVITY ?= $(STANDIN_OUT)/gate_sim/workload.saif
 

@@ -208,7 +208,7 @@ lowers ``spi_cs_n`` for the first transfer, which configures the PHY and the mea
 Hand-off
 --------
 
-``make handoff`` builds the hand-off from the finished layout into ``build/flow/14_handoff``
+``make handoff`` builds the hand-off from the finished layout into ``build/flow/15_handoff``
 after ``make gds``. The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C``. The hand-off stops when the pad list differs from these notes, when the
 PHY boundary check, a clock item of the clock report, a gate-level testbench run or the drop

@@ -1,6 +1,6 @@
 # Hand-off views of the finished chip
 
-HANDOFF_DIR := $(BUILD)/14_handoff
+HANDOFF_DIR := $(BUILD)/15_handoff
 HANDOFF_SCRIPT := flow/scripts/handoff.tcl
 HANDOFF_RUN = openroad -no_init -exit -threads $(THREADS) $(HANDOFF_SCRIPT)
 HANDOFF_LEFS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)

@@ -163,6 +163,9 @@ set hold_margin 0.15
 set recovery_setup_floor 0.7
 # Hold at fast keeps the repair margin, the target and the loss to routing and extraction.
 set recovery_hold_floor $hold_margin
+# Extraction read 1.65 times the global-route estimate's load on one long net that recovery had
+# downsized (395 fF against 240), so a downsized cell keeps half of each limit in hand.
+set recovery_limit_share 0.5
 # Hold repair names its buffers hold*, and delay cells serve hold alone.
 set recovery_hold_cells {^hold[0-9]+$}
 set recovery_delay_masters {sg13g2_dlygate*}
@@ -170,6 +173,17 @@ set recovery_delay_masters {sg13g2_dlygate*}
 set recovery_tree_roots [list u_core.u_reset_sync.bypass/X pad_rst_n.io_cell/p2c $scan_enable_pad.io_cell/p2c]
 # The trees pass through buffers, inverters and the delay cells that hold repair put in them.
 set recovery_tree_masters {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate*}
+
+
+# hold on extracted wires
+# Detailed routing and extraction took up to 0.12 ns of hold from the SRAM inputs of the phase
+# maps after repair at 0.15 ns on the global routes. The endpoints that end under the sign-off
+# target of 0.05 ns, with 0.05 ns for the difference between this extraction and sign-off's,
+# get a delay cell each.
+set hold_eco_target 0.10
+set hold_eco_cell sg13g2_dlygate4sd1_1
+set hold_eco_rounds 2
+set hold_eco_most 50
 
 # routing
 set grt_iterations 50

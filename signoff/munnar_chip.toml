@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/1_synth/netlist.v"
-def = "build/flow/12_finish/final.def"
-gds = "build/flow/13_gds/munnar_chip.gds"
+def = "build/flow/13_finish/final.def"
+gds = "build/flow/14_gds/munnar_chip.gds"
 
 # The layout's cell views, the pad ring's among them, as the flow reads them
 [platform]

@@ -164,7 +164,7 @@ The specification's lock now holds release 1.1's testbench, so a rebuild of rele
 beside the lock fails its lock check. In the work tree under `build/` the command finds no lock
 and reports that check as not applicable.
 
-`make handoff`, after `make signoff`, writes the hand-off set into `build/flow/14_handoff`:
+`make handoff`, after `make signoff`, writes the hand-off set into `build/flow/15_handoff`:
 
 | file | contents |
 |---|---|
