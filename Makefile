@@ -163,10 +163,21 @@ $(PLACE_DIR)/place.odb: $(call stamp,$(STITCH_DIR)/stitch.odb flow/scripts/detai
 # 8 clock tree and timing repair at both corners
 cts: $(CTS_DIR)/cts.odb
 
+# The PHY clock pin is held at release 1.1's mean offset to the PHY interface registers, within
+# 0.04 ns at the slow corner by the offset check's own measure, against the 0.1 ns that the PHY
+# boundary may lose. The pin taps the tree one level higher while it comes too late, and takes
+# the delay cell that comes closest while it comes too early.
+PHY_CLOCK_TOLERANCE := 0.04
+PHY_CLOCK_DELAY_CELLS := sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1
+
 $(CTS_DIR)/cts.odb: $(call stamp,$(PLACE_DIR)/place.odb flow/scripts/cts.tcl flow/scripts/phy_clock.tcl \
+		flow/scripts/phy_clock_fix.py checks/phy_clock_offset.py checks/phy_clock_offset.tcl \
 		checks/reference/phy_clock_offset_1_1.txt $(CORNER_COMMON))
 	@mkdir -p $(@D)
 	FLOW_IN=$(PLACE_DIR)/place.odb FLOW_OUT=$(@D) $(call pnr_run,flow/scripts/cts.tcl) 2>&1 | tee $(@D)/cts.log
+	python3 flow/scripts/phy_clock_fix.py --stage $(@D) --pnr "$(PNR_SCRIPT)" --check "$(PHY_OFFSET_CHECK)" \
+		--tolerance $(PHY_CLOCK_TOLERANCE) --delay-cells $(PHY_CLOCK_DELAY_CELLS) \
+		|| { mv $@ $(@D)/cts_offset_failed.odb; exit 1; }
 	$(MAKE) --no-print-directory phy-clock-offset CHECK_LAYOUT=$(@D)/cts.def CHECKS_OUT=$(@D) \
 		|| { mv $@ $(@D)/cts_offset_failed.odb; exit 1; }
 
@@ -294,11 +305,12 @@ clock-targets: $(CHECK_LAYOUT)
 # The PHY clock pin's offset to the PHY interface registers' clock pins, against release 1.1's
 PHY_OFFSET_REFERENCE := checks/reference/phy_clock_offset_1_1.txt
 
+PHY_OFFSET_CHECK = python3 checks/phy_clock_offset.py $(LAYOUT_LEFS) --sdc $(FUNC_SDC) --phy-lib slow=$(PHY_SLOW_LIB) \
+	--phy-lib fast=$(PHY_FAST_LIB) --rc $(RC_TCL) --timer '$(PNR_SCRIPT)' --reference $(PHY_OFFSET_REFERENCE)
+
 phy-clock-offset: $(CHECK_LAYOUT)
 	@mkdir -p $(CHECKS_OUT)
-	python3 checks/phy_clock_offset.py --def $< $(LAYOUT_LEFS) --sdc $(FUNC_SDC) --phy-lib slow=$(PHY_SLOW_LIB) \
-		--phy-lib fast=$(PHY_FAST_LIB) --rc $(RC_TCL) --timer "$(PNR_SCRIPT)" --reference $(PHY_OFFSET_REFERENCE) \
-		--work $(CHECKS_OUT)/phy_clock_offset | tee $(CHECKS_OUT)/phy_clock_offset.rpt
+	$(PHY_OFFSET_CHECK) --def $< --work $(CHECKS_OUT)/phy_clock_offset | tee $(CHECKS_OUT)/phy_clock_offset.rpt
 
 # needs a layout with its clock tree
 test-phy-clock-offset: $(CHECK_LAYOUT)
@@ -357,7 +369,9 @@ signoff: gds
 		CHECK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
 		CHECKS_OUT=$(BUILD)/checks_final || status=1; \
 	$(MAKE) scan-shift || status=1; \
+	$(MAKE) check-signal-trees test-signal-trees TREE_DB=$(HOLD_DIR)/hold.odb || status=1; \
 	$(MAKE) gate-sim power-ir test-standin || status=1; \
+	$(MAKE) power-breakdown buffer-census test-breakdown || status=1; \
 	exit $$status
 
 # the project's own gate-level run, power and static drop, which stand in for the command's

@@ -142,16 +142,17 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60.0
 set cts_max_skew 0.15
 
-# PHY clock pin: the mean offset of release 1.1 to the PHY interface registers, kept within
-# 0.02 ns at the slow corner, against the 0.1 ns that the PHY boundary may lose
-set phy_clock_reference checks/reference/phy_clock_offset_1_1.txt
-set phy_interface_registers {^u_core\.u_phy_if\.}
-set phy_clock_tolerance 0.02
-set phy_clock_steps 6
-set phy_clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
-
 # timing repair
-set setup_margin 0.05
+# Sign-off must keep +0.5 ns of setup at slow in func, and the global-route estimate read up to
+# 0.1 ns better than extraction, so setup repair aims at 0.6 ns.
+set setup_margin 0.6
+# Extraction read up to a quarter more load than the estimates on most nets, so repair keeps a
+# fifth of each slew and capacitance limit in hand.
+set slew_margin 20
+set cap_margin 20
+# A Metal2 or Metal3 wire of 1 mm has an RC delay of about 0.18 ns with the kit's values
+# (2.07 ohm and 0.173 fF per um), 2% of the period; longer wires get a buffer.
+set max_wire_length 1000
 # The detailed route takes up to about 0.1 ns of the hold slack that the global route leaves,
 # so repair keeps 0.15 ns in hand.
 set hold_margin 0.15

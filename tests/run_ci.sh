@@ -61,8 +61,13 @@ step signoff_early signoff_step "$out/signoff_early.txt" --early build/flow/6_st
 step phy_keepout make phy-keepout CHECK_LAYOUT=build/flow/6_stitch/stitch.def
 step layout_checks_test make test-checks CHECK_LAYOUT=build/flow/6_stitch/stitch.def
 
-# the CRC error counter's mutants on the RTL
+# reset and scan enable trees on the placed chip, and their check's self-test
+step signal_trees make check-signal-trees
+step signal_trees_test make test-signal-trees
+
+# the CRC error counter's mutants on the RTL, and the proofs of those that change no output
 step counter_mutants make counter-mutants
+step counter_mutant_proofs make prove-counter-mutants
 
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]

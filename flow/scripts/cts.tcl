@@ -48,13 +48,10 @@ close $report
 puts [read [open $out/clock_arrivals.rpt]]
 report_clock_skew -setup -digits 3
 
-# PHY clock pin at release 1.1's offset
-source $::env(FLOW_SCRIPTS)/phy_clock.tcl
-keep_phy_clock_offset $out/phy_clock.rpt
-
 # repair
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
+
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose -report_file_name $out/check_placement.rpt

@@ -22,7 +22,7 @@ source $::env(FLOW_SCRIPTS)/clock_gate_place.tcl
 place_clock_gates $out/clock_gates.rpt
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 detailed_placement
 improve_placement
 check_placement -verbose -report_file_name $out/check_placement.rpt

@@ -18,7 +18,7 @@ tee -file $out/before_repair.rpt -append -quiet {report_worst_slack -min}
 
 # repair on the global routes, then the routes of what changed
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
