@@ -8,6 +8,7 @@ module csi_rx (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       soft_rst,
+  input  logic       test_mode,
   input  logic [7:0] rx_data0,
   input  logic [7:0] rx_data1,
   input  logic [1:0] rx_valid,
@@ -638,6 +639,7 @@ module csi_rx (
   pixel_fifo region_fifo (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .clear(soft_rst || abort),
     .push(group_push),
     .push_pixels(group_pixels),

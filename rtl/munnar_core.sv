@@ -147,6 +147,7 @@ module munnar_core #(
   reg_bank u_regs (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .test_mode            (test_mode),
     .cs_n                 (spi_cs_n),
     .ring_fields          (ring_fields),
     .snapshot             (snapshot),
@@ -241,6 +242,7 @@ module munnar_core #(
     .clk                  (clk),
     .rst_n                (core_rst_n),
     .soft_rst             (soft_rst),
+    .test_mode            (test_mode),
     .rx_data0             (rx_data0),
     .rx_data1             (rx_data1),
     .rx_valid             (rx_valid),
@@ -282,6 +284,7 @@ module munnar_core #(
     .clk                 (clk),
     .rst_n               (core_rst_n),
     .soft_rst            (soft_rst),
+    .test_mode           (test_mode),
     .cmd_start           (cmd_start),
     .cmd_clear           (cmd_clear),
     .cfg_roi_col         (cfg_roi_col),

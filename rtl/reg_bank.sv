@@ -5,6 +5,7 @@
 module reg_bank (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   // ring
   input  logic         cs_n,
@@ -115,6 +116,10 @@ module reg_bank (
   logic [4:0]  held_crc_errors;
   logic [31:0] held_means;
 
+  logic        config_clk;
+  logic        served_clk;
+  logic        counter_clk;
+
   // cs_n rising edge
   sync_2ff cs_sync (
     .clk   (clk),
@@ -154,7 +159,16 @@ module reg_bank (
   assign ring_sel        = ring_fields[MEM_SEL_BIT];
 
   // Configuration
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clocked only by a copy. Ungated, these 65 registers took 0.28 mW in the workload's power
+  // breakdown.
+  clock_gate config_gate (
+    .clk         (clk),
+    .enable      (copy),
+    .test_enable (test_mode),
+    .gclk        (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       soft_rst        <= 1'b0;
       cfg_phy_en      <= 1'b0;
@@ -247,7 +261,15 @@ module reg_bank (
   end
 
   // Served request
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Ungated, 0.17 mW in the workload's power breakdown
+  clock_gate served_gate (
+    .clk         (clk),
+    .enable      (status_clear | request_accepted | request_served),
+    .test_enable (test_mode),
+    .gclk        (served_clk)
+  );
+
+  always_ff @(posedge served_clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_rdata       <= '0;
       mem_served_addr <= '0;
@@ -294,7 +316,16 @@ module reg_bank (
   end
 
   // Saturating counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clocked only by a clear or a count. Ungated, 0.09 mW in the workload's power breakdown,
+  // where the link counted no event.
+  clock_gate counter_gate (
+    .clk         (clk),
+    .enable      (sticky_clear | ecc_corrected_pulse | ignored_packet_pulse | crc_error_pulse),
+    .test_enable (test_mode),
+    .gclk        (counter_clk)
+  );
+
+  always_ff @(posedge counter_clk or negedge rst_n) begin
     if (!rst_n) begin
       ecc_corrected   <= '0;
       ignored_packets <= '0;

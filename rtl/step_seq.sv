@@ -8,6 +8,7 @@ module step_seq (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        soft_rst,
+  input  logic        test_mode,
   input  logic        cmd_start,
   input  logic        cmd_clear,
   input  logic [9:0]  cfg_roi_col,
@@ -107,10 +108,21 @@ module step_seq (
     end
   end
 
+  // Configuration of the run
+  // Clocked only by a start or a soft reset. Ungated, these 52 registers took 0.22 mW in the
+  // workload's power breakdown.
   logic [7:0]  start_mod_thr;
   logic [15:0] start_resid_thr;
+  logic        start_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate start_gate (
+    .clk         (clk),
+    .enable      (soft_rst | start_accepted),
+    .test_enable (test_mode),
+    .gclk        (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
     if (!rst_n) begin
       run_roi_col <= '0;
       run_roi_row <= '0;
@@ -135,9 +147,19 @@ module step_seq (
   // Pass thresholds
   // The unwrap unit reads the thresholds with the first pixel of a pass, which can come after
   // the next measurement has been started. They are therefore taken when the pass is
-  // requested, while the measurement that owns the pass still accumulates.
+  // requested, while the measurement that owns the pass still accumulates. Their clock is
+  // gated to the same cycles (0.10 mW ungated in the workload's power breakdown).
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic threshold_clk;
+
+  clock_gate threshold_gate (
+    .clk         (clk),
+    .enable      (soft_rst | (frame_done && (frame_count[1:0] == 2'd3))),
+    .test_enable (test_mode),
+    .gclk        (threshold_clk)
+  );
+
+  always_ff @(posedge threshold_clk or negedge rst_n) begin
     if (!rst_n) begin
       run_mod_thr <= '0;
       run_resid_thr <= '0;
