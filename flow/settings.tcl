@@ -137,6 +137,9 @@ set signal_tree_max_slew 0.4
 # clock tree
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
+# The leaves drive eight clock pins each and switch every cycle, so their own internal power is
+# most of what the tree can save: a buf_2 takes about half of a buf_4's (run 040).
+set cts_leaf_buffer sg13g2_buf_2
 # The kit's fanout limit of 8 binds the clock nets too.
 set cts_cluster_size 8
 set cts_cluster_diameter 60.0

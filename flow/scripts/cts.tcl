@@ -15,7 +15,7 @@ estimate_parasitics -placement
 set_mode func
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-    -max_skew $cts_max_skew
+    -sink_clustering_buffer $cts_leaf_buffer -max_skew $cts_max_skew
 
 # The constraints are read again with the tree in place.
 set ::clock_tree_built 1
