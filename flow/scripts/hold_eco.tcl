@@ -51,7 +51,7 @@ for {set round 1} {$round <= $hold_eco_rounds} {incr round} {
     set touched {}
     dict for {pin slack} $ends {
         set cell [insert_buffer -buffer_cell $hold_eco_cell -load_pins [get_pins $pin] -buffer_name hold_eco \
-            -net_name hold_eco]
+            -net_name hold_eco_net]
         set iterm [[block] findITerm [string map {\\ {}} $pin]]
         if {$iterm eq "NULL"} {
             error "no pin $pin in the layout"

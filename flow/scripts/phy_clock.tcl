@@ -19,7 +19,7 @@ if {$action eq "tap"} {
     $iterm connect [[block] findNet [get_full_name $upstream]]
     puts "phy_clock: tapped [get_full_name $upstream] ahead of [get_full_name $cell]"
 } elseif {[regexp {^delay (\S+)$} $action -> master]} {
-    insert_buffer -buffer_cell $master -load_pins $phy_pin -buffer_name phy_clock_delay -net_name phy_clock_delay
+    insert_buffer -buffer_cell $master -load_pins $phy_pin -buffer_name phy_clock_delay -net_name phy_clock_delay_net
     set driver [lindex [lmap term [[$iterm getNet] getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
     set box [$iterm getBBox]
     [$driver getInst] setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]

@@ -1,5 +1,10 @@
 # Reset and scan enable buffer trees
 
+# net driven by a tree buffer: reset_tree_2_5 drives reset_tree_net_2_5
+proc tree_net_name {buffer} {
+    return [string map {_tree_ _tree_net_} $buffer]
+}
+
 proc tree_key {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -399,11 +404,12 @@ proc build_signal_tree {tree} {
             lassign $centre x y
             $inst setLocation [dbu [expr {$x - [microns [[$inst getMaster] getWidth]] / 2}]] [dbu [expr {$y - [microns [[$inst getMaster] getHeight]] / 2}]]
             $inst setPlacementStatus PLACED
-            set net [odb::dbNet_create [block] $name]
+            # A net may not share its buffer's name in a netlist.
+            set net [odb::dbNet_create [block] [tree_net_name $name]]
             [$inst findITerm A] connect [lindex $parent_nets $parent]
             [$inst findITerm X] connect $net
             lappend level_nets $net
-            lappend net_names $name
+            lappend net_names [tree_net_name $name]
             lappend buffer_names $name
             if {$height == 0} {
                 foreach member $cluster {
@@ -442,7 +448,7 @@ proc build_signal_tree {tree} {
             set inst [[block] findInst $name]
             set master [[$inst getMaster] getName]
             set slew 0.0
-            foreach pin [get_pins -of_objects [get_nets $name]] {
+            foreach pin [get_pins -of_objects [get_nets [tree_net_name $name]]] {
                 if {[get_property $pin direction] eq "input"} {
                     set slew [expr {max($slew, [get_property $pin slew_max])}]
                 }
@@ -470,7 +476,7 @@ proc build_signal_tree {tree} {
         set delays($edge) {}
     }
     set slews [lrepeat [expr {$depth + 1}] 0.0]
-    foreach net [concat [list [get_nets -of_objects $root_pin]] [lmap name $buffer_names {get_nets $name}]] {
+    foreach net [concat [list [get_nets -of_objects $root_pin]] [lmap name $buffer_names {get_nets [tree_net_name $name]}]] {
         set name [get_full_name $net]
         set level [expr {[string match ${tree}_tree_* $name] ? [lindex [split $name _] end-1] : 0}]
         foreach pin [get_pins -of_objects $net] {
