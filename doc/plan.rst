@@ -601,9 +601,13 @@ configuration and its make targets are kept only in commit a653631, from which r
 Release 1.2: power recovery (revision B)
 ----------------------------------------
 
-Release 1.1 draws 9.75 mW at typical on the workload, without the PHY (run 030). About 4.4 mW
-of that is the SRAMs, which are enabled only when they read or write, and every access serves
-the function, so that share stays. The rest is standard cells, the clock network and wires.
+Release 1.1 draws 9.75 mW at typical on the workload, without the PHY (run 030). The SRAMs are
+enabled only when they read or write, and every access serves the function, so their share
+stays. The breakdown (run 032) found that share smaller inside the 9.75 mW than first assumed.
+The power report takes an SRAM access as the product of independent pin probabilities and gives
+the nine macros 0.39 mW, while their access energies times the workload's access counts give
+about 4.8 mW, which lies outside the figure. Standard cells, the clock network and pads make up
+9.36 mW of it, and the target below is set in the same method.
 Revision B is a full-layer revision with the function of release 1.1 that draws less power and
 distributes reset and scan enable through designed buffer trees in place of repair chains.
 

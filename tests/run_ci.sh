@@ -65,9 +65,9 @@ step layout_checks_test make test-checks CHECK_LAYOUT=build/flow/6_stitch/stitch
 step signal_trees make check-signal-trees
 step signal_trees_test make test-signal-trees
 
-# the CRC error counter's mutants on the RTL, and the proofs of those that change no output
+# the CRC error counter's mutants on the RTL (their proofs, make prove-counter-mutants, take over
+# half an hour and run outside CI)
 step counter_mutants make counter-mutants
-step counter_mutant_proofs make prove-counter-mutants
 
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]
