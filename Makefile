@@ -362,6 +362,11 @@ $(GDS_DIR)/chip.png: $(GDS_DIR)/munnar_chip.gds flow/scripts/picture.py
 # with the command's extracted parasitics, the scan shift through every chain, and the gate-level
 # runs, power and drop that stand in for the command's where it cannot run them. The command's
 # verdict is kept and returned after the project's checks have run, so one failure hides none.
+SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_CORES ?= 8
+RECORD ?=
+FINAL_DEF := $(FINISH_DIR)/final.def
+
 signoff: gds
 	status=0; signoff run signoff/munnar_chip.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(RECORD) || status=$$?; \
 	$(MAKE) phy-keepout phy-slack clock-targets phy-clock-offset test-phy-clock-offset CHECK_LAYOUT=$(FINAL_DEF) \
