@@ -80,6 +80,7 @@ cat > "$out/views/bank_snapshot_view.sv" <<'EOF'
 module bank_snapshot_view (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         cs_n,
   input  logic [159:0] ring_fields,
   output logic [127:0] snapshot_read,
@@ -212,15 +213,16 @@ EOF
 
 # units: modules in the order they are read, top, and the job's reset, clocks and constants
 declare -A modules=(
-    [csi_rx]="csi_ecc csi_crc16 pixel_fifo csi_rx"
-    [reg_bank]="sync_2ff reg_bank"
-    [bank_view]="sync_2ff reg_bank bank_snapshot_view"
-    [ring_view]="sync_2ff spi_ring reg_bank ring_bank_view"
+    [csi_rx]="clock_gate csi_ecc csi_crc16 pixel_fifo csi_rx"
+    [reg_bank]="clock_gate sync_2ff reg_bank"
+    [bank_view]="clock_gate sync_2ff reg_bank bank_snapshot_view"
+    [ring_view]="clock_gate sync_2ff spi_ring reg_bank ring_bank_view"
 )
 declare -A tops=([csi_rx]=csi_rx [reg_bank]=reg_bank [bank_view]=bank_snapshot_view [ring_view]=ring_bank_view)
 declare -A resets=([ring_view]="rst_n: 0, core_rst_n: 0")
 declare -A clocks=([ring_view]="'clk', 'sck'")
-declare -A constants=([ring_view]="test_mode: 0")
+declare -A constants=([csi_rx]="test_mode: 0" [reg_bank]="test_mode: 0" [bank_view]="test_mode: 0"
+    [ring_view]="test_mode: 0")
 
 # The ring and the bank run on two clocks, so their free registers need the checker's
 # best-effort crossings, and the control rule is dropped because it refuses a register of one
