@@ -75,7 +75,7 @@ declare -A units=(
     [cordic_range]="clock_gate cordic_stage cordic_vec cordic_range_view"
     [cordic]="clock_gate cordic_stage cordic_vec"
     [cordic_tag]="clock_gate cordic_stage cordic_vec cordic_tag_view"
-    [csi_rx]="csi_ecc csi_crc16 pixel_fifo csi_rx"
+    [csi_rx]="clock_gate csi_ecc csi_crc16 pixel_fifo csi_rx"
     [pass]="clock_gate phase_pass pass_tag_view"
     [unwrap]="clock_gate sram_1024x64 phase_unwrap unwrap_fit_view"
     [fit]="clock_gate sram_256x32 fit_row_solver mean_divider profile_fit fit_input_view"
@@ -96,7 +96,6 @@ sources() {
 # write_job FOLDER TOP UNIT GOLDEN CANDIDATE COARSE HINTS
 write_job() {
     local constants="test_mode: 0"
-    [ "$3" = csi_rx ] && constants=
     sed -e "s|@TOP@|$2|" -e "s|@LIBS@|$job_libs|" -e "s|@CONSTANTS@|$constants|" -e "s|@BUDGET@|$budget|" \
         -e "s|@GOLDEN@|$4|" -e "s|@CANDIDATE@|$5|" -e "s|@COARSE@|$6|" -e "s|@HINTS@|$7|" \
         "$template" > "$1/job.yaml"
