@@ -6,7 +6,9 @@ These notes describe release 1.0 (commit bd16c29, which adds its records to the 
 43b9860), for the chip integrator and the board designer. Release 1.1 adds one status field in
 the register ring (the interface document, Link counters) and changes nothing that these notes
 describe. Its pins, pads, supplies, pin timing and hand-off set are those of 1.0, and its hand-off
-is built by ``make eco-handoff``. The die and core sizes are given in the hand-off's LEF
+is built by ``make eco-handoff``. Release 1.2 (revision B) is a new layout of 1.1's function that
+draws less power, on the same die, pads, pins and supplies, and its hand-off is built by ``make
+handoff`` on the head. The die and core sizes are given in the hand-off's LEF
 abstract and in the README. Pin functions, the register ring and the host's timing rules are in
 the interface document (Munnar-GFG interface).
 

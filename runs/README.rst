@@ -39,6 +39,17 @@ run   commit     stage reached    WNS (ns)     TNS (ns)  hold (ns)  overflow DRC
 028   see below  sign-off         +1.371       0         +0.055     0        0          22629 1868         eco1.rst
 029   23fe3af    sign-off         +1.371       0         +0.055     0        0          22629 1868         eco1.rst
 030   45f8ae1    sign-off         +1.371       0         +0.055     0        0          22629 1868         eco1.rst
+031   228246b    GDS              +1.31        0         +0.06      n/a      n/a        n/a   1868         power_recovery.rst
+032   a653631    GDS (ECO)        n/a          n/a       n/a        n/a      n/a        22629 1868         power_recovery.rst
+033   see below  GDS              +1.15        0         +0.02      n/a      n/a        n/a   1868         power_recovery.rst
+034   ea4e1b3    GDS              +1.51        0         +0.09      n/a      n/a        n/a   1868         power_recovery.rst
+035   227a239    sign-off (2)     +1.453       0         +0.034     n/a      n/a        n/a   1868         power_recovery.rst
+036   75faced    sign-off (2)     +1.451       0         +0.090     n/a      n/a        n/a   1868         power_recovery.rst
+037   see below  GDS              +1.02        0         +0.10      n/a      n/a        n/a   1868         power_recovery.rst
+038   d10f6eb    GDS              +1.39        0         +0.11      n/a      n/a        n/a   1868         power_recovery.rst
+039   84265e4    GDS              +1.24        0         +0.10      n/a      n/a        n/a   1868         power_recovery.rst
+040   see below  sign-off (2)     +1.582       0         +0.091     n/a      n/a        n/a   1868         power_recovery.rst
+041   7513e5c    sign-off         +1.582       0         +0.091     0        0          22648 1868         power_recovery.rst
 ===== ========== ================ ============ ========= ========== ======== ========== ===== ============ ======================
 
 Runs 001 and 002 were made on the tree of commit 9003f21 just before its last change, which
@@ -68,3 +79,15 @@ for byte. "sign-off (10)" is a run of ten layout and logic checks with ``--only`
 release run of 1.1: a clean checkout of commit 45f8ae1 with an empty build folder,
 ``make eco-signoff RECORD=--record`` and then ``make eco-handoff``, and runs/signoff.csv holds its
 figures under ``munnar_chip_eco1``.
+
+Runs 031 to 041 are those of revision B (release 1.2), on the merged sources, with records in
+power_recovery.rst. Run 032 measured release 1.1 again from its commit. "sign-off (2)" is a run of
+the slack and electrical checks with ``--only``. Runs 033 and 037 were made on copies of the tree
+with one setting changed, and run 040 on the tree of commit 84265e4 with the leaf buffer setting
+that commit ff19ee6 then took. From run 035 on, the flow's own slack is that of its own extraction
+on the hold stage, not the router's estimate. Cells are given where the command counted the
+synthesized netlist.
+Run 041 is the release run of 1.2: a clean checkout of commit 7513e5c with an empty build folder,
+``make signoff RECORD=--record`` and then ``make handoff``, and runs/signoff.csv holds its figures
+under ``munnar_chip``; the 1.0 figures that stood there are in run 022's record.
+

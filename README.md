@@ -11,131 +11,162 @@ south-west corner of the core under one of the two SRAM stacks.
 
 ![Finished chip](doc/chip.png)
 
-The picture is drawn by `flow/scripts/picture.py` from the finished GDS of run 022 (fill hidden)
-and copied to `doc/chip.png`; `doc/floorplan.png` shows the placed cells of the same layout.
+The picture is drawn by `flow/scripts/picture.py` from the finished GDS of run 041, release 1.2
+(fill hidden), and copied to `doc/chip.png`; `doc/floorplan.png` shows the placed cells of
+release 1.0's layout.
 
 ## Releases
 
-Release 1.1 adds the link CRC error counter `crc_errors` (ring bits 255:251), which counts RAW10
-lines of the selected virtual channel whose payload CRC-16 mismatched, inside and outside a
-measurement. Nothing else changes. It was an ECO on the routed database of release 1.0, and its
-RTL, model and testbench change is now merged into the sources (`runs/merge_1_1.rst`). The head
-builds revision B (release 1.2, power recovery, `doc/plan.rst`), which is in progress and not
-yet released. Releases 1.0 and 1.1 are built from commit a653631 (below).
+**Release 1.2 (revision B)** is a new layout of release 1.1's function that draws less power:
+7.60 mW at typical on the workload against 1.1's 9.75 mW, 22% less by the method of run 030
+(`doc/plan.rst`, Release 1.2, and `runs/power_recovery.rst`). Its figures come from run 041, a
+clean checkout of commit 7513e5c with an empty build folder, `make signoff RECORD=--record` and
+`make handoff`. The release commit adds only the run's records, this README and the documents'
+release lines to that tree (with two commits of `tools/` between them that fix the mutant
+proofs, which the build does not read). What changed:
 
-* Release 1.1 is commit 474bd48, which adds the records of run 030 and this note to commit
-  45f8ae1, whose clean checkout made run 030. Release 1.0 is commit bd16c29 (the history carries no tags),
-  whose figures come from run 022, a clean checkout of commit 43b9860. Each release commit adds
-  to its run's tree only this README, the notes' commit line and the run's records, none of which
-  the build reads.
-* **Neither release is signed off.** Run 030 gave `SIGNOFF OPEN munnar_chip_eco1 (not signed off): 27 passed; open: gatesim, power, ir`, and run 022 gave
+* The RTL, model and testbench of release 1.1 are merged into the sources and equal 1.1's
+  patched copy (`runs/merge_1_1.rst`); the testbench and its cases equal the specification's lock.
+* Six clock gates behind the existing wrapper, each enabled by its registers' own load
+  condition, stop the clock of 408 registers that were clocked in cycles in which they cannot
+  change (pixel FIFO entries, register bank configuration, served request and link counters,
+  sequencer run configuration and pass thresholds).
+* Reset and scan enable are distributed by trees that a script builds from the placement, with
+  four buffer levels and at most eight loads a driver, which repair leaves alone but for sizing.
+* The clock gates sit at the centroid of their registers, the tree's leaves are buf_2, and the
+  PHY clock pin is held at release 1.1's offset to the PHY interface registers.
+* Repair settings come from the kit and the period. Power recovery and a hold fix on extracted
+  wires run as stages on the routed chip.
+
+Run 041 gave `SIGNOFF OPEN munnar_chip (not signed off): 25 passed; open: gatesim, power, ir`,
+the verdict of 1.1, with the same three tool rows. Lock, frozen, rebuilt, levels, faults and
+record were not applicable. The lock is not applicable only because the run's clean checkout has no
+specification lock beside it; in the workspace `signoff lock` passes (38 of 38 files).
+
+* Release 1.1 is commit 474bd48 (run 030 on the tree of 45f8ae1), and release 1.0 is commit
+  bd16c29 (run 022 on the tree of 43b9860). The history carries no tags. Both are built from
+  commit a653631 (below).
+* **No release is signed off.** Run 030 gave `SIGNOFF OPEN munnar_chip_eco1 (not signed off): 27 passed; open: gatesim, power, ir`, and run 022 gave
   `SIGNOFF OPEN munnar_chip (not signed off): 25 passed; open: gatesim, power, ir`. The open
-  items of both are the same fault of the command (below). The project's own checks stand in
-  for them and pass.
-* Everything else that the command checks passes for both: function on the RTL, coverage,
+  items of all three are the same fault of the command (below). The project's own checks stand
+  in for them and pass.
+* Everything else that the command checks passes for 1.2: function on the RTL, coverage,
   mutants, equivalence, crossings, setup and hold in both modes at every corner with extracted
   parasitics, slew, capacitance and fanout, placement, routing, antennas, the power grid, DRC
-  and LVS. For 1.1 also frozen (ports, pins, pin order, outline, placement and clock tree of the
-  1.0 routed database, with the 11 new clock sinks and the 16 removed gates as named
-  exceptions) and the ECO's goals, `cells_moved` 0 and `cells_added` at most 200.
-* Both PHY checks hold on both releases: the keep-out and supply isolation check, and the
+  and LVS.
+* Both PHY checks hold on every release: the keep-out and supply isolation check, and the
   per-pin slack report at the PHY boundary at the slow and fast corners.
 * Known limits: the PHY's views are written from its data sheet, so every figure that rests on
   them is an estimate; the hand-off SPEF files carry nominal RC, as the kit's extraction rules
-  have one model; the power figure leaves out the PHY, whose views give no power.
+  have one model; the power figure leaves out the PHY, whose views give no power, and counts the
+  SRAMs' accesses low (below).
 
 ## Targets and results
 
-Figures of 1.1 are from run 030 (commit 45f8ae1), those of 1.0 from run 022 (commit 43b9860);
-records in `runs/`. Setup is at the slow corner (1.08 V, 125 C), hold at the fast one, with
-extracted parasitics, 5% derates and the specification's uncertainty. The sign-off command
-measured everything but the rows marked "own", which come from the project's scripts that
-`make signoff` and `make eco-signoff` run after it.
+Figures of 1.2 are from run 041 (commit 7513e5c), those of 1.1 from run 030 (commit 45f8ae1);
+records in `runs/`, and 1.0's run 022 in `runs/revised_floorplan.rst`. Setup is at the slow
+corner (1.08 V, 125 C), hold at the fast one, with extracted parasitics, 5% derates and the
+specification's uncertainty. The sign-off command measured everything but the rows marked
+"own", which come from the project's scripts that `make signoff` runs after it.
 
-| target | specification | 1.0 (run 022) | 1.1 (run 030) | status |
+| target | specification | 1.1 (run 030) | 1.2 (run 041) | status |
 |---|---|---|---|---|
-| core clock | 100 MHz, setup at slow | setup slack +1.372 ns (func), +12.93 ns (shift at 50 ns) | +1.371 ns (func), +12.93 ns (shift) | met |
-| hold | at fast, 50 ps uncertainty | +0.051 ns (func and shift) | +0.055 ns (func and shift) | met |
+| core clock | 100 MHz, setup at slow | +1.371 ns (func), +12.93 ns (shift at 50 ns) | +1.582 ns (func) | met |
+| hold | at fast, 50 ps uncertainty | +0.055 ns (func and shift) | +0.091 ns | met |
 | throughput | at least 1000 pixels per kcycle | 1000 (bench) | 1000 (bench) | met |
 | result latency | at most 10,000 cycles | 4191 (bench) | 4191 (bench) | met |
-| step ready | at most 12 cycles | 5 (bench workload), every frame of every run within 12 | 5 (bench workload), every frame of every run within 12 | met |
-| PHY boundary, both corners | 6.5 ns at the PHY pins | 32 pins met; worst slow setup 1.344 ns (`en`), worst fast hold 0.126 ns (`settle[4]`) (own) | 32 pins met; worst slow setup 1.343 ns (`en`), worst fast hold 0.126 ns (`settle[4]`) (own) | met |
+| step ready | at most 12 cycles | 5 (bench workload) | 5 (bench workload) | met |
+| PHY boundary, both corners | 6.5 ns at the PHY pins | 32 pins met; worst slow setup 1.343 ns (`en`), worst fast hold 0.126 ns (`settle[4]`) (own) | 32 pins met; worst slow setup 1.683 ns (`term_en[1]`), worst fast hold 0.164 ns (`term_en[0]`) (own) | met |
+| PHY clock offset | 1.1's mean offset within 0.1 ns | 0.945 ns slow, 0.435 ns fast (own, reference) | 0.969 ns slow, 0.479 ns fast (own) | met |
 | PHY keep-out and VDDA/VSSA isolation | no cell or stripe, only PHY nets | 9 of 9 checks pass (own) | 9 of 9 checks pass (own) | met |
-| port register skew | the larger of 3% and 0.5 ns | 0.085 ns (`clk`, slow) (own) | 0.086 ns (`clk`, slow) (own) | met |
-| cells | about 22,500 planned, ceiling 45,000, CORDIC 12 to 18 | 22,548 at 18 iterations | 22,629 in the synthesized patched copy | met |
-| ECO size | `cells_moved` 0, `cells_added` at most 200 | n/a | 139 added, 16 removed, 0 resized, 0 moved, 310 nets rerouted | met |
-| utilization | 52% of the free core | 51.4% (own) | 51.5% (own) | met |
-| die outline at RTL freeze | at most 7,507,600 um2 | 6,916,900 um2 (2630 um square) | 6,916,900 um2 (the same outline) | met |
+| port register skew | the larger of 3% and 0.5 ns | 0.086 ns (`clk`, slow) (own) | 0.120 ns (`clk`, slow) (own) | met |
+| cells | about 22,500 planned, ceiling 45,000 | 22,629 in the synthesized patched copy | 22,648 | met |
+| utilization | 52% of the free core, plus or minus 2 points | 51.5% (own) | 50.9% (own) | met |
+| die outline | at most 7,507,600 um2 | 6,916,900 um2 (2630 um square) | the same outline | met |
 | layers | signals on Metal1 to Metal5 | Metal2 to Metal5 | Metal2 to Metal5 | met |
-| static IR drop | at most 3% per rail | VDD 1.55 mV (0.129%), VSS 1.55 mV (0.129%) (own) | VDD 1.56 mV (0.130%), VSS 1.56 mV (0.130%) (own) | met (own check) |
-| power | reported | 9.67 mW at typical, PHY excluded (own) | 9.75 mW at typical, PHY excluded (own) | reported |
-| DRC | kit's deck, no waiver | 0 counted; 359 recommended Pad.fR markers inside the kit's pad cells, not counted | 0 counted; the same 359 Pad.fR markers, not counted | met |
+| static IR drop | at most 3% per rail | VDD 0.130%, VSS 0.130% (own) | VDD 1.40 mV (0.117%), VSS 1.01 mV (0.084%) (own) | met (own check) |
+| DRC | kit's deck, no waiver | 0 counted; 359 Pad.fR markers inside the kit's pad cells, not counted | 0 counted; the same 359 Pad.fR markers, not counted | met |
 | LVS | every pin on its net | 26 of 26 items pass | 26 of 26 items pass | met |
-| gate-level runs | every run on the netlists | 9 of 9 on the synthesized netlist, 10 of 10 on the routed one (own) | 11 of 11 on the synthesized patched copy, 12 of 12 on the ECO netlist (own) | open in sign-off |
-| scan | four chains of equal length | 1,113, 1,112, 1,112, 1,112 flops, shift passes (own) | 1,115 flops in each chain, shift passes (own) | met (1.0: one apart) |
-| coverage | 90% of lines and branches | 99.59% of lines, 99.03% of branches | 99.73% of lines, 99.24% of branches | met |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 20 of 20 in control logic | 26 of 30 (86.7%), 20 of 20 in control logic; 84 of the 94 counter mutants caught, 10 argued equivalent (own) | met |
+| gate-level runs | every run on the netlists | 11 of 11 synthesized, 12 of 12 routed (own) | 11 of 11 synthesized, 12 of 12 routed (own) | open in sign-off |
+| scan | four chains of equal length | 1,115 flops in each chain, shift passes (own) | 1,115 in each chain, shift 20 of 20 (own) | met |
+| coverage | 90% of lines and branches | 99.73% of lines, 99.24% of branches | 99.73% of lines, 99.24% of branches | met |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 | 26 of 30, 20 of 20, the same four survivors (one draw set aside by the command's rule and redrawn) | met |
+
+Release 1.2's own targets (`doc/plan.rst`, Release 1.2), measured by the project's scripts on the
+locked workload at typical:
+
+| target | bound | 1.1 (run 032, rebuilt from a653631) | 1.2 (run 041) | status |
+|---|---|---|---|---|
+| power | at most 8.78 mW | 9.75 mW | 7.60 mW | met |
+| reset tree | at most 4 buffer levels | 35 levels, 785 buffers (floor 599) | 4 levels, 627 buffers (floor 599) | met |
+| scan enable tree | at most 4 buffer levels | 17 levels, 669 buffers and 211 inverters (floor 639) | 4 levels, 661 buffers, no inverter (floor 639) | met |
+| non-clock buffers and delay cells | reported with floors | 3,883 and 1,261 inserted inverters; 914 hold cells (SRAM floor 134) | 3,588 and 1,156 inserted inverters; 860 hold cells (SRAM floor 137) | reported |
+| clock tree cells | reported | 1,061 | 1,075 | reported |
+| standard-cell area | reported | 508,188 um2 | 502,092 um2 | reported |
+| wire length | reported | 1,515,920 um | 1,505,810 um | reported |
+| setup at slow, func | at least +0.5 ns | +1.371 ns | +1.582 ns | met |
+| hold at fast | at least +0.05 ns | +0.055 ns | +0.091 ns | met |
+| PHY boundary | within 0.1 ns of 1.1 | 1.343 ns setup, 0.126 ns hold | 1.683 ns, 0.164 ns | met |
+
+Power by group at typical, in mW (`make power-breakdown`):
+
+| group | 1.1 (run 032) | 1.2 (run 041) |
+|---|---:|---:|
+| SRAM macros (report_power) | 0.389 | 0.389 |
+| clock network | 2.491 | 1.879 |
+| registers | 5.875 | 4.350 |
+| combinational logic | 0.809 | 0.786 |
+| pads | 0.185 | 0.200 |
+| total | 9.749 | 7.603 |
+
+report_power takes an SRAM access as the product of independent pin probabilities and so gives
+the macros 0.389 mW, while their Liberty access energies times the workload's access counts give
+4.816 mW for both releases. With that estimate in place the totals would read 14.18 and 12.03 mW,
+15% apart. The target is set in run 030's method, which stays.
 
 ## Status
 
-Neither release is signed off. Their open items stood in `signoff/pending` of commit a653631,
-under `munnar_chip` for 1.0 and `munnar_chip_eco1` for 1.1. The head's list keeps the
-`munnar_chip` rows, with run 022's figures, until revision B's release run replaces them:
+No release is signed off. The open items of release 1.2 stand in `signoff/pending` under
+`munnar_chip`:
 
 * gatesim, power and ir are faults of the sign-off command, not of the chip. Its gate-level
   netlist drives each inout pad's port from itself (`assign n = csi_d0_n[0]` together with
   `assign csi_d0_n[0] = n`), so in Verilator the lane ports keep their random start value and
-  every run stops at the PHY model's lane check. With those assignments removed from a copy,
-  the workload passed on the final netlist (run 006). The project's own checks stand in: every
-  testbench run on the synthesized and on the routed netlist (`make gate-sim`), and power and
-  static drop from the routed workload's activity in OpenROAD (`make power-ir`), each shown to
-  fail on bad inputs (`make test-standin`). For 1.1 the same checks ran on the ECO's netlists
-  with the patched copy's testbench (`make eco-checks` of commit a653631).
+  every run stops at the PHY model's lane check. They were tried again on the 1.2 layout and
+  fail the same way. With those assignments removed from a copy, the workload passed on the
+  final netlist (run 006). The project's own checks stand in: every testbench run on the
+  synthesized and on the routed netlist (`make gate-sim`), and power and static drop from the
+  routed workload's activity in OpenROAD (`make power-ir`), each shown to fail on bad inputs
+  (`make test-standin`).
 
-What stays open in release 1.1, besides those three items:
+What else stays open:
 
-* The cones are copied whole from the patched netlist, CRC compare and ring load logic
-  included, so the ECO adds 139 cells against the plan's estimate of 70 to 90. That is within
-  its goal of 200.
-* The CRC mismatch pulse is not registered, so that the 11 new registers keep the four chains
-  equal. A line compared in the copy cycle of a clearing transfer is therefore cleared with the
-  counter, where the two header counters count a header checked in that cycle after the clear.
-  The interface gives the edge of each count.
-* 10 of the 94 mutants of the new RTL lines change no output (resets and the soft clear of
-  `crc_line` and `held_crc_errors`), which the mutant list marks as equivalent. That is
-  argued in the list, not proved by a tool. On the head the same list runs on the merged RTL
-  (`make counter-mutants`, in CI).
-* The check that the ECO's equivalence job fails on a wrong netlist (`make test-eco-equivalence`
-  of commit a653631)
-  ends with the checker's "no answer" (exit 2), not "not equal", because the spoilt counter
-  reaches a port only through the snapshot and the ring. It is not in CI (4.5 minutes).
-* The self-tests of the 1.0 layout checks (`make test-checks`, `make test-check-floorplan`) were
-  not run on the ECO's database. `flow/handoff.mk` was changed after release 1.0 to quote the
-  ECO's own ir row; its output for 1.0 is unchanged.
+* The ten CRC counter mutants that the list marks as equivalent were proved equal on 1.1's RTL
+  (`make prove-counter-mutants`, 54 checks as expected, 89 s). On the gated RTL of 1.2 the six
+  of `held_crc_errors` are proved again, while the four of `crc_line` end with the checker's "no
+  answer" at the 600 s budget, since the packet unit now holds a gated FIFO. They stay argued in
+  the list. The proofs take over half an hour and are not in CI.
+* The four mutants that survive the command's draw (now numbered 1, 9, 12 and 30) are proved
+  equal on 1.2's RTL by the project's equivalence checker (`make prove-mutants`, 90 checks as
+  expected, 6 minutes), with the limits that `runs/mutants.rst` states: mutant 1 only for the sums
+  that the accumulator can form, and 9 and 11 (now 12) split into unit steps joined by argument.
+  The command still reports them as survivors.
+* A seventh clock gate, on the pending request registers (0.17 mW), was left out, because with
+  it the command's draw gave 25 of 30: its proof of another mutant ran past its time limit. The
+  release needs no part of that saving.
+* The ring's reset, straight from the `rst_n` pad to 292 pins, is still buffered by repair (79
+  buffers, up to 13 levels). Only the synchronized reset and the scan enable have designed trees.
+* The PHY clock offset moved by +0.024 ns at slow and +0.044 ns at fast, within the 0.1 ns that
+  the PHY boundary may lose. The fast corner cannot be tuned apart from the slow one with the
+  two moves the flow has (a tap one level up, a delay cell).
+* The counter's combinational CRC pulse, the ECO's 139 cells and the rtl check's random compare
+  points are as described for release 1.1 in commit a653631's README; the points come from the
+  command's solver, 57 to 110 per run.
 
-
-After the release, the four mutants that survive the command's draw (1, 9, 11 and 30) were
-proved equal to the RTL by the project's equivalence checker (`make prove-mutants`, 90 checks,
-all as expected, `runs/mutants.rst`). Mutant 1 is proved only for the sums that the
-accumulator can form, and the proofs of 9 and 11 are split into unit steps whose joining is
-argued in the record, not checked by a tool. The command still reports them as survivors.
-The rtl equivalence check still rests some of its 15,843 compare points (bits of the fitter's two
-height products and its window moment sum) on 20,000 random cycles, because the command's
-solver cannot decide the middle bits of this arithmetic. The number moves from run to run with
-the solver's conflict limit: 58 in runs 022 and 023, 110 in a clean-checkout rerun of commit
-bd16c29. The project's equivalence checker
-proves the same final netlist equal to the RTL, those 58 points included
-(`runs/compare_points.rst`); the command's note remains.
-
-The floorplan was revised after RTL freeze to reach the 52% target. The PHY moved under the
-west SRAM stack, and the core was derived again from the frozen netlist's routed cell area
-(1867.68 um against 2079 um, die 2630 um against 2841 um; `doc/plan.rst`, Floorplan, and
-`runs/revised_floorplan.rst`). The RTL was frozen at commit 7644f05; one functional change
-followed, in commit c50c0c2, for a failing testbench case (`runs/step_after_drain.rst`), and
-later RTL commits changed only header comments. Flat timing across a hierarchy does not apply,
-since the chip is one level. No committed view is built by the flow (the PHY's views are
-written by hand from its data sheet, and the chip's views are built and never committed), so
-the configuration has no `[[rebuilt]]` entry.
+The floorplan was revised after RTL freeze to reach the 52% target (`doc/plan.rst`, Floorplan,
+and `runs/revised_floorplan.rst`). Flat timing across a hierarchy does not apply, since the chip
+is one level. No committed view is built by the flow, so the configuration has no `[[rebuilt]]`
+entry.
 
 ## Building and testing
 
