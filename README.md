@@ -19,7 +19,8 @@ release 1.0's layout.
 
 **Release 1.2 (revision B)** is a new layout of release 1.1's function that draws less power:
 7.60 mW at typical on the workload against 1.1's 9.75 mW, 22% less by the method of run 030
-(`doc/plan.rst`, Release 1.2, and `runs/power_recovery.rst`). Its figures come from run 041, a
+(`doc/plan.rst`, Release 1.2, and `runs/power_recovery.rst`). Release 1.2 is commit 5477507.
+Its figures come from run 041, a
 clean checkout of commit 7513e5c with an empty build folder, `make signoff RECORD=--record` and
 `make handoff`. The release commit adds only the run's records, this README and the documents'
 release lines to that tree (with two commits of `tools/` between them that fix the mutant
@@ -183,8 +184,10 @@ in for the command's. `RECORD=--record` writes `runs/signoff.csv`. Run it from a
 with `build` empty or a link to an empty folder, for a release. `make path-groups` reports the
 worst paths of the floorplan's critical groups on the global routes.
 
-Releases 1.0 and 1.1 are built from commit a653631, in a git work tree of their own under
-`build/release/a653631` with its own build folder:
+Release 1.2 is built by `make signoff` and `make handoff` on a clean checkout of commit 5477507,
+or from any later checkout by `make release-build RELEASE_COMMIT=5477507 RELEASE_GOALS="signoff
+handoff"`. Releases 1.0 and 1.1 are built from commit a653631, in a git work tree of their own
+under `build/release/a653631` with its own build folder:
 
 | release | command |
 |---|---|
