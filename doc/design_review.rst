@@ -4,10 +4,11 @@ Design review
 The plan was reviewed before design work by reading it against the requirements in three
 independent passes (ordinary operation, limits, errors and mode changes, and the budgets),
 each working concrete cases with the kit's figures. A second reading of the plan added the
-cases S1 to S5, the reading of the revised floorplan the cases R15 to R18, and the reading of the
-release 1.1 ECO (link CRC error counter) the cases R19 to R24, and the reading of revision B
-(release 1.2, power recovery) the cases R25 to R32. Every finding below is fixed in the plan or the interface document, and each
-row names the testbench run (``+test=NAME``), the flow run or the check that covers it.
+cases S1 to S5. The reading of the revised floorplan added R15 to R18, that of the release 1.1
+ECO (link CRC error counter) R19 to R24, that of revision B (release 1.2, power recovery) R25 to
+R32, and that of revision C (release 1.3, spare cells and decoupling) R33 to R40. Every finding
+below is fixed in the plan or the interface document, and each row names the testbench run
+(``+test=NAME``), the flow run or the check that covers it.
 
 Findings
 --------
@@ -332,3 +333,74 @@ Findings
      - The method of run 030 stays, or 1.1 is measured again with the new one and both
        figures are given.
      - Power of 1.1 and 1.2 by the same method in the run record
+   * - R33
+     - A spare flip-flop with its reset tied looks like a sink to the reset tree builder, which
+       then stops on sinks it cannot reach from the root. A spare scan flop present at stitching
+       joins a chain, so the chains are no longer 1,115 each, and a plain spare flop fails the
+       scan check as a register without scan. Each of these scripts selects cells by master and
+       pin.
+     - serious
+     - The spare flip-flops are scan cells placed after stitching, off the chains, with clock,
+       scan enable and scan input tied. Every script that selects cells by master and pin skips
+       ``spare_*``.
+     - The tree check and the floorplan and scan checks on the 1.3 placement, each shown failing
+       once with a spare not skipped, and the chain lengths in the scan shift (release 1.3 run)
+   * - R34
+     - A cluster distance from wire delay alone comes to about 2.4 mm, and one cluster at the
+       core's centre would pass. A fix at a corner register would then load a ``_1`` spare with
+       about 0.32 pF, over its limit, at about 1.4 ns a hop at slow. The driver's delay per load
+       sets the distance, not the wire.
+     - serious
+     - The distance comes from ``nand2_1``'s delay per load at slow on both edges, out and back,
+       with the wire's RC and the slower edge at the far end, within the setup margin above
+       +0.5 ns less one gate. That gives 300 um at 55 fF a hop, under the cell's limit.
+     - The cluster script's farthest register from its nearest cluster, and a hop of that length
+       timed at slow on a path at the recovery floor (release 1.3 run)
+   * - R35
+     - At the first distance of about 400 um some 11 clusters cover the core. A count of 1 to 2%
+       of the cells then gives each 20 to 41 spares and 2 or 3 flip-flops, while the 1.1 counter
+       took about 60 gates and 10 registers in ``u_regs`` with only two clusters in reach.
+     - serious
+     - Every cluster carries a stated fix, the 1.1 ECO's cells within the cluster distance of
+       the counter registers (61 gates and 10 registers). The count, its share of the cells and
+       the utilization with spares are reported.
+     - Spares by function within 300 um of ``u_regs``, ``u_rx`` and the ring's channel against
+       the 1.1 cell list (release 1.3 run)
+   * - R36
+     - The charge of one cycle with the macros counted (about 100 pC) asks for about 1.7 nF at
+       a 5% droop, so the decaps take nearly every free site. The hold stage on the routed chip
+       then finds no site for its delay cells at the SRAM pins, and hold falls back toward the
+       +0.034 ns of run 035.
+     - serious
+     - Decap stays out of a reserve along the SRAM pin edges and around endpoints near hold,
+       and the stage clears a window where it still finds no site. The target counts the idle
+       logic's capacitance, and the capacitance placed is reported after the last stage.
+     - The hold stage run with its target raised to force insertions, each delay cell within a
+       few um of its pin and hold at fast at least +0.05 ns (release 1.3 run)
+   * - R37
+     - A bound of 3% over 1.2 (7.83 mW) is no larger than the spread of the clock tree from
+       one placement to the next (0.23 mW in run 038), and decaps on every free site leak about
+       0.03 mW more.
+     - minor
+     - The bound is 7.90 mW by run 030's method, with any rise over 1.2 shown by group.
+     - Power breakdown of 1.3 beside 1.2's (release 1.3 run)
+   * - R38
+     - The ``rst_n`` pad also drives both synchronizer stages, the synchronizer's bypass input
+       and the ring's transfer reset gate. A tree that takes only register reset pins as sinks
+       leaves those loads on its root, and its rule of exact sinks stops it.
+     - minor
+     - The third tree's 292 sinks are listed by pin in the plan.
+     - The tree check with the third tree (release 1.3 run)
+   * - R39
+     - A cluster's tied inputs on a few tie cells break the fanout limit of 8, and tie repair
+       replaces shared ties with one per input, about 1,000 cells and 0.7 points of utilization,
+       unless they are held.
+     - minor
+     - At most eight tied inputs on a tie cell, and the ties count as spares.
+     - The electrical check and the utilization figure (release 1.3 run)
+   * - R40
+     - A metal fix can add no antenna diode and no hold cell, so a rerouted net that breaks an
+       antenna rule or a hold path cannot be mended in metal.
+     - minor
+     - Every cluster holds delay cells and antenna diodes.
+     - The spare mix in the run record (release 1.3 run)

@@ -663,3 +663,268 @@ limits and verdict                  every limit met, a verdict of release 1.1's 
 
 A target that three well-founded attempts miss stays in ``signoff/pending`` under a key of the
 project's own, with its best figure and cause.
+
+Release 1.3: spare cells and decoupling (revision C)
+----------------------------------------------------
+
+Release 1.2 holds no spare cells and no decoupling capacitance beyond what the cells give by
+themselves. A logic fix after it therefore needs a full mask set, and the supply beside the PHY,
+which wants a quiet substrate, is decoupled only by the grid and the idle logic. The ring's reset
+from the ``rst_n`` pad still runs through 79 repair buffers in up to 13 levels. Revision C is a
+full-layer revision with the function of release 1.2, built so that a later fix of a few tens of
+gates and a few registers can be made in the metal and via layers alone.
+
+What stays:
+
+* the RTL, model, testbench and bench cases, the constraints and the limits;
+* the pad ring, outline, core, PHY and macro places, pin sides and the power grid;
+* the designed reset and scan enable trees, the clock gates, power recovery and the hold stage
+  on the routed chip;
+* the power method of run 030, and a sign-off verdict of release 1.2's or better.
+
+What changes:
+
+* Spare cells stand in clusters across the core, each with its own tie cells.
+* Decap cells fill the free rows before detailed routing, apart from a reserve that the hold
+  stage needs.
+* The ring's reset from the pad gets a designed tree like the other two.
+* Every power figure is given with two totals.
+
+Spare cells
+~~~~~~~~~~~
+
+A metal fix can rewire existing cells but cannot add one, so the spares must hold every kind of
+cell that a fix needs, near where it is needed. We take the mix from the ECO of release 1.1,
+whose stage wrote each new cell with its master and place (``new_cells.txt`` of the ECO stage,
+rebuilt from commit a653631). The ECO added 113 gates, 11 registers and 15 repair buffers. Its
+part in the register bank, the cells within the cluster distance (300 um, below) of the ten
+counter registers, is 61 gates and the 10 registers. That part is the fix that each cluster must
+be able to carry.
+
+================ ============================================== =========================
+function         cells of the 1.1 part                          spares per cluster
+================ ============================================== =========================
+inverter         16 ``inv_1``, and one for each of 7 compound   23 ``inv_1``
+                 cells below
+buffer           7 ``buf_1``, 3 ``buf_2``                       7 ``buf_1``, 3 ``buf_2``
+NAND2            4 ``nand2_1``, 2 ``nand2b_1``, 1 ``and2_1``,   11 ``nand2_1``
+                 2 ``nand4_1`` (two each)
+NOR2             6 ``nor2_1``, 1 ``or2_1``, one for each        10 ``nor2_1``
+                 ``nand4_1`` and for the ``a221oi_1``
+AOI and OAI      4 ``a21oi_1``, 11 ``a22oi_1``, 1 ``a221oi_1``, 4 ``a21oi_1``, 12 ``a22oi_1``,
+                 3 ``o21ai_1``                                  3 ``o21ai_1``
+XOR and XNOR     none                                           1 ``xor2_1``, 1 ``xnor2_1``
+MUX2             none                                           1 ``mux2_1``
+flip-flop        10 ``sdfrbpq_1``                               10 ``sdfrbp_1``
+delay            none (one ``buf_1`` above is a hold buffer)    2 ``dlygate4sd1_1``,
+                                                                2 ``dlygate4sd3_1``
+antenna diode    none                                           4 ``antennanp``
+tie              none                                           26 ``tielo``
+================ ============================================== =========================
+
+The compound cells are rebuilt from two-input gates and inverters, since a cluster of a few
+kinds serves more fixes than one of many kinds: ``nand2b_1`` and ``and2_1`` become a NAND2 and
+an inverter, ``or2_1`` a NOR2 and an inverter, ``nand4_1`` two NAND2, a NOR2 and an inverter, and
+``a221oi_1`` an ``a22oi_1``, a NOR2 and an inverter. The part used no XOR or multiplexer, and a
+cluster holds one of each so that a fix of another shape finds them. The flip-flops are scan
+cells with asynchronous reset and both outputs, so a fix keeps the chip full scan and can take
+the complement without an inverter. The delay cells are the hold stage's own (about 0.1 ns at
+fast) and a longer one (about 0.25 ns), because a metal fix can add no hold cell, and the diodes
+serve a rerouted net that breaks an antenna rule.
+
+Every spare input is tied low, the flip-flops' clock, scan enable, scan input, data and reset
+included, so the spares hold still and draw only leakage. The 205 tied inputs of a cluster take
+26 tie cells at most eight inputs each (design review, R39), and the tie cells count as spares.
+A cluster holds 120 cells and 1,559 um2. The logic spares are ``dont_touch``. The flip-flops are
+not, since the tree builder stops on that attribute. They are placed after stitching and stay off
+the chains, so a fix joins one to a chain in metal. Every script that selects cells by master and
+pin (the tree builder and its check, the stitcher, the scan and floorplan checks) skips
+``spare_*``, and each of them is shown to fail once with a spare left in.
+
+Cluster distance
+~~~~~~~~~~~~~~~~
+
+A fix at a register sends a signal out to the nearest cluster and back, so it adds two wires of
+the register's distance from the cluster, each driven by a ``_1`` cell (the design's driver out,
+the spare back). At that length the driver's delay per load dominates, not the wire's own RC.
+From the slow Liberty table of ``nand2_1`` at an input slew of 0.1 ns, the output rises 4.3 ns
+and falls 6.8 ns later per pF of load. With the kit's signal wire values (2.07 ohm and 0.173 fF
+per um), a um of wire costs 0.75 ps rising and 1.17 ps falling, and an inverting spare turns one
+hop's edge into the other, so a round trip costs about 1.9 ps per um of distance. The RC of the
+wire itself and the slower edge at the far end add about a quarter to that.
+
+The setup margin above the +0.5 ns target is 1.08 ns (release 1.2's worst slack at slow was
++1.582 ns in run 041). Less one gate for the fix itself (0.17 ns for a ``nand2_1`` into 10 fF),
+0.91 ns remains for the two hops.
+
+=========== ============ ============== ============ ============= =====================
+distance    load a hop   driver delay   wire RC      slower edges  both hops, against
+                         rise and fall                             local wires
+=========== ============ ============== ============ ============= =====================
+200 um      37 fF        0.18, 0.26 ns  0.01 ns      0.06, 0.08 ns 0.60 ns
+300 um      55 fF        0.26, 0.37 ns  0.02 ns      0.09, 0.11 ns 0.87 ns
+400 um      72 fF        0.33, 0.49 ns  0.03 ns      0.11, 0.14 ns 1.14 ns
+=========== ============ ============== ============ ============= =====================
+
+300 um fits, and with the 5% derate of sign-off it takes 0.91 ns. The rising edge alone, without
+the slower edges, would have allowed about 400 um. At 300 um a hop loads the spare with 55 fF,
+well under the cell's 0.3 pF limit and the 0.24 pF that repair keeps, and the far end sees a
+0.52 ns edge at slow. The distance is Manhattan, from any register of the core to its nearest
+cluster.
+
+A script places the clusters after global placement, by query on the placed registers. A greedy
+cover of release 1.2's 4,460 placed registers needs 19 clusters at 300 um (14 at 400 um), so
+we expect about 19. The script reports the farthest register from its nearest cluster.
+
+Count
+~~~~~
+
+Every cluster carries the whole fix, since near the edges of the core and beside the macros a
+register may have only one cluster in reach. That gives about 19 clusters of 120 cells, 2,280
+spares and 29,600 um2, or 8.0% of release 1.2's 28,593 placed cells without fill (10.1% of the
+22,648 cells of synthesis). The spares are counted apart from the design's cells and are not part
+of the planned size. Standard-cell area is reported with and without them.
+
+Utilization is judged with the spares. Release 1.2's cells take 502,092 um2 of the free core's
+986,219 um2 (50.9%), and the spares bring that to 53.9%, a tenth of a point under the check's
+upper bound of 54%. The layout of 1.3 therefore cannot grow its own cells by more than about
+1,000 um2 over 1.2's. Should it do so, the spare flip-flops become ``sdfrbpq_1`` (the design's
+own scan cell, without the complement output), which gives back 0.1 point.
+
+Decoupling
+~~~~~~~~~~
+
+On the workload the core draws 12.03 mW at typical with the SRAMs counted from their access
+counts (run 041: 7.600 mW by run 030's method, with report_power's 0.389 mW for the macros
+replaced by the access-count estimate of 4.816 mW). At 1.2 V and 100 MHz that is 100 pC a cycle.
+We allow a droop of 5% of VDD (60 mV) within a cycle and take the whole cycle's charge from the
+local capacitance, which asks for 1.67 nF.
+
+Part of that is already there. A net that does not switch in a cycle holds its capacitance
+between the rails through the on transistor of its driver when it is high, so about half of the
+idle nets' capacitance serves as decoupling. Release 1.2's nets hold 232 pF of standard-cell
+input pins (kit Liberty at typical, pins of the routed netlist) and 261 pF of wire (1,505,810 um
+at 0.173 fF per um). At most 50 pF switches in a cycle (7.21 mW of standard cells, clock and pads
+at 1.2 V and 100 MHz), so the idle logic gives about 0.22 nF. The grid adds less than 0.01 nF,
+from the crossings of the TopMetal straps of opposite supplies and the coupling of the Metal1
+rails, and is taken as nothing. The SRAMs' own capacitance is unknown from their views and is
+left out. The target is 1.45 nF.
+
+The decap cells are gate capacitors of the thin-oxide devices, an n-channel device with its gate
+on VDD beside a p-channel one with its gate on VSS. ``make decap-estimate``
+(``flow/scripts/decap_estimate.py``) reads both cells from the kit's SPICE netlist, runs ngspice
+with the kit's typical models at 25 C and 1.2 V, and takes the capacitance from the small-signal
+current between VDD and VSS::
+
+    sg13g2_decap_4     1e+06 Hz   17.92 fF   2.47 fF/um2  area 7.26 um2  leakage 329.7 pA
+    sg13g2_decap_8     1e+06 Hz   35.47 fF   2.79 fF/um2  area 12.70 um2  leakage 668.9 pA
+
+These are estimates. The same figure at 100 MHz only shows that the models hold no channel
+delay, and the kit gives no extracted view of the cells, so wiring and well capacitance are not
+in them. ``decap_8`` gives the most per area and fills the free rows, with ``decap_4`` in the
+gaps.
+
+The full free core, 986,219 um2 less 502,092 um2 of cells, holds 38,117 ``decap_8`` or 1.35 nF.
+Less the spares (29,600 um2) and the free sites of the reserve below (about 24,800 um2), about
+33,800 ``decap_8`` and 1.20 nF remain, so the target is out of reach and decap takes every free
+site that the kit's rule M1.b and the reserve allow. With the idle logic that is about 1.42 nF,
+or a droop of 71 mV (5.9%) by the same rule. The cells leak about 0.027 mW at typical. Decap
+goes first where the static drop map and the clock tree put the largest currents, none goes
+inside the PHY keep-out, and it is counted with fill, not in utilization. The capacitance placed
+is reported after the last stage.
+
+Reserve for the hold stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold stage on the routed chip puts a delay cell at the pin of each endpoint under 0.10 ns and
+legalizes it into the nearest free site, so it needs free sites beside those pins. In run 041
+all six of its cells went in front of SRAM data inputs (``A_DIN`` of ACC2, ACC3, PHM2 and PHM3).
+Two kinds of place stay free of decap:
+
+* Along every SRAM pin edge, the first two rows beyond the 15 um pin-side halo, over the whole
+  edge, since the pins run along nearly all of it (3.3 um to 781.2 um of the 784.48 um edge of a
+  1024x64 macro). About half of these rows is taken by logic, and two rows leave a free gap of a
+  delay cell's width within a few um of each pin. The bands cover 50,600 um2, of which about
+  24,800 um2 are free sites.
+* Around each standard-cell endpoint whose hold slack at global route is under 0.25 ns, a window
+  16 um wide centred on the pin over the pin's row and the rows above and below (11.34 um). That
+  is room for a ``dlygate4sd1_1`` (3.84 um) on either side with a cell's width to spare. Hold
+  repair leaves the repaired endpoints at its margin of 0.15 ns on the global routes, and routing
+  and extraction took up to 0.10 ns more, so 0.25 ns selects every endpoint that the stage may
+  have to mend.
+
+Where a delay cell still finds no site within the window, the stage removes the decaps in a
+window of that size before it legalizes.
+
+Ring reset tree
+~~~~~~~~~~~~~~~
+
+The reset from the ``rst_n`` pad (``pad_rst_n.io_cell/p2c``) gets a tree of at most four levels
+and at most eight loads a driver, built from the placement by the same script as the other two,
+kept from repair apart from sizing and checked by the same check. Its sinks are listed by pin,
+because the pad drives more than register reset pins:
+
+====================================== ================= ========= =====
+sink                                   cell              pin       count
+====================================== ================= ========= =====
+``u_core.u_ring.ring[0]`` to ``[287]`` ``sdfrbpq_1``     RESET_B   288
+``u_core.u_reset_sync.stages.first``   ``sdfrbpq_1``     RESET_B   1
+``u_core.u_reset_sync.stages.q``       ``sdfrbpq_1``     RESET_B   1
+``u_core.u_reset_sync.bypass``         ``mux2_2``        A1        1
+transfer reset gate in ``u_ring``      ``and2_1``        B         1
+====================================== ================= ========= =====
+
+The 292 sinks are those of release 1.2's routed netlist. Synthesis names the gate that forms
+``transfer_rst_n`` in ``spi_ring`` (``_2386_`` in 1.2), so the script finds it as the cell whose
+output resets ``u_core.u_ring.started``. At eight
+loads a driver the tree needs at least 37, 5, 1 and 1 buffers on its four levels, 44 in all
+against 1.2's 79.
+
+Power
+~~~~~
+
+Every power figure of release 1.3 gives two totals: run 030's method, and the same with the
+macros' access-count estimate in place of report_power's figure. The bound is set in run 030's
+method.
+
+============================== ================= =====================================
+figure                         1.2 (run 041)     1.3 bound
+============================== ================= =====================================
+run 030's method               7.600 mW          at most 7.90 mW
+with the access-count estimate 12.03 mW          reported
+============================== ================= =====================================
+
+7.90 mW is 1.2's figure, the 0.23 mW by which the clock tree moved from one placement to the next
+(run 038) and the decaps' leakage. Tied spares switch nothing and leak well under 0.001 mW. Any
+rise over 1.2 is shown by group beside 1.2's breakdown.
+
+Targets
+~~~~~~~
+
+Measured by the project's scripts on the routed layout and compared with run 041:
+
+=================================== =========================================================
+item                                target
+=================================== =========================================================
+spare cells                         the mix above in every cluster, every register within
+                                    300 um of a cluster, every spare input tied and every
+                                    spare output open; count, share and farthest register
+                                    reported
+decap                               1.45 nF, or all that the free rows take beside the
+                                    reserve if that is less, with its figure
+ring reset tree                     at most four levels, at most eight loads a driver
+power, run 030's method             at most 7.90 mW, any rise over 1.2 shown by group
+setup, slow corner, ``func``        at least +0.5 ns
+hold, fast corner                   at least +0.05 ns
+PHY boundary, both corners          worst slack within 0.1 ns of release 1.2's (1.683 ns
+                                    setup at slow, 0.164 ns hold at fast)
+PHY clock offset                    as release 1.2 checks it
+utilization                         52% plus or minus 2 points with the spares counted
+DRC and LVS                         0 counted and passing with spares and decaps in
+scan                                four chains of equal length with every functional
+                                    register on them and no spare
+=================================== =========================================================
+
+Every locked limit stays met, and the pads, outline, core, PHY and macro places are release
+1.2's. Releases 1.0, 1.1 and 1.2 are rebuilt once each from their commits with the README's
+commands and compared with runs 022, 030 and 041.
