@@ -91,21 +91,37 @@ set place_density 0.62
 set gr_adjustments {Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # reset and scan enable trees
-# Each tree starts at one root pin. Its sinks are the named pins of the matching cells,
-# less the instances that the skip patterns name: the ring's registers and the synchronizer's
-# own stages are reset straight from rst_n.
+# Each tree starts at one root pin. Its sinks are the named pins of the matching cells within
+# the instances that the only patterns name (all, if none), less those that the skip patterns
+# name, and the pins listed under extra. The core's reset leaves the synchronizer's bypass mux.
+# The ring's registers and the synchronizer are reset straight from rst_n, and that pad also
+# drives the bypass mux's reset input and the gate that resets the ring's first-edge register
+# between transfers (transfer_rst_n, synthesized as u_core.u_ring._2386_), which resets started
+# alone. Spare cells are on no tree.
 set signal_trees {
     reset {
         root u_core.u_reset_sync.bypass/X
         cells {sg13g2_*}
         pins {RESET_B SET_B}
-        skip {{^u_core\.u_ring\.} {^u_core\.u_reset_sync\.}}
+        only {}
+        skip {{^u_core\.u_ring\.} {^u_core\.u_reset_sync\.} {^spare_}}
+        extra {}
+    }
+    ring_reset {
+        root pad_rst_n.io_cell/p2c
+        cells {sg13g2_*}
+        pins {RESET_B SET_B}
+        only {{^u_core\.u_ring\.} {^u_core\.u_reset_sync\.}}
+        skip {{^u_core\.u_ring\.started} {^spare_}}
+        extra {u_core.u_reset_sync.bypass/A1 u_core.u_ring._2386_/B}
     }
     scan_enable {
         root pad_scan_en.io_cell/p2c
         cells {sg13g2_sdf*}
         pins {SCE}
-        skip {}
+        only {}
+        skip {{^spare_}}
+        extra {}
     }
 }
 set signal_tree_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

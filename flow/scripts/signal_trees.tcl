@@ -37,7 +37,11 @@ proc tree_sinks {tree} {
         foreach pattern [dict get $spec skip] {
             incr skipped [regexp -- $pattern $name]
         }
-        if {$skipped} {
+        set within [expr {[dict get $spec only] eq {}}]
+        foreach pattern [dict get $spec only] {
+            incr within [regexp -- $pattern $name]
+        }
+        if {$skipped || !$within} {
             continue
         }
         foreach pin [dict get $spec pins] {
@@ -46,6 +50,15 @@ proc tree_sinks {tree} {
                 dict set sinks "$name/$pin" $iterm
             }
         }
+    }
+    foreach name [dict get $spec extra] {
+        set slash [string last / $name]
+        set inst [[block] findInst [string range $name 0 [expr {$slash - 1}]]]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
+        if {$iterm eq "NULL"} {
+            error "$tree: the listed sink $name does not exist"
+        }
+        dict set sinks $name $iterm
     }
     if {[dict size $sinks] == 0} {
         error "$tree: no sink pins found"
