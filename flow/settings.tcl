@@ -90,6 +90,26 @@ set signal_layers Metal2-Metal5
 set place_density 0.62
 set gr_adjustments {Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
+# spare cells
+# Spares are grouped in clusters after stitching, so that every register of the core lies within
+# spare_distance of a cluster's centre. The distance and the mix are derived in the plan
+# (Release 1.3). A cluster's cells lie within spare_cluster_reach of its centre.
+set spare_pattern spare_*
+set spare_distance 300.0
+set spare_cluster_reach 80.0
+set spare_grid_step 20.0
+# A cluster is centred where the free rows within its reach hold this many times its cells.
+set spare_free_share 1.3
+set spare_tie_cell sg13g2_tielo
+set spare_tie_pin L_LO
+set spare_tie_fanout 8
+set spare_mix {
+    sg13g2_inv_1 23 sg13g2_buf_1 7 sg13g2_buf_2 3
+    sg13g2_nand2_1 11 sg13g2_nor2_1 10 sg13g2_a21oi_1 4 sg13g2_a22oi_1 12 sg13g2_o21ai_1 3
+    sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_mux2_1 1
+    sg13g2_sdfrbpq_1 10 sg13g2_dlygate4sd1_1 2 sg13g2_dlygate4sd3_1 2 sg13g2_antennanp 4
+}
+
 # reset and scan enable trees
 # Each tree starts at one root pin. Its sinks are the named pins of the matching cells within
 # the instances that the only patterns name (all, if none), less those that the skip patterns
@@ -212,3 +232,4 @@ set antenna_margin 10
 set drt_iterations 64
 # A detailed route that has not closed within the hour is stopped, with its violations left.
 set drt_time_limit 3600
+

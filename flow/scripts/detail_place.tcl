@@ -13,6 +13,10 @@ foreach {layer adjustment} $gr_adjustments {
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 
+# spare clusters, after stitching so that no chain takes a spare flip-flop
+source $::env(FLOW_SCRIPTS)/spare_cells.tcl
+place_spare_cells $out/spare_cells.rpt
+
 # reset and scan enable trees
 source $::env(FLOW_SCRIPTS)/signal_trees.tcl
 build_signal_trees $out/signal_trees.rpt
