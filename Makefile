@@ -108,7 +108,7 @@ STAGE_COMMON = flow/settings.tcl flow/scripts/common.tcl $(VIEW_INPUTS)
 CORNER_COMMON = $(STAGE_COMMON) $(FAST_LIBS) $(FLOW_SHIFT_SDC)
 
 .PHONY: synth floorplan place path-groups ci-flow ci-layout check-floorplan test-check-floorplan picture equivalence ci \
-	phy-keepout phy-slack phy-clock-offset test-phy-clock-offset clock-targets test-checks check-signal-trees test-signal-trees \
+	phy-keepout phy-slack phy-clock-offset test-phy-clock-offset clock-targets test-checks check-signal-trees test-signal-trees cell-picture \
 	cts route recovery hold finish scan-shift four-state gds signoff clean-flow
 
 # 1 synthesis
@@ -154,7 +154,7 @@ $(STITCH_DIR)/stitch.odb: $(call stamp,$(GPL_DIR)/gpl.odb flow/scripts/scan_stit
 place: $(PLACE_DIR)/place.odb
 
 $(PLACE_DIR)/place.odb: $(call stamp,$(STITCH_DIR)/stitch.odb flow/scripts/detail_place.tcl flow/scripts/signal_trees.tcl \
-		flow/scripts/clock_gate_place.tcl $(STAGE_COMMON))
+		flow/scripts/clock_gate_place.tcl flow/scripts/spare_cells.tcl $(STAGE_COMMON))
 	@mkdir -p $(@D)
 	rm -f $(@D)/congestion.rpt
 	FLOW_IN=$(STITCH_DIR)/stitch.odb FLOW_OUT=$(@D) $(call pnr_run,flow/scripts/detail_place.tcl) 2>&1 | tee $(@D)/detail_place.log
@@ -182,7 +182,7 @@ $(CTS_DIR)/cts.odb: $(call stamp,$(PLACE_DIR)/place.odb flow/scripts/cts.tcl flo
 		|| { mv $@ $(@D)/cts_offset_failed.odb; exit 1; }
 
 # 9 global route, repair on its wires, antenna diodes
-$(GRT_DIR)/grt.odb: $(call stamp,$(CTS_DIR)/cts.odb flow/scripts/global_route.tcl $(CORNER_COMMON))
+$(GRT_DIR)/grt.odb: $(call stamp,$(CTS_DIR)/cts.odb flow/scripts/global_route.tcl flow/scripts/decap.tcl $(CORNER_COMMON))
 	@mkdir -p $(@D)
 	FLOW_IN=$(CTS_DIR)/cts.odb FLOW_OUT=$(@D) $(call pnr_run,flow/scripts/global_route.tcl) 2>&1 | tee $(@D)/global_route.log
 
@@ -205,7 +205,7 @@ $(RECOVERY_DIR)/recovery.odb: $(call stamp,$(ROUTE_DIR)/route.odb flow/scripts/p
 # 12 hold on extracted wires: delay cells at the endpoints that routing left short
 hold: $(HOLD_DIR)/hold.odb
 
-$(HOLD_DIR)/hold.odb: $(call stamp,$(RECOVERY_DIR)/recovery.odb flow/scripts/hold_eco.tcl $(CORNER_COMMON) $(RCX_RULES))
+$(HOLD_DIR)/hold.odb: $(call stamp,$(RECOVERY_DIR)/recovery.odb flow/scripts/hold_eco.tcl flow/scripts/decap.tcl flow/scripts/spare_cells.tcl $(CORNER_COMMON) $(RCX_RULES))
 	@mkdir -p $(@D)
 	FLOW_IN=$(RECOVERY_DIR)/recovery.odb FLOW_OUT=$(@D) $(call pnr_run,flow/scripts/hold_eco.tcl) 2>&1 | tee $(@D)/hold_eco.log
 
@@ -354,6 +354,13 @@ $(GDS_DIR)/munnar_chip.gds: $(call stamp,$(FINISH_DIR)/final.odb flow/scripts/gd
 $(GDS_DIR)/chip.png: $(GDS_DIR)/munnar_chip.gds flow/scripts/picture.py
 	QT_QPA_PLATFORM=offscreen python3 flow/scripts/picture.py --gds $< --layers $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
 		--out $@ --small $(GDS_DIR)/chip_small.png 2>&1 | tee $(GDS_DIR)/picture.log
+
+# the placed cells of the finished chip, with the spare clusters in red and the decaps in blue
+cell-picture: $(FINISH_DIR)/cells.png
+
+$(FINISH_DIR)/cells.png: $(FINISH_DIR)/final.odb flow/scripts/cell_picture.py
+	QT_QPA_PLATFORM=offscreen python3 flow/scripts/cell_picture.py --def $(FINISH_DIR)/final.def \
+		$(foreach lef,$(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) --out $@
 
 # later stages
 

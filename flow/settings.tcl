@@ -224,6 +224,21 @@ set hold_eco_target 0.10
 set hold_eco_cell sg13g2_dlygate4sd1_1
 set hold_eco_rounds 2
 set hold_eco_most 50
+# Manhattan distance from a delay cell's centre to the free site nearest its pin, at most
+set hold_eco_reach 10.0
+
+# decaps
+# The target and the cells' capacitance (pF, estimated from the kit's device models) are derived
+# in the plan (Release 1.3). The reserve keeps room for the hold stage's delay cells beside the
+# SRAM pin edges and the endpoints that are short of hold at global route.
+set decap_net VDD
+set decap_cells {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
+set decap_target 1450.0
+set decap_sram_masters RM_IHPSG13_*
+set decap_reserve_depth 7.56
+set decap_reserve_half 8.0
+set decap_reserve_rows 5.67
+set decap_hold_reserve 0.15
 
 # routing
 set grt_iterations 50

@@ -16,6 +16,10 @@ tee -file $out/before_repair.rpt -quiet {report_wns -max}
 tee -file $out/before_repair.rpt -append -quiet {report_tns -max}
 tee -file $out/before_repair.rpt -append -quiet {report_worst_slack -min}
 
+# the decap reserve, from the hold slack that the global routes leave before repair
+source $::env(FLOW_SCRIPTS)/decap.tcl
+set decap_windows [decap_reserve]
+
 # repair on the global routes, then the routes of what changed
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
@@ -26,6 +30,9 @@ global_route -end_incremental -congestion_report_file $out/congestion_after_repa
 
 # antennas on the global routes
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
+
+# decaps before the detailed route, clear of the hold reserve
+insert_decaps $decap_windows $out/decap.rpt
 check_placement -verbose -report_file_name $out/check_placement.rpt
 connect_supplies
 

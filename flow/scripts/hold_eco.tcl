@@ -1,6 +1,7 @@
 # Hold on extracted wires: delay cells at the endpoints that routing left short
 
 source $::env(FLOW_SCRIPTS)/common.tcl
+source $::env(FLOW_SCRIPTS)/decap.tcl
 load_stage both
 set out $::env(FLOW_OUT)
 
@@ -26,6 +27,47 @@ proc short_endpoints {target} {
     return $ends
 }
 
+# Centre of the nearest free stretch of a row to {x y} that takes the given width, in um. Decap
+# sites count as free, since the decaps there give way.
+# The stretch taken is split round the cell, so the next cell finds another place.
+proc free_point {x y width stretches_name} {
+    upvar $stretches_name stretches
+    set best {}
+    set index 0
+    foreach stretch $stretches {
+        lassign $stretch row x0 x1
+        if {$x1 - $x0 >= $width} {
+            set box [$row getBBox]
+            set ry [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+            set half [microns [expr {$width / 2}]]
+            set rx [expr {min(max($x, [microns $x0] + $half), [microns $x1] - $half)}]
+            set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+            if {$best eq {} || $distance < [lindex $best 0]} {
+                set best [list $distance $rx $ry $index]
+            }
+        }
+        incr index
+    }
+    if {$best eq {}} {
+        error "no free row near ($x, $y)"
+    }
+    lassign $best - rx ry index
+    lassign [lindex $stretches $index] row x0 x1
+    set left [expr {[dbu $rx] - $width / 2}]
+    set parts {}
+    if {$left - $x0 > 0} {
+        lappend parts [list $row $x0 $left]
+    }
+    if {$x1 - ($left + $width) > 0} {
+        lappend parts [list $row [expr {$left + $width}] $x1]
+    }
+    set stretches [lreplace $stretches $index $index {*}$parts]
+    return [list $rx $ry]
+}
+
+source $::env(FLOW_SCRIPTS)/spare_cells.tcl
+set targets [dict create]
+set hold_cell_width [[[ord::get_db] findMaster $hold_eco_cell] getWidth]
 set report [open $out/hold_eco.rpt w]
 puts $report [format "%-60s %8s %-24s %s" endpoint slack cell round]
 set inserted {}
@@ -48,6 +90,7 @@ for {set round 1} {$round <= $hold_eco_rounds} {incr round} {
         }
     }
     global_route -start_incremental
+    set stretches [spare_free_stretches [dict keys $decap_cells]]
     set touched {}
     dict for {pin slack} $ends {
         set cell [insert_buffer -buffer_cell $hold_eco_cell -load_pins [get_pins $pin] -buffer_name hold_eco \
@@ -59,9 +102,13 @@ for {set round 1} {$round <= $hold_eco_rounds} {incr round} {
         set net [$iterm getNet]
         set driver [lindex [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
         set buffer [$driver getInst]
-        # beside the pin itself, since a macro's origin can lie far from its pins
+        # at the free site nearest the pin itself, since a macro's origin can lie far from its
+        # pins, and beyond the macro's halo or the keep-out
         set box [$iterm getBBox]
-        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        lassign [free_point [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]] \
+            $hold_cell_width stretches] x y
+        dict set targets [$buffer getName] [list $x $y]
+        $buffer setLocation [expr {[dbu $x] - [[$buffer getMaster] getWidth] / 2}] [expr {[dbu $y] - [[$buffer getMaster] getHeight] / 2}]
         $buffer setPlacementStatus PLACED
         lappend inserted [$buffer getName]
         puts $report [format "%-60s %8.3f %-24s %d" $pin $slack [$buffer getName] $round]
@@ -71,9 +118,26 @@ for {set round 1} {$round <= $hold_eco_rounds} {incr round} {
             }
         }
     }
+
+    # Decaps give way to the delay cells: those in the reserve's window round each one's place go.
+    set windows [lmap name [lrange $inserted end-[expr {[dict size $ends] - 1}] end] {
+        lassign [dict get $targets $name] x y
+        list [expr {$x - $decap_reserve_half}] [expr {$y - $decap_reserve_rows}] [expr {$x + $decap_reserve_half}] [expr {$y + $decap_reserve_rows}]
+    }]
+    set cleared 0
+    foreach inst [[block] getInsts] {
+        if {[dict exists $decap_cells [[$inst getMaster] getName]] && [decap_overlaps [$inst getBBox] $windows]} {
+            odb::dbInst_destroy $inst
+            incr cleared
+        }
+    }
+    puts "hold_eco: $cleared decaps cleared round the delay cells"
     detailed_placement
     dict for {name status} $statuses {
-        [[block] findInst $name] setPlacementStatus $status
+        set inst [[block] findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setPlacementStatus $status
+        }
     }
     foreach net [lsort -unique $touched] {
         if {[$net getWire] ne "NULL"} {
@@ -93,6 +157,21 @@ set left [short_endpoints $hold_eco_target]
 close $report
 if {[dict size $left] > 0} {
     error "[dict size $left] endpoints still under $hold_eco_target ns after $hold_eco_rounds rounds"
+}
+
+# Each delay cell stands within reach of the free site nearest its pin.
+set far {}
+foreach name $inserted {
+    set box [[[block] findInst $name] getBBox]
+    lassign [dict get $targets $name] x y
+    set distance [expr {abs([microns [expr {([$box xMin] + [$box xMax]) / 2}]] - $x) + abs([microns [expr {([$box yMin] + [$box yMax]) / 2}]] - $y)}]
+    puts [format "hold_eco: %s %.1f um from (%.1f, %.1f), the free site nearest its pin" $name $distance $x $y]
+    if {$distance > $hold_eco_reach} {
+        lappend far $name
+    }
+}
+if {$far ne {}} {
+    error "[llength $far] delay cells stand over $hold_eco_reach um from their pins, such as [lindex $far 0]"
 }
 
 # The delay cells' nets keep within their slew and load limits on extracted wires.

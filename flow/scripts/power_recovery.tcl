@@ -110,6 +110,15 @@ foreach inst [[block] getInsts] {
     }
 }
 
+# spares and decaps, which are no part of the function
+foreach inst [[block] getInsts] {
+    if {[string match $spare_pattern [$inst getName]]} {
+        keep $inst spare
+    } elseif {[dict exists $decap_cells [[$inst getMaster] getName]]} {
+        keep $inst decap
+    }
+}
+
 # Clock network and marked nets: every cell that drives a clock net (gates and muxes among
 # them) or a net marked dont_touch
 foreach net [[block] getNets] {
@@ -441,8 +450,15 @@ puts $report "\nKept cells by reason, and those of them that have a smaller size
 set reasons [dict create]
 set smaller [dict create]
 dict for {name reason} $keep {
+    # The router refills the gaps round the diodes that it adds, so a kept decap can be gone.
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL"} {
+        dict incr reasons "$reason (gone)"
+        dict incr smaller "$reason (gone)" 0
+        continue
+    }
     dict incr reasons $reason
-    dict incr smaller $reason [expr {[smaller_sizes [[block] findInst $name]] ne {}}]
+    dict incr smaller $reason [expr {[smaller_sizes $inst] ne {}}]
 }
 dict for {reason number} $reasons {
     puts $report [format "  %-40s %6d %6d" $reason $number [dict get $smaller $reason]]
