@@ -90,6 +90,15 @@ set signal_layers Metal2-Metal5
 set place_density 0.62
 set gr_adjustments {Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
+# spare cells
+set spare_pattern spare_*
+# A spare nand2_1 adds about 4.3 ns per pF at slow, so a hop costs about 1 ps per um out and
+# back, and the setup margin above +0.5 ns less one gate leaves about 400 um (Manhattan, from
+# a register to the nearest cluster centre).
+set spare_distance 400
+# the kit's default_max_fanout, on each spare tie cell
+set spare_tie_fanout 8
+
 # reset and scan enable trees
 # Each tree starts at one root pin. Its sinks are the named pins of the matching cells,
 # less the instances that the skip patterns name: the ring's registers and the synchronizer's
@@ -99,13 +108,13 @@ set signal_trees {
         root u_core.u_reset_sync.bypass/X
         cells {sg13g2_*}
         pins {RESET_B SET_B}
-        skip {{^u_core\.u_ring\.} {^u_core\.u_reset_sync\.}}
+        skip {{^u_core\.u_ring\.} {^u_core\.u_reset_sync\.} {^spare_}}
     }
     scan_enable {
         root pad_scan_en.io_cell/p2c
         cells {sg13g2_sdf*}
         pins {SCE}
-        skip {}
+        skip {{^spare_}}
     }
 }
 set signal_tree_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
