@@ -75,28 +75,40 @@ dict for {edge halo} [applied_halos $phy] {
     }
 }
 
-# utilization: standard cells over the core less the macros, halos and keep-out inside it
+# Utilization: standard cells over the core less the macros, halos and keep-out inside it.
+# Spare cells count, decaps and fill do not.
 set core_rect [list $cx0 $cy0 $cx1 $cy1]
 set blocked_area [union_area [blocked_layout] $core_rect]
 set cell_area 0.0
+set spare_area 0.0
+set spare_cells 0
+set fill_area 0.0
 set in_keepout {}
 lassign $keepout kx0 ky0 kx1 ky1
 foreach inst [[block] getInsts] {
+    set box [$inst getBBox]
     if {$inst ne $phy} {
-        set box [$inst getBBox]
         if {[microns [$box xMax]] > $kx0 && [microns [$box xMin]] < $kx1 && [microns [$box yMax]] > $ky0 && [microns [$box yMin]] < $ky1} {
             lappend in_keepout [$inst getName]
         }
     }
+    set area [expr {[microns [$box dx]] * [microns [$box dy]]}]
     if {[counted_cell $inst]} {
-        set box [$inst getBBox]
-        set cell_area [expr {$cell_area + [microns [$box dx]] * [microns [$box dy]]}]
+        set cell_area [expr {$cell_area + $area}]
+        if {[string match $spare_pattern [$inst getName]]} {
+            set spare_area [expr {$spare_area + $area}]
+            incr spare_cells
+        }
+    } elseif {[[$inst getMaster] isCore]} {
+        set fill_area [expr {$fill_area + $area}]
     }
 }
 set free_area [expr {($cx1 - $cx0) * ($cy1 - $cy0) - $blocked_area}]
 set util [expr {$cell_area / $free_area}]
 lappend notes [format "utilization %.3f: cells %.0f um2 over %.0f um2 (core %.0f um2, blocked inside it %.0f um2)" \
     $util $cell_area $free_area [expr {($cx1 - $cx0) * ($cy1 - $cy0)}] $blocked_area]
+lappend notes [format "standard cells: %.0f um2 with %d spare cells of %.0f um2, %.0f um2 without them; decaps and fill %.0f um2, not counted" \
+    $cell_area $spare_cells $spare_area [expr {$cell_area - $spare_area}] $fill_area]
 if {$util < $util_low || $util > $util_high} {
     fail [format "utilization: %.3f lies outside %.2f to %.2f" $util $util_low $util_high]
 }
@@ -247,16 +259,20 @@ if {[pin_side [dict get $srams $band_macro]] eq $nearest} {
     fail "SRAM: $band_macro has its pins toward the core edge"
 }
 
-# scan: every register a scan flip-flop
+# Scan: every functional register a scan flip-flop. Spare flops stay off the chains until a
+# fix joins one in metal, so they are counted apart.
 set plain {}
-set scan_flops 0
+set scan_flops {}
+set spare_flops {}
 foreach inst [[block] getInsts] {
     set master [$inst getMaster]
     if {![$master isCore] || ![$master isSequential] || [regexp {^sg13g2_s?lgcp} [$master getName]]} {
         continue
     }
-    if {[string match sg13g2_sdf* [$master getName]]} {
-        incr scan_flops
+    if {[string match $spare_pattern [$inst getName]]} {
+        lappend spare_flops $inst
+    } elseif {[string match sg13g2_sdf* [$master getName]]} {
+        lappend scan_flops $inst
     } else {
         lappend plain "[$inst getName] ([$master getName])"
     }
@@ -298,7 +314,7 @@ proc chain_loads {net} {
 }
 set pads [pad_cells]
 set lengths {}
-set on_chain 0
+set chained [dict create]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [[[dict get $pads pad_scan_in_$chain] findITerm p2c] getNet]
     set length 0
@@ -324,22 +340,27 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
         incr length
         set last $next
+        dict set chained $next $chain
         set net [[$next findITerm Q] getNet]
-        if {$length > $scan_flops} {
+        if {$length > [llength $scan_flops] + [llength $spare_flops]} {
             fail "scan: chain $chain loops"
             break
         }
     }
     lappend lengths $length
-    incr on_chain $length
 }
-if {$on_chain != $scan_flops} {
-    fail "scan: $on_chain of $scan_flops scan flip-flops lie on the chains"
+set off_chain [lmap inst $scan_flops {expr {[dict exists $chained $inst] ? [continue] : [$inst getName]}}]
+if {$off_chain ne {}} {
+    fail "scan: [llength $off_chain] of [llength $scan_flops] scan flip-flops on no chain, such as [join [lrange $off_chain 0 4] {, }]"
+}
+set on_chain [lmap inst $spare_flops {expr {[dict exists $chained $inst] ? "[$inst getName] (chain [dict get $chained $inst])" : [continue]}}]
+if {$on_chain ne {}} {
+    fail "scan: [llength $on_chain] spare flip-flops on a chain, such as [join [lrange $on_chain 0 4] {, }]"
 }
 if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
     fail "scan: chain lengths $lengths differ by more than one"
 }
-lappend notes "scan: $scan_flops scan flip-flops, chains of [join $lengths {, }]"
+lappend notes "scan: [llength $scan_flops] scan flip-flops, chains of [join $lengths {, }], [llength $spare_flops] spare flip-flops off the chains"
 
 # routing layers of the signal wires
 set top_layer [dict get $layer_numbers $high_layer]

@@ -36,7 +36,8 @@ proc arrivals {pins} {
 }
 set register_pins {}
 foreach pin [get_pins -hierarchical */CLK] {
-    if {[string match sg13g2_sdf* [get_property [get_property $pin instance] ref_name]]} {
+    set inst [get_property $pin instance]
+    if {[string match sg13g2_sdf* [get_property $inst ref_name]] && ![string match $spare_pattern [get_full_name $inst]]} {
         lappend register_pins $pin
     }
 }

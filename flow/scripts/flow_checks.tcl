@@ -13,20 +13,31 @@ foreach line [split $sdc_log "\n"] {
     }
 }
 
-# unconstrained endpoints, but for the analog ports
-tee -variable setup_log -quiet {check_setup -verbose -unconstrained_endpoints}
+# Unconstrained endpoints, but for the analog ports, and registers without a clock. Spare flops
+# have their clock tied until a fix uses one, so they are left out.
+tee -variable setup_log -quiet {check_setup -verbose -unconstrained_endpoints -no_clock}
 set open_ends {}
-set in_list 0
+set unclocked {}
+set spare_pins 0
+set list {}
 foreach line [split $setup_log "\n"] {
     if {[regexp {There are \d+ unconstrained endpoints} $line]} {
-        set in_list 1
+        set list open_ends
         continue
     }
-    if {!$in_list || ![string match "  *" $line]} {
-        set in_list 0
+    if {[regexp {There are \d+ unclocked register/latch pins} $line]} {
+        set list unclocked
+        continue
+    }
+    if {$list eq {} || ![string match "  *" $line]} {
+        set list {}
         continue
     }
     set name [string trim $line]
+    if {[string match $spare_pattern [regsub {/[^/]*$} $name {}]]} {
+        incr spare_pins
+        continue
+    }
     set analog 0
     foreach pattern $analog_ports {
         if {[string match $pattern $name]} {
@@ -34,11 +45,17 @@ foreach line [split $setup_log "\n"] {
         }
     }
     if {!$analog} {
-        lappend open_ends $name
+        lappend $list $name
     }
 }
 if {$open_ends ne {}} {
     lappend failures "timing: [llength $open_ends] unconstrained endpoints, such as [join [lrange $open_ends 0 9] {, }]"
+}
+if {$unclocked ne {}} {
+    lappend failures "timing: [llength $unclocked] register pins without a clock, such as [join [lrange $unclocked 0 9] {, }]"
+}
+if {$spare_pins} {
+    puts "flow checks: $spare_pins pins of spare cells left out"
 }
 
 # macros and pads: placed, fixed, inside the die (SRAMs and PHY inside the core), on the

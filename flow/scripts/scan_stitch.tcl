@@ -4,10 +4,10 @@ source $::env(FLOW_SCRIPTS)/common.tcl
 load_stage
 set out $::env(FLOW_OUT)
 
-# scan flops by place
+# Scan flops by place. Spare flops stay off the chains, so that a fix can join one in metal.
 set flops {}
 foreach inst [[block] getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match $spare_pattern [$inst getName]]} {
         lassign [$inst getLocation] x y
         lappend flops [list $inst [microns $x] [microns $y]]
     }

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Turn a scan chain description into the scan shift testbench's include."""
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -48,10 +49,13 @@ def read_chains(path):
     return [[flops[i] for i in range(len(flops))] for flops in chains]
 
 
-def compare_netlist(chains, netlist):
+def compare_netlist(chains, netlist, spares):
     described = {name for flops in chains for name in flops}
     present = {name.lstrip('\\') for name in SCAN_FLOP.findall(open(netlist).read())}
-    errors = [f'{netlist}: scan flop {name} is on no chain' for name in sorted(present - described)]
+    errors = [f'{netlist}: spare flop {name} is on a chain' for name in sorted(described) if fnmatch.fnmatchcase(name, spares)]
+    # Spare flops stay off the chains until a fix joins one in metal.
+    functional = {name for name in present if not fnmatch.fnmatchcase(name, spares)}
+    errors += [f'{netlist}: scan flop {name} is on no chain' for name in sorted(functional - described)]
     errors += [f'{netlist}: no scan flop {name}' for name in sorted(described - present)]
     if errors:
         sys.exit('\n'.join(errors[:20] + [f'{len(errors)} differences in all']))
@@ -66,11 +70,12 @@ def main():
     parser.add_argument('description')
     parser.add_argument('-o', '--output', required=True)
     parser.add_argument('--netlist', help='stitched netlist whose scan flops must all be on a chain')
+    parser.add_argument('--spares', default='spare_*', help='name pattern of the spare cells, which no chain holds')
     args = parser.parse_args()
 
     chains = read_chains(args.description)
     if args.netlist:
-        compare_netlist(chains, args.netlist)
+        compare_netlist(chains, args.netlist, args.spares)
     longest = max(len(flops) for flops in chains)
     lengths = ', '.join(str(len(flops)) for flops in chains)
 
