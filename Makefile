@@ -238,6 +238,22 @@ test-check-floorplan: $(CHECK_DB)
 
 ci-layout: ci-flow check-floorplan test-check-floorplan equivalence
 
+# Spare cells of the placed chip, or of the database that CHECK_DB names. The test adds spare
+# clusters to the placed and the globally placed chip and runs each check that skips spares.
+CHECK_CHAINS ?= $(STITCH_DIR)/chains.txt
+SPARE_TEST_DB ?= $(PLACE_DIR)/place.odb
+SPARE_TEST_GLOBAL_DB ?= $(GPL_DIR)/gpl.odb
+
+.PHONY: check-spares test-spares
+
+check-spares: $(CHECK_DB)
+	CHECK_DB=$< CHECK_CHAINS=$(CHECK_CHAINS) FLOW_OUT=$(dir $<) $(call pnr_run,flow/scripts/spare_check.tcl) 2>&1 \
+		| tee $(dir $<)spare_check.log
+
+test-spares: $(SPARE_TEST_DB) $(SPARE_TEST_GLOBAL_DB)
+	python3 flow/tests/test_spares.py --pnr "$(PNR_SCRIPT)" --placed $(SPARE_TEST_DB) --global $(SPARE_TEST_GLOBAL_DB) \
+		--chains $(CHECK_CHAINS) --work $(BUILD)/spare_test
+
 # the test command of the README: model, testbench and mutants, four-state check, layout checks
 ci:
 	tests/run_ci.sh
