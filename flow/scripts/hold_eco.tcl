@@ -17,6 +17,9 @@ proc short_endpoints {target} {
         foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 -endpoint_path_count 1 \
                 -slack_max $target] {
             set pin [get_full_name [get_property $path endpoint]]
+            if {[string match $::spare_pattern [get_full_name [get_cells -of_objects [get_property $path endpoint]]]]} {
+                continue
+            }
             set slack [get_property $path slack]
             if {![dict exists $ends $pin] || $slack < [dict get $ends $pin]} {
                 dict set ends $pin $slack
@@ -29,6 +32,7 @@ proc short_endpoints {target} {
 set report [open $out/hold_eco.rpt w]
 puts $report [format "%-60s %8s %-24s %s" endpoint slack cell round]
 set inserted {}
+set decaps_removed 0
 for {set round 1} {$round <= $hold_eco_rounds} {incr round} {
     set ends [short_endpoints $hold_eco_target]
     puts "hold_eco: round $round, [dict size $ends] endpoints under $hold_eco_target ns"
@@ -49,6 +53,7 @@ for {set round 1} {$round <= $hold_eco_rounds} {incr round} {
     }
     global_route -start_incremental
     set touched {}
+    set targets [dict create]
     dict for {pin slack} $ends {
         set cell [insert_buffer -buffer_cell $hold_eco_cell -load_pins [get_pins $pin] -buffer_name hold_eco \
             -net_name hold_eco_net]
@@ -61,9 +66,12 @@ for {set round 1} {$round <= $hold_eco_rounds} {incr round} {
         set buffer [$driver getInst]
         # beside the pin itself, since a macro's origin can lie far from its pins
         set box [$iterm getBBox]
-        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        $buffer setLocation $pin_x $pin_y
         $buffer setPlacementStatus PLACED
         lappend inserted [$buffer getName]
+        dict set targets [$buffer getName] [list $pin_x $pin_y]
         puts $report [format "%-60s %8.3f %-24s %d" $pin $slack [$buffer getName] $round]
         foreach term [$buffer getITerms] {
             if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] ni {POWER GROUND}} {
@@ -72,6 +80,36 @@ for {set round 1} {$round <= $hold_eco_rounds} {incr round} {
         }
     }
     detailed_placement
+
+    # Decaps are no design cells. Those that stand nearer to a pin than its delay cell landed
+    # are removed, and the cell is placed again.
+    set decaps [lmap inst [[block] getInsts] {expr {[string match sg13g2_decap* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+    set again {}
+    dict for {name target} $targets {
+        lassign $target pin_x pin_y
+        set cell [[block] findInst $name]
+        set box [$cell getBBox]
+        set landed [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+        set kept {}
+        foreach decap $decaps {
+            set box [$decap getBBox]
+            if {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y) < $landed} {
+                dict unset statuses [$decap getName]
+                odb::dbInst_destroy $decap
+                incr decaps_removed
+                lappend again $cell
+            } else {
+                lappend kept $decap
+            }
+        }
+        set decaps $kept
+    }
+    if {$again ne {}} {
+        foreach cell [lsort -unique $again] {
+            $cell setLocation {*}[dict get $targets [$cell getName]]
+        }
+        detailed_placement
+    }
     dict for {name status} $statuses {
         [[block] findInst $name] setPlacementStatus $status
     }
@@ -112,7 +150,7 @@ timing_summary $out/summary_extracted.rpt
 source $::env(FLOW_RC)
 estimate_parasitics -global_routing
 timing_summary $out/summary.rpt
-puts "hold_eco: [llength $inserted] delay cells"
+puts "hold_eco: [llength $inserted] delay cells, $decaps_removed decaps removed beside them"
 puts [read [open $out/hold_eco.rpt]]
 
 save_stage hold

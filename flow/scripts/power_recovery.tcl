@@ -103,6 +103,16 @@ proc keep {inst reason} {
     }
 }
 
+# Spare cells wait for a fix, and decaps are no design cells, though the kit gives decap_8 a
+# smaller size.
+foreach inst [[block] getInsts] {
+    if {[string match $spare_pattern [$inst getName]]} {
+        keep $inst spare
+    } elseif {[string match sg13g2_decap* [[$inst getMaster] getName]] || [string match sg13g2_fill* [[$inst getMaster] getName]]} {
+        keep $inst decap_fill
+    }
+}
+
 # macros, pads, physical cells and what was marked before
 foreach inst [[block] getInsts] {
     if {![[$inst getMaster] isCore] || [$inst isDoNotTouch]} {
