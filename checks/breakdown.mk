@@ -33,3 +33,19 @@ buffer-census:
 # both checks must fail on spoiled inputs
 test-breakdown:
 	python3 checks/tests/test_breakdown.py $(BREAKDOWN_ARGS) $(CENSUS_ARGS) --work $(BREAKDOWN_OUT)/test
+
+# Both checks on a copy of the routed chip with two spare clusters added, with its own power
+# run: they must pass there, and the test must see each fail where one spare carries a design
+# cell's name.
+SPARES_DB ?= $(HOLD_DIR)/hold.odb
+SPARES_OUT ?= $(BREAKDOWN_OUT)/spares
+
+.PHONY: test-breakdown-spares
+test-breakdown-spares: $(SPARES_DB)
+	@mkdir -p $(SPARES_OUT)
+	FLOW_IN=$< FLOW_OUT=$(SPARES_OUT) FLOW_SETTINGS=flow/tests/spare_settings.tcl \
+		$(call pnr_run,flow/tests/add_spares.tcl) > $(SPARES_OUT)/add_spares.log 2>&1
+	$(MAKE) --no-print-directory power-ir STANDIN_DEF=$(SPARES_OUT)/spares.def STANDIN_OUT=$(SPARES_OUT) \
+		STANDIN_ACTIVITY=$(STANDIN_ACTIVITY)
+	$(MAKE) --no-print-directory power-breakdown buffer-census test-breakdown BREAKDOWN_DEF=$(SPARES_OUT)/spares.def \
+		BREAKDOWN_NETLIST=$(SPARES_OUT)/spares.v BREAKDOWN_POWER_WORK=$(SPARES_OUT)/power_ir BREAKDOWN_OUT=$(SPARES_OUT)

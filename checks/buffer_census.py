@@ -2,6 +2,7 @@
 """Non-clock buffers, delay cells and inverters of the finished chip by net class and cause, with floors."""
 
 import argparse
+import fnmatch
 import json
 import math
 import os
@@ -54,6 +55,7 @@ def parse_arguments():
     parser.add_argument("--stack", action="append", default=[], metavar="TAG,TAG,...",
                         help="SRAMs of one stack (default the two stacks of the floorplan)")
     parser.add_argument("--hold-target", type=float, default=0.05, help="hold slack that an SRAM input must keep, ns")
+    parser.add_argument("--spares", default="spare_*", help="name pattern of the spare cells, which the census leaves out")
     parser.add_argument("--openroad", default="openroad -no_init -exit -threads 4", help="command that runs a Tcl script")
     parser.add_argument("--out", required=True, help="folder for the session, the report and its JSON")
     args = parser.parse_args()
@@ -146,8 +148,9 @@ class Census:
         self.args = args
         self.clock_cells = set()
         self.repeaters = {}
+        self.spares = {cell for cell in netlist.master if fnmatch.fnmatchcase(cell, args.spares)}
         for cell in netlist.master:
-            kind = netlist.repeater(cell) if netlist.lef_class(cell) == "CORE" else ""
+            kind = netlist.repeater(cell) if netlist.lef_class(cell) == "CORE" and cell not in self.spares else ""
             if kind:
                 delay = "dly" in netlist.master[cell]
                 self.repeaters[cell] = "delay cell" if delay else kind
@@ -233,6 +236,21 @@ class Census:
                     found["gate"] = True
                 found["units"].add(self.units(load))
         return found
+
+
+def unconnected(netlist, cell):
+    """A repeater that passes nothing on: its input undriven or on a tie cell, or its output
+    without a load."""
+    ports = set(netlist.port_net.values())
+    lib_cell = netlist.lib_cell(cell)
+    net = netlist.pin_net.get((cell, lib_cell.inputs()[0]))
+    driver = netlist.driver.get(net)
+    if net is None or driver is None and net not in ports:
+        return True
+    source = netlist.lib_cell(driver[0]) if driver else None
+    if source and not source.inputs():
+        return True
+    return not any(netlist.loads.get(out) or out in ports for out in netlist.output_nets(cell))
 
 
 def fanout_floor(sinks, limit):
@@ -453,8 +471,13 @@ def main():
             if not steps[stage]["setup"]:
                 design_repair.update(cell for _, cell in entries)
 
+    # A cell that synthesis named is in the first stage's layout already. A later one under such
+    # a name (a spare that lost its name, say) has no known cause.
     def cause(cell, sinks):
         if cell in synthesized:
+            stage = first_stage.get(cell, "final")
+            if stage != stages[0][0]:
+                return f"{stage}: named as synthesis names cells"
             return "synthesis"
         found = REPAIR_NAME.match(cell)
         prefix = found.group(1) if found else ""
@@ -533,11 +556,21 @@ def main():
 
     # area and utilization
     cells_area, free = utilization(netlist)
+    spare_area = sum(netlist.area(cell) for cell in census.spares)
+    spare_repeaters = sum(1 for cell in census.spares if netlist.repeater(cell))
+    idle = sorted(cell for cell in census.repeaters if cell not in clock_cells and unconnected(netlist, cell))
 
     # report
     out = []
     out.append(f"Buffers, delay cells and inverters of {args.layout}")
     out.append("")
+    out.append(f"Spare cells: {len(census.spares)} ({spare_repeaters} of them buffers, delay cells and inverters), "
+               f"{spare_area:.0f} um2, named {args.spares} and left out of the census.")
+    out.append("")
+    if idle:
+        out.append(f"Repeaters that pass nothing on (input undriven or on a tie cell, or output without a load): "
+                   f"{len(idle)}, such as {', '.join(idle[:5])}.")
+        out.append("")
     counts = defaultdict(lambda: defaultdict(int))
     areas = defaultdict(float)
     for row in rows:
@@ -648,7 +681,8 @@ def main():
     def area_row(label, area):
         return [label, f"{area:.0f}", f"{100 * area / free:.2f}"]
 
-    area_rows = [area_row("standard cells (as the clock targets check counts them)", cells_area)]
+    area_rows = [area_row("standard cells (as the clock targets check counts them)", cells_area),
+                 area_row("of which spare cells", spare_area)]
     for klass in CLASSES:
         area_rows.append(area_row(f"without {klass}", cells_area - areas[klass]))
     area_rows.append(area_row("without every one of them", cells_area - sum(areas.values())))
@@ -687,7 +721,9 @@ def main():
     record = {"layout": args.layout, "fanout_limit": limit, "classes": {k: dict(counts[k], area=areas[k]) for k in CLASSES},
               "causes": {c: dict(v) for c, v in cause_counts.items()}, "floors": floors, "hold": hold,
               "clock_tree": {"repeaters": clock_count, "area": clock_area},
-              "cell_area": cells_area, "free_area": free, "failures": failures}
+              "cell_area": cells_area, "free_area": free, "failures": failures,
+              "spares": {"cells": len(census.spares), "repeaters": spare_repeaters, "area": spare_area},
+              "idle_repeaters": idle}
     with open(os.path.join(args.out, "buffer_census.json"), "w") as handle:
         json.dump(record, handle, indent=1)
     print(text, end="")

@@ -2,6 +2,7 @@
 """Power of the finished chip at typical by group and unit, ungated registers and SRAM access energy."""
 
 import argparse
+import fnmatch
 import json
 import math
 import os
@@ -577,6 +578,7 @@ def parse_arguments():
     parser.add_argument("--sdc", required=True, help="the functional constraints")
     parser.add_argument("--scope", default="munnar_tb/dut", help="the chip's instance in the activity")
     parser.add_argument("--clock", default="clk", help="the clock whose period counts SRAM cycles")
+    parser.add_argument("--spares", default="spare_*", help="name pattern of the spare cells, which no group counts")
     parser.add_argument("--quiet-share", type=float, default=0.01,
                         help="a register is quiet when its output changes on fewer than this share of its clock edges")
     parser.add_argument("--openroad", default="openroad -no_init -exit -threads 4", help="command that runs a Tcl script")
@@ -818,21 +820,31 @@ def main():
     if missing:
         fail(f"{len(missing)} cells of the session are not in {args.layout}, such as {missing[0]}")
 
-    # groups, as report_power makes them, then its rows within them
+    # Groups, as report_power makes them, then its rows within them. Spare cells wait for a fix
+    # and are counted apart, but for the comparison with report_power's groups.
     by_group = defaultdict(lambda: defaultdict(float))
     by_detail = defaultdict(lambda: defaultdict(float))
     counts = defaultdict(int)
     group_of = {}
+    spares = {cell for cell in cells if fnmatch.fnmatchcase(cell, args.spares)}
+    spare_power = defaultdict(lambda: defaultdict(float))
     for cell, info in cells.items():
         group = report_group(cell, info, netlist)
         detail = detail_group(cell, group, netlist)
         group_of[cell] = (group, detail)
+        if cell in spares:
+            for part in ("internal", "switching", "leakage", "total"):
+                spare_power[group][part] += info[part]
+            continue
         counts[detail] += 1
         for part in ("internal", "switching", "leakage", "total"):
             by_group[group][part] += info[part]
             by_detail[detail][part] += info[part]
+    spare_sum = {part: sum(values[part] for values in spare_power.values())
+                 for part in ("internal", "switching", "leakage", "total")}
+    spare_area = sum(netlist.area(cell) for cell in spares)
     for group in GROUPS:
-        seen = by_group[group]["total"]
+        seen = by_group[group]["total"] + spare_power[group]["total"]
         wanted = session[group]["total"]
         if abs(seen - wanted) > max(1e-4 * session["Total"]["total"], 2 * session[group]["rounding"]):
             failures.append(f"the {group} group adds up to {mw(seen)} mW here and to {mw(wanted)} mW in report_power")
@@ -845,6 +857,8 @@ def main():
     units = Units(netlist, clock_cells)
     by_unit = defaultdict(lambda: defaultdict(float))
     for cell, info in cells.items():
+        if cell in spares:
+            continue
         unit = units(cell)
         by_unit[unit][group_of[cell][0]] += info["total"]
         by_unit[unit]["total"] += info["total"]
@@ -863,7 +877,8 @@ def main():
     unclocked = []
     for cell, info in cells.items():
         lib_cell = netlist.lib_cell(cell)
-        if not (lib_cell and lib_cell.sequential and not lib_cell.clock_gate and group_of[cell][0] == "Sequential"):
+        if cell in spares or not (lib_cell and lib_cell.sequential and not lib_cell.clock_gate
+                                  and group_of[cell][0] == "Sequential"):
             continue
         clock_pins = [pin for pin, data in lib_cell.pins.items() if data["clock"]]
         entries = [reached[(cell, pin)] for pin in clock_pins if (cell, pin) in reached]
@@ -934,9 +949,13 @@ def main():
                 values = by_detail[detail]
                 group_rows.append([f"  {detail}", counts[detail], mw(values["internal"]), mw(values["switching"]),
                                    mw(values["leakage"]), mw(values["total"]), f"{100 * values['total'] / total_mw:.1f}"])
-    group_rows.append(["total (sum of cells)", len(cells), mw(sum(v["internal"] for v in by_group.values())),
-                       mw(sum(v["switching"] for v in by_group.values())), mw(sum(v["leakage"] for v in by_group.values())),
-                       mw(total), "100.0"])
+    group_rows.append(["spare cells (outside the groups)", len(spares), mw(spare_sum["internal"]),
+                       mw(spare_sum["switching"]), mw(spare_sum["leakage"]), mw(spare_sum["total"]),
+                       f"{100 * spare_sum['total'] / total_mw:.1f}"])
+    group_rows.append(["total (sum of cells)", len(cells),
+                       mw(sum(v["internal"] for v in by_group.values()) + spare_sum["internal"]),
+                       mw(sum(v["switching"] for v in by_group.values()) + spare_sum["switching"]),
+                       mw(sum(v["leakage"] for v in by_group.values()) + spare_sum["leakage"]), mw(total), "100.0"])
     group_rows.append(["report_power total", "", mw(session["Total"]["internal"]), mw(session["Total"]["switching"]),
                        mw(session["Total"]["leakage"]), mw(session["Total"]["total"]), ""])
     group_rows.append(["power run's report", "", "", "", "", mw(reference["Total"]["total"]), ""])
@@ -948,6 +967,9 @@ def main():
         drive. Registers are the flip-flops with their internal power, that of the clock pin included,
         and the switching of their outputs. The pads carry the switching of their core-side nets, so the
         clk_ref pad carries the clock root's net. Everything else is combinational logic.""")
+    out.append(f"Spare cells: {len(spares)} ({spare_area:.0f} um2), {mw(spare_sum['total'])} mW, named {args.spares} and "
+               "counted in no group, unit or register row but the total.")
+    out.append("")
 
     out.append("Power by unit")
     out.append("")
@@ -1056,6 +1078,7 @@ def main():
         "units": {unit: dict(values) for unit, values in by_unit.items()},
         "ungated_registers": {unit: dict(values) for unit, values in registers.items()},
         "clock_gates": gates, "srams": srams, "failures": failures,
+        "spares": {"cells": len(spares), "area": spare_area, "power": spare_sum},
     }
     with open(os.path.join(args.out, "power_breakdown.json"), "w") as handle:
         json.dump(record, handle, indent=1)

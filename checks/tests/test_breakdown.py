@@ -2,6 +2,7 @@
 """The power breakdown and the buffer census must fail on spoiled inputs."""
 
 import argparse
+import fnmatch
 import os
 import re
 import shutil
@@ -9,10 +10,13 @@ import subprocess
 import sys
 
 CHECKS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
-POWER_OPTIONS = {"--power-work", "--def", "--lef", "--lib", "--sdc", "--scope", "--clock", "--quiet-share", "--openroad"}
+POWER_OPTIONS = {"--power-work", "--def", "--lef", "--lib", "--sdc", "--scope", "--clock", "--quiet-share", "--openroad",
+                 "--spares"}
 CENSUS_OPTIONS = {"--def", "--netlist", "--lef", "--lib", "--fast-lib", "--sdc", "--power-work", "--spef", "--stage",
                   "--reset-sync", "--reset-port", "--scan-enable-port", "--test-mode-port", "--stack", "--hold-target",
-                  "--openroad"}
+                  "--openroad", "--spares"}
+# the name that a spare takes in the spoiled copies, as a design cell would have it
+DESIGN_NAME = "u_core.extra_3"
 
 
 def pick(arguments, options):
@@ -65,6 +69,34 @@ def def_without_synchronizer(layout, spoiled, instance):
     return spoiled
 
 
+def spare_cells(layout, pattern):
+    """Spare cells of a DEF with their masters."""
+    spares = {}
+    inside = False
+    with open(layout) as handle:
+        for line in handle:
+            if not inside:
+                inside = line.startswith("COMPONENTS ")
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            found = re.match(r"\s*-\s+(\S+)\s+(\S+)", line)
+            if found and fnmatch.fnmatchcase(found.group(1), pattern):
+                spares[found.group(1)] = found.group(2)
+    return spares
+
+
+def renamed(source, spoiled, old, new, netlist=False):
+    """A copy of a DEF or netlist in which one cell carries another name."""
+    os.makedirs(os.path.dirname(spoiled), exist_ok=True)
+    pattern = re.compile(rf"(?<![\w.\\]){re.escape(old)}(?!\w)")
+    replacement = f"\\{new} " if netlist else new
+    with open(source) as text, open(spoiled, "w") as target:
+        for line in text:
+            target.write(pattern.sub(lambda _: replacement, line))
+    return spoiled
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--work", required=True, help="folder for the spoiled inputs and runs")
@@ -76,6 +108,7 @@ def main():
     work = power[power.index("--power-work") + 1]
     layout = census[census.index("--def") + 1]
     instance = census[census.index("--reset-sync") + 1] if "--reset-sync" in census else "u_core.u_reset_sync"
+    pattern = census[census.index("--spares") + 1] if "--spares" in census else "spare_*"
 
     def scale_total(text):
         found = re.search(r"^(Total\s+\S+\s+\S+\s+\S+\s+)(\S+)", text, re.M)
@@ -94,6 +127,29 @@ def main():
                                                            instance)),
          "has no reset synchronizer"),
     ]
+
+    # On a layout with spare cells, a spare flop or buffer named as a design cell must show as a
+    # register without a clock and as a buffer of no known cause.
+    spares = spare_cells(layout, pattern)
+    flop = next((name for name, master in sorted(spares.items()) if master.startswith("sg13g2_sdf")), None)
+    buffer = next((name for name, master in sorted(spares.items()) if master.startswith("sg13g2_buf")), None)
+    if spares and not (flop and buffer):
+        sys.exit(f"test_breakdown: the layout has {len(spares)} spare cells, but no spare flop and buffer to rename")
+    if spares:
+        netlist = census[census.index("--netlist") + 1]
+        cases += [
+            ("power_spare_flop_named", "power_breakdown.py",
+             replace(power, "--def", renamed(layout, os.path.join(args.work, "spare_flop", "final.def"), flop,
+                                             DESIGN_NAME)),
+             "reached by no clock port"),
+            ("census_spare_buffer_named", "buffer_census.py",
+             replace(replace(census, "--def", renamed(layout, os.path.join(args.work, "spare_buffer", "final.def"), buffer,
+                                                     DESIGN_NAME)),
+                     "--netlist", renamed(netlist, os.path.join(args.work, "spare_buffer", "final.v"), buffer, DESIGN_NAME,
+                                          netlist=True)),
+             "named as synthesis names cells"),
+        ]
+
     failed = 0
     for name, script, changed, reason in cases:
         status, failures, output = run(script, changed, os.path.join(args.work, name))
