@@ -65,6 +65,10 @@ step layout_checks_test make test-checks CHECK_LAYOUT=build/flow/6_stitch/stitch
 step signal_trees make check-signal-trees
 step signal_trees_test make test-signal-trees
 
+# spare clusters added to the placed chip: the spare check, and each check that skips spares
+# seen failing with one spare left in
+step spares_test make test-spares
+
 # the CRC error counter's mutants on the RTL (their proofs, make prove-counter-mutants, take over
 # half an hour and run outside CI)
 step counter_mutants make counter-mutants
