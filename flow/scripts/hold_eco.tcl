@@ -18,6 +18,9 @@ proc short_endpoints {target} {
         foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 -endpoint_path_count 1 \
                 -slack_max $target] {
             set pin [get_full_name [get_property $path endpoint]]
+            if {[string match $::spare_pattern [get_full_name [get_cells -of_objects [get_property $path endpoint]]]]} {
+                continue
+            }
             set slack [get_property $path slack]
             if {![dict exists $ends $pin] || $slack < [dict get $ends $pin]} {
                 dict set ends $pin $slack
@@ -71,6 +74,7 @@ set hold_cell_width [[[ord::get_db] findMaster $hold_eco_cell] getWidth]
 set report [open $out/hold_eco.rpt w]
 puts $report [format "%-60s %8s %-24s %s" endpoint slack cell round]
 set inserted {}
+set decaps_removed 0
 for {set round 1} {$round <= $hold_eco_rounds} {incr round} {
     set ends [short_endpoints $hold_eco_target]
     puts "hold_eco: round $round, [dict size $ends] endpoints under $hold_eco_target ns"
@@ -132,6 +136,7 @@ for {set round 1} {$round <= $hold_eco_rounds} {incr round} {
         }
     }
     puts "hold_eco: $cleared decaps cleared round the delay cells"
+    incr decaps_removed $cleared
     detailed_placement
     dict for {name status} $statuses {
         set inst [[block] findInst $name]
@@ -191,7 +196,7 @@ timing_summary $out/summary_extracted.rpt
 source $::env(FLOW_RC)
 estimate_parasitics -global_routing
 timing_summary $out/summary.rpt
-puts "hold_eco: [llength $inserted] delay cells"
+puts "hold_eco: [llength $inserted] delay cells, $decaps_removed decaps removed beside them"
 puts [read [open $out/hold_eco.rpt]]
 
 save_stage hold
