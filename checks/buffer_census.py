@@ -25,8 +25,8 @@ TREES = CLASSES[:4]
 REPAIR_NAME = re.compile(r"^([A-Za-z_]+?)(\d+)(?:_\d+)?$")
 DESIGN_CAUSES = {"fanout": "fanout", "load_slew": "slew", "max_cap": "capacitance", "wire": "wire length",
                  "max_length": "wire length"}
-# buffers of the designed reset and scan enable trees
-TREE_PREFIXES = ("reset_tree_", "scan_enable_tree_")
+# buffers of the designed reset, ring reset and scan enable trees
+TREE_PREFIXES = ("reset_tree_", "ring_reset_tree_", "scan_enable_tree_")
 CAUSES = ["synthesis", "designed tree", "placement: fanout (inferred)", "placement: slew or load (inferred)", "fanout", "slew",
           "capacitance", "wire length", "design repair, other", "setup", "hold", "antenna"]
 

@@ -399,7 +399,7 @@ proc place_spare_cells {report_file} {
             spare_place $inst $cx $cy $::spare_cluster_reach
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
-                if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+                if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
                     lappend inputs $iterm
                 }
             }
