@@ -56,6 +56,7 @@ make_tree m1 mutant_1.patch
 make_tree m9 mutant_9.patch
 make_tree m11 mutant_11.patch
 make_tree m30 mutant_30.patch
+make_tree m29 mutant_29.patch
 # set_stage FILE FROM TO: the first stage that clears idle rows, in a patched copy
 set_stage() {
     sed -i "s/\(MASK_FROM *= \)$2\b/\1$3/" "$1"
@@ -79,13 +80,17 @@ declare -A units=(
     [pass]="clock_gate phase_pass pass_tag_view"
     [unwrap]="clock_gate sram_1024x64 phase_unwrap unwrap_fit_view"
     [fit]="clock_gate sram_256x32 fit_row_solver mean_divider profile_fit fit_input_view"
+    [fitter]="clock_gate rtl/sram_256x32 fit_row_solver mean_divider profile_fit"
 )
 
-# The SRAM wrappers and the views come from the fixtures, the rest from the tree.
+# The SRAM wrappers and the views come from the fixtures, the rest from the tree. A name under
+# rtl/ is read from the tree even where a fixture has it.
 sources() {
     local tree=$1 module
     for module in ${units[$2]}; do
-        if [ -f "$fixtures/$module.sv" ]; then
+        if [[ $module == rtl/* ]]; then
+            echo "$out/trees/$tree/$module.sv"
+        elif [ -f "$fixtures/$module.sv" ]; then
             echo "$fixtures/$module.sv"
         else
             echo "$out/trees/$tree/rtl/$module.sv"
@@ -93,12 +98,14 @@ sources() {
     done
 }
 
-# write_job FOLDER TOP UNIT GOLDEN CANDIDATE COARSE HINTS
+# write_job FOLDER TOP UNIT GOLDEN CANDIDATE COARSE HINTS [MODE]
+# A strict job pairs the registers and compares them from any state, so it takes no reset.
 write_job() {
-    local constants="test_mode: 0"
+    local constants="test_mode: 0" mode=${8:-reset} no_reset=
+    [ "$mode" = reset ] || no_reset='/^reset/d'
     sed -e "s|@TOP@|$2|" -e "s|@LIBS@|$job_libs|" -e "s|@CONSTANTS@|$constants|" -e "s|@BUDGET@|$budget|" \
         -e "s|@GOLDEN@|$4|" -e "s|@CANDIDATE@|$5|" -e "s|@COARSE@|$6|" -e "s|@HINTS@|$7|" \
-        "$template" > "$1/job.yaml"
+        -e "s|@MODE@|$mode|" ${no_reset:+-e "$no_reset"} "$template" > "$1/job.yaml"
 }
 
 summary=$out/summary.txt
@@ -137,11 +144,12 @@ link() {
     run_check "$1" 0 "$work"
 }
 
-# prove NAME EXPECTED TOP UNIT GOLDEN_TREE GOLDEN_PARAMS CANDIDATE_TREE CANDIDATE_PARAMS
+# prove NAME EXPECTED TOP UNIT GOLDEN_TREE GOLDEN_PARAMS CANDIDATE_TREE CANDIDATE_PARAMS [MODE]
 # Both trees are synthesized alike and the two netlists compared. Where they must be equal, each
 # netlist is also proved equal to its own RTL, so that the chain runs from RTL to RTL.
 prove() {
     local name=$1 expected=$2 top=$3 unit=$4 golden=$5 golden_params=$6 candidate=$7 candidate_params=$8
+    local mode=${9:-reset}
     local work=$out/$name
     if [ ${#chosen[@]} -gt 0 ] && [[ " ${chosen[*]} " != *" $name "* ]]; then
         return 0
@@ -156,7 +164,7 @@ prove() {
         --like "$work/choices.txt" --stages "$work/in/candidate_stages" -o "$work/in/candidate.v" \
         $(sources "$candidate" "$unit") > "$work/candidate_synthesis.log" 2>&1
 
-    write_job "$work" "$top" "$unit" "'in/golden.v'" "'in/candidate.v'" false ""
+    write_job "$work" "$top" "$unit" "'in/golden.v'" "'in/candidate.v'" false "" "$mode"
     run_check "$name" "$expected" "$work"
 
     if [ "$expected" -eq 0 ]; then
@@ -171,6 +179,11 @@ prove mutant_1_full_range 1 cordic_vec cordic rtl "-G CORDIC_ITERATIONS=18" m1 "
 
 # mutant 30: the packet unit alone
 prove mutant_30 0 csi_rx csi_rx rtl "" m30 ""
+
+# mutant 29: the fitter with its own SRAM wrapper, from the reset, and register by register, where
+# the gap divider may finish during the pass
+prove mutant_29 0 profile_fit fitter rtl "" m29 ""
+prove mutant_29_any_state 1 profile_fit fitter rtl "" m29 "" strict
 
 # mutant 11: the pass, whose unset row reaches only the tags of idle cycles, and each later unit,
 # which ignores the row of such tags
