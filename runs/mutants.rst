@@ -103,3 +103,67 @@ does not finish on them. Its bar of 26 of 30 is met with them.
 
 The ``frame_errors`` case written for survivor 93 also showed the step latency miss recorded
 in step_after_drain.rst.
+
+Survivor 29 of the draw with a seventh clock gate
+-------------------------------------------------
+
+The draw made with the seventh clock gate, which the release leaves out, kept one more survivor,
+and the command's own proof of it ran past its time limit::
+
+    survivor 29 (all): rtl/profile_fit.sv:533: u_core.u_fit.state[0] stuck at 0 in 'if
+    (rows_written) begin', in the logic of u_core.u_fit.result_done (Yosys's $eq, pin A, bit 0
+    of 2)
+
+On 1.2's RTL the command's draw sets the same mutant aside by its rule for idle RAM pins and
+scan mode, without a proof, and draws another in its place. Neither draw settles it, so we
+prove it ourselves.
+
+Yosys reads the fitter's ``case (state)`` as one comparison per case item for every register
+that the case assigns. The comparison at line 533 is the one for ``FIT_PASS`` (2'd1), and the
+mutant holds bit 0 of ``state`` low at its input in the copy that feeds ``result_done``
+alone. That comparison then never matches, so in ``FIT_PASS`` the next ``result_done`` is taken
+from the default arm, which is ``gap_divided``. The state register and every other output keep
+the true comparison. ``tests/mutants/mutant_29.patch`` writes this as a process of its own for
+``result_done``::
+
+    result_done <= (state != FIT_IDLE) && ({state[1], 1'b0} != FIT_PASS) && gap_divided;
+
+The mutant can only differ in a cycle where the gap divider finishes while the fitter is still
+in ``FIT_PASS``. The divider starts only on ``divide_start``, in the cycle that moves the state
+from ``FIT_PASS`` to ``FIT_DIVIDE``, and raises ``done`` once after 20 cycles, while the state
+waits in ``FIT_DIVIDE`` for exactly that pulse. Reset and soft reset clear the state and the
+divider together. ``gap_divided`` is therefore never high in ``FIT_PASS``, and no test at the
+pins can kill the mutant.
+
+The mutant was run against the locked testbench on a copy of the tree with the patch applied,
+in the team's simulator (``tools/sim_gate.sh --rtl``, seed 1) and in Verilator through the
+command's ``bench`` check. Every run passed in both.
+
+=============== =============================================== ======= =========
+simulator       runs                                            result  seconds
+=============== =============================================== ======= =========
+team simulator  all 11 runs of the testbench                    11 pass 42
+Verilator       the same 11 runs (``signoff ... --only bench``) 11 pass 12
+=============== =============================================== ======= =========
+
+``make prove-mutants`` now also proves the mutant equal to the RTL. The fitter is read with its
+own SRAM wrapper rather than the proof view, because the mutant does not reach the macro's pins.
+The check that must differ compares the two netlists register by register from any state, where
+the divider can finish during the pass, and it finds the difference at the mutated register::
+
+    Found difference for PO: result_done$_DFF_PN0_:data (index 0)
+
+======================= ================================================== ==== =======
+check                   claim                                              exit seconds
+======================= ================================================== ==== =======
+mutant 29               ``profile_fit`` with its SRAM wrapper, mutant       0    20.6
+                        against RTL, from a reset held for two cycles
+mutant 29, netlists     each of the two netlists against its own RTL        0    3.7 and
+                                                                                 3.8
+mutant 29, any state    the same, registers paired, from any state,         1    0.3
+                        where it must differ
+======================= ================================================== ==== =======
+
+The whole target ended with 94 of 94 checks as expected in 381 s, the 90 earlier checks among
+them with the same results. ``test_mode`` was held at 0, so scan mode was not checked. The
+command's ``mutants`` check was not run again for this change.
