@@ -57,6 +57,7 @@ make_tree m9 mutant_9.patch
 make_tree m11 mutant_11.patch
 make_tree m30 mutant_30.patch
 make_tree m29 mutant_29.patch
+make_tree m29_differs mutant_29_differs.patch
 # set_stage FILE FROM TO: the first stage that clears idle rows, in a patched copy
 set_stage() {
     sed -i "s/\(MASK_FROM *= \)$2\b/\1$3/" "$1"
@@ -181,9 +182,11 @@ prove mutant_1_full_range 1 cordic_vec cordic rtl "-G CORDIC_ITERATIONS=18" m1 "
 prove mutant_30 0 csi_rx csi_rx rtl "" m30 ""
 
 # mutant 29: the fitter with its own SRAM wrapper, from the reset, and register by register, where
-# the gap divider may finish during the pass
+# the gap divider may finish during the pass. A variant that raises result_done in FIT_DIVIDE
+# without waiting for the divider must differ from the reset too.
 prove mutant_29 0 profile_fit fitter rtl "" m29 ""
 prove mutant_29_any_state 1 profile_fit fitter rtl "" m29 "" strict
+prove mutant_29_differs 1 profile_fit fitter rtl "" m29_differs ""
 
 # mutant 11: the pass, whose unset row reaches only the tags of idle cycles, and each later unit,
 # which ignores the row of such tags
