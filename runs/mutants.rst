@@ -153,6 +153,20 @@ the divider can finish during the pass, and it finds the difference at the mutat
 
     Found difference for PO: result_done$_DFF_PN0_:data (index 0)
 
+That check starts from states that no reset reaches, so it does not show that the proof from the
+reset can fail. A second check that must differ does. ``tests/mutants/mutant_29_differs.patch``
+writes the same process for ``result_done`` without the wait for the divider::
+
+    result_done <= (state != FIT_IDLE) && (state != FIT_PASS);
+
+so ``result_done`` rises in the cycle after the state enters ``FIT_DIVIDE``, about 20 cycles
+before the RTL's pulse, and stays high until that pulse. The check takes the
+same job as the mutant 29 proof, from a reset held for two cycles. It finds the difference at the
+output, with a complete witness of 20 cycles after the reset that ends with the state in
+``FIT_DIVIDE``, ``gap_divided`` low and ``soft_rst`` low::
+
+    the designs differ at result_done in frame 20
+
 ======================= ================================================== ==== =======
 check                   claim                                              exit seconds
 ======================= ================================================== ==== =======
@@ -162,8 +176,14 @@ mutant 29, netlists     each of the two netlists against its own RTL        0   
                                                                                  3.8
 mutant 29, any state    the same, registers paired, from any state,         1    0.3
                         where it must differ
+mutant 29, variant      ``result_done`` in ``FIT_DIVIDE`` without waiting   1    0.6
+                        for the divider, against RTL, from the same reset,
+                        where it must differ
 ======================= ================================================== ==== =======
 
-The whole target ended with 94 of 94 checks as expected in 381 s, the 90 earlier checks among
-them with the same results. ``test_mode`` was held at 0, so scan mode was not checked. The
-command's ``mutants`` check was not run again for this change.
+The variant's row is from a run of the two checks alone (``tools/prove_mutants.sh mutant_29
+mutant_29_differs``, 34 s); the mutant 29 proof ended there with exit 0 in 21.8 s. The whole
+target then ended with 95 of 95 checks as expected in 430 s, the variant with exit 1 in 0.5 s
+and the 94 earlier checks among them with the same results (94 of 94 in 381 s before the
+variant). ``test_mode`` was held at 0, so scan mode was not checked. The command's ``mutants``
+check was not run again for this change.
