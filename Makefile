@@ -244,11 +244,15 @@ CHECK_CHAINS ?= $(STITCH_DIR)/chains.txt
 SPARE_TEST_DB ?= $(PLACE_DIR)/place.odb
 SPARE_TEST_GLOBAL_DB ?= $(GPL_DIR)/gpl.odb
 
-.PHONY: check-spares test-spares
+.PHONY: check-spares test-spares spare-hop
 
 check-spares: $(CHECK_DB)
 	CHECK_DB=$< CHECK_CHAINS=$(CHECK_CHAINS) FLOW_OUT=$(dir $<) $(call pnr_run,flow/scripts/spare_check.tcl) 2>&1 \
 		| tee $(dir $<)spare_check.log
+
+# A fix through the farthest spare within reach of the worst setup endpoint, timed at slow
+spare-hop: $(HOLD_DIR)/hold.odb
+	CHECK_DB=$< FLOW_OUT=$(HOLD_DIR) $(call pnr_run,flow/tests/spare_hop.tcl) 2>&1 | tee $(HOLD_DIR)/spare_hop.log
 
 test-spares: $(SPARE_TEST_DB) $(SPARE_TEST_GLOBAL_DB)
 	python3 flow/tests/test_spares.py --pnr "$(PNR_SCRIPT)" --placed $(SPARE_TEST_DB) --global $(SPARE_TEST_GLOBAL_DB) \

@@ -959,7 +959,15 @@ def main():
     group_rows.append(["report_power total", "", mw(session["Total"]["internal"]), mw(session["Total"]["switching"]),
                        mw(session["Total"]["leakage"]), mw(session["Total"]["total"]), ""])
     group_rows.append(["power run's report", "", "", "", "", mw(reference["Total"]["total"]), ""])
+    sram_report = sum(row["report_power"] for row in srams)
+    sram_access = sum(row["estimate"] for row in srams)
+    total_access_mw = total_mw - sram_report + sram_access
+    group_rows.append(["with the SRAMs' access-count estimate", "", "", "", "", mw(total_access_mw), ""])
     out.append(table(["group", "cells", "internal mW", "switching mW", "leakage mW", "total mW", "%"], group_rows))
+    out.append("")
+    out.append(f"Totals: {mw(total_mw)} mW by report_power (the method of run 030), {mw(total_access_mw)} mW with "
+               f"the SRAMs' access-count estimate ({mw(sram_access)} mW) in place of report_power's "
+               f"{mw(sram_report)} mW.")
     out.append("")
     paragraph(out, """The groups are those of report_power. Macros and pads go by their LEF class. Any other
         cell whose every output is a clock pin belongs to the clock network: the tree's buffers and
@@ -1079,6 +1087,7 @@ def main():
         "ungated_registers": {unit: dict(values) for unit, values in registers.items()},
         "clock_gates": gates, "srams": srams, "failures": failures,
         "spares": {"cells": len(spares), "area": spare_area, "power": spare_sum},
+        "totals": {"report_power_mw": total_mw, "access_count_mw": total_access_mw},
     }
     with open(os.path.join(args.out, "power_breakdown.json"), "w") as handle:
         json.dump(record, handle, indent=1)

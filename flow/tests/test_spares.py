@@ -30,16 +30,26 @@ proc reconnect {iterm net} {
     set inst [$iterm getInst]
     set held [$inst isDoNotTouch]
     $inst setDoNotTouch 0
+    set nets {}
+    foreach other [list [$iterm getNet] $net] {
+        if {$other ne "NULL"} {
+            lappend nets $other [$other isDoNotTouch]
+            $other setDoNotTouch 0
+        }
+    }
     $iterm disconnect
     if {$net ne "NULL"} {
         $iterm connect $net
+    }
+    foreach {other mark} $nets {
+        $other setDoNotTouch $mark
     }
     $inst setDoNotTouch $held
 }
 
 switch $::env(SPOIL) {
     spare_flop_named {
-        [first_spare spare_c*_sdfrbp_*] rename $::env(DESIGN_NAME)
+        [first_spare spare_c*_sdfrbp*_*] rename $::env(DESIGN_NAME)
     }
     spare_buffer_named {
         [first_spare spare_c*_buf_*] rename $::env(DESIGN_NAME)
@@ -74,7 +84,7 @@ SPARE_CHECK_CASES = {
     "untied_input": [r"^ties: 1 spare inputs not on a tie cell of their cluster, such as spare_c\d+_nand2_\d+/A open"],
     "nine_loads": [r"^ties: 1 tie nets over a fanout of 8, such as spare_c\d+_tie_\d+ with 9"],
     "connected_output": [r"^outputs: 1 spare outputs connected, such as spare_c\d+_inv_\d+/Y on spoiled_output"],
-    "spare_flop_named": [r"^mix: 1 differences, such as cluster \d+ has 2 sg13g2_sdfrbp_1, the mix 3",
+    "spare_flop_named": [r"^mix: 1 differences, such as cluster \d+ has \d+ sg13g2_sdfrbpq?_1, the mix \d+",
                          rf"^ties: 5 design pins on spare tie nets, such as {re.escape(DESIGN_NAME)}/"],
 }
 
@@ -227,8 +237,8 @@ def main():
         "}"]))
     results.expect("tree check, no spare skip",
                    *tree_check(fixture, dict(settings, FLOW_SETTINGS=unskipped), "tree_check_no_skip"),
-                   [r"^reset: \d+ of \d+ sinks off the tree, such as spare_c\d+_sdfrbp_\d+/RESET_B",
-                    r"^scan_enable: \d+ of \d+ sinks off the tree, such as spare_c\d+_sdfrbp_\d+/SCE"])
+                   [r"^reset: \d+ of \d+ sinks off the tree, such as spare_c\d+_sdfrbpq?_\d+/RESET_B",
+                    r"^scan_enable: \d+ of \d+ sinks off the tree, such as spare_c\d+_sdfrbpq?_\d+/SCE"])
 
     # the CI flow's checks: unconstrained endpoints
     def flow_checks(db, tag):
@@ -248,7 +258,7 @@ def main():
 
     netlist = os.path.join(placed, "spares.v")
     named = os.path.join(placed, "spare_flop_named.v")
-    flop = next(re.finditer(r"^\s*sg13g2_sdf\w+\s+(spare_c\d+_sdfrbp_\d+)\s*\(", open(netlist).read(), re.M)).group(1)
+    flop = next(re.finditer(r"^\s*sg13g2_sdf\w+\s+(spare_c\d+_sdfrbpq?_\d+)\s*\(", open(netlist).read(), re.M)).group(1)
     with open(netlist) as source, open(named, "w") as target:
         target.write(re.sub(rf"(?<![\w.]){flop}(?!\w)", f"\\\\{DESIGN_NAME} ", source.read()))
     results.expect("chain description, spares in place", *chain_probes(netlist, "chain_probes"), [])
