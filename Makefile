@@ -163,11 +163,15 @@ $(PLACE_DIR)/place.odb: $(call stamp,$(STITCH_DIR)/stitch.odb flow/scripts/detai
 # 8 clock tree and timing repair at both corners
 cts: $(CTS_DIR)/cts.odb
 
-# The PHY clock pin is held at release 1.1's mean offset to the PHY interface registers, within
-# 0.04 ns at the slow corner by the offset check's own measure, against the 0.1 ns that the PHY
-# boundary may lose. The pin taps the tree one level higher while it comes too late, and takes
-# the delay cell that comes closest while it comes too early.
+# The PHY clock pin is held near release 1.1's mean offset to the PHY interface registers by the
+# offset check's own measure, which uses estimated wires, against the 0.1 ns that the check and the
+# PHY boundary allow. The pin taps the tree one level higher while it comes too late, and takes
+# the delay cell that comes closest while it comes too early. With the spares and decaps in place,
+# the extracted wires put the interface registers' clocks 0.13 ns later than 1.2's, against 0.02
+# ns by the estimate (run 044), so the pin aims 0.06 ns later than the reference mean, which gives
+# the boundary's setup at slow that time back.
 PHY_CLOCK_TOLERANCE := 0.04
+PHY_CLOCK_TARGET := -0.06
 PHY_CLOCK_DELAY_CELLS := sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1
 
 $(CTS_DIR)/cts.odb: $(call stamp,$(PLACE_DIR)/place.odb flow/scripts/cts.tcl flow/scripts/phy_clock.tcl \
@@ -176,7 +180,7 @@ $(CTS_DIR)/cts.odb: $(call stamp,$(PLACE_DIR)/place.odb flow/scripts/cts.tcl flo
 	@mkdir -p $(@D)
 	FLOW_IN=$(PLACE_DIR)/place.odb FLOW_OUT=$(@D) $(call pnr_run,flow/scripts/cts.tcl) 2>&1 | tee $(@D)/cts.log
 	python3 flow/scripts/phy_clock_fix.py --stage $(@D) --pnr "$(PNR_SCRIPT)" --check "$(PHY_OFFSET_CHECK)" \
-		--tolerance $(PHY_CLOCK_TOLERANCE) --delay-cells $(PHY_CLOCK_DELAY_CELLS) \
+		--tolerance $(PHY_CLOCK_TOLERANCE) --target $(PHY_CLOCK_TARGET) --delay-cells $(PHY_CLOCK_DELAY_CELLS) \
 		|| { mv $@ $(@D)/cts_offset_failed.odb; exit 1; }
 	$(MAKE) --no-print-directory phy-clock-offset CHECK_LAYOUT=$(@D)/cts.def CHECKS_OUT=$(@D) \
 		|| { mv $@ $(@D)/cts_offset_failed.odb; exit 1; }
@@ -251,8 +255,12 @@ check-spares: $(CHECK_DB)
 		| tee $(dir $<)spare_check.log
 
 # A fix through the farthest spare within reach of the worst setup endpoint, timed at slow
+HOP_SPEF ?=
+
 spare-hop: $(HOLD_DIR)/hold.odb
-	CHECK_DB=$< FLOW_OUT=$(HOLD_DIR) $(call pnr_run,flow/tests/spare_hop.tcl) 2>&1 | tee $(HOLD_DIR)/spare_hop.log
+	HOP_PHASE=pick CHECK_DB=$< CHECK_SPEF=$(HOP_SPEF) FLOW_OUT=$(HOLD_DIR) $(call pnr_run,flow/tests/spare_hop.tcl) 2>&1 \
+		| tee $(HOLD_DIR)/spare_hop_pick.log
+	HOP_PHASE=hop CHECK_DB=$< FLOW_OUT=$(HOLD_DIR) $(call pnr_run,flow/tests/spare_hop.tcl) 2>&1 | tee $(HOLD_DIR)/spare_hop.log
 
 test-spares: $(SPARE_TEST_DB) $(SPARE_TEST_GLOBAL_DB)
 	python3 flow/tests/test_spares.py --pnr "$(PNR_SCRIPT)" --placed $(SPARE_TEST_DB) --global $(SPARE_TEST_GLOBAL_DB) \
@@ -402,8 +410,11 @@ signoff: gds
 		CHECKS_OUT=$(BUILD)/checks_final || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) check-signal-trees test-signal-trees TREE_DB=$(HOLD_DIR)/hold.odb || status=1; \
+	$(MAKE) check-spares CHECK_DB=$(FINISH_DIR)/final.odb || status=1; \
+	$(MAKE) spare-hop HOP_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef || status=1; \
 	$(MAKE) gate-sim power-ir test-standin || status=1; \
-	$(MAKE) power-breakdown buffer-census test-breakdown || status=1; \
+	$(MAKE) power-breakdown buffer-census test-breakdown test-breakdown-spares || status=1; \
+	$(MAKE) cell-picture || status=1; \
 	exit $$status
 
 # the project's own gate-level run, power and static drop, which stand in for the command's

@@ -70,6 +70,7 @@ proc free_point {x y width stretches_name} {
 
 source $::env(FLOW_SCRIPTS)/spare_cells.tcl
 set targets [dict create]
+set pin_points [dict create]
 set hold_cell_width [[[ord::get_db] findMaster $hold_eco_cell] getWidth]
 set report [open $out/hold_eco.rpt w]
 puts $report [format "%-60s %8s %-24s %s" endpoint slack cell round]
@@ -112,6 +113,7 @@ for {set round 1} {$round <= $hold_eco_rounds} {incr round} {
         lassign [free_point [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]] \
             $hold_cell_width stretches] x y
         dict set targets [$buffer getName] [list $x $y]
+        dict set pin_points [$buffer getName] [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
         $buffer setLocation [expr {[dbu $x] - [[$buffer getMaster] getWidth] / 2}] [expr {[dbu $y] - [[$buffer getMaster] getHeight] / 2}]
         $buffer setPlacementStatus PLACED
         lappend inserted [$buffer getName]
@@ -170,7 +172,9 @@ foreach name $inserted {
     set box [[[block] findInst $name] getBBox]
     lassign [dict get $targets $name] x y
     set distance [expr {abs([microns [expr {([$box xMin] + [$box xMax]) / 2}]] - $x) + abs([microns [expr {([$box yMin] + [$box yMax]) / 2}]] - $y)}]
-    puts [format "hold_eco: %s %.1f um from (%.1f, %.1f), the free site nearest its pin" $name $distance $x $y]
+    lassign [dict get $pin_points $name] px py
+    puts [format "hold_eco: %s %.1f um from (%.1f, %.1f), the free site nearest its pin, which lies %.1f um from the pin" \
+        $name $distance $x $y [expr {abs($px - $x) + abs($py - $y)}]]
     if {$distance > $hold_eco_reach} {
         lappend far $name
     }

@@ -50,20 +50,22 @@ def main():
     parser.add_argument("--script", default="flow/scripts/phy_clock.tcl")
     parser.add_argument("--check", required=True, help="the offset check's command, without --def and --work")
     parser.add_argument("--tolerance", type=float, default=0.04, help="error of the slow mean offset to stop at, ns")
+    parser.add_argument("--target", type=float, default=0.0, help="error of the slow mean offset to aim at, ns")
     parser.add_argument("--delay-cells", nargs="+", required=True, help="delay cells to try, largest first")
     parser.add_argument("--steps", type=int, default=4)
     args = parser.parse_args()
 
     layout = os.path.join(args.stage, "cts.def")
-    report = [f"{'step':<6} {'action':<34} {'slow error':>10} {'fast error':>10}"]
+    report = [f"aim: slow error {args.target:+.3f} ns within {args.tolerance:.3f} ns",
+              f"{'step':<6} {'action':<34} {'slow error':>10} {'fast error':>10}"]
     errors = offsets(args, layout, "0")
     report.append(f"{0:<6} {'tree as built':<34} {errors['slow']:>+10.3f} {errors['fast']:>+10.3f}")
     for number in range(1, args.steps + 1):
-        if abs(errors["slow"]) <= args.tolerance:
+        if abs(errors["slow"] - args.target) <= args.tolerance:
             break
         trial = os.path.join(args.stage, "phy_clock_trial")
         best = None
-        if errors["slow"] < 0:
+        if errors["slow"] < args.target:
             candidates = ["tap"]
         else:
             candidates = [f"delay {cell}" for cell in args.delay_cells]
@@ -71,10 +73,10 @@ def main():
             folder = f"{trial}_{index}"
             tried = offsets(args, step(args, action, os.path.join(args.stage, "cts.odb"), folder, f"{number}_{index}"),
                             f"{number}_{index}")
-            if best is None or abs(tried["slow"]) < abs(best[1]["slow"]):
+            if best is None or abs(tried["slow"] - args.target) < abs(best[1]["slow"] - args.target):
                 best = (action, tried, folder)
         action, tried, folder = best
-        if abs(tried["slow"]) >= abs(errors["slow"]):
+        if abs(tried["slow"] - args.target) >= abs(errors["slow"] - args.target):
             report.append(f"{number:<6} {'no action brings it closer':<34}")
             break
         for name in ("cts.odb", "cts.def", "cts.v"):

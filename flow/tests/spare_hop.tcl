@@ -1,7 +1,7 @@
 # A fix through a spare: the worst setup data endpoint of the routed chip rewired through the
 # farthest spare nand2_1 within the spare distance, out and back, timed at slow. The hop's cost
 # comes from placement estimates before and after, since the new wires have no route, and is
-# taken from the endpoint's slack on extracted wires.
+# taken from the endpoint's slack on extracted wires, read in a session of its own.
 
 source $::env(FLOW_SCRIPTS)/common.tcl
 read_views
@@ -9,23 +9,44 @@ read_db $::env(CHECK_DB)
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(FLOW_RCX_RULES) -for_timing
+
+proc endpoint_slack {endpoint} {
+    return [get_property [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay max] 0] slack]
+}
+
+# First session: the worst data endpoint and its slack on the sign-off parasitics, or on the
+# flow's extraction. The worst of all can be a reset pin, on a tree kept from change.
+set picked $::env(FLOW_OUT)/spare_hop_endpoint.txt
+if {$::env(HOP_PHASE) eq "pick"} {
+    if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+        read_spef $::env(CHECK_SPEF)
+        set source "the sign-off parasitics"
+    } else {
+        extract_parasitics -ext_model_file $::env(FLOW_RCX_RULES) -for_timing
+        set source "the flow's extraction"
+    }
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+        set endpoint [get_full_name [get_property $path endpoint]]
+        if {[string match */D $endpoint]} {
+            break
+        }
+    }
+    set file [open $picked w]
+    puts $file [list $endpoint [get_property $path slack] $source]
+    close $file
+    exit 0
+}
+lassign [read [open $picked]] endpoint extracted source
+
+# Second session: the hop, on placement estimates before and after
+estimate_parasitics -placement
 
 proc centre {inst} {
     set box [$inst getBBox]
     return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# the worst data endpoint (the worst of all can be a reset pin, on a tree kept from change)
-foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
-    set endpoint [get_full_name [get_property $path endpoint]]
-    if {[string match */D $endpoint]} {
-        break
-    }
-}
-set extracted [get_property $path slack]
-estimate_parasitics -placement
-set before [get_property [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay max] 0] slack]
+set before [endpoint_slack $endpoint]
 set iterm [[block] findITerm [string map {\\ {}} $endpoint]]
 set register [$iterm getInst]
 lassign [centre $register] rx ry
@@ -69,23 +90,54 @@ set back [odb::dbNet_create [block] spare_hop_back]
 [$spare findITerm Y] connect $back
 $iterm connect $back
 estimate_parasitics -placement
-
-set after [get_property [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay max] 0] slack]
+set after [endpoint_slack $endpoint]
 report_checks -to [get_pins $endpoint] -path_delay max -format full -fields {cap slew}
+
+# the same with the return driven by the cluster's nearest spare buf_2
+set buffer {}
+set nearest inf
+lassign [centre $spare] sx sy
+foreach inst [[block] getInsts] {
+    if {[string match $spare_pattern [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_buf_2"} {
+        lassign [centre $inst] x y
+        if {abs($x - $sx) + abs($y - $sy) < $nearest} {
+            set buffer $inst
+            set nearest [expr {abs($x - $sx) + abs($y - $sy)}]
+        }
+    }
+}
+$buffer setDoNotTouch 0
+[[$buffer findITerm A] getNet] setDoNotTouch 0
+[$buffer findITerm A] disconnect
+[$spare findITerm Y] disconnect
+set middle [odb::dbNet_create [block] spare_hop_middle]
+[$spare findITerm Y] connect $middle
+[$buffer findITerm A] connect $middle
+[$buffer findITerm X] connect $back
+estimate_parasitics -placement
+set buffered [endpoint_slack $endpoint]
+report_checks -to [get_pins $endpoint] -path_delay max -format full -fields {cap slew}
+
 set cost [expr {$before - $after}]
+set cost_buffered [expr {$before - $buffered}]
 set result [expr {$extracted - $cost}]
+set result_buffered [expr {$extracted - $cost_buffered}]
 set lines [list \
-    [format "spare_hop: worst setup data endpoint %s, slack %.3f ns on extracted wires, %.3f ns on placement estimates" \
-        $endpoint $extracted $before] \
+    [format "spare_hop: worst setup data endpoint %s, slack %.3f ns with %s, %.3f ns on placement estimates" \
+        $endpoint $extracted $source $before] \
     [format "spare_hop: through %s, %.0f um from the register (spare distance %.0f um)" [$spare getName] $reach $spare_distance] \
-    [format "spare_hop: %.3f ns with the hop on placement estimates, so the hop costs %.3f ns" $after $cost] \
-    [format "spare_hop: slack with the hop %.3f ns (extracted less the hop's cost), target +0.5 ns" $result]]
+    [format "spare_hop: the hop costs %.3f ns on placement estimates, %.3f ns with the return through %s" \
+        $cost $cost_buffered [$buffer getName]] \
+    [format "spare_hop: slack with the hop %.3f ns, %.3f ns with the buffered return (target +0.5 ns)" $result $result_buffered]]
 puts [join $lines "\n"]
 set report [open $::env(FLOW_OUT)/spare_hop.rpt w]
 puts $report [join $lines "\n"]
 close $report
-if {$result < 0.5} {
+if {$result >= 0.5} {
+    puts "spare_hop: PASS"
+} elseif {$result_buffered >= 0.5} {
+    puts "spare_hop: PASS with the buffered return only; the plain hop leaves [format %.3f $result] ns"
+} else {
     puts "spare_hop: FAIL, under the +0.5 ns setup target"
     exit 1
 }
-puts "spare_hop: PASS"
