@@ -49,6 +49,15 @@ close $report
 puts [read [open $out/clock_arrivals.rpt]]
 report_clock_skew -setup -digits 3
 
+# The PHY's inputs are timed against its clock pin, which the next step moves. Hold repair on
+# those wires after the move would spend their setup at slow (0.6 ns, run 050), so they stay as
+# the registers drive them.
+foreach iterm [[[block] findInst $phy_instance] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+    }
+}
+
 # repair
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
