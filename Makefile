@@ -254,11 +254,13 @@ check-spares: $(CHECK_DB)
 	CHECK_DB=$< CHECK_CHAINS=$(CHECK_CHAINS) FLOW_OUT=$(dir $<) $(call pnr_run,flow/scripts/spare_check.tcl) 2>&1 \
 		| tee $(dir $<)spare_check.log
 
-# A fix through the farthest spare within reach of the worst setup endpoint, timed at slow
-HOP_SPEF ?=
+# A fix through the farthest spare within reach of the worst setup data endpoint, or of the one
+# that HOP_ENDPOINT names, timed at slow
+HOP_TIMING ?=
+HOP_ENDPOINT ?=
 
 spare-hop: $(HOLD_DIR)/hold.odb
-	HOP_PHASE=pick CHECK_DB=$< CHECK_SPEF=$(HOP_SPEF) FLOW_OUT=$(HOLD_DIR) $(call pnr_run,flow/tests/spare_hop.tcl) 2>&1 \
+	HOP_PHASE=pick CHECK_DB=$< CHECK_TIMING=$(HOP_TIMING) HOP_ENDPOINT='$(HOP_ENDPOINT)' FLOW_OUT=$(HOLD_DIR) $(call pnr_run,flow/tests/spare_hop.tcl) 2>&1 \
 		| tee $(HOLD_DIR)/spare_hop_pick.log
 	HOP_PHASE=hop CHECK_DB=$< FLOW_OUT=$(HOLD_DIR) $(call pnr_run,flow/tests/spare_hop.tcl) 2>&1 | tee $(HOLD_DIR)/spare_hop.log
 
@@ -362,7 +364,7 @@ CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg
 
 finish: $(FINISH_DIR)/final.odb
 
-$(FINISH_DIR)/final.odb: $(call stamp,$(HOLD_DIR)/hold.odb flow/scripts/finish.tcl $(STAGE_COMMON))
+$(FINISH_DIR)/final.odb: $(call stamp,$(HOLD_DIR)/hold.odb flow/scripts/finish.tcl flow/scripts/decap.tcl $(STAGE_COMMON))
 	@mkdir -p $(@D)
 	FLOW_IN=$(HOLD_DIR)/hold.odb FLOW_OUT=$(@D) $(call pnr_run,flow/scripts/finish.tcl) 2>&1 | tee $(@D)/finish.log
 
@@ -411,7 +413,7 @@ signoff: gds
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) check-signal-trees test-signal-trees TREE_DB=$(HOLD_DIR)/hold.odb || status=1; \
 	$(MAKE) check-spares CHECK_DB=$(FINISH_DIR)/final.odb || status=1; \
-	$(MAKE) spare-hop HOP_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef || status=1; \
+	$(MAKE) spare-hop HOP_TIMING=$(SIGNOFF_OUT)/timing/func/slow_1p08V_125C/sta.tsv || status=1; \
 	$(MAKE) gate-sim power-ir test-standin || status=1; \
 	$(MAKE) power-breakdown buffer-census test-breakdown test-breakdown-spares || status=1; \
 	$(MAKE) cell-picture || status=1; \
@@ -426,3 +428,5 @@ clean-flow:
 # hand-off views of the finished chip: GDS, LEF, netlist, SPEF, Liberty, SDC (after make gds)
 include flow/handoff.mk
 include flow/releases.mk
+# the decap cells' capacitance from the kit's device models (plan, Release 1.3)
+include flow/decap.mk

@@ -25,4 +25,12 @@ foreach inst [[block] getInsts] {
 }
 puts "finish: $fillers filler cells"
 
+# decap capacitance of the finished chip, from the cells' estimated capacitance
+source $::env(FLOW_SCRIPTS)/decap.tcl
+lassign [decap_total] decaps capacitance
+set report [open $out/decap.rpt w]
+puts $report [format "finish: %d decap cells, %.0f pF (estimated cell capacitance)" $decaps $capacitance]
+close $report
+puts [read [open $out/decap.rpt]]
+
 save_stage final

@@ -14,25 +14,46 @@ proc endpoint_slack {endpoint} {
     return [get_property [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay max] 0] slack]
 }
 
-# First session: the worst data endpoint and its slack on the sign-off parasitics, or on the
-# flow's extraction. The worst of all can be a reset pin, on a tree kept from change.
+# First session: the worst data endpoint (or the one that HOP_ENDPOINT names) and its slack,
+# from the sign-off command's own timing of the slow corner in func (its table of endpoint
+# slacks) where given, else on the flow's extraction. The worst of all can be a reset pin, on a tree kept from change.
 set picked $::env(FLOW_OUT)/spare_hop_endpoint.txt
 if {$::env(HOP_PHASE) eq "pick"} {
-    if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-        read_spef $::env(CHECK_SPEF)
-        set source "the sign-off parasitics"
+    if {[info exists ::env(CHECK_TIMING)] && $::env(CHECK_TIMING) ne ""} {
+        set worst {}
+        foreach line [split [read [open $::env(CHECK_TIMING)]] "\n"] {
+            set fields [split $line "\t"]
+            if {[lrange $fields 0 2] ne {slack max setup}} {
+                continue
+            }
+            if {[info exists ::env(HOP_ENDPOINT)] && $::env(HOP_ENDPOINT) ne ""} {
+                if {[lindex $fields 5] eq $::env(HOP_ENDPOINT)} {
+                    set worst [list [lindex $fields 5] [lindex $fields 4]]
+                }
+            } elseif {[string match */D [lindex $fields 5]]} {
+                if {$worst eq {} || [lindex $fields 4] < [lindex $worst 1]} {
+                    set worst [list [lindex $fields 5] [lindex $fields 4]]
+                }
+            }
+        }
+        if {$worst eq {}} {
+            error "no setup slack of a data pin in $::env(CHECK_TIMING)"
+        }
+        lassign $worst endpoint slack
+        set source "the sign-off command's timing"
     } else {
         extract_parasitics -ext_model_file $::env(FLOW_RCX_RULES) -for_timing
+        foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+            set endpoint [get_full_name [get_property $path endpoint]]
+            if {[string match */D $endpoint]} {
+                break
+            }
+        }
+        set slack [get_property $path slack]
         set source "the flow's extraction"
     }
-    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
-        set endpoint [get_full_name [get_property $path endpoint]]
-        if {[string match */D $endpoint]} {
-            break
-        }
-    }
     set file [open $picked w]
-    puts $file [list $endpoint [get_property $path slack] $source]
+    puts $file [list $endpoint $slack $source]
     close $file
     exit 0
 }
@@ -123,7 +144,7 @@ set cost_buffered [expr {$before - $buffered}]
 set result [expr {$extracted - $cost}]
 set result_buffered [expr {$extracted - $cost_buffered}]
 set lines [list \
-    [format "spare_hop: worst setup data endpoint %s, slack %.3f ns with %s, %.3f ns on placement estimates" \
+    [format "spare_hop: setup data endpoint %s, slack %.3f ns with %s, %.3f ns on placement estimates" \
         $endpoint $extracted $source $before] \
     [format "spare_hop: through %s, %.0f um from the register (spare distance %.0f um)" [$spare getName] $reach $spare_distance] \
     [format "spare_hop: the hop costs %.3f ns on placement estimates, %.3f ns with the return through %s" \
