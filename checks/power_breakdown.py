@@ -659,6 +659,8 @@ def detail_group(cell, group, netlist):
     if group == "Macro":
         return "SRAM macros" if lib_cell and lib_cell.memory else "PHY and other blocks"
     if group == "Clock":
+        if lib_cell is None or not lib_cell.outputs():
+            return "fillers, decaps, diodes and bond pads (no output)"
         if lib_cell and lib_cell.clock_gate:
             return "clock gates"
         if netlist.repeater(cell):
@@ -682,7 +684,8 @@ def detail_group(cell, group, netlist):
 
 GROUP_TITLES = [
     ("Macro", "macros", ["SRAM macros", "PHY and other blocks"]),
-    ("Clock", "clock network", ["clock buffers and inverters", "clock gates", "other clock cells (clock mux)"]),
+    ("Clock", "clock network", ["clock buffers and inverters", "clock gates", "other clock cells (clock mux)",
+                                "fillers, decaps, diodes and bond pads (no output)"]),
     ("Sequential", "registers", ["flip-flops", "other sequential cells"]),
     ("Combinational", "combinational logic", ["logic gates", "buffers and delay cells", "inverters", "tie cells",
                                                  "fillers, decaps and diodes"]),
@@ -972,7 +975,8 @@ def main():
     paragraph(out, """The groups are those of report_power. Macros and pads go by their LEF class. Any other
         cell whose every output is a clock pin belongs to the clock network: the tree's buffers and
         inverters, the clock gates and the ring's clock mux, with the switching of the clock nets they
-        drive. Registers are the flip-flops with their internal power, that of the clock pin included,
+        drive. So does a cell without an output (fillers, decaps, diodes and bond pads), whose leakage
+        report_power puts there. Registers are the flip-flops with their internal power, that of the clock pin included,
         and the switching of their outputs. The pads carry the switching of their core-side nets, so the
         clk_ref pad carries the clock root's net. Everything else is combinational logic.""")
     out.append(f"Spare cells: {len(spares)} ({spare_area:.0f} um2), {mw(spare_sum['total'])} mW, named {args.spares} and "

@@ -31,12 +31,13 @@ foreach clock [all_clocks] {
 }
 
 # Every cell with its power. A cell counts as part of the clock network, as report_power
-# counts it, when each of its outputs is a clock pin.
+# counts it, when each of its outputs is a clock pin, and so does a cell without an output
+# (fillers, decaps and antenna diodes, whose leakage report_power puts there).
 set scene [sta::cmd_scene]
 set cells [open $out/cells.tsv w]
 foreach inst [get_cells *] {
     set outputs [get_pins -quiet -of_objects $inst -filter "direction == output"]
-    set clock [expr {[llength $outputs] > 0}]
+    set clock 1
     foreach pin $outputs {
         if {![sta::is_clock $pin]} {
             set clock 0
