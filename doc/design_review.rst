@@ -343,8 +343,10 @@ Findings
      - The spare flip-flops are scan cells placed after stitching, off the chains, with clock,
        scan enable and scan input tied. Every script that selects cells by master and pin skips
        ``spare_*``.
-     - The tree check and the floorplan and scan checks on the 1.3 placement, each shown failing
-       once with a spare not skipped, and the chain lengths in the scan shift (release 1.3 run)
+     - The tree check, the floorplan and scan checks, the CI flow's checks, the stitcher, the
+       power breakdown and the buffer census, each shown failing once with a spare left in
+       (``make test-spares`` and ``make test-breakdown-spares``), and the chain lengths in the
+       scan shift (run 053)
    * - R34
      - A cluster distance from wire delay alone comes to about 2.4 mm, and one cluster at the
        core's centre would pass. A fix at a corner register would then load a ``_1`` spare with
@@ -354,8 +356,10 @@ Findings
      - The distance comes from ``nand2_1``'s delay per load at slow on both edges, out and back,
        with the wire's RC and the slower edge at the far end, within the setup margin above
        +0.5 ns less one gate. That gives 300 um at 55 fF a hop, under the cell's limit.
-     - The cluster script's farthest register from its nearest cluster, and a hop of that length
-       timed at slow on a path at the recovery floor (release 1.3 run)
+     - The spare check's farthest register from its nearest cluster (291 um, run 053), and a hop
+       timed at slow on the worst data path (``make spare-hop``: +0.872 ns left at 250 um, run
+       053). On the fitter's path with a ``nor2b_1`` driver the hop leaves +0.395 ns, and +0.653
+       ns with a buffered return (runs 045 and 053), listed as open
    * - R35
      - At the first distance of about 400 um some 11 clusters cover the core. A count of 1 to 2%
        of the cells then gives each 20 to 41 spares and 2 or 3 flip-flops, while the 1.1 counter
@@ -364,8 +368,8 @@ Findings
      - Every cluster carries a stated fix, the 1.1 ECO's cells within the cluster distance of
        the counter registers (61 gates and 10 registers). The count, its share of the cells and
        the utilization with spares are reported.
-     - Spares by function within 300 um of ``u_regs``, ``u_rx`` and the ring's channel against
-       the 1.1 cell list (release 1.3 run)
+     - Spares by function within 300 um of the worst register of ``u_regs``, ``u_rx`` and the
+       ring's channel against the 1.1 cell list (``make check-spares``, run 053)
    * - R36
      - The charge of one cycle with the macros counted (about 100 pC) asks for about 1.7 nF at
        a 5% droop, so the decaps take nearly every free site. The hold stage on the routed chip
@@ -375,32 +379,32 @@ Findings
      - Decap stays out of a reserve along the SRAM pin edges and around endpoints near hold,
        and the stage clears a window where it still finds no site. The target counts the idle
        logic's capacitance, and the capacitance placed is reported after the last stage.
-     - The hold stage run with its target raised to force insertions, each delay cell within a
-       few um of its pin and hold at fast at least +0.05 ns (release 1.3 run)
+     - The hold stage run with its target raised to 0.13 ns (run 046): seven delay cells, each
+       within 0.2 um of the free site nearest its pin, and hold at fast +0.13 ns
    * - R37
      - A bound of 3% over 1.2 (7.83 mW) is no larger than the spread of the clock tree from
        one placement to the next (0.23 mW in run 038), and decaps on every free site leak about
        0.03 mW more.
      - minor
      - The bound is 7.90 mW by run 030's method, with any rise over 1.2 shown by group.
-     - Power breakdown of 1.3 beside 1.2's (release 1.3 run)
+     - Power breakdown of 1.3 beside 1.2's (run 053)
    * - R38
      - The ``rst_n`` pad also drives both synchronizer stages, the synchronizer's bypass input
        and the ring's transfer reset gate. A tree that takes only register reset pins as sinks
        leaves those loads on its root, and its rule of exact sinks stops it.
      - minor
      - The third tree's 292 sinks are listed by pin in the plan.
-     - The tree check with the third tree (release 1.3 run)
+     - The tree check with the third tree and its self-test (runs 042 and 053)
    * - R39
      - A cluster's tied inputs on a few tie cells break the fanout limit of 8, and tie repair
        replaces shared ties with one per input, about 1,000 cells and 0.7 points of utilization,
        unless they are held.
      - minor
      - At most eight tied inputs on a tie cell, and the ties count as spares.
-     - The electrical check and the utilization figure (release 1.3 run)
+     - The electrical check and the utilization figure (run 053)
    * - R40
      - A metal fix can add no antenna diode and no hold cell, so a rerouted net that breaks an
        antenna rule or a hold path cannot be mended in metal.
      - minor
      - Every cluster holds delay cells and antenna diodes.
-     - The spare mix in the run record (release 1.3 run)
+     - The spare mix that the spare check finds in every cluster (run 053)

@@ -715,27 +715,27 @@ AOI and OAI      4 ``a21oi_1``, 11 ``a22oi_1``, 1 ``a221oi_1``, 4 ``a21oi_1``, 1
                  3 ``o21ai_1``                                  3 ``o21ai_1``
 XOR and XNOR     none                                           1 ``xor2_1``, 1 ``xnor2_1``
 MUX2             none                                           1 ``mux2_1``
-flip-flop        10 ``sdfrbpq_1``                               10 ``sdfrbp_1``
+flip-flop        10 ``sdfrbpq_1``                               10 ``sdfrbpq_1``
 delay            none (one ``buf_1`` above is a hold buffer)    2 ``dlygate4sd1_1``,
                                                                 2 ``dlygate4sd3_1``
 antenna diode    none                                           4 ``antennanp``
-tie              none                                           26 ``tielo``
+tie              none                                           27 ``tielo``
 ================ ============================================== =========================
 
 The compound cells are rebuilt from two-input gates and inverters, since a cluster of a few
 kinds serves more fixes than one of many kinds: ``nand2b_1`` and ``and2_1`` become a NAND2 and
 an inverter, ``or2_1`` a NOR2 and an inverter, ``nand4_1`` two NAND2, a NOR2 and an inverter, and
 ``a221oi_1`` an ``a22oi_1``, a NOR2 and an inverter. The part used no XOR or multiplexer, and a
-cluster holds one of each so that a fix of another shape finds them. The flip-flops are scan
-cells with asynchronous reset and both outputs, so a fix keeps the chip full scan and can take
-the complement without an inverter. The delay cells are the hold stage's own (about 0.1 ns at
+cluster holds one of each so that a fix of another shape finds them. The flip-flops are the
+design's own scan cell with asynchronous reset, so a fix keeps the chip full scan. The cell with
+both outputs would cost 0.1 point of utilization, which the check cannot spare. The delay cells are the hold stage's own (about 0.1 ns at
 fast) and a longer one (about 0.25 ns), because a metal fix can add no hold cell, and the diodes
 serve a rerouted net that breaks an antenna rule.
 
 Every spare input is tied low, the flip-flops' clock, scan enable, scan input, data and reset
-included, so the spares hold still and draw only leakage. The 205 tied inputs of a cluster take
-26 tie cells at most eight inputs each (design review, R39), and the tie cells count as spares.
-A cluster holds 120 cells and 1,559 um2. The logic spares are ``dont_touch``. The flip-flops are
+and the diodes' pins included, so the spares hold still and draw only leakage. The 209 tied
+inputs of a cluster take 27 tie cells at most eight inputs each (design review, R39), and the
+tie cells count as spares. A cluster holds 121 cells and 1,511 um2. The logic spares are ``dont_touch``. The flip-flops are
 not, since the tree builder stops on that attribute. They are placed after stitching and stay off
 the chains, so a fix joins one to a chain in metal. Every script that selects cells by master and
 pin (the tree builder and its check, the stitcher, the scan and floorplan checks) skips
@@ -772,24 +772,40 @@ well under the cell's 0.3 pF limit and the 0.24 pF that repair keeps, and the fa
 0.52 ns edge at slow. The distance is Manhattan, from any register of the core to its nearest
 cluster.
 
-A script places the clusters after global placement, by query on the placed registers. A greedy
-cover of release 1.2's 4,460 placed registers needs 19 clusters at 300 um (14 at 400 um), so
-we expect about 19. The script reports the farthest register from its nearest cluster.
+The layout showed this derivation to hold for the worst path but to be optimistic for a weak
+driver (runs 045 and 053). On the worst data path, an SRAM output into a capture register at
++1.593 ns, a hop through a spare 250 um away costs 0.72 ns and leaves +0.87 ns. On the fitter's
+``product_high[29]`` (+1.679 ns) the design's driver is a ``nor2b_1``, whose rising output into
+50 fF takes 0.52 ns with a 0.62 ns edge, and that slow edge makes the spare ``nand2_1`` take
+0.71 ns back. A hop of 266 um there costs 1.28 ns on the placement estimates, against the 0.87 ns
+of the table, and leaves +0.40 ns, or +0.65 ns when the return goes through the cluster's
+``buf_2``. A distance that keeps +0.5 ns with the plain return is about 200 um, which takes 38
+clusters and brings the placed chip to 54.8% (run 045), over the utilization check. The distance
+therefore stays at 300 um, and a fix far from its cluster returns through a spare buffer.
+
+A script places the clusters after stitching, by query on the placed registers. It counts the
+registers in bins of 20 um and takes cluster centres from a grid of free places, where the free
+row stretches within 80 um hold 1.3 times the cluster's area. A greedy cover picks centres until
+every bin lies within the distance of one. Centres that the others make redundant are dropped,
+and any two whose registers a single place reaches are merged, after each centre has moved to the
+place that shares most with the others. The cells go on the free sites nearest the centre, within
+80 um, flip-flops first, with their tie cells beside the cells that they feed. A greedy cover of
+release 1.2's 4,460 placed registers alone needed 19 clusters at 300 um (14 at 400 um). The
+script reports the farthest register from its nearest cluster centre.
 
 Count
 ~~~~~
 
 Every cluster carries the whole fix, since near the edges of the core and beside the macros a
-register may have only one cluster in reach. That gives about 19 clusters of 120 cells, 2,280
-spares and 29,600 um2, or 8.0% of release 1.2's 28,593 placed cells without fill (10.1% of the
+register may have only one cluster in reach. That gives about 19 clusters of 121 cells, 2,299
+spares and 28,700 um2, or 8.0% of release 1.2's 28,593 placed cells without fill (10.2% of the
 22,648 cells of synthesis). The spares are counted apart from the design's cells and are not part
 of the planned size. Standard-cell area is reported with and without them.
 
 Utilization is judged with the spares. Release 1.2's cells take 502,092 um2 of the free core's
-986,219 um2 (50.9%), and the spares bring that to 53.9%, a tenth of a point under the check's
-upper bound of 54%. The layout of 1.3 therefore cannot grow its own cells by more than about
-1,000 um2 over 1.2's. Should it do so, the spare flip-flops become ``sdfrbpq_1`` (the design's
-own scan cell, without the complement output), which gives back 0.1 point.
+986,219 um2 (50.9%), and the spares bring that to 53.8%, two tenths of a point under the
+check's upper bound of 54%. The layout of 1.3 therefore cannot grow its own cells by more than
+about 2,000 um2 over 1.2's.
 
 Decoupling
 ~~~~~~~~~~
@@ -846,15 +862,18 @@ Two kinds of place stay free of decap:
   1024x64 macro). About half of these rows is taken by logic, and two rows leave a free gap of a
   delay cell's width within a few um of each pin. The bands cover 50,600 um2, of which about
   24,800 um2 are free sites.
-* Around each standard-cell endpoint whose hold slack at global route is under 0.25 ns, a window
-  16 um wide centred on the pin over the pin's row and the rows above and below (11.34 um). That
-  is room for a ``dlygate4sd1_1`` (3.84 um) on either side with a cell's width to spare. Hold
-  repair leaves the repaired endpoints at its margin of 0.15 ns on the global routes, and routing
-  and extraction took up to 0.10 ns more, so 0.25 ns selects every endpoint that the stage may
-  have to mend.
+* Around each standard-cell endpoint whose hold slack on the global routes is under 0.15 ns
+  before repair, a window 16 um wide centred on the pin over the pin's row and the rows above
+  and below (11.34 um). That is room for a ``dlygate4sd1_1`` (3.84 um) on either side with a
+  cell's width to spare. The slack is read before repair, because repair leaves every endpoint
+  that it mends at its margin of 0.15 ns, and those are the endpoints that routing and
+  extraction can take under 0.10 ns.
 
-Where a delay cell still finds no site within the window, the stage removes the decaps in a
-window of that size before it legalizes.
+The hold stage does not rely on the reserve alone. It takes for each delay cell the free site
+nearest the pin, counting decap sites as free, removes the decaps in a window of the same size
+round that site, and only then legalizes. A cell that lands more than 10 um from its site fails
+the stage. For a pin of the PHY, which lies behind the 25 um keep-out, that site is the first
+free one in the rows beyond it.
 
 Ring reset tree
 ~~~~~~~~~~~~~~~
@@ -875,10 +894,23 @@ transfer reset gate in ``u_ring``      ``and2_1``        B         1
 ====================================== ================= ========= =====
 
 The 292 sinks are those of release 1.2's routed netlist. Synthesis names the gate that forms
-``transfer_rst_n`` in ``spi_ring`` (``_2386_`` in 1.2), so the script finds it as the cell whose
-output resets ``u_core.u_ring.started``. At eight
-loads a driver the tree needs at least 37, 5, 1 and 1 buffers on its four levels, 44 in all
-against 1.2's 79.
+``transfer_rst_n`` in ``spi_ring`` (``_2386_`` in 1.2), and the settings list its pin by that
+name, so the tree builder and its check stop if synthesis names it otherwise. The register
+behind that gate, ``u_core.u_ring.started``, is not a sink of the tree. At eight loads a driver
+the tree needs at least 37 buffers on the level next to the sinks and 5 above them, and the pad
+can drive those 5 itself, against 1.2's 79 repair buffers.
+
+PHY clock pin
+~~~~~~~~~~~~~
+
+The flow holds the PHY clock pin at release 1.1's mean offset to the PHY interface registers
+by the offset check's own measure, which uses estimated wires. On the first layout with spares
+and decaps the tree came out with the check 0.043 ns off, within its 0.1 ns, but the extracted
+wires put the interface registers' clocks 0.13 ns later than in 1.2, and the boundary's worst
+setup at slow fell to 1.538 ns against 1.2's 1.683 ns (run 044). The flow therefore aims the pin
+0.06 ns later than the reference mean, still inside the check's 0.1 ns, which a ``buf_2`` in
+front of the pin gives. The boundary's hold at fast has the room: it was 0.191 ns against 1.2's
+0.164 ns.
 
 Power
 ~~~~~

@@ -50,6 +50,18 @@ run   commit     stage reached    WNS (ns)     TNS (ns)  hold (ns)  overflow DRC
 039   84265e4    GDS              +1.24        0         +0.10      n/a      n/a        n/a   1868         power_recovery.rst
 040   see below  sign-off (2)     +1.582       0         +0.091     n/a      n/a        n/a   1868         power_recovery.rst
 041   7513e5c    sign-off         +1.582       0         +0.091     0        0          22648 1868         power_recovery.rst
+042   see below  detailed place   >= 0         0         -0.45      0        n/a        22648 1868         revision_c.rst
+043   see below  finish           +1.40        0         +0.12      0        0 (router) 22648 1868         revision_c.rst
+044   79a2c18    sign-off         +1.555       0         +0.118     0        0          22648 1868         revision_c.rst
+045   see below  spare hop        n/a          n/a       n/a        n/a      n/a        22648 1868         revision_c.rst
+046   see below  hold stage       +1.40        0         +0.13      0        0 (router) 22648 1868         revision_c.rst
+047   a653631    sign-off         +1.3725      0         +0.0513    0        0          22548 1868         release_rebuilds.rst
+048   a653631    sign-off         +1.3710      0         +0.0553    0        0          22629 1868         release_rebuilds.rst
+049   5477507    sign-off         +1.5823      0         +0.0910    0        0          22648 1868         release_rebuilds.rst
+050   a9df8f2    sign-off         +1.264       0         +0.064     0        0          22648 1868         revision_c.rst
+051   10dd20b    sign-off (2)     +1.542       0         +0.104     n/a      n/a        n/a   1868         revision_c.rst
+052   10dd20b    sign-off         +1.542       0         +0.104     0        0          22648 1868         revision_c.rst
+053   b943e3f    sign-off         +1.542       0         +0.104     0        0          22648 1868         revision_c.rst
 ===== ========== ================ ============ ========= ========== ======== ========== ===== ============ ======================
 
 Runs 001 and 002 were made on the tree of commit 9003f21 just before its last change, which
@@ -91,3 +103,11 @@ Run 041 is the release run of 1.2: a clean checkout of commit 7513e5c with an em
 ``make signoff RECORD=--record`` and then ``make handoff``, and runs/signoff.csv holds its figures
 under ``munnar_chip``; the 1.0 figures that stood there are in run 022's record.
 
+Runs 042 to 053 are those of revision C (release 1.3), with records in revision_c.rst, and runs
+047 to 049 rebuilt releases 1.0, 1.1 and 1.2 from their commits (release_rebuilds.rst). Runs 042,
+043 and 046 were made on the working tree between commits, with four layout threads; run 044 is
+``make signoff`` on run 043's layout, and run 045 times a fix through a spare on it. Run 051 is
+the command's slack and electrical checks on the working tree's layout of commit 10dd20b. Run 053
+is the release run of 1.3: a clean checkout of commit b943e3f with an empty build folder, ``make
+signoff RECORD=--record`` and then ``make handoff``, and runs/signoff.csv holds its figures under
+``munnar_chip``.
