@@ -21,7 +21,7 @@ spare clusters in red and the decaps in blue. `doc/floorplan.png` shows release 
 **Release 1.3 (revision C)** is release 1.2's function, RTL, floorplan and power on a full-layer
 revision that carries spare cells and decoupling, so that a later fix of a few tens of gates and
 a few registers can be made in the metal and via layers alone (`doc/plan.rst`, Release 1.3, and
-`runs/revision_c.rst`). Its figures come from run 053, a clean checkout of commit b943e3f with an
+`runs/revision_c.rst`). Release 1.3 is commit 0f77c35. Its figures come from run 053, a clean checkout of commit b943e3f with an
 empty build folder, `make signoff RECORD=--record` and `make handoff`. The release commit adds
 only the run's records, this README and the documents' release lines to that tree. What changed:
 
@@ -227,8 +227,8 @@ and the picture of the placed cells (`make cell-picture`). `RECORD=--record` wri
 with `build` empty or a link to an empty folder, for a release. `make path-groups` reports the
 worst paths of the floorplan's critical groups on the global routes.
 
-Release 1.3 is built by `make signoff` and `make handoff` on a clean checkout of its release
-commit. Every release can be built from any later checkout, in a git work tree of its own under
+Release 1.3 is built by `make signoff` and `make handoff` on a clean checkout of commit 0f77c35,
+or by `make release-build RELEASE_COMMIT=0f77c35 RELEASE_GOALS="signoff handoff"`. Every release can be built from any later checkout, in a git work tree of its own under
 `build/release/` with its own build folder. Releases 1.0 and 1.1 are both built from commit
 a653631, one after the other in the same work tree:
 
