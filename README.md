@@ -21,15 +21,16 @@ spare clusters in red and the decaps in blue. `doc/floorplan.png` shows release 
 **Release 1.3 (revision C)** is release 1.2's function, RTL, floorplan and power on a full-layer
 revision that carries spare cells and decoupling, so that a later fix of a few tens of gates and
 a few registers can be made in the metal and via layers alone (`doc/plan.rst`, Release 1.3, and
-`runs/revision_c.rst`). Release 1.3 is commit 0f77c35. Its figures come from run 053, a clean checkout of commit b943e3f with an
-empty build folder, `make signoff RECORD=--record` and `make handoff`. The release commit adds
+`runs/revision_c.rst`). Release 1.3 is commit 0f77c35. Its figures come from run 053, a clean
+checkout of commit b943e3f with an empty build folder, `make signoff RECORD=--record` and `make handoff`. The release commit adds
 only the run's records, this README and the documents' release lines to that tree. What changed:
 
 * 19 spare clusters of 121 cells each (2,299 cells, 28,717 um2, 8.1% of the design's 28,333
   placed cells) are placed after scan stitching by `flow/scripts/spare_cells.tcl`, so that every
   register of the core lies within 300 um of a cluster's centre. The mix is taken from the cells
   that the ECO of release 1.1 needed near the register bank's counter: inverters, buffers, NAND2,
-  NOR2, AOI and OAI, XOR, XNOR and a multiplexer (61 gates), ten scan flip-flops, four delay
+  NOR2, AOI and OAI, XOR, XNOR and a multiplexer (76 logic cells for the fix's 61 gates, with
+  its compound gates rebuilt from simpler ones), ten scan flip-flops, four delay
   cells, four antenna diodes and 27 tie cells. Every input is tied low, at most eight to a tie
   cell, and every output is open. The spare flip-flops stay off the chains.
 * Every script that selects cells by master and pin skips `spare_*`: the tree builder and its
