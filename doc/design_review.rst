@@ -6,7 +6,8 @@ independent passes (ordinary operation, limits, errors and mode changes, and the
 each working concrete cases with the kit's figures. A second reading of the plan added the
 cases S1 to S5. The reading of the revised floorplan added R15 to R18, that of the release 1.1
 ECO (link CRC error counter) R19 to R24, that of revision B (release 1.2, power recovery) R25 to
-R32, and that of revision C (release 1.3, spare cells and decoupling) R33 to R40. Every finding
+R32, that of revision C (release 1.3, spare cells and decoupling) R33 to R40, and that of the
+metal-only ECO on revision C (release 1.4, revision C1) R41 to R50. Every finding
 below is fixed in the plan or the interface document, and each row names the testbench run
 (``+test=NAME``), the flow run or the check that covers it.
 
@@ -408,3 +409,91 @@ Findings
      - minor
      - Every cluster holds delay cells and antenna diodes.
      - The spare mix that the spare check finds in every cluster (run 053)
+   * - R41
+     - The router rebuilds a net whose pins change from scratch. ``crc_error_pulse`` runs from
+       the packet unit to the register bank along the spine, where the flow's layer adjustments
+       put long nets on Metal4 and Metal5, so a touched net rerouted whole loses those shapes and
+       the held layers and the frozen check fail. The signal layers start at Metal2, and the
+       SRAMs block Metal1 to Metal4.
+     - serious
+     - The wiring of every net stays. Only the new branches are routed, each from a tap on a
+       Metal2 or Metal3 shape or pin, and spliced into their nets. The touched nets' layers in
+       revision C are listed first, and the stage fails if a branch needs Via3 or above. Metal4
+       and Metal5 are held as a target, listed if three attempts miss it, and the top metals are
+       held in every case.
+     - The touched nets' layers in the plan and in the ECO stage's log, and the mask comparison
+       of the ECO's GDS against run 053's (``make eco2-masks``, run 05x)
+   * - R42
+     - Fill exists only in the GDS, drawn by ``metal_fill.py`` after the merge and the seal ring.
+       Fill put back on the changed layers alone leaves Activ, GatPoly, Metal4, Metal5 and the top
+       metals bare, which breaks the density rules, the held layers and the match with revision C.
+     - serious
+     - The ECO's GDS is streamed by the release's whole chain, with fill on every layer, so the
+       fill of a held layer comes out as in revision C.
+     - The mask comparison layer by layer with fill (``make eco2-masks``), and the command's DRC
+       with the density rules (run 05x)
+   * - R43
+     - A fresh build of commit 0f77c35 that differs from run 053's GDS in any base or held shape
+       gives metal masks drawn against layers that the fab does not hold, while every check of
+       the ECO still passes.
+     - serious
+     - Per-layer fingerprints of run 053's GDS and of the DEF's cells and places are committed.
+       The ECO starts only from a build that meets them, and compares its masks with run 053's
+       GDS.
+     - The fingerprint check of the build under the ECO (``make eco2-fingerprints``, run 05x),
+       and the mask comparison shown failing once on a GDS with one base-layer shape moved
+   * - R44
+     - The logic spares and their tie nets are ``dont_touch``, so the first unhook of a spare
+       input stops.
+     - minor
+     - The stage clears ``dont_touch`` on the used spares and their tie nets first.
+     - The ECO stage's log (run 05x)
+   * - R45
+     - A cluster holds one ``mux2`` and no ``a21o``, so three selections built from
+       multiplexers need three clusters. A new load can take a net past the fanout limit of 8,
+       and long branches can break the antenna rules.
+     - minor
+     - Each selection is an ``a21oi`` and an ``inv``, with spare buffers and diodes where a
+       net needs them, 6 to 10 spares in all. The clear's net is tapped through a spare buffer.
+     - The mapping file (8 spares of cluster 16) and the spare check on the ECO database
+       (``make eco2-spares``, run 05x), with the electrical and antenna checks of its
+       sign-off
+   * - R46
+     - The plan left the values for a clear by ``soft_reset`` open. Two edges after the clearing
+       edge the packet unit's reset drops the line, so that count is lost. Only ``crc_errors``
+       had timed probes.
+     - minor
+     - The expected values are given for both clears (0, 1, 1, 1 with ``cmd_clear`` and 0, 1,
+       1, 0 with ``soft_reset`` for a count one edge before, on, and one and two edges after
+       the clearing edge). ``ecc_corrected`` and ``ignored_packets`` get header-timed probes,
+       and a counter at its maximum is probed with a count in the clearing cycle.
+     - The patched testbench on the patched RTL and on the ECO netlist at gate level (run 05x)
+   * - R47
+     - Building revision C from its commit in a work tree beside the head's own build doubles the
+       time of ``make signoff``.
+     - minor
+     - The ECO starts from the head's build of revision C once its fingerprints match.
+     - The wall time of the release run (run 05x)
+   * - R48
+     - The plan added nothing to CI for the ECO, where release 1.1 ran four steps on the
+       patched copy.
+     - minor
+     - CI runs the patched copy's bench, coverage, mutants and equivalence within the 20-minute
+       aim.
+     - CI's log and wall time
+   * - R49
+     - A patch to the interface document in the copy alone leaves the repository describing the
+       rule of release 1.3 for a chip of release 1.4.
+     - minor
+     - The interface in the head gives the rule of each release (the clear wins up to 1.3, the
+       count is kept from 1.4).
+     - The interface document (Link counters and Corner cases)
+   * - R50
+     - With the used spares still named ``spare_*``, the mix check still passes, the buffer
+       census leaves out a used spare buffer or delay cell, and the spare hop can pick a used
+       spare.
+     - minor
+     - The spare check, the spare hop, the power breakdown and the buffer census read the
+       mapping file, and the spares left in each cluster are counted apart.
+     - The spare check on the ECO database (``make eco2-spares``, run 05x), shown failing
+       once with a used spare left out of the mapping file

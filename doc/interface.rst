@@ -6,12 +6,14 @@ and camera through its sync pins, and gives its results and status to a host thr
 ring on SPI. What is seen at its pins and in that ring is given here, fully enough to write a
 testbench from it and from the algorithms in the plan (the sections on the measurement
 datapath), and each number that verification needs is given once. It describes release 1.1,
-which adds the link CRC error counter ``crc_errors`` to release 1.0 and changes nothing else.
-Rules that came in with release 1.1 say so. Release 1.1 is commit 474bd48, which adds its
+which adds the link CRC error counter ``crc_errors`` to release 1.0, and release 1.4, which keeps
+a count that meets a clear of the link counters. Neither changes anything else, and the rules
+that came in with either say so. Release 1.1 is commit 474bd48, which adds its
 records to the tree of commit 45f8ae1. Release 1.0 is commit bd16c29, which adds its
 records to the tree of commit 43b9860. Release 1.2 (revision B, commit 5477507) is a new layout
 of release 1.1 that draws less power, and release 1.3 (revision C, commit 0f77c35) is a layout of 1.2 with spare
-cells and decaps. The interface of both is that of 1.1.
+cells and decaps. The interface of both is that of 1.1. Release 1.4 (revision C1) changes only
+the metal and via layers of revision C.
 
 Pins
 ----
@@ -301,8 +303,10 @@ count inside and outside a measurement, so the host can watch the link while the
 streams, and they follow the same rules.
 
 * ``rst_n``, a valid transfer with ``soft_reset`` = 1 and a valid transfer with ``cmd_clear``
-  clear all three. The clear wins over a count that reaches the register bank in the same
-  cycle.
+  clear all three.
+* A count that reaches the register bank in the same cycle as the clear by a valid transfer is
+  lost up to release 1.3, because the clear wins. From release 1.4 that count is kept, so the
+  counter reads 1 after the clear, also when it stood at its maximum.
 * A counter stops at its maximum (255, 255 and 31) and never wraps.
 * The ring loads them from the snapshot at the first ``spi_sck`` edge of a transfer, like every
   status field. The snapshot follows the counters while the synchronized ``spi_cs_n`` is high
@@ -339,11 +343,28 @@ clear by a valid transfer    the 4th edge after ``spi_cs_n`` rises
 ``ignored_packets`` count    PHY outputs
 ============================ =====================================================================
 
-So a bad line whose count falls on the clearing edge is lost, and the next transfer reads 0,
-while one whose count falls on the next edge counts after the clear and the next transfer
-reads 1. This holds for a transfer with ``soft_reset`` = 1 too, because its reset reaches the
-packet unit only at the 5th edge. After that nothing is compared until ``soft_reset`` is
-released and the packet unit has seen a burst end.
+For example, a counter stands at 0 and gets one count near the clearing edge, which is the
+4th. The next transfer reads it as follows, by the edge on which the count falls.
+
+============================== ============= ============= ============= =============
+count falls on the             3rd edge      4th edge      5th edge      6th edge
+                               (one before)  (clearing)    (one after)   (two after)
+============================== ============= ============= ============= =============
+``cmd_clear``, up to 1.3       0             0             1             1
+``cmd_clear``, from 1.4        0             1             1             1
+``soft_reset`` = 1, up to 1.3  0             0             1             0
+``soft_reset`` = 1, from 1.4   0             1             1             0
+============================== ============= ============= ============= =============
+
+A count on the 3rd edge is made and then cleared. One on the clearing edge is lost up to release
+1.3 and kept from release 1.4. One on a later edge counts after the clear. A transfer with
+``soft_reset`` = 1 resets the packet unit at the 5th edge, so a count on that edge still lands,
+but the packet unit drops the line whose count would fall on the 6th edge. After that nothing is
+compared until ``soft_reset`` is released and the packet unit has seen a burst end.
+
+A counter at its maximum (255, or 31 for ``crc_errors``) with a count on the clearing edge reads
+0 up to release 1.3 and 1 from release 1.4, because the count that is kept is the first one after
+the clear.
 
 Start, abort and overlap
 ------------------------
@@ -371,9 +392,10 @@ The rules below settle the cases where two events meet.
   measurement.
 * The configuration reaches the PHY control pins and the core at most six ``clk_ref`` cycles
   after ``spi_cs_n`` rises.
-* If a clear of the counters and a count reach the register bank in the same cycle, the clear
-  wins and the count is lost (see Link counters for the cycle of each). A drop in the same
-  transfer as ``cmd_clear`` still sets its sticky bit.
+* If the clear of the counters by a valid transfer and a count reach the register bank in the
+  same cycle, the clear wins and the count is lost up to release 1.3. From release 1.4 the count
+  is kept and the counter reads 1, also from its maximum (see Link counters for the cycle of
+  each). A drop in the same transfer as ``cmd_clear`` still sets its sticky bit.
 * ``ecc_corrected`` and ``ignored_packets`` count every header, and ``crc_errors`` every
   compared line (release 1.1), inside or outside a measurement.
 * A sync error or an uncorrectable header makes the packet unit drop bytes until the burst

@@ -960,3 +960,318 @@ scan                                four chains of equal length with every funct
 Every locked limit stays met, and the pads, outline, core, PHY and macro places are release
 1.2's. Releases 1.0, 1.1 and 1.2 are rebuilt once each from their commits with the README's
 commands and compared with runs 022, 030 and 041.
+
+Release 1.4: a count in the clearing cycle is kept (revision C1)
+----------------------------------------------------------------
+
+Since release 1.1 the three link counters lose a count whose pulse reaches the register bank in
+the same cycle as their clear by ``cmd_clear`` or by a transfer with ``soft_reset`` = 1. A host
+that reads and clears in one transfer while the camera streams drops that event without a trace,
+and the alignment tool reads one bad line too few. From release 1.4 such a count is kept, so the
+counter reads 1 after the clear. The interface document gives the rule of each release (Link
+counters), and nothing else in the function changes.
+
+In ``reg_bank`` the clear branch loads bit 0 of each counter from its own pulse and the upper bits
+with 0. That is one selection in front of bit 0 of ``ecc_corrected``, ``ignored_packets`` and
+``crc_errors``, and no register. The counters' clock gate already opens on the clear and on every
+pulse, so the gate, the snapshot copies, the ring and the other units stay as they are. As for
+release 1.1, the RTL, model and testbench changes are a patch under ``eco/`` that make applies to
+a copy, and ``rtl/``, ``model/``, ``tb/`` and the flow stay those of release 1.3, so
+``make signoff`` still builds revision C.
+
+Revision C carries spare cells for a fix of this size, so release 1.4 is revision C1, made in the
+metal and via layers alone. Revision C's base masks (every layer up to and including Cont) are
+reused, and no cell is added, removed, moved or resized. The used spares keep their ``spare_*``
+names, because a new name would change the frozen cell list.
+
+The selection
+~~~~~~~~~~~~~
+
+The patched copy is synthesized with release 1.3's script, and only its three bit-0 cones may
+differ from revision C's netlist. We do not copy those cones into the database. Each register keeps
+its old next-state net (D_old), and the new term is added beside it, D = D_old | (clear & pulse).
+In the clearing cycle D_old is 0 whatever form synthesis gave it, because the clear forces every
+bit of the counter to 0, so the register loads the pulse. Outside that cycle the clear is 0 and the
+register loads D_old, as in revision C. A counter at its maximum is no exception, since its D_old
+is 0 in the clearing cycle too, and it reads 1.
+
+The pulse must therefore be taken as it enters the register bank, before any saturation term.
+``u_core.u_regs._0509_``, for example, is the ignored-packet pulse AND not saturated, and through
+it a counter at 255 would read 0 after a clear with a count. A cluster holds one ``mux2`` and no
+``a21o``, so each selection is an ``a21oi`` with A1 on the clear, A2 on the pulse and B1 on D_old,
+and an inverter behind it that drives the register's D pin.
+
+The three registers are ``sdfrbpq_1`` in ``u_core.u_regs``, each fed by a two-pin net from its
+next-state gate (revision C's finished database, run 053):
+
+====================== ================== ==================================== ===============================
+register               place (um)         D_old and its gate                   pulse beside the counters
+====================== ================== ==================================== ===============================
+``crc_errors[0]``      (1185.1, 1799.3)   ``_0538_`` from ``nor3`` ``_1324_``    ``net9288``, 4 loads
+``ecc_corrected[0]``   (1181.8, 1867.3)   ``_0480_`` from ``a21oi`` ``_1266_``   ``net6208``, 5 loads
+``ignored_packets[0]`` (1185.6, 1795.5)   ``_0511_`` from ``a21oi`` ``_1297_``   ``net9172``, inverted, 3 loads
+====================== ================== ==================================== ===============================
+
+Spare cells
+~~~~~~~~~~~
+
+The counters sit in the spine, and cluster 16 is the nearest to them. Its centre is at (1298,
+1858) um, 117 um from the counters, while the next clusters, 04 and 00, lie 291 and 354 um away.
+It holds 4 ``a21oi_1``, 23 ``inv_1``, 10 buffers and one ``mux2_1``. The fix takes 8 of its
+cells: three ``a21oi_1``, four ``inv_1`` and one ``buf_1``.
+
+The clear (``sticky_clear``) leaves its ``or2`` (``u_core.u_regs._1267_``) on net
+``u_core.u_regs._0481_``, which already has 8 loads, the kit's fanout limit. One of them is the
+repair buffer ``rebuffer2696``, whose output ``net2696`` carries the same clear to 7 loads beside
+the counters. Three more inputs there would make 10, so a spare ``buf_1`` taps ``net2696``
+(8 loads then), and its output, the new net ``eco2_clear``, drives the three A1 inputs. The ECC
+and CRC pulses exist beside the counters as ``net6208`` and ``net9288``. The ignored-packet pulse
+reaches them only inverted, as ``net9172`` behind the buffer ``max_length9172``, so a spare
+``inv_1`` restores it as ``eco2_ignored_pulse``.
+
+The mapping file ``eco/eco2_spares.tsv`` lists every pin of the used spares with its net, and each
+re-hooked D pin. In short:
+
+===================== =========== ================== ========================================== ===============================
+spare                 master      place (um)         inputs                                     output net
+===================== =========== ================== ========================================== ===============================
+``spare_c16_buf_0``   ``buf_1``   (1287.4, 1856.0)   A ``net2696``                              ``eco2_clear``
+``spare_c16_inv_12``  ``inv_1``   (1281.6, 1844.6)   A ``net9172``                              ``eco2_ignored_pulse``
+``spare_c16_a21oi_3`` ``a21oi_1`` (1277.3, 1867.3)   A1 ``eco2_clear``, A2 ``net6208``,         ``eco2_ecc_corrected_select``
+                                                     B1 ``_0480_``
+``spare_c16_inv_7``   ``inv_1``   (1291.2, 1852.2)   A ``eco2_ecc_corrected_select``            ``eco2_ecc_corrected_next``,
+                                                                                                D of ``ecc_corrected[0]``
+``spare_c16_a21oi_2`` ``a21oi_1`` (1297.0, 1867.3)   A1 ``eco2_clear``, A2 ``net9288``,         ``eco2_crc_errors_select``
+                                                     B1 ``_0538_``
+``spare_c16_inv_3``   ``inv_1``   (1292.6, 1852.2)   A ``eco2_crc_errors_select``               ``eco2_crc_errors_next``,
+                                                                                                D of ``crc_errors[0]``
+``spare_c16_a21oi_1`` ``a21oi_1`` (1299.4, 1871.1)   A1 ``eco2_clear``,                         ``eco2_ignored_packets_select``
+                                                     A2 ``eco2_ignored_pulse``, B1 ``_0511_``
+``spare_c16_inv_4``   ``inv_1``   (1294.6, 1852.2)   A ``eco2_ignored_packets_select``          ``eco2_ignored_packets_next``,
+                                                                                                D of ``ignored_packets[0]``
+===================== =========== ================== ========================================== ===============================
+
+The inverters and the buffer were picked where nothing covers their pins once the ties are cut.
+In the first trial the middle inverters of a row (``inv_5``, ``inv_6``) and ``buf_1`` had the
+Metal2 trunk of their tie net, which still serves their neighbours, or another net's Metal2
+(``net1463`` over ``inv_6`` Y) across the pin, and the router could reach them only through
+that metal. The stage now stops on such a pin before it routes.
+
+Cluster 16 keeps one ``a21oi_1``, 19 ``inv_1`` and 9 buffers for a later fix. The spare check,
+the spare hop, the power breakdown and the buffer census read the mapping file. A used spare has
+driven inputs and a loaded output and counts with its unit's logic and in the census, the spare
+hop takes only unused spares, and every other spare stays tied and open. The spares left in each
+cluster are reported apart from the mix check.
+
+Touched nets
+~~~~~~~~~~~~
+
+Seven nets of revision C gain a branch, and five tie nets lose inputs. Their regular wiring in run
+053's finished DEF is as follows (wire length by layer, from the NETS section):
+
+====================== ================================= ======== ===================================== ============ ==========================================
+net                    carries                           loads    wiring in revision C (um)             vias         Metal2 or Metal3 to tap
+====================== ================================= ======== ===================================== ============ ==========================================
+``net2696``            the clear, behind                 7 to 8   Metal2 4.9, Metal3 24.5,              Via1 to Via3 Metal3 beside the counters, about 105 um
+                       ``rebuffer2696``                           Metal4 50.5                                        from ``spare_c16_buf_0``
+``net6208``            ``ecc_corrected_pulse``           5 to 6   Metal2 3.5, Metal3 17.8,              Via1 to Via3 Metal2 beside the counters, about 105 um
+                                                                  Metal4 14.7                                        from ``spare_c16_a21oi_3``
+``net9288``            ``crc_error_pulse``, behind       4 to 5   Metal2 16.9, Metal3 16.3,             Via1 to Via4 Metal2 beside the counters, about 167 um
+                       ``max_length9288``                         Metal4 788.2, Metal5 1.9                           from ``spare_c16_a21oi_2``
+``net9172``            ``ignored_packet_pulse``,         3 to 4   Metal2 26.9, Metal3 4.8,              Via1 to Via4 Metal3 at the counters' clock gate, 32 um
+                       inverted, behind                           Metal4 758.9, Metal5 13.9                          below them, about 179 um from
+                       ``max_length9172``                                                                            ``spare_c16_inv_12``
+``_0480_``             D_old of ``ecc_corrected[0]``     1        Metal2 7.4                            Via1         Metal2 at its gate, about 100 um from
+                                                                                                                     ``spare_c16_a21oi_3``
+``_0538_``             D_old of ``crc_errors[0]``        1        Metal2 2.6                            Via1         Metal2 at its gate, about 176 um from
+                                                                                                                     ``spare_c16_a21oi_2``
+``_0511_``             D_old of ``ignored_packets[0]``   1        Metal2 6.3, Metal3 12.0               Via1, Via2   Metal3 beside the register, about 177 um
+                                                                                                                     from ``spare_c16_a21oi_1``
+``spare_c16_tie_14``   tie of ``a21oi_1`` and            8 to 3   Metal2 9.0, Metal3 5.8                Via1, Via2   none needed, cut only
+                       ``a21oi_2``
+``spare_c16_tie_15``   tie of ``a21oi_2`` B1 and         8 to 4   Metal2 7.3, Metal3 29.8,              Via1 to Via3 none needed, cut only
+                       ``a21oi_3``                                Metal4 22.7
+``spare_c16_tie_16``   tie of ``buf_0``                  8 to 7   Metal2 23.6, Metal3 8.6               Via1, Via2   none needed, cut only
+``spare_c16_tie_23``   tie of ``inv_3``, ``inv_4``,      8 to 5   Metal2 17.7, Metal3 6.2               Via1, Via2   none needed, cut only
+                       ``inv_7``
+``spare_c16_tie_24``   tie of ``inv_12``                 8 to 7   Metal2 4.8, Metal3 13.4               Via1, Via2   none needed, cut only
+====================== ================================= ======== ===================================== ============ ==========================================
+
+The D_old nets are in ``u_core.u_regs``. None of these nets carries Metal1 wire. Every net that
+gains a branch has Metal2 or Metal3 within about 10 um of the counters, apart from ``net9172``,
+whose only local wiring lies at the counters' clock gate about 32 um below them, so every tap lies
+on Metal2 or Metal3 and none has to reach down from Metal4. Four of the tapped nets carry Metal4,
+and ``net9288`` and ``net9172`` run about 0.8 mm along the spine on Metal4 and Metal5 from their
+buffers near y = 1000 um. The counters, the cluster and every branch lie in the spine, between the
+SRAM stacks, so no branch crosses a macro.
+
+Branches and cuts
+~~~~~~~~~~~~~~~~~
+
+The router rebuilds a net whose pins change from scratch. Rerouted whole, ``net9288`` and
+``net9172`` would lose their Metal4 and Metal5 and could come back on other tracks, which would
+change Metal4, Metal5 and their vias (design review, R41). The ECO stage therefore keeps the
+existing wiring of every net, touched or not, and only adds wire:
+
+1. The stage checks every mapped cell, master, cluster and pin against the database, clears
+   ``dont_touch`` on the used spares and their tie nets, unhooks the spare inputs from their ties
+   and the three D pins from their old nets, and hooks every mapped pin to its net. It stops if a
+   net then has more than 8 loads or not exactly one driver, and it lists the touched nets'
+   layers in revision C in its log.
+2. In a routing session of its own, the wiring of every net in a window around the counters and
+   cluster 16 is held as blockage. Each new branch is routed on Metal2 and Metal3 only, from its
+   new pin to the touched net's existing Metal2 and Metal3 shapes, which the router gets as the
+   branch's terminal. The eight new nets are routed between their pins in the same session.
+3. The branches are spliced into the nets of the patched database, beside the wiring that those
+   nets already have.
+4. The old D wiring is cut only at the D pin, on Metal1 and Metal2 (a Via1 and its Metal2 run),
+   and the tie stub of each unhooked spare input likewise.
+
+The stage fails if a branch needs Via3 or above. At six of the fourteen unhooked spare inputs
+(A of ``buf_0``, ``inv_12`` and the three inverters, A1 and B1 of ``a21oi_1``) the tie reaches
+the pin through a Via2 stacked on the pin's Via1. Left in place, its Metal2 landing would sit on
+the pin where the new Via1 lands, so those stubs lose that Via2 and the Metal3 up to the next
+junction too. That stays within the layers that change.
+
+The branches come to about 1.0 mm, the new nets to about 0.6 mm (0.16 mm inside the cluster and
+120 to 152 um from each inverter back to its D pin), all on Metal2 and Metal3, against 1,531,626
+um of wire in revision C. The distances are Manhattan estimates from the placed pins.
+
+Loads, timing and antennas
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``net2696`` reaches 8 loads, the limit, ``net6208`` 6, ``net9288`` 5, ``net9172`` 4 and
+``eco2_clear`` 3. The D_old nets keep one load each. ``net9288`` and ``net9172`` grow to about
+0.99 mm of wire each, about 0.19 pF with their pins (0.173 fF per um) on a ``buf_1``. That is under
+the cell's 0.3 pF limit and the 0.24 pF that repair keeps, and close to the 1 mm after which the
+flow's repair would have buffered them.
+
+Each new path goes from the counters out to cluster 16 and back. By the figures of Cluster
+distance in release 1.3, a ``_1`` cell at slow takes about 4.3 ns rising and 6.8 ns falling per pF.
+The return from an inverter to its D pin (120 to 152 um, 23 to 29 fF with the pin) takes 0.10 to
+0.20 ns, and the ``a21oi`` into its inverter about 0.1 ns. A tap of up to 179 um adds about 31 fF
+to the pulse's buffer, which slows that whole net by 0.13 to 0.21 ns, and the slower edges at the
+far ends add about a quarter. That is about 0.8 ns at most on the paths from the pulses and about
+0.6 ns on those from the clear, whose spare buffer drives only about 37 um. The slacks below are
+the sign-off command's endpoint slacks of run 053 at slow in ``func``:
+
+===================================== ============== ================ ===================
+endpoint                              revision C     added            expected
+===================================== ============== ================ ===================
+D of ``crc_errors[0]``                +4.856 ns      at most 0.8 ns   about +4.0 ns
+D of ``ecc_corrected[0]``             +6.469 ns      at most 0.8 ns   about +5.7 ns
+D of ``ignored_packets[0]``           +6.669 ns      at most 0.8 ns   about +5.9 ns
+the counters' clock gate enable       +4.383 ns      about 0.2 ns     about +4.2 ns
+===================================== ============== ================ ===================
+
+The chip's worst path (+1.542 ns, in the fitter) does not change. Hold at fast is +0.27 ns at all
+three D pins in revision C. Every new path passes two spare gates and at least about 220 um of
+wire, more than the paths that end there now, so hold at these pins should only grow.
+
+A floating branch is checked against the kit's cumulative antenna ratio of 200 on Metal2 and Metal3
+while the Metal4 above it is not yet made. The longest branch, about 180 um at 0.2 um wide (36
+um2), gives about 150 even with a single ``inv_1`` input on it (0.24 um2). The branches of the
+D_old nets and the new nets reach a driver's diffusion on Metal1, which raises the limit to 3,200
+and more. No diode is planned, and a branch that the antenna check finds over the limit takes one
+of the cluster's four ``antennanp``.
+
+Masks, fill and fingerprints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top metals carry the grid and never change, and every other mask that stays as in revision C
+saves a reticle. With taps and branches on Metal2 and Metal3, the masks are expected as follows:
+
+============================================ ================================================
+masks                                        in revision C1
+============================================ ================================================
+Metal1, Via1, Metal2, Via2, Metal3           changed, with the fill of the three metals
+base layers up to and including Cont         reused
+Via3, Metal4, Via4, Metal5                   reused, held by the stage
+TopVia1, TopMetal1, TopVia2, TopMetal2       reused, never changed
+Passiv                                       reused
+============================================ ================================================
+
+Metal1 changes only at pins, where a new Via1 lands or a cut one is taken off. If three
+well-founded attempts cannot hold Metal4 and Metal5, the best layer set is kept and listed, and the
+top metals stay held in every case.
+
+The finished database holds no fill. ``metal_fill.py`` draws it in the GDS after the merge and the
+seal ring, Activ and GatPoly outside every cell outline, and each metal from that metal's own
+drawing and the kit's keep-outs (design review, R42). The ECO's GDS is therefore streamed by the
+release's whole chain, merge, seal ring and fill on every layer. Fill added to the changed layers
+alone would leave Activ, GatPoly, Metal4, Metal5 and the top metals bare. The cell outlines and the
+drawing of every held layer are those of revision C, so each held layer's fill comes out shape for
+shape as in run 053. Only the fill of Metal1 to Metal3 follows the new wires. A Via3 would put a
+landing into Metal4's drawing and move its fill, which is one more reason for the stage to stop on
+it.
+
+The ECO must start from the masks that revision C was released with (design review, R43). Run 053's
+finished GDS and DEF are the reference. A fingerprint of each GDS layer and datatype (shape count,
+area and a hash of the sorted shapes, independent of the file's dates) and of the DEF's cells,
+places and connections is committed with the ECO. The head's ``make signoff`` builds revision C as
+commit 0f77c35 does, since the flow has not changed since, and ``make eco2-fingerprints`` compares
+that build with the reference. The ECO starts from it only if every fingerprint matches, and stops
+otherwise. This also spares a second build of revision C in a separate work tree. If run 053's
+files are no longer at hand, a clean build of 0f77c35 at the release's thread count is the
+reference, and the run record says so.
+
+``make eco2-masks`` then compares the ECO's GDS with run 053's, layer by layer with fill, and lists
+the changed masks. It fails if a base layer, a top metal or a held layer differs, and it is shown
+failing once on a GDS with one shape of a base layer moved.
+
+Sign-off and verification
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO signs off as the level ``munnar_chip_eco2``, with its configuration in
+``signoff/munnar_chip_eco2.toml`` and the chip's limits. Its ``[frozen]`` table starts from
+revision C's finished database. It keeps ports, pins, pin order, outline, placement, clock tree and
+base layers, holds the top metals and the other layers that the patch leaves alone, and has no
+exception. Decaps and filler cells count as base layers like every other cell. Its goals are
+``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` of 0, and
+``nets_rerouted`` is reported. Equivalence compares the ECO netlist with the synthesized patched
+copy, and the rtl check uses the patched RTL. CI adds what it ran for release 1.1's ECO, the
+patched copy's bench, coverage, mutants and its equivalence proof, within the 20-minute aim.
+
+The patched testbench expects the values of the interface document (Link counters) for a count one
+edge before, on, and one and two edges after the clearing edge: 0, 1, 1, 1 with ``cmd_clear`` and
+0, 1, 1, 0 with ``soft_reset`` = 1, for each of the three counters. Only ``crc_errors`` has timed
+probes in release 1.3's testbench, so ``ecc_corrected`` and ``ignored_packets`` get header-timed
+probes, and a counter at its maximum is probed with a count in the clearing cycle (it reads 1).
+
+The ECO stage itself takes minutes, while ``make signoff`` builds revision C once (about 40
+minutes) and the ECO on that build.
+
+Targets
+~~~~~~~
+
+Measured by the project's scripts and the sign-off command on the ECO's layout and compared with
+run 053:
+
+=================================== =========================================================
+item                                target
+=================================== =========================================================
+function                            the new rule passing in the patched testbench on the
+                                    patched RTL and on the ECO netlist at gate level,
+                                    equivalence and the rtl check passing, coverage and
+                                    mutants at their bars
+cells                               none added, removed, moved or resized, and the frozen
+                                    check passing
+masks                               revision C's fingerprints met by the build under the ECO,
+                                    at most Metal1 to Metal3, Via1 and Via2 changed against
+                                    run 053's GDS, every other layer equal shape for shape
+                                    with its fill
+setup, slow corner, ``func``        at least +0.5 ns
+hold, fast corner                   at least +0.05 ns
+PHY boundary, both corners          worst slack within 0.1 ns of release 1.3's (1.595 ns
+                                    setup at slow, 0.151 ns hold at fast)
+PHY clock offset                    as release 1.2 checks it
+power, run 030's method             at most 7.90 mW
+static drop                         at most 3% per rail
+DRC, LVS and antennas               DRC 0 counted with the density rules, LVS and antennas
+                                    passing
+scan                                four chains of 1,115 and the scan shift passing
+verdict                             that of release 1.3 or better
+=================================== =========================================================
+
+Every locked limit stays met. A target that three well-founded attempts miss stays in
+``signoff/pending`` under a key of the project's own, with its best figure and cause.
