@@ -250,19 +250,35 @@ SPARE_TEST_GLOBAL_DB ?= $(GPL_DIR)/gpl.odb
 
 .PHONY: check-spares test-spares spare-hop
 
+# the spares an ECO puts in use, empty for revision C
+SPARE_MAP ?=
+
 check-spares: $(CHECK_DB)
-	CHECK_DB=$< CHECK_CHAINS=$(CHECK_CHAINS) FLOW_OUT=$(dir $<) $(call pnr_run,flow/scripts/spare_check.tcl) 2>&1 \
+	CHECK_DB=$< CHECK_CHAINS=$(CHECK_CHAINS) SPARE_MAP=$(SPARE_MAP) FLOW_OUT=$(dir $<) $(call pnr_run,flow/scripts/spare_check.tcl) 2>&1 \
 		| tee $(dir $<)spare_check.log
 
 # A fix through the farthest spare within reach of the worst setup data endpoint, or of the one
 # that HOP_ENDPOINT names, timed at slow
 HOP_TIMING ?=
 HOP_ENDPOINT ?=
+HOP_DB ?= $(HOLD_DIR)/hold.odb
+HOP_OUT ?= $(HOLD_DIR)
 
-spare-hop: $(HOLD_DIR)/hold.odb
-	HOP_PHASE=pick CHECK_DB=$< CHECK_TIMING=$(HOP_TIMING) HOP_ENDPOINT='$(HOP_ENDPOINT)' FLOW_OUT=$(HOLD_DIR) $(call pnr_run,flow/tests/spare_hop.tcl) 2>&1 \
-		| tee $(HOLD_DIR)/spare_hop_pick.log
-	HOP_PHASE=hop CHECK_DB=$< FLOW_OUT=$(HOLD_DIR) $(call pnr_run,flow/tests/spare_hop.tcl) 2>&1 | tee $(HOLD_DIR)/spare_hop.log
+spare-hop: $(HOP_DB)
+	HOP_PHASE=pick CHECK_DB=$< CHECK_TIMING=$(HOP_TIMING) HOP_ENDPOINT='$(HOP_ENDPOINT)' SPARE_MAP=$(SPARE_MAP) FLOW_OUT=$(HOP_OUT) \
+		$(call pnr_run,flow/tests/spare_hop.tcl) 2>&1 | tee $(HOP_OUT)/spare_hop_pick.log
+	HOP_PHASE=hop CHECK_DB=$< SPARE_MAP=$(SPARE_MAP) FLOW_OUT=$(HOP_OUT) $(call pnr_run,flow/tests/spare_hop.tcl) 2>&1 \
+		| tee $(HOP_OUT)/spare_hop.log
+
+# the spare check, the hop and the mapping seen to fail on a copy of the finished chip with the
+# mapping's spares hooked up
+SPARE_MAPPING_TEST_DB ?= $(FINISH_DIR)/final.odb
+SPARE_MAPPING_TEST_MAP ?= eco/eco2_spares.tsv
+
+.PHONY: test-spare-mapping
+test-spare-mapping: $(SPARE_MAPPING_TEST_DB)
+	python3 flow/tests/test_spare_mapping.py --pnr "$(PNR_SCRIPT)" --db $< --map $(SPARE_MAPPING_TEST_MAP) \
+		--chains $(CHECK_CHAINS) --timing '$(HOP_TIMING)' --work $(BUILD)/spare_mapping_test
 
 test-spares: $(SPARE_TEST_DB) $(SPARE_TEST_GLOBAL_DB)
 	python3 flow/tests/test_spares.py --pnr "$(PNR_SCRIPT)" --placed $(SPARE_TEST_DB) --global $(SPARE_TEST_GLOBAL_DB) \

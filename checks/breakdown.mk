@@ -16,9 +16,10 @@ BREAKDOWN_STAGES ?= gpl=$(GPL_DIR)/gpl.def:$(GPL_DIR)/global_place.log \
 	recovery=$(RECOVERY_DIR)/recovery.def:$(RECOVERY_DIR)/power_recovery.log \
 	hold=$(HOLD_DIR)/hold.def:$(HOLD_DIR)/hold_eco.log
 
+# An ECO's mapping file in SPARE_MAP puts its spares in use, and both checks count them.
 BREAKDOWN_ARGS = --def $(BREAKDOWN_DEF) $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
 	$(foreach lib,$(STANDIN_LIBS),--lib $(lib)) --sdc $(FUNC_SDC) --power-work $(BREAKDOWN_POWER_WORK) \
-	--openroad "openroad -no_init -exit -threads $(THREADS)"
+	--openroad "openroad -no_init -exit -threads $(THREADS)" $(if $(SPARE_MAP),--spare-map $(SPARE_MAP))
 CENSUS_ARGS = --netlist $(BREAKDOWN_NETLIST) $(foreach lib,$(FAST_LIBS),--fast-lib $(lib)) \
 	$(foreach stage,$(BREAKDOWN_STAGES),--stage $(stage))
 
@@ -49,3 +50,21 @@ test-breakdown-spares: $(SPARES_DB)
 		STANDIN_ACTIVITY=$(STANDIN_ACTIVITY)
 	$(MAKE) --no-print-directory power-breakdown buffer-census test-breakdown BREAKDOWN_DEF=$(SPARES_OUT)/spares.def \
 		BREAKDOWN_NETLIST=$(SPARES_OUT)/spares.v BREAKDOWN_POWER_WORK=$(SPARES_OUT)/power_ir BREAKDOWN_OUT=$(SPARES_OUT)
+
+# Both checks on a copy of the finished chip with the spares hooked up as a mapping file gives,
+# unrouted, with its own power run: they must count the spares in use, and fail where the
+# mapping leaves one out.
+MAPPING_DB ?= $(FINISH_DIR)/final.odb
+MAPPING_TEST_MAP ?= eco/eco2_spares.tsv
+MAPPING_OUT ?= $(BREAKDOWN_OUT)/mapping
+
+.PHONY: test-breakdown-mapping
+test-breakdown-mapping: $(MAPPING_DB) $(MAPPING_TEST_MAP)
+	@mkdir -p $(MAPPING_OUT)
+	FLOW_IN=$< FLOW_OUT=$(MAPPING_OUT) SPARE_MAP=$(MAPPING_TEST_MAP) \
+		$(call pnr_run,flow/tests/apply_spare_mapping.tcl) > $(MAPPING_OUT)/apply_spare_mapping.log 2>&1
+	$(MAKE) --no-print-directory power-ir STANDIN_DEF=$(MAPPING_OUT)/used.def STANDIN_OUT=$(MAPPING_OUT) \
+		STANDIN_ACTIVITY=$(STANDIN_ACTIVITY)
+	$(MAKE) --no-print-directory power-breakdown buffer-census test-breakdown BREAKDOWN_DEF=$(MAPPING_OUT)/used.def \
+		BREAKDOWN_NETLIST=$(MAPPING_OUT)/used.v BREAKDOWN_POWER_WORK=$(MAPPING_OUT)/power_ir BREAKDOWN_OUT=$(MAPPING_OUT) \
+		SPARE_MAP=$(MAPPING_TEST_MAP)

@@ -10,12 +10,14 @@ import re
 import shlex
 import subprocess
 import sys
+import textwrap
 from collections import defaultdict
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 import layout_reader as layout  # noqa: E402
-from power_breakdown import Liberty, Netlist, Units, filler, paragraph, plain, read_library, table  # noqa: E402
+from power_breakdown import (Liberty, Netlist, Units, driven_units, filler, paragraph, plain, read_library,  # noqa: E402
+                             spares_in_use, table)
 
 NAME = "buffer_census"
 CLASSES = ["reset from the synchronizer", "reset from the pad", "scan enable", "test mode", "clock gate enables",
@@ -29,6 +31,7 @@ DESIGN_CAUSES = {"fanout": "fanout", "load_slew": "slew", "max_cap": "capacitanc
 TREE_PREFIXES = ("reset_tree_", "ring_reset_tree_", "scan_enable_tree_")
 CAUSES = ["synthesis", "designed tree", "placement: fanout (inferred)", "placement: slew or load (inferred)", "fanout", "slew",
           "capacitance", "wire length", "design repair, other", "setup", "hold", "antenna"]
+SPARE_CAUSE = "ECO through a spare"
 
 
 def fail(message):
@@ -56,6 +59,7 @@ def parse_arguments():
                         help="SRAMs of one stack (default the two stacks of the floorplan)")
     parser.add_argument("--hold-target", type=float, default=0.05, help="hold slack that an SRAM input must keep, ns")
     parser.add_argument("--spares", default="spare_*", help="name pattern of the spare cells, which the census leaves out")
+    parser.add_argument("--spare-map", help="an ECO's mapping file, whose spares in use the census counts")
     parser.add_argument("--openroad", default="openroad -no_init -exit -threads 4", help="command that runs a Tcl script")
     parser.add_argument("--out", required=True, help="folder for the session, the report and its JSON")
     args = parser.parse_args()
@@ -142,13 +146,14 @@ def stage_steps(log):
 # the census
 
 class Census:
-    def __init__(self, netlist, args):
+    def __init__(self, netlist, args, used=()):
         self.netlist = netlist
         self.units = None
         self.args = args
         self.clock_cells = set()
         self.repeaters = {}
-        self.spares = {cell for cell in netlist.master if fnmatch.fnmatchcase(cell, args.spares)}
+        self.used = set(used)
+        self.spares = {cell for cell in netlist.master if fnmatch.fnmatchcase(cell, args.spares) and cell not in self.used}
         for cell in netlist.master:
             kind = netlist.repeater(cell) if netlist.lef_class(cell) == "CORE" and cell not in self.spares else ""
             if kind:
@@ -420,10 +425,17 @@ def main():
     ports = re.findall(r"create_clock\b[^\n]*\[get_ports\s+\{?([\w\[\]]+)\}?\]", sdc)
     if not ports:
         fail(f"{args.sdc} creates no clock on a port")
-    census = Census(netlist, args)
+    used = set()
+    causes = CAUSES
+    if args.spare_map:
+        used, loaded = spares_in_use(netlist, args.spare_map, args.spares)
+        if loaded:
+            failures.append(f"{len(loaded)} spares drive a load but are not in the mapping, such as {loaded[0]}")
+        causes = CAUSES + [SPARE_CAUSE]
+    census = Census(netlist, args, used)
     census.clock_network(ports)
     clock_cells = census.clock_cells
-    units = Units(netlist, clock_cells)
+    units = Units(netlist, clock_cells, driven_units(netlist, used))
     census.units = units
 
     sync_cells = [cell for cell in netlist.master if cell.startswith(args.reset_sync + ".")]
@@ -474,6 +486,8 @@ def main():
     # A cell that synthesis named is in the first stage's layout already. A later one under such
     # a name (a spare that lost its name, say) has no known cause.
     def cause(cell, sinks):
+        if cell in census.used:
+            return SPARE_CAUSE
         if cell in synthesized:
             stage = first_stage.get(cell, "final")
             if stage != stages[0][0]:
@@ -528,7 +542,7 @@ def main():
                      "cause": cause(cell, sink_count.get(cell, 0)), "area": netlist.area(cell),
                      "stage": "synthesis" if cell in synthesized else first_stage.get(cell, "final"),
                      "unit": units(cell)})
-    unexplained = sorted({row["cause"] for row in rows if row["cause"] not in CAUSES})
+    unexplained = sorted({row["cause"] for row in rows if row["cause"] not in causes})
     for entry in unexplained:
         failures.append(f"cells of an unknown cause: {entry}")
 
@@ -566,6 +580,12 @@ def main():
     out.append("")
     out.append(f"Spare cells: {len(census.spares)} ({spare_repeaters} of them buffers, delay cells and inverters), "
                f"{spare_area:.0f} um2, named {args.spares} and left out of the census.")
+    used_repeaters = sorted(cell for cell in census.used if cell in census.repeaters)
+    if args.spare_map:
+        out.extend(textwrap.wrap(
+            f"Spares in use as {args.spare_map} gives: {len(census.used)}, counted with the design's cells, "
+            f"{len(used_repeaters)} of them buffers, delay cells and inverters ({', '.join(used_repeaters) or 'none'}), "
+            f"of cause {SPARE_CAUSE}.", 100))
     out.append("")
     if idle:
         out.append(f"Repeaters that pass nothing on (input undriven or on a tie cell, or output without a load): "
@@ -613,9 +633,9 @@ def main():
         if row["kind"] != "inverter":
             cause_counts[row["cause"]][row["class"]] += 1
     cause_rows = []
-    for entry in CAUSES + unexplained:
+    for entry in causes + unexplained:
         values = cause_counts[entry]
-        if sum(values.values()) or entry in CAUSES:
+        if sum(values.values()) or entry in causes:
             cause_rows.append([entry] + [values[klass] for klass in CLASSES] + [sum(values.values())])
     cause_rows.append(["all"] + [sum(cause_counts[c][k] for c in cause_counts) for k in CLASSES] + [buffers])
     short = ["reset sync", "reset pad", "scan en", "test mode", "gate en", "SRAM in", "spine", "other"]
@@ -682,7 +702,7 @@ def main():
         return [label, f"{area:.0f}", f"{100 * area / free:.2f}"]
 
     area_rows = [area_row("standard cells (as the clock targets check counts them)", cells_area),
-                 area_row("of which spare cells", spare_area)]
+                 area_row("of which unused spare cells" if args.spare_map else "of which spare cells", spare_area)]
     for klass in CLASSES:
         area_rows.append(area_row(f"without {klass}", cells_area - areas[klass]))
     area_rows.append(area_row("without every one of them", cells_area - sum(areas.values())))
@@ -724,6 +744,8 @@ def main():
               "cell_area": cells_area, "free_area": free, "failures": failures,
               "spares": {"cells": len(census.spares), "repeaters": spare_repeaters, "area": spare_area},
               "idle_repeaters": idle}
+    if args.spare_map:
+        record["spares_in_use"] = {"cells": sorted(census.used), "repeaters": used_repeaters}
     with open(os.path.join(args.out, "buffer_census.json"), "w") as handle:
         json.dump(record, handle, indent=1)
     print(text, end="")

@@ -394,12 +394,12 @@ def named_unit(cell):
 class Units:
     """Units of every cell. A cell that the layout inserted (a flat name) belongs to the unit of
     the first named cell up its input, through other inserted cells; on a clock tree it belongs
-    to the unit of its sinks."""
+    to the unit of its sinks. Cells of a known unit (the spares in use) can be given."""
 
-    def __init__(self, netlist, clock_cells):
+    def __init__(self, netlist, clock_cells, known=None):
         self.netlist = netlist
         self.clock_cells = clock_cells
-        self.memo = {}
+        self.memo = dict(known or {})
 
     def __call__(self, cell):
         if cell in self.memo:
@@ -457,6 +457,66 @@ class Units:
                     elif unit:
                         units.add(unit)
         return units.pop() if len(units) == 1 else "clock trunk"
+
+
+# Spares in use by an ECO
+
+def read_spare_map(path):
+    """Spares in use from an ECO's mapping file, {instance: (master, cluster, {pin: net})}, and
+    the register pins it rehooks, [(instance, master, pin, net)]."""
+    spares = {}
+    registers = []
+    rows = [line.rstrip("\n").split("\t") for line in open(path) if line.strip() and not line.startswith("#")]
+    if not rows or rows[0] != ["instance", "master", "cluster", "pin", "net"]:
+        raise ValueError(f"{path} has no header line instance, master, cluster, pin, net")
+    for row in rows[1:]:
+        if len(row) != 5:
+            raise ValueError(f"a line of {len(row)} fields in {path}: {' '.join(row)}")
+        name, master, cluster, pin, net = row
+        if cluster == "-":
+            registers.append((name, master, pin, net))
+        else:
+            spares.setdefault(name, (master, cluster, {}))[2][pin] = net
+    return spares, registers
+
+
+def spares_in_use(netlist, path, pattern):
+    """The mapped spares, checked against the layout, and the spares outside the mapping that
+    drive a load, tie cells left out."""
+    try:
+        mapped, _ = read_spare_map(path)
+    except (OSError, ValueError) as error:
+        fail(f"cannot read the spare mapping: {error}")
+    for cell, (master, _, _) in sorted(mapped.items()):
+        if netlist.master.get(cell) != master or not fnmatch.fnmatchcase(cell, pattern):
+            fail(f"the mapping's spare {cell} is no {master} spare of the layout")
+    loaded = sorted(cell for cell in netlist.master if fnmatch.fnmatchcase(cell, pattern) and cell not in mapped
+                    and netlist.lib_cell(cell) and netlist.lib_cell(cell).inputs()
+                    and any(netlist.loads.get(net) for net in netlist.output_nets(cell)))
+    return set(mapped), loaded
+
+
+def driven_units(netlist, used):
+    """Unit of each spare in use: that of the named cells its output reaches, through other
+    spares in use, or top where they lie in several units."""
+    homes = {}
+    for spare in used:
+        units = set()
+        stack = [spare]
+        seen = set()
+        while stack:
+            cell = stack.pop()
+            if cell in seen:
+                continue
+            seen.add(cell)
+            for net in netlist.output_nets(cell):
+                for load, _ in netlist.loads.get(net, []):
+                    if load in used:
+                        stack.append(load)
+                    elif named_unit(load):
+                        units.add(named_unit(load))
+        homes[spare] = units.pop() if len(units) == 1 else "top"
+    return homes
 
 
 # Clock network
@@ -579,6 +639,7 @@ def parse_arguments():
     parser.add_argument("--scope", default="munnar_tb/dut", help="the chip's instance in the activity")
     parser.add_argument("--clock", default="clk", help="the clock whose period counts SRAM cycles")
     parser.add_argument("--spares", default="spare_*", help="name pattern of the spare cells, which no group counts")
+    parser.add_argument("--spare-map", help="an ECO's mapping file, whose spares in use count with the unit they drive")
     parser.add_argument("--quiet-share", type=float, default=0.01,
                         help="a register is quiet when its output changes on fewer than this share of its clock edges")
     parser.add_argument("--openroad", default="openroad -no_init -exit -threads 4", help="command that runs a Tcl script")
@@ -824,12 +885,18 @@ def main():
         fail(f"{len(missing)} cells of the session are not in {args.layout}, such as {missing[0]}")
 
     # Groups, as report_power makes them, then its rows within them. Spare cells wait for a fix
-    # and are counted apart, but for the comparison with report_power's groups.
+    # and are counted apart, but for the comparison with report_power's groups. Spares in use
+    # count as the design's cells.
+    used = set()
+    if args.spare_map:
+        used, loaded = spares_in_use(netlist, args.spare_map, args.spares)
+        if loaded:
+            failures.append(f"{len(loaded)} spares drive a load but are not in the mapping, such as {loaded[0]}")
     by_group = defaultdict(lambda: defaultdict(float))
     by_detail = defaultdict(lambda: defaultdict(float))
     counts = defaultdict(int)
     group_of = {}
-    spares = {cell for cell in cells if fnmatch.fnmatchcase(cell, args.spares)}
+    spares = {cell for cell in cells if fnmatch.fnmatchcase(cell, args.spares) and cell not in used}
     spare_power = defaultdict(lambda: defaultdict(float))
     for cell, info in cells.items():
         group = report_group(cell, info, netlist)
@@ -857,7 +924,8 @@ def main():
 
     # units
     clock_cells = {cell for cell, info in cells.items() if group_of[cell][0] == "Clock"}
-    units = Units(netlist, clock_cells)
+    homes = driven_units(netlist, used)
+    units = Units(netlist, clock_cells, homes)
     by_unit = defaultdict(lambda: defaultdict(float))
     for cell, info in cells.items():
         if cell in spares:
@@ -981,6 +1049,15 @@ def main():
         clk_ref pad carries the clock root's net. Everything else is combinational logic.""")
     out.append(f"Spare cells: {len(spares)} ({spare_area:.0f} um2), {mw(spare_sum['total'])} mW, named {args.spares} and "
                "counted in no group, unit or register row but the total.")
+    if args.spare_map:
+        in_use = defaultdict(list)
+        for cell in sorted(used):
+            in_use[homes[cell]].append(cell)
+        out.extend(textwrap.wrap(
+            f"Spares in use as {args.spare_map} gives: {len(used)}, "
+            f"{mw(sum(cells[cell]['total'] for cell in used if cell in cells))} mW, counted with the logic of the unit "
+            "they drive (" + "; ".join(f"{unit} {len(names)}: {', '.join(names)}" for unit, names in sorted(in_use.items()))
+            + ").", 100))
     out.append("")
 
     out.append("Power by unit")
@@ -1093,6 +1170,9 @@ def main():
         "spares": {"cells": len(spares), "area": spare_area, "power": spare_sum},
         "totals": {"report_power_mw": total_mw, "access_count_mw": total_access_mw},
     }
+    if args.spare_map:
+        record["spares_in_use"] = {cell: {"unit": homes[cell], "group": group_of[cell][0], "detail": group_of[cell][1],
+                                          "total": cells[cell]["total"]} for cell in sorted(used) if cell in cells}
     with open(os.path.join(args.out, "power_breakdown.json"), "w") as handle:
         json.dump(record, handle, indent=1)
     print(text, end="")

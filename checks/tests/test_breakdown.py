@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import json
 import os
 import re
 import shutil
@@ -11,10 +12,10 @@ import sys
 
 CHECKS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
 POWER_OPTIONS = {"--power-work", "--def", "--lef", "--lib", "--sdc", "--scope", "--clock", "--quiet-share", "--openroad",
-                 "--spares"}
+                 "--spares", "--spare-map"}
 CENSUS_OPTIONS = {"--def", "--netlist", "--lef", "--lib", "--fast-lib", "--sdc", "--power-work", "--spef", "--stage",
                   "--reset-sync", "--reset-port", "--scan-enable-port", "--test-mode-port", "--stack", "--hold-target",
-                  "--openroad", "--spares"}
+                  "--openroad", "--spares", "--spare-map"}
 # the name that a spare takes in the spoiled copies, as a design cell would have it
 DESIGN_NAME = "u_core.extra_3"
 
@@ -97,6 +98,61 @@ def renamed(source, spoiled, old, new, netlist=False):
     return spoiled
 
 
+def mapping_without(path, spoiled, cell):
+    """A copy of a spare mapping file without the rows of one spare."""
+    os.makedirs(os.path.dirname(spoiled), exist_ok=True)
+    with open(path) as source, open(spoiled, "w") as target:
+        target.writelines(line for line in source if line.split("\t")[0] != cell)
+    return spoiled
+
+
+def mapping_rows(path):
+    """Spares of a mapping file with their masters, and the units of the registers it rehooks."""
+    spares = {}
+    units = set()
+    for line in open(path):
+        fields = line.rstrip("\n").split("\t")
+        if line.startswith("#") or len(fields) != 5 or fields[0] == "instance":
+            continue
+        if fields[2] == "-":
+            found = re.match(r"^u_core\.(u_\w+)\.", fields[0])
+            units.add(found.group(1) if found else "top")
+        else:
+            spares[fields[0]] = fields[1]
+    return spares, units
+
+
+def spares_counted(name, power, census, out, mapped, units):
+    """Both checks on the layout with its spares in use: each spare in use counts with the logic
+    of the unit that the mapping's registers lie in, and each buffer or inverter among them in
+    the census."""
+    errors = []
+    status, _, output = run("power_breakdown.py", power, os.path.join(out, "power"))
+    record = json.load(open(os.path.join(out, "power", "power_breakdown.json"))) if status == 0 else {}
+    counted = record.get("spares_in_use", {})
+    for cell in sorted(mapped):
+        entry = counted.get(cell)
+        if entry is None or entry["unit"] not in units or entry["group"] != "Combinational":
+            errors.append(f"the breakdown counts {cell} as {entry}")
+    status_census, _, output_census = run("buffer_census.py", census, os.path.join(out, "census"))
+    rows = {}
+    if status_census == 0:
+        for line in open(os.path.join(out, "census", "buffer_census.tsv")):
+            fields = line.rstrip("\n").split("\t")
+            rows[fields[0]] = fields
+    repeaters = sorted(cell for cell, master in mapped.items() if re.match(r"sg13g2_(buf|inv|dlygate)", master))
+    for cell in repeaters:
+        if cell not in rows or rows[cell][4] != "ECO through a spare" or rows[cell][6] not in units:
+            errors.append(f"the census counts {cell} as {rows.get(cell)}")
+    if status or status_census or errors:
+        print(f"FAIL {name}: exit {status} and {status_census}, {errors}")
+        print((output + output_census)[-2000:])
+        return False
+    print(f"PASS {name}: {len(mapped)} spares in use counted in {', '.join(sorted(units))} by the breakdown, "
+          f"{len(repeaters)} of them in the census ({', '.join(repeaters)})")
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--work", required=True, help="folder for the spoiled inputs and runs")
@@ -130,7 +186,9 @@ def main():
 
     # On a layout with spare cells, a spare flop or buffer named as a design cell must show as a
     # register without a clock and as a buffer of no known cause.
-    spares = spare_cells(layout, pattern)
+    mapping = power[power.index("--spare-map") + 1] if "--spare-map" in power else None
+    mapped, units = mapping_rows(mapping) if mapping else ({}, set())
+    spares = {name: master for name, master in spare_cells(layout, pattern).items() if name not in mapped}
     flop = next((name for name, master in sorted(spares.items()) if master.startswith("sg13g2_sdf")), None)
     buffer = next((name for name, master in sorted(spares.items()) if master.startswith("sg13g2_buf")), None)
     if spares and not (flop and buffer):
@@ -150,7 +208,21 @@ def main():
              "named as synthesis names cells"),
         ]
 
+    # With an ECO's mapping file, a spare in use that the mapping leaves out must fail both.
+    if mapped:
+        left_out = sorted(mapped)[0]
+        short = mapping_without(mapping, os.path.join(args.work, "spare_left_out", "mapping.tsv"), left_out)
+        cases += [
+            ("power_spare_left_out", "power_breakdown.py", replace(power, "--spare-map", short),
+             f"not in the mapping, such as {left_out}"),
+            ("census_spare_left_out", "buffer_census.py", replace(census, "--spare-map", short),
+             f"not in the mapping, such as {left_out}"),
+        ]
+
     failed = 0
+    if mapped and not spares_counted("spares_in_use_counted", power, census, os.path.join(args.work, "in_use"), mapped,
+                                     units):
+        failed += 1
     for name, script, changed, reason in cases:
         status, failures, output = run(script, changed, os.path.join(args.work, name))
         seen = next((failure for failure in failures if reason in failure), None)
@@ -160,7 +232,8 @@ def main():
             failed += 1
             print(f"FAIL {name}: exit {status}, failures {failures}, expected one with '{reason}'")
             print(output[-2000:])
-    print(f"test_breakdown: {len(cases) - failed} passed, {failed} failed")
+    total = len(cases) + (1 if mapped else 0)
+    print(f"test_breakdown: {total - failed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
 
 

@@ -49,6 +49,41 @@ proc centre {inst} {
     return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# Spares in use by an ECO and the register pins it rehooks, from its mapping file. A register's
+# rows have the cluster -. Without a mapping file every spare is unused.
+set mapped [dict create]
+set rehooked {}
+set spare_map [expr {[info exists ::env(SPARE_MAP)] ? $::env(SPARE_MAP) : ""}]
+if {$spare_map ne ""} {
+    if {![file readable $spare_map]} {
+        fail "mapping: cannot read $spare_map"
+        finish
+    }
+    set file [open $spare_map]
+    set rows [lmap line [split [read $file] "\n"] {
+        expr {[string trim $line] eq "" || [string match #* $line] ? [continue] : [split $line "\t"]}
+    }]
+    close $file
+    if {[lindex $rows 0] ne {instance master cluster pin net}} {
+        fail "mapping: $spare_map has no header line instance, master, cluster, pin, net"
+        finish
+    }
+    foreach row [lrange $rows 1 end] {
+        if {[llength $row] != 5} {
+            fail "mapping: a line of [llength $row] fields in $spare_map, [join $row { }]"
+            finish
+        }
+        lassign $row name master cluster pin net
+        if {$cluster eq "-"} {
+            lappend rehooked [list $name $master $pin $net]
+        } else {
+            dict set mapped $name master $master
+            dict set mapped $name cluster $cluster
+            dict set mapped $name pins $pin $net
+        }
+    }
+}
+
 # spares by cluster, and the design's own cells
 set spares {}
 set clusters [dict create]
@@ -84,6 +119,9 @@ proc cluster_of {inst} {
     regexp {^spare_c([0-9]+)_} [$inst getName] -> cluster
     return $cluster
 }
+proc drivers {net} {
+    return [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}]
+}
 
 # mix of each cluster; tie cells count only where the mix names them
 set short {}
@@ -105,8 +143,9 @@ dict for {cluster members} $clusters {
         }
     }
 }
+set in_use_too [expr {$spare_map eq "" ? "" : " with its spares in use"}]
 if {$short eq {}} {
-    pass "mix: [dict size $clusters] clusters, each as spare_mix gives"
+    pass "mix: [dict size $clusters] clusters, each as spare_mix gives$in_use_too"
 } else {
     fail "mix: [llength $short] differences, [such_as $short]"
 }
@@ -116,7 +155,11 @@ if {$short eq {}} {
 set untied {}
 set outputs {}
 set tie_nets [dict create]
+set unmapped_use [dict create]
 foreach inst $spares {
+    if {[dict exists $mapped [$inst getName]]} {
+        continue
+    }
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
@@ -131,6 +174,7 @@ foreach inst $spares {
                 }
             } elseif {$net ne "NULL"} {
                 lappend outputs "$pin on [$net getName]"
+                dict set unmapped_use [$inst getName] 1
             }
             continue
         }
@@ -138,25 +182,32 @@ foreach inst $spares {
             lappend untied "$pin open"
             continue
         }
-        set drivers [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}]
+        set drivers [drivers $net]
         set driver [lindex $drivers 0]
         if {[llength $drivers] != 1 || [llength [$net getBTerms]] > 0 || ![tie_cell $driver]
             || ![string match $spare_pattern [$driver getName]] || [cluster_of $driver] ne [cluster_of $inst]} {
             lappend untied "$pin on [$net getName]"
+            if {[lsearch -exact [lmap cell $drivers {tie_cell $cell}] 1] < 0} {
+                dict set unmapped_use [$inst getName] 1
+            }
         } else {
             dict set tie_nets [$net getName] $net
         }
     }
 }
+set unused_spare [expr {$spare_map eq "" ? "spare" : "unused spare"}]
 if {$untied eq {}} {
-    pass "ties: every spare input on a tie cell of its cluster"
+    pass "ties: every $unused_spare input on a tie cell of its cluster"
 } else {
     fail "ties: [llength $untied] spare inputs not on a tie cell of their cluster, [such_as $untied]"
 }
 
+# A tie net whose every load went to the ECO keeps its tie cell, since no cell is removed.
+set used_clusters [lsort -unique [lmap name [dict keys $mapped] {dict get $mapped $name cluster}]]
 set crowded {}
 set foreign {}
 set unused {}
+set emptied {}
 set widest 0
 dict for {name net} $tie_nets {
     set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
@@ -164,7 +215,9 @@ dict for {name net} $tie_nets {
     if {[llength $loads] > $spare_tie_fanout} {
         lappend crowded "$name with [llength $loads]"
     }
-    if {$loads eq {}} {
+    if {$loads eq {} && [regexp {^spare_c([0-9]+)_} $name -> cluster] && $cluster in $used_clusters} {
+        lappend emptied $name
+    } elseif {$loads eq {}} {
         lappend unused $name
     }
     foreach term $loads {
@@ -184,17 +237,105 @@ if {$foreign ne {}} {
 if {$unused ne {}} {
     fail "ties: [llength $unused] tie nets with no load, [such_as $unused]"
 }
+if {$emptied ne {}} {
+    lappend lines "ties: [llength $emptied] tie nets left without a load by the spares in use, [such_as $emptied]"
+}
 
 if {$outputs eq {}} {
-    pass "outputs: every spare output open"
+    pass "outputs: every $unused_spare output open"
 } else {
     fail "outputs: [llength $outputs] spare outputs connected, [such_as $outputs]"
+}
+
+# spares in use, as mapped
+if {$spare_map ne ""} {
+    set differ {}
+    set tied {}
+    set idle {}
+    dict for {name entry} $mapped {
+        set inst [[block] findInst $name]
+        if {$inst eq "NULL" || ![string match $spare_pattern $name]} {
+            lappend differ "$name is no spare of the layout"
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {$master ne [dict get $entry master] || [cluster_of $inst] ne [dict get $entry cluster]} {
+            lappend differ "$name is $master of cluster [cluster_of $inst], the mapping [dict get $entry master] of\
+                cluster [dict get $entry cluster]"
+            continue
+        }
+        set pins [dict get $entry pins]
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+                continue
+            }
+            set pin "$name/[$mterm getName]"
+            set net [$iterm getNet]
+            set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+            if {![dict exists $pins [$mterm getName]]} {
+                lappend differ "$pin not in the mapping"
+            } elseif {$net_name ne [dict get $pins [$mterm getName]]} {
+                lappend differ "$pin on $net_name, the mapping [dict get $pins [$mterm getName]]"
+            }
+            dict unset pins [$mterm getName]
+            if {[$mterm getIoType] eq "OUTPUT"} {
+                set loaded [expr {$net ne "NULL" && ([llength [$net getBTerms]] > 0
+                    || [lsearch -exact [lmap term [$net getITerms] {$term isInputSignal}] 1] >= 0)}]
+                if {!$loaded} {
+                    lappend idle "$pin on $net_name"
+                }
+            } elseif {$net eq "NULL"} {
+                lappend tied "$pin open"
+            } elseif {[lsearch -exact [lmap driver [drivers $net] {tie_cell $driver}] 1] >= 0} {
+                lappend tied "$pin on $net_name"
+            } elseif {[drivers $net] eq {} && [$net getBTerms] eq {}} {
+                lappend tied "$pin on $net_name, which nothing drives"
+            }
+        }
+        foreach pin [dict keys $pins] {
+            lappend differ "$name/$pin of the mapping is no pin of $master"
+        }
+    }
+    foreach row $rehooked {
+        lassign $row name master pin net_name
+        set inst [[block] findInst $name]
+        if {$inst eq "NULL"} {
+            lappend differ "$name is not in the layout"
+            continue
+        }
+        set iterm [$inst findITerm $pin]
+        set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+        if {[[$inst getMaster] getName] ne $master || $net eq "NULL" || [$net getName] ne $net_name} {
+            lappend differ "$name/$pin of [[$inst getMaster] getName] is not on $net_name as $master"
+        }
+    }
+    set count [dict size $mapped]
+    if {$differ eq {}} {
+        pass "mapping: $count spares in use and [llength $rehooked] register pins on the nets the mapping gives"
+    } else {
+        fail "mapping: [llength $differ] differences from the mapping, [such_as $differ]"
+    }
+    if {$tied eq {}} {
+        pass "mapping: every input of the spares in use driven by logic"
+    } else {
+        fail "mapping: [llength $tied] inputs of mapped spares still tied or undriven, [such_as $tied]"
+    }
+    if {$idle eq {}} {
+        pass "mapping: every output of the spares in use loaded"
+    } else {
+        fail "mapping: [llength $idle] outputs of mapped spares without a load, [such_as $idle]"
+    }
+    set extra [dict keys $unmapped_use]
+    if {$extra ne {}} {
+        fail "mapping: [llength $extra] spares in use but not in the mapping, [such_as $extra]"
+    }
 }
 
 # Logic spares are dont_touch. Flops stay free of it, because the tree builder stops on it.
 set marks {}
 foreach inst $spares {
-    if {[tie_cell $inst]} {
+    if {[tie_cell $inst] || [dict exists $mapped [$inst getName]]} {
         continue
     }
     set sequential [[$inst getMaster] isSequential]
@@ -283,14 +424,20 @@ if {$beyond eq {}} {
         cluster, $text"
 }
 
-# Spares by function in reach of the units that a fix is most likely to touch: the register
-# bank, where release 1.1's counter went, the packet unit and the ring in its channel. The
-# worst register of a unit is the one that reaches the fewest spares.
+# Spares left by function in reach of the units that a fix is most likely to touch: the
+# register bank, where release 1.1's counter went, the packet unit and the ring in its channel.
+# The worst register of a unit is the one that reaches the fewest spares.
 set functions [dict create]
+set in_use [dict create]
 dict for {cluster members} $clusters {
     set counts [dict create]
     foreach inst $members {
-        if {![tie_cell $inst]} {
+        if {[tie_cell $inst]} {
+            continue
+        }
+        if {[dict exists $mapped [$inst getName]]} {
+            dict incr in_use $cluster
+        } else {
             dict incr counts [kind [[$inst getMaster] getName]]
         }
     }
@@ -333,5 +480,31 @@ set count [llength $spares]
 lappend lines [format "spares: %d cells in %d clusters, %.2f%% of the design's %d cells (fill, decaps and spares\
     left out), %.0f um2" \
     $count [dict size $clusters] [expr {100.0 * $count / $design_cells}] $design_cells $spare_area]
+
+# spares left per cluster and function
+if {$spare_map ne ""} {
+    set names [lsort -unique [concat {*}[lmap {cluster counts} $functions {dict keys $counts}]]]
+    set table [list "| cluster | [join $names { | }] | left | in use |" "|---[string repeat {|---:} [expr {[llength $names] + 2}]]|"]
+    set total 0
+    foreach cluster [lsort [dict keys $functions]] {
+        set counts [dict get $functions $cluster]
+        set left [tcl::mathop::+ 0 {*}[dict values $counts]]
+        set used [expr {[dict exists $in_use $cluster] ? [dict get $in_use $cluster] : 0}]
+        incr total $left
+        set cells [lmap name $names {expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}}]
+        lappend table "| $cluster | [join $cells { | }] | $left | $used |"
+        if {$used} {
+            set parts [lmap {name number} [lsort -stride 2 -index 0 $counts] {string cat "$name $number"}]
+            lappend lines "left: cluster $cluster, $used in use, $left left ([join $parts {, }])"
+        }
+    }
+    set report [open $::env(FLOW_OUT)/spare_left.rpt w]
+    puts $report "Spares left per cluster and function, tie cells left out, with [dict size $mapped] in use as\
+        $spare_map gives\n"
+    puts $report [join $table "\n"]
+    close $report
+    lappend lines "left: $total spares left and [dict size $mapped] in use in [dict size $functions] clusters, by\
+        cluster and function in spare_left.rpt"
+}
 
 finish

@@ -72,11 +72,29 @@ set iterm [[block] findITerm [string map {\\ {}} $endpoint]]
 set register [$iterm getInst]
 lassign [centre $register] rx ry
 
+# spares that an ECO's mapping file puts in use, which the hop leaves alone
+set in_use {}
+if {[info exists ::env(SPARE_MAP)] && $::env(SPARE_MAP) ne ""} {
+    set file [open $::env(SPARE_MAP)]
+    foreach line [split [read $file] "\n"] {
+        set fields [split $line "\t"]
+        if {[llength $fields] == 5 && ![string match #* $line] && [lindex $fields 2] ni {- cluster}} {
+            lappend in_use [lindex $fields 0]
+        }
+    }
+    close $file
+    set in_use [lsort -unique $in_use]
+}
+proc free_spare {inst master} {
+    return [expr {[string match $::spare_pattern [$inst getName]] && [[$inst getMaster] getName] eq $master
+        && [$inst getName] ni $::in_use}]
+}
+
 # the spare nand2_1 farthest from the register within the spare distance
 set spare {}
 set reach 0.0
 foreach inst [[block] getInsts] {
-    if {![string match $spare_pattern [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_nand2_1"} {
+    if {![free_spare $inst sg13g2_nand2_1]} {
         continue
     }
     lassign [centre $inst] x y
@@ -119,7 +137,7 @@ set buffer {}
 set nearest inf
 lassign [centre $spare] sx sy
 foreach inst [[block] getInsts] {
-    if {[string match $spare_pattern [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_buf_2"} {
+    if {[free_spare $inst sg13g2_buf_2]} {
         lassign [centre $inst] x y
         if {abs($x - $sx) + abs($y - $sy) < $nearest} {
             set buffer $inst
@@ -150,6 +168,9 @@ set lines [list \
     [format "spare_hop: the hop costs %.3f ns on placement estimates, %.3f ns with the return through %s" \
         $cost $cost_buffered [$buffer getName]] \
     [format "spare_hop: slack with the hop %.3f ns, %.3f ns with the buffered return (target +0.5 ns)" $result $result_buffered]]
+if {[info exists ::env(SPARE_MAP)] && $::env(SPARE_MAP) ne ""} {
+    lappend lines "spare_hop: [llength $in_use] spares in use by $::env(SPARE_MAP) left out of the choice"
+}
 puts [join $lines "\n"]
 set report [open $::env(FLOW_OUT)/spare_hop.rpt w]
 puts $report [join $lines "\n"]

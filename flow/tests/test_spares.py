@@ -173,7 +173,8 @@ def main():
         os.makedirs(os.path.join(args.work, folder), exist_ok=True)
     runner = Runner(args.pnr, args.work)
     results = Results()
-    settings = {"FLOW_SETTINGS": args.settings}
+    # The fixtures hold no spare in use, so no ECO's mapping file applies to them.
+    settings = {"FLOW_SETTINGS": args.settings, "SPARE_MAP": ""}
 
     # spare clusters on the placed chip, and its spoiled copies
     placed = os.path.join(args.work, "placed")
