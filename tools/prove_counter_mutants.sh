@@ -3,6 +3,7 @@
 set -Eeuo pipefail
 
 repo=$(cd "$(dirname "$0")/.." && pwd)
+tree=$repo
 out=$repo/build/prove_counter_mutants
 budget=600
 before=bd16c29
@@ -10,14 +11,16 @@ list=$repo/tests/mutants/crc_counter_mutants.txt
 chosen=()
 
 # Names after the options prove those mutants alone, else every mutant that the list calls
-# equivalent.
+# equivalent. --tree proves them on the RTL of another tree, such as an ECO's patched copy, while
+# release 1.0's files still come from this checkout's history.
 while [ $# -gt 0 ]; do
     case $1 in
         --out) out=$2; shift 2 ;;
         --budget) budget=$2; shift 2 ;;
         --before) before=$2; shift 2 ;;
         --list) list=$(realpath "$2"); shift 2 ;;
-        -*) echo "usage: $0 [--out DIR] [--budget SECONDS] [--before COMMIT] [--list FILE] [MUTANT...]" >&2
+        --tree) tree=$(realpath "$2"); shift 2 ;;
+        -*) echo "usage: $0 [--out DIR] [--budget SECONDS] [--before COMMIT] [--list FILE] [--tree DIR] [MUTANT...]" >&2
             exit 2 ;;
         *) chosen+=("$1"); shift ;;
     esac
@@ -33,7 +36,7 @@ for tool in gatesyn eqcheck git python3 timeout; do
     command -v $tool >/dev/null || stop "$tool not found"
 done
 lib=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-for needed in "$lib" "$list" "$repo/tools/prove_counter_mutants.yaml"; do
+for needed in "$lib" "$list" "$repo/tools/prove_counter_mutants.yaml" "$tree/rtl/reg_bank.sv"; do
     [ -f "$needed" ] || stop "$needed is missing"
 done
 
@@ -58,13 +61,13 @@ mkdir -p "$out/release/rtl"
 for file in csi_rx.sv reg_bank.sv; do
     git -C "$repo" show "$before:rtl/$file" > "$out/release/rtl/$file"
 done
-python3 "$repo/tools/counter_mutants.py" --tree "$repo" --release "$out/release" --list "$list" \
+python3 "$repo/tools/counter_mutants.py" --tree "$tree" --release "$out/release" --list "$list" \
     --write "$out/mutated" "${chosen[@]}" > "$out/mutated.log"
 
 # source trees
 for mutant in rtl "${chosen[@]}"; do
     mkdir -p "$out/trees/$mutant"
-    cp -r "$repo/rtl" "$out/trees/$mutant/rtl"
+    cp -r "$tree/rtl" "$out/trees/$mutant/rtl"
     if [ "$mutant" != rtl ]; then
         cp -r "$out/mutated/$mutant/rtl/." "$out/trees/$mutant/rtl/"
     fi
