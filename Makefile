@@ -444,5 +444,7 @@ clean-flow:
 # hand-off views of the finished chip: GDS, LEF, netlist, SPEF, Liberty, SDC (after make gds)
 include flow/handoff.mk
 include flow/releases.mk
+# release 1.4: the patched copy
+include flow/eco2.mk
 # the decap cells' capacitance from the kit's device models (plan, Release 1.3)
 include flow/decap.mk

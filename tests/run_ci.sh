@@ -13,13 +13,14 @@ step() {
     local name=$1
     shift
     echo "=== $name"
+    local start=$SECONDS
     if "$@" > "$out/$name.log" 2>&1; then
         passed=$((passed + 1))
-        echo "PASS $name"
+        echo "PASS $name ($((SECONDS - start)) s)"
     else
         failed=$((failed + 1))
         failures+=("$name")
-        echo "FAIL $name (log: $out/$name.log)"
+        echo "FAIL $name ($((SECONDS - start)) s, log: $out/$name.log)"
         tail -n 25 "$out/$name.log"
     fi
 }
@@ -72,6 +73,20 @@ step spares_test make test-spares
 # the CRC error counter's mutants on the RTL (their proofs, make prove-counter-mutants, take over
 # half an hour and run outside CI)
 step counter_mutants make counter-mutants
+
+# release 1.4: the patched copy of the ECO, with its model, bench in both simulators, coverage,
+# mutants, equivalence and the cone check against the netlist of the flow above
+step eco2_tree make eco2-tree
+step eco2_model make eco2-model
+step eco2_bench make eco2-bench
+step eco2_function make eco2-function ECO2_FUNCTION_OUT="$out/so_eco2_function"
+step eco2_mutants make eco2-mutants
+step eco2_equivalence make eco2-equivalence
+step eco2_cones make eco2-cones
+step eco2_cones_test make test-eco2-cones
+
+# the mask comparison seen failing on a moved base-layer shape
+step mask_compare_test make test-mask-compare
 
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]
