@@ -38,6 +38,7 @@ $(ECO2_FINISH_DIR)/final.odb: $(call stamp,$(ECO2_START) $(ECO2_STAGE_SCRIPTS) $
 		--names $(ECO2_STAGE_DIR)/names.txt --out $(ECO2_STAGE_DIR)/spliced.def 2>&1 | tee $(ECO2_STAGE_DIR)/splice.rpt
 	ECO_PHASE=finish ECO_DEF=$(ECO2_STAGE_DIR)/spliced.def ECO_BRANCHES=$(ECO2_STAGE_DIR)/branches.tsv \
 		ECO_NAMES=$(ECO2_STAGE_DIR)/names.txt ECO_WINDOW_FILE=$(ECO2_STAGE_DIR)/window.txt ECO_MAPPING=$(ECO2_MAPPING) \
+		ECO_DONT_TOUCH=$(ECO2_STAGE_DIR)/dont_touch.txt \
 		FLOW_OUT=$(ECO2_FINISH_DIR) $(call pnr_run,flow/scripts/eco2_stage.tcl) 2>&1 | tee $(ECO2_FINISH_DIR)/finish.log
 
 # 16 the GDS: merge, seal ring and fill on every layer, as the release streams it

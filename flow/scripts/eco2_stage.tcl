@@ -246,6 +246,20 @@ if {$phase eq "edit"} {
     close $report
     puts [read [open $out/mapping.rpt]]
 
+    # A DEF keeps no dont_touch marks, so the finish session sets them again from this list.
+    set marks [open $out/dont_touch.txt w]
+    foreach inst [$block getInsts] {
+        if {[$inst isDoNotTouch]} {
+            puts $marks "inst [$inst getName]"
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch]} {
+            puts $marks "net [$net getName]"
+        }
+    }
+    close $marks
+
     write_def $out/edit.def
     finish_phase "[llength $rows] pins hooked, [llength $created] new nets, [llength $touched] nets tapped"
 }
@@ -513,26 +527,24 @@ if {$phase eq "finish"} {
     close $report
     puts [read [open $out/branches_timing.rpt]]
 
-    # A DEF keeps no dont_touch marks: the unused spares and their ties get them back as the
-    # spare placement set them, the used ones stay free.
+    # dont_touch marks of revision C, less the used spares and their tie nets
+    set handle [open $::env(ECO_DONT_TOUCH)]
+    set marked 0
+    while {[gets $handle line] >= 0} {
+        set kind [lindex [split $line " "] 0]
+        set name [string range $line [expr {[string length $kind] + 1}] end]
+        set object [expr {$kind eq "inst" ? [$block findInst $name] : [$block findNet $name]}]
+        if {$object eq "NULL"} {
+            stop "dont_touch list: no $kind $name"
+        }
+        $object setDoNotTouch 1
+        incr marked
+    }
+    close $handle
+    puts "finish: $marked dont_touch marks set again"
     set used {}
     foreach row [read_mapping $::env(ECO_MAPPING)] {
         lappend used [lindex $row 0]
-    }
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![string match $spare_pattern $name] || [lsearch $used $name] >= 0} {
-            continue
-        }
-        if {![[$inst getMaster] isSequential]} {
-            $inst setDoNotTouch 1
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [string match $spare_pattern [$net getName]]} {
-                $net setDoNotTouch 1
-            }
-        }
     }
 
     # used spares, for the picture

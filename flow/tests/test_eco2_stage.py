@@ -66,7 +66,7 @@ def main():
     open(os.path.join(finish_out, "spliced.def"), "w").write(shorted)
     env = dict(os.environ, ECO_PHASE="finish", ECO_DEF=f"{finish_out}/spliced.def", ECO_BRANCHES=f"{stage}/branches.tsv",
                ECO_NAMES=f"{stage}/names.txt", ECO_WINDOW_FILE=f"{stage}/window.txt", ECO_MAPPING=args.mapping,
-               FLOW_OUT=finish_out)
+               ECO_DONT_TOUCH=f"{stage}/dont_touch.txt", FLOW_OUT=finish_out)
     status, text = run(f"{args.pnr} {script}", env, os.path.join(finish_out, "finish.log"))
     found = re.search(r"FAIL shorts: (.*)", text)
     record("short", status != 0 and found is not None and "eco2_clear/" in found.group(1),
