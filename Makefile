@@ -272,7 +272,7 @@ spare-hop: $(HOP_DB)
 
 # the spare check, the hop and the mapping seen to fail on a copy of the finished chip with the
 # mapping's spares hooked up
-SPARE_MAPPING_TEST_DB ?= $(FINISH_DIR)/final.odb
+SPARE_MAPPING_TEST_DB ?= $(BUILD)/13_finish/final.odb
 SPARE_MAPPING_TEST_MAP ?= eco/eco2_spares.tsv
 
 .PHONY: test-spare-mapping
