@@ -422,7 +422,7 @@ Findings
        and Metal5 are held as a target, listed if three attempts miss it, and the top metals are
        held in every case.
      - The touched nets' layers in the plan and in the ECO stage's log, and the mask comparison
-       of the ECO's GDS against run 053's (``make eco2-masks``, run 05x)
+       of the ECO's GDS against run 053's (``make eco2-masks``, runs 054 and 058)
    * - R42
      - Fill exists only in the GDS, drawn by ``metal_fill.py`` after the merge and the seal ring.
        Fill put back on the changed layers alone leaves Activ, GatPoly, Metal4, Metal5 and the top
@@ -431,7 +431,7 @@ Findings
      - The ECO's GDS is streamed by the release's whole chain, with fill on every layer, so the
        fill of a held layer comes out as in revision C.
      - The mask comparison layer by layer with fill (``make eco2-masks``), and the command's DRC
-       with the density rules (run 05x)
+       with the density rules (runs 056 and 058)
    * - R43
      - A fresh build of commit 0f77c35 that differs from run 053's GDS in any base or held shape
        gives metal masks drawn against layers that the fab does not hold, while every check of
@@ -440,14 +440,14 @@ Findings
      - Per-layer fingerprints of run 053's GDS and of the DEF's cells and places are committed.
        The ECO starts only from a build that meets them, and compares its masks with run 053's
        GDS.
-     - The fingerprint check of the build under the ECO (``make eco2-fingerprints``, run 05x),
+     - The fingerprint check of the build under the ECO (``make eco2-fingerprints``, run 058),
        and the mask comparison shown failing once on a GDS with one base-layer shape moved
    * - R44
      - The logic spares and their tie nets are ``dont_touch``, so the first unhook of a spare
        input stops.
      - minor
      - The stage clears ``dont_touch`` on the used spares and their tie nets first.
-     - The ECO stage's log (run 05x)
+     - The ECO stage's log (runs 054 to 058)
    * - R45
      - A cluster holds one ``mux2`` and no ``a21o``, so three selections built from
        multiplexers need three clusters. A new load can take a net past the fanout limit of 8,
@@ -456,7 +456,7 @@ Findings
      - Each selection is an ``a21oi`` and an ``inv``, with spare buffers and diodes where a
        net needs them, 6 to 10 spares in all. The clear's net is tapped through a spare buffer.
      - The mapping file (8 spares of cluster 16) and the spare check on the ECO database
-       (``make eco2-spares``, run 05x), with the electrical and antenna checks of its
+       (``make eco2-spares``, run 058), with the electrical and antenna checks of its
        sign-off
    * - R46
      - The plan left the values for a clear by ``soft_reset`` open. Two edges after the clearing
@@ -467,13 +467,13 @@ Findings
        1, 0 with ``soft_reset`` for a count one edge before, on, and one and two edges after
        the clearing edge). ``ecc_corrected`` and ``ignored_packets`` get header-timed probes,
        and a counter at its maximum is probed with a count in the clearing cycle.
-     - The patched testbench on the patched RTL and on the ECO netlist at gate level (run 05x)
+     - The patched testbench on the patched RTL and on the ECO netlist at gate level (run 058)
    * - R47
      - Building revision C from its commit in a work tree beside the head's own build doubles the
        time of ``make signoff``.
      - minor
      - The ECO starts from the head's build of revision C once its fingerprints match.
-     - The wall time of the release run (run 05x)
+     - The wall time of the release run (run 058)
    * - R48
      - The plan added nothing to CI for the ECO, where release 1.1 ran four steps on the
        patched copy.
@@ -495,5 +495,5 @@ Findings
      - minor
      - The spare check, the spare hop, the power breakdown and the buffer census read the
        mapping file, and the spares left in each cluster are counted apart.
-     - The spare check on the ECO database (``make eco2-spares``, run 05x), shown failing
+     - The spare check on the ECO database (``make eco2-spares``, run 058), shown failing
        once with a used spare left out of the mapping file

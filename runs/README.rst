@@ -62,6 +62,11 @@ run   commit     stage reached    WNS (ns)     TNS (ns)  hold (ns)  overflow DRC
 051   10dd20b    sign-off (2)     +1.542       0         +0.104     n/a      n/a        n/a   1868         revision_c.rst
 052   10dd20b    sign-off         +1.542       0         +0.104     0        0          22648 1868         revision_c.rst
 053   b943e3f    sign-off         +1.542       0         +0.104     0        0          22648 1868         revision_c.rst
+054   see below  ECO stage        n/a          n/a       n/a        n/a      0 (router) 22648 1868         revision_c1.rst
+055   see below  sign-off (6)     n/a          n/a       n/a        n/a      1          22648 1868         revision_c1.rst
+056   see below  sign-off (6)     n/a          n/a       n/a        n/a      0          22648 1868         revision_c1.rst
+057   see below  sign-off         +1.542       0         +0.104     0        0          22592 1868         revision_c1.rst
+058   ab359dd    sign-off         +1.542       0         +0.104     0        0          22592 1868         revision_c1.rst
 ===== ========== ================ ============ ========= ========== ======== ========== ===== ============ ======================
 
 Runs 001 and 002 were made on the tree of commit 9003f21 just before its last change, which
@@ -111,3 +116,12 @@ the command's slack and electrical checks on the working tree's layout of commit
 is the release run of 1.3: a clean checkout of commit b943e3f with an empty build folder, ``make
 signoff RECORD=--record`` and then ``make handoff``, and runs/signoff.csv holds its figures under
 ``munnar_chip``.
+
+Runs 054 to 058 are those of release 1.4 (revision C1), with records in revision_c1.rst. Runs
+054 to 057 were made on the working tree, on a copy of run 053's build folder; run 055 and 056
+ran the command's frozen, placement, routing, antenna, DRC and LVS checks only. Run 058 is the
+release run: a clean checkout of commit ab359dd with an empty build folder, ``make signoff
+RECORD=--record`` (revision C and then the ECO) and ``make handoff``, and runs/signoff.csv holds
+its figures under ``munnar_chip`` and ``munnar_chip_eco2``. Its cell count is the synthesized
+patched copy's.
+

@@ -29,3 +29,18 @@ munnar_chip_eco1,setup_slack_ns,1.37097
 munnar_chip_eco1,synth_cells,22629
 munnar_chip_eco1,timed_endpoints,32594
 munnar_chip_eco1,wire_length_um,1.51592e+06
+munnar_chip_eco2,bench_pixels_per_kcycle,1000
+munnar_chip_eco2,bench_result_latency_cycles,4191
+munnar_chip_eco2,bench_step_latency_cycles,5
+munnar_chip_eco2,cell_area_um2,529874
+munnar_chip_eco2,core_area_um2,3.48756e+06
+munnar_chip_eco2,die_area_um2,6.9169e+06
+munnar_chip_eco2,excepted_endpoints,1906
+munnar_chip_eco2,exceptions,13
+munnar_chip_eco2,hold_slack_ns,0.103701
+munnar_chip_eco2,max_delays_ns,30
+munnar_chip_eco2,period_ns,10
+munnar_chip_eco2,setup_slack_ns,1.54184
+munnar_chip_eco2,synth_cells,22592
+munnar_chip_eco2,timed_endpoints,32605
+munnar_chip_eco2,wire_length_um,1.53328e+06

@@ -12,11 +12,44 @@ south-west corner of the core under one of the two SRAM stacks.
 ![Finished chip](doc/chip.png)
 
 The picture is drawn by `flow/scripts/picture.py` from the finished GDS of run 053, release 1.3
-(fill hidden), and copied to `doc/chip.png`. `doc/cells.png` shows the placed cells of the same
+(fill hidden), and copied to `doc/chip.png`. Release 1.4 changes only wires near the register
+bank, shown in `runs/eco2_chip.png` (run 058, `make eco2-picture`). `doc/cells.png` shows the placed cells of the same
 layout, drawn by `flow/scripts/cell_picture.py` (`make cell-picture`): logic in grey, the 19
 spare clusters in red and the decaps in blue. `doc/floorplan.png` shows release 1.0's placement.
 
 ## Releases
+
+**Release 1.4 (revision C1)** keeps a count that reaches the register bank in the same cycle as
+a clear of the three link counters (`ecc_corrected`, `ignored_packets`, `crc_errors`), by
+`cmd_clear` or by a transfer with `soft_reset` = 1: the counter reads 1 after that clear, where
+up to release 1.3 the clear won and the count was lost (`doc/interface.rst`, Link counters). It is
+a metal-only ECO on revision C's finished database (`doc/plan.rst`, Release 1.4, and
+`runs/revision_c1.rst`). Release 1.4 is commit RELEASE14. Its figures come from run 058, a clean
+checkout of commit ab359dd with an empty build folder, `make signoff RECORD=--record` and `make
+handoff`, which build revision C, check it against run 053's fingerprints (0 differences), and then make
+the ECO on it. The hand-off manifests of 1.4 and 1.3 and the mask list are in `runs/handoff/`.
+
+* The RTL, model and testbench change is the patch `eco/eco2.patch`, which make applies to a copy
+  (`rtl/`, `tb/`, `model/` and the flow stay those of 1.3, so `make signoff` still builds and
+  signs revision C). In `reg_bank` the clear loads bit 0 of each counter from its own pulse.
+* Eight spares of cluster 16 (`eco/eco2_spares.tsv`) make D = D_old OR (clear AND pulse) in
+  front of bit 0 of each counter: three `a21oi_1` with an `inv_1` each, a `buf_1` for the clear
+  and an `inv_1` for the ignored-packet pulse. No cell is added, removed, moved or resized.
+* The ECO stage (`flow/scripts/eco2_stage.tcl`, `flow/scripts/eco2_wiring.py`) keeps every
+  existing wire, cuts the wiring of the unhooked pins on Metal1 to Metal3 only, and routes the
+  new branches on Metal2 and Metal3 with every other wire held, tapped onto the touched nets'
+  Metal2 and Metal3 shapes. It starts only from a build that meets revision C's fingerprints
+  (`eco/revision_c`) and after the cone check has shown that only the three bit-0 cones differ.
+* Masks: against run 053's GDS, fill included, only Metal1, Via1, Metal2, Via2 and Metal3 change
+  (`make eco2-masks`). Every base layer, Via3, Metal4, Via4, Metal5 and the top metals with their
+  vias are reused shape for shape.
+
+Run 058 gave `SIGNOFF OPEN munnar_chip_eco2 (not signed off): 26 passed; open: gatesim, power,
+ir; not applicable: lock, rebuilt, levels, faults, record` for the ECO, the three tool rows of 1.3
+only, and 1.3's verdict for revision C (25 passed). The lock was not applicable only because the
+clean checkout has no specification lock beside it; on the working tree it passed (run 057). The ECO's
+frozen check passes with 20 nets rerouted, setup is +1.542 ns and hold +0.104 ns as in 1.3, and
+power is 7.650 mW by run 030's method.
 
 **Release 1.3 (revision C)** is release 1.2's function, RTL, floorplan and power on a full-layer
 revision that carries spare cells and decoupling, so that a later fix of a few tens of gates and
@@ -87,34 +120,49 @@ above, with setup +1.582 ns and hold +0.091 ns.
 
 ## Targets and results
 
-Figures of 1.3 are from run 053 (commit b943e3f), those of 1.2 from run 041 (commit 7513e5c);
+Figures of 1.4 are from run 058 (commit ab359dd), those of 1.3 from run 053 (commit b943e3f);
 records in `runs/`. Setup is at the slow corner (1.08 V, 125 C), hold at the fast one, with
 extracted parasitics, 5% derates and the specification's uncertainty. The sign-off command
 measured everything but the rows marked "own", which come from the project's scripts that
 `make signoff` runs after it.
 
-| target | specification | 1.2 (run 041) | 1.3 (run 053) | status |
+| target | specification | 1.3 (run 053) | 1.4 (run 058) | status |
 |---|---|---|---|---|
-| core clock | 100 MHz, setup at slow | +1.582 ns (func) | +1.542 ns | met |
-| hold | at fast, 50 ps uncertainty | +0.091 ns | +0.104 ns | met |
+| core clock | 100 MHz, setup at slow | +1.542 ns (func) | +1.542 ns; the new paths +3.730 ns at least | met |
+| hold | at fast, 50 ps uncertainty | +0.104 ns | +0.104 ns; the new paths +0.427 ns at least | met |
 | throughput | at least 1000 pixels per kcycle | 1000 (bench) | 1000 (bench) | met |
 | result latency | at most 10,000 cycles | 4191 (bench) | 4191 (bench) | met |
 | step ready | at most 12 cycles | 5 (bench workload) | 5 (bench workload) | met |
-| PHY boundary, both corners | 6.5 ns at the PHY pins | 32 pins met; worst slow setup 1.683 ns (`term_en[1]`), worst fast hold 0.164 ns (`term_en[0]`) (own) | 32 pins met; worst slow setup 1.595 ns (`lane_en[0]`), worst fast hold 0.151 ns (`lane_en[1]`) (own) | met |
-| PHY clock offset | 1.1's mean offset within 0.1 ns | 0.969 ns slow, 0.479 ns fast (own) | 0.872 ns slow, 0.377 ns fast (own) | met |
+| PHY boundary, both corners | 6.5 ns at the PHY pins | 32 pins met; worst slow setup 1.595 ns (`lane_en[0]`), worst fast hold 0.151 ns (`lane_en[1]`) (own) | the same, 32 pins met (own) | met |
+| PHY clock offset | 1.1's mean offset within 0.1 ns | 0.872 ns slow, 0.377 ns fast (own) | 0.872 ns slow, 0.377 ns fast (own) | met |
 | PHY keep-out and VDDA/VSSA isolation | no cell or stripe, only PHY nets | 9 of 9 checks pass (own) | 9 of 9 checks pass (own) | met |
-| port register skew | the larger of 3% and 0.5 ns | 0.120 ns (`clk`, slow) (own) | 0.090 ns (`clk`, slow) (own) | met |
-| cells | about 22,500 planned, ceiling 45,000 | 22,648 | 22,648, and 2,299 spares apart | met |
-| utilization | 52% of the free core, plus or minus 2 points | 50.9% (own) | 53.7% with the spares, 50.8% without (own) | met |
+| port register skew | the larger of 3% and 0.5 ns | 0.090 ns (`clk`, slow) (own) | 0.090 ns (`clk`, slow) (own) | met |
+| cells | about 22,500 planned, ceiling 45,000 | 22,648, and 2,299 spares apart | the same cells; 8 spares in use, 2,291 left | met |
+| utilization | 52% of the free core, plus or minus 2 points | 53.7% with the spares, 50.8% without (own) | 53.7% with the spares (own) | met |
 | die outline | at most 7,507,600 um2 | 6,916,900 um2 (2630 um square) | the same outline | met |
-| layers | signals on Metal1 to Metal5 | Metal2 to Metal5 | Metal2 to Metal5 | met |
-| static IR drop | at most 3% per rail | VDD 1.40 mV (0.117%), VSS 1.01 mV (0.084%) (own) | VDD 1.48 mV (0.123%), VSS 1.27 mV (0.106%) (own) | met (own check) |
-| DRC | kit's deck, no waiver | 0 counted; 359 Pad.fR markers inside the kit's pad cells, not counted | 0 counted; the same 359 Pad.fR markers, not counted | met |
+| layers | signals on Metal1 to Metal5 | Metal2 to Metal5 | Metal2 to Metal5; the ECO's wires on Metal2 and Metal3 | met |
+| static IR drop | at most 3% per rail | VDD 1.48 mV (0.123%), VSS 1.27 mV (0.106%) (own) | the same (own) | met (own check) |
+| DRC | kit's deck with density, no waiver | 0 counted; 359 Pad.fR markers inside the kit's pad cells, not counted | 0 counted; the same 359 markers, not counted | met |
 | LVS | every pin on its net | 26 of 26 items pass | 26 of 26 items pass | met |
-| gate-level runs | every run on the netlists | 11 of 11 synthesized, 12 of 12 routed (own) | 11 of 11 synthesized, 12 of 12 routed (own) | open in sign-off |
-| scan | four chains of equal length | 1,115 in each chain, shift 20 of 20 (own) | 1,115 in each chain, spares off them, shift 20 of 20 (own) | met |
-| coverage | 90% of lines and branches | 99.73% of lines, 99.24% of branches | 99.73% of lines, 99.24% of branches | met |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 | 26 of 30, 20 of 20, the same four survivors | met |
+| antennas | no violation | pass | pass | met |
+| gate-level runs | every run on the netlists | 11 of 11 synthesized, 12 of 12 routed (own) | 11 of 11 on the synthesized patched copy, 12 of 12 on the ECO's netlist, patched testbench (own) | open in sign-off |
+| scan | four chains of equal length | 1,115 in each chain, spares off them, shift 20 of 20 (own) | the same chains, shift 20 of 20 on the ECO's netlist (own) | met |
+| coverage | 90% of lines and branches | 99.73% of lines, 99.24% of branches | 99.73% of lines, 99.24% of branches (patched copy) | met |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 | 26 of 30, 20 of 20; 33 of 33 mutants of the patch's lines caught | met |
+
+Release 1.4's own targets (`doc/plan.rst`, Release 1.4), against run 053:
+
+| target | bound | 1.4 (run 058) | status |
+|---|---|---|---|
+| new rule | patched testbench passes on the patched RTL and the ECO netlist | 15 of 15 bench runs (the command), 11 of 11 and 12 of 12 at gate level; 1.3's RTL fails 12 probes | met |
+| equivalence and rtl | pass | equiv 6 of 6 with the synthesized patched copy, rtl 7 of 7 with the patched RTL | met |
+| only the three bit-0 cones differ | cone check | 3 of 15,936 points differ, all else proved (`make eco2-cones`) | met |
+| cells | none added, removed, moved or resized | 0, 0, 0, 0; 20 nets rerouted; frozen 15 of 15 | met |
+| revision C's fingerprints | the build under the ECO equals run 053's | 0 differences, GDS layers and DEF (`make eco2-fingerprints`) | met |
+| masks | only Metal1 to Metal3, Via1 and Via2 change | Metal1, Via1, Metal2, Via2, Metal3 changed; every other layer equal, fill included (`make eco2-masks`) | met |
+| spares | 6 to 10, from the clusters in reach | 8 of cluster 16, 117 um from the counters; 86 left there | met |
+| power, run 030's method | at most 7.90 mW, both totals | 7.650 mW; 12.074 mW with the SRAMs' access-count estimate | met |
+| verdict | 1.3's or better | 26 passed and frozen among them; open only gatesim, power, ir (1.3: 25 passed) | met |
 
 Release 1.3's own targets (`doc/plan.rst`, Release 1.3), measured by the project's scripts on
 the finished layout:
@@ -161,7 +209,7 @@ workload's access counts give 4.816 mW. The bound is set in run 030's method, wh
 ## Status
 
 No release is signed off. The open items of release 1.3 stand in `signoff/pending` under
-`munnar_chip`:
+`munnar_chip`, and those of release 1.4, the same three, under `munnar_chip_eco2`:
 
 * gatesim, power and ir are faults of the sign-off command, not of the chip. Its gate-level
   netlist drives each inout pad's port from itself (`assign n = csi_d0_n[0]` together with
@@ -175,6 +223,19 @@ No release is signed off. The open items of release 1.3 stand in `signoff/pendin
 
 What else stays open:
 
+* Release 1.4's new paths lost more setup than the plan's estimate of 0.8 ns: the CRC counter's
+  bit 0 went from +4.856 to +3.730 ns, since its pulse comes from a `buf_1` 0.8 mm away and took
+  a 182 um branch. Every margin holds by far, but a fix far from its cluster should budget a
+  `_1` driver's hop as R34 found.
+* The specification's lock holds release 1.3's testbench, and the command's lock check compares
+  the checkout's `tb/` only. The patched testbench lives in `eco/eco2.patch` and is not compared
+  with any locked copy.
+* The ECO's own router session reports six minimum-area markers at pad pins on the south edge,
+  far outside its window, on wiring it holds as revision C has it. The command's DRC of the
+  finished GDS counts none there.
+* The counter mutant proofs run again on the patched copy (`make eco2-prove-counter-mutants`,
+  1,900 s): the six of `held_crc_errors` are proved equal, and the four of `crc_line` end
+  without an answer (448 to 479 s each), as on 1.3's RTL.
 * The spare distance of 300 um holds for the worst path, but not for every path near it. On the
   fitter's `product_high[29]` (+1.679 ns), whose driver is a `nor2b_1`, a fix through a spare
   266 um away leaves +0.395 ns, and +0.653 ns only when the return goes through the cluster's
@@ -228,22 +289,30 @@ and the picture of the placed cells (`make cell-picture`). `RECORD=--record` wri
 with `build` empty or a link to an empty folder, for a release. `make path-groups` reports the
 worst paths of the floorplan's critical groups on the global routes.
 
-Release 1.3 is built by `make signoff` and `make handoff` on a clean checkout of commit 0f77c35,
-or by `make release-build RELEASE_COMMIT=0f77c35 RELEASE_GOALS="signoff handoff"`. Every release can be built from any later checkout, in a git work tree of its own under
-`build/release/` with its own build folder. Releases 1.0 and 1.1 are both built from commit
-a653631, one after the other in the same work tree:
+`make signoff` builds and signs revision C, then makes release 1.4's ECO on that build and
+signs it (`make eco2-signoff`, the command with `signoff/munnar_chip_eco2.toml` and the own checks
+on the ECO database), with the mask comparison, the ECO's picture and the tests of the stage and
+of the spare scripts' mapping. Release 1.4 is therefore built by `make signoff` and `make handoff`
+on a clean checkout of its commit. Every release can be built from any later checkout, in a git
+work tree of its own under `build/release/` with its own build folder. Releases 1.0 and 1.1 are
+both built from commit a653631, one after the other in the same work tree:
 
 | release | command |
 |---|---|
 | 1.0 (commit bd16c29) | `make release-build RELEASE_GOALS="signoff SIGNOFF_ECOS= handoff"` |
 | 1.1 (commit 474bd48) | `make release-build RELEASE_GOALS="eco-signoff eco-handoff"` |
 | 1.2 (commit 5477507) | `make release-build RELEASE_COMMIT=5477507 RELEASE_GOALS="signoff handoff"` |
+| 1.3 (commit 0f77c35) | `make release-build RELEASE_COMMIT=0f77c35 RELEASE_GOALS="signoff handoff"` |
+| 1.4 (commit RELEASE14) | `make release-build RELEASE_COMMIT=RELEASE14 RELEASE_GOALS="signoff handoff"` |
 
 The specification's lock now holds release 1.1's testbench, so a rebuild of release 1.0 placed
 beside the lock fails its lock check. In the work tree under `build/` the command finds no lock
 and reports that check as not applicable.
 
-`make handoff`, after `make signoff`, writes the hand-off set into `build/flow/15_handoff`:
+`make handoff`, after `make signoff`, writes revision C's hand-off set into
+`build/flow/15_handoff` and release 1.4's into `build/eco2/flow/17_handoff`, which also holds
+`masks/` (the mask comparison's report, the fingerprints of the handed-off GDS and DEF, and
+revision C's that they were compared with):
 
 | file | contents |
 |---|---|
