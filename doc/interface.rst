@@ -12,7 +12,7 @@ that came in with either say so. Release 1.1 is commit 474bd48, which adds its
 records to the tree of commit 45f8ae1. Release 1.0 is commit bd16c29, which adds its
 records to the tree of commit 43b9860. Release 1.2 (revision B, commit 5477507) is a new layout
 of release 1.1 that draws less power, and release 1.3 (revision C, commit 0f77c35) is a layout of 1.2 with spare
-cells and decaps. The interface of both is that of 1.1. Release 1.4 (revision C1) changes only
+cells and decaps. The interface of both is that of 1.1. Release 1.4 (revision C1, commit 4f8078f, which adds its records to the tree of commit ab359dd) changes only
 the metal and via layers of revision C.
 
 Pins

@@ -24,7 +24,7 @@ a clear of the three link counters (`ecc_corrected`, `ignored_packets`, `crc_err
 `cmd_clear` or by a transfer with `soft_reset` = 1: the counter reads 1 after that clear, where
 up to release 1.3 the clear won and the count was lost (`doc/interface.rst`, Link counters). It is
 a metal-only ECO on revision C's finished database (`doc/plan.rst`, Release 1.4, and
-`runs/revision_c1.rst`). Release 1.4 is commit RELEASE14. Its figures come from run 058, a clean
+`runs/revision_c1.rst`). Release 1.4 is commit 4f8078f. Its figures come from run 058, a clean
 checkout of commit ab359dd with an empty build folder, `make signoff RECORD=--record` and `make
 handoff`, which build revision C, check it against run 053's fingerprints (0 differences), and then make
 the ECO on it. The hand-off manifests of 1.4 and 1.3 and the mask list are in `runs/handoff/`.
@@ -303,7 +303,7 @@ both built from commit a653631, one after the other in the same work tree:
 | 1.1 (commit 474bd48) | `make release-build RELEASE_GOALS="eco-signoff eco-handoff"` |
 | 1.2 (commit 5477507) | `make release-build RELEASE_COMMIT=5477507 RELEASE_GOALS="signoff handoff"` |
 | 1.3 (commit 0f77c35) | `make release-build RELEASE_COMMIT=0f77c35 RELEASE_GOALS="signoff handoff"` |
-| 1.4 (commit RELEASE14) | `make release-build RELEASE_COMMIT=RELEASE14 RELEASE_GOALS="signoff handoff"` |
+| 1.4 (commit 4f8078f) | `make release-build RELEASE_COMMIT=4f8078f RELEASE_GOALS="signoff handoff"` |
 
 The specification's lock now holds release 1.1's testbench, so a rebuild of release 1.0 placed
 beside the lock fails its lock check. In the work tree under `build/` the command finds no lock
