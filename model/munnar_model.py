@@ -323,8 +323,8 @@ def parse_stream(bursts, vc, roi_col, roi_row, frame_lines, max_frames=FRAMES):
 # Link counters
 #
 # The packet unit between measurements as well as inside one. Items are bursts (byte strings)
-# separated by a burst gap, SYNC_ERROR between two bursts, Start, CLEAR (cmd_clear) and
-# SOFT_RESET (a transfer with soft_reset = 1 and the one that releases it).
+# separated by a burst gap, SYNC_ERROR between two bursts, Start, CLEAR (cmd_clear),
+# SOFT_RESET (a transfer with soft_reset = 1 and the one that releases it) and ClearAt.
 
 CLEAR = "clear"
 SOFT_RESET = "soft_reset"
@@ -334,6 +334,14 @@ SOFT_RESET = "soft_reset"
 class Start:
     """A start accepted once this many bytes of the next burst have arrived."""
     offset: int = 0
+
+
+@dataclass(frozen=True)
+class ClearAt:
+    """CLEAR or SOFT_RESET in the cycle in which the byte at this offset of the next burst is
+    counted. A count that this byte makes is kept, and the counter reads 1."""
+    offset: int
+    kind: str = CLEAR
 
 
 @dataclass
@@ -370,6 +378,7 @@ class LinkUnit:
         self.in_frame = False
         self.line = 0
         self.complete = 0
+        self.counted = set()
 
     def start(self):
         if self.result.measuring:
@@ -385,14 +394,14 @@ class LinkUnit:
             self.packet.in_flight = True
             self.packet.region = False
 
-    def clear(self):
-        self.result.ecc_corrected = 0
-        self.result.ignored_packets = 0
-        self.result.crc_errors = 0
+    def clear(self, kept=()):
+        self.result.ecc_corrected = int('ecc_corrected' in kept)
+        self.result.ignored_packets = int('ignored_packets' in kept)
+        self.result.crc_errors = int('crc_errors' in kept)
         self.result.abort_cause = ABORT_NONE
 
-    def soft_reset(self):
-        self.clear()
+    def soft_reset(self, kept=()):
+        self.clear(kept)
         self.result.measuring = False
         self.in_frame = False
         self.drop()
@@ -412,25 +421,38 @@ class LinkUnit:
         self.abort(ABORT_SYNC_ERROR)
         self.drop()
 
-    def burst(self, data, start_offset=None):
+    def burst(self, data, start_offset=None, clear_at=None):
         # every item is preceded by a burst gap, which ends any drop
         self.dropping = False
         for index, byte in enumerate(data):
             if index == start_offset:
                 self.start()
-            if self.dropping:
-                continue
-            if self.packet is None:
-                self.header.append(byte)
-                if len(self.header) == 4:
-                    self.take_header()
-            else:
-                self.packet.body.append(byte)
-                self.packet.remaining -= 1
-                if self.packet.remaining == 0:
-                    self.take_packet()
+            self.counted = set()
+            if not self.dropping:
+                self.take_byte(byte)
+            if clear_at is not None and index == clear_at.offset:
+                self.clear_now(clear_at.kind, self.counted)
         if start_offset is not None and start_offset >= len(data):
             self.start()
+        if clear_at is not None and clear_at.offset >= len(data):
+            self.clear_now(clear_at.kind)
+
+    def take_byte(self, byte):
+        if self.packet is None:
+            self.header.append(byte)
+            if len(self.header) == 4:
+                self.take_header()
+        else:
+            self.packet.body.append(byte)
+            self.packet.remaining -= 1
+            if self.packet.remaining == 0:
+                self.take_packet()
+
+    def clear_now(self, kind, kept=()):
+        if kind == SOFT_RESET:
+            self.soft_reset(kept)
+        else:
+            self.clear(kept)
 
     def take_header(self):
         status, data = check_header(self.header)
@@ -441,6 +463,7 @@ class LinkUnit:
             return
         if status == HEADER_CORRECTED:
             self.result.ecc_corrected = min(EVENT_COUNT_LIMIT, self.result.ecc_corrected + 1)
+            self.counted.add('ecc_corrected')
         packet_vc = (data >> 6) & 3
         data_type = data & 0x3F
         word_count = data >> 8
@@ -451,6 +474,7 @@ class LinkUnit:
         if not selected or data_type not in (DT_FRAME_START, DT_FRAME_END, DT_LINE_START,
                                              DT_LINE_END, DT_RAW10):
             self.result.ignored_packets = min(EVENT_COUNT_LIMIT, self.result.ignored_packets + 1)
+            self.counted.add('ignored_packets')
         elif data_type == DT_FRAME_START and measuring:
             if self.in_frame:
                 self.abort(ABORT_FRAME_START)
@@ -492,6 +516,7 @@ class LinkUnit:
         received = packet.body[-2] | (packet.body[-1] << 8)
         if crc16(payload) != received:
             self.result.crc_errors = min(CRC_ERROR_LIMIT, self.result.crc_errors + 1)
+            self.counted.add('crc_errors')
             if self.result.measuring and not packet.in_flight:
                 self.abort(ABORT_PAYLOAD_CRC)
                 self.drop()
@@ -505,9 +530,12 @@ def link_counters(items, vc, roi_col=0, roi_row=0, frame_lines=1023, measuring=F
     if measuring:
         unit.start()
     start_offset = None
+    clear_at = None
     for item in items:
         if isinstance(item, Start):
             start_offset = item.offset
+        elif isinstance(item, ClearAt):
+            clear_at = item
         elif isinstance(item, str) and item == SYNC_ERROR:
             unit.sync_error()
         elif isinstance(item, str) and item == CLEAR:
@@ -515,8 +543,9 @@ def link_counters(items, vc, roi_col=0, roi_row=0, frame_lines=1023, measuring=F
         elif isinstance(item, str) and item == SOFT_RESET:
             unit.soft_reset()
         else:
-            unit.burst(bytes(item), start_offset)
+            unit.burst(bytes(item), start_offset, clear_at)
             start_offset = None
+            clear_at = None
     return unit.result
 
 

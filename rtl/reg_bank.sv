@@ -317,7 +317,8 @@ module reg_bank (
 
   // Saturating counters
   // Clocked only by a clear or a count. Ungated, 0.09 mW in the workload's power breakdown,
-  // where the link counted no event.
+  // where the link counted no event. A count in the clearing cycle is kept, so the counter
+  // reads 1 after that clear.
   clock_gate counter_gate (
     .clk         (clk),
     .enable      (sticky_clear | ecc_corrected_pulse | ignored_packet_pulse | crc_error_pulse),
@@ -331,9 +332,9 @@ module reg_bank (
       ignored_packets <= '0;
       crc_errors      <= '0;
     end else if (sticky_clear) begin
-      ecc_corrected   <= '0;
-      ignored_packets <= '0;
-      crc_errors      <= '0;
+      ecc_corrected   <= {7'b0, ecc_corrected_pulse};
+      ignored_packets <= {7'b0, ignored_packet_pulse};
+      crc_errors      <= {4'b0, crc_error_pulse};
     end else begin
       if (ecc_corrected_pulse && ecc_corrected != 8'd255) begin
         ecc_corrected <= ecc_corrected + 8'd1;

@@ -25,6 +25,7 @@ module munnar_tb;
   // the synchronized spi_cs_n rises.
   localparam int CLEAR_EDGE = 3;
   localparam int CRC_COUNT_EDGE = 3;
+  localparam int HEADER_COUNT_EDGE = 4;
   localparam int HEADER_MARK = 3001;
   localparam int CRC_MARK = 3002;
   localparam int TIMED_LEAD = 1400;
@@ -2425,6 +2426,76 @@ module munnar_tb;
       command(0, 1, snapshot);
     endtask
 
+    // A count on the clearing edge or after it is kept. With soft_reset the packet unit's reset
+    // at the 5th edge drops the line whose count would come two edges after the clear.
+    function automatic int kept_after_clear(input bit soft_reset, input int offset);
+      return (offset >= 0 && !(soft_reset && offset >= 2)) ? 1 : 0;
+    endfunction
+
+    // A line whose header counts: of another channel for ignored_packets, or of the selected
+    // channel with a corrected header and a good CRC for ecc_corrected
+    function automatic void add_counted_header(ref stream_byte_t burst[$], input bit ignored);
+      if (ignored) begin
+        add_line(burst, case_vc + 2'd1, 6'h2b, 1, 0, 0, 0);
+        expected_ignored++;
+      end else begin
+        add_line(burst, case_vc, 6'h2b, 1, 0, 1, 0);
+      end
+    endfunction
+
+    function automatic void push_counted_headers(input int count, input bit ignored);
+      for (int i = 0; i < count; i++) begin
+        stream_byte_t burst[$];
+        add_counted_header(burst, ignored);
+        push_burst(burst, 0, 0);
+        push_idle(lp_gap());
+      end
+    endfunction
+
+    // A counted header behind an idle lead, and the edge of its count
+    task automatic queue_counted_header(input bit ignored, output longint unsigned count_edge);
+      stream_byte_t burst[$];
+      @(negedge clk_ref);
+      push_idle(TIMED_LEAD);
+      add_counted_header(burst, ignored);
+      burst[3].mark = 16'(HEADER_MARK);
+      push_burst(burst, 0, 0);
+      push_idle(LP_GAP);
+      mark_cycle[HEADER_MARK] = 0;
+      count_edge = slot_cycle(HEADER_MARK) + 1 + HEADER_COUNT_EDGE;
+    endtask
+
+    // As clear_probe, for ecc_corrected or ignored_packets, with the counter brought to a given
+    // count first. The other two counters must read 0, so a count that lands in the wrong
+    // counter shows.
+    task automatic header_clear_probe(input bit ignored, input bit soft_reset, input int offset,
+                                      input int count, input int expected);
+      ring_config_t sent;
+      ring_status_t snapshot;
+      longint unsigned count_edge;
+      string what;
+      what = $sformatf("%0s of %0s at %0d with a count %0d edges after its clearing edge",
+                       soft_reset ? "soft reset" : "cmd_clear", ignored ? "ignored_packets" : "ecc_corrected",
+                       saturated(count), offset);
+      push_counted_headers(count, ignored);
+      check_counters($sformatf("after %0d counted headers", count));
+      queue_counted_header(ignored, count_edge);
+      sent = without_commands(shadow);
+      sent.cmd_clear = !soft_reset;
+      sent.soft_reset = soft_reset;
+      timed_transfer(sent, longint'(count_edge) - 1 - CLEAR_EDGE - offset);
+      drain();
+      if (mark_cycle[HEADER_MARK] + 1 + HEADER_COUNT_EDGE != count_edge)
+        fail("bench error: the timed header left the PHY in another cycle than planned");
+      cycles(8);
+
+      status(snapshot);
+      expect_equal({"ecc_corrected after a ", what}, snapshot.ecc_corrected, ignored ? 0 : expected);
+      expect_equal({"ignored_packets after a ", what}, snapshot.ignored_packets, ignored ? expected : 0);
+      expect_equal({"crc_errors after a ", what}, snapshot.crc_errors, 0);
+      command(0, 1, snapshot);
+    endtask
+
     // Counts that land after the synchronized spi_cs_n has fallen and before the first sck edge
     // of a transfer belong to the next snapshot.
     task automatic snapshot_probe();
@@ -2622,10 +2693,28 @@ module munnar_tb;
       configure_region();
       cycles(COPY_CYCLES + LP_GAP);
       for (int offset = -1; offset <= 2; offset++)
-        clear_probe(0, offset, (offset > 0) ? 1 : 0);
+        clear_probe(0, offset, kept_after_clear(0, offset));
       for (int offset = -1; offset <= 2; offset++)
-        clear_probe(1, offset, (offset == 1) ? 1 : 0);
+        clear_probe(1, offset, kept_after_clear(1, offset));
       snapshot_probe();
+
+      // Header counts against the clear
+      for (int soft_reset = 0; soft_reset < 2; soft_reset++) begin
+        for (int offset = -1; offset <= 2; offset++) begin
+          header_clear_probe(0, soft_reset[0], offset, 2, kept_after_clear(soft_reset[0], offset));
+          header_clear_probe(1, soft_reset[0], offset, 2, kept_after_clear(soft_reset[0], offset));
+        end
+      end
+
+      // Counters at their maximum
+      for (int soft_reset = 0; soft_reset < 2; soft_reset++) begin
+        push_lines(32, case_vc, 6'h2b, 1, 1);
+        expected_crc += 32;
+        check_counters("after 32 bad lines");
+        clear_probe(soft_reset[0], 0, 1);
+        header_clear_probe(0, soft_reset[0], 0, 256, 1);
+        header_clear_probe(1, soft_reset[0], 0, 256, 1);
+      end
     endtask
 
   endclass

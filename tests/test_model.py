@@ -324,6 +324,37 @@ def test_soft_reset_clears_and_drops():
     assert (result.crc_errors, result.abort_cause) == (1, model.ABORT_NONE)
 
 
+def test_count_in_the_clearing_cycle_is_kept():
+    bad = raw10_line(bad_crc=True)
+    last = len(bad) - 1
+    for kind in (model.CLEAR, model.SOFT_RESET):
+        assert counts([bad, model.ClearAt(last - 1, kind), bad]).crc_errors == (1 if kind == model.CLEAR else 0)
+        assert counts([bad, model.ClearAt(last, kind), bad]).crc_errors == 1
+        assert counts([bad, model.ClearAt(last, kind), bad, bad]).crc_errors == 2
+
+    # the header's last byte makes the other two counts
+    corrected = flip(raw10_line()[:4], 11) + raw10_line()[4:]
+    other = raw10_line(vc=2)
+    assert counts([corrected, model.ClearAt(3), corrected]).ecc_corrected == 1
+    assert counts([corrected, model.ClearAt(2), corrected]).ecc_corrected == 1
+    assert counts([corrected, model.ClearAt(4), corrected]).ecc_corrected == 0
+    assert counts([other, model.ClearAt(3), other]).ignored_packets == 1
+    assert counts([other, model.ClearAt(4), other]).ignored_packets == 0
+
+    # only the counter that counts in that cycle reads 1
+    corrected_bad = flip(bad[:4], 11) + bad[4:]
+    result = counts([corrected_bad, model.ClearAt(last), corrected_bad])
+    assert (result.ecc_corrected, result.ignored_packets, result.crc_errors) == (0, 0, 1)
+
+
+def test_count_at_the_limit_in_the_clearing_cycle_reads_1():
+    lines = [raw10_line(groups=1, bad_crc=True, seed=seed) for seed in range(32)]
+    last = len(lines[31]) - 1
+    assert counts(lines[:31] + [model.ClearAt(last), lines[31]]).crc_errors == 1
+    others = [raw10_line(vc=1, seed=seed) for seed in range(256)]
+    assert counts(others[:255] + [model.ClearAt(3), others[255]]).ignored_packets == 1
+
+
 def test_link_counters_follow_the_measurement():
     frames = small_frames(12, seed=9)
     bursts = model.build_measurement_bytes(frames)
