@@ -273,7 +273,7 @@ spare-hop: $(HOP_DB)
 # the spare check, the hop and the mapping seen to fail on a copy of the finished chip with the
 # mapping's spares hooked up
 SPARE_MAPPING_TEST_DB ?= $(BUILD)/13_finish/final.odb
-SPARE_MAPPING_TEST_MAP ?= eco/eco2_spares.tsv
+SPARE_MAPPING_TEST_MAP ?= flow/tests/spare_mapping.tsv
 
 .PHONY: test-spare-mapping
 test-spare-mapping: $(SPARE_MAPPING_TEST_DB)
@@ -433,12 +433,8 @@ signoff: gds
 	$(MAKE) gate-sim power-ir test-standin || status=1; \
 	$(MAKE) power-breakdown buffer-census test-breakdown test-breakdown-spares || status=1; \
 	$(MAKE) cell-picture || status=1; \
-	$(foreach eco,$(SIGNOFF_ECOS),$(MAKE) $(eco) HOP_TIMING=$(SIGNOFF_OUT)/timing/func/slow_1p08V_125C/sta.tsv || status=1;) \
+	$(MAKE) test-spare-mapping test-breakdown-mapping HOP_TIMING=$(SIGNOFF_OUT)/timing/func/slow_1p08V_125C/sta.tsv || status=1; \
 	exit $$status
-
-# Release 1.4 on this build of revision C: the ECO, its GDS and masks, its sign-off with the own
-# checks, and the tests of the stage and of the scripts that read its mapping file
-SIGNOFF_ECOS ?= eco2-signoff eco2-masks eco2-picture test-eco2-stage test-spare-mapping test-breakdown-mapping
 
 # the project's own gate-level run, power and static drop, which stand in for the command's
 include checks/standin.mk
@@ -449,15 +445,7 @@ clean-flow:
 # hand-off views of the finished chip: GDS, LEF, netlist, SPEF, Liberty, SDC (after make gds)
 include flow/handoff.mk
 include flow/releases.mk
-# release 1.4: the patched copy, revision C's masks, the ECO's layout, checks and hand-off
-include flow/eco2.mk
+# layer fingerprints and the mask comparison, for a later metal-only fix
 include flow/masks.mk
-include flow/eco2_layout.mk
-include checks/eco2.mk
-
-# The hand-off of revision C, then that of each ECO on it
-HANDOFF_ECOS ?= eco2-handoff
-
-handoff: $(HANDOFF_ECOS)
 # the decap cells' capacitance from the kit's device models (plan, Release 1.3)
 include flow/decap.mk

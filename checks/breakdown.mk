@@ -55,7 +55,7 @@ test-breakdown-spares: $(SPARES_DB)
 # unrouted, with its own power run: they must count the spares in use, and fail where the
 # mapping leaves one out.
 MAPPING_DB ?= $(FINISH_DIR)/final.odb
-MAPPING_TEST_MAP ?= eco/eco2_spares.tsv
+MAPPING_TEST_MAP ?= flow/tests/spare_mapping.tsv
 MAPPING_OUT ?= $(BREAKDOWN_OUT)/mapping
 
 .PHONY: test-breakdown-mapping

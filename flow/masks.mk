@@ -1,41 +1,42 @@
-# Revision C's masks: run 053's fingerprints, the check of a build against them, and the mask comparison
+# Layer fingerprints of a build, the check of a build against committed tables, and the mask comparison
 
 MASK_DIR ?= $(BUILD)/masks
 MASK_THREADS ?= 3
-REVISION_C := eco/revision_c
 
-.PHONY: mask-reference check-revision-c mask-compare test-mask-compare test-mask-compare-chip
+.PHONY: fingerprints check-fingerprints mask-compare test-mask-compare test-mask-compare-chip
 
-# Rewrites the committed tables from run 053's build folder (its flow/ folder), which is the
-# reference of every release on revision C.
-REVISION_C_FLOW ?=
+# Tables of every layer of the finished GDS and of the finished DEF. A metal-only fix starts from
+# a released build whose tables are committed beside the fix.
+FINGERPRINT_GDS ?= $(GDS_DIR)/munnar_chip.gds
+FINGERPRINT_DEF ?= $(FINISH_DIR)/final.def
+FINGERPRINT_OUT ?= $(MASK_DIR)/fingerprints
+FINGERPRINT_SOURCE ?= this build
 
-mask-reference:
-	@test -n "$(REVISION_C_FLOW)" || { echo "mask-reference: set REVISION_C_FLOW to run 053's flow folder"; exit 1; }
-	@mkdir -p $(REVISION_C)
-	python3 flow/scripts/layer_fingerprint.py gds $(REVISION_C_FLOW)/14_gds/munnar_chip.gds --top $(TOP) \
-		--threads $(MASK_THREADS) --command "make mask-reference" --source "run 053's 14_gds/munnar_chip.gds" \
-		--out $(REVISION_C)/munnar_chip.gds.tsv
-	python3 flow/scripts/layer_fingerprint.py def $(REVISION_C_FLOW)/13_finish/final.def \
-		--command "make mask-reference" --source "run 053's 13_finish/final.def" --out $(REVISION_C)/final.def.tsv
+fingerprints:
+	@mkdir -p $(FINGERPRINT_OUT)
+	python3 flow/scripts/layer_fingerprint.py gds $(FINGERPRINT_GDS) --top $(TOP) --threads $(MASK_THREADS) \
+		--command "make fingerprints" --source "$(FINGERPRINT_SOURCE): $(notdir $(FINGERPRINT_GDS))" \
+		--out $(FINGERPRINT_OUT)/$(TOP).gds.tsv
+	python3 flow/scripts/layer_fingerprint.py def $(FINGERPRINT_DEF) --command "make fingerprints" \
+		--source "$(FINGERPRINT_SOURCE): $(notdir $(FINGERPRINT_DEF))" --out $(FINGERPRINT_OUT)/final.def.tsv
 
-# A build that an ECO on revision C starts from must match the committed tables exactly, labels
-# included. Neither file is rebuilt here: a missing one fails the check.
-REVISION_C_CHECK_GDS ?= $(GDS_DIR)/munnar_chip.gds
-REVISION_C_CHECK_DEF ?= $(FINISH_DIR)/final.def
+# A build must match the tables in FINGERPRINT_REFERENCE exactly, labels included. Neither file
+# is rebuilt here: a missing one fails the check.
+FINGERPRINT_REFERENCE ?=
 
-check-revision-c:
-	python3 flow/scripts/mask_compare.py --top $(TOP) --threads $(MASK_THREADS) --report $(MASK_DIR)/revision_c.rpt \
-		reference --reference $(REVISION_C) --gds $(REVISION_C_CHECK_GDS) --def $(REVISION_C_CHECK_DEF)
+check-fingerprints:
+	@test -n "$(FINGERPRINT_REFERENCE)" || { echo "check-fingerprints: set FINGERPRINT_REFERENCE to a folder of tables"; exit 1; }
+	python3 flow/scripts/mask_compare.py --top $(TOP) --threads $(MASK_THREADS) --report $(MASK_DIR)/reference.rpt \
+		reference --reference $(FINGERPRINT_REFERENCE) --gds $(FINGERPRINT_GDS) --def $(FINGERPRINT_DEF)
 
-# Release 1.4 may change only these masks against revision C. Either side can be a GDS or a
-# fingerprint table.
+# Masks that differ between two builds, each a GDS or a fingerprint table, outside the allowed
+# layers
 MASK_ALLOWED ?= Metal1 Metal2 Metal3 Via1 Via2
-MASK_BEFORE ?= $(REVISION_C)/munnar_chip.gds.tsv
+MASK_BEFORE ?=
 MASK_AFTER ?=
 
 mask-compare:
-	@test -n "$(MASK_AFTER)" || { echo "mask-compare: set MASK_AFTER to the GDS to compare"; exit 1; }
+	@test -n "$(MASK_BEFORE)" -a -n "$(MASK_AFTER)" || { echo "mask-compare: set MASK_BEFORE and MASK_AFTER"; exit 1; }
 	python3 flow/scripts/mask_compare.py --top $(TOP) --threads $(MASK_THREADS) --report $(MASK_DIR)/masks.rpt \
 		masks $(MASK_BEFORE) $(MASK_AFTER) --allow $(MASK_ALLOWED)
 
@@ -44,5 +45,5 @@ test-mask-compare:
 	python3 flow/tests/test_mask_compare.py --work $(MASK_DIR)/test
 
 test-mask-compare-chip:
-	python3 flow/tests/test_mask_compare.py --gds $(REVISION_C_CHECK_GDS) --def $(REVISION_C_CHECK_DEF) --top $(TOP) \
+	python3 flow/tests/test_mask_compare.py --gds $(FINGERPRINT_GDS) --def $(FINGERPRINT_DEF) --top $(TOP) \
 		--threads $(MASK_THREADS) --work $(MASK_DIR)/test_chip

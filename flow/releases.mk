@@ -5,14 +5,16 @@
 # made 1.1:
 #   make release-build RELEASE_GOALS="signoff SIGNOFF_ECOS= handoff"   release 1.0
 #   make release-build RELEASE_GOALS="eco-signoff eco-handoff"         release 1.1 (after 1.0's route)
-# The work tree has its own build folder. The lock of the current project holds 1.1's testbench,
-# so the lock check of a 1.0 run placed beside that lock fails; in the work tree the command
-# finds no lock and reports the check as not applicable.
+# Releases 1.3 and 1.4 are both built from commit 4f8078f, whose make signoff builds revision C
+# (release 1.3) and then the metal-only fix of release 1.4 on it:
+#   make release-build RELEASE_COMMIT=4f8078f RELEASE_GOALS="signoff handoff"
+# The work tree has its own build folder. The command finds no specification lock beside the
+# work tree and reports its lock check as not applicable.
 RELEASE_COMMIT ?= a653631
 RELEASE_TREE ?= build/release/$(RELEASE_COMMIT)
 RELEASE_GOALS ?= signoff
 
-.PHONY: release-tree release-build counter-mutants
+.PHONY: release-tree release-build counter-mutants clear-mutants
 
 release-tree:
 	git cat-file -e $(RELEASE_COMMIT)^{commit}
@@ -35,3 +37,16 @@ counter-mutants:
 		git show $(COUNTER_BEFORE_COMMIT):rtl/$$file > $(COUNTER_MUTANTS_OUT)/release_1.0/rtl/$$file; done
 	python3 tools/counter_mutants.py --tree . --release $(COUNTER_MUTANTS_OUT)/release_1.0 \
 		--list tests/mutants/crc_counter_mutants.txt --out $(COUNTER_MUTANTS_OUT)
+
+# Mutants of the lines that release 1.4 changed, where a count in the clearing cycle is kept, each
+# through the testbench runs that must catch it. Those lines differ from release 1.3's files,
+# which are read from commit 0f77c35.
+CLEAR_MUTANTS_OUT ?= build/clear_mutants
+CLEAR_BEFORE_COMMIT := 0f77c35
+
+clear-mutants:
+	@mkdir -p $(CLEAR_MUTANTS_OUT)/release_1.3/rtl
+	for file in csi_rx.sv reg_bank.sv; do \
+		git show $(CLEAR_BEFORE_COMMIT):rtl/$$file > $(CLEAR_MUTANTS_OUT)/release_1.3/rtl/$$file; done
+	python3 tools/counter_mutants.py --tree . --release $(CLEAR_MUTANTS_OUT)/release_1.3 \
+		--list tests/mutants/clear_mutants.txt --out $(CLEAR_MUTANTS_OUT)

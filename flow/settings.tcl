@@ -113,11 +113,11 @@ set spare_mix {
 # reset and scan enable trees
 # Each tree starts at one root pin. Its sinks are the named pins of the matching cells within
 # the instances that the only patterns name (all, if none), less those that the skip patterns
-# name, and the pins listed under extra. The core's reset leaves the synchronizer's bypass mux.
-# The ring's registers and the synchronizer are reset straight from rst_n, and that pad also
-# drives the bypass mux's reset input and the gate that resets the ring's first-edge register
-# between transfers (transfer_rst_n, synthesized as u_core.u_ring._2386_), which resets started
-# alone. Spare cells are on no tree.
+# name, the pins listed under extra, and the tree's input of each gate that drives the reset of
+# a register that gates names. The core's reset leaves the synchronizer's bypass mux. The ring's
+# registers and the synchronizer are reset straight from rst_n, and that pad also drives the
+# bypass mux's reset input and the gate that resets the ring's first-edge register between
+# transfers (transfer_rst_n), which resets started alone. Spare cells are on no tree.
 set signal_trees {
     reset {
         root u_core.u_reset_sync.bypass/X
@@ -133,7 +133,8 @@ set signal_trees {
         pins {RESET_B SET_B}
         only {{^u_core\.u_ring\.} {^u_core\.u_reset_sync\.}}
         skip {{^u_core\.u_ring\.started} {^spare_}}
-        extra {u_core.u_reset_sync.bypass/A1 u_core.u_ring._2386_/B}
+        extra {u_core.u_reset_sync.bypass/A1}
+        gates {{^u_core\.u_ring\.started}}
     }
     scan_enable {
         root pad_scan_en.io_cell/p2c

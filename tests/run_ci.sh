@@ -74,16 +74,8 @@ step spares_test make test-spares
 # half an hour and run outside CI)
 step counter_mutants make counter-mutants
 
-# release 1.4: the patched copy of the ECO, with its model, bench in both simulators, coverage,
-# mutants, equivalence and the cone check against the netlist of the flow above
-step eco2_tree make eco2-tree
-step eco2_model make eco2-model
-step eco2_bench make eco2-bench
-step eco2_function make eco2-function ECO2_FUNCTION_OUT="$out/so_eco2_function"
-step eco2_mutants make eco2-mutants
-step eco2_equivalence make eco2-equivalence
-step eco2_cones make eco2-cones
-step eco2_cones_test make test-eco2-cones
+# mutants of the clear path of release 1.4, where a count in the clearing cycle is kept
+step clear_mutants make clear-mutants
 
 # the mask comparison seen failing on a moved base-layer shape
 step mask_compare_test make test-mask-compare

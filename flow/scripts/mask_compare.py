@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Layer by layer comparison of two GDS files, or of a build with revision C's committed fingerprints."""
+"""Layer by layer comparison of two GDS files, or of a build with committed fingerprint tables."""
 
 import argparse
 import os
@@ -137,7 +137,7 @@ def compare_reference(args):
     lines.append(f"reference: {args.reference}")
     lines.append(f"build: {args.gds} and {args.layout}")
     lines.append(f"differing GDS layers: {listed(refused + labels)}")
-    lines.append(f"revision C check: {'FAIL' if differences else 'PASS'} ({differences} differences)")
+    lines.append(f"reference check: {'FAIL' if differences else 'PASS'} ({differences} differences)")
     return lines, 1 if differences else 0
 
 

@@ -60,6 +60,39 @@ proc tree_sinks {tree} {
         }
         dict set sinks $name $iterm
     }
+    # Synthesis numbers a gate on the tree anew with each netlist, so such a gate is named by the
+    # register whose reset it drives. Its sink is the input on the root's net, or on a net of the
+    # tree once the tree is built.
+    set root_net [[tree_root $tree] getNet]
+    foreach pattern [expr {[dict exists $spec gates] ? [dict get $spec gates] : {}}] {
+        set found {}
+        foreach inst [[block] getInsts] {
+            if {![regexp -- $pattern [$inst getName]]} {
+                continue
+            }
+            foreach pin [dict get $spec pins] {
+                set iterm [$inst findITerm $pin]
+                if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                set driver [[$iterm getNet] getFirstOutput]
+                if {$driver eq "NULL"} {
+                    continue
+                }
+                foreach input [[$driver getInst] getITerms] {
+                    set net [$input getNet]
+                    if {[$input isInputSignal] && $net ne "NULL"
+                        && ($net eq $root_net || [string match "${tree}_tree_net_*" [$net getName]])} {
+                        dict set sinks [tree_key $input] $input
+                        lappend found [tree_key $input]
+                    }
+                }
+            }
+        }
+        if {[llength $found] != 1} {
+            error "$tree: the gates that drive the resets of $pattern have [llength $found] inputs on the tree, not one"
+        }
+    }
     if {[dict size $sinks] == 0} {
         error "$tree: no sink pins found"
     }

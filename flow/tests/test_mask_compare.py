@@ -327,7 +327,7 @@ def main():
     check("renamed_label", code == 0 and list(relabelled.values()) == ["labels changed"],
           f"{what} renamed: exit {code}, not equal: {relabelled}", report + errors)
 
-    # revision C check: the original, the moved gate, the label, a moved cell and a changed connection
+    # reference check: the original, the moved gate, the label, a moved cell and a changed connection
     cases = [("reference_same", original, original_def, 0, set(), set()),
              ("reference_moved_gate", moved, original_def, 1, {("GatPoly", "drawing")}, set()),
              ("reference_renamed_label", label, original_def, 1, set(relabelled), set())]
@@ -343,7 +343,7 @@ def main():
         code, report, errors = compare(args.threads, "reference", "--reference", reference, "--gds", gds, "--def", layout)
         differing = {match.group(1) for match in DEF_ROW.finditer(report) if match.group(2) == "DIFFERS"}
         passed = (code == expected and set(not_equal(report)) == layers_off and differing == items_off
-                  and f"revision C check: {'FAIL' if expected else 'PASS'}" in report)
+                  and f"reference check: {'FAIL' if expected else 'PASS'}" in report)
         check(name, passed, f"{notes.get(name, os.path.basename(gds))}: exit {code}, "
               f"layers {sorted(not_equal(report))}, DEF {sorted(differing)}", report + errors)
 
