@@ -14,7 +14,7 @@ RELEASE_COMMIT ?= a653631
 RELEASE_TREE ?= build/release/$(RELEASE_COMMIT)
 RELEASE_GOALS ?= signoff
 
-.PHONY: release-tree release-build counter-mutants clear-mutants
+.PHONY: release-tree release-build counter-mutants clear-mutants merge-diff
 
 release-tree:
 	git cat-file -e $(RELEASE_COMMIT)^{commit}
@@ -50,3 +50,20 @@ clear-mutants:
 		git show $(CLEAR_BEFORE_COMMIT):rtl/$$file > $(CLEAR_MUTANTS_OUT)/release_1.3/rtl/$$file; done
 	python3 tools/counter_mutants.py --tree . --release $(CLEAR_MUTANTS_OUT)/release_1.3 \
 		--list tests/mutants/clear_mutants.txt --out $(CLEAR_MUTANTS_OUT)
+
+# The head's rtl/, model/, tests/ and tb/ against the patched copy that release 1.4 was built
+# from: those folders of commit 4f8078f with that commit's eco/eco2.patch applied. Written to
+# runs/merge_1.4.diff.
+MERGE_COMMIT := 4f8078f
+MERGE_OUT ?= build/merge_1.4
+MERGE_DIFF ?= runs/merge_1.4.diff
+
+merge-diff:
+	rm -rf $(MERGE_OUT) && mkdir -p $(MERGE_OUT)/a $(MERGE_OUT)/b
+	git archive $(MERGE_COMMIT) rtl model tests tb | tar -x -C $(MERGE_OUT)/a
+	git show $(MERGE_COMMIT):eco/eco2.patch | patch -p1 --quiet --no-backup-if-mismatch -d $(MERGE_OUT)/a
+	git archive HEAD rtl model tests tb | tar -x -C $(MERGE_OUT)/b
+	{ echo "# Written by make merge-diff: a/ is release 1.4's patched copy (commit $(MERGE_COMMIT) with its"; \
+	  echo "# eco/eco2.patch), b/ is commit $$(git rev-parse --short HEAD), in rtl/, model/, tests/ and tb/."; \
+	  cd $(MERGE_OUT) && git diff --no-index --no-prefix --no-color -M a b || test $$? -eq 1; } > $(MERGE_DIFF)
+	grep "^diff " $(MERGE_DIFF) || true
