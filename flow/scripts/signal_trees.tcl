@@ -61,8 +61,8 @@ proc tree_sinks {tree} {
         dict set sinks $name $iterm
     }
     # Synthesis numbers a gate on the tree anew with each netlist, so such a gate is named by the
-    # register whose reset it drives. Its sink is the input on the root's net, or on a net of the
-    # tree once the tree is built.
+    # register whose reset it drives. Its sink is the input that the root reaches through
+    # repeaters, which are the repair's buffers before the tree and the tree's own after it.
     set root_net [[tree_root $tree] getNet]
     foreach pattern [expr {[dict exists $spec gates] ? [dict get $spec gates] : {}}] {
         set found {}
@@ -81,8 +81,7 @@ proc tree_sinks {tree} {
                 }
                 foreach input [[$driver getInst] getITerms] {
                     set net [$input getNet]
-                    if {[$input isInputSignal] && $net ne "NULL"
-                        && ($net eq $root_net || [string match "${tree}_tree_net_*" [$net getName]])} {
+                    if {[$input isInputSignal] && $net ne "NULL" && [tree_reached $net $root_net]} {
                         dict set sinks [tree_key $input] $input
                         lappend found [tree_key $input]
                     }
@@ -97,6 +96,27 @@ proc tree_sinks {tree} {
         error "$tree: no sink pins found"
     }
     return $sinks
+}
+
+# whether a net is the root's net or hangs from it through repeaters alone
+proc tree_reached {net root_net} {
+    for {set hops 0} {$hops < 64} {incr hops} {
+        if {$net eq $root_net} {
+            return 1
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![tree_match [[[$driver getInst] getMaster] getName] $::signal_tree_repeaters]} {
+            return 0
+        }
+        set inputs [lmap iterm [[$driver getInst] getITerms] {
+            expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
+        }]
+        if {[llength $inputs] != 1} {
+            return 0
+        }
+        set net [lindex $inputs 0]
+    }
+    return 0
 }
 
 proc tree_match {name patterns} {
