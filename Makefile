@@ -107,7 +107,7 @@ VIEW_INPUTS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(FUNC_SDC)
 STAGE_COMMON = flow/settings.tcl flow/scripts/common.tcl $(VIEW_INPUTS)
 CORNER_COMMON = $(STAGE_COMMON) $(FAST_LIBS) $(FLOW_SHIFT_SDC)
 
-.PHONY: synth floorplan place path-groups ci-flow ci-layout check-floorplan test-check-floorplan picture equivalence ci \
+.PHONY: synth floorplan place path-groups path-groups-final ci-flow ci-layout check-floorplan test-check-floorplan picture equivalence ci \
 	phy-keepout phy-slack phy-clock-offset test-phy-clock-offset clock-targets test-checks check-signal-trees test-signal-trees cell-picture \
 	cts route recovery hold finish scan-shift four-state gds signoff clean-flow
 
@@ -216,6 +216,20 @@ $(HOLD_DIR)/hold.odb: $(call stamp,$(RECOVERY_DIR)/recovery.odb flow/scripts/hol
 # worst paths of the floorplan's critical groups on the global routes
 path-groups: $(GRT_DIR)/grt.odb flow/scripts/path_groups.tcl
 	FLOW_IN=$< FLOW_OUT=$(GRT_DIR) $(call pnr_run,flow/scripts/path_groups.tcl) 2>&1 | tee $(GRT_DIR)/path_groups.log
+
+# the same groups on the finished chip with the sign-off command's extracted wires, one corner
+# a session
+PATH_GROUPS_SIGNOFF ?= $(SIGNOFF_OUT)
+PATH_GROUPS_OUT ?= $(BUILD)/path_groups_final
+
+path-groups-final: $(FINISH_DIR)/final.odb flow/scripts/path_groups.tcl
+	@mkdir -p $(PATH_GROUPS_OUT)
+	FLOW_IN=$< FLOW_OUT=$(PATH_GROUPS_OUT) PATH_GROUPS_CORNER=slow \
+		PATH_GROUPS_SPEF=$(PATH_GROUPS_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+		$(call pnr_run,flow/scripts/path_groups.tcl) 2>&1 | tee $(PATH_GROUPS_OUT)/path_groups_slow.log
+	FLOW_IN=$< FLOW_OUT=$(PATH_GROUPS_OUT) PATH_GROUPS_CORNER=fast FLOW_LIBS="$(FAST_LIBS)" \
+		PATH_GROUPS_SPEF=$(PATH_GROUPS_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+		$(call pnr_run,flow/scripts/path_groups.tcl) 2>&1 | tee $(PATH_GROUPS_OUT)/path_groups_fast.log
 
 # reset and scan enable trees: every sink on its tree within the level and fanout bounds
 TREE_DB ?= $(PLACE_DIR)/place.odb

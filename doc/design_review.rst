@@ -7,7 +7,9 @@ each working concrete cases with the kit's figures. A second reading of the plan
 cases S1 to S5. The reading of the revised floorplan added R15 to R18, that of the release 1.1
 ECO (link CRC error counter) R19 to R24, that of revision B (release 1.2, power recovery) R25 to
 R32, that of revision C (release 1.3, spare cells and decoupling) R33 to R40, and that of the
-metal-only ECO on revision C (release 1.4, revision C1) R41 to R50. Every finding
+metal-only ECO on revision C (release 1.4, revision C1) R41 to R50, and that of the 115 MHz
+grade (release 1.5, revision D) R51 to R57, of which R51 and R57 belong to the merge of release
+1.4's function into the sources and the rest to the grade's own work. Every finding
 below is fixed in the plan or the interface document, and each row names the testbench run
 (``+test=NAME``), the flow run or the check that covers it.
 
@@ -497,3 +499,53 @@ Findings
        mapping file, and the spares left in each cluster are counted apart.
      - The spare check on the ECO database (``make eco2-spares``, run 058), shown failing
        once with a used spare left out of the mapping file
+   * - R51
+     - The testbench waits 1,300 ``clk_ref`` cycles before a timed 288-bit ring transfer, which
+       takes 11,550 ns: 1,155 cycles at 10 ns but 1,328 at 8.696 ns, so every run with a timed
+       transfer stops on its own "ended after its release cycle" check above 112.6 MHz.
+     - serious
+     - The head takes release 1.4's function as a step of its own, in which the testbench takes
+       each lead from the transfer's length in ns at the run's period.
+     - Every testbench run at 10, 9.091, 8.696 and 8.333 ns on the merged RTL
+       (``make bench-periods``)
+   * - R52
+     - A chip-wide +0.25 ns of setup and +0.10 ns of hold at the PHY controls need 0.35 ns of a
+       window estimated at 0.44 ns at 115 MHz, and the window moved between 0.17 and 0.54 ns
+       with the trees of releases 1.0 to 1.3.
+     - serious
+     - One setup target for every endpoint (+0.15 ns) and +0.10 ns of hold at the controls; the
+       window measured after the tree and a tree under 0.30 ns built again before routing.
+     - The grade's work: the per-pin boundary report at both corners at 8.696 ns
+   * - R53
+     - The 300 um spare reach rests on the 100 MHz margin; at 8.696 ns a hop of that length
+       costs more than the grade's margin on paths near the worst.
+     - serious
+     - A metal-only fix of revision D is qualified per grade, and the spare hop runs on each
+       grade's endpoint slacks.
+     - The grade's work: ``make spare-hop`` at both grades
+   * - R54
+     - The 20 ns bound from ``spi_sck`` to ``clk_ref`` also covers the ring's fields that the copy
+       samples two edges after the synchronizer sees ``spi_cs_n`` high: 22 ns at 100 MHz but
+       19.4 ns at 115 MHz.
+     - serious
+     - Every bound derived from the ``clk_ref`` period is derived again per grade, and the ring's
+       fields into ``reg_bank`` get their own bound.
+     - The grade's work: crossings and timing of the 115 MHz level
+   * - R55
+     - The area headroom is 2,684 um2, not about 3,000, and a 47-bit pipeline register in the row
+       solver would take about 3,000 um2 and leave the chains unequal.
+     - minor
+     - Headroom stated, sources of area named, new registers in multiples of four.
+     - The grade's work: utilization with the spares at placement at 8.696 ns
+   * - R56
+     - The SRAM read estimate came from an early global route; revision C's sign-off puts the
+       worst SRAM read at +1.593 ns, +0.29 ns at 115 MHz.
+     - minor
+     - Estimate corrected.
+     - The grade's work: the path-group table at 8.696 ns
+   * - R57
+     - The lock held release 1.4's testbench while the head's ``tb/`` was still release 1.3's,
+       so the lock check fails until the merge lands.
+     - minor
+     - The merge is its own first step, and the lock takes the head's testbench after it lands.
+     - The lock check of the head after the merge

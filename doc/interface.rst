@@ -13,7 +13,9 @@ records to the tree of commit 45f8ae1. Release 1.0 is commit bd16c29, which adds
 records to the tree of commit 43b9860. Release 1.2 (revision B, commit 5477507) is a new layout
 of release 1.1 that draws less power, and release 1.3 (revision C, commit 0f77c35) is a layout of 1.2 with spare
 cells and decaps. The interface of both is that of 1.1. Release 1.4 (revision C1, commit 4f8078f, which adds its records to the tree of commit ab359dd) changes only
-the metal and via layers of revision C.
+the metal and via layers of revision C. From revision D the sources carry release 1.4's rule, so
+this is the chip's interface, and the rule of releases up to 1.3 is given beside it where it
+differs. Releases 1.3 and 1.4 are built from commit 4f8078f.
 
 Pins
 ----
@@ -305,8 +307,8 @@ streams, and they follow the same rules.
 * ``rst_n``, a valid transfer with ``soft_reset`` = 1 and a valid transfer with ``cmd_clear``
   clear all three.
 * A count that reaches the register bank in the same cycle as the clear by a valid transfer is
-  lost up to release 1.3, because the clear wins. From release 1.4 that count is kept, so the
-  counter reads 1 after the clear, also when it stood at its maximum.
+  kept, so the counter reads 1 after the clear, also when it stood at its maximum. Up to
+  release 1.3 the clear won and that count was lost.
 * A counter stops at its maximum (255, 255 and 31) and never wraps.
 * The ring loads them from the snapshot at the first ``spi_sck`` edge of a transfer, like every
   status field. The snapshot follows the counters while the synchronized ``spi_cs_n`` is high
@@ -350,21 +352,20 @@ For example, a counter stands at 0 and gets one count near the clearing edge, wh
 count falls on the             3rd edge      4th edge      5th edge      6th edge
                                (one before)  (clearing)    (one after)   (two after)
 ============================== ============= ============= ============= =============
+``cmd_clear``                  0             1             1             1
+``soft_reset`` = 1             0             1             1             0
 ``cmd_clear``, up to 1.3       0             0             1             1
-``cmd_clear``, from 1.4        0             1             1             1
 ``soft_reset`` = 1, up to 1.3  0             0             1             0
-``soft_reset`` = 1, from 1.4   0             1             1             0
 ============================== ============= ============= ============= =============
 
-A count on the 3rd edge is made and then cleared. One on the clearing edge is lost up to release
-1.3 and kept from release 1.4. One on a later edge counts after the clear. A transfer with
+A count on the 3rd edge is made and then cleared. One on the clearing edge is kept (lost up to
+release 1.3). One on a later edge counts after the clear. A transfer with
 ``soft_reset`` = 1 resets the packet unit at the 5th edge, so a count on that edge still lands,
 but the packet unit drops the line whose count would fall on the 6th edge. After that nothing is
 compared until ``soft_reset`` is released and the packet unit has seen a burst end.
 
 A counter at its maximum (255, or 31 for ``crc_errors``) with a count on the clearing edge reads
-0 up to release 1.3 and 1 from release 1.4, because the count that is kept is the first one after
-the clear.
+1, because the count that is kept is the first one after the clear. Up to release 1.3 it read 0.
 
 Start, abort and overlap
 ------------------------
@@ -393,9 +394,8 @@ The rules below settle the cases where two events meet.
 * The configuration reaches the PHY control pins and the core at most six ``clk_ref`` cycles
   after ``spi_cs_n`` rises.
 * If the clear of the counters by a valid transfer and a count reach the register bank in the
-  same cycle, the clear wins and the count is lost up to release 1.3. From release 1.4 the count
-  is kept and the counter reads 1, also from its maximum (see Link counters for the cycle of
-  each). A drop in the same transfer as ``cmd_clear`` still sets its sticky bit.
+  same cycle, the count is kept and the counter reads 1, also from its maximum (see Link
+  counters for the cycle of each). Up to release 1.3 the clear won and the count was lost. A drop in the same transfer as ``cmd_clear`` still sets its sticky bit.
 * ``ecc_corrected`` and ``ignored_packets`` count every header, and ``crc_errors`` every
   compared line (release 1.1), inside or outside a measurement.
 * A sync error or an uncorrectable header makes the packet unit drop bytes until the burst

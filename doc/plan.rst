@@ -1275,3 +1275,17 @@ verdict                             that of release 1.3 or better
 
 Every locked limit stays met. A target that three well-founded attempts miss stays in
 ``signoff/pending`` under a key of the project's own, with its best figure and cause.
+
+From revision D on, the rule is part of the sources. ``rtl/``, ``model/``, ``tests/`` and ``tb/``
+hold the patched files, which equal the copy that release 1.4 was built from apart from the
+testbench's timed transfers below, and the patch, the fix's sign-off level, its mapping file,
+revision C's fingerprints, the stage and its make targets are kept only in commit 4f8078f, from
+which releases 1.3 and 1.4 are built (``make release-build``). The layer fingerprints, the mask
+comparison and the spare checks that read a mapping file stay in the head with their tests, for
+a later metal-only fix. ``make merge-diff`` writes the head's files against that copy.
+
+The testbench waits for a timed ring transfer by time, not by a count of ``clk_ref`` cycles. A
+288-bit transfer takes 11,550 ns at an ``spi_sck`` period of 40 ns, which is 1,155 cycles at
+10 ns but 1,328 at 8.696 ns, so a fixed lead of 1,300 cycles ends after its release cycle above
+112.6 MHz. Each lead is the transfer's length plus its margin, converted to cycles at the run's
+``clk_ref`` period, and every testbench run passes at 10, 9.091, 8.696 and 8.333 ns.

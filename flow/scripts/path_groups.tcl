@@ -1,9 +1,21 @@
 # Worst paths of the critical groups
 
 source $::env(FLOW_SCRIPTS)/common.tcl
-load_stage both
-estimate_parasitics -global_routing
 set out $::env(FLOW_OUT)
+
+# On the global routes both corners are estimated in one session. On the finished chip one
+# corner's libraries are read with its extracted wires, in a session of its own, and only the
+# groups of that corner are reported.
+set extracted [expr {[info exists ::env(PATH_GROUPS_SPEF)] && $::env(PATH_GROUPS_SPEF) ne ""}]
+if {$extracted} {
+    set corner $::env(PATH_GROUPS_CORNER)
+    load_stage
+    set_propagated_clock [all_clocks]
+    read_spef $::env(PATH_GROUPS_SPEF)
+} else {
+    load_stage both
+    estimate_parasitics -global_routing
+}
 
 proc pins_of {pattern} {
     return [get_pins -hierarchical $pattern]
@@ -25,9 +37,15 @@ set groups [list \
     "whole chip" max func_slow {} {} \
 ]
 
-set report [open $out/path_groups.rpt w]
+set report [open $out/path_groups[expr {$extracted ? "_$corner" : ""}].rpt w]
 foreach {name delay scene from to} $groups {
-    set command [list report_checks -path_delay $delay -scenes $scene -format full_clock_expanded -fields {fanout cap}]
+    if {$extracted && ![string match *_$corner $scene]} {
+        continue
+    }
+    set command [list report_checks -path_delay $delay -format full_clock_expanded -fields {fanout cap}]
+    if {!$extracted} {
+        lappend command -scenes $scene
+    }
     if {$from ne {}} {
         lappend command -from $from
     }
@@ -37,7 +55,7 @@ foreach {name delay scene from to} $groups {
     tee -variable text -quiet $command
     set slacks [lmap {match value} [regexp -all -inline {(-?[0-9.]+)\s+slack} $text] {set value}]
     set slack [expr {$slacks eq {} ? "n/a" : [tcl::mathfunc::min {*}$slacks]}]
-    puts $report "=== $name: $slack ns ($delay, $scene)"
+    puts $report "=== $name: $slack ns ($delay, [expr {$extracted ? "$corner, extracted" : $scene}])"
     puts $report $text
     puts [format "%-48s %8s ns" $name $slack]
 }
