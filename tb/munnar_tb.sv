@@ -11,6 +11,8 @@ module munnar_tb;
   localparam real RESET_TO_CS_NS = 100.0;
   localparam real RESET_MIN_NS = 50.0;
   localparam real CHAIN_DELAY_NS = 12.0;
+  localparam real TIMED_TRANSFER_NS = CS_LEAD_NS - SCK_HALF_NS + 2.0 * SCK_HALF_NS * RING_BITS;
+  localparam real TIMED_MARGIN_NS = 1450.0;
   localparam int PULSE_CYCLES = 100;
   localparam int STEP_LIMIT = 12;
   localparam int RESULT_LIMIT = 10000;
@@ -28,7 +30,7 @@ module munnar_tb;
   localparam int HEADER_COUNT_EDGE = 4;
   localparam int HEADER_MARK = 3001;
   localparam int CRC_MARK = 3002;
-  localparam int TIMED_LEAD = 1400;
+  localparam int TIMED_SLACK = 100;
 
   // Pins
 
@@ -122,6 +124,12 @@ module munnar_tb;
     clk_ref = 1'b0;
     forever #(period_ns / 2.0) clk_ref = ~clk_ref;
   end
+
+  // A timed ring transfer starts this many cycles ahead of its release, enough for its length
+  // and a margin at the run's period (1,300 cycles at 10 ns).
+  function automatic int transfer_lead();
+    return int'($ceil((TIMED_TRANSFER_NS + TIMED_MARGIN_NS) / period_ns));
+  endfunction
 
   task automatic cycles(input int count);
     repeat (count) @(negedge clk_ref);
@@ -1494,7 +1502,7 @@ module munnar_tb;
         end
         begin
           sent = with_request(request);
-          while (cycle + 1300 < release_cycle)
+          while (cycle + transfer_lead() < release_cycle)
             @(negedge clk_ref);
           transfer_shift(sent, snapshot);
           if (cycle >= release_cycle)
@@ -2366,7 +2374,7 @@ module munnar_tb;
     task automatic queue_counted_line(input int groups, output longint unsigned count_edge);
       stream_byte_t burst[$];
       @(negedge clk_ref);
-      push_idle(TIMED_LEAD);
+      push_idle(transfer_lead() + TIMED_SLACK);
       add_line(burst, case_vc, 6'h2b, groups, 1, 0, 0);
       burst[burst.size() - 1].mark = 16'(CRC_MARK);
       push_burst(burst, 0, 0);
@@ -2381,7 +2389,7 @@ module munnar_tb;
     // clock event beside it reached the synchronizer one edge late.
     task automatic timed_transfer(input ring_config_t sent, input longint unsigned release_cycle);
       ring_status_t snapshot;
-      while (cycle + TIMED_LEAD - 100 < release_cycle)
+      while (cycle + transfer_lead() < release_cycle)
         @(negedge clk_ref);
       transfer_shift(sent, snapshot);
       if (cycle >= release_cycle)
@@ -2456,7 +2464,7 @@ module munnar_tb;
     task automatic queue_counted_header(input bit ignored, output longint unsigned count_edge);
       stream_byte_t burst[$];
       @(negedge clk_ref);
-      push_idle(TIMED_LEAD);
+      push_idle(transfer_lead() + TIMED_SLACK);
       add_counted_header(burst, ignored);
       burst[3].mark = 16'(HEADER_MARK);
       push_burst(burst, 0, 0);
@@ -2534,7 +2542,7 @@ module munnar_tb;
       longint unsigned crc_slot;
       int steps_before;
       @(negedge clk_ref);
-      push_idle(TIMED_LEAD);
+      push_idle(transfer_lead() + TIMED_SLACK);
       add_line(burst, case_vc, 6'h2b, 200, 1, 0, 0);
       burst[3].mark = 16'(HEADER_MARK);
       burst[burst.size() - 1].mark = 16'(CRC_MARK);
