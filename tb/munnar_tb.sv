@@ -2030,8 +2030,11 @@ module munnar_tb;
       cycles(7 * sensor_width + 33);
       chip_reset(RESET_MIN_NS);
       check_after_reset();
-      configure_region();
+
+      // The rest of the frame drains before the PHY is enabled again. The PHY model would otherwise
+      // hand the core a burst from its middle, at a place that moves with the clk_ref period.
       drain();
+      configure_region();
       load_cal();
       plain_plans();
       measure(0);
