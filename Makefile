@@ -453,6 +453,7 @@ signoff: gds
 # the project's own gate-level run, power and static drop, which stand in for the command's
 include checks/standin.mk
 include checks/breakdown.mk
+include checks/bench_periods.mk
 
 clean-flow:
 	rm -rf $(BUILD)

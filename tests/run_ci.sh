@@ -44,6 +44,11 @@ step signoff_function signoff_step "$out/signoff_function.txt" --only lock,desig
 # the testbench in the team's simulator too
 step bench_rtl make bench-rtl
 
+# every testbench run at clk_ref periods from 10 to 8.333 ns in both simulators, and release
+# 1.4's testbench seen failing at 8.696 ns
+step bench_periods make bench-periods
+step bench_periods_test make test-bench-periods
+
 # no unknown control output after reset
 step four_state make four-state
 
