@@ -248,6 +248,12 @@ if {$outputs eq {}} {
 }
 
 # spares in use, as mapped
+# A mapping names a net as the layout does or without the escapes of its brackets, so a net
+# is matched by lookup.
+proc mapped_net {net name} {
+    return [expr {$net ne "NULL" && ([$net getName] eq $name || [[block] findNet $name] eq $net)}]
+}
+
 if {$spare_map ne ""} {
     set differ {}
     set tied {}
@@ -275,7 +281,7 @@ if {$spare_map ne ""} {
             set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
             if {![dict exists $pins [$mterm getName]]} {
                 lappend differ "$pin not in the mapping"
-            } elseif {$net_name ne [dict get $pins [$mterm getName]]} {
+            } elseif {![mapped_net $net [dict get $pins [$mterm getName]]]} {
                 lappend differ "$pin on $net_name, the mapping [dict get $pins [$mterm getName]]"
             }
             dict unset pins [$mterm getName]
@@ -306,7 +312,7 @@ if {$spare_map ne ""} {
         }
         set iterm [$inst findITerm $pin]
         set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-        if {[[$inst getMaster] getName] ne $master || $net eq "NULL" || [$net getName] ne $net_name} {
+        if {[[$inst getMaster] getName] ne $master || ![mapped_net $net $net_name]} {
             lappend differ "$name/$pin of [[$inst getMaster] getName] is not on $net_name as $master"
         }
     }
