@@ -217,20 +217,6 @@ $(HOLD_DIR)/hold.odb: $(call stamp,$(RECOVERY_DIR)/recovery.odb flow/scripts/hol
 path-groups: $(GRT_DIR)/grt.odb flow/scripts/path_groups.tcl
 	FLOW_IN=$< FLOW_OUT=$(GRT_DIR) $(call pnr_run,flow/scripts/path_groups.tcl) 2>&1 | tee $(GRT_DIR)/path_groups.log
 
-# the same groups on the finished chip with the sign-off command's extracted wires, one corner
-# a session
-PATH_GROUPS_SIGNOFF ?= $(SIGNOFF_OUT)
-PATH_GROUPS_OUT ?= $(BUILD)/path_groups_final
-
-path-groups-final: $(FINISH_DIR)/final.odb flow/scripts/path_groups.tcl
-	@mkdir -p $(PATH_GROUPS_OUT)
-	FLOW_IN=$< FLOW_OUT=$(PATH_GROUPS_OUT) PATH_GROUPS_CORNER=slow \
-		PATH_GROUPS_SPEF=$(PATH_GROUPS_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
-		$(call pnr_run,flow/scripts/path_groups.tcl) 2>&1 | tee $(PATH_GROUPS_OUT)/path_groups_slow.log
-	FLOW_IN=$< FLOW_OUT=$(PATH_GROUPS_OUT) PATH_GROUPS_CORNER=fast FLOW_LIBS="$(FAST_LIBS)" \
-		PATH_GROUPS_SPEF=$(PATH_GROUPS_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
-		$(call pnr_run,flow/scripts/path_groups.tcl) 2>&1 | tee $(PATH_GROUPS_OUT)/path_groups_fast.log
-
 # reset and scan enable trees: every sink on its tree within the level and fanout bounds
 TREE_DB ?= $(PLACE_DIR)/place.odb
 
@@ -449,6 +435,20 @@ signoff: gds
 	$(MAKE) cell-picture || status=1; \
 	$(MAKE) test-spare-mapping test-breakdown-mapping HOP_TIMING=$(SIGNOFF_OUT)/timing/func/slow_1p08V_125C/sta.tsv || status=1; \
 	exit $$status
+
+# the same groups on the finished chip with the sign-off command's extracted wires, one corner
+# a session
+PATH_GROUPS_SIGNOFF ?= $(SIGNOFF_OUT)
+PATH_GROUPS_OUT ?= $(BUILD)/path_groups_final
+
+path-groups-final: $(FINISH_DIR)/final.odb flow/scripts/path_groups.tcl
+	@mkdir -p $(PATH_GROUPS_OUT)
+	FLOW_IN=$< FLOW_OUT=$(PATH_GROUPS_OUT) PATH_GROUPS_CORNER=slow \
+		PATH_GROUPS_SPEF=$(PATH_GROUPS_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+		$(call pnr_run,flow/scripts/path_groups.tcl) 2>&1 | tee $(PATH_GROUPS_OUT)/path_groups_slow.log
+	FLOW_IN=$< FLOW_OUT=$(PATH_GROUPS_OUT) PATH_GROUPS_CORNER=fast FLOW_LIBS="$(FAST_LIBS)" \
+		PATH_GROUPS_SPEF=$(PATH_GROUPS_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+		$(call pnr_run,flow/scripts/path_groups.tcl) 2>&1 | tee $(PATH_GROUPS_OUT)/path_groups_fast.log
 
 # the project's own gate-level run, power and static drop, which stand in for the command's
 include checks/standin.mk
