@@ -67,6 +67,10 @@ run   commit     stage reached    WNS (ns)     TNS (ns)  hold (ns)  overflow DRC
 056   see below  sign-off (6)     n/a          n/a       n/a        n/a      0          22648 1868         revision_c1.rst
 057   see below  sign-off         +1.542       0         +0.104     0        0          22592 1868         revision_c1.rst
 058   ab359dd    sign-off         +1.542       0         +0.104     0        0          22592 1868         revision_c1.rst
+059   4f8078f    sign-off         +1.542       0         +0.104     0        0          22592 1868         release_rebuilds.rst
+060   see below  GDS              >= 0         0         +0.10      0        0 (router) 22592 1868         merge_1_4.rst
+061   see below  sign-off         +1.254       0         +0.079     0        0          22592 1868         merge_1_4.rst
+062   4c15397    sign-off         +1.254       0         +0.079     0        0          22592 1868         merge_1_4.rst
 ===== ========== ================ ============ ========= ========== ======== ========== ===== ============ ======================
 
 Runs 001 and 002 were made on the tree of commit 9003f21 just before its last change, which
@@ -125,3 +129,13 @@ RECORD=--record`` (revision C and then the ECO) and ``make handoff``, and runs/s
 its figures under ``munnar_chip`` and ``munnar_chip_eco2``. Its cell count is the synthesized
 patched copy's.
 
+Run 059 rebuilt release 1.4 from commit 4f8078f with ``make release-build RELEASE_COMMIT=4f8078f
+RELEASE_GOALS="signoff handoff"``, and its figures are those of revision C and of the fix after
+it. Runs 060 to 062 are the head's layout of the merged sources through revision C's flow, which
+is not a release, with records in merge_1_4.rst. Run 060 built the layout in a work tree, first
+at commits 32c0c87 and 56604aa, where detailed placement stopped on the ring reset tree's gate
+name, then at 8ce8939. Run 061 signed that work tree, which still had release 1.4's testbench.
+Run 062 is a clean clone of commit 4c15397 with an empty build folder, ``make signoff
+RECORD=--record``, and runs/signoff.csv holds its figures under ``munnar_chip``. Its global route
+ended 13 tracks over the adjusted capacity on edges that all had free tracks (run 053: 8), with
+no edge short of tracks.

@@ -1,5 +1,5 @@
-Rebuilds of releases 1.0, 1.1 and 1.2
-=====================================
+Rebuilds of releases 1.0 to 1.4
+===============================
 
 Each release was built once more from its own commit with the commands of the README, in a git
 work tree of its own under ``build/release/`` with an empty build folder, at the default thread
@@ -45,3 +45,46 @@ the lock check passing beside the lock of that day and the record check not appl
 
 The project's own checks that ``make signoff`` runs after the command passed in each rebuild,
 and each hand-off set was written.
+
+Release 1.4 (run 059)
+---------------------
+
+Release 1.4 was rebuilt once from commit 4f8078f with the README's command, ``make
+release-build RELEASE_COMMIT=4f8078f RELEASE_GOALS="signoff handoff"``, from the working tree
+of commit 6e4a4e0 with an empty build folder, pinned to seven cores at the default thread
+counts. Its ``make signoff`` builds revision C (release 1.3) and then the metal-only fix on it,
+as run 058 did. The build ended with exit 0 after 1 h 45 min, with other runs sharing the
+machine.
+
+======================================= ======================== ========================
+figure                                  run 058 (release run)    run 059 (rebuild)
+======================================= ======================== ========================
+revision C, verdict                     25 passed, open gatesim, 26 passed, the same open
+                                        power, ir                items; record 17 of 17
+revision C against run 053's            0 differences            0 differences
+fingerprints
+revision C, final DEF                   SHA-256 equal            SHA-256 equal
+ECO, verdict                            26 passed, open gatesim, 27 passed, the same open
+                                        power, ir                items; record 17 of 17
+ECO frozen check                        15 of 15, 20 nets        15 of 15, 20 nets
+                                        rerouted                 rerouted
+changed masks                           Metal1, Via1, Metal2,    the same
+                                        Via2, Metal3
+ECO final DEF                           SHA-256 equal            SHA-256 equal
+setup at slow, hold at fast             +1.5418, +0.1037 ns      +1.5418, +0.1037 ns
+synthesized cells, wire length          22,592, 1,533,280 um     22,592, 1,533,280 um
+power, run 030's method                 7.650 mW                 7.650 mW
+hand-off files                          35 of the fix and 30 of  the same files
+                                        revision C, with the
+                                        manifests
+======================================= ======================== ========================
+
+The command's record check compares the run's figures with the ``runs/signoff.csv`` of the
+release commit, which run 058 wrote, and passed 17 of 17 at both levels, so every recorded
+figure came out the same. Run 058 had one check fewer at each level because it wrote the record
+itself. The lock was not applicable in both, since no specification lock lies beside the work
+tree. Of the hand-off files, the GDS and the three SPEF files differ from run 058's only in the
+date that their writers put into them (the mask fingerprints of the GDS in the hand-off are
+equal), and ``power/power_ir.rpt`` in the text of the pending rows that it quotes, which the
+release commit completed with run 058's figures. Every other file has the same SHA-256. The
+project's own checks that ``make signoff`` runs passed, as in run 058.

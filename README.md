@@ -13,9 +13,48 @@ south-west corner of the core under one of the two SRAM stacks.
 
 The picture is drawn by `flow/scripts/picture.py` from the finished GDS of run 053, release 1.3
 (fill hidden), and copied to `doc/chip.png`. Release 1.4 changes only wires near the register
-bank, shown in `runs/eco2_chip.png` (run 058, `make eco2-picture`). `doc/cells.png` shows the placed cells of the same
+bank, shown in `runs/eco2_chip.png` (run 058). `doc/cells.png` shows the placed cells of the same
 layout, drawn by `flow/scripts/cell_picture.py` (`make cell-picture`): logic in grey, the 19
 spare clusters in red and the decaps in blue. `doc/floorplan.png` shows release 1.0's placement.
+The head's layout of run 062 is in `runs/head_chip.png` and `runs/head_cells.png`, drawn the
+same way.
+
+## The head
+
+The sources carry release 1.4's function: a count that reaches the register bank in the same
+cycle as a clear of the link counters is kept (`doc/interface.rst`, Link counters). `rtl/`,
+`model/`, `tests/` and `tb/` equal the patched copy that release 1.4 was built from, apart from
+the testbench's timed ring transfers, the resets run's drain and the test files of the steps that
+left with the fix (`make merge-diff` writes `runs/merge_1.4.diff`; `runs/merge_1_4.rst` lists
+every difference with its reason). The testbench takes each timed lead from the transfer's length
+in ns at the run's `clk_ref` period, so every run passes at 10, 9.091, 8.696 and 8.333 ns in both
+simulators (`make bench-periods`), where release 1.4's testbench stops above 112.6 MHz (`make
+test-bench-periods`). Release 1.4's patch, sign-off level, mapping file, fingerprints of
+revision C and ECO stage stay in commit 4f8078f, from which releases 1.3 and 1.4 are built.
+
+`make signoff` at the head builds the merged RTL through revision C's flow at 100 MHz. **That
+layout is not a release.** Run 062, a clean clone of commit 4c15397 with an empty build folder
+and `make signoff RECORD=--record`, gave `SIGNOFF OPEN munnar_chip (not signed off): 25 passed;
+open: gatesim, power, ir; not applicable: lock, frozen, rebuilt, levels, faults, record`, the
+three tool rows only. Its figures against release 1.3's, with the table of path groups that a
+faster grade starts from, are in `runs/merge_1_4.rst`:
+
+| figure | bound | 1.3 (run 053) | head (run 062) | status |
+|---|---|---|---|---|
+| setup at slow, `func` | at least +0.5 ns | +1.542 ns | +1.254 ns (`pattern[3]` to `proj_freq[1]`); +1.474 ns register to register | met |
+| hold at fast | at least +0.05 ns | +0.104 ns | +0.079 ns (an SRAM address pin) | met |
+| PHY boundary | within 0.1 ns of 1.595 and 0.151 ns | 1.595 ns, 0.151 ns | 1.622 ns, 0.126 ns, 32 pins met (own) | met |
+| power, run 030's method | at most 7.90 mW | 7.650 mW (12.074 mW with the SRAM estimate) | 7.690 mW (12.114 mW) (own) | met |
+| utilization with the spares | 52% plus or minus 2 points | 53.7% | 54.0% (own) | met, at the bound |
+| spare mix, count and distance | as derived, every register within 300 um | 19 clusters of 121, 291 um | 20 clusters of 121, 285 um (own) | met |
+| scan | four equal chains | 4 x 1,115, shift 20 of 20 | 4 x 1,115, shift 20 of 20 (own) | met |
+| function | bench, coverage, mutants, equivalence | 15 of 15, 99.73% and 99.24%, 26 of 30 and 20 of 20, pass | the same, with the merged testbench | met |
+| gate-level runs | every run on both netlists | 11 of 11, 12 of 12 (own) | 11 of 11, 12 of 12 (own) | open in sign-off |
+| DRC, LVS, antennas | 0 counted, pass | pass | 0 counted, 26 of 26, pass | met |
+| static drop | at most 3% per rail | 0.123%, 0.106% (own) | 0.111%, 0.088% (own) | met (own check) |
+
+Release 1.4 was rebuilt from its commit with the README's command in run 059 and gave every
+figure of run 058, with both final DEFs equal to run 058's (`runs/release_rebuilds.rst`).
 
 ## Releases
 
@@ -29,9 +68,10 @@ checkout of commit ab359dd with an empty build folder, `make signoff RECORD=--re
 handoff`, which build revision C, check it against run 053's fingerprints (0 differences), and then make
 the ECO on it. The hand-off manifests of 1.4 and 1.3 and the mask list are in `runs/handoff/`.
 
-* The RTL, model and testbench change is the patch `eco/eco2.patch`, which make applies to a copy
-  (`rtl/`, `tb/`, `model/` and the flow stay those of 1.3, so `make signoff` still builds and
-  signs revision C). In `reg_bank` the clear loads bit 0 of each counter from its own pulse.
+* The RTL, model and testbench change was the patch `eco/eco2.patch`, which make applied to a
+  copy, so that the release's `make signoff` still built and signed revision C. In `reg_bank` the
+  clear loads bit 0 of each counter from its own pulse. The head's sources now carry it, and the
+  files named in this paragraph are kept in commit 4f8078f.
 * Eight spares of cluster 16 (`eco/eco2_spares.tsv`) make D = D_old OR (clear AND pulse) in
   front of bit 0 of each counter: three `a21oi_1` with an `inv_1` each, a `buf_1` for the clear
   and an `inv_1` for the ignored-packet pulse. No cell is added, removed, moved or resized.
@@ -41,7 +81,7 @@ the ECO on it. The hand-off manifests of 1.4 and 1.3 and the mask list are in `r
   Metal2 and Metal3 shapes. It starts only from a build that meets revision C's fingerprints
   (`eco/revision_c`) and after the cone check has shown that only the three bit-0 cones differ.
 * Masks: against run 053's GDS, fill included, only Metal1, Via1, Metal2, Via2 and Metal3 change
-  (`make eco2-masks`). Every base layer, Via3, Metal4, Via4, Metal5 and the top metals with their
+  (`make eco2-masks` in commit 4f8078f). Every base layer, Via3, Metal4, Via4, Metal5 and the top metals with their
   vias are reused shape for shape.
 
 Run 058 gave `SIGNOFF OPEN munnar_chip_eco2 (not signed off): 26 passed; open: gatesim, power,
@@ -150,7 +190,8 @@ measured everything but the rows marked "own", which come from the project's scr
 | coverage | 90% of lines and branches | 99.73% of lines, 99.24% of branches | 99.73% of lines, 99.24% of branches (patched copy) | met |
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 | 26 of 30, 20 of 20; 33 of 33 mutants of the patch's lines caught | met |
 
-Release 1.4's own targets (`doc/plan.rst`, Release 1.4), against run 053:
+Release 1.4's own targets (`doc/plan.rst`, Release 1.4), against run 053. The make targets named
+here are those of commit 4f8078f:
 
 | target | bound | 1.4 (run 058) | status |
 |---|---|---|---|
@@ -208,8 +249,10 @@ workload's access counts give 4.816 mW. The bound is set in run 030's method, wh
 
 ## Status
 
-No release is signed off. The open items of release 1.3 stand in `signoff/pending` under
-`munnar_chip`, and those of release 1.4, the same three, under `munnar_chip_eco2`:
+No release is signed off, and neither is the head's layout. The open items of the head stand in
+`signoff/pending` under `munnar_chip`, with the figures of run 062. Those of releases 1.3 and 1.4,
+the same three, are in the `signoff/pending` of commit 4f8078f under `munnar_chip` and
+`munnar_chip_eco2`:
 
 * gatesim, power and ir are faults of the sign-off command, not of the chip. Its gate-level
   netlist drives each inout pad's port from itself (`assign n = csi_d0_n[0]` together with
@@ -223,18 +266,27 @@ No release is signed off. The open items of release 1.3 stand in `signoff/pendin
 
 What else stays open:
 
+* The specification's lock now holds the chip's limits and the test cases, and no testbench. Its
+  check passes beside the working tree (`0 of 34 locked files are missing or changed`), and in a
+  clean clone, with no lock beside it, it is not applicable (run 062). The head's `tb/` is to be
+  locked next.
+* The resets run now drains the rest of the interrupted frame before the PHY is enabled again,
+  so that it passes at every period. This changes its stimulus at 10 ns as well, and no run now
+  enables the PHY in the middle of a burst (`runs/merge_1_4.rst`).
+* The head's layout needs a 20th spare cluster by revision C's derivation, and its utilization
+  with the spares is 54.0%, 133 um2 under the check's bound. Its worst setup path is an output to
+  the east pads (+1.254 ns), which lost 0.6 ns against run 021.
 * Release 1.4's new paths lost more setup than the plan's estimate of 0.8 ns: the CRC counter's
   bit 0 went from +4.856 to +3.730 ns, since its pulse comes from a `buf_1` 0.8 mm away and took
   a 182 um branch. Every margin holds by far, but a fix far from its cluster should budget a
   `_1` driver's hop as R34 found.
-* The specification's lock holds release 1.3's testbench, and the command's lock check compares
-  the checkout's `tb/` only. The patched testbench lives in `eco/eco2.patch` and is not compared
-  with any locked copy.
+* Release 1.4's patched testbench was compared with no locked copy, since the lock of that day
+  held release 1.3's testbench.
 * The ECO's own router session reports six minimum-area markers at pad pins on the south edge,
   far outside its window, on wiring it holds as revision C has it. The command's DRC of the
   finished GDS counts none there.
-* The counter mutant proofs run again on the patched copy (`make eco2-prove-counter-mutants`,
-  1,900 s): the six of `held_crc_errors` are proved equal, and the four of `crc_line` end
+* The counter mutant proofs ran again on release 1.4's patched copy (run 058's session, 1,900 s,
+  in commit 4f8078f): the six of `held_crc_errors` are proved equal, and the four of `crc_line` end
   without an answer (448 to 479 s each), as on 1.3's RTL.
 * The spare distance of 300 um holds for the worst path, but not for every path near it. On the
   fitter's `product_high[29]` (+1.679 ns), whose driver is a `nor2b_1`, a fix through a spare
@@ -275,27 +327,33 @@ entry.
 
 The test command is `make ci` (it runs `tests/run_ci.sh`, which ends on a line
 `ci: N passed, N failed`). It runs the model's tests, the sign-off command's function checks,
-the testbench in the team's simulator, the four-state check, the flow through scan stitching with
-its checks and equivalence, the command's early checks, the PHY keep-out, the tree check and its
-self-test, the spare test on the placed chip (`make test-spares`) and the CRC error counter's
-mutants (`make counter-mutants`). `make route` builds the head's layout through
-detailed routing and `make gds` its finished GDS.
+the testbench in the team's simulator, every testbench run at the four `clk_ref` periods in both
+simulators with release 1.4's testbench seen failing at 8.696 ns (`make bench-periods`, `make
+test-bench-periods`), the four-state check, the flow through scan stitching with its checks and
+equivalence, the command's early checks, the PHY keep-out, the tree check and its self-test, the
+spare test on the placed chip (`make test-spares`), the CRC error counter's mutants (`make
+counter-mutants`), the clear path's mutants of release 1.4 against release 1.3's RTL (`make
+clear-mutants`) and the mask comparison's self-test. `make route` builds the head's layout
+through detailed routing and `make gds` its finished GDS.
 
 `make signoff` builds everything that is out of date, runs the sign-off command and then the
 project's own layout checks, the scan shift, the tree check, the spare check (`make
 check-spares`), a fix timed through a spare (`make spare-hop`), the gate-level runs, power and
 drop that stand in for the command's, the power breakdown and buffer census with their tests,
-and the picture of the placed cells (`make cell-picture`). `RECORD=--record` writes `runs/signoff.csv`. Run it from a clean checkout,
-with `build` empty or a link to an empty folder, for a release. `make path-groups` reports the
-worst paths of the floorplan's critical groups on the global routes.
+the picture of the placed cells (`make cell-picture`), and the spare check, the hop and the
+breakdown on a copy with the spares of `flow/tests/spare_mapping.tsv` hooked up (`make
+test-spare-mapping test-breakdown-mapping`). `RECORD=--record` writes `runs/signoff.csv`. Run it
+from a clean checkout, with `build` empty or a link to an empty folder, for a release. `make
+path-groups` reports the worst paths of the floorplan's critical groups on the global routes,
+and `make path-groups-final` the same groups on the finished chip with the sign-off command's
+extracted wires. For a later metal-only fix, `make fingerprints` writes the layer fingerprints of
+a build, `make check-fingerprints` compares a build with committed ones and `make mask-compare`
+lists the masks that differ between two builds.
 
-`make signoff` builds and signs revision C, then makes release 1.4's ECO on that build and
-signs it (`make eco2-signoff`, the command with `signoff/munnar_chip_eco2.toml` and the own checks
-on the ECO database), with the mask comparison, the ECO's picture and the tests of the stage and
-of the spare scripts' mapping. Release 1.4 is therefore built by `make signoff` and `make handoff`
-on a clean checkout of its commit. Every release can be built from any later checkout, in a git
-work tree of its own under `build/release/` with its own build folder. Releases 1.0 and 1.1 are
-both built from commit a653631, one after the other in the same work tree:
+Every release is built from its commit, in a git work tree of its own under `build/release/`
+with its own build folder. Releases 1.0 and 1.1 are both built from commit a653631, one after
+the other in the same work tree, and releases 1.3 and 1.4 both from commit 4f8078f, whose `make
+signoff` builds revision C and then the fix on it:
 
 | release | command |
 |---|---|
@@ -303,16 +361,16 @@ both built from commit a653631, one after the other in the same work tree:
 | 1.1 (commit 474bd48) | `make release-build RELEASE_GOALS="eco-signoff eco-handoff"` |
 | 1.2 (commit 5477507) | `make release-build RELEASE_COMMIT=5477507 RELEASE_GOALS="signoff handoff"` |
 | 1.3 (commit 0f77c35) | `make release-build RELEASE_COMMIT=0f77c35 RELEASE_GOALS="signoff handoff"` |
-| 1.4 (commit 4f8078f) | `make release-build RELEASE_COMMIT=4f8078f RELEASE_GOALS="signoff handoff"` |
+| 1.3 and 1.4 (commit 4f8078f) | `make release-build RELEASE_COMMIT=4f8078f RELEASE_GOALS="signoff handoff"` |
 
-The specification's lock now holds release 1.1's testbench, so a rebuild of release 1.0 placed
-beside the lock fails its lock check. In the work tree under `build/` the command finds no lock
-and reports that check as not applicable.
+In the work tree under `build/` the command finds no specification lock and reports that check
+as not applicable.
 
-`make handoff`, after `make signoff`, writes revision C's hand-off set into
-`build/flow/15_handoff` and release 1.4's into `build/eco2/flow/17_handoff`, which also holds
-`masks/` (the mask comparison's report, the fingerprints of the handed-off GDS and DEF, and
-revision C's that they were compared with):
+`make handoff`, after `make signoff`, writes the hand-off set of the head's layout into
+`build/flow/15_handoff`. A release's set comes from its own commit: that of 4f8078f writes
+revision C's set into `build/flow/15_handoff` and release 1.4's into
+`build/eco2/flow/17_handoff`, which also holds `masks/` (the mask comparison's report, the
+fingerprints of the handed-off GDS and DEF, and revision C's that they were compared with):
 
 | file | contents |
 |---|---|
