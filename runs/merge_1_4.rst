@@ -123,6 +123,9 @@ merged RTL.
 
 The clear path's mutants (``make clear-mutants``): 33 drawn, 33 caught. The CRC counter's
 (``make counter-mutants``): 94 drawn, 84 caught and 10 listed as equivalent, as before the merge.
+CI on a clean clone of commit 42ab437, started with no HOME and ``CI=true``, gave ``ci: 19
+passed, 0 failed`` in 14.5 minutes, apt and pip included, with the steps on the patched copy
+replaced by the head's bench at four periods, its test and the clear path's mutants.
 The specification's lock beside the working tree passes
 (``signoff run signoff/munnar_chip.toml --only lock``: ``0 of 34 locked files are missing or
 changed``), now that it holds the chip's limits and the test cases and no testbench.
