@@ -84,7 +84,8 @@ release commit, which run 058 wrote, and passed 17 of 17 at both levels, so ever
 figure came out the same. Run 058 had one check fewer at each level because it wrote the record
 itself. The lock was not applicable in both, since no specification lock lies beside the work
 tree. Of the hand-off files, the GDS and the three SPEF files differ from run 058's only in the
-date that their writers put into them (the mask fingerprints of the GDS in the hand-off are
-equal), and ``power/power_ir.rpt`` in the text of the pending rows that it quotes, which the
+dates that their writers put into them: in each GDS only 305 date records of the library and
+its cells, compared record by record, and in each SPEF only its ``*DATE`` line. The fix's
+``power/power_ir.rpt`` differs in the text of the pending rows that it quotes, which the
 release commit completed with run 058's figures. Every other file has the same SHA-256. The
 project's own checks that ``make signoff`` runs passed, as in run 058.
