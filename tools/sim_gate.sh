@@ -3,7 +3,7 @@
 set -euo pipefail
 
 repo=$(cd "$(dirname "$0")/.." && pwd)
-usage="usage: $0 NETLIST|--rtl [--name NAME] [--out DIR] [--tests 'NAME ...'] [--activity FILE]"
+usage="usage: $0 NETLIST|--rtl [--name NAME] [--out DIR] [--tests 'NAME ...'] [--activity FILE] [--period NS]"
 [ $# -ge 1 ] || { echo "$usage" >&2; exit 2; }
 source_netlist=
 if [ "$1" != "--rtl" ]; then
@@ -15,12 +15,14 @@ out=$repo/build/standin/gate_sim
 name=
 tests=
 activity=
+period=
 while [ $# -gt 0 ]; do
     case $1 in
         --name) name=$2; shift 2 ;;
         --out) mkdir -p "$2"; out=$(cd "$2" && pwd); shift 2 ;;
         --tests) tests=$2; shift 2 ;;
         --activity) activity=$2; shift 2 ;;
+        --period) period=$2; shift 2 ;;
         *) echo "$usage" >&2; exit 2 ;;
     esac
 done
@@ -87,7 +89,7 @@ run_test() {
     set +e
     (cd "$folder" && poppy sim -F "$repo/tests/gate/files.f" "$io_models" -f "$design" --timescale 1ns/1ps -nospecify \
         --top munnar_tb --seed 1 --threads "${SIM_THREADS:-4}" --build-threads "${SIM_THREADS:-4}" \
-        --stop-after-errors 20 "+test=$test" "$@") > "$folder/sim.log" 2>&1
+        --stop-after-errors 20 "+test=$test" ${period:+"+period_ns=$period"} "$@") > "$folder/sim.log" 2>&1
     status=$?
     set -e
     local verdict
