@@ -430,7 +430,7 @@ signoff: gds
 	$(MAKE) check-signal-trees test-signal-trees TREE_DB=$(HOLD_DIR)/hold.odb || status=1; \
 	$(MAKE) check-spares CHECK_DB=$(FINISH_DIR)/final.odb || status=1; \
 	$(MAKE) spare-hop HOP_TIMING=$(SIGNOFF_OUT)/timing/func/slow_1p08V_125C/sta.tsv || status=1; \
-	$(MAKE) gate-sim power-ir test-standin || status=1; \
+	$(MAKE) gate-sim gate-periods test-gate-periods power-ir test-standin || status=1; \
 	$(MAKE) power-breakdown buffer-census test-breakdown test-breakdown-spares || status=1; \
 	$(MAKE) cell-picture || status=1; \
 	$(MAKE) test-spare-mapping test-breakdown-mapping HOP_TIMING=$(SIGNOFF_OUT)/timing/func/slow_1p08V_125C/sta.tsv || status=1; \

@@ -19,7 +19,7 @@ POWER_IR_ARGS = --def $(STANDIN_DEF) $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MAC
 	$(if $(STANDIN_SPEF),--spef $(STANDIN_SPEF),--rcx-rules $(STANDIN_RCX_RULES)) \
 	--limits signoff/munnar_chip.limits.toml --openroad "openroad -no_init -exit -threads $(THREADS)"
 
-.PHONY: gate-sim power-ir test-standin bench-rtl
+.PHONY: gate-sim gate-periods test-gate-periods power-ir test-standin bench-rtl
 
 # every testbench run on the RTL in the team's simulator, as the sign-off runs them in Verilator
 bench-rtl:
@@ -37,6 +37,33 @@ gate-sim:
 	SIM_THREADS=$(THREADS) tools/sim_gate.sh $(STANDIN_NETLIST) --name routed --out $(STANDIN_OUT)/gate_sim/routed \
 		--activity $(STANDIN_ACTIVITY) 2>&1 | tee $(STANDIN_OUT)/gate_sim_routed.log || status=1; \
 	exit $$status
+
+# every run on the routed netlist at the testbench's other clk_ref periods, 10 ns being gate-sim's
+GATE_PERIODS ?= 9.091 8.696 8.333
+
+# each run's log must name the period that it was given, so a plusarg that is lost shows
+define gate_period_check
+	for log in $(1)/*/sim.log; do \
+		grep -q "clk_ref period $(2) ns" $$log || { echo "gate-periods: $$log ran at another period than $(2) ns"; exit 1; }; \
+	done
+endef
+
+gate-periods:
+	@mkdir -p $(STANDIN_OUT)
+	status=0; \
+	for period in $(GATE_PERIODS); do \
+		SIM_THREADS=$(THREADS) tools/sim_gate.sh $(STANDIN_NETLIST) --name routed_$$period --period $$period \
+			--out $(STANDIN_OUT)/gate_periods/$$period 2>&1 | tee $(STANDIN_OUT)/gate_periods_$$period.log || status=1; \
+		( $(call gate_period_check,$(STANDIN_OUT)/gate_periods/$$period,$$period) ) || status=1; \
+	done; \
+	exit $$status
+
+# the period check on gate-sim's runs at 10 ns, which must fail for 8.696 ns
+test-gate-periods:
+	if ( $(call gate_period_check,$(STANDIN_OUT)/gate_sim/routed,8.696) ); then \
+		echo "test-gate-periods: runs at 10 ns passed as 8.696 ns"; exit 1; fi
+	$(call gate_period_check,$(STANDIN_OUT)/gate_sim/routed,10.000)
+	@echo "test-gate-periods: the period check fails on runs at another period, as it must"
 
 # reads the activity that gate-sim leaves
 power-ir:
