@@ -1,7 +1,28 @@
 # Functional mode
 
+# Grade
+# This file carries the 100 MHz grade, and the layout flow reads it alone. The 115 MHz grade's
+# sign-off reads func_115.sdc ahead of it, which sets these figures for its own period.
+if {![info exists ::grade_period]} {
+    set ::grade_period 10.0
+
+    # The copy samples the ring's fields two clk edges after the synchronizer's first stage
+    # sees spi_cs_n high, and that is at least 2 ns after the last sck edge, so the fields
+    # have 2 + 2 x 10 = 22 ns. The bound leaves out the ring clock's insertion from its pad
+    # (1.33 to 1.42 ns at slow in run 062), so it keeps 2 ns of that back.
+    set ::grade_ring_copy 20.0
+
+    # The snapshot and the arm level change last at most three clk edges after spi_cs_n falls
+    # (one to catch it, two through the synchronizer), and the first sck edge comes at least
+    # 50 ns after that fall, so they stand still for 50 - 3 x 10 = 20 ns. Half of it is the bound.
+    set ::grade_snapshot 10.0
+
+    # rst_n and the straps: one clk period
+    set ::grade_board_level 10.0
+}
+
 # Clocks
-create_clock -name clk -period 10.0 [get_ports clk_ref]
+create_clock -name clk -period $::grade_period [get_ports clk_ref]
 create_clock -name sck -period 40.0 [get_ports spi_sck]
 set_clock_uncertainty -setup 0.3 [get_clocks {clk sck}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk sck}]
@@ -53,14 +74,17 @@ set_output_delay -clock clk -min 0.0 $sync_outputs
 # The PHY is timed through its Liberty view, so its pins need no delays here.
 
 # Crossings between clk and sck
-# clk and sck are unrelated, so each direction is bounded rather than cut. Toward clk the
-# bound of half an sck period takes in the 12 ns board delay of spi_cs_n on its way to the
-# cs_n synchronizer. The ring's fields stand still from the last sck edge, and spi_cs_n stays
-# high for at least 100 ns, so they settle long before the copy two clk cycles after that
-# synchronizer. Toward sck the snapshot and the arm level stand still for at least 20 ns
-# before the first sck edge of a transfer.
+# clk and sck are unrelated, so each direction is bounded rather than cut. Toward clk, half an
+# sck period takes in the 12 ns board delay of spi_cs_n on its way to the cs_n synchronizer.
+# It also covers the scan wires from the ring into core registers, which carry nothing here.
 set_max_delay 20.0 -ignore_clock_latency -from [get_clocks sck] -to [get_clocks clk]
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks sck]
+# The ring's fields into reg_bank have a bound of their own, set by the grade above, because
+# the copy samples them a fixed number of clk edges after spi_cs_n rises.
+set_max_delay $::grade_ring_copy -ignore_clock_latency -from [get_cells u_core.u_ring.ring*] \
+    -to [get_cells u_core.u_regs.*]
+# Toward sck the snapshot and the arm level stand still before the first sck edge of a
+# transfer, for the time that the grade above derives.
+set_max_delay $::grade_snapshot -ignore_clock_latency -from [get_clocks clk] -to [get_clocks sck]
 set_false_path -hold -from [get_clocks sck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks sck]
 
@@ -68,14 +92,14 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks sck]
 # rst_n may fall at any time. The core sees its release through the reset synchronizer, and
 # the ring, which then waits for spi_cs_n, sees it directly. One clk period bounds it well
 # inside its 50 ns minimum and the 100 ns that the host waits before lowering spi_cs_n.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $::grade_board_level -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # The straps are board levels. strap[2:0] are sampled through synchronizers after reset, and
 # strap[3] goes straight to the proj_step pad. One clk period bounds them too. A bound from an
 # input without a clock leaves the first synchronizer stages among the unconstrained
 # endpoints, so the straps count from the clk edge at their pads.
 set_input_delay -clock clk 0.0 [get_ports strap*]
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports strap*]
+set_max_delay $::grade_board_level -ignore_clock_latency -from [get_ports strap*]
 set_false_path -hold -from [get_ports strap*]
 
 # Scan outputs
