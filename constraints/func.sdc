@@ -76,12 +76,12 @@ set_output_delay -clock clk -min 0.0 $sync_outputs
 # Crossings between clk and sck
 # clk and sck are unrelated, so each direction is bounded rather than cut. Toward clk, half an
 # sck period takes in the 12 ns board delay of spi_cs_n on its way to the cs_n synchronizer.
-# It also covers the scan wires from the ring into core registers, which carry nothing here.
 set_max_delay 20.0 -ignore_clock_latency -from [get_clocks sck] -to [get_clocks clk]
-# The ring's fields into reg_bank have a bound of their own, set by the grade above, because
-# the copy samples them a fixed number of clk edges after spi_cs_n rises.
-set_max_delay $::grade_ring_copy -ignore_clock_latency -from [get_cells u_core.u_ring.ring*] \
-    -to [get_cells u_core.u_regs.*]
+# The registers on sck are the ring, whose fields reg_bank copies a fixed number of clk edges
+# after spi_cs_n rises, so they take the grade's bound above. It also covers the scan wires
+# from the ring into core registers, which carry nothing here.
+set_max_delay $::grade_ring_copy -ignore_clock_latency -from [all_registers -clock sck] \
+    -to [get_clocks clk]
 # Toward sck the snapshot and the arm level stand still before the first sck edge of a
 # transfer, for the time that the grade above derives.
 set_max_delay $::grade_snapshot -ignore_clock_latency -from [get_clocks clk] -to [get_clocks sck]
