@@ -27,9 +27,10 @@ step() {
 
 # signoff's verdict line decides, not its exit code alone
 signoff_step() {
-    local log=$1
-    shift
-    signoff run signoff/munnar_chip.toml "$@" > "$log" 2>&1
+    local config=$1
+    local log=$2
+    shift 2
+    signoff run "$config" "$@" > "$log" 2>&1
     local status=$?
     cat "$log"
     [ $status -eq 0 ] && tail -n 1 "$log" | grep -qE '^SIGNOFF (PASS|PARTIAL)'
@@ -39,7 +40,7 @@ signoff_step() {
 step model python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
 # testbench, lock and design on the RTL
-step signoff_function signoff_step "$out/signoff_function.txt" --only lock,design,bench,coverage,mutants --out "$out/so_function"
+step signoff_function signoff_step signoff/munnar_chip.toml "$out/signoff_function.txt" --only lock,design,bench,coverage,mutants --out "$out/so_function"
 
 # the testbench in the team's simulator too
 step bench_rtl make bench-rtl
@@ -61,7 +62,14 @@ step floorplan_check_test make test-check-floorplan CHECK_DB=build/flow/6_stitch
 step equivalence make equivalence
 
 # constraints and taps on the placed chip
-step signoff_early signoff_step "$out/signoff_early.txt" --early build/flow/6_stitch/stitch.def --out "$out/so_early"
+step signoff_early signoff_step signoff/munnar_chip.toml "$out/signoff_early.txt" --early build/flow/6_stitch/stitch.def \
+    --out "$out/so_early"
+
+# the 115 MHz grade: its design description against design.json, and its constraints and taps
+# on the same placed chip
+step design_115 make check-design-115
+step signoff_early_115 signoff_step signoff/munnar_chip_115.toml "$out/signoff_early_115.txt" \
+    --early build/flow/6_stitch/stitch.def --out "$out/so_early_115"
 
 # PHY keep-out and supply isolation on the placed chip
 step phy_keepout make phy-keepout CHECK_LAYOUT=build/flow/6_stitch/stitch.def
