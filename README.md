@@ -392,8 +392,9 @@ its pad check passed 4 of 4.
 The project needs, on the machine:
 
 * `signoff`, the sign-off command, configured in `signoff/munnar_chip.toml` with the
-  specification's limits in `signoff/munnar_chip.limits.toml`; only its `SIGNOFF PASS` counts as
-  signed off,
+  specification's limits in `signoff/munnar_chip.limits.toml`, and for the 115 MHz grade in
+  `signoff/munnar_chip_115.toml` with `signoff/munnar_chip_115.limits.toml`; both levels sign the
+  build that `signoff/munnar_chip.build.toml` names, and only `SIGNOFF PASS` counts as signed off,
 * the synthesis, place-and-route, simulation and equivalence tools that `tools/` names, with their
   versions and the step each one runs in `tools/README.rst`,
 * OpenROAD (pictures, power, drop, hand-off views) and KLayout (GDS, seal ring, fill, the
@@ -410,7 +411,7 @@ The project needs, on the machine:
 | `model/` | bit-exact reference model and the case generator |
 | `tests/` | model tests, generated cases, four-state, scan shift and gate-level benches, CI script |
 | `views/` | the PHY's LEF and Liberty, written from its data sheet (estimates) |
-| `constraints/` | SDC of the `func` and `shift` modes |
+| `constraints/` | SDC of the `func` and `shift` modes; `func_115.sdc` sets the 115 MHz grade's figures ahead of `func.sdc` |
 | `flow/` | one layout script per stage, settings, spare cells and decaps, floorplan, tree and spare checks, hand-off, release builds |
 | `checks/` | PHY keep-out, PHY boundary slack, clock targets, PHY clock offset, power and static drop, power breakdown and buffer census |
 | `signoff/` | sign-off configuration, locked limits, pending list |
