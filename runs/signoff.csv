@@ -5,8 +5,8 @@ munnar_chip,bench_step_latency_cycles,5
 munnar_chip,cell_area_um2,532425
 munnar_chip,core_area_um2,3.48756e+06
 munnar_chip,die_area_um2,6.9169e+06
-munnar_chip,excepted_endpoints,2251
-munnar_chip,exceptions,14
+munnar_chip,excepted_endpoints,1964
+munnar_chip,exceptions,13
 munnar_chip,hold_slack_ns,0.079417
 munnar_chip,max_delays_ns,30
 munnar_chip,period_ns,10
