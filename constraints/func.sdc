@@ -79,9 +79,13 @@ set_output_delay -clock clk -min 0.0 $sync_outputs
 set_max_delay 20.0 -ignore_clock_latency -from [get_clocks sck] -to [get_clocks clk]
 # The registers on sck are the ring, whose fields reg_bank copies a fixed number of clk edges
 # after spi_cs_n rises, so they take the grade's bound above. It also covers the scan wires
-# from the ring into core registers, which carry nothing here.
-set_max_delay $::grade_ring_copy -ignore_clock_latency -from [all_registers -clock sck] \
-    -to [get_clocks clk]
+# from the ring into core registers, which carry nothing here. At 100 MHz that bound equals the
+# line above, which then bounds the ring too. The line is left out there because synthesis maps
+# the ring about 2,700 um2 larger with it, though its paths keep over 13 ns of slack.
+if {$::grade_ring_copy < 20.0} {
+    set_max_delay $::grade_ring_copy -ignore_clock_latency -from [all_registers -clock sck] \
+        -to [get_clocks clk]
+}
 # Toward sck the snapshot and the arm level stand still before the first sck edge of a
 # transfer, for the time that the grade above derives.
 set_max_delay $::grade_snapshot -ignore_clock_latency -from [get_clocks clk] -to [get_clocks sck]
