@@ -263,11 +263,13 @@ HOP_TIMING ?=
 HOP_ENDPOINT ?=
 HOP_DB ?= $(HOLD_DIR)/hold.odb
 HOP_OUT ?= $(HOLD_DIR)
+HOP_TARGET ?= 0.5
 
 spare-hop: $(HOP_DB)
 	HOP_PHASE=pick CHECK_DB=$< CHECK_TIMING=$(HOP_TIMING) HOP_ENDPOINT='$(HOP_ENDPOINT)' SPARE_MAP=$(SPARE_MAP) FLOW_OUT=$(HOP_OUT) \
 		$(call pnr_run,flow/tests/spare_hop.tcl) 2>&1 | tee $(HOP_OUT)/spare_hop_pick.log
-	HOP_PHASE=hop CHECK_DB=$< SPARE_MAP=$(SPARE_MAP) FLOW_OUT=$(HOP_OUT) $(call pnr_run,flow/tests/spare_hop.tcl) 2>&1 \
+	HOP_PHASE=hop CHECK_DB=$< SPARE_MAP=$(SPARE_MAP) HOP_TARGET=$(HOP_TARGET) FLOW_OUT=$(HOP_OUT) \
+		$(call pnr_run,flow/tests/spare_hop.tcl) 2>&1 \
 		| tee $(HOP_OUT)/spare_hop.log
 
 # the spare check, the hop and the mapping seen to fail on a copy of the finished chip with the

@@ -157,6 +157,8 @@ estimate_parasitics -placement
 set buffered [endpoint_slack $endpoint]
 report_checks -to [get_pins $endpoint] -path_delay max -format full -fields {cap slew}
 
+# the setup target of the clock that the timing was read at (1.3's +0.5 ns at 100 MHz)
+set target [expr {[info exists ::env(HOP_TARGET)] && $::env(HOP_TARGET) ne "" ? $::env(HOP_TARGET) : 0.5}]
 set cost [expr {$before - $after}]
 set cost_buffered [expr {$before - $buffered}]
 set result [expr {$extracted - $cost}]
@@ -167,7 +169,7 @@ set lines [list \
     [format "spare_hop: through %s, %.0f um from the register (spare distance %.0f um)" [$spare getName] $reach $spare_distance] \
     [format "spare_hop: the hop costs %.3f ns on placement estimates, %.3f ns with the return through %s" \
         $cost $cost_buffered [$buffer getName]] \
-    [format "spare_hop: slack with the hop %.3f ns, %.3f ns with the buffered return (target +0.5 ns)" $result $result_buffered]]
+    [format "spare_hop: slack with the hop %.3f ns, %.3f ns with the buffered return (target %+.2f ns)" $result $result_buffered $target]]
 if {[info exists ::env(SPARE_MAP)] && $::env(SPARE_MAP) ne ""} {
     lappend lines "spare_hop: [llength $in_use] spares in use by $::env(SPARE_MAP) left out of the choice"
 }
@@ -175,11 +177,11 @@ puts [join $lines "\n"]
 set report [open $::env(FLOW_OUT)/spare_hop.rpt w]
 puts $report [join $lines "\n"]
 close $report
-if {$result >= 0.5} {
+if {$result >= $target} {
     puts "spare_hop: PASS"
-} elseif {$result_buffered >= 0.5} {
+} elseif {$result_buffered >= $target} {
     puts "spare_hop: PASS with the buffered return only; the plain hop leaves [format %.3f $result] ns"
 } else {
-    puts "spare_hop: FAIL, under the +0.5 ns setup target"
+    puts [format "spare_hop: FAIL, under the %+.2f ns setup target" $target]
     exit 1
 }
