@@ -457,6 +457,7 @@ include checks/standin.mk
 include checks/breakdown.mk
 include checks/bench_periods.mk
 include checks/grade.mk
+include checks/grade_baseline.mk
 
 clean-flow:
 	rm -rf $(BUILD)
