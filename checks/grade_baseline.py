@@ -285,6 +285,18 @@ def main():
                                 f"{narrowest.split('/')[-1]} {per_pin[narrowest]:+.3f}"])
         else:
             window_rows.append([f"the command's, {label}", "not made", "", "", "no table at this period"])
+    if all(command.get((key, corner)) for key in ("base", "grade") for corner in ("slow", "fast")):
+        rows = []
+        for end in sorted(end for end in command[("grade", "slow")]["max"] if end.startswith(PHY + "/")):
+            setup_base = command[("base", "slow")]["max"][end][0]
+            setup = command[("grade", "slow")]["max"][end][0]
+            hold = command[("grade", "fast")]["min"].get(end, (None,))[0]
+            rows.append([end.split("/")[-1], ns(setup_base), ns(setup), ns(hold),
+                         ns(None if hold is None else setup + hold)])
+        say("PHY controls in the command's tables: setup at slow, hold at fast")
+        say("")
+        say(rst_table(["pin", f"setup {base_label}", f"setup {grade_label}", "hold", f"window {grade_label}"], rows))
+        say("")
     say("PHY control window: worst setup at slow plus worst hold at fast over the 12 controls")
     say("")
     say(rst_table(["source", "setup", "hold", "window", "narrowest pin"], window_rows))
@@ -412,6 +424,18 @@ def main():
     say(rst_table(["#", "slack", "endpoint", "startpoint"],
                   [[str(number + 1), ns(slack), end, start] for number, (slack, end, start) in enumerate(worst)]))
     say("")
+
+    if have_grade:
+        table = command[("grade", "slow")]["max"]
+        near = [end for end, value in table.items() if value[0] < 0.6]
+        reads = [end for end in near if re.search(r"\.mem/A_DOUT", table[end][1])]
+        say(f"{len(near)} of {len(table)} setup endpoints keep less than +0.6 ns at {grade_label}, and {len(reads)} of "
+            "those are reads from an SRAM.")
+        hold = command[("grade", "fast")]["min"]
+        outputs = [value[0] for end, value in hold.items() if value[2] == "output hold" and re.match(r"^(proj_|cam_|stat_)", end)]
+        if outputs:
+            say(f"Output hold at fast on the east outputs: {min(outputs):+.3f} ns at least.")
+        say("")
 
     # highest clock
     say("Highest clock at which setup closes")
@@ -630,6 +654,19 @@ def main():
         else:
             say(f"{label}: not made ({path or 'no report given'})")
     say("")
+
+    cost = None
+    if hop_in.get("grade") and os.path.isfile(hop_in["grade"]):
+        found = re.search(r"the hop costs (-?[0-9.]+) ns", open(hop_in["grade"]).read())
+        cost = float(found.group(1)) if found else None
+    if cost is not None:
+        for key, label, target in (("base", base_label, 0.5), ("grade", grade_label, SETUP_TARGET)):
+            table = command.get((key, "slow"))
+            if table:
+                short = sum(1 for value in table["max"].values() if value[0] < cost + target)
+                say(f"At {label}, {short} of {len(table['max'])} setup endpoints keep less than the hop's "
+                    f"{cost:.3f} ns plus the {target:+.2f} ns target.")
+        say("")
 
     text = "\n".join(out) + "\n"
     with open(args.report, "w") as handle:
