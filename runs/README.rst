@@ -139,3 +139,7 @@ Run 062 is a clean clone of commit 4c15397 with an empty build folder, ``make si
 RECORD=--record``, and runs/signoff.csv holds its figures under ``munnar_chip``. Its global route
 ended 13 tracks over the adjusted capacity on edges that all had free tracks (run 053: 8), with
 no edge short of tracks.
+
+The 115 MHz grade's baseline times run 062's finished chip at 8.696 ns and at 10 ns with the
+command's extracted wires (``make grade-baseline``). It built nothing, so it has no row, and its
+record is grade_115_baseline.rst.
