@@ -293,7 +293,8 @@ setup target. That takes the fixed parts (the output pads, the SRAMs' clock to o
 6.5 ns) and the bounds that do not follow the period into account. Of the 9,612 endpoints, 680
 have a slope other than 1 ns of slack per ns of period. They are the paths from and to the ring,
 whose bounds stay as they are at both grades (slope 0) or follow two periods (slope 2, the ring's
-copy into ``reg_bank``), and none keeps less than 6 ns at 8.696 ns. Every ``clk`` path that binds has a slope of 1, so here the shortest period is 10 ns less
+registers into ``clk``, which the grade bounds for the copy into ``reg_bank``), and none keeps
+less than 6 ns at 8.696 ns. Every ``clk`` path that binds has a slope of 1, so here the shortest period is 10 ns less
 the slack at 10 ns, plus the target.
 
 ============================= ============ =================== =============== ===== ============
