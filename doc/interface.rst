@@ -13,9 +13,10 @@ records to the tree of commit 45f8ae1. Release 1.0 is commit bd16c29, which adds
 records to the tree of commit 43b9860. Release 1.2 (revision B, commit 5477507) is a new layout
 of release 1.1 that draws less power, and release 1.3 (revision C, commit 0f77c35) is a layout of 1.2 with spare
 cells and decaps. The interface of both is that of 1.1. Release 1.4 (revision C1, commit 4f8078f, which adds its records to the tree of commit ab359dd) changes only
-the metal and via layers of revision C. From revision D the sources carry release 1.4's rule, so
-this is the chip's interface, and the rule of releases up to 1.3 is given beside it where it
-differs. Releases 1.3 and 1.4 are built from commit 4f8078f.
+the metal and via layers of revision C. Revision D (release 1.5) carries release 1.4's function
+and one rule more, the burst-end rule (see Burst end), so this is the chip's interface from
+revision D. Where an earlier release differs, its rule is given beside the chip's. Releases 1.3
+and 1.4 are built from commit 4f8078f.
 
 Pins
 ----
@@ -173,10 +174,12 @@ code  name          condition, while a measurement accumulates
 5     sync_error    ``rx_sync_err`` from the PHY on either lane
 6     long_frame    a RAW10 line beyond ``frame_lines`` lines in a frame
 7     overflow      the pixel FIFO of the packet unit overflowed
+8     cut_line      a burst end inside a region line, from revision D (see Burst end)
 ===== ============= ===================================================================
 
 The first abort of a measurement sets ``abort_cause`` and ``stat_error`` and ends the
-measurement. Both stay until ``cmd_clear`` or the next accepted start.
+measurement. Both stay until ``cmd_clear`` or the next accepted start. Cause 8 drops no bytes,
+unlike causes 1 to 7.
 
 Measurement
 -----------
@@ -300,9 +303,30 @@ Link counters
 Three saturating counters in the status fields tell the host about the link between
 measurements. ``ecc_corrected`` counts headers that the ECC corrected, and ``ignored_packets``
 the packets of another virtual channel or data type. From release 1.1, ``crc_errors`` counts
-RAW10 lines of the selected virtual channel whose payload CRC-16 does not match. All three
-count inside and outside a measurement, so the host can watch the link while the camera
-streams, and they follow the same rules.
+RAW10 lines of the selected virtual channel whose payload CRC-16 does not match, and from
+revision D also such lines that a burst end cuts. All three count inside and outside a
+measurement, so the host can watch the link while the camera streams, and they follow the same
+rules.
+
+A header counts when its four bytes have arrived and it was not dropped. What each packet adds:
+
+=============================================== ============= =============== ============
+packet                                          ecc_corrected ignored_packets crc_errors
+=============================================== ============= =============== ============
+corrected header, beside its packet's row       1             0               0
+uncorrectable header                            0             0               0
+another channel or data type, whole or cut      0             1               0
+selected RAW10 line, compared, CRC good         0             0               0
+selected RAW10 line, compared, CRC bad          0             0               1
+selected RAW10 line cut by a burst end          0             0               1 (from
+                                                                              revision D)
+header cut by a burst end (1 to 3 bytes)        0             0               0
+packet dropped before its header is complete    0             0               0
+=============================================== ============= =============== ============
+
+Up to release 1.4 a cut line counted only if the bytes that the unit took as its CRC, after the
+next burst had filled its word count, did not match. A cut header took its missing bytes from the
+next burst and counted as whatever header they made.
 
 * ``rst_n``, a valid transfer with ``soft_reset`` = 1 and a valid transfer with ``cmd_clear``
   clear all three.
@@ -318,18 +342,19 @@ streams, and they follow the same rules.
   later is not.
 
 A line is compared when the packet unit reaches its CRC bytes, which it does for every RAW10
-line of the selected channel whose header was good or corrected and whose bytes were not
-dropped. Each compared line with a mismatch counts exactly once, whatever happens to the
-measurement while the line is in flight. A start accepted in the middle of a bad line does not
-hide it. That line still does not abort the new measurement, as in release 1.0.
+line of the selected channel whose header was good or corrected, whose bytes were not dropped
+and which its burst does not cut. Each compared line with a mismatch counts exactly once,
+whatever happens to the measurement while the line is in flight. A start accepted in the middle
+of a bad line does not hide it. That line still does not abort the new measurement, as in
+release 1.0.
 
-A line that is not compared is not counted. The packet unit drops every byte after an abort,
-an uncorrectable header or a sync error until the burst ends, and this includes the line whose
-own header causes the abort (a line beyond ``frame_lines``, cause 6). Outside a measurement
-nothing aborts, so such a line is compared and counted like any other. For example, one burst
-that carries two bad lines of the selected channel counts 2 between measurements, but only 1
-inside a measurement, because the first mismatch aborts the measurement and the abort drops
-the second line.
+A line that is neither compared nor cut is not counted. The packet unit drops every byte after
+an abort, an uncorrectable header or a sync error until the burst ends, and this includes the
+line whose own header causes the abort (a line beyond ``frame_lines``, cause 6). Outside a
+measurement nothing aborts, so such a line is compared and counted like any other. For example,
+one burst that carries two bad lines of the selected channel counts 2 between measurements, but
+only 1 inside a measurement, because the first mismatch aborts the measurement and the abort
+drops the second line.
 
 A count is dated by the ``clk_ref`` cycle in which its pulse reaches the register bank. Edges
 below are rising ``clk_ref`` edges, counted from the one after the event, with the input
@@ -343,6 +368,8 @@ clear by a valid transfer    the 4th edge after ``spi_cs_n`` rises
                              the PHY outputs (release 1.1)
 ``ecc_corrected`` and        the 4th edge after the one that samples the header's ECC byte at the
 ``ignored_packets`` count    PHY outputs
+``crc_errors`` count of a    the 10th edge after the one that samples the cut burst's last byte at
+cut line                     the PHY outputs, so the 2nd after the 8th idle sample (revision D)
 ============================ =====================================================================
 
 For example, a counter stands at 0 and gets one count near the clearing edge, which is the
@@ -378,8 +405,77 @@ Start, abort and overlap
 * An abort ends the accumulation, sets ``stat_error`` and ``abort_cause``, and leaves a phase
   pass or the fitter of a previous measurement running to its end.
 * After any reset or abort the packet unit drops bytes until both ``rx_valid`` have been low
-  for 8 consecutive cycles. This is longer than any gap between bytes of a burst and shorter
-  than the low-power state between packets, so the unit restarts at a packet header.
+  for 8 consecutive cycles (a burst end). This is longer than any gap between bytes of a burst
+  and shorter than the low-power state between packets, so the unit restarts at a packet header.
+  The abort for a cut line (cause 8) is the exception: it comes at a burst end and drops nothing.
+
+Burst end
+---------
+
+A burst end is both ``rx_valid`` low for 8 consecutive ``clk_ref`` cycles, counted at the PHY
+outputs. From revision D a burst end returns the packet unit to the header phase with no header
+bytes gathered, and a packet that it cuts is dropped. A legal stream puts every packet whole
+inside one burst, so it never meets this rule and gives the results of release 1.4. The rule
+catches bytes that start in the middle of a packet, such as a PHY enabled in mid-burst, a header
+that the ECC miscorrects or a lane that drops out, which would otherwise cost the bursts that
+follow.
+
+A packet is cut when the burst ends while a long packet is still in its payload or its two CRC
+bytes, or after one to three bytes of a header. The cut packet is handled as follows:
+
+* A cut header is no header. It counts in no counter and starts nothing.
+* A cut RAW10 line of the selected virtual channel, whose header was good or corrected and whose
+  bytes were not already dropped, is not compared. It counts once in ``crc_errors`` at the burst
+  end, inside or outside a measurement.
+* Inside a measurement, a cut region line (a RAW10 line of the selected channel, in a frame, whose
+  row is one of the 32 region rows) also aborts the measurement at the burst end with cause 8,
+  ``cut_line``. This sets ``stat_error`` and ``abort_cause`` and brings the return step, as any
+  abort does. A line whose header came before the accepted start belongs to no measurement and
+  does not abort.
+* A cut selected line that is no region line (above or below the region, or outside a frame)
+  counts in ``crc_errors`` and does not abort. Inside a frame it still counts as a line of the
+  frame.
+* A cut packet of another channel or data type adds nothing to what its header counted
+  (``ignored_packets``, and ``ecc_corrected`` if corrected).
+
+The cut abort drops no bytes, because the unit is already back at the header when it aborts. A
+header whose first byte follows the cut burst after 8 or more idle cycles is taken and counted,
+as after any burst end. The count and the abort both reach the register
+bank at the 10th edge after the one that samples the cut burst's last byte at the PHY outputs. A
+sync error or a reset before the burst end drops the packet first, so nothing is cut. A clear
+that reaches the register bank on or before that edge leaves ``crc_errors`` at 1, as for any
+count (see Link counters).
+
+Up to release 1.4 a burst end only ended a drop. A long packet's word count and a partly gathered
+header ran on into the next burst, so a cut line took its remaining bytes and CRC from there, a
+cut header took its missing bytes from there, and no cause 8 existed.
+
+=============================================== ============================= =======================
+burst ends                                      revision D                    up to release 1.4
+=============================================== ============================= =======================
+1 to 3 bytes into a header                      bytes discarded, no count     header completed from
+                                                                              the next burst
+inside the payload of a selected line           ``crc_errors`` + 1, not       line continues into
+                                                compared                      the next burst
+between the two CRC bytes of a selected line    ``crc_errors`` + 1, not       CRC high byte taken
+                                                compared                      from the next burst
+in a region line, inside a measurement          also abort cause 8            as above
+in a selected line, outside a measurement       ``crc_errors`` + 1, no abort  as above
+inside a packet of another channel or type      nothing more                  word count runs on
+next header 8 or more idle cycles later         taken and counted             taken only if no word
+                                                                              count was running
+=============================================== ============================= =======================
+
+For example, a measurement is in frame 2 with ``roi_row`` = 0, and the camera sends line 5 of
+the frame, a RAW10 line of the selected channel with a word count of 170. The link drops out after
+the header and 100 payload bytes, so both ``rx_valid`` stay low after the edge that samples the
+104th byte (edge 0). The 8th idle sample is edge 8, and at edge 10 ``crc_errors`` goes from 0 to 1
+and the packet unit aborts with cause 8. ``stat_error`` rises, ``abort_cause`` reads 8, the pixel
+FIFO is emptied and the return step follows, and the frame's region pixels are not used. The next
+burst, a frame end 9 idle cycles after the 104th byte, is taken as a header, and since no
+measurement runs it counts in no counter. Up to release 1.4 the line took that frame end's four
+bytes as payload and ran on into the following bursts until its 170 bytes and two CRC bytes had
+arrived.
 
 Corner cases
 ------------
@@ -400,6 +496,8 @@ The rules below settle the cases where two events meet.
   compared line (release 1.1), inside or outside a measurement.
 * A sync error or an uncorrectable header makes the packet unit drop bytes until the burst
   ends, also outside a measurement.
+* A burst end inside a packet cuts it (see Burst end). If a frame end packet or another event
+  aborts in the same cycle as a cut line, the lower cause code is kept, so cause 8 comes last.
 * A CRC mismatch on a RAW10 line of the selected channel aborts a running measurement even
   when the line comes outside a frame.
 * If a frame end packet and another event of the same cycle both abort, the lower cause code

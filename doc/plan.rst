@@ -1289,3 +1289,44 @@ The testbench waits for a timed ring transfer by time, not by a count of ``clk_r
 10 ns but 1,328 at 8.696 ns, so a fixed lead of 1,300 cycles ends after its release cycle above
 112.6 MHz. Each lead is the transfer's length plus its margin, converted to cycles at the run's
 ``clk_ref`` period, and every testbench run passes at 10, 9.091, 8.696 and 8.333 ns.
+
+Release 1.5: the burst-end rule (revision D)
+--------------------------------------------
+
+Revision D carries the function of release 1.4 and one rule more. A burst end (both ``rx_valid``
+low for 8 cycles) used to end only the drop after an abort, so a long packet's word count or a
+partly gathered header ran on into the next burst. Bytes from the middle of a burst, from a PHY
+enabled in mid-burst, a miscorrected header or a lane that drops out, then cost every burst that
+followed until the bogus count ran out. From revision D a burst end returns the packet unit to the
+header phase, a cut line of the selected channel counts in ``crc_errors``, and a cut region line
+aborts a measurement with cause 8. The interface document gives the rule with its edges and an
+example (Burst end), and the rule of release 1.4 beside it. Legal streams give the results of
+release 1.4.
+
+The rule sits in ``csi_rx`` and adds no register, so the four scan chains keep their length.
+
+=================== =================================================================================
+signal              function
+=================== =================================================================================
+``burst_end``       ``idle_count`` at its gap of 8. No byte is in the merge stage in that cycle, so
+                    the phase and the header count are forced back to the header ahead of the byte
+                    loop, on register outputs alone, and the header decode and ECC path is untouched
+``packet_cut``      ``burst_end`` while the phase is the payload or the CRC high byte. A header with
+                    one to three bytes gathered is discarded with no further signal
+``line_cut``        ``packet_cut`` of a selected RAW10 line (the existing ``crc_line`` record), ORed
+                    into ``crc_error_pulse``
+``abort_cut``       ``packet_cut`` of a region line (the existing ``packet_in_region`` record, which
+                    only a header inside a measurement sets and every start and abort clears), abort
+                    cause 8, last in priority
+``abort_flush``     ``abort`` without cause 8 (bit 3 of ``abort_cause``, which no other cause sets).
+                    It takes the place of ``abort`` in the byte loop, the running count and the drop,
+                    so the cut abort neither flushes nor drops and a burst 8 idle cycles later is
+                    taken
+=================== =================================================================================
+
+The abort cause was already 4 bits wide in ``csi_rx``, ``step_seq`` and the ring, so cause 8 needs
+no change outside the packet unit. The count and the abort land at the 10th ``clk_ref`` edge after
+the edge that samples the cut burst's last byte at the PHY outputs.
+
+The model takes the rule in both of its packet units (the measurement parser and the link
+counters),, and its tests cover each edge of the interface's table.
