@@ -25,6 +25,7 @@ ABORT_SHORT_FRAME = 3
 ABORT_FRAME_START = 4
 ABORT_SYNC_ERROR = 5
 ABORT_LONG_FRAME = 6
+ABORT_CUT_LINE = 8
 
 EVENT_COUNT_LIMIT = 255
 CRC_ERROR_LIMIT = 31
@@ -209,7 +210,8 @@ class ParseResult:
 def parse_stream(bursts, vc, roi_col, roi_row, frame_lines, max_frames=FRAMES):
     """Run the packet unit over a measurement's bursts.
 
-    Bursts are byte strings, or SYNC_ERROR where the PHY reports a lost sync.
+    Bursts are byte strings, or SYNC_ERROR where the PHY reports a lost sync at the end of the
+    burst before it. Each burst ends in a burst gap, which cuts a packet that is still open.
     Parsing stops at the first abort or after max_frames complete frames.
     Events are (name, burst index) tuples.
     """
@@ -217,114 +219,103 @@ def parse_stream(bursts, vc, roi_col, roi_row, frame_lines, max_frames=FRAMES):
     last_column = first_column + REGION_COLUMNS
     result = ParseResult()
 
-    # flatten, remembering where each burst and sync error lies
-    stream = bytearray()
-    owner = []
-    sync_offsets = []
-    for index, burst in enumerate(bursts):
-        if isinstance(burst, str):
-            sync_offsets.append((len(stream), index))
-            continue
-        stream.extend(burst)
-        owner.extend([index] * len(burst))
-
-    def sync_before(offset):
-        for position, index in sync_offsets:
-            if position <= offset:
-                return index
-        return None
-
     def stop(cause, index):
         result.abort_cause = cause
         result.events.append(("abort", index))
         return result
 
+    def count_crc_error():
+        result.crc_errors = min(CRC_ERROR_LIMIT, result.crc_errors + 1)
+
     in_frame = False
     line = 0
     region = None
     complete = set()
-    position = 0
-    while True:
-
-        # sync errors seen before this header
-        index = sync_before(position)
-        if index is not None:
+    for index, burst in enumerate(bursts):
+        if isinstance(burst, str):
             return stop(ABORT_SYNC_ERROR, index)
-        if position + 4 > len(stream):
-            return result
-        index = owner[position]
+        position = 0
+        while position < len(burst):
 
-        # header
-        status, data = check_header(stream[position:position + 4])
-        if status == HEADER_UNCORRECTABLE:
-            return stop(ABORT_HEADER_ECC, index)
-        if status == HEADER_CORRECTED:
-            result.ecc_corrected = min(255, result.ecc_corrected + 1)
-        packet_vc = (data >> 6) & 3
-        data_type = data & 0x3F
-        word_count = data >> 8
-        is_long = data_type >= 0x10
-        end = position + 4 + (word_count + 2 if is_long else 0)
+            # a header that the burst end cuts is no header
+            if position + 4 > len(burst):
+                break
+            status, data = check_header(burst[position:position + 4])
+            if status == HEADER_UNCORRECTABLE:
+                return stop(ABORT_HEADER_ECC, index)
+            if status == HEADER_CORRECTED:
+                result.ecc_corrected = min(EVENT_COUNT_LIMIT, result.ecc_corrected + 1)
+            packet_vc = (data >> 6) & 3
+            data_type = data & 0x3F
+            word_count = data >> 8
+            is_long = data_type >= 0x10
+            end = position + 4 + (word_count + 2 if is_long else 0)
+            cut = end > len(burst)
+            payload = bytes(burst[position + 4:min(end - 2, len(burst))]) if is_long else b""
+            if is_long and not cut:
+                crc_received = burst[end - 2] | (burst[end - 1] << 8)
+            position = end
 
-        sync_index = sync_before(end - 1)
-        if sync_index is not None:
-            return stop(ABORT_SYNC_ERROR, sync_index)
-        if end > len(stream):
-            return result
-        payload = bytes(stream[position + 4:end - 2]) if is_long else b""
-        crc_received = (stream[end - 2] | (stream[end - 1] << 8)) if is_long else 0
-        position = end
-
-        # filtering
-        if packet_vc != vc or data_type not in (DT_FRAME_START, DT_FRAME_END, DT_LINE_START,
-                                                DT_LINE_END, DT_RAW10):
-            result.ignored_packets = min(255, result.ignored_packets + 1)
-            continue
-
-        if data_type == DT_FRAME_START:
-            if in_frame:
-                return stop(ABORT_FRAME_START, index)
-            in_frame = True
-            line = 0
-            region = np.zeros((REGION_ROWS, REGION_COLUMNS), dtype=np.int64)
-            complete = set()
-            result.events.append(("frame_start", index))
-
-        elif data_type == DT_FRAME_END:
-            if not in_frame:
+            # filtering
+            if packet_vc != vc or data_type not in (DT_FRAME_START, DT_FRAME_END, DT_LINE_START,
+                                                    DT_LINE_END, DT_RAW10):
+                result.ignored_packets = min(EVENT_COUNT_LIMIT, result.ignored_packets + 1)
                 continue
-            if len(complete) < REGION_ROWS:
-                return stop(ABORT_SHORT_FRAME, index)
-            in_frame = False
-            result.frames.append(region)
-            result.events.append(("frame_end", index))
-            if len(result.frames) == max_frames:
-                return result
 
-        elif data_type == DT_RAW10:
-            if in_frame and line >= frame_lines:
-                return stop(ABORT_LONG_FRAME, index)
+            if data_type == DT_FRAME_START:
+                if in_frame:
+                    return stop(ABORT_FRAME_START, index)
+                in_frame = True
+                line = 0
+                region = np.zeros((REGION_ROWS, REGION_COLUMNS), dtype=np.int64)
+                complete = set()
+                result.events.append(("frame_start", index))
 
-            # region pixels leave before the CRC is known
-            if in_frame and roi_row <= line < roi_row + REGION_ROWS:
-                pixels = raw10_unpack(payload)[first_column:last_column]
-                region[line - roi_row, :len(pixels)] = pixels
-                result.region_pixels += len(pixels)
-                if len(pixels) == REGION_COLUMNS:
-                    complete.add(line - roi_row)
+            elif data_type == DT_FRAME_END:
+                if not in_frame:
+                    continue
+                if len(complete) < REGION_ROWS:
+                    return stop(ABORT_SHORT_FRAME, index)
+                in_frame = False
+                result.frames.append(region)
+                result.events.append(("frame_end", index))
+                if len(result.frames) == max_frames:
+                    return result
 
-            if crc16(payload) != crc_received:
-                result.crc_errors = 1
-                return stop(ABORT_PAYLOAD_CRC, index)
-            if in_frame:
-                line += 1
+            elif data_type == DT_RAW10:
+                if in_frame and line >= frame_lines:
+                    return stop(ABORT_LONG_FRAME, index)
+
+                # region pixels leave before the CRC is known
+                region_line = in_frame and roi_row <= line < roi_row + REGION_ROWS
+                if region_line:
+                    pixels = raw10_unpack(payload)[first_column:last_column]
+                    region[line - roi_row, :len(pixels)] = pixels
+                    result.region_pixels += len(pixels)
+                    if len(pixels) == REGION_COLUMNS and not cut:
+                        complete.add(line - roi_row)
+
+                # a cut line never reaches its CRC, so it counts at the burst end
+                if cut:
+                    if index + 1 < len(bursts) and bursts[index + 1] == SYNC_ERROR:
+                        return stop(ABORT_SYNC_ERROR, index + 1)
+                    count_crc_error()
+                    if region_line:
+                        return stop(ABORT_CUT_LINE, index)
+                elif crc16(payload) != crc_received:
+                    count_crc_error()
+                    return stop(ABORT_PAYLOAD_CRC, index)
+                if in_frame:
+                    line += 1
+    return result
 
 
 # Link counters
 #
-# The packet unit between measurements as well as inside one. Items are bursts (byte strings)
-# separated by a burst gap, SYNC_ERROR between two bursts, Start, CLEAR (cmd_clear),
-# SOFT_RESET (a transfer with soft_reset = 1 and the one that releases it) and ClearAt.
+# The packet unit between measurements as well as inside one. Items are bursts (byte strings),
+# each ended by a burst gap, SYNC_ERROR, Start, CLEAR (cmd_clear), SOFT_RESET (a transfer with
+# soft_reset = 1 and the one that releases it) and ClearAt. SYNC_ERROR, CLEAR and SOFT_RESET
+# between two bursts come before the first one's gap has run out.
 
 CLEAR = "clear"
 SOFT_RESET = "soft_reset"
@@ -421,9 +412,22 @@ class LinkUnit:
         self.abort(ABORT_SYNC_ERROR)
         self.drop()
 
-    def burst(self, data, start_offset=None, clear_at=None):
-        # every item is preceded by a burst gap, which ends any drop
+    def burst_end(self):
+        # A packet that is still open is cut. A selected line counts as a CRC error, and a region
+        # line of the measurement aborts it.
+        packet = self.packet
+        self.header = bytearray()
+        self.packet = None
         self.dropping = False
+        if packet is None or not packet.selected_line:
+            return
+        self.result.crc_errors = min(CRC_ERROR_LIMIT, self.result.crc_errors + 1)
+        if packet.region:
+            self.abort(ABORT_CUT_LINE)
+
+    def burst(self, data, start_offset=None, clear_at=None):
+        # the gap ahead of every burst ends any drop
+        self.burst_end()
         for index, byte in enumerate(data):
             if index == start_offset:
                 self.start()
@@ -546,6 +550,7 @@ def link_counters(items, vc, roi_col=0, roi_row=0, frame_lines=1023, measuring=F
             unit.burst(bytes(item), start_offset, clear_at)
             start_offset = None
             clear_at = None
+    unit.burst_end()
     return unit.result
 
 

@@ -374,6 +374,155 @@ def test_link_counters_follow_the_measurement():
     assert bad.frames == 1
 
 
+# Burst end
+
+def region_frame(roi_row=1):
+    """A frame start and its first lines, the last three of them region lines from roi_row."""
+    return [model.short_packet(0, model.DT_FRAME_START, 1)] + \
+        [raw10_line(groups=34, seed=line) for line in range(roi_row + 3)]
+
+
+def cut_counts(items, measuring=False, roi_row=1):
+    return model.link_counters(items, vc=0, roi_row=roi_row, frame_lines=1023, measuring=measuring)
+
+
+@pytest.mark.parametrize("gathered", [1, 2, 3])
+def test_cut_header_counts_nothing(gathered):
+    corrected = flip(raw10_line(vc=2)[:4], 11)
+    for header in (raw10_line()[:4], corrected):
+        result = cut_counts([raw10_line() + header[:gathered], raw10_line(bad_crc=True, seed=1)])
+        assert (result.ecc_corrected, result.ignored_packets, result.crc_errors) == (0, 0, 1)
+        inside = cut_counts([raw10_line() + header[:gathered], raw10_line(seed=1)], measuring=True)
+        assert (inside.crc_errors, inside.abort_cause, inside.measuring) == (0, model.ABORT_NONE, True)
+
+
+@pytest.mark.parametrize("kept", [4, 5, 20, 44, 45])
+def test_cut_selected_line_counts_once_outside_a_measurement(kept):
+    # 4 keeps the header alone, 44 the whole payload, 45 the first CRC byte
+    line = raw10_line(groups=8)
+    assert len(line) == 46
+    result = cut_counts([line[:kept], raw10_line(vc=1)])
+    assert (result.crc_errors, result.ignored_packets, result.abort_cause) == (1, 1, model.ABORT_NONE)
+    assert cut_counts([line[:kept]]).crc_errors == 1
+
+
+def test_cut_line_is_not_compared_again():
+    line = raw10_line(groups=8, bad_crc=True)
+    assert cut_counts([line[:30]]).crc_errors == 1
+    assert cut_counts([line[:30], line[30:]]).crc_errors == 1
+
+
+def test_cut_region_line_aborts_the_measurement():
+    frame = region_frame()
+    cut = frame[-1][:100]
+    result = cut_counts(frame[:-1] + [cut], measuring=True)
+    assert (result.crc_errors, result.abort_cause, result.measuring) == (1, model.ABORT_CUT_LINE, False)
+
+    # the abort drops nothing, so the next burst's header counts
+    result = cut_counts(frame[:-1] + [cut, raw10_line(vc=3)], measuring=True)
+    assert (result.crc_errors, result.ignored_packets, result.abort_cause) == (1, 1, model.ABORT_CUT_LINE)
+    result = cut_counts(frame[:-1] + [cut, flip(raw10_line(vc=3)[:4], 5) + raw10_line(vc=3)[4:]],
+                        measuring=True)
+    assert (result.ecc_corrected, result.ignored_packets) == (1, 1)
+
+
+def test_cut_lines_that_are_no_region_lines_do_not_abort():
+    frame = region_frame(roi_row=1)
+    # line 0 lies above the region
+    above = cut_counts(frame[:1] + [frame[1][:50]], measuring=True)
+    assert (above.crc_errors, above.abort_cause, above.measuring) == (1, model.ABORT_NONE, True)
+    # a selected line outside a frame
+    outside = cut_counts([frame[1][:50]], measuring=True)
+    assert (outside.crc_errors, outside.abort_cause, outside.measuring) == (1, model.ABORT_NONE, True)
+    # a region line outside a measurement
+    assert cut_counts(frame[:-1] + [frame[-1][:100]]).abort_cause == model.ABORT_NONE
+
+
+def test_cut_packets_of_other_channels_and_types_count_their_header_only():
+    for line in (raw10_line(vc=2, groups=20), raw10_line(groups=20, data_type=0x2A)):
+        result = cut_counts([line[:60], raw10_line(bad_crc=True, seed=1)], measuring=True)
+        assert (result.ignored_packets, result.crc_errors, result.abort_cause) == \
+            (1, 1, model.ABORT_PAYLOAD_CRC)
+
+
+def test_corrected_header_with_a_long_word_count_ends_at_the_burst_end():
+    # bytes from the middle of a burst form a corrected header of another data type
+    junk = flip(model.packet_header(0, 0x12, 4000), 3)
+    frame = region_frame(roi_row=0)
+    result = cut_counts([junk + bytes(30)] + frame, measuring=True)
+    assert (result.ecc_corrected, result.ignored_packets, result.crc_errors) == (1, 1, 0)
+    assert (result.abort_cause, result.measuring) == (model.ABORT_NONE, True)
+
+
+def test_uncorrectable_junk_drops_to_the_burst_end():
+    junk = flip(flip(model.packet_header(0, 0x12, 4000), 3), 17)
+    result = cut_counts([junk + raw10_line(bad_crc=True), raw10_line(bad_crc=True, seed=1)])
+    assert (result.crc_errors, result.ecc_corrected, result.ignored_packets) == (1, 0, 0)
+
+
+def test_start_or_clear_ahead_of_the_burst_end():
+    frame = region_frame()
+    cut = frame[-1][:100]
+    # a start after the cut line's header leaves the line out of the new measurement
+    result = cut_counts(frame[:-1] + [model.Start(len(cut)), cut])
+    assert (result.crc_errors, result.abort_cause, result.measuring) == (1, model.ABORT_NONE, True)
+    # the cut counts after a clear in the gap, and a soft reset drops the line
+    assert cut_counts([cut, model.CLEAR]).crc_errors == 1
+    assert cut_counts([raw10_line(bad_crc=True), cut, model.SOFT_RESET]).crc_errors == 0
+    # a sync error in the gap drops the line before the burst end
+    assert cut_counts([cut, model.SYNC_ERROR]).crc_errors == 0
+
+
+def test_cut_counts_saturate():
+    cuts = [raw10_line(groups=4, seed=seed)[:20] for seed in range(33)]
+    assert cut_counts(cuts[:31]).crc_errors == 31
+    assert cut_counts(cuts).crc_errors == 31
+
+
+def test_parse_cut_region_line():
+    image = small_frames(1)[0]
+    bursts = model.build_frame_bytes(image)
+    bursts[10] = bursts[10][:90]
+    result = model.parse_stream(bursts, vc=0, roi_col=0, roi_row=1, frame_lines=34, max_frames=1)
+    assert (result.abort_cause, result.crc_errors, result.events[-1]) == \
+        (model.ABORT_CUT_LINE, 1, ("abort", 10))
+
+
+def test_parse_cut_packets_that_do_not_abort():
+    image = small_frames(1)[0]
+    bursts = model.build_frame_bytes(image)
+    cut = [model.long_packet(2, model.DT_RAW10, bytes(40))[:25],
+           bursts[5][:3],
+           model.long_packet(0, model.DT_RAW10, bytes(40))[:44]]
+    mixed = [cut[2]] + bursts[:1] + [cut[0]] + bursts[1:2] + [bursts[2] + cut[1]] + bursts[3:]
+    result = model.parse_stream(mixed, vc=0, roi_col=0, roi_row=2, frame_lines=34, max_frames=1)
+    assert (result.abort_cause, result.crc_errors, result.ignored_packets) == (model.ABORT_NONE, 1, 1)
+    assert np.array_equal(result.frames[0], region_of(image, 0, 2))
+
+    # a line above the region cut inside the frame counts as a line
+    above = bursts[:1] + [bursts[1][:60]] + bursts[2:]
+    result = model.parse_stream(above, vc=0, roi_col=0, roi_row=1, frame_lines=34, max_frames=1)
+    assert (result.abort_cause, result.crc_errors) == (model.ABORT_NONE, 1)
+    assert np.array_equal(result.frames[0], region_of(image, 0, 1))
+
+
+def test_parse_and_link_counters_agree_on_cuts():
+    frames = small_frames(12, seed=9)
+    bursts = model.build_measurement_bytes(frames)
+    bursts[1] = bursts[1][:70]
+    bursts.insert(40, model.long_packet(1, model.DT_RAW10, bytes(60))[:30])
+    link = model.link_counters(bursts, vc=0, roi_row=1, frame_lines=34, measuring=True)
+    parsed = model.parse_stream(bursts, vc=0, roi_col=0, roi_row=1, frame_lines=34)
+    assert link.frames == 12 and parsed.abort_cause == model.ABORT_NONE
+    assert (link.crc_errors, link.ignored_packets) == (parsed.crc_errors, parsed.ignored_packets) == (1, 1)
+
+    bursts[9] = bursts[9][:70]
+    link = model.link_counters(bursts, vc=0, roi_row=1, frame_lines=34, measuring=True)
+    parsed = model.parse_stream(bursts, vc=0, roi_col=0, roi_row=1, frame_lines=34)
+    assert link.abort_cause == parsed.abort_cause == model.ABORT_CUT_LINE
+    assert link.crc_errors == parsed.crc_errors == 2
+
+
 # CORDIC
 
 def test_cordic_angle_table():
