@@ -1,6 +1,7 @@
 // Packet unit of the camera link.
 // We merge the two lane bytes into one stream, check each packet header by its ECC and follow
-// long packets by word count through payload and CRC, at up to two bytes per cycle. RAW10 lines
+// long packets by word count through payload and CRC, at up to two bytes per cycle. A burst end
+// returns the unit to the header and cuts a packet that is still open. RAW10 lines
 // of the selected virtual channel are unpacked, cropped to the 128 x 32 region and queued as
 // groups of four pixels, while the line and frame counts decide the frame events and aborts.
 
@@ -163,16 +164,34 @@ module csi_rx (
   logic [1:0]  running_bytes;
   kind_t       kind [2];
 
+  // Burst end
+  // Both valids have been low for a full gap, so the merge stage holds no byte. The packet unit
+  // returns to the header here, and a long packet that is still open is cut.
+
+  logic burst_end;
+  logic packet_cut;
+
+  assign burst_end = (idle_count == BURST_GAP);
+  assign packet_cut = burst_end && (phase != PHASE_HEADER);
+
+  // A cut-line abort (cause 8) comes at a burst end with no byte in flight, so it flushes and
+  // drops nothing. The next burst may start in the cycle after the burst end.
+
+  logic abort_flush;
+
+  assign abort_flush = abort && !abort_cause[3];
+
   assign left_one = payload_taken ? (payload_left[15:1] != 15'd0) : (payload_left != 16'd0);
   assign left_two = payload_taken ? (payload_left > 16'd2) : (payload_left[15:1] != 15'd0);
 
   // Bytes taken from a running count, found from registers alone to keep the decode off this path
-  assign running = (phase == PHASE_PAYLOAD) && merge_valid[0] && left_one && !dropping && !abort;
+  assign running = (phase == PHASE_PAYLOAD) && merge_valid[0] && left_one && !dropping
+                && !abort_flush;
   assign running_bytes = {1'b0, running} + {1'b0, running && merge_valid[1] && left_two};
 
   always_comb begin
-    next_phase = phase;
-    next_count = header_count;
+    next_phase = burst_end ? PHASE_HEADER : phase;
+    next_count = burst_end ? 2'd0 : header_count;
     next_data = header_data;
     header_done = 1'b0;
     header_rejected = 1'b0;
@@ -182,7 +201,7 @@ module csi_rx (
 
     for (int slot = 0; slot < 2; slot++) begin
       kind[slot] = KIND_NONE;
-      if (merge_valid[slot] && !dropping && !abort && !header_rejected) begin
+      if (merge_valid[slot] && !dropping && !abort_flush && !header_rejected) begin
         case (next_phase)
           PHASE_HEADER: begin
             kind[slot] = KIND_HEADER;
@@ -239,7 +258,7 @@ module csi_rx (
     end
 
     // Burst-end drop
-    if (abort || merge_sync_error || header_rejected) begin
+    if (abort_flush || merge_sync_error || header_rejected) begin
       next_dropping = 1'b1;
     end else if (idle_count == BURST_GAP) begin
       next_dropping = 1'b0;
@@ -407,6 +426,8 @@ module csi_rx (
   // cleared by a start and an abort. The pulse reaches the register bank in the compare cycle.
 
   logic crc_line;
+  logic line_mismatch;
+  logic line_cut;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -418,7 +439,10 @@ module csi_rx (
     end
   end
 
-  assign crc_error_pulse = crc_check && crc_line && !crc_match;
+  // A cut line of the selected channel cannot pass its CRC, so it counts at the burst end.
+  assign line_mismatch = crc_check && crc_line && !crc_match;
+  assign line_cut = packet_cut && crc_line;
+  assign crc_error_pulse = line_mismatch || line_cut;
 
   // RAW10 unpack
 
@@ -468,6 +492,7 @@ module csi_rx (
   logic       abort_sync;
   logic       abort_long;
   logic       abort_overflow;
+  logic       abort_cut;
   logic       abort_now;
   logic [3:0] cause;
   logic       frame_start_now;
@@ -480,8 +505,10 @@ module csi_rx (
   assign abort_sync = active && parsed_sync_error && !abort;
   assign abort_long = active && is_line && in_frame && long_frame;
   assign abort_overflow = active && group_push && fifo_full;
+  // The region record is set only inside a measurement and cleared by every start and abort.
+  assign abort_cut = packet_cut && packet_in_region;
   assign abort_now = abort_header || abort_crc || abort_short || abort_start || abort_sync
-                  || abort_long || abort_overflow;
+                  || abort_long || abort_overflow || abort_cut;
 
   always_comb begin
     if (abort_header) begin
@@ -498,6 +525,8 @@ module csi_rx (
       cause = 4'd6;
     end else if (abort_overflow) begin
       cause = 4'd7;
+    end else if (abort_cut) begin
+      cause = 4'd8;
     end else begin
       cause = 4'd0;
     end
