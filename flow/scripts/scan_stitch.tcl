@@ -46,15 +46,24 @@ for {set strip 0} {$strip < $scan_chains} {incr strip} {
 
 # A synchronizer's first stage is followed by its own second stage, so that its output
 # reaches nothing else and no chain ends on it.
+# The placement's repair can put a buffer between the stages, so the search follows buffers.
 proc driven_flop {inst} {
     set net [[$inst findITerm Q] getNet]
-    if {$net eq "NULL"} {
-        return {}
-    }
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "D" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
-            return [$iterm getInst]
+    while {$net ne "NULL"} {
+        set buffer {}
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[[$iterm getMTerm] getName] eq "D" && [string match sg13g2_sdf* $master]} {
+                return [$iterm getInst]
+            }
+            if {[[$iterm getMTerm] getName] eq "A" && [string match sg13g2_buf_* $master]} {
+                set buffer [$iterm getInst]
+            }
         }
+        if {$buffer eq {}} {
+            break
+        }
+        set net [[$buffer findITerm X] getNet]
     }
     return {}
 }
