@@ -74,7 +74,8 @@
       "+test=ring",
       "+test=region",
       "+test=crc_count",
-      "+test=crc_timing"
+      "+test=crc_timing",
+      "+test=burst_end"
     ]
   },
   "spec": "doc/plan.rst",

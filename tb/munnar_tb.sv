@@ -31,6 +31,7 @@ module munnar_tb;
   localparam int HEADER_MARK = 3001;
   localparam int CRC_MARK = 3002;
   localparam int TIMED_SLACK = 100;
+  localparam int TAIL_MARK = 3003;
 
   // Pins
 
@@ -521,7 +522,7 @@ module munnar_tb;
       expect_equal("status lane_swap", snapshot.lane_swap, expected_swap);
       if (snapshot.frame_count > 12)
         fail($sformatf("frame_count is %0d", snapshot.frame_count));
-      if (snapshot.abort_cause > 7)
+      if (snapshot.abort_cause > 8)
         fail($sformatf("abort_cause is %0d", snapshot.abort_cause));
       if (snapshot.error != (snapshot.abort_cause != 0))
         fail($sformatf("status error %0d with abort_cause %0d", snapshot.error, snapshot.abort_cause));
@@ -2728,6 +2729,226 @@ module munnar_tb;
       end
     endtask
 
+    // Burst ends
+
+    // A RAW10 line of the given channel whose burst ends after its header and `kept` bytes of
+    // payload and CRC, and the idle slots that follow it
+    function automatic void push_cut_line(input logic [1:0] vc, input int line, input int kept, input int idle);
+      logic [7:0] payload[$];
+      stream_byte_t burst[$];
+      line_payload(plain_frame(0), line, payload);
+      long_burst(burst, vc, 6'h2b, payload, 0, 0, 0, 0, 0);
+      if (kept < 1 || kept > payload.size() + 1)
+        fail($sformatf("bench error: a cut after %0d bytes leaves no line to cut", kept));
+      burst = burst[0:3 + kept];
+      push_burst(burst, 4, payload.size());
+      push_idle(idle);
+    endfunction
+
+    function automatic int cut_place(input bit in_crc);
+      logic [7:0] payload[$];
+      line_payload(plain_frame(0), 0, payload);
+      return in_crc ? payload.size() + 1 : 5 * (region_col / 4) + 83;
+    endfunction
+
+    // The PHY is switched off and on again, and nothing is queued until the model reads its
+    // enable high. The tail of a burst then arrives from its first byte at any clk_ref period.
+    task automatic enable_into_burst(input stream_byte_t tail[$]);
+      ring_status_t snapshot;
+      longint unsigned enabled;
+      drain();
+      shadow.phy_en = 1'b0;
+      status(snapshot);
+      @(negedge clk_ref);
+      while (phy_en !== 1'b0)
+        @(negedge clk_ref);
+      shadow.phy_en = 1'b1;
+      status(snapshot);
+      @(negedge clk_ref);
+      while (phy_en !== 1'b1)
+        @(negedge clk_ref);
+      enabled = cycle;
+      tail[0].mark = 16'(TAIL_MARK);
+      mark_cycle[TAIL_MARK] = 0;
+      push_burst(tail, 0, 0);
+      push_idle(LP_GAP);
+      drain();
+      if (mark_cycle[TAIL_MARK] != enabled + 1)
+        fail("bench error: the tail's first byte did not leave the PHY in the cycle after its enable");
+      $display("[%t] first byte delivered after the PHY enable: 0x%02h, then 0x%02h", $realtime,
+               tail[0].value, tail[1].value);
+    endtask
+
+    // Payload bytes from the middle of a region line, from the first place at or after `from`
+    // whose four bytes form a header of the given ECC class (any class if negative), and the
+    // line's CRC
+    function automatic void line_tail(input int from, input int wanted_class, ref stream_byte_t tail[$]);
+      logic [7:0] payload[$];
+      logic [15:0] crc;
+      int first;
+      line_payload(plain_frame(0), roi_row + 9, payload);
+      first = from;
+      while (wanted_class >= 0 && first + 4 < payload.size()
+             && ecc_class({payload[first + 2], payload[first + 1], payload[first]}, payload[first + 3]) != wanted_class)
+        first++;
+      if (first + 4 >= payload.size())
+        fail("bench error: no header of the wanted class in the line");
+      for (int i = first; i < payload.size(); i++)
+        tail.push_back({payload[i], 16'd0});
+      crc = crc16(payload);
+      tail.push_back({crc[7:0], 16'd0});
+      tail.push_back({crc[15:8], 16'd0});
+    endfunction
+
+    task automatic expect_no_abort(input string when);
+      ring_status_t snapshot;
+      status(snapshot);
+      expect_equal({"abort_cause ", when}, snapshot.abort_cause, CAUSE_NONE);
+      expect_equal({"stat_error ", when}, stat_error, 0);
+    endtask
+
+    // Junk from the middle of a line that forms an uncorrectable header. The drop to the burst
+    // end already covers it, so it counts nothing.
+    task automatic burst_guard();
+      stream_byte_t tail[$];
+      line_tail(60, 2, tail);
+      enable_into_burst(tail);
+      check_counters("after junk that forms an uncorrectable header");
+      expect_no_abort("after junk that forms an uncorrectable header");
+      measure(0);
+    endtask
+
+    // A corrected header of another data type whose word count runs far past its burst. The
+    // flip is in the word count (0x6d00 as sent), so the same bytes arrive in every run.
+    task automatic burst_word_count();
+      stream_byte_t tail[$];
+      add_header(tail, case_vc, 6'h12, 16'h7d00, 24'h100000, 8'h00);
+      if (ecc_class({tail[2].value, tail[1].value, tail[0].value}, tail[3].value) != 1)
+        fail("bench error: the junk header is not correctable");
+      line_tail(40, -1, tail);
+      expected_ecc++;
+      expected_ignored++;
+      enable_into_burst(tail);
+      check_counters("after a corrected header whose word count runs past its burst");
+      expect_no_abort("after a corrected header whose word count runs past its burst");
+      measure(0);
+    endtask
+
+    // Bursts that end one, two and three bytes into a header, behind a whole packet of another
+    // channel. A cut header counts nowhere.
+    task automatic burst_header();
+      for (int bytes = 1; bytes <= 3; bytes++) begin
+        stream_byte_t burst[$];
+        stream_byte_t next[$];
+        add_header(burst, case_vc + 2'd1, 6'h00, 16'd3, 24'd0, 8'd0);
+        expected_ignored++;
+        add_header(next, case_vc, 6'h2b, 16'd200, 24'd0, 8'd0);
+        for (int i = 0; i < bytes; i++)
+          burst.push_back(next[i]);
+        push_burst(burst, 0, 0);
+        push_idle(LP_GAP);
+        check_counters($sformatf("after a burst that ends %0d bytes into a header", bytes));
+        measure(0);
+      end
+    endtask
+
+    // Lines of the selected channel cut between measurements count once as CRC errors.
+    task automatic burst_line();
+      for (int in_crc = 0; in_crc < 2; in_crc++) begin
+        string what;
+        what = in_crc ? "after a selected line cut in its CRC" : "after a selected line cut in its payload";
+        push_cut_line(case_vc, roi_row + 7, cut_place(in_crc), LP_GAP);
+        expected_crc++;
+        check_counters(what);
+        expect_no_abort(what);
+        measure(0);
+      end
+    endtask
+
+    // Lines of another channel cut by their burst end count only their header.
+    task automatic burst_other();
+      for (int in_crc = 0; in_crc < 2; in_crc++) begin
+        string what;
+        what = in_crc ? "after a line of another channel cut in its CRC" : "after a line of another channel cut in its payload";
+        push_cut_line(case_vc + 2'd1, roi_row + 7, cut_place(in_crc), LP_GAP);
+        expected_ignored++;
+        check_counters(what);
+        expect_no_abort(what);
+        measure(0);
+      end
+    endtask
+
+    // A region line of frame 0 cut inside a measurement, optionally followed after `idle` slots
+    // by a frame start of another channel, which the abort must not drop
+    task automatic cut_region_line(input int kept, input int idle, input bit other_header);
+      ring_status_t snapshot;
+      frame_plan_t plan;
+      int steps_before;
+      plain_plans();
+      start_measurement(snapshot);
+      camera_ready(0);
+      steps_before = step_count;
+      plan = plain_frame(0);
+      plan.region_limit = 7;
+      plan.frame_end = 0;
+      queue_frame(plan);
+      push_cut_line(case_vc, roi_row + 7, kept, idle);
+      expected_crc++;
+      if (other_header) begin
+        push_short(case_vc + 2'd1, 6'h00, 16'd1, 0, 0);
+        expected_ignored++;
+      end
+      check_counters($sformatf("after a region line cut after %0d bytes", kept));
+      expect_abort(CAUSE_CUT_LINE, steps_before);
+      measure(0);
+    endtask
+
+    task automatic burst_region();
+      cut_region_line(cut_place(0), LP_GAP, 0);
+      cut_region_line(cut_place(1), LP_GAP, 0);
+    endtask
+
+    // The next burst may start 9 idle cycles after the last byte of a cut one.
+    task automatic burst_gap();
+      for (int idle = 9; idle <= 10; idle++) begin
+        string what;
+        what = $sformatf("after a cut line and a header of another channel %0d cycles later", idle);
+        push_cut_line(case_vc, roi_row + 7, cut_place(0), idle);
+        push_short(case_vc + 2'd1, 6'h00, 16'd1, 0, 0);
+        expected_crc++;
+        expected_ignored++;
+        check_counters(what);
+        expect_no_abort(what);
+        measure(0);
+      end
+      for (int idle = 9; idle <= 10; idle++)
+        cut_region_line(cut_place(0), idle, 1);
+    endtask
+
+    task automatic run_burst_end(input string part);
+      load_case("workload");
+      bring_up({2'b00, case_vc});
+      configure_region();
+      load_cal();
+      plain_plans();
+      camera_delay = 4;
+      cycles(COPY_CYCLES + LP_GAP);
+      if (part == "guard" || part == "all")
+        burst_guard();
+      if (part == "word_count" || part == "all")
+        burst_word_count();
+      if (part == "header" || part == "all")
+        burst_header();
+      if (part == "line" || part == "all")
+        burst_line();
+      if (part == "other" || part == "all")
+        burst_other();
+      if (part == "region" || part == "all")
+        burst_region();
+      if (part == "gap" || part == "all")
+        burst_gap();
+    endtask
+
   endclass
 
   bench_procedures host;
@@ -2830,6 +3051,14 @@ module munnar_tb;
       "region":       host.run_region();
       "crc_count":    host.run_crc_count();
       "crc_timing":   host.run_crc_timing();
+      "burst_end":    host.run_burst_end("all");
+      "burst_guard":  host.run_burst_end("guard");
+      "burst_word_count": host.run_burst_end("word_count");
+      "burst_header": host.run_burst_end("header");
+      "burst_line":   host.run_burst_end("line");
+      "burst_other":  host.run_burst_end("other");
+      "burst_region": host.run_burst_end("region");
+      "burst_gap":    host.run_burst_end("gap");
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -70,7 +70,8 @@ package ring_pkg;
     CAUSE_FRAME_START = 4'd4,
     CAUSE_SYNC_ERROR  = 4'd5,
     CAUSE_LONG_FRAME  = 4'd6,
-    CAUSE_OVERFLOW    = 4'd7
+    CAUSE_OVERFLOW    = 4'd7,
+    CAUSE_CUT_LINE    = 4'd8
   } abort_cause_t;
 
   function automatic ring_config_t reset_config();
