@@ -3,28 +3,31 @@
 set -euo pipefail
 
 repo=$(cd "$(dirname "$0")/.." && pwd)
-usage="usage: $0 --test NAME --period NS --out DIR [--testbench FILE]"
+usage="usage: $0 --test NAME --period NS --out DIR [--testbench FILE] [--design FILE]"
 test=
 period=
 out=
 testbench=$repo/tb/munnar_tb.sv
+description=$repo/design.json
 while [ $# -gt 0 ]; do
     case $1 in
         --test) test=$2; shift 2 ;;
         --period) period=$2; shift 2 ;;
         --out) mkdir -p "$2"; out=$(cd "$2" && pwd); shift 2 ;;
         --testbench) testbench=$(realpath "$2"); shift 2 ;;
+        --design) description=$(realpath "$2"); shift 2 ;;
         *) echo "$usage" >&2; exit 2 ;;
     esac
 done
 [ -n "$test" ] && [ -n "$period" ] && [ -n "$out" ] || { echo "$usage" >&2; exit 2; }
 [ -f "$testbench" ] || { echo "sim_bench_run: no testbench $testbench" >&2; exit 1; }
+[ -f "$description" ] || { echo "sim_bench_run: no design description $description" >&2; exit 1; }
 
 : "${PDK_ROOT:?PDK_ROOT must point at the kit}"
 command -v poppy >/dev/null || { echo "sim_bench_run: poppy not found" >&2; exit 1; }
 
 # The gate-level run's file list with the chosen testbench, and the RTL without the stubs of
-# hard macros, whose models stand in
+# hard macros, whose models stand in. The RTL's paths are relative to its design description.
 gate_list=$repo/tests/gate/files.f
 files=$out/files.f
 while read -r line; do
@@ -37,10 +40,10 @@ done < "$gate_list" > "$files"
 grep -qx "$testbench" "$files" || { echo "sim_bench_run: $gate_list names no munnar_tb.sv" >&2; exit 1; }
 
 design=$out/design.f
-python3 - "$repo" > "$design" <<'EOF'
+python3 - "$description" > "$design" <<'EOF'
 import json, os, sys
-tree = sys.argv[1]
-description = json.load(open(os.path.join(tree, 'design.json')))
+tree = os.path.dirname(sys.argv[1])
+description = json.load(open(sys.argv[1]))
 for path in description['files']:
     if os.path.splitext(os.path.basename(path))[0] not in description['macros']:
         print(os.path.join(tree, path))
