@@ -454,6 +454,7 @@ path-groups-final: $(FINISH_DIR)/final.odb flow/scripts/path_groups.tcl
 include checks/standin.mk
 include checks/breakdown.mk
 include checks/bench_periods.mk
+include checks/burst_end.mk
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -15,6 +15,8 @@ REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument('--periods', default='10 9.091 8.696 8.333', help='clk_ref periods in ns')
 parser.add_argument('--testbench', help='testbench file in place of tb/munnar_tb.sv')
+parser.add_argument('--runs', help='run names in place of the +test= list of design.json')
+parser.add_argument('--rtl-tree', help='folder with design.json and rtl/ whose RTL is run in place of the repository\'s')
 parser.add_argument('--simulators', default='verilator team', help='verilator, team or both')
 parser.add_argument('--out', default=os.path.join(REPO, 'build', 'bench_periods'))
 parser.add_argument('--jobs', type=int, default=4, help='threads for the sign-off bench, and runs side by side')
@@ -24,6 +26,7 @@ periods = args.periods.split()
 simulators = args.simulators.split()
 out = os.path.abspath(args.out)
 testbench = os.path.abspath(args.testbench) if args.testbench else None
+rtl_tree = os.path.abspath(args.rtl_tree) if args.rtl_tree else None
 for simulator in simulators:
     if simulator not in ('verilator', 'team'):
         sys.exit(f'bench_periods: unknown simulator {simulator}')
@@ -31,6 +34,12 @@ os.makedirs(out, exist_ok=True)
 
 description = json.load(open(os.path.join(REPO, 'design.json')))
 runs = [argument.split('=', 1)[1] for argument in description['bench']['plusargs']]
+if args.runs:
+    runs = args.runs.split()
+    description['bench']['plusargs'] = [f'+test={run}' for run in runs]
+if rtl_tree:
+    tree_description = json.load(open(os.path.join(rtl_tree, 'design.json')))
+    description['files'] = [os.path.join(rtl_tree, path) for path in tree_description['files']]
 if any(' ' in run for run in runs):
     sys.exit('bench_periods: a run with more than +test= cannot be passed to the team\'s simulator')
 
@@ -94,6 +103,8 @@ def team(period, run):
     command = [os.path.join(REPO, 'tools', 'sim_bench_run.sh'), '--test', run, '--period', period, '--out', folder]
     if testbench:
         command += ['--testbench', testbench]
+    if rtl_tree:
+        command += ['--design', os.path.join(rtl_tree, 'design.json')]
     start = time.monotonic()
     result = subprocess.run(command, cwd=REPO, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
                             env=dict(os.environ, SIM_THREADS='1'))
