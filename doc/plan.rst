@@ -1329,4 +1329,7 @@ no change outside the packet unit. The count and the abort land at the 10th ``cl
 the edge that samples the cut burst's last byte at the PHY outputs.
 
 The model takes the rule in both of its packet units (the measurement parser and the link
-counters),, and its tests cover each edge of the interface's table.
+counters), and its tests cover each edge of the interface's table. The testbench's run
+``burst_end`` cuts bursts in each of those places, and ``make burst-end-mutants`` runs the
+mutants of the rule's lines (``tests/mutants/burst_end_mutants.txt``) through the runs that must
+catch them, as ``make clear-mutants`` does for release 1.4's lines.

@@ -14,7 +14,7 @@ RELEASE_COMMIT ?= a653631
 RELEASE_TREE ?= build/release/$(RELEASE_COMMIT)
 RELEASE_GOALS ?= signoff
 
-.PHONY: release-tree release-build counter-mutants clear-mutants merge-diff
+.PHONY: release-tree release-build counter-mutants clear-mutants burst-end-mutants merge-diff
 
 release-tree:
 	git cat-file -e $(RELEASE_COMMIT)^{commit}
@@ -50,6 +50,19 @@ clear-mutants:
 		git show $(CLEAR_BEFORE_COMMIT):rtl/$$file > $(CLEAR_MUTANTS_OUT)/release_1.3/rtl/$$file; done
 	python3 tools/counter_mutants.py --tree . --release $(CLEAR_MUTANTS_OUT)/release_1.3 \
 		--list tests/mutants/clear_mutants.txt --out $(CLEAR_MUTANTS_OUT)
+
+# Mutants of the lines that the burst-end rule of revision D changed, each through the testbench
+# runs that must catch it. Those lines differ from the files of commit 3f2736f, which carry
+# release 1.4's function.
+BURST_END_MUTANTS_OUT ?= build/burst_end_mutants
+BURST_END_BEFORE_COMMIT := 3f2736f
+
+burst-end-mutants:
+	@mkdir -p $(BURST_END_MUTANTS_OUT)/release_1.4/rtl
+	for file in csi_rx.sv reg_bank.sv; do \
+		git show $(BURST_END_BEFORE_COMMIT):rtl/$$file > $(BURST_END_MUTANTS_OUT)/release_1.4/rtl/$$file; done
+	python3 tools/counter_mutants.py --tree . --release $(BURST_END_MUTANTS_OUT)/release_1.4 \
+		--list tests/mutants/burst_end_mutants.txt --out $(BURST_END_MUTANTS_OUT)
 
 # The head's rtl/, model/, tests/ and tb/ against the patched copy that release 1.4 was built
 # from: those folders of commit 4f8078f with that commit's eco/eco2.patch applied. Written to
