@@ -458,6 +458,7 @@ include checks/breakdown.mk
 include checks/bench_periods.mk
 include checks/grade.mk
 include checks/grade_baseline.mk
+include checks/burst_end.mk
 
 clean-flow:
 	rm -rf $(BUILD)
