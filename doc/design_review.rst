@@ -9,7 +9,8 @@ ECO (link CRC error counter) R19 to R24, that of revision B (release 1.2, power 
 R32, that of revision C (release 1.3, spare cells and decoupling) R33 to R40, and that of the
 metal-only ECO on revision C (release 1.4, revision C1) R41 to R50, and that of the 115 MHz
 grade (release 1.5, revision D) R51 to R57, of which R51 and R57 belong to the merge of release
-1.4's function into the sources and the rest to the grade's own work. Every finding
+1.4's function into the sources and the rest to the grade's own work. A reading of the grade's
+revised plan after that merge, with the burst-end rule, added R58 to R67. Every finding
 below is fixed in the plan or the interface document, and each row names the testbench run
 (``+test=NAME``), the flow run or the check that covers it.
 
@@ -549,3 +550,78 @@ Findings
      - minor
      - The merge is its own first step, and the lock takes the head's testbench after it lands.
      - The lock check of the head after the merge
+   * - R58
+     - With the PHY enabled in mid-burst, the first bytes passed as a corrected header of another
+       data type whose word count swallowed the next measurement. A burst end ended the drop but
+       left a long packet's payload count and a partly gathered header running into the next
+       burst.
+     - serious
+     - From revision D a burst end returns the packet unit to the header phase with no header
+       bytes gathered, and a packet that it cuts is dropped (interface, the burst end).
+     - ``+test=burst_end`` at 10, 9.091, 8.696 and 8.333 ns in both simulators
+       (``make bench-periods``) and at gate level (``make gate-sim gate-periods``), each case
+       seen failing on the RTL of 4c15397 (``make test-burst-end``, ``runs/burst_end.rst``)
+   * - R59
+     - The worst path of the head's layout is an output, ``u_seq.pattern[3]`` to
+       ``proj_freq[1]`` at +1.254 ns, 0.6 ns below run 021, and at 8.696 ns it misses, since each
+       output must settle at its pad within its cycle from the ``clk_ref`` pin.
+     - serious
+     - Move 4 of the plan: each output pad driven by a register of its own near the pad on an
+       early clock branch.
+     - The baseline's breakdown of the path (``make grade-baseline``,
+       ``runs/grade_115_baseline.rst``: -0.050 ns at 8.696 ns), then the 115 MHz level's timing
+   * - R60
+     - Bytes queued while the PHY is disabled arrive from a place that moves with the period,
+       since the PHY model takes a slot every cycle, so a mid-burst run would count different
+       junk at each period.
+     - serious
+     - The resets run keeps its drain. The mid-burst runs queue nothing until the PHY model reads
+       its enable high, then a burst's tail, and log the first delivered byte.
+     - ``burst_guard`` and ``burst_word_count`` (inside ``burst_end``) log the same first byte
+       at all four periods
+   * - R61
+     - A selected line cut between measurements counted in ``crc_errors`` only by a compare
+       with wrong bytes, and a rule that only drops it would hide the fault.
+     - serious
+     - A cut selected line counts once in ``crc_errors`` at the burst end, inside or outside a
+       measurement, and is not compared.
+     - ``burst_line`` and ``burst_region`` (inside ``burst_end``), each expecting one count
+   * - R62
+     - The uncorrectable-header case passes on the old RTL, and no run cut a region line inside
+       a measurement, so the new abort cause was never raised.
+     - serious
+     - The uncorrectable-header case is a guard. A region line cut inside a measurement expects
+       cause 8 (``cut_line``), ``stat_error`` and the return step.
+     - ``burst_region`` at the four periods, and the mutants of the rule
+       (``make burst-end-mutants``)
+   * - R63
+     - The burst end is seen 8 idle cycles after the last byte, and an abort register that sets
+       the drop would drop a next burst that starts after 9 idle cycles.
+     - serious
+     - The abort for a cut line sets no drop.
+     - ``burst_gap``: cut lines followed after 9 and after 10 idle cycles by a header of another
+       channel, expecting both counts, between measurements and inside one
+   * - R64
+     - Eight output copies take about 510 um2, four times the 133 um2 of headroom, so move 4
+       placed alone fails the 54% check.
+     - serious
+     - The area budget carries the grade's own cells, and move 4 is placed in the same run as a
+       move that frees cells.
+     - The baseline's count of cells the grade could free; utilization at that placement
+   * - R65
+     - Only ``cam_trig``'s pad faces free core, and the other seven face the east macros.
+     - minor
+     - Copies placed as near their pads as the macros allow, up to about 320 um.
+     - The baseline's path breakdown and the placed copies
+   * - R66
+     - The ``pattern`` copies must reset to 1, as ``pattern`` does, since the reset check
+       expects 0001.
+     - minor
+     - Each copy resets to its source's value.
+     - The reset checks of the testbench
+   * - R67
+     - A new register in the burst-end logic would leave the scan chains unequal.
+     - minor
+     - The rule adds no register (it is decoded from ``idle_count``, the phase and the abort
+       cause).
+     - The chain check of the flow (four chains of 1,115 registers)
