@@ -271,8 +271,9 @@ What else stays open:
   clean clone, with no lock beside it, it is not applicable (run 062). The head's `tb/` is to be
   locked next.
 * The resets run now drains the rest of the interrupted frame before the PHY is enabled again,
-  so that it passes at every period. This changes its stimulus at 10 ns as well, and no run now
-  enables the PHY in the middle of a burst (`runs/merge_1_4.rst`).
+  so that it passes at every period. This changes its stimulus at 10 ns as well
+  (`runs/merge_1_4.rst`). The PHY enabled in the middle of a burst is now the burst-end run's
+  case, which queues the burst's tail only once the PHY reads enabled (`runs/burst_end.rst`).
 * The head's layout needs a 20th spare cluster by revision C's derivation, and its utilization
   with the spares is 54.0%, 133 um2 under the check's bound. Its worst setup path is an output to
   the east pads (+1.254 ns), which lost 0.6 ns against run 021.
