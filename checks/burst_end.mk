@@ -3,8 +3,8 @@
 BURST_END_OUT ?= build/burst_end
 BURST_END_OLD_COMMIT := 4c15397
 BURST_END_PERIODS ?= 10 8.696
-BURST_END_RUNS ?= burst_guard burst_word_count burst_header burst_line burst_other burst_region burst_gap burst_end
-BURST_END_FAILS ?= burst_word_count burst_header burst_line burst_other burst_region burst_gap burst_end
+BURST_END_RUNS ?= burst_guard burst_word_count burst_header burst_line burst_other burst_region burst_gap burst_frame burst_end
+BURST_END_FAILS ?= burst_word_count burst_header burst_line burst_other burst_region burst_gap burst_frame burst_end
 
 .PHONY: test-burst-end
 

@@ -33,15 +33,25 @@ burst_word_count  the PHY enabled into a header of data type 0x12 with one     `
 burst_header      bursts that end 1, 2 and 3 bytes into a header, behind a     ``ignored_packets`` + 1 each (the whole
                   whole frame start of another channel                         packet), nothing for the cut header
 burst_line        a selected line cut after 88 payload bytes, and one cut      ``crc_errors`` + 1 each, no abort
-                  after its low CRC byte, between measurements
+                  after its low CRC byte, between measurements, then three
+                  cut lines whose count falls one edge before, on and after    0, 1 and 1 after the clear
+                  the clearing edge of a ``cmd_clear``
 burst_other       the same cuts in a line of another channel                   ``ignored_packets`` + 1 each
 burst_region      region line 7 of frame 0 cut in the same two places          ``crc_errors`` + 1, cause 8, ``stat_error``,
                   inside a measurement                                         the return step to pattern 0
-burst_gap         a cut selected line followed after exactly 9 and 10 idle     ``crc_errors`` + 1 and ``ignored_packets``
+burst_gap         a cut selected line followed after exactly 8, 9 and 10 idle  ``crc_errors`` + 1 and ``ignored_packets``
                   cycles by a frame start of another channel, between          + 1 each, and inside a measurement also
                   measurements and as region line 7 inside one                 cause 8 with its return step
-burst_end         all of the above, in that order (15 measurements)
+burst_frame       inside a measurement, line 0 of frame 0 (above the region)   ``crc_errors`` + 1 and ``ignored_packets``
+                  cut in its payload, and a line of another channel cut in     + 1, no abort, and the cut line 0 still
+                  its CRC after region line 5                                  counts as a line of the frame
+burst_end         all of the above, in that order (19 measurements)
 ================= ============================================================ =========================================
+
+The cut line's count is dated as ``crc_timing`` dates a compared line's: the clear is timed so
+that the count falls one edge before, on or after the clearing edge, and only the first is lost.
+The interface puts the count on the 10th edge after the one that samples the cut burst's last
+byte.
 
 The workload case has 140 pixels per line (175 payload bytes) and its region from column 4 and
 line 2, so the payload cut falls in the middle of the region pixels and the CRC cut keeps all
@@ -76,13 +86,14 @@ On the RTL of 4c15397
 tree's testbench, at 10 and 8.696 ns, in Verilator through the sign-off command's bench and in
 the team's simulator::
 
-    python3 tests/bench_periods.py --periods "10 8.696" --runs "burst_guard burst_word_count burst_header burst_line burst_other burst_region burst_gap burst_end" --rtl-tree build/burst_end/old_rtl --jobs 4 --out build/burst_end/old
+    python3 tests/bench_periods.py --periods "10 8.696" --runs "burst_guard burst_word_count burst_header burst_line burst_other burst_region burst_gap burst_frame burst_end" --rtl-tree build/burst_end/old_rtl --jobs 4 --out build/burst_end/old
 
 It fails unless the guard passes and every other run fails, in each simulator and at each
-period. It passed in 1 minute 49 s, on commit 17b7b11 before the merge and again on the merged
-tree. Pointed at a list of expected failures that includes the guard (``make test-burst-end
+period. It passed in about 2 minutes, on commit 17b7b11 before the merge with the first seven
+runs and on the final tree with all nine. Pointed at a list of expected failures that includes the guard (``make test-burst-end
 BURST_END_PERIODS=10 BURST_END_FAILS="burst_guard burst_word_count burst_header burst_line
-burst_other burst_region burst_gap burst_end"``), it failed as it must::
+burst_other burst_region burst_gap burst_end"``, before ``burst_frame`` was added), it failed as
+it must::
 
     test-burst-end: burst_guard at 10 ns in verilator did not FAIL
     test-burst-end: burst_guard at 10 ns in team did not FAIL
@@ -95,11 +106,12 @@ run               Verilator 10    Verilator 8.696 team 10         team 8.696
 burst_guard       PASS            PASS            PASS            PASS
 burst_word_count  FAIL (105)      FAIL (105)      FAIL (105)      FAIL (105)
 burst_header      FAIL (328)      FAIL (328)      FAIL (328)      FAIL (328)
-burst_line        FAIL (216)      FAIL (216)      FAIL (216)      FAIL (216)
+burst_line        FAIL (219)      FAIL (219)      FAIL (219)      FAIL (219)
 burst_other       FAIL (214)      FAIL (214)      FAIL (214)      FAIL (214)
 burst_region      FAIL (232)      FAIL (232)      FAIL (232)      FAIL (232)
-burst_gap         FAIL (454)      FAIL (454)      FAIL (454)      FAIL (454)
-burst_end         FAIL (798)      FAIL (798)      FAIL (798)      FAIL (798)
+burst_gap         FAIL (681)      FAIL (681)      FAIL (681)      FAIL (681)
+burst_frame       FAIL (106)      FAIL (106)      FAIL (106)      FAIL (106)
+burst_end         FAIL (963)      FAIL (963)      FAIL (963)      FAIL (963)
 ================= =============== =============== =============== ===============
 
 The first errors of each run at 10 ns (the same at 8.696 ns, at other times)::
@@ -110,7 +122,8 @@ The first errors of each run at 10 ns (the same at 8.696 ns, at other times)::
     [1612420.0 ns] ERROR burst_other: proj_step rose -5182 cycles after the end of frame 0
     [1560660.0 ns] ERROR burst_region: crc_errors after a region line cut after 88 bytes is 0x0, expected 0x1
     [1580650.0 ns] ERROR burst_region: stat_error did not rise for CAUSE_CUT_LINE
-    [1535110.0 ns] ERROR burst_gap: ignored_packets after a cut line and a header of another channel 9 cycles later is 0x0, expected 0x1
+    [1535100.0 ns] ERROR burst_gap: crc_errors after a cut line and a header of another channel 8 cycles later is 0x0, expected 0x1
+    [1588920.0 ns] ERROR burst_frame: proj_step rose -5182 cycles after the end of frame 0
     [3038980.0 ns] ERROR burst_end: no proj_step after frame 0
 
 The word count of 0x7d00 swallows the next measurement's frames, as in the resets run at
@@ -131,40 +144,62 @@ team's simulator's with its compile, four runs side by side:
 ============ =============== =============== =============== ===============
 run          10 ns           9.091 ns        8.696 ns        8.333 ns
 ============ =============== =============== =============== ===============
-workload     PASS 0.6 / 3.8  PASS 0.5 / 3.8  PASS 0.8 / 3.2  PASS 1.1 / 3.2
-back_to_back PASS 2.5 / 13.8 PASS 2.1 / 12.5 PASS 2.6 / 13.7 PASS 2.8 / 14.4
-ecc_crc      PASS 1.2 / 4.6  PASS 0.6 / 4.4  PASS 0.7 / 4.2  PASS 1.0 / 3.9
-frame_errors PASS 1.3 / 4.4  PASS 1.1 / 6.1  PASS 1.0 / 4.6  PASS 1.5 / 7.2
-soft_reset   PASS 0.9 / 5.0  PASS 1.0 / 6.2  PASS 1.0 / 5.8  PASS 1.0 / 7.0
-resets       PASS 1.0 / 3.9  PASS 0.7 / 4.3  PASS 0.7 / 4.3  PASS 1.3 / 4.2
-straps       PASS 1.1 / 3.7  PASS 0.8 / 4.5  PASS 0.7 / 3.7  PASS 0.9 / 4.9
-ring         PASS 1.1 / 4.0  PASS 0.7 / 4.0  PASS 0.7 / 5.2  PASS 1.3 / 4.5
-region       PASS 2.5 / 9.3  PASS 1.5 / 8.0  PASS 1.6 / 8.4  PASS 1.6 / 8.5
-crc_count    PASS 0.2 / 0.8  PASS 0.2 / 0.9  PASS 0.1 / 1.2  PASS 0.2 / 0.9
-crc_timing   PASS 0.3 / 2.7  PASS 0.6 / 2.0  PASS 0.4 / 2.1  PASS 0.6 / 1.9
-burst_end    PASS 6.3 / 25.8 PASS 4.3 / 25.6 PASS 4.3 / 26.7 PASS 4.5 / 26.6
+workload     PASS 0.5 / 3.4  PASS 0.5 / 2.9  PASS 0.5 / 3.0  PASS 0.9 / 3.1
+back_to_back PASS 1.8 / 12.2 PASS 1.9 / 10.1 PASS 2.1 / 10.0 PASS 2.4 / 10.7
+ecc_crc      PASS 0.6 / 3.5  PASS 0.6 / 3.3  PASS 0.7 / 3.4  PASS 1.2 / 3.5
+frame_errors PASS 0.7 / 4.4  PASS 0.8 / 4.0  PASS 0.8 / 4.2  PASS 0.9 / 4.3
+soft_reset   PASS 0.8 / 5.3  PASS 0.9 / 4.6  PASS 0.9 / 4.6  PASS 1.4 / 4.7
+resets       PASS 0.5 / 3.2  PASS 0.6 / 3.2  PASS 0.6 / 3.4  PASS 1.0 / 3.3
+straps       PASS 0.5 / 3.0  PASS 0.5 / 3.0  PASS 0.6 / 3.1  PASS 1.0 / 3.3
+ring         PASS 0.6 / 3.6  PASS 0.7 / 3.7  PASS 1.1 / 3.8  PASS 0.8 / 3.9
+region       PASS 1.3 / 7.7  PASS 1.4 / 7.1  PASS 1.5 / 7.2  PASS 1.5 / 7.9
+crc_count    PASS 0.1 / 0.8  PASS 0.1 / 0.8  PASS 0.1 / 0.8  PASS 0.2 / 0.8
+crc_timing   PASS 0.3 / 1.8  PASS 0.3 / 1.7  PASS 0.3 / 1.8  PASS 0.5 / 2.0
+burst_end    PASS 4.6 / 25.8 PASS 5.0 / 25.7 PASS 5.3 / 26.4 PASS 5.4 / 26.2
 ============ =============== =============== =============== ===============
 
-The command's bench check alone, its Verilator build included, took 23.1, 18.2, 18.7 and 19.6 s.
-``burst_end`` runs 22.4 ms of simulated time at 10 ns, under the testbench's watchdog of 40 ms.
-The seven group runs also passed at the four periods in both simulators (``python3
+The command's bench check alone, its Verilator build included, took 16.1, 17.1, 18.0 and 19.5 s.
+``burst_end`` runs 28.0 ms of simulated time at 10 ns, under the testbench's watchdog of 40 ms.
+The eight group runs also passed at the four periods in both simulators (``python3
 tests/bench_periods.py --runs "burst_guard burst_word_count burst_header burst_line burst_other
-burst_region burst_gap" --jobs 4 --out build/burst_end/merged``, 64 rows passed, 0 failed).
+burst_region burst_gap burst_frame" --jobs 4 --out build/burst_end/merged``, 72 rows passed,
+0 failed).
 
 ``signoff run signoff/munnar_chip.toml --only design,bench,coverage --out build/so_function -j 4``
 gave::
 
-    PASS  design       14 of 14 items passed, 2 s
-    PASS  coverage     3 of 3 items passed, 38 s
-    PASS  bench        16 of 16 items passed, 40 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        16 of 16 items passed, 27 s
+    PASS  coverage     3 of 3 items passed, 28 s
     SIGNOFF PARTIAL munnar_chip (not signed off): 3 passed; not run: lock, mutants, gatesim, ...
 
 Coverage is 99.73% of lines (1,473 of 1,477) and 99.24% of branches (524 of 528), with the same
 four places in the fitter and the CORDIC left as before, so every new line of the packet unit is
-reached. The bench check took 40 s here because coverage ran beside it.
+reached. With the first seven runs the same command's bench check took 40 s, because coverage
+ran beside it.
 
-Mutants
-~~~~~~~
+Mutants of the rule
+~~~~~~~~~~~~~~~~~~~
+
+The list of 40 mutants of the rule's lines in ``csi_rx`` (``tests/mutants/burst_end_mutants.txt``,
+``make burst-end-mutants``) left three survivors of the first seven runs:
+``burst_end.gap_short`` moves the cut and its count one edge earlier, ``abort_flush.bytes`` loses
+the first bytes of a burst that follows a cut region line after exactly 8 idle cycles, and
+``abort_cut.region.stuck1`` aborts on any cut long packet. The clear probes of ``burst_line``, the
+8-cycle gaps of ``burst_gap`` and the run ``burst_frame`` were added for them. Each mutant was
+applied to a copy of ``rtl/`` and run in the team's simulator at 10 ns (``tools/sim_bench_run.sh
+--design build/mutants_tb/NAME/design.json --test RUN --period 10``), and each now fails its group
+run and ``burst_end``::
+
+    [4335080.0 ns] ERROR burst_line: crc_errors of a cut line counted 0 edges after a clear is 0x0, expected 0x1
+    [5699470.0 ns] ERROR burst_gap: ignored_packets after a region line cut after 88 bytes is 0x3, expected 0x4
+    [26732200.0 ns] ERROR burst_end: proj_step rose -5255 cycles after the end of frame 0
+
+``make burst-end-mutants`` itself was not run again, and its list still names the three as
+survivors.
+
+The command's mutants
+~~~~~~~~~~~~~~~~~~~~~
 
 The command's mutants on the merged tree (``signoff run signoff/munnar_chip.toml --only mutants
 --out build/so_mutants -j 4``, 295 s) fall one short of the bar::
@@ -186,7 +221,7 @@ sync error's abort and a run catches the mutant.
 What was not checked
 --------------------
 
-* The runs date no count or abort to its edge. They read the counters through the ring at least
-  18 cycles after the cut burst's last byte, so a count on another edge than the 10th would pass.
+* The abort of a cut region line is not dated to its edge, only the cut line's count (by the
+  clear probes, between measurements).
 * A cut line whose header came before the accepted start (no abort, by the interface) has no run.
 * The gate-level runs of the new run, on the synthesized and the routed netlist, were not made.

@@ -28,6 +28,7 @@ module munnar_tb;
   localparam int CLEAR_EDGE = 3;
   localparam int CRC_COUNT_EDGE = 3;
   localparam int HEADER_COUNT_EDGE = 4;
+  localparam int CUT_COUNT_EDGE = 10;
   localparam int HEADER_MARK = 3001;
   localparam int CRC_MARK = 3002;
   localparam int TIMED_SLACK = 100;
@@ -2852,6 +2853,39 @@ module munnar_tb;
       end
     endtask
 
+    // A cut line's count against a clear of the counters, timed as in clear_probe. The count
+    // falls on the 10th edge after the one that samples the cut burst's last byte.
+    task automatic cut_clear_probe(input int offset);
+      stream_byte_t burst[$];
+      logic [7:0] payload[$];
+      ring_config_t sent;
+      ring_status_t snapshot;
+      longint unsigned count_edge;
+      int last;
+      @(negedge clk_ref);
+      push_idle(transfer_lead() + TIMED_SLACK);
+      line_payload(plain_frame(0), roi_row + 7, payload);
+      long_burst(burst, case_vc, 6'h2b, payload, 0, 0, 0, 0, 0);
+      last = 3 + cut_place(0);
+      burst = burst[0:last];
+      burst[burst.size() - 1].mark = 16'(CRC_MARK);
+      push_burst(burst, 4, payload.size());
+      push_idle(LP_GAP);
+      mark_cycle[CRC_MARK] = 0;
+      count_edge = slot_cycle(CRC_MARK) + 1 + CUT_COUNT_EDGE;
+      sent = without_commands(shadow);
+      sent.cmd_clear = 1;
+      timed_transfer(sent, longint'(count_edge) - 1 - CLEAR_EDGE - offset);
+      drain();
+      if (mark_cycle[CRC_MARK] + 1 + CUT_COUNT_EDGE != count_edge)
+        fail("bench error: the cut line left the PHY in another cycle than planned");
+      cycles(8);
+      expected_crc = kept_after_clear(0, offset);
+      status(snapshot);
+      expect_equal($sformatf("crc_errors of a cut line counted %0d edges after a clear", offset),
+                   snapshot.crc_errors, expected_crc);
+    endtask
+
     // Lines of the selected channel cut between measurements count once as CRC errors.
     task automatic burst_line();
       for (int in_crc = 0; in_crc < 2; in_crc++) begin
@@ -2863,6 +2897,9 @@ module munnar_tb;
         expect_no_abort(what);
         measure(0);
       end
+      for (int offset = -1; offset <= 1; offset++)
+        cut_clear_probe(offset);
+      measure(0);
     endtask
 
     // Lines of another channel cut by their burst end count only their header.
@@ -2908,9 +2945,9 @@ module munnar_tb;
       cut_region_line(cut_place(1), LP_GAP, 0);
     endtask
 
-    // The next burst may start 9 idle cycles after the last byte of a cut one.
+    // The next burst may start 8 idle cycles after the last byte of a cut one.
     task automatic burst_gap();
-      for (int idle = 9; idle <= 10; idle++) begin
+      for (int idle = 8; idle <= 10; idle++) begin
         string what;
         what = $sformatf("after a cut line and a header of another channel %0d cycles later", idle);
         push_cut_line(case_vc, roi_row + 7, cut_place(0), idle);
@@ -2921,8 +2958,45 @@ module munnar_tb;
         expect_no_abort(what);
         measure(0);
       end
-      for (int idle = 9; idle <= 10; idle++)
+      for (int idle = 8; idle <= 10; idle++)
         cut_region_line(cut_place(0), idle, 1);
+    endtask
+
+    // Frame 0 of a measurement with its line 0, above the region, cut in its payload and a line
+    // of another channel cut in its CRC after region line 5. Neither aborts, the cut line still
+    // counts as a line of the frame, and the measurement must match.
+    task automatic burst_frame();
+      ring_status_t snapshot;
+      frame_plan_t plan;
+      logic [7:0] payload[$];
+      int errors_before;
+      errors_before = errors;
+      plain_plans();
+      capture_expectation(0);
+      start_measurement(snapshot);
+      camera_ready(0);
+      plan = plain_frame(0);
+      push_idle(lp_gap());
+      push_short(plan.vc, 6'h00, 16'(plan.frame + 1), 0, 0);
+      push_cut_line(plan.vc, 0, cut_place(0), LP_GAP);
+      expected_crc++;
+      for (int line = 1; line < sensor_lines; line++) begin
+        line_payload(plan, line, payload);
+        push_long(plan.vc, 6'h2b, payload, 0, 0, 0, 0, 0);
+        if (line == roi_row + 5) begin
+          push_cut_line(plan.vc + 2'd1, line, cut_place(1), LP_GAP);
+          expected_ignored++;
+        end
+      end
+      push_short(plan.vc, 6'h01, 16'(plan.frame + 1), 0, end_mark(plan.frame));
+      drain();
+      expect_frame_step(0);
+      for (int k = 1; k < 12; k++) begin
+        camera_ready(k);
+        send_frame(plans[k]);
+        expect_frame_step(k);
+      end
+      finish_measurement(0, errors_before);
     endtask
 
     task automatic run_burst_end(input string part);
@@ -2947,6 +3021,8 @@ module munnar_tb;
         burst_region();
       if (part == "gap" || part == "all")
         burst_gap();
+      if (part == "frame" || part == "all")
+        burst_frame();
     endtask
 
   endclass
@@ -3059,6 +3135,7 @@ module munnar_tb;
       "burst_other":  host.run_burst_end("other");
       "burst_region": host.run_burst_end("region");
       "burst_gap":    host.run_burst_end("gap");
+      "burst_frame":  host.run_burst_end("frame");
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
