@@ -187,3 +187,27 @@ target then ended with 95 of 95 checks as expected in 430 s, the variant with ex
 and the 94 earlier checks among them with the same results (94 of 94 in 381 s before the
 variant). ``test_mode`` was held at 0, so scan mode was not checked. The command's ``mutants``
 check was not run again for this change.
+
+The draw on the burst-end RTL
+-----------------------------
+
+The burst-end rule of revision D changes only ``csi_rx``, but the command's draw of 30 mutants
+over all modules then keeps survivor 29 again, and its own proof of that mutant runs past its
+time limit. It caught 25 of 30 against the bar of 26, with survivors 1, 9, 12, 29 and 30
+(``signoff run signoff/munnar_chip.toml --only mutants -j 2``, 684 s)::
+
+    FAIL  mutants      1 of 2 items passed, 684 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+            note: survivor 29 (all): rtl/profile_fit.sv:533: u_core.u_fit.state[0] stuck at 0 ...
+            note: survivor 30 (all): rtl/csi_rx.sv:505: '!abort' stuck at 1, in the logic of
+            u_core.u_rx.abort_sync
+
+Survivor 12 is survivor 11 of the earlier draws, the same mutant under a new number. Mutant 30
+still holds on the new rule: an abort of cause 8 sets ``aborted`` at the edge that sets
+``abort``, as every abort does, so ``active`` is low whenever ``abort`` is high and the term
+``!abort`` in ``abort_sync`` changes nothing. ``make prove-mutants`` on the merged sources ended
+with ``0 of 95 checks ended otherwise than expected`` in 442 s: mutant 30 equal in 11.5 s,
+mutant 29 equal in 22.2 s, and the checks that must differ differing as before. All five
+survivors are thus proved equal to the RTL, and 25 of the 25 mutants that can differ are
+caught. The command's row stays open in ``signoff/pending`` as a tool row, and ``make
+prove-mutants`` stands in for it in CI.

@@ -50,6 +50,9 @@ step bench_rtl make bench-rtl
 step bench_periods make bench-periods
 step bench_periods_test make test-bench-periods
 
+# the burst-end runs seen failing on the RTL of 4c15397, all but the guard
+step burst_end_test make test-burst-end
+
 # no unknown control output after reset
 step four_state make four-state
 
@@ -89,6 +92,12 @@ step counter_mutants make counter-mutants
 
 # mutants of the clear path of release 1.4, where a count in the clearing cycle is kept
 step clear_mutants make clear-mutants
+
+# mutants of the burst-end rule, each through the runs that must catch it
+step burst_end_mutants make burst-end-mutants
+
+# the command's mutant survivors proved equal to the RTL, which stands in for its mutants row
+step prove_mutants make prove-mutants
 
 # the mask comparison seen failing on a moved base-layer shape
 step mask_compare_test make test-mask-compare
