@@ -193,9 +193,11 @@ set cap_margin 20
 # A Metal2 or Metal3 wire of 1 mm has an RC delay of about 0.18 ns with the kit's values
 # (2.07 ohm and 0.173 fF per um), 2% of the period; longer wires get a buffer.
 set max_wire_length 1000
-# The detailed route takes up to about 0.1 ns of the hold slack that the global route leaves,
-# so repair keeps 0.15 ns in hand.
-set hold_margin 0.15
+# The detailed route and extraction took up to 0.09 ns of the hold slack that the global route
+# left (0.15 ns repaired, 0.06 ns the worst after routing, run 063's first layout). Repair keeps
+# 0.12 ns in hand, and the hold stage mends the endpoints that routing takes under 0.10 ns. With
+# 0.15 ns the burst-end netlist's layout came to 54.3% with the spares, over the check's 54%.
+set hold_margin 0.12
 
 # power recovery
 # Setup at slow keeps the func target of +0.5 ns, 0.1 ns for the global-route estimate against
