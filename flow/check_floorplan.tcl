@@ -307,12 +307,16 @@ proc chain_loads {net} {
                 }
             } elseif {[string match pad_scan_out_* [$inst getName]] && $pin eq "c2p"} {
                 lappend loads $inst
+            } elseif {[string match scan_out_gate_* [$inst getName]] && $pin eq "A"
+                      && [[$inst findITerm B] getNet] eq $::test_mode_net} {
+                lappend nets [[$inst findITerm X] getNet]
             }
         }
     }
     return $loads
 }
 set pads [pad_cells]
+set test_mode_net [[[dict get $pads pad_test_mode] findITerm p2c] getNet]
 set lengths {}
 set chained [dict create]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {

@@ -61,6 +61,8 @@ set scan_band 20.0
 set sync_first_stage {(^|\.)first\$}
 # registers on spi_sck in func mode
 set sck_registers {^u_core\.u_ring\.}
+# Each scan_out pad is driven through this gate, opened by test_mode.
+set scan_out_gate_master sg13g2_and2_1
 
 # power grid
 set core_ring_width 10.0

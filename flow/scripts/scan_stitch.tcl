@@ -141,6 +141,10 @@ proc output_net {inst} {
     }
     return $net
 }
+set test_mode_net [[[dict get $pads pad_test_mode] findITerm p2c] getNet]
+if {$test_mode_net eq "NULL"} {
+    error "the test_mode pad drives no net"
+}
 set description [open $out/chains.txt w]
 dict for {chain order} [lsort -stride 2 -index 0 -integer $chains] {
     set input [[dict get $pads pad_scan_in_$chain] findITerm p2c]
@@ -159,6 +163,15 @@ dict for {chain order} [lsort -stride 2 -index 0 -integer $chains] {
         set net [output_net $inst]
         incr index
     }
+    # The pad shows the chain's last register through a gate that test_mode opens, so that the
+    # pad's 10 pF stand still in operation whichever register ends the chain.
+    set gate [odb::dbInst_create [block] [[ord::get_db] findMaster $scan_out_gate_master] scan_out_gate_$chain]
+    $gate setLocation {*}[[lindex $order end] getLocation]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $test_mode_net
+    set net [odb::dbNet_create [block] scan_out_gated_$chain]
+    [$gate findITerm X] connect $net
     set output [[dict get $pads pad_scan_out_$chain] findITerm c2p]
     lappend old_nets [$output getNet]
     $output disconnect
