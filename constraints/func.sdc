@@ -110,5 +110,5 @@ set_false_path -hold -from [get_ports strap*]
 set_load 10.0 [get_ports scan_out*]
 set_output_delay -clock clk -max 0.0 [get_ports scan_out*]
 set_output_delay -clock clk -min 0.0 [get_ports scan_out*]
-# scan_out shows the last register of each chain, which nobody reads in operation.
-set_false_path -to [get_ports scan_out*]
+# Each scan_out pad shows the last register of its chain through a gate that test_mode opens,
+# so with test_mode low here the outputs are constant and no path reaches them.
