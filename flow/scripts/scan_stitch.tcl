@@ -217,6 +217,9 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 # global placement (9 of them in run 018), so the stitched chip is legalized here.
 detailed_placement
 
+# supplies of the scan_out gates
+connect_supplies
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
