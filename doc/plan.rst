@@ -635,7 +635,7 @@ all three counters count outside a measurement.
   synchronizer is bypassed and ``scan_en`` switches at 20 MHz.
 * Repair settings come from the kit and the period. Hold repair keeps 0.15 ns, the target of
   0.05 ns plus the 0.10 ns that detailed routing and extraction took on the worst path in
-  release 1.1 (design review, R25).
+  release 1.1 (design review, R25). Revision D keeps 0.12 ns (see Release 1.5).
 * The clock tree's buffers and sink clustering are chosen from the clock network's share of
   the power, and each clock gate is placed at the centroid of its registers. The PHY clock pin
   and the PHY interface registers keep their arrival offset of release 1.1.
@@ -1333,3 +1333,12 @@ counters), and its tests cover each edge of the interface's table. The testbench
 ``burst_end`` cuts bursts in each of those places, and ``make burst-end-mutants`` runs the
 mutants of the rule's lines (``tests/mutants/burst_end_mutants.txt``) through the runs that must
 catch them, as ``make clear-mutants`` does for release 1.4's lines.
+
+The layout of revision D's netlist needed two changes to revision C's flow at 100 MHz. Hold
+repair keeps 0.12 ns in hand, since the detailed route took at most 0.09 ns of the 0.15 ns that
+the first layout repaired, and with 0.15 ns that layout came to 54.3% of the free core with the
+spares. The hold stage on extracted wires mends what routing takes under 0.10 ns, up to 50
+endpoints. Each ``scan_out`` pad is driven through an ``and2`` that ``test_mode`` opens, because
+the register that ends a chain follows from the placement, and chain ends on fitter registers
+that toggle in every cycle drove 0.28 mW into the pads' 10 pF. The figures are in the records of
+runs 063 to 069.

@@ -71,6 +71,13 @@ run   commit     stage reached    WNS (ns)     TNS (ns)  hold (ns)  overflow DRC
 060   see below  GDS              >= 0         0         +0.10      0        0 (router) 22592 1868         merge_1_4.rst
 061   see below  sign-off         +1.254       0         +0.079     0        0          22592 1868         merge_1_4.rst
 062   4c15397    sign-off         +1.254       0         +0.079     0        0          22592 1868         merge_1_4.rst
+063   5675858    sign-off         +1.411       0         +0.081     0        0          22718 1868         head_revision_d.rst
+064   see below  GDS, timing      +1.427       0         +0.073     0        0 (router) 22718 1868         head_revision_d.rst
+065   see below  GDS              >= 0         0         +0.10      0        0 (router) 22718 1868         head_revision_d.rst
+066   29b1a15    sign-off         +1.427       0         +0.073     0        0          22718 1868         head_revision_d.rst
+067   63e4c94    sign-off         +1.420       0         +0.085     0        0          22718 1868         head_revision_d.rst
+068   47a29a4    sign-off         +1.420       0         +0.085     0        0          22718 1868         head_revision_d.rst
+069   460b672    GDS              >= 0         0         +0.11      0        0 (router) 22718 1868         head_revision_d.rst
 ===== ========== ================ ============ ========= ========== ======== ========== ===== ============ ======================
 
 Runs 001 and 002 were made on the tree of commit 9003f21 just before its last change, which
@@ -143,3 +150,14 @@ no edge short of tracks.
 The 115 MHz grade's baseline times run 062's finished chip at 8.696 ns and at 10 ns with the
 command's extracted wires (``make grade-baseline``). It built nothing, so it has no row, and its
 record is grade_115_baseline.rst.
+
+Runs 063 to 069 are the head's layout of the sources with the burst-end rule, which is not a
+release, with records in head_revision_d.rst. Runs 063, 066, 067 and 068 are clean clones with
+an empty build folder and ``make signoff RECORD=--record``, the lock beside each. Run 063 failed
+the utilization check (54.3%) and the power bound (8.010 mW). Runs 064 and 065 built the
+commit of run 066 up to the GDS in clones with one change each in the working tree: hold repair
+at 0.12 ns (064, then ``--only slack,electrical``), and no hold repair after the tree (065). Run
+066 drew 7.998 mW. Run 067 failed the command's exceptions check on the false path to
+``scan_out``. Run 068 is the run of record, and runs/signoff.csv holds its figures under
+``munnar_chip``. Run 069 built commit 460b672 up to the GDS and ran CI's flow check, and its
+finished DEF equals run 068's.

@@ -21,40 +21,56 @@ same way.
 
 ## The head
 
-The sources carry release 1.4's function: a count that reaches the register bank in the same
-cycle as a clear of the link counters is kept (`doc/interface.rst`, Link counters). `rtl/`,
-`model/`, `tests/` and `tb/` equal the patched copy that release 1.4 was built from, apart from
-the testbench's timed ring transfers, the resets run's drain and the test files of the steps that
-left with the fix (`make merge-diff` writes `runs/merge_1.4.diff`; `runs/merge_1_4.rst` lists
-every difference with its reason). The testbench takes each timed lead from the transfer's length
-in ns at the run's `clk_ref` period, so every run passes at 10, 9.091, 8.696 and 8.333 ns in both
-simulators (`make bench-periods`), where release 1.4's testbench stops above 112.6 MHz (`make
-test-bench-periods`). Release 1.4's patch, sign-off level, mapping file, fingerprints of
-revision C and ECO stage stay in commit 4f8078f, from which releases 1.3 and 1.4 are built.
+The sources carry release 1.4's function and revision D's burst-end rule. A count that reaches
+the register bank in the same cycle as a clear of the link counters is kept (release 1.4,
+`doc/interface.rst`, Link counters). A burst end returns the packet unit to the header phase with
+no header bytes gathered, a packet that it cuts is dropped, a cut RAW10 line of the selected
+channel counts once in `crc_errors`, and a cut region line inside a measurement aborts it with
+cause 8, `cut_line`, which drops nothing (`doc/interface.rst`, Burst end). On legal streams the
+chip behaves as release 1.4. The rule adds no register, so the four chains stay at 1,115.
 
-`make signoff` at the head builds the merged RTL through revision C's flow at 100 MHz. **That
-layout is not a release.** Run 062, a clean clone of commit 4c15397 with an empty build folder
-and `make signoff RECORD=--record`, gave `SIGNOFF OPEN munnar_chip (not signed off): 25 passed;
-open: gatesim, power, ir; not applicable: lock, frozen, rebuilt, levels, faults, record`, the
-three tool rows only. Its figures against release 1.3's, with the table of path groups that a
-faster grade starts from, are in `runs/merge_1_4.rst`:
+The testbench's run `burst_end` covers the rule in eight groups of cases, each followed by a
+measurement that must match the model. On the RTL of commit 4c15397 every group but the guard
+(junk that forms an uncorrectable header) fails at 10 and 8.696 ns in both simulators (`make
+test-burst-end`, `runs/burst_end.rst`). On the head every run passes at 10, 9.091, 8.696 and
+8.333 ns in both simulators (`make bench-periods`, 104 of 104) and on the routed netlist at every
+period (`make gate-sim gate-periods`). The 40 mutants of the rule's lines are caught but one
+listed as equivalent (`make burst-end-mutants`).
 
-| figure | bound | 1.3 (run 053) | head (run 062) | status |
+The 115 MHz grade has its sign-off level, `signoff/munnar_chip_115.toml`, which signs the same
+build with the specification's limits for the grade, `constraints/func_115.sdc` read ahead of
+`constraints/func.sdc`, and `design_115.json` (`clk_ref` at 8.696 ns, generated from
+`design.json` by `make design-115`). CI runs `--early` on it. The head's layout is not yet closed
+for the grade: run 062's finished chip timed at 8.696 ns misses by 0.050 ns at `proj_freq[1]`,
+and `runs/grade_115_baseline.rst` gives the path groups, the PHY window, the cells the grade could
+free and the moves that the closure needs.
+
+`make signoff` at the head builds these sources through revision C's flow at 100 MHz, with two
+changes that the burst-end netlist needed (`runs/head_revision_d.rst`): hold repair keeps
+0.12 ns in hand instead of 0.15 ns, which brought the layout back under the utilization check,
+and each `scan_out` pad is driven through a gate that `test_mode` opens, so the pads stand still
+in operation, which brought power back under its bound. **That layout is not a release.** Run
+068, a clean clone of commit 47a29a4 with an empty build folder, the specification's lock beside
+it and `make signoff RECORD=--record`, gave `SIGNOFF OPEN munnar_chip (not signed off): 25
+passed; open: mutants, gatesim, power, ir; not applicable: frozen, rebuilt, levels, faults,
+record`. Its finished DEF equals that of commit 460b672 (run 069), the head's flow:
+
+| figure | bound | 1.3 (run 053) | head (run 068) | status |
 |---|---|---|---|---|
-| setup at slow, `func` | at least +0.5 ns | +1.542 ns | +1.254 ns (`pattern[3]` to `proj_freq[1]`); +1.474 ns register to register | met |
-| hold at fast | at least +0.05 ns | +0.104 ns | +0.079 ns (an SRAM address pin) | met |
-| PHY boundary | within 0.1 ns of 1.595 and 0.151 ns | 1.595 ns, 0.151 ns | 1.622 ns, 0.126 ns, 32 pins met (own) | met |
-| power, run 030's method | at most 7.90 mW | 7.650 mW (12.074 mW with the SRAM estimate) | 7.690 mW (12.114 mW) (own) | met |
-| utilization with the spares | 52% plus or minus 2 points | 53.7% | 54.0% (own) | met, at the bound |
-| spare mix, count and distance | as derived, every register within 300 um | 19 clusters of 121, 291 um | 20 clusters of 121, 285 um (own) | met |
+| setup at slow, `func` | at least +0.5 ns | +1.542 ns | +1.420 ns (a `PHM3` read); `proj_step` +1.438 ns | met |
+| hold at fast | at least +0.05 ns | +0.104 ns | +0.085 ns (`PHM1` `A_DIN[14]`) | met |
+| PHY boundary | within 0.1 ns of 1.595 and 0.151 ns | 1.595 ns, 0.151 ns | 1.648 ns, 0.121 ns, 32 pins met (own) | met |
+| power, run 030's method | at most 7.90 mW | 7.650 mW (12.074 mW with the SRAM estimate) | 7.560 mW (own) | met |
+| utilization with the spares | 52% plus or minus 2 points | 53.7% | 53.3% (own) | met |
+| spare mix, count and distance | as derived, every register within 300 um | 19 clusters of 121, 291 um | 18 clusters of 121, 293 um (own) | met |
 | scan | four equal chains | 4 x 1,115, shift 20 of 20 | 4 x 1,115, shift 20 of 20 (own) | met |
-| function | bench, coverage, mutants, equivalence | 15 of 15, 99.73% and 99.24%, 26 of 30 and 20 of 20, pass | the same, with the merged testbench | met |
-| gate-level runs | every run on both netlists | 11 of 11, 12 of 12 (own) | 11 of 11, 12 of 12 (own) | open in sign-off |
+| function | bench, coverage, mutants, equivalence | 15 of 15, 99.73% and 99.24%, 26 of 30 and 20 of 20, pass | 16 of 16, 99.73% and 99.24%, 25 of 30 and 20 of 20 with the five survivors proved equal (own), pass | mutants open (tool) |
+| gate-level runs | every run on both netlists, at every period | 11 of 11, 12 of 12 (own) | 12 of 12 synthesized, 13 of 13 routed, 12 of 12 routed at 9.091, 8.696 and 8.333 ns (own) | open in sign-off |
 | DRC, LVS, antennas | 0 counted, pass | pass | 0 counted, 26 of 26, pass | met |
-| static drop | at most 3% per rail | 0.123%, 0.106% (own) | 0.111%, 0.088% (own) | met (own check) |
+| static drop | at most 3% per rail | 0.123%, 0.106% (own) | 0.122%, 0.087% (own) | met (own check) |
 
-Release 1.4 was rebuilt from its commit with the README's command in run 059 and gave every
-figure of run 058, with both final DEFs equal to run 058's (`runs/release_rebuilds.rst`).
+Release 1.4's patch, sign-off level, mapping file, fingerprints of revision C and ECO stage stay
+in commit 4f8078f, from which releases 1.3 and 1.4 are built.
 
 ## Releases
 
@@ -250,7 +266,7 @@ workload's access counts give 4.816 mW. The bound is set in run 030's method, wh
 ## Status
 
 No release is signed off, and neither is the head's layout. The open items of the head stand in
-`signoff/pending` under `munnar_chip`, with the figures of run 062. Those of releases 1.3 and 1.4,
+`signoff/pending` under `munnar_chip`, with the figures of run 068. Those of releases 1.3 and 1.4,
 the same three, are in the `signoff/pending` of commit 4f8078f under `munnar_chip` and
 `munnar_chip_eco2`:
 
@@ -266,17 +282,27 @@ the same three, are in the `signoff/pending` of commit 4f8078f under `munnar_chi
 
 What else stays open:
 
-* The specification's lock now holds the chip's limits and the test cases, and no testbench. Its
-  check passes beside the working tree (`0 of 34 locked files are missing or changed`), and in a
-  clean clone, with no lock beside it, it is not applicable (run 062). The head's `tb/` is to be
-  locked next.
+* The specification's lock holds the limits of both grades and the test cases, and no
+  testbench. Its check passed in run 068, a clean clone with the lock beside it. The head's `tb/`,
+  with the burst-end runs, is to be locked next.
+* The command's mutants check is open as a tool row: on the burst-end RTL its draw keeps survivor
+  29, whose proof runs past the command's limit, and it counts 25 of 30 against 26. `make
+  prove-mutants` proves all five survivors (1, 9, 12, 29, 30) equal to the RTL, 0 of 95 checks
+  otherwise than expected, and runs in CI (`runs/mutants.rst`).
+* One mutant of the burst-end rule, `abort_flush.running`, is listed as equivalent by argument
+  (the phase is already back at the header when the cut abort is high) and was not proved.
+* The head's layout is not closed for the 115 MHz grade. Run 062's chip timed at 8.696 ns misses
+  by 0.050 ns at `proj_freq[1]`, and the row solver keeps +0.170 ns
+  (`runs/grade_115_baseline.rst`). At 100 MHz the ring's own bound into the register bank equals
+  the 20 ns bound from `spi_sck` to `clk_ref`, so `func.sdc` writes it only for the 115 MHz grade:
+  synthesis mapped the ring about 2,655 um2 larger with the redundant line.
 * The resets run now drains the rest of the interrupted frame before the PHY is enabled again,
   so that it passes at every period. This changes its stimulus at 10 ns as well
   (`runs/merge_1_4.rst`). The PHY enabled in the middle of a burst is now the burst-end run's
   case, which queues the burst's tail only once the PHY reads enabled (`runs/burst_end.rst`).
-* The head's layout needs a 20th spare cluster by revision C's derivation, and its utilization
-  with the spares is 54.0%, 133 um2 under the check's bound. Its worst setup path is an output to
-  the east pads (+1.254 ns), which lost 0.6 ns against run 021.
+* The burst-end netlist's first layout (run 063) came to 54.3% with the spares and drew 8.010 mW,
+  both over their bounds. The hold margin of 0.12 ns and the `scan_out` gates bring run 068 to
+  53.3% and 7.560 mW. The margin was judged on this netlist only (`runs/head_revision_d.rst`).
 * Release 1.4's new paths lost more setup than the plan's estimate of 0.8 ns: the CRC counter's
   bit 0 went from +4.856 to +3.730 ns, since its pulse comes from a `buf_1` 0.8 mm away and took
   a 182 um branch. Every margin holds by far, but a fix far from its cluster should budget a
