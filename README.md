@@ -16,7 +16,7 @@ The picture is drawn by `flow/scripts/picture.py` from the finished GDS of run 0
 bank, shown in `runs/eco2_chip.png` (run 058). `doc/cells.png` shows the placed cells of the same
 layout, drawn by `flow/scripts/cell_picture.py` (`make cell-picture`): logic in grey, the 19
 spare clusters in red and the decaps in blue. `doc/floorplan.png` shows release 1.0's placement.
-The head's layout of run 062 is in `runs/head_chip.png` and `runs/head_cells.png`, drawn the
+The head's layout of run 068 is in `runs/head_chip.png` and `runs/head_cells.png`, drawn the
 same way.
 
 ## The head
@@ -60,7 +60,7 @@ record`. Its finished DEF equals that of commit 460b672 (run 069), the head's fl
 | setup at slow, `func` | at least +0.5 ns | +1.542 ns | +1.420 ns (a `PHM3` read); `proj_step` +1.438 ns | met |
 | hold at fast | at least +0.05 ns | +0.104 ns | +0.085 ns (`PHM1` `A_DIN[14]`) | met |
 | PHY boundary | within 0.1 ns of 1.595 and 0.151 ns | 1.595 ns, 0.151 ns | 1.648 ns, 0.121 ns, 32 pins met (own) | met |
-| power, run 030's method | at most 7.90 mW | 7.650 mW (12.074 mW with the SRAM estimate) | 7.560 mW (own) | met |
+| power, run 030's method | at most 7.90 mW | 7.650 mW (12.074 mW with the SRAM estimate) | 7.560 mW (11.988 mW with the SRAM estimate) (own) | met |
 | utilization with the spares | 52% plus or minus 2 points | 53.7% | 53.3% (own) | met |
 | spare mix, count and distance | as derived, every register within 300 um | 19 clusters of 121, 291 um | 18 clusters of 121, 293 um (own) | met |
 | scan | four equal chains | 4 x 1,115, shift 20 of 20 | 4 x 1,115, shift 20 of 20 (own) | met |
