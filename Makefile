@@ -14,7 +14,11 @@ DESIGN_JSON ?= design.json
 TOP := munnar_chip
 RTL_FILES = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
 BLACKBOXES := csi_dphy_rx
-FUNC_SDC ?= constraints/func.sdc
+# The layout closes at the 115 MHz grade, and the 100 MHz level signs the same layout. The
+# grade's figures go ahead of the shared file in one SDC, since some tools read only one.
+FUNC_115_SDC := $(BUILD)/constraints/func_115_full.sdc
+FUNC_SDC ?= $(FUNC_115_SDC)
+FUNC_100_SDC := constraints/func.sdc
 SDC_HELPER_DIR := /opt/signoff
 SCAN_OUT_PORTS := scan_out
 SCAN_ENABLE_PAD := pad_scan_en.
@@ -110,6 +114,10 @@ CORNER_COMMON = $(STAGE_COMMON) $(FAST_LIBS) $(FLOW_SHIFT_SDC)
 .PHONY: synth floorplan place path-groups path-groups-final ci-flow ci-layout check-floorplan test-check-floorplan picture equivalence ci \
 	phy-keepout phy-slack phy-clock-offset test-phy-clock-offset clock-targets test-checks check-signal-trees test-signal-trees cell-picture \
 	cts route recovery hold finish scan-shift four-state gds signoff clean-flow
+
+$(FUNC_115_SDC): constraints/func_115.sdc constraints/func.sdc
+	@mkdir -p $(@D)
+	cat $^ > $@
 
 # 1 synthesis
 synth: $(SYNTH_DIR)/netlist.v $(SYNTH_DIR)/cells_per_unit.rpt

@@ -26,9 +26,9 @@ $(GRADE_JOINED_SDC): $(GRADE_SDC)
 	cat $^ > $@
 
 # path groups of path_groups.tcl, one corner a session, at each period
-grade-path-groups: $(GRADE_DB) flow/scripts/path_groups.tcl $(FUNC_SDC) $(GRADE_JOINED_SDC)
+grade-path-groups: $(GRADE_DB) flow/scripts/path_groups.tcl $(FUNC_100_SDC) $(GRADE_JOINED_SDC)
 	for period in base grade; do \
-		sdc=$$([ $$period = base ] && echo $(FUNC_SDC) || echo $(GRADE_JOINED_SDC)); \
+		sdc=$$([ $$period = base ] && echo $(FUNC_100_SDC) || echo $(GRADE_JOINED_SDC)); \
 		mkdir -p $(GRADE_OUT)/path_groups_$$period; \
 		FLOW_IN=$(GRADE_DB) FLOW_OUT=$(GRADE_OUT)/path_groups_$$period FLOW_SDC=$$sdc PATH_GROUPS_CORNER=slow \
 			PATH_GROUPS_SPEF=$(GRADE_SPEF_SLOW) $(call pnr_run,flow/scripts/path_groups.tcl) \
@@ -40,9 +40,9 @@ grade-path-groups: $(GRADE_DB) flow/scripts/path_groups.tcl $(FUNC_SDC) $(GRADE_
 
 # The boundary check at each period. A miss at the grade is a result here, so its exit status
 # is kept in the report and does not stop the target.
-grade-phy-slack: $(GRADE_DEF) $(FUNC_SDC) $(GRADE_JOINED_SDC)
+grade-phy-slack: $(GRADE_DEF) $(FUNC_100_SDC) $(GRADE_JOINED_SDC)
 	for period in base grade; do \
-		sdc=$$([ $$period = base ] && echo $(FUNC_SDC) || echo $(GRADE_JOINED_SDC)); \
+		sdc=$$([ $$period = base ] && echo $(FUNC_100_SDC) || echo $(GRADE_JOINED_SDC)); \
 		mkdir -p $(GRADE_OUT)/phy_slack_$$period; \
 		python3 checks/phy_slack.py --def $(GRADE_DEF) $(LAYOUT_LEFS) --sdc $$sdc --phy-lib slow=$(PHY_SLOW_LIB) \
 			--phy-lib fast=$(PHY_FAST_LIB) --timer "$(PNR_SCRIPT)" --spef slow=$(GRADE_SPEF_SLOW) \
@@ -60,7 +60,7 @@ grade-spare-hop: $(GRADE_HOP_DB) $(GRADE_JOINED_SDC)
 		HOP_TIMING=$(GRADE_SIGNOFF)/$(GRADE_TIMING) HOP_TARGET=0.15 > $(GRADE_OUT)/hop_grade/make.log 2>&1
 
 grade-baseline: grade-path-groups grade-phy-slack grade-spare-hop
-	python3 checks/grade_baseline.py --def $(GRADE_DEF) $(LAYOUT_LEFS) --sdc $(FUNC_SDC) --grade-sdc $(GRADE_JOINED_SDC) \
+	python3 checks/grade_baseline.py --def $(GRADE_DEF) $(LAYOUT_LEFS) --sdc $(FUNC_100_SDC) --grade-sdc $(GRADE_JOINED_SDC) \
 		--shift-sdc $(FLOW_SHIFT_SDC) --phy-lib slow=$(PHY_SLOW_LIB) --phy-lib fast=$(PHY_FAST_LIB) \
 		--spef slow=$(GRADE_SPEF_SLOW) --spef fast=$(GRADE_SPEF_FAST) --timer "$(PNR_SCRIPT)" \
 		--signoff base=$(GRADE_SIGNOFF_BASE) --signoff grade=$(GRADE_SIGNOFF) \

@@ -185,9 +185,10 @@ set cts_cluster_diameter 60.0
 set cts_max_skew 0.15
 
 # timing repair
-# Sign-off must keep +0.5 ns of setup at slow in func, and the global-route estimate read up to
-# 0.1 ns better than extraction, so setup repair aims at 0.6 ns.
-set setup_margin 0.6
+# The layout closes at the 115 MHz grade, whose sign-off must keep +0.15 ns of setup at slow in
+# func, and the global-route estimate read up to 0.1 ns better than extraction, so setup repair
+# aims at 0.25 ns. At 100 MHz every clk path then keeps 1.304 ns more.
+set setup_margin 0.25
 # Extraction read up to a quarter more load than the estimates on most nets, so repair keeps a
 # fifth of each slew and capacitance limit in hand.
 set slew_margin 20
@@ -202,10 +203,10 @@ set max_wire_length 1000
 set hold_margin 0.12
 
 # power recovery
-# Setup at slow keeps the func target of +0.5 ns, 0.1 ns for the global-route estimate against
-# extraction, and 0.1 ns for the PHY's estimated views. The stage raises the floor to the chip's
-# worst setup slack, so that no path becomes the worst.
-set recovery_setup_floor 0.7
+# Setup at slow keeps the grade's func target of +0.15 ns, 0.1 ns for the global-route estimate
+# against extraction, and 0.1 ns for the PHY's estimated views. The stage raises the floor to the
+# chip's worst setup slack, so that no path becomes the worst.
+set recovery_setup_floor 0.35
 # Hold at fast keeps the repair margin, the target and the loss to routing and extraction.
 set recovery_hold_floor $hold_margin
 # Extraction read 1.65 times the global-route estimate's load on one long net that recovery had
