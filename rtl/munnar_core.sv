@@ -130,6 +130,8 @@ module munnar_core #(
   logic [31:0] map_rdata;
   logic        map_free;
 
+  logic        status_ready;
+  logic        status_error;
   logic [3:0]  stat_abort_cause;
   logic [3:0]  frame_count;
   logic        measuring;
@@ -176,8 +178,8 @@ module munnar_core #(
     .map_done             (map_done),
     .map_rdata            (map_rdata),
     .map_free             (map_free),
-    .stat_ready           (stat_ready),
-    .stat_error           (stat_error),
+    .stat_ready           (status_ready),
+    .stat_error           (status_error),
     .stat_abort_cause     (stat_abort_cause),
     .measuring            (measuring),
     .pass_active          (pass_busy | fit_busy),
@@ -314,12 +316,14 @@ module munnar_core #(
     .pass_busy           (pass_busy),
     .fit_busy            (fit_busy),
     .result_done         (result_done),
-    .proj_step           (proj_step),
+    .out_step            (proj_step),
     .proj_freq           (proj_freq),
     .proj_phase          (proj_phase),
-    .cam_trig            (cam_trig),
-    .stat_ready          (stat_ready),
-    .stat_error          (stat_error),
+    .out_trig            (cam_trig),
+    .out_ready           (stat_ready),
+    .out_error           (stat_error),
+    .stat_ready          (status_ready),
+    .stat_error          (status_error),
     .stat_abort_cause    (stat_abort_cause),
     .frame_count         (frame_count),
     .measuring           (measuring),

@@ -41,10 +41,12 @@ module step_seq (
   input  logic        pass_busy,
   input  logic        fit_busy,
   input  logic        result_done,
-  output logic        proj_step,
+  output logic        out_step,
   output logic [1:0]  proj_freq,
   output logic [1:0]  proj_phase,
-  output logic        cam_trig,
+  output logic        out_trig,
+  output logic        out_ready,
+  output logic        out_error,
   output logic        stat_ready,
   output logic        stat_error,
   output logic [3:0]  stat_abort_cause,
@@ -225,6 +227,12 @@ module step_seq (
 
   // Status
 
+  logic stat_ready_next;
+  logic stat_error_next;
+
+  assign stat_ready_next = result_done || (stat_ready && !start_accepted);
+  assign stat_error_next = abort_taken || (stat_error && !start_accepted && !cmd_clear);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stat_ready <= 1'b0;
@@ -235,16 +243,11 @@ module step_seq (
       stat_error <= 1'b0;
       stat_abort_cause <= '0;
     end else begin
-      if (result_done) begin
-        stat_ready <= 1'b1;
-      end else if (start_accepted) begin
-        stat_ready <= 1'b0;
-      end
+      stat_ready <= stat_ready_next;
+      stat_error <= stat_error_next;
       if (abort_taken) begin
-        stat_error <= 1'b1;
         stat_abort_cause <= abort_cause;
       end else if (start_accepted || cmd_clear) begin
-        stat_error <= 1'b0;
         stat_abort_cause <= '0;
       end
     end
@@ -254,6 +257,7 @@ module step_seq (
   // The return step after an abort follows 100 low cycles with pattern 0 named, so the board sees
   // two separate pulses and the new pattern settles before the step.
 
+  logic       proj_step;
   logic [6:0] step_count;
   logic       step_gap;
   logic       return_waiting;
@@ -262,9 +266,59 @@ module step_seq (
   logic       trigger_start;
   logic [3:0] pattern_after;
 
-  assign proj_freq = pattern[3:2];
-  assign proj_phase = pattern[1:0];
+  logic       proj_step_next;
+  logic [6:0] step_count_next;
+  logic       step_gap_next;
+  logic       return_waiting_next;
+  logic       trigger_after_step_next;
+  logic [3:0] pattern_next;
+
   assign pattern_after = (pattern == LAST_PATTERN) ? 4'd0 : pattern + 4'd1;
+
+  always_comb begin
+    proj_step_next = proj_step;
+    step_count_next = step_count;
+    step_gap_next = step_gap;
+    return_waiting_next = return_waiting;
+    trigger_after_step_next = trigger_after_step;
+    pattern_next = pattern;
+
+    if (abort_taken) begin
+      return_waiting_next = 1'b1;
+    end
+    if (proj_step || step_gap) begin
+      step_count_next = step_count + 7'd1;
+    end
+
+    if (proj_step) begin
+      if (step_count == PULSE_LAST) begin
+        proj_step_next = 1'b0;
+        if (return_waiting || abort_taken) begin
+          pattern_next = 4'd0;
+          step_gap_next = 1'b1;
+          step_count_next = '0;
+        end else begin
+          pattern_next = pattern_after;
+        end
+      end
+    end else if (step_gap) begin
+      if (step_count == PULSE_LAST) begin
+        step_gap_next = 1'b0;
+        proj_step_next = 1'b1;
+        step_count_next = '0;
+        trigger_after_step_next = 1'b0;
+        return_waiting_next = 1'b0;
+      end
+    end else if (return_waiting || abort_taken) begin
+      pattern_next = 4'd0;
+      step_gap_next = 1'b1;
+      step_count_next = '0;
+    end else if (frame_step) begin
+      proj_step_next = 1'b1;
+      step_count_next = '0;
+      trigger_after_step_next = !last_frame;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -282,51 +336,25 @@ module step_seq (
       trigger_after_step <= 1'b0;
       pattern <= 4'd1;
     end else begin
-      if (abort_taken) begin
-        return_waiting <= 1'b1;
-      end
-      if (proj_step || step_gap) begin
-        step_count <= step_count + 7'd1;
-      end
-
-      if (proj_step) begin
-        if (step_count == PULSE_LAST) begin
-          proj_step <= 1'b0;
-          if (return_waiting || abort_taken) begin
-            pattern <= 4'd0;
-            step_gap <= 1'b1;
-            step_count <= '0;
-          end else begin
-            pattern <= pattern_after;
-          end
-        end
-      end else if (step_gap) begin
-        if (step_count == PULSE_LAST) begin
-          step_gap <= 1'b0;
-          proj_step <= 1'b1;
-          step_count <= '0;
-          trigger_after_step <= 1'b0;
-          return_waiting <= 1'b0;
-        end
-      end else if (return_waiting || abort_taken) begin
-        pattern <= 4'd0;
-        step_gap <= 1'b1;
-        step_count <= '0;
-      end else if (frame_step) begin
-        proj_step <= 1'b1;
-        step_count <= '0;
-        trigger_after_step <= !last_frame;
-      end
+      proj_step <= proj_step_next;
+      step_gap <= step_gap_next;
+      step_count <= step_count_next;
+      return_waiting <= return_waiting_next;
+      trigger_after_step <= trigger_after_step_next;
+      pattern <= pattern_next;
     end
   end
 
   // Camera trigger
 
+  logic       cam_trig;
+  logic       cam_trig_next;
   logic [6:0] trigger_count;
 
   assign trigger_start = start_accepted
                       || (proj_step && (step_count == PULSE_LAST) && trigger_after_step
                           && !return_waiting && !abort_taken);
+  assign cam_trig_next = trigger_start || (cam_trig && (trigger_count != PULSE_LAST));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -335,14 +363,45 @@ module step_seq (
     end else if (soft_rst) begin
       cam_trig <= 1'b0;
       trigger_count <= '0;
-    end else if (trigger_start) begin
-      cam_trig <= 1'b1;
-      trigger_count <= '0;
-    end else if (cam_trig) begin
-      trigger_count <= trigger_count + 7'd1;
-      if (trigger_count == PULSE_LAST) begin
-        cam_trig <= 1'b0;
+    end else begin
+      cam_trig <= cam_trig_next;
+      if (trigger_start) begin
+        trigger_count <= '0;
+      end else if (cam_trig) begin
+        trigger_count <= trigger_count + 7'd1;
       end
+    end
+  end
+
+  // East pad registers
+  // Each east pad gets a register that drives nothing but the pad, so that the layout can place
+  // it beside the pad. It loads its source's next value, so the pad changes on the same edge as
+  // the source, and it resets to the source's value.
+
+  logic [3:0] out_pattern;
+
+  assign proj_freq = out_pattern[3:2];
+  assign proj_phase = out_pattern[1:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_step <= 1'b0;
+      out_pattern <= 4'd1;
+      out_trig <= 1'b0;
+      out_ready <= 1'b0;
+      out_error <= 1'b0;
+    end else if (soft_rst) begin
+      out_step <= 1'b0;
+      out_pattern <= 4'd1;
+      out_trig <= 1'b0;
+      out_ready <= 1'b0;
+      out_error <= 1'b0;
+    end else begin
+      out_step <= proj_step_next;
+      out_pattern <= pattern_next;
+      out_trig <= cam_trig_next;
+      out_ready <= stat_ready_next;
+      out_error <= stat_error_next;
     end
   end
 
