@@ -1334,6 +1334,30 @@ counters), and its tests cover each edge of the interface's table. The testbench
 mutants of the rule's lines (``tests/mutants/burst_end_mutants.txt``) through the runs that must
 catch them, as ``make clear-mutants`` does for release 1.4's lines.
 
+At the 115 MHz grade each east output must settle at its pad within the cycle that launched it,
+and the wire from a register in the middle of the core takes too much of that cycle. From
+revision D every east pad is therefore driven by a register of its own in ``step_seq``, which
+drives nothing but the pad and can be placed beside it. Each pad register loads the next value of
+the register that the sequencer's logic keeps using, on the same edge, and resets to that
+register's value. The outputs change in the same cycles as before, and the step latency stays 5
+cycles. The register bank reads ``stat_ready`` and ``stat_error`` from the source registers.
+
+=================== ==================== ==================== ===================
+pad                 pad register         source register      value after reset
+=================== ==================== ==================== ===================
+``proj_step``       ``out_step``         ``proj_step``        0
+``proj_freq[1:0]``  ``out_pattern[3:2]`` ``pattern[3:2]``     0
+``proj_phase[1:0]`` ``out_pattern[1:0]`` ``pattern[1:0]``     1
+``cam_trig``        ``out_trig``         ``cam_trig``         0
+``stat_ready``      ``out_ready``        ``stat_ready``       0
+``stat_error``      ``out_error``        ``stat_error``       0
+=================== ==================== ==================== ===================
+
+The ``strap[3]`` inversion between ``out_step`` and its pad is the only logic after a pad
+register. A pad register always equals its source, and synthesis keeps it because its register
+policy keeps equal registers. The eight registers bring the netlist to 4,468 registers and keep
+the four scan chains equal, at 1,117 registers each.
+
 The layout of revision D's netlist needed two changes to revision C's flow at 100 MHz. Hold
 repair keeps 0.12 ns in hand, since the detailed route took at most 0.09 ns of the 0.15 ns that
 the first layout repaired, and with 0.15 ns that layout came to 54.3% of the free core with the
