@@ -90,6 +90,13 @@ set analog_ports {csi_* VDDA VSSA}
 # placement
 set signal_layers Metal2-Metal5
 set place_density 0.62
+# Each east output is driven by a register of its own, placed beside its pad (plan, Release 1.5).
+set output_copy_unit u_core.u_seq
+set output_copies {
+    out_step pad_proj_step out_pattern[3] pad_proj_freq_1 out_pattern[2] pad_proj_freq_0
+    out_pattern[1] pad_proj_phase_1 out_pattern[0] pad_proj_phase_0
+    out_trig pad_cam_trig out_ready pad_stat_ready out_error pad_stat_error
+}
 set gr_adjustments {Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # spare cells
