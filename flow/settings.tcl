@@ -190,6 +190,13 @@ set cts_leaf_buffer sg13g2_buf_2
 set cts_cluster_size 8
 set cts_cluster_diameter 60.0
 set cts_max_skew 0.15
+# Each SRAM's clock comes early against the registers' mean at slow, within these windows (plan,
+# Release 1.5). ACC0 and ACC1 keep their data inputs' slack above the grade's target.
+set sram_clock_windows {
+    ACC0 {0.0 0.15} ACC1 {0.0 0.15} ACC2 {0.2 0.4} ACC3 {0.2 0.4} CAL {0.2 0.4}
+    PHM0 {0.2 0.4} PHM1 {0.2 0.4} PHM2 {0.2 0.4} PHM3 {0.2 0.4}
+}
+set sram_clock_delay_cell sg13g2_buf_1
 
 # timing repair
 # The layout closes at the 115 MHz grade, whose sign-off must keep +0.15 ns of setup at slow in

@@ -68,7 +68,10 @@ def main():
         if errors["slow"] < args.target:
             candidates = ["tap"]
         else:
-            candidates = [f"delay {cell}" for cell in args.delay_cells]
+            # A delay cell alone can overshoot, and one level up with a larger delay cell can
+            # land nearer the aim.
+            candidates = [f"delay {cell}" for cell in args.delay_cells] + \
+                [f"tap delay {cell}" for cell in args.delay_cells]
         for index, action in enumerate(candidates):
             folder = f"{trial}_{index}"
             tried = offsets(args, step(args, action, os.path.join(args.stage, "cts.odb"), folder, f"{number}_{index}"),
