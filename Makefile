@@ -182,7 +182,7 @@ PHY_CLOCK_TOLERANCE := 0.04
 PHY_CLOCK_TARGET := -0.06
 PHY_CLOCK_DELAY_CELLS := sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1
 
-$(CTS_DIR)/cts.odb: $(call stamp,$(PLACE_DIR)/place.odb flow/scripts/cts.tcl flow/scripts/phy_clock.tcl \
+$(CTS_DIR)/cts.odb: $(call stamp,$(PLACE_DIR)/place.odb flow/scripts/cts.tcl flow/scripts/scan_order.tcl flow/scripts/phy_clock.tcl \
 		flow/scripts/phy_clock_fix.py checks/phy_clock_offset.py checks/phy_clock_offset.tcl \
 		checks/reference/phy_clock_offset_1_1.txt $(CORNER_COMMON))
 	@mkdir -p $(@D)
@@ -252,7 +252,7 @@ ci-layout: ci-flow check-floorplan test-check-floorplan equivalence
 
 # Spare cells of the placed chip, or of the database that CHECK_DB names. The test adds spare
 # clusters to the placed and the globally placed chip and runs each check that skips spares.
-CHECK_CHAINS ?= $(STITCH_DIR)/chains.txt
+CHECK_CHAINS ?= $(CTS_DIR)/chains.txt
 SPARE_TEST_DB ?= $(PLACE_DIR)/place.odb
 SPARE_TEST_GLOBAL_DB ?= $(GPL_DIR)/gpl.odb
 
@@ -329,7 +329,7 @@ $(HOLD_DIR)/chip.png: $(HOLD_DIR)/hold.odb flow/scripts/picture.tcl
 
 # scan shift through every chain of the routed netlist, and the four-state reset check
 scan-shift: $(HOLD_DIR)/hold.odb
-	tools/sim_scan_shift.sh $(HOLD_DIR)/hold.v $(STITCH_DIR)/chains.txt --out $(BUILD)/scan_shift
+	tools/sim_scan_shift.sh $(HOLD_DIR)/hold.v $(CTS_DIR)/chains.txt --out $(BUILD)/scan_shift
 
 four-state:
 	tools/sim_four_state.sh --out $(BUILD)/four_state
