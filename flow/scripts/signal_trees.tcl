@@ -81,7 +81,17 @@ proc tree_sinks {tree} {
                 }
                 foreach input [[$driver getInst] getITerms] {
                     set net [$input getNet]
-                    if {[$input isInputSignal] && $net ne "NULL" && [tree_reached $net $root_net]} {
+                    if {![$input isInputSignal] || $net eq "NULL"} {
+                        continue
+                    }
+                    # The gate may take the root through an inverter of its own logic, whose
+                    # input is then the sink.
+                    set logic [$net getFirstOutput]
+                    if {![tree_reached $net $root_net] && $logic ne "NULL" && [tree_logic_inverter [$logic getInst]]} {
+                        set input [[$logic getInst] findITerm A]
+                        set net [$input getNet]
+                    }
+                    if {$net ne "NULL" && [tree_reached $net $root_net]} {
                         dict set sinks [tree_key $input] $input
                         lappend found [tree_key $input]
                     }
@@ -98,6 +108,12 @@ proc tree_sinks {tree} {
     return $sinks
 }
 
+# An inverter that synthesis made (numbered, as _123_) is logic, not a repeater.
+proc tree_logic_inverter {inst} {
+    return [expr {[tree_match [[$inst getMaster] getName] $::signal_tree_inverters]
+        && [regexp {(^|\.)_[0-9]+_$} [$inst getName]]}]
+}
+
 # whether a net is the root's net or hangs from it through repeaters alone
 proc tree_reached {net root_net} {
     for {set hops 0} {$hops < 64} {incr hops} {
@@ -105,7 +121,8 @@ proc tree_reached {net root_net} {
             return 1
         }
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![tree_match [[[$driver getInst] getMaster] getName] $::signal_tree_repeaters]} {
+        if {$driver eq "NULL" || ![tree_match [[[$driver getInst] getMaster] getName] $::signal_tree_repeaters]
+            || [tree_logic_inverter [$driver getInst]]} {
             return 0
         }
         set inputs [lmap iterm [[$driver getInst] getITerms] {
@@ -152,7 +169,8 @@ proc tree_walk {root passes} {
                 set master [[$inst getMaster] getName]
                 set output [$inst getFirstOutput]
                 # The depth bound only stops a loop of repeaters.
-                if {![tree_match $master $passes] || $output eq "NULL" || [$output getNet] eq "NULL" || $depth > 64} {
+                if {![tree_match $master $passes] || [tree_logic_inverter $inst] || $output eq "NULL"
+                    || [$output getNet] eq "NULL" || $depth > 64} {
                     dict set leaves [tree_key $load] [list $load $depth $parity]
                     continue
                 }
