@@ -282,6 +282,31 @@ if {$plain ne {}} {
 }
 
 # scan chains: from each scan_in pad through scan data pins to its scan_out pad, across the
+# the net ahead of the buffers and inverter pairs that repair put on this one
+proc buffered_from {net} {
+    set inverted 0
+    set last $net
+    while {$net ne "NULL"} {
+        if {!$inverted} {
+            set last $net
+        }
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq {} || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+            break
+        }
+        if {[string match sg13g2_inv_* [[$driver getMaster] getName]]} {
+            set inverted [expr {!$inverted}]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return $last
+}
+
 # buffers and inverters that repair puts on the way
 proc chain_loads {net} {
     set loads {}
@@ -308,7 +333,7 @@ proc chain_loads {net} {
             } elseif {[string match pad_scan_out_* [$inst getName]] && $pin eq "c2p"} {
                 lappend loads $inst
             } elseif {[string match scan_out_gate_* [$inst getName]] && $pin eq "A"
-                      && [[$inst findITerm B] getNet] eq $::test_mode_net} {
+                      && [buffered_from [[$inst findITerm B] getNet]] eq $::test_mode_net} {
                 lappend nets [[$inst findITerm X] getNet]
             }
         }

@@ -46,4 +46,25 @@ foreach inst [[block] getInsts] {
     }
 }
 
+# A scan_out gate opened through a buffer from scan_en: chain 3 then stops at its last register,
+# whose name the test reads.
+foreach {chain pad} {3 pad_scan_en} {
+    set gate [[block] findInst scan_out_gate_$chain]
+    set last [[[[$gate findITerm A] getNet] getFirstOutput] getInst]
+    while {[regexp {^sg13g2_(buf|dlygate)} [[$last getMaster] getName]]} {
+        set last [[[[$last findITerm A] getNet] getFirstOutput] getInst]
+    }
+    set record [open $::env(FLOW_OUT)/broken_gate.txt w]
+    puts $record [$last getName]
+    close $record
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster sg13g2_buf_1] broken_gate_buffer_$chain]
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[[block] findITerm $pad.io_cell/p2c] getNet]
+    set net [odb::dbNet_create [block] broken_gate_net_$chain]
+    [$buffer findITerm X] connect $net
+    [$gate findITerm B] disconnect
+    [$gate findITerm B] connect $net
+}
+
 write_db $::env(FLOW_OUT)/broken.odb

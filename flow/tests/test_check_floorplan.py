@@ -65,7 +65,9 @@ def main():
     if broken.returncode != 0:
         sys.exit(f"could not spoil the layout:\n{broken.stdout[-2000:]}{broken.stderr[-2000:]}")
     code, failures = run_check(args.pnr, os.path.join(args.work, "broken.odb"), args.settings, args.work)
-    errors += expect("layout", code, failures, [r"^keep-out: \d+ instances", r"^SRAM: ", r"^halo: ", r"^routing: ", r"^scan: "], clean)
+    last = open(os.path.join(args.work, "broken_gate.txt")).read().strip()
+    errors += expect("layout", code, failures, [r"^keep-out: \d+ instances", r"^SRAM: ", r"^halo: ", r"^routing: ", r"^scan: ",
+                                                rf"^scan: chain 3 branches or stops after {re.escape(last)} \(0 next\)"], clean)
 
     for error in errors:
         print(error)
