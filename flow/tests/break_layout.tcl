@@ -38,29 +38,32 @@ foreach net [[block] getNets] {
     }
 }
 
-# a scan chain cut
-foreach inst [[block] getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-        [$inst findITerm SCD] disconnect
-        break
+# registers that end chains, ahead of the buffers before their gates
+proc chain_end {chain} {
+    set last [[[[[[block] findInst scan_out_gate_$chain] findITerm A] getNet] getFirstOutput] getInst]
+    while {[regexp {^sg13g2_(buf|dlygate)} [[$last getMaster] getName]]} {
+        set last [[[[$last findITerm A] getNet] getFirstOutput] getInst]
     }
+    return $last
 }
+
+# a scan chain cut, at chain 0's last register
+[[chain_end 0] findITerm SCD] disconnect
 
 # A scan_out gate opened through a buffer from scan_en: chain 3 then stops at its last register,
 # whose name the test reads.
 foreach {chain pad} {3 pad_scan_en} {
     set gate [[block] findInst scan_out_gate_$chain]
-    set last [[[[$gate findITerm A] getNet] getFirstOutput] getInst]
-    while {[regexp {^sg13g2_(buf|dlygate)} [[$last getMaster] getName]]} {
-        set last [[[[$last findITerm A] getNet] getFirstOutput] getInst]
-    }
+    set last [chain_end $chain]
     set record [open $::env(FLOW_OUT)/broken_gate.txt w]
     puts $record [$last getName]
     close $record
     set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster sg13g2_buf_1] broken_gate_buffer_$chain]
     $buffer setLocation {*}[$gate getLocation]
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[[block] findITerm $pad.io_cell/p2c] getNet]
+    set source [[[block] findITerm $pad.io_cell/p2c] getNet]
+    $source setDoNotTouch 0
+    [$buffer findITerm A] connect $source
     set net [odb::dbNet_create [block] broken_gate_net_$chain]
     [$buffer findITerm X] connect $net
     [$gate findITerm B] disconnect
