@@ -1366,3 +1366,76 @@ endpoints. Each ``scan_out`` pad is driven through an ``and2`` that ``test_mode`
 the register that ends a chain follows from the placement, and chain ends on fitter registers
 that toggle in every cycle drove 0.28 mW into the pads' 10 pF. The figures are in the records of
 runs 063 to 069.
+
+Closure at 115 MHz
+~~~~~~~~~~~~~~~~~~
+
+The flow closes revision D at 8.696 ns. It reads the grade's constraints, joined into one file
+under the build folder because synthesis reads each SDC file in a session of its own and timed the
+pair at 10 ns. Setup repair aims at +0.25 ns and power recovery keeps +0.35 ns at slow, derived
+from the grade's +0.15 ns target as the earlier margins were from +0.5 ns. The 100 MHz level then
+signs the same layout, on which every ``clk`` path keeps 1.304 ns more.
+
+The first placement at 8.696 ns (run 070) took all moves that needed no new RTL and showed what the
+rest had to do. Its global route read -0.42 ns at the east outputs, +0.31 ns at the row solver and
++0.17 ns at the PHY's ``lane_en[1]``, and held 619 hold cells, 353 of them at scan inputs. The
+changes below went into the next placement (run 071), and run 072 is that layout with the fanout
+fix of the early SRAM clocks.
+
+* The pad registers of the east outputs go to the free site nearest their pad's core pin before the
+  stitch and stay there. They sit at the east ends of the bank channels, 78 to 416 um from their
+  pads, and are clocked by the tree as the other registers are. The outputs keep +0.78 to +1.21 ns
+  at 8.696 ns (run 072).
+* The PHY's 32 launch and capture registers also get places of their own, beside the keep-out's
+  east edge where ``csi_phy_if`` has always sat. Left to the legalizer, two of them went 380 um north
+  of the keep-out and missed setup at the PHY by 0.25 ns. A PHY pin that repair has put behind a
+  buffer goes back onto its register's net in the tree stage, since hold repair for a scan path
+  behind such a buffer delayed ``lane_en[1]`` by 0.2 ns.
+* The SRAMs are clocked early. After the tree each SRAM's clock pin taps the tree one level up while
+  it arrives later than its window against the registers' mean at slow (0.2 to 0.4 ns, at most
+  0.15 ns at ``ACC0`` and ``ACC1``), provided the upstream net stays within the fanout of 8, and
+  the leaf buffer that it leaves idle goes. Six macros came 0.31 to 0.36 ns early (run 072). ``ACC3`` stayed
+  at 0.11 ns, because a second tap would have given its upstream buffer nine loads, and ``ACC0`` and
+  ``ACC1`` stay as built (0.03 ns), since one level up overshoots their window and a delay cell
+  brought them back to 0.05 ns (run 071's first tree). The tree stage reports each macro's offset.
+* The scan chains follow the tree. Once the tree is built, the registers are taken in the order of a
+  walk through it, cut into four chains of 1,117 and stitched again, with the stitch's rules for
+  synchronizers and chain ends. Steps within a leaf or between neighbouring leaves need no hold
+  cells in shift, so the hold cells at scan inputs fell from 353 to 1 at the global route, and all
+  hold cells from 619 to 192.
+* The tie nets stay out of the placement's repair, which had built inverter trees on the SRAMs'
+  tie pins and on the scan inputs' tie net that the stitch then left driving nothing (33 in run
+  068). The finished chip of run 072 holds no repeater without a load, and one buffer on a tie
+  cell, which the tree stage's repair put between a tie-high and two ``z_kept[0]`` registers.
+* The PHY clock pin's fixer also tries one level up together with a delay cell, since a delay cell
+  alone overshot the aim by more than the offset check allows.
+
+Move 3, the row solver, was not needed. Its carry chain keeps more than +0.35 ns at 8.696 ns in run
+072, so the step stays in one cycle. Move 1 stayed a guard. After the tree the project's boundary
+check on estimated wires read a window of 0.41 ns (setup +0.18, hold +0.23 ns, run 071), and the
+command read 0.43 ns on the routed chip (setup +0.229 ns at ``settle[2]``, hold +0.201 ns at
+``term_en[1]``), so the tree was not rebuilt. Both sides keep about the same excess over their
+targets (0.08 and 0.10 ns), so the pin's aim stays.
+
+Synthesis maps the ring about 1,700 um2 larger under the grade's ring bound (24,804 um2 without the
+line, 26,484 um2 with it at 8.696 ns, and 26,389 um2 with the same line at 20 ns at 100 MHz). The
+ring's paths into ``reg_bank`` keep over 12 ns, so the bound is not what the mapping needs: the
+synthesis log names no path, and the same growth with ``-from`` given as the registers' clock pins,
+their outputs or the clock with ``-through`` the outputs shows that the mapper builds the ring for
+delay whenever a maximum delay starts at its registers. The line stays, since it is the grade's
+bound, and the area is paid from what the other moves free.
+
+========================================== ============== ==============
+area (um2, the check's count)              run 068        run 072
+========================================== ============== ==============
+cells with spares                          525,973        528,370
+spare clusters                             18 (27,205)    20 (30,228)
+cells without spares                       498,768        498,142
+bound (54% of the free core)               532,558        532,558
+left under the bound                       6,585          4,188
+========================================== ============== ==============
+
+The grade costs its pad registers, the ring's mapping and the repair at 8.696 ns. The tree's chain
+order, the early SRAM clocks and the tie nets freed more than that, so the cells without spares
+came out 626 um2 smaller than at 100 MHz, and the two spare clusters that the derivation needs on
+this placement fit.
