@@ -112,7 +112,7 @@ STAGE_COMMON = flow/settings.tcl flow/scripts/common.tcl $(VIEW_INPUTS)
 CORNER_COMMON = $(STAGE_COMMON) $(FAST_LIBS) $(FLOW_SHIFT_SDC)
 
 .PHONY: synth floorplan place path-groups path-groups-final ci-flow ci-layout check-floorplan test-check-floorplan picture equivalence ci \
-	phy-keepout phy-slack phy-clock-offset test-phy-clock-offset clock-targets test-checks check-signal-trees test-signal-trees cell-picture \
+	phy-keepout phy-slack phy-clock-offset test-phy-clock-offset clock-targets test-checks test-clock-offsets check-signal-trees test-signal-trees cell-picture \
 	cts route recovery hold finish scan-shift four-state gds signoff clean-flow
 
 $(FUNC_115_SDC): constraints/func_115.sdc constraints/func.sdc
@@ -353,10 +353,13 @@ phy-slack: $(CHECK_LAYOUT)
 	@mkdir -p $(CHECKS_OUT)
 	python3 checks/phy_slack.py $(TIMING_CHECK_ARGS) --work $(CHECKS_OUT) --report $(CHECKS_OUT)/phy_slack.rpt
 
+# the level whose [[timing.offset]] lists the registers that are clocked apart
+CHECK_CONFIG ?= signoff/munnar_chip_115.toml
+
 clock-targets: $(CHECK_LAYOUT)
 	@mkdir -p $(CHECKS_OUT)
-	python3 checks/clock_targets.py $(TIMING_CHECK_ARGS) --pads doc/integration.rst --work $(CHECKS_OUT) \
-		| tee $(CHECKS_OUT)/clock_targets.rpt
+	python3 checks/clock_targets.py $(TIMING_CHECK_ARGS) --pads doc/integration.rst --config $(CHECK_CONFIG) \
+		--work $(CHECKS_OUT) | tee $(CHECKS_OUT)/clock_targets.rpt
 
 # The PHY clock pin's offset to the PHY interface registers' clock pins, against release 1.1's
 PHY_OFFSET_REFERENCE := checks/reference/phy_clock_offset_1_1.txt
@@ -378,7 +381,14 @@ test-checks: $(CHECK_LAYOUT)
 	python3 checks/tests/test_phy_keepout.py --def $< $(LAYOUT_LEFS) --work $(CHECKS_OUT)/test_phy_keepout
 	python3 checks/tests/test_timing_checks.py --def $< $(LAYOUT_LEFS) --sdc $(FUNC_SDC) \
 		--phy-lib slow=$(PHY_SLOW_LIB) --phy-lib fast=$(PHY_FAST_LIB) --pads doc/integration.rst \
-		--timer "$(PNR_SCRIPT)" --work $(CHECKS_OUT)/test_timing
+		--config $(CHECK_CONFIG) --timer "$(PNR_SCRIPT)" --work $(CHECKS_OUT)/test_timing
+
+# the offset list and the SRAM clocks, on a layout with its clock tree
+test-clock-offsets: $(CHECK_LAYOUT)
+	python3 checks/tests/test_clock_offsets.py --def $< $(LAYOUT_LEFS) --sdc $(FUNC_SDC) \
+		--phy-lib slow=$(PHY_SLOW_LIB) --phy-lib fast=$(PHY_FAST_LIB) \
+		$(if $(CHECK_SPEF_SLOW),--spef slow=$(CHECK_SPEF_SLOW) --spef fast=$(CHECK_SPEF_FAST)) \
+		--pads doc/integration.rst --config $(CHECK_CONFIG) --timer "$(PNR_SCRIPT)" --work $(CHECKS_OUT)/test_clock_offsets
 
 # 13 filler cells, then the GDS: merge with the kit's layouts, seal ring, fill, picture
 FINISH_DIR := $(BUILD)/13_finish

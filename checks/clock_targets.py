@@ -5,11 +5,13 @@ import argparse
 import os
 import re
 import sys
+import tomllib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout_reader as layout  # noqa: E402
 import timing_session  # noqa: E402
 
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PHY = "u_phy"
 # Insertion delay inside the PHY behind its clock pin, by corner (data-sheet estimates).
 PHY_INSERTION_NS = {"slow": 0.9, "fast": 0.5}
@@ -138,9 +140,51 @@ def check_utilization(design, results):
     return macros
 
 
+# registers clocked apart
+
+def listed_offsets(path, seen=None):
+    """Names under [[timing.offset]] in a sign-off configuration and the files that it includes."""
+    seen = set() if seen is None else seen
+    if path in seen:
+        return []
+    seen.add(path)
+    try:
+        with open(path, "rb") as handle:
+            configuration = tomllib.load(handle)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        sys.exit(f"clock_targets: cannot read {path}: {error}")
+    names = []
+    for entry in configuration.get("timing", {}).get("offset", []):
+        name = entry.get("name", [])
+        names += [name] if isinstance(name, str) else name
+    includes = configuration.get("include", [])
+    for include in [includes] if isinstance(includes, str) else includes:
+        names += listed_offsets(os.path.join(ROOT, include), seen)
+    return names
+
+
+def name_pattern(name):
+    """A configuration name as a pattern, where * and ? are wildcards and brackets are bus bits."""
+    return re.compile("".join(".*" if char == "*" else "." if char == "?" else re.escape(char) for char in name) + r"\Z")
+
+
+def is_listed(patterns, instance, pin):
+    return any(pattern.match(instance) or pattern.match(f"{instance}/{pin}") for pattern in patterns.values())
+
+
+def check_offset_names(design, patterns, results):
+    """Every listed name must find an instance of the layout."""
+    instances = [name.replace("\\", "") for name in design.components]
+    for name in patterns:
+        instance = name_pattern(name.rsplit("/", 1)[0])
+        found = sum(1 for candidate in instances if instance.match(candidate))
+        results.item(f"offset list {name}", found > 0,
+                     f"{found} instances of the layout" if found else "matches no instance of the layout")
+
+
 # clocks
 
-def check_clocks(args, phy_libs, spefs, macros, results):
+def check_clocks(args, phy_libs, spefs, macros, patterns, srams, results):
     share, floor = PORT_SKEW["macros" if macros else "plain"]
     print(f"port skew limit: the larger of {100 * share:.0f}% of the period and {floor:.3f} ns, "
           f"as the layout {'has' if macros else 'has no'} macros")
@@ -159,13 +203,18 @@ def check_clocks(args, phy_libs, spefs, macros, results):
         periods = {row[1]: float(row[2]) for row in rows if row[0] == "period"}
         arrivals = {}
         ports = {}
+        apart = {}
         for row in rows:
             if row[0] == "register":
-                arrivals.setdefault(row[1], {})[row[2]] = float(row[3])
-                if len(row) > 4:
-                    ports.setdefault(row[1], {})[row[2]] = " ".join(row[4:])
+                clock, register, pin, arrival = row[1:5]
+                arrivals.setdefault(clock, {})[register] = float(arrival)
+                if len(row) > 5:
+                    listed = is_listed(patterns, register, pin)
+                    (apart if listed else ports).setdefault(clock, {})[register] = " ".join(row[5:])
         means = {clock: sum(values.values()) / len(values) for clock, values in arrivals.items()}
 
+        # Registers that the configuration lists as clocked apart for pin timing leave the port
+        # skew, as in the sign-off command's clocks check, and their offsets are reported.
         for clock, values in sorted(arrivals.items()):
             limit = max(share * periods[clock], floor)
             deviations = {register: values[register] - means[clock] for register in ports.get(clock, {})}
@@ -173,12 +222,36 @@ def check_clocks(args, phy_libs, spefs, macros, results):
                 results.item(f"port register skew {clock} {corner}", False, "no register on a port or PHY path")
                 continue
             worst = max(deviations, key=lambda register: abs(deviations[register]))
+            left_out = len(apart.get(clock, {}))
             results.item(f"port register skew {clock} {corner}", abs(deviations[worst]) <= limit,
                          f"{len(deviations)} registers, the farthest {deviations[worst]:+.3f} ns from the mean "
-                         f"{means[clock]:.3f} ns ({worst}, {ports[clock][worst]}), limit {limit:.3f} ns")
+                         f"{means[clock]:.3f} ns ({worst}, {ports[clock][worst]}), limit {limit:.3f} ns"
+                         + (f"; {left_out} listed under [[timing.offset]] left out" if left_out else ""))
+            for register, port in sorted(apart.get(clock, {}).items()):
+                results.item(f"listed offset {clock} {corner}", True,
+                             f"{register} ({port}) {values[register] - means[clock]:+.3f} ns from the mean "
+                             f"(reported; listed under [[timing.offset]])")
             results.item(f"clock insertion {clock} {corner}", True,
                          f"mean {means[clock]:.3f} ns, max {max(values.values()):.3f} ns, min {min(values.values()):.3f} ns "
                          f"over {len(values)} registers (reported; the specification sets no bound)")
+
+        # Each SRAM's clock pin against the mean of its clock's registers. The tree reaches the
+        # SRAMs early on purpose, so the offset is reported and not bounded.
+        macro_rows = {row[2]: row for row in rows if row[0] == "macro_clock"}
+        for sram in srams:
+            row = macro_rows.get(sram)
+            if row is None:
+                results.item(f"SRAM clock {sram} {corner}", False, "no clock arrives at its clock pin")
+                continue
+            _, clock, _, pin, arrival = row
+            if clock not in means:
+                results.item(f"SRAM clock {sram} {corner}", False, f"clock {clock} reaches no register to compare with")
+                continue
+            offset = float(arrival) - means[clock]
+            note = "; listed under [[timing.offset]]" if is_listed(patterns, sram, pin) else ""
+            results.item(f"SRAM clock {sram} {corner}", True,
+                         f"{pin} at {float(arrival):.3f} ns, {offset:+.3f} ns from the mean {means[clock]:.3f} ns of "
+                         f"{clock}'s registers (reported{note})")
 
         # The tree may feed the PHY's pin early by up to the PHY's own insertion, which
         # the timing budgets allow, and by no more than the port skew beyond that.
@@ -198,10 +271,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     timing_session.add_arguments(parser)
     parser.add_argument("--pads", required=True, help="the integration notes with the pad list")
+    parser.add_argument("--config", required=True,
+                        help="the level's sign-off configuration, whose [[timing.offset]] lists registers clocked apart")
     args = parser.parse_args()
     phy_libs, spefs = timing_session.check_inputs(args, "clock_targets")
     if not os.path.isfile(args.pads):
         sys.exit(f"clock_targets: cannot read {args.pads}")
+    patterns = {name: name_pattern(name) for name in listed_offsets(args.config)}
 
     library = layout.Library()
     for path in args.lef:
@@ -212,10 +288,15 @@ def main():
         sys.exit(f"clock_targets: no LEF for {', '.join(missing)}")
     print(f"layout {args.layout}: {len(design.components)} instances")
 
+    srams = sorted(name.replace("\\", "") for name, component in design.components.items()
+                   if component.master in timing_session.SRAMS)
+    print(f"[[timing.offset]] of {args.config}: {', '.join(patterns) if patterns else 'none'}")
+
     results = Results()
     macros = check_utilization(design, results)
     check_pads(design, args.pads, results)
-    check_clocks(args, phy_libs, spefs, macros, results)
+    check_offset_names(design, patterns, results)
+    check_clocks(args, phy_libs, spefs, macros, patterns, srams, results)
     print(f"{results.passed} passed, {results.failed} failed")
     sys.exit(1 if results.failed else 0)
 

@@ -62,6 +62,19 @@ foreach iterm [$phy getITerms] {
     }
 }
 
+# SRAM clock pins. The SRAMs' views hold no register, so all_registers leaves them out.
+set macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || [$inst getName] eq $phy_name} {
+        continue
+    }
+    foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]]] {
+        if {![catch {get_property $pin is_register_clock} clocked] && $clocked} {
+            lappend macro_clock_pins $pin
+        }
+    }
+}
+
 # arrivals
 foreach clock [all_clocks] {
     set name [get_name $clock]
@@ -73,10 +86,18 @@ foreach clock [all_clocks] {
         if {$arrival eq ""} {
             continue
         }
+        set pin_name [get_property $pin lib_pin_name]
         if {[dict exists $ports $register]} {
-            result register $name $register $arrival {*}[dict get $ports $register]
+            result register $name $register $pin_name $arrival {*}[dict get $ports $register]
         } else {
-            result register $name $register $arrival
+            result register $name $register $pin_name $arrival
+        }
+    }
+
+    foreach pin $macro_clock_pins {
+        set arrival [rise_arrival $pin $clock]
+        if {$arrival ne ""} {
+            result macro_clock $name [get_full_name [get_cells -of_objects $pin]] [get_property $pin lib_pin_name] $arrival
         }
     }
     foreach pin $phy_clock_pins {

@@ -48,6 +48,7 @@ def main():
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--phy-lib", action="append", required=True, metavar="CORNER=FILE")
     parser.add_argument("--pads", required=True)
+    parser.add_argument("--config", required=True, help="the level's sign-off configuration")
     parser.add_argument("--timer", required=True)
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
@@ -74,7 +75,7 @@ def main():
         print("phy_slack with one PHY Liberty: refused")
 
     # clock targets: two lane pads swapped
-    extra = ["--pads", args.pads]
+    extra = ["--pads", args.pads, "--config", args.config]
     good_code, good, _ = run("clock_targets.py", args, args.layout, args.sdc, args.phy_lib,
                              os.path.join(args.work, "good"), extra)
     if good_code not in (0, 1) or "PASS pad order south" not in good:
@@ -108,6 +109,18 @@ def main():
     else:
         print(f"clock_targets with halos 20 um too wide: utilization fails at {wide_figure}% ({good_figure}% on the "
               f"good layout)")
+
+    # clock targets: an offset list that names a register the layout does not hold
+    stale = os.path.join(args.work, "stale_offset.toml")
+    with open(stale, "w") as handle:
+        handle.write(f'include = ["{args.config}"]\n\n[[timing.offset]]\nname = ["u_core.no_such_register*"]\n'
+                     'reason = "a case of the test"\n')
+    code, out, _ = run("clock_targets.py", args, args.layout, args.sdc, args.phy_lib, os.path.join(args.work, "stale"),
+                       ["--pads", args.pads, "--config", stale])
+    if code != 1 or not re.search(r"^FAIL offset list u_core\.no_such_register\*: matches no instance", out, re.M):
+        errors.append(f"clock_targets with a stale offset list: exit {code}, no failure of the list")
+    else:
+        print("clock_targets with a stale offset list: the list fails")
 
     for error in errors:
         print(error)
