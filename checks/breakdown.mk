@@ -2,7 +2,8 @@
 
 BREAKDOWN_DEF ?= $(STANDIN_DEF)
 BREAKDOWN_NETLIST ?= $(STANDIN_NETLIST)
-BREAKDOWN_POWER_WORK ?= $(STANDIN_OUT)/power_ir
+BREAKDOWN_POWER_WORK ?= $(POWER_IR_WORK)
+BREAKDOWN_SDC ?= $(POWER_SDC)
 BREAKDOWN_OUT ?= $(STANDIN_OUT)/breakdown
 
 # Stage DEFs and logs in flow order, as NAME=DEF:LOG. The census finds at which stage each cell
@@ -18,15 +19,20 @@ BREAKDOWN_STAGES ?= gpl=$(GPL_DIR)/gpl.def:$(GPL_DIR)/global_place.log \
 
 # An ECO's mapping file in SPARE_MAP puts its spares in use, and both checks count them.
 BREAKDOWN_ARGS = --def $(BREAKDOWN_DEF) $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
-	$(foreach lib,$(STANDIN_LIBS),--lib $(lib)) --sdc $(FUNC_SDC) --power-work $(BREAKDOWN_POWER_WORK) \
+	$(foreach lib,$(STANDIN_LIBS),--lib $(lib)) --sdc $(BREAKDOWN_SDC) --power-work $(BREAKDOWN_POWER_WORK) \
 	--openroad "openroad -no_init -exit -threads $(THREADS)" $(if $(SPARE_MAP),--spare-map $(SPARE_MAP))
 CENSUS_ARGS = --netlist $(BREAKDOWN_NETLIST) $(foreach lib,$(FAST_LIBS),--fast-lib $(lib)) \
 	$(foreach stage,$(BREAKDOWN_STAGES),--stage $(stage))
 
-.PHONY: power-breakdown buffer-census test-breakdown
+.PHONY: power-breakdown power-breakdown-115 buffer-census test-breakdown
 
 power-breakdown:
 	python3 checks/power_breakdown.py $(BREAKDOWN_ARGS) --out $(BREAKDOWN_OUT)/power
+
+# the 115 MHz grade's power run by group, with its SRAM cycles counted at 8.696 ns
+power-breakdown-115: $(FUNC_115_SDC)
+	$(MAKE) --no-print-directory power-breakdown BREAKDOWN_SDC=$(FUNC_115_SDC) \
+		BREAKDOWN_POWER_WORK=$(STANDIN_OUT)/power_ir_115 BREAKDOWN_OUT=$(STANDIN_OUT)/breakdown_115
 
 buffer-census:
 	python3 checks/buffer_census.py $(BREAKDOWN_ARGS) $(CENSUS_ARGS) --out $(BREAKDOWN_OUT)/census

@@ -15,6 +15,9 @@ NAME = "power_ir"
 NUMBER = r"[-+]?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?"
 # A fed pad's supply pin must read its source within this, or the source sits off the pad.
 PAD_TOLERANCE_V = 0.0005
+# The activity's clock must toggle at the constraints' period within this share.
+PERIOD_TOLERANCE = 0.01
+TIMESCALES = {"fs": 1e-15, "ps": 1e-12, "ns": 1e-9, "us": 1e-6, "ms": 1e-3, "s": 1.0}
 
 
 def fail(message):
@@ -30,6 +33,7 @@ def parse_arguments():
     parser.add_argument("--sdc", required=True, help="the functional constraints")
     parser.add_argument("--activity", required=True, help="SAIF of the workload run, one entry per net")
     parser.add_argument("--scope", default="munnar_tb/dut", help="the chip's instance in the SAIF")
+    parser.add_argument("--clock", default="clk", help="the clock whose period the activity must show")
     parasitics = parser.add_mutually_exclusive_group(required=True)
     parasitics.add_argument("--spef", help="typical-corner parasitics of the same layout")
     parasitics.add_argument("--rcx-rules", help="extraction rules, to extract the parasitics in the session")
@@ -136,6 +140,24 @@ def pad_voltages(work, net):
     return voltages
 
 
+def activity_period(rows, clock):
+    """The constraints' period of a clock and the period at which its source toggles in the activity, in ns."""
+    times = [row for row in rows if row[0] == "activity_time"]
+    sources = [row for row in rows if row[0] == "clock" and row[1] == clock]
+    if len(times) != 1 or len(sources) != 1:
+        fail(f"the session reports no activity time or not one source of clock {clock}")
+    text = " ".join(times[0][1:])
+    scale = re.search(r"\(TIMESCALE (\d+) ?(fs|ps|ns|us|ms|s)\)", text)
+    duration = re.search(r"\(DURATION (\d+)\)", text)
+    if scale is None or duration is None:
+        fail(f"cannot read the activity's time from '{text}'")
+    _, _, period, source, toggles = sources[0]
+    if toggles in ("none", "0"):
+        return float(period), source, None
+    seconds = int(duration.group(1)) * int(scale.group(1)) * TIMESCALES[scale.group(2)]
+    return float(period), source, 2e9 * seconds / int(toggles)
+
+
 def main():
     args = parse_arguments()
     limit_pct = ir_limit(args)
@@ -155,6 +177,14 @@ def main():
     failures = []
     print(f"parasitics: {notes[0] if notes else 'unknown'}")
     print(f"activity: {args.activity}, {nets} nets, {unknown} not in the layout")
+    period, source, toggled = activity_period(rows, args.clock)
+    if toggled is None:
+        failures.append(f"{source} does not toggle in the activity, so its period cannot be checked")
+    else:
+        print(f"clock {args.clock}: {period:g} ns in {args.sdc}, {source} toggles at {toggled:.3f} ns in the activity")
+        if abs(toggled - period) > PERIOD_TOLERANCE * period:
+            failures.append(f"{source} toggles at {toggled:.3f} ns in the activity, not at the {period:g} ns of "
+                            f"{args.sdc}, so the activity comes from a run at another period")
     print(f"pins with activity: {annotated} of {pins} ({share:.2f} %, at least {args.min_annotated:g} %)")
     if nets == 0 or share < args.min_annotated:
         failures.append(f"only {share:.2f} % of pins have activity")

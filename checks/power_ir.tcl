@@ -57,6 +57,22 @@ close $activity
 if {[llength $header] != 2} {
     error "$::env(POWER_ACTIVITY) has no TIMESCALE and DURATION"
 }
+result activity_time {*}$header
+
+# toggles of each clock's source in the activity, which show the period that the run had
+set toggles [dict create]
+foreach {name values} $nets {
+    if {[regexp {\(TC (\d+)\)} $values -> count]} {
+        dict set toggles $name $count
+    }
+}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set port [get_full_name $source]
+        set count [expr {[dict exists $toggles $port] ? [dict get $toggles $port] : "none"}]
+        result clock [get_name $clock] [get_property $clock period] $port $count
+    }
+}
 
 set per_instance [dict create]
 set port_entries {}

@@ -26,10 +26,18 @@ def main():
     if not os.path.isfile(activity):
         sys.exit(f"test_power_ir: no activity file {activity} for the runs that need one")
 
+    # constraints that clock clk at 5 ns, a period that no workload run takes
+    sdc = check_arguments[check_arguments.index("--sdc") + 1]
+    os.makedirs(args.work, exist_ok=True)
+    other_period = os.path.join(args.work, "other_period.sdc")
+    with open(other_period, "w") as handle:
+        handle.write(open(sdc).read() + "\ncreate_clock -name clk -period 5.0 [get_ports clk_ref]\n")
+
     cases = [
         ("missing_activity", ["--activity", os.path.join(args.work, "no_such_activity.saif")], "cannot read"),
         ("wrong_scope", ["--scope", "munnar_tb/no_such_instance"], "of pins have activity"),
         ("absurd_limit", ["--ir-limit", "0.001"], "VDD drops"),
+        ("other_period", ["--sdc", other_period], "activity comes from a run at another period"),
     ]
     failed = 0
     for name, changes, reason in cases:
