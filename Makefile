@@ -272,13 +272,32 @@ HOP_ENDPOINT ?=
 HOP_DB ?= $(HOLD_DIR)/hold.odb
 HOP_OUT ?= $(HOLD_DIR)
 HOP_TARGET ?= 0.5
+HOP_REPORT_ONLY ?= 0
 
 spare-hop: $(HOP_DB)
+	@mkdir -p $(HOP_OUT)
 	HOP_PHASE=pick CHECK_DB=$< CHECK_TIMING=$(HOP_TIMING) HOP_ENDPOINT='$(HOP_ENDPOINT)' SPARE_MAP=$(SPARE_MAP) FLOW_OUT=$(HOP_OUT) \
 		$(call pnr_run,flow/tests/spare_hop.tcl) 2>&1 | tee $(HOP_OUT)/spare_hop_pick.log
-	HOP_PHASE=hop CHECK_DB=$< SPARE_MAP=$(SPARE_MAP) HOP_TARGET=$(HOP_TARGET) FLOW_OUT=$(HOP_OUT) \
-		$(call pnr_run,flow/tests/spare_hop.tcl) 2>&1 \
-		| tee $(HOP_OUT)/spare_hop.log
+	HOP_PHASE=hop CHECK_DB=$< SPARE_MAP=$(SPARE_MAP) HOP_TARGET=$(HOP_TARGET) HOP_REPORT_ONLY=$(HOP_REPORT_ONLY) \
+		FLOW_OUT=$(HOP_OUT) $(call pnr_run,flow/tests/spare_hop.tcl) 2>&1 | tee $(HOP_OUT)/spare_hop.log
+
+# At 115 MHz, where no closure near the grade's +0.15 ns can keep a hop's cost, the hop is
+# reported: its cost, and the endpoints of the grade's sign-off run that keep the cost plus 0.15
+# ns. The routed database goes by its absolute path, which no rule names, so the hop starts no
+# stage of the flow.
+SIGNOFF_115_OUT ?= build/signoff/full_115
+HOP_115_OUT ?= $(BUILD)/spare_hop_115
+HOP_115_TIMING = $(SIGNOFF_115_OUT)/timing/func/slow_1p08V_125C/sta.tsv
+
+.PHONY: spare-hop-115 test-spare-hop-endpoints
+spare-hop-115: $(FUNC_115_SDC)
+	$(MAKE) --no-print-directory spare-hop FUNC_SDC=$(FUNC_115_SDC) HOP_DB=$(abspath $(HOLD_DIR)/hold.odb) \
+		HOP_OUT=$(HOP_115_OUT) HOP_TIMING=$(HOP_115_TIMING) HOP_TARGET=0.15 HOP_REPORT_ONLY=1
+	python3 checks/spare_hop_endpoints.py --hop $(HOP_115_OUT)/spare_hop.rpt --timing $(HOP_115_TIMING) \
+		--margin 0.15 | tee $(HOP_115_OUT)/spare_hop_endpoints.rpt
+
+test-spare-hop-endpoints:
+	python3 checks/tests/test_spare_hop_endpoints.py --work $(BUILD)/spare_hop_endpoints_test
 
 # the spare check, the hop and the mapping seen to fail on a copy of the finished chip with the
 # mapping's spares hooked up

@@ -78,6 +78,9 @@ step signoff_early_115 signoff_step signoff/munnar_chip_115.toml "$out/signoff_e
 step phy_keepout make phy-keepout CHECK_LAYOUT=build/flow/6_stitch/stitch.def
 step layout_checks_test make test-checks CHECK_LAYOUT=build/flow/6_stitch/stitch.def
 
+# the 115 MHz spare hop report seen failing on a hop report and a timing table that it cannot read
+step spare_hop_endpoints_test make test-spare-hop-endpoints
+
 # reset and scan enable trees on the placed chip, and their check's self-test
 step signal_trees make check-signal-trees
 step signal_trees_test make test-signal-trees

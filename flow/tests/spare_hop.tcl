@@ -177,7 +177,10 @@ puts [join $lines "\n"]
 set report [open $::env(FLOW_OUT)/spare_hop.rpt w]
 puts $report [join $lines "\n"]
 close $report
-if {$result >= $target} {
+# A grade whose margin no hop can keep has the hop reported, not judged.
+if {[info exists ::env(HOP_REPORT_ONLY)] && $::env(HOP_REPORT_ONLY) eq "1"} {
+    puts "spare_hop: reported, not judged against the target"
+} elseif {$result >= $target} {
     puts "spare_hop: PASS"
 } elseif {$result_buffered >= $target} {
     puts "spare_hop: PASS with the buffered return only; the plain hop leaves [format %.3f $result] ns"
