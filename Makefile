@@ -449,31 +449,69 @@ $(FINISH_DIR)/cells.png: $(FINISH_DIR)/final.odb flow/scripts/cell_picture.py
 
 # later stages
 
-# The whole sign-off: the finished GDS, the sign-off command on it (the run that counts, written
-# to runs/signoff.csv with RECORD=--record), then the project's own checks on the finished layout
-# with the command's extracted parasitics, the scan shift through every chain, and the gate-level
-# runs, power and drop that stand in for the command's where it cannot run them. The command's
-# verdict is kept and returned after the project's checks have run, so one failure hides none.
+# The whole sign-off: the finished GDS, the sign-off command on it at both grades (the runs that
+# count, written to runs/signoff.csv with RECORD=--record), then the project's own checks of each
+# grade on the finished layout with that grade's extracted parasitics, the scan shift through
+# every chain, and the gate-level runs, power and drop that stand in for the command's where it
+# cannot run them. make -k runs every step whatever failed before it, one after the other, and
+# returns the failure at the end, so one failure hides none.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_CORES ?= 8
 RECORD ?=
 FINAL_DEF := $(FINISH_DIR)/final.def
+SIGNOFF_TIMING = timing/func/slow_1p08V_125C/sta.tsv
 
-signoff: gds
-	status=0; signoff run signoff/munnar_chip.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(RECORD) || status=$$?; \
-	$(MAKE) phy-keepout phy-slack clock-targets phy-clock-offset test-phy-clock-offset CHECK_LAYOUT=$(FINAL_DEF) \
-		CHECK_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
-		CHECK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
-		CHECKS_OUT=$(BUILD)/checks_final || status=1; \
-	$(MAKE) scan-shift || status=1; \
-	$(MAKE) check-signal-trees test-signal-trees TREE_DB=$(HOLD_DIR)/hold.odb || status=1; \
-	$(MAKE) check-spares CHECK_DB=$(FINISH_DIR)/final.odb || status=1; \
-	$(MAKE) spare-hop HOP_TIMING=$(SIGNOFF_OUT)/timing/func/slow_1p08V_125C/sta.tsv || status=1; \
-	$(MAKE) gate-sim gate-periods test-gate-periods power-ir test-standin || status=1; \
-	$(MAKE) power-breakdown buffer-census test-breakdown test-breakdown-spares || status=1; \
-	$(MAKE) cell-picture || status=1; \
-	$(MAKE) test-spare-mapping test-breakdown-mapping HOP_TIMING=$(SIGNOFF_OUT)/timing/func/slow_1p08V_125C/sta.tsv || status=1; \
-	exit $$status
+SIGNOFF_STEPS := signoff-run-100 signoff-run-115 signoff-checks-100 signoff-checks-115 scan-shift signoff-trees \
+	signoff-spares spare-hop-100 spare-hop-115 test-spare-hop-endpoints gate-sim gate-periods test-gate-periods \
+	power-ir power-ir-115 test-standin power-breakdown power-breakdown-115 buffer-census test-breakdown \
+	test-breakdown-spares cell-picture signoff-spare-mapping
+
+.PHONY: signoff-steps $(SIGNOFF_STEPS)
+.NOTPARALLEL: signoff-steps
+
+signoff: gds $(FUNC_115_SDC)
+	$(MAKE) --no-print-directory -k signoff-steps
+
+signoff-steps: $(SIGNOFF_STEPS)
+
+signoff-run-100:
+	signoff run signoff/munnar_chip.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(RECORD)
+
+signoff-run-115:
+	signoff run signoff/munnar_chip_115.toml --out $(SIGNOFF_115_OUT) -j $(SIGNOFF_CORES) $(RECORD)
+
+# The PHY checks and clock targets of each grade, on the parasitics of that grade's run. They
+# read the finished DEF, which no rule makes, so a sub-make that sets FUNC_SDC starts no stage
+# of the flow, although every stage stamps FUNC_SDC.
+signoff_spefs = CHECK_SPEF_SLOW=$(1)/parasitics/slow_1p08V_125C.spef CHECK_SPEF_FAST=$(1)/parasitics/fast_1p32V_m40C.spef
+
+signoff-checks-100:
+	$(MAKE) --no-print-directory -k phy-keepout phy-slack clock-targets phy-clock-offset test-phy-clock-offset \
+		test-clock-offsets FUNC_SDC=$(FUNC_100_SDC) CHECK_CONFIG=signoff/munnar_chip.toml CHECK_LAYOUT=$(FINAL_DEF) \
+		$(call signoff_spefs,$(SIGNOFF_OUT)) CHECKS_OUT=$(BUILD)/checks_final
+
+signoff-checks-115: $(FUNC_115_SDC)
+	$(MAKE) --no-print-directory -k phy-slack clock-targets phy-clock-offset FUNC_SDC=$(FUNC_115_SDC) \
+		CHECK_CONFIG=signoff/munnar_chip_115.toml CHECK_LAYOUT=$(FINAL_DEF) $(call signoff_spefs,$(SIGNOFF_115_OUT)) \
+		CHECKS_OUT=$(BUILD)/checks_final_115
+
+signoff-trees:
+	$(MAKE) --no-print-directory -k check-signal-trees test-signal-trees TREE_DB=$(HOLD_DIR)/hold.odb
+
+signoff-spares:
+	$(MAKE) --no-print-directory check-spares CHECK_DB=$(FINISH_DIR)/final.odb
+
+# the spare hop at 100 MHz against 1.3's +0.5 ns, on the routed database by its absolute path,
+# which no rule names, for the same reason
+spare-hop-100:
+	$(MAKE) --no-print-directory spare-hop FUNC_SDC=$(FUNC_100_SDC) HOP_DB=$(abspath $(HOLD_DIR)/hold.odb) \
+		HOP_TIMING=$(SIGNOFF_OUT)/$(SIGNOFF_TIMING)
+
+# the spare check, the hop and the breakdown with the spares of a mapping file in use, at 100 MHz
+signoff-spare-mapping:
+	$(MAKE) --no-print-directory -k test-spare-mapping test-breakdown-mapping FUNC_SDC=$(FUNC_100_SDC) \
+		SPARE_MAPPING_TEST_DB=$(abspath $(FINISH_DIR)/final.odb) MAPPING_DB=$(abspath $(FINISH_DIR)/final.odb) \
+		HOP_TIMING=$(SIGNOFF_OUT)/$(SIGNOFF_TIMING)
 
 # the same groups on the finished chip with the sign-off command's extracted wires, one corner
 # a session
