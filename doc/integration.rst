@@ -211,10 +211,13 @@ Hand-off
 --------
 
 ``make handoff`` builds the hand-off from the finished layout into ``build/flow/15_handoff``
-after ``make gds``. The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
-``fast_1p32V_m40C``. The hand-off stops when the pad list differs from these notes, when the
-PHY boundary check, a clock item of the clock report, a gate-level testbench run or the drop
-analysis fails, or when a report cannot be made. It writes its manifest last.
+after ``make gds``. One layout serves both grades, so the views are shared and the constraints,
+timing, PHY, clock and power reports come once for each grade, named by its ``clk_ref``
+frequency (100 for 10 ns, 115 for 8.696 ns). The corners are ``slow_1p08V_125C``,
+``typ_1p20V_25C`` and ``fast_1p32V_m40C``. The hand-off stops when the pad list differs from
+these notes, when the PHY boundary check, a clock item of the clock report, a gate-level
+testbench run or the drop analysis fails at either grade, or when a report cannot be made. It
+writes its manifest last.
 
 .. list-table::
    :header-rows: 1
@@ -227,12 +230,13 @@ analysis fails, or when a report cannot be made. It writes its manifest last.
      - abstract of the chip, with the die size
    * - ``munnar_chip.v``
      - netlist of the finished layout
-   * - ``munnar_chip_func.sdc``, ``munnar_chip_shift.sdc``
-     - constraints of the two modes
+   * - ``munnar_chip_func_100.sdc``, ``munnar_chip_func_115.sdc``, ``munnar_chip_shift.sdc``
+     - constraints of func at each grade and of shift; the 115 MHz file is ``func_115.sdc``
+       followed by ``func.sdc``, as the layout read it
    * - ``munnar_chip_CORNER.spef``
      - parasitics at nominal RC, one file for each of the three corners
    * - ``munnar_chip_CORNER.lib``
-     - timing model from the func constraints, for each of the three corners
+     - timing model for each of the three corners, the same at both grades
    * - ``phy/``
      - the PHY's LEF, its Liberty at the three corners, its simulation model with the
        stimulus package, and a note on the estimates
@@ -241,15 +245,16 @@ analysis fails, or when a report cannot be made. It writes its manifest last.
    * - ``pads/pad_check.rpt``
      - the pad list against the table above
    * - ``timing/MODE_CORNER.rpt``
-     - summary and worst setup and hold paths of func and shift at the slow and the
-       fast corner
-   * - ``timing/phy_slack.rpt``
+     - summary and worst setup and hold paths of ``func_100``, ``func_115`` and ``shift``
+       at the slow and the fast corner
+   * - ``timing/phy_slack_GRADE.rpt``
      - setup and hold slack at every PHY pin, at the slow and the fast corner
-   * - ``timing/clock_targets.rpt``
-     - clock insertion, port register skew and the PHY clock pin arrival, at the slow
-       and the fast corner
-   * - ``power/power_ir.rpt``, ``power/RAIL.voltage.csv``
-     - power and static drop per rail at the typical corner, and the drop map of each rail
+   * - ``timing/clock_targets_GRADE.rpt``
+     - clock insertion, port register skew, the PHY clock pin arrival and each SRAM's
+       ``A_CLK`` offset, at the slow and the fast corner
+   * - ``power/power_ir_GRADE.rpt``, ``power/RAIL_GRADE.voltage.csv``
+     - power and static drop per rail at the typical corner from the workload run at the
+       grade's period, and the drop map of each rail
    * - ``MANIFEST.txt``
      - size, SHA-256 and commit of every file
 
