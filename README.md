@@ -358,18 +358,29 @@ the testbench in the team's simulator, every testbench run at the four `clk_ref`
 simulators with release 1.4's testbench seen failing at 8.696 ns (`make bench-periods`, `make
 test-bench-periods`), the four-state check, the flow through scan stitching with its checks and
 equivalence, the command's early checks, the PHY keep-out, the tree check and its self-test, the
-spare test on the placed chip (`make test-spares`), the CRC error counter's mutants (`make
+spare test on the placed chip (`make test-spares`), the self-test of the 115 MHz spare hop
+report (`make test-spare-hop-endpoints`), the CRC error counter's mutants (`make
 counter-mutants`), the clear path's mutants of release 1.4 against release 1.3's RTL (`make
 clear-mutants`) and the mask comparison's self-test. `make route` builds the head's layout
 through detailed routing and `make gds` its finished GDS.
 
-`make signoff` builds everything that is out of date, runs the sign-off command and then the
-project's own layout checks, the scan shift, the tree check, the spare check (`make
-check-spares`), a fix timed through a spare (`make spare-hop`), the gate-level runs, power and
-drop that stand in for the command's, the power breakdown and buffer census with their tests,
-the picture of the placed cells (`make cell-picture`), and the spare check, the hop and the
-breakdown on a copy with the spares of `flow/tests/spare_mapping.tsv` hooked up (`make
-test-spare-mapping test-breakdown-mapping`). `RECORD=--record` writes `runs/signoff.csv`. Run it
+`make signoff` builds everything that is out of date and signs the one layout at both grades.
+It runs the sign-off command on `signoff/munnar_chip.toml` into `build/signoff/full` and on
+`signoff/munnar_chip_115.toml` into `build/signoff/full_115`. The project's own checks then run
+for each grade with that grade's constraints and that run's extracted wires: the PHY boundary,
+the clock targets with each SRAM's `A_CLK` offset, and the PHY clock offset (`make
+signoff-checks-100 signoff-checks-115`, reports in `build/flow/checks_final` and
+`build/flow/checks_final_115`), with the PHY keep-out once. A fix timed through a spare must keep
++0.5 ns at 100 MHz (`make spare-hop-100`). At 115 MHz the hop is reported, with its cost and the
+count of endpoints that keep that cost plus 0.15 ns (`make spare-hop-115`). The gate-level runs
+cover both netlists at 10 and at 8.696 ns (`make gate-sim gate-periods`). Power and drop are taken
+at each grade from the routed workload run at its period on its constraints (`make power-ir
+power-ir-115`), and `make power-breakdown power-breakdown-115` give both totals. The scan shift,
+the tree check, the spare check, the buffer census, the picture of the placed cells (`make
+cell-picture`) and the spare check, hop and breakdown on a copy with the spares of
+`flow/tests/spare_mapping.tsv` hooked up (`make signoff-spare-mapping`) run as before. Each step is
+a target of its own, and make runs them all with `-k`, so one failure hides none and the goal
+fails at the end. `RECORD=--record` writes both runs to `runs/signoff.csv`. Run it
 from a clean checkout, with `build` empty or a link to an empty folder, for a release. `make
 path-groups` reports the worst paths of the floorplan's critical groups on the global routes,
 and `make path-groups-final` the same groups on the finished chip with the sign-off command's
@@ -394,8 +405,8 @@ In the work tree under `build/` the command finds no specification lock and repo
 as not applicable.
 
 `make handoff`, after `make signoff`, writes the hand-off set of the head's layout into
-`build/flow/15_handoff`. A release's set comes from its own commit: that of 4f8078f writes
-revision C's set into `build/flow/15_handoff` and release 1.4's into
+`build/flow/15_handoff`, for both grades of the one layout. A release's set comes from its own
+commit: that of 4f8078f writes revision C's set into `build/flow/15_handoff` and release 1.4's into
 `build/eco2/flow/17_handoff`, which also holds `masks/` (the mask comparison's report, the
 fingerprints of the handed-off GDS and DEF, and revision C's that they were compared with):
 
@@ -404,17 +415,18 @@ fingerprints of the handed-off GDS and DEF, and revision C's that they were comp
 | `munnar_chip.gds` | finished layout with seal ring and fill |
 | `munnar_chip.lef` | abstract of the chip |
 | `munnar_chip.v` | netlist of the finished layout |
-| `munnar_chip_func.sdc`, `munnar_chip_shift.sdc` | constraints of both modes |
-| `munnar_chip_CORNER.spef`, `munnar_chip_CORNER.lib` | parasitics (nominal RC) and timing model at `slow_1p08V_125C`, `typ_1p20V_25C` and `fast_1p32V_m40C` |
+| `munnar_chip_func_100.sdc`, `munnar_chip_func_115.sdc`, `munnar_chip_shift.sdc` | constraints of func at each grade and of shift (up to release 1.4, `munnar_chip_func.sdc` for the one grade) |
+| `munnar_chip_CORNER.spef`, `munnar_chip_CORNER.lib` | parasitics (nominal RC) and timing model at `slow_1p08V_125C`, `typ_1p20V_25C` and `fast_1p32V_m40C`, the same at both grades |
 | `phy/` | the PHY's LEF, Liberty at three corners and simulation model, with a note that their data-sheet figures are estimates |
 | `pads/` | pad list from the layout and its comparison with the integration notes |
-| `timing/` | worst setup and hold paths and summary of both modes at the slow and fast corners, PHY boundary slack, clock tree report |
-| `power/` | power and static drop per rail with the drop maps, the project's stand-in for the command's ir item |
+| `timing/` | worst setup and hold paths and summary of `func_100`, `func_115` and `shift` at the slow and fast corners, and for each grade the PHY boundary slack and the clock report (`phy_slack_100.rpt`, `clock_targets_115.rpt` and so on) |
+| `power/` | power and static drop per rail with the drop maps for each grade (`power_ir_100.rpt`, `VDD_115.voltage.csv` and so on), the project's stand-in for the command's ir item |
 | `MANIFEST.txt` | size, SHA-256 and commit of every file |
 
 In run 022 the hand-off held 29 files and its manifest, and release 1.1's the same 30 files in
 run 030. Run 053 wrote the same 30 files as release 1.2's run 049, the manifest among them, and
-its pad check passed 4 of 4.
+its pad check passed 4 of 4. With both grades the head's set holds 37 files and the manifest,
+made on run 068's finished chip.
 
 The project needs, on the machine:
 
