@@ -308,7 +308,7 @@ proc chain_loads {net} {
             } elseif {[string match pad_scan_out_* [$inst getName]] && $pin eq "c2p"} {
                 lappend loads $inst
             } elseif {[string match scan_out_gate_* [$inst getName]] && $pin eq "A"
-                      && [[$inst findITerm B] getNet] eq $::test_mode_net} {
+                      && [lsearch -exact $::test_mode_nets [[$inst findITerm B] getNet]] >= 0} {
                 lappend nets [[$inst findITerm X] getNet]
             }
         }
@@ -316,7 +316,21 @@ proc chain_loads {net} {
     return $loads
 }
 set pads [pad_cells]
-set test_mode_net [[[dict get $pads pad_test_mode] findITerm p2c] getNet]
+# test_mode's net and the nets behind its buffers, which repair can put in front of the gates
+set test_mode_nets [list [[[dict get $pads pad_test_mode] findITerm p2c] getNet]]
+for {set index 0} {$index < [llength $test_mode_nets]} {incr index} {
+    foreach iterm [[lindex $test_mode_nets $index] getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getIoType] eq "INPUT"} {
+            foreach out [$inst getITerms] {
+                set net [$out getNet]
+                if {[[$out getMTerm] getIoType] eq "OUTPUT" && $net ne "NULL" && [lsearch -exact $test_mode_nets $net] < 0} {
+                    lappend test_mode_nets $net
+                }
+            }
+        }
+    }
+}
 set lengths {}
 set chained [dict create]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
