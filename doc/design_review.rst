@@ -10,9 +10,11 @@ R32, that of revision C (release 1.3, spare cells and decoupling) R33 to R40, an
 metal-only ECO on revision C (release 1.4, revision C1) R41 to R50, and that of the 115 MHz
 grade (release 1.5, revision D) R51 to R57, of which R51 and R57 belong to the merge of release
 1.4's function into the sources and the rest to the grade's own work. A reading of the grade's
-revised plan after that merge, with the burst-end rule, added R58 to R67. Every finding
-below is fixed in the plan or the interface document, and each row names the testbench run
-(``+test=NAME``), the flow run or the check that covers it.
+revised plan after that merge, with the burst-end rule, added R58 to R67, and a reading of the
+closure plan, revised from the grade's baseline (run 062) and the head's layout of run 068, added
+R68 to R74. Every finding below is fixed in the plan, the interface document or the integration
+notes, and each row names the testbench run (``+test=NAME``), the flow run or the check that
+covers it.
 
 Findings
 --------
@@ -625,3 +627,66 @@ Findings
      - The rule adds no register (it is decoded from ``idle_count``, the phase and the abort
        cause).
      - The chain check of the flow (four chains of 1,115 registers)
+   * - R68
+     - Each output copy starts a port path, and the command holds the clock arrival of such
+       registers within 3% of the period or 500 ps of the mean at every corner. A copy clocked
+       from the tree's third level (0.77 ns) arrives about 1.1 ns ahead of the other registers
+       (1.86 to 1.93 ns), so the clocks check and the project's clock targets check would fail at
+       both levels on the one layout.
+     - serious
+     - The copies are clocked like every other register, since the shorter wire alone gains
+       about 0.7 ns. An earlier branch is taken only if the placed copies fall short, and then
+       the copies are listed under ``[[timing.offset]]`` with that reason, a list that the clock
+       targets check reads too.
+     - The clocks check of both levels and the breakdown of each output's path before and after
+       the copies (run TBD)
+   * - R69
+     - The guard on the PHY window was to be read from the command's per-pin slacks after the
+       tree and before routing. The command times only the finished layout (``--early`` has
+       ideal clocks and no parasitics), so the guard could not be measured where it has to act.
+     - serious
+     - After each tree the project's boundary check measures the window on estimated wires
+       against 0.30 ns plus that check's recorded difference from the command. The pin's aim is
+       set from the command's per-pin slacks on the routed chip.
+     - The boundary check after each tree, and the command's per-pin report on the routed chip
+       (run TBD)
+   * - R70
+     - At 8.696 ns ``A_DIN[31]`` of ``ACC0`` keeps +0.309 ns, so an early macro clock of 0.16 ns
+       would leave +0.149 ns, under the +0.15 ns target. A register in front of ``A_DIN`` would
+       add nine registers and leave the chains unequal.
+     - minor
+     - The offset at a macro is at most its input slack less the target (0.15 ns at ``ACC0``
+       and ``ACC1``), and the new registers of any move come in multiples of four.
+     - Setup of the SRAM inputs at 8.696 ns, and the chain check (run TBD)
+   * - R71
+     - A fix through a spare costs 0.71 to 0.91 ns, so at 115 MHz the spare hop fails by
+       construction on any closure near the +0.15 ns target, and ``make signoff`` would fail the
+       grade's scripts on it.
+     - minor
+     - At 115 MHz the hop is a report, with its cost and the count of endpoints that keep that
+       cost plus 0.15 ns. The +0.5 ns bar stays at 100 MHz.
+     - ``make spare-hop`` at both grades (run TBD)
+   * - R72
+     - The flow's setup repair margin (0.6 ns) and the power recovery floor were derived from the
+       +0.5 ns target at 100 MHz. At 8.696 ns 508 endpoints fall under that margin, 468 of them
+       SRAM reads with no cell before the capture register, so repair would upsize the row
+       solver and other paths that no target asks for, out of the area and power budgets.
+     - minor
+     - Both are derived from the grade's +0.15 ns target in the same way, which gives a repair
+       margin of 0.25 ns.
+     - Utilization at the first placement at 8.696 ns, and power at 100 MHz (run TBD)
+   * - R73
+     - ``make power-ir`` reads the 10 ns constraints and the activity of the 10 ns workload, and
+       the gate-level runs at the other periods write no activity, so a power or drop figure for
+       115 MHz would repeat the 100 MHz one.
+     - minor
+     - Power and static drop at 115 MHz come from the routed workload run at 8.696 ns with its
+       own activity, on the grade's constraints.
+     - Power and static drop at both grades (run TBD)
+   * - R74
+     - The interface gave the width of ``cam_trig`` as 100 ``clk_ref`` cycles (1 us), while at
+       115 MHz the same die gives 869.6 ns for ``cam_trig`` and ``proj_step``.
+     - minor
+     - The interface and the integration notes give each width and each board time counted in
+       ``clk_ref`` cycles at both grades.
+     - Both documents read against the grade's period at release (run TBD)
