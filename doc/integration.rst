@@ -8,7 +8,8 @@ the register ring (the interface document, Link counters) and changes nothing th
 describe. Its pins, pads, supplies, pin timing and hand-off set are those of 1.0, and its hand-off
 is built by ``make eco-handoff``. Release 1.2 (revision B) is a new layout of 1.1's function that
 draws less power, on the same die, pads, pins and supplies, and its hand-off is built by ``make
-handoff`` on the head. The die and core sizes are given in the hand-off's LEF
+handoff`` on the head. Revision D (release 1.5) keeps the die, pads, pins and supplies of revision
+C and runs at two grades (see Grades). The die and core sizes are given in the hand-off's LEF
 abstract and in the README. Pin functions, the register ring and the host's timing rules are in
 the interface document (Munnar-GFG interface).
 
@@ -133,13 +134,70 @@ Clocks
 ====== =========== ========================= ====================================================
 clock  source pad  period                    reaches
 ====== =========== ========================= ====================================================
-clk    ``clk_ref`` 10 ns in func, 50 ns in   every core register, the SRAMs, the PHY clock pin,
-                   shift                     and in test mode the register ring
+clk    ``clk_ref`` 10 ns or 8.696 ns in      every core register, the SRAMs, the PHY clock pin,
+                   func (see Grades), 50 ns  and in test mode the register ring
+                   in shift
 sck    ``spi_sck`` 40 ns, in func only       the register ring
 ====== =========== ========================= ====================================================
 
 ``clk_ref`` and ``spi_sck`` are asynchronous to each other. The constraints take a 1 ns
 transition at every input pad.
+
+Grades
+------
+
+From revision D one die serves two grades, 100 MHz and 115 MHz. The board chooses the grade by
+the frequency that it drives on ``clk_ref`` (a period of 10 ns or 8.696 ns), since no strap or
+register selects it. The sync and status outputs count their pulses and delays in ``clk_ref``
+cycles, so the times that the board sees follow the grade. The interface document gives the rule
+behind each (Projector and camera, Passes and the result, Corner cases, Burst end).
+
+.. list-table::
+   :header-rows: 1
+
+   * - time at the pins
+     - ``clk_ref`` cycles
+     - 100 MHz
+     - 115 MHz
+   * - ``cam_trig`` high, ``proj_step`` high
+     - 100
+     - 1 us
+     - 869.6 ns
+   * - rise of ``proj_step`` to the rise of the ``cam_trig`` that follows it
+     - 100
+     - 1 us
+     - 869.6 ns
+   * - a frame's last byte at the PHY to the rise of ``proj_step``
+     - at most 12
+     - 120 ns
+     - 104.4 ns
+   * - an abort to the rise of the return step, with no pulse in progress
+     - 101
+     - 1.01 us
+     - 878.3 ns
+   * - an abort to the end of the whole return
+     - at most 300
+     - 3 us
+     - 2.609 us
+   * - the last byte of frame 11 at the PHY to the rise of ``stat_ready``
+     - at most 10,000
+     - 100 us
+     - 86.96 us
+   * - the same in the testbench's workload
+     - 4,191
+     - 41.9 us
+     - 36.4 us
+   * - ``spi_cs_n`` rising to the new configuration at the PHY controls and the core
+     - at most 6
+     - 60 ns
+     - 52.2 ns
+   * - both lanes idle at the PHY outputs for a burst end
+     - 8
+     - 80 ns
+     - 69.6 ns
+
+The host timing of the register ring and the reset lengths are given in ns and do not change with
+the grade. Scan shift runs at up to 20 MHz at either grade.
 
 Timing at the pins
 ------------------

@@ -27,7 +27,7 @@ All signal pins are 3.3 V I/O pads of the kit. Inputs use ``sg13g2_IOPadIn``, ou
 =============== ===== ====== ===========================================================
 pin             dir   side   function
 =============== ===== ====== ===========================================================
-clk_ref         in    west   core clock, 100 MHz in operation, 20 MHz scan shift
+clk_ref         in    west   core clock, 100 or 115 MHz in operation, 20 MHz scan shift
 rst_n           in    west   chip reset, active low, asynchronous assertion
 spi_sck         in    west   register ring clock, up to 25 MHz, asynchronous to clk_ref
 spi_cs_n        in    west   ring select, active low
@@ -55,6 +55,11 @@ scan_out[3:0]   out   north  scan chain outputs
 
 In functional use ``test_mode`` and ``scan_en`` are tied low on the board, and
 ``scan_in`` is don't-care.
+
+From revision D one die serves two grades, 100 MHz and 115 MHz, and the frequency of ``clk_ref``
+chooses the grade (a period of 10 ns or 8.696 ns). No strap or ring field selects it. The core
+counts its pulses and latencies in ``clk_ref`` cycles, so where a time that the board sees is
+given in cycles, it is also given in ns at both grades.
 
 Straps
 ~~~~~~
@@ -199,13 +204,15 @@ after reset and after every complete measurement. After reset, ``proj_freq`` and
 ``proj_phase`` name pattern 1.
 
 * ``cmd_start`` accepted: ``cam_trig`` rises in the next cycle or the one after and stays
-  high for exactly 100 ``clk_ref`` cycles (1 us).
+  high for exactly 100 ``clk_ref`` cycles (1 us at 100 MHz, 869.6 ns at 115 MHz).
 * Frame ``k`` ends (its frame end packet is accepted, with 32 complete region lines):
   ``proj_step`` rises at most 12 cycles after the last byte of that packet left the PHY
-  (``bench_step_latency_cycles``), and stays high for exactly 100 cycles. At its falling edge
-  the next pattern is named, ``k + 2`` modulo 12. For ``k`` below 11 ``cam_trig`` rises in the
-  same cycle as ``proj_step`` falls and stays high for 100 cycles. After frame 11 the
-  projector is back at pattern 0 and no trigger follows.
+  (``bench_step_latency_cycles``, 120 ns at 100 MHz and 104.4 ns at 115 MHz), and stays high
+  for exactly 100 cycles, as ``cam_trig`` does. At its falling edge the next pattern is named,
+  ``k + 2`` modulo 12. For ``k`` below 11 ``cam_trig`` rises in the same cycle as ``proj_step``
+  falls and stays high for 100 cycles, so each trigger follows the rise of its step by 100
+  cycles (1 us at 100 MHz, 869.6 ns at 115 MHz). After frame 11 the projector is back at
+  pattern 0 and no trigger follows.
 * After an abort, once a pulse in progress has ended, the chip issues one extra
   ``proj_step`` with pattern 0 named, so the projector returns to pattern 0, and names
   pattern 1 at its falling edge. No trigger follows.
@@ -238,7 +245,9 @@ Passes and the result
 After frames 3, 7 and 11 the phase pass of that frequency runs. After the last one the
 profile fitter writes the 32 row results to CAL and computes the means, and ``stat_ready``
 rises at most 10,000 cycles after the last byte of frame 11 left the PHY
-(``bench_result_latency_cycles``).
+(``bench_result_latency_cycles``), which is 100 us at 100 MHz and 86.96 us at 115 MHz. In the
+testbench's workload it rises 4,191 cycles after that byte, 41.9 us at 100 MHz and 36.4 us at
+115 MHz.
 
 ``stat_ready`` rises when a result is complete and falls when the next start is accepted.
 It can therefore rise during the next measurement, when that measurement was started during
@@ -413,12 +422,12 @@ Burst end
 ---------
 
 A burst end is both ``rx_valid`` low for 8 consecutive ``clk_ref`` cycles, counted at the PHY
-outputs. From revision D a burst end returns the packet unit to the header phase with no header
-bytes gathered, and a packet that it cuts is dropped. A legal stream puts every packet whole
-inside one burst, so it never meets this rule and gives the results of release 1.4. The rule
-catches bytes that start in the middle of a packet, such as a PHY enabled in mid-burst, a header
-that the ECC miscorrects or a lane that drops out, which would otherwise cost the bursts that
-follow.
+outputs (80 ns at 100 MHz, 69.6 ns at 115 MHz). From revision D a burst end returns the packet
+unit to the header phase with no header bytes gathered, and a packet that it cuts is dropped. A
+legal stream puts every packet whole inside one burst, so it never meets this rule and gives the
+results of release 1.4. The rule catches bytes that start in the middle of a packet, such as a
+PHY enabled in mid-burst, a header that the ECC miscorrects or a lane that drops out, which
+would otherwise cost the bursts that follow.
 
 A packet is cut when the burst ends while a long packet is still in its payload or its two CRC
 bytes, or after one to three bytes of a header. The cut packet is handled as follows:
@@ -488,7 +497,7 @@ The rules below settle the cases where two events meet.
   ``start_dropped`` or ``mem_dropped``. One transfer can release ``soft_reset`` and start a
   measurement.
 * The configuration reaches the PHY control pins and the core at most six ``clk_ref`` cycles
-  after ``spi_cs_n`` rises.
+  after ``spi_cs_n`` rises (60 ns at 100 MHz, 52.2 ns at 115 MHz).
 * If the clear of the counters by a valid transfer and a count reach the register bank in the
   same cycle, the count is kept and the counter reads 1, also from its maximum (see Link
   counters for the cycle of each). Up to release 1.3 the clear won and the count was lost. A drop in the same transfer as ``cmd_clear`` still sets its sticky bit.
@@ -503,9 +512,11 @@ The rules below settle the cases where two events meet.
 * If a frame end packet and another event of the same cycle both abort, the lower cause code
   is kept.
 * After an abort with no step pulse in progress, ``proj_freq`` and ``proj_phase`` name pattern 0
-  in the next cycle, and the return step rises 101 cycles after the abort. With a pulse in
-  progress they name pattern 0 at that pulse's falling edge, no trigger follows it, and the
-  return step rises 100 cycles later. The whole return takes at most 300 cycles.
+  in the next cycle, and the return step rises 101 cycles after the abort (1.01 us at 100 MHz,
+  878.3 ns at 115 MHz). With a pulse in progress they name pattern 0 at that pulse's falling
+  edge, no trigger follows it, and the return step rises 100 cycles later (1 us at 100 MHz,
+  869.6 ns at 115 MHz). The whole return takes at most 300 cycles (3 us at 100 MHz, 2.609 us
+  at 115 MHz).
 * When a measurement is started during the final pass of the previous one, ``stat_ready``
   rises for the previous result and stays high through the new measurement, so its result
   brings no new edge. The host sees it complete when ``result_buf`` changes.
