@@ -255,6 +255,8 @@ ci-layout: ci-flow check-floorplan test-check-floorplan equivalence
 CHECK_CHAINS ?= $(CTS_DIR)/chains.txt
 SPARE_TEST_DB ?= $(PLACE_DIR)/place.odb
 SPARE_TEST_GLOBAL_DB ?= $(GPL_DIR)/gpl.odb
+# The placed chip still has the stitch's chains; the tree stage orders them anew.
+SPARE_TEST_CHAINS ?= $(STITCH_DIR)/chains.txt
 
 .PHONY: check-spares test-spares spare-hop
 
@@ -311,7 +313,7 @@ test-spare-mapping: $(SPARE_MAPPING_TEST_DB)
 
 test-spares: $(SPARE_TEST_DB) $(SPARE_TEST_GLOBAL_DB)
 	python3 flow/tests/test_spares.py --pnr "$(PNR_SCRIPT)" --placed $(SPARE_TEST_DB) --global $(SPARE_TEST_GLOBAL_DB) \
-		--chains $(CHECK_CHAINS) --work $(BUILD)/spare_test
+		--chains $(SPARE_TEST_CHAINS) --work $(BUILD)/spare_test
 
 # the test command of the README: model, testbench and mutants, four-state check, layout checks
 ci:
