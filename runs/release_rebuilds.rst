@@ -89,3 +89,33 @@ its cells, compared record by record, and in each SPEF only its ``*DATE`` line. 
 ``power/power_ir.rpt`` differs in the text of the pending rows that it quotes, which the
 release commit completed with run 058's figures. Every other file has the same SHA-256. The
 project's own checks that ``make signoff`` runs passed, as in run 058.
+
+Release 1.4 (run 073)
+---------------------
+
+Release 1.4 was rebuilt once more from commit 4f8078f for release 1.5, with the same command,
+``make release-build RELEASE_COMMIT=4f8078f RELEASE_GOALS="signoff handoff"``, from the working
+tree of commit 42a7894 with an empty build folder. It ran pinned to six cores at the default
+thread counts beside the first layouts of revision D, and ended with exit 0 after 1 h 44 min.
+
+======================================= ======================== ========================
+figure                                  run 058 (release run)    run 073 (rebuild)
+======================================= ======================== ========================
+revision C, verdict                     25 passed, open gatesim, 26 passed, the same open
+                                        power, ir                items; record 17 of 17
+ECO, verdict                            26 passed, open gatesim, 27 passed, the same open
+                                        power, ir                items; record 17 of 17
+setup at slow, hold at fast             +1.5418, +0.1037 ns      +1.5418, +0.1037 ns
+synthesized cells (revision C, ECO)     22,648, 22,592           22,648, 22,592
+cell area                               529,870 um2              529,870 um2
+power, run 030's method                 7.650 mW                 7.650 mW
+hand-off files                          29 of revision C and 34  the same files, 24 and 29
+                                        of the fix, with the     of them with the same
+                                        manifests                SHA-256
+======================================= ======================== ========================
+
+The record check passed 17 of 17 at both levels, so every figure that run 058 recorded came out
+the same. The lock was not applicable, as in run 059, since no specification lock lies beside the
+work tree. The hand-off files that differ are those of run 059: the GDS and the three SPEF files,
+whose writers put the date into them, and ``power/power_ir.rpt``, which quotes the pending rows of
+the release commit. The manifests were compared file by file with ``runs/handoff/``.

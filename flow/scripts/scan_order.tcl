@@ -15,39 +15,80 @@ proc clock_driver {net} {
     }
     return {}
 }
-proc tree_key {inst} {
-    set key {}
-    set net [[$inst findITerm CLK] getNet]
-    while {$net ne "NULL"} {
-        set driver [clock_driver $net]
-        if {$driver eq {}} {
-            break
+# Each register hangs under the cells that drive its clock, up to the root, a clock gate's or a
+# clock mux's output. The walk goes down the tree and takes at each node the child nearest the
+# last register visited, so that the steps between registers stay short: the scan input joins
+# its predecessor's output net, and a long step lengthens a net that switches in operation.
+set tree_children [dict create]
+set tree_roots {}
+proc tree_parent {inst} {
+    set net {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+            set net [$iterm getNet]
         }
-        set cell [$driver getInst]
-        lassign [$cell getLocation] x y
-        set key [linsert $key 0 [format "%08d%08d" $x $y]]
-        set input {}
-        foreach iterm [$cell getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
-                set input $iterm
+    }
+    if {$net eq {} || $net eq "NULL"} {
+        return {}
+    }
+    set driver [clock_driver $net]
+    if {$driver eq {}} {
+        return {}
+    }
+    set cell [$driver getInst]
+    foreach iterm [$cell getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+            return $cell
+        }
+    }
+    return {}
+}
+proc tree_attach {inst} {
+    set parent [tree_parent $inst]
+    if {$parent eq {}} {
+        if {[lsearch -exact $::tree_roots $inst] < 0} {
+            lappend ::tree_roots $inst
+        }
+        return
+    }
+    set known [dict exists $::tree_children $parent]
+    dict lappend ::tree_children $parent $inst
+    if {!$known} {
+        tree_attach $parent
+    }
+}
+proc tree_walk {node x y} {
+    if {![dict exists $::tree_children $node]} {
+        lappend ::walk $node
+        return [$node getLocation]
+    }
+    set children [dict get $::tree_children $node]
+    while {$children ne {}} {
+        set best {}
+        foreach child $children {
+            lassign [$child getLocation] cx cy
+            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+            if {$best eq {} || $distance < [lindex $best 0]} {
+                set best [list $distance $child]
             }
         }
-        if {$input eq {}} {
-            break
-        }
-        set net [$input getNet]
+        set child [lindex $best 1]
+        set children [lsearch -all -inline -exact -not $children $child]
+        lassign [tree_walk $child $x $y] x y
     }
-    lassign [$inst getLocation] x y
-    lappend key [format "%08d%08d" $x $y]
-    return [join $key .]
+    return [list $x $y]
 }
-set flops {}
 foreach inst [[block] getInsts] {
     if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match $spare_pattern [$inst getName]]} {
-        lappend flops [list [tree_key $inst] $inst]
+        tree_attach $inst
     }
 }
-set flops [lmap entry [lsort -index 0 $flops] {lindex $entry 1}]
+set walk {}
+set point {0 0}
+foreach root [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $tree_roots] {
+    set point [tree_walk $root {*}$point]
+}
+set flops $walk
 set count [llength $flops]
 if {$count % $scan_chains} {
     error "$count scan flops do not split into $scan_chains equal chains"
