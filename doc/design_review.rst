@@ -639,7 +639,7 @@ Findings
        the copies are listed under ``[[timing.offset]]`` with that reason, a list that the clock
        targets check reads too.
      - The clocks check of both levels and the breakdown of each output's path before and after
-       the copies (run TBD)
+       the copies (runs 072 and 075)
    * - R69
      - The guard on the PHY window was to be read from the command's per-pin slacks after the
        tree and before routing. The command times only the finished layout (``--early`` has
@@ -649,7 +649,7 @@ Findings
        against 0.30 ns plus that check's recorded difference from the command. The pin's aim is
        set from the command's per-pin slacks on the routed chip.
      - The boundary check after each tree, and the command's per-pin report on the routed chip
-       (run TBD)
+       (runs 071, 072 and 075)
    * - R70
      - At 8.696 ns ``A_DIN[31]`` of ``ACC0`` keeps +0.309 ns, so an early macro clock of 0.16 ns
        would leave +0.149 ns, under the +0.15 ns target. A register in front of ``A_DIN`` would
@@ -657,7 +657,7 @@ Findings
      - minor
      - The offset at a macro is at most its input slack less the target (0.15 ns at ``ACC0``
        and ``ACC1``), and the new registers of any move come in multiples of four.
-     - Setup of the SRAM inputs at 8.696 ns, and the chain check (run TBD)
+     - Setup of the SRAM inputs at 8.696 ns, and the chain check (runs 072 and 075)
    * - R71
      - A fix through a spare costs 0.71 to 0.91 ns, so at 115 MHz the spare hop fails by
        construction on any closure near the +0.15 ns target, and ``make signoff`` would fail the
@@ -665,7 +665,7 @@ Findings
      - minor
      - At 115 MHz the hop is a report, with its cost and the count of endpoints that keep that
        cost plus 0.15 ns. The +0.5 ns bar stays at 100 MHz.
-     - ``make spare-hop`` at both grades (run TBD)
+     - ``make spare-hop-100`` and ``make spare-hop-115`` (run 075)
    * - R72
      - The flow's setup repair margin (0.6 ns) and the power recovery floor were derived from the
        +0.5 ns target at 100 MHz. At 8.696 ns 508 endpoints fall under that margin, 468 of them
@@ -674,7 +674,7 @@ Findings
      - minor
      - Both are derived from the grade's +0.15 ns target in the same way, which gives a repair
        margin of 0.25 ns.
-     - Utilization at the first placement at 8.696 ns, and power at 100 MHz (run TBD)
+     - Utilization at the first placement at 8.696 ns, and power at 100 MHz (runs 070, 072 and 075)
    * - R73
      - ``make power-ir`` reads the 10 ns constraints and the activity of the 10 ns workload, and
        the gate-level runs at the other periods write no activity, so a power or drop figure for
@@ -682,11 +682,11 @@ Findings
      - minor
      - Power and static drop at 115 MHz come from the routed workload run at 8.696 ns with its
        own activity, on the grade's constraints.
-     - Power and static drop at both grades (run TBD)
+     - Power and static drop at both grades (runs 072 and 075)
    * - R74
      - The interface gave the width of ``cam_trig`` as 100 ``clk_ref`` cycles (1 us), while at
        115 MHz the same die gives 869.6 ns for ``cam_trig`` and ``proj_step``.
      - minor
      - The interface and the integration notes give each width and each board time counted in
        ``clk_ref`` cycles at both grades.
-     - Both documents read against the grade's period at release (run TBD)
+     - Both documents read against the grade's period at release (the release commit of run 075)
