@@ -78,11 +78,12 @@ run   commit     stage reached    WNS (ns)     TNS (ns)  hold (ns)  overflow DRC
 067   63e4c94    sign-off         +1.420       0         +0.085     0        0          22718 1868         head_revision_d.rst
 068   47a29a4    sign-off         +1.420       0         +0.085     0        0          22718 1868         head_revision_d.rst
 069   460b672    GDS              >= 0         0         +0.11      0        0 (router) 22718 1868         head_revision_d.rst
-070   see below  global route     +0.17        0         +0.11      0        n/a        see below    1868         revision_d_closure.rst
+070   see below  global route     +0.17        0         +0.11      0        n/a        22909 1868         revision_d_closure.rst
 071   see below  GDS, timing      +0.231       0         +0.081     0        0 (router) 22938 1868         revision_d_closure.rst
 072   see below  sign-off         +0.229       0         +0.093     0        0          22938 1868         revision_d_closure.rst
 073   4f8078f    sign-off         +1.542       0         +0.104     0        0          22592 1868         release_rebuilds.rst
 074   see below  GDS              >= 0         0         +0.10      0        0 (router) 22938 1868         revision_d_closure.rst
+075   401be32    sign-off         +0.198       0         +0.085     0        0          22938 1868         revision_d_closure.rst
 ===== ========== ================ ============ ========= ========== ======== ========== ===== ============ ======================
 
 Runs 001 and 002 were made on the tree of commit 9003f21 just before its last change, which
@@ -171,11 +172,14 @@ Runs 070 to 074 are revision D's layouts closed at 115 MHz, with records in
 revision_d_closure.rst, and their WNS is at 8.696 ns. Each was built in the working tree of
 the commits between 0a9f94d and 401be32 with a build folder of its own: run 070 on the
 head's RTL with the early SRAM clocks and the tie nets kept out of the placement's repair, up to
-the global route, whose figures are the flow's own estimate (its project cell count was 22,909);
+the global route, whose figures are the flow's own estimate (22,909 cells by the project's count);
 run 071 with the pad registers, the placed PHY registers and the chains in the tree's order, up
 to the GDS and the 115 MHz level's ``--only slack,electrical``, which failed electrical on a clock
 buffer with nine loads; run 072 with the early SRAM clocks held to the tree's fanout, signed at
 both levels in full; run 074 with the chains' walk taking the nearest child, up to the GDS. Their
 global routes ended 2 to 8 tracks over the adjusted capacity on edges that all had free tracks.
-Run 073 rebuilt release 1.4 from its commit.
+Run 073 rebuilt release 1.4 from its commit. Run 075 is release 1.5's run: a clean clone of commit
+401be32 with an empty build folder and the lock beside it, ``make signoff RECORD=--record`` and
+``make handoff``, and runs/signoff.csv holds its figures under ``munnar_chip`` and
+``munnar_chip_115``. Its WNS is at 8.696 ns; at 100 MHz it is +1.394 ns.
 

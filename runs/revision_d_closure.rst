@@ -104,7 +104,70 @@ Run 074: the nearest child first
 Run 074 walks the tree taking at each node the child nearest the last register. The steps came
 to 110 mm, and the hold cells at scan inputs stay at 1 (264 hold cells on the finished chip,
 against 272 in run 072). Run 074 built the GDS only; run 075 is the same flow from a clean
-checkout.
+checkout, and its finished chip holds the same hold cells.
+
+Run 075: the release run
+------------------------
+
+Run 075 is release 1.5's run: a clean clone of commit 401be32 with an empty build folder and the
+specification lock beside it, ``make signoff RECORD=--record PNR_THREADS=8 THREADS=4
+SIGNOFF_CORES=8`` and then ``make handoff``, both ending with exit 0 after 1 h 42 min in all, on
+eleven cores beside CI's run on four. runs/signoff.csv holds its figures under ``munnar_chip`` and
+``munnar_chip_115``, and runs/handoff/release_1.5_MANIFEST.txt is its hand-off manifest (37 files
+and the manifest). The command's verdicts and figures:
+
+.. code-block:: text
+
+   SIGNOFF OPEN munnar_chip (not signed off): 25 passed; open: mutants, gatesim, power, ir;
+     not applicable: frozen, rebuilt, levels, faults, record
+   figures: ... synth_cells=22938 cell_area_um2=5.2806e+05 wire_length_um=1.6202e+06 period_ns=10
+     setup_slack_ns=1.3942 hold_slack_ns=0.085013 timed_endpoints=32663 exceptions=12
+   SIGNOFF OPEN munnar_chip_115 (not signed off): 25 passed; open: mutants, gatesim, power, ir;
+     not applicable: frozen, rebuilt, levels, faults, record
+   figures: ... period_ns=8.696 setup_slack_ns=0.1979 hold_slack_ns=0.085013 timed_endpoints=32663
+   mutants all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+   mutants control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+   port_skew/func/slow_1p08V_125C/clk: 0.043432 ns (at most 0.5), u_core.u_seq.out_step$_DFF_PN0_/CLK
+     at 1.918, mean 1.874; 0 of 8 port registers over
+
+The lock check passed at both levels. At 115 MHz the PHY's controls keep +0.198 ns of setup
+(``settle[2]``) and +0.225 ns of hold (``lane_en[0]``), the worst path off the PHY is an ``ACC1``
+read at +0.355 ns, and every PHY pin is met at both corners in the project's boundary check on the
+command's wires (32 of 32 at each grade). The clock targets check gives each SRAM's offset at both
+corners: at slow ``ACC2``, ``PHM0`` to ``PHM3`` 0.27 to 0.28 ns, ``CAL`` 0.36 ns, ``ACC3`` 0.08 ns
+and ``ACC0`` and ``ACC1`` 0.00 ns early.
+
+The project's checks of ``make signoff`` all passed: power at 100 MHz 7.830 mW (12.258 mW with the
+SRAMs' access-count estimate), at 115 MHz 8.720 mW (13.485 mW) from the routed workload at
+8.696 ns, drop VDD 0.240% and VSS 0.104% at 100 MHz and 0.274% and 0.118% at 115 MHz, the spare hop
++0.888 ns at 100 MHz (0.771 ns through a spare 271 um away) and at 115 MHz 9,100 of 9,630 endpoints
+keeping its cost plus 0.15 ns, scan shift 20 of 20, gate-level runs 12 of 12 synthesized and 13 of
+13 routed at 10 and at 8.696 ns, and 12 of 12 routed at 9.091 and 8.333 ns.
+
+East outputs before and after
+-----------------------------
+
+``make grade-baseline`` on run 075's chip, the project's session at slow on the command's wires,
+with the command's slack at both periods (run 062's breakdown is in grade_115_baseline.rst):
+
+============= ================== ========= ======== ===== ===== ======= =========== ============
+output        launch             insertion clk to Q wire  pad   arrival run 062     run 075
+                                                                        8.696 ns    10 / 8.696 ns
+============= ================== ========= ======== ===== ===== ======= =========== ============
+proj_step     ``out_step``       2.028     0.389    0.586 4.649 7.652   +0.261      +2.074 / +0.770
+proj_phase[0] ``out_pattern[0]`` 2.012     0.448    0.420 4.709 7.589   +0.358      +2.130 / +0.826
+proj_phase[1] ``out_pattern[1]`` 2.027     0.724    0.019 4.795 7.565   +0.349      +2.152 / +0.848
+proj_freq[0]  ``out_pattern[2]`` 2.027     0.656    0.014 4.726 7.423   +0.138      +2.295 / +0.991
+stat_error    ``out_error``      2.023     0.330    0.362 4.650 7.365   +0.008      +2.353 / +1.049
+stat_ready    ``out_ready``      2.012     0.621    0.010 4.694 7.337   +1.036      +2.381 / +1.077
+proj_freq[1]  ``out_pattern[3]`` 2.027     0.583    0.006 4.654 7.270   -0.050      +2.448 / +1.144
+cam_trig      ``out_trig``       2.012     0.571    0.004 4.643 7.230   +0.922      +2.487 / +1.183
+============= ================== ========= ======== ===== ===== ======= =========== ============
+
+The wire from a pad register to its pad is now 0.004 to 0.59 ns, against 0.07 to 1.47 ns. The pad registers are
+clocked as the other registers are: the command's clocks check puts them within 0.043 ns of the
+registers' mean. ``proj_step`` keeps the ``strap[3]`` gate in its wire, and ``proj_phase[0]``'s register
+sits in the upper channel, 337 um from its pad.
 
 Area
 ----
@@ -112,11 +175,11 @@ Area
 ================================ ============== ============== ==============
 um2, the check's count           run 068        run 072        run 075
 ================================ ============== ============== ==============
-cells with spares                525,973        528,370        see below
-spare clusters                   18 (27,205)    20 (30,228)
-cells without spares             498,768        498,142
+cells with spares                525,973        528,370        528,059
+spare clusters                   18 (27,205)    20 (30,228)    20 (30,228)
+cells without spares             498,768        498,142        497,831
 bound (54% of the free core)     532,558        532,558        532,558
-left under the bound             6,585          4,188
+left under the bound             6,585          4,188          4,499
 ================================ ============== ============== ==============
 
 The signal trees keep about 50 buffers above their fanout floors (reset 540 leaf buffers against
