@@ -255,7 +255,8 @@ lowers ``spi_cs_n`` for the first transfer, which configures the PHY and the mea
      - clears
      - minimum length
    * - ``rst_n`` low
-     - the whole chip, configuration included
+     - every register, configuration included; CAL and the phase map keep their contents, which
+       are unknown after power-up
      - 50 ns with ``clk_ref`` running
    * - ``soft_reset`` bit of the ring
      - the measurement pipeline, status, counters and the pending request, and keeps the

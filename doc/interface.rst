@@ -65,8 +65,9 @@ Straps
 ~~~~~~
 
 ``strap[2:0]`` are sampled once after every ``rst_n`` release, through two-stage
-synchronizers, in the first clock cycles after the internal reset ends, and are then held
-until the next ``rst_n``. A change of these straps while the chip runs has no effect.
+synchronizers, at the 3rd ``clk_ref`` edge after ``rst_n`` rises, and are then held until the
+next ``rst_n``. ``vc`` and ``lane_swap`` show them from the 5th edge. A change of these straps
+while the chip runs has no effect.
 ``strap[3]`` is not sampled. It is applied after the ``proj_step`` output register,
 straight from its pad, so ``proj_step`` idles at the board's level through and after reset
 and the register never shows a false step.
@@ -89,8 +90,9 @@ lengthens: a chip passes on, at ``spi_miso``, what it received 288 edges earlier
 
 When ``spi_cs_n`` rises, the core synchronizes it (two ``clk_ref`` cycles) and then, if and
 only if ``cmd_code`` holds ``0x5A``, copies the configuration, command and memory access
-fields and acts on the command bits. A transfer of the wrong length leaves a wrong code in
-``cmd_code`` and is dropped whole. Status fields that the host writes are ignored.
+fields and acts on the command bits. A transfer of another length is copied only if it
+leaves ``0x5A`` in ``cmd_code``, so one without a ``spi_sck`` edge repeats the last transfer's
+commands. Status fields that the host writes are ignored.
 
 Host timing rules:
 
@@ -168,19 +170,19 @@ next one.
 Abort causes
 ~~~~~~~~~~~~
 
-===== ============= ===================================================================
+===== ============= =====================================================================
 code  name          condition, while a measurement accumulates
-===== ============= ===================================================================
+===== ============= =====================================================================
 0     none
 1     header_ecc    a packet header with an uncorrectable ECC error
 2     payload_crc   a RAW10 line of the selected virtual channel with a CRC-16 mismatch
-3     short_frame   a frame end after fewer than 32 complete region lines
+3     short_frame   a frame end inside a frame after fewer than 32 complete region lines
 4     frame_start   a frame start of the selected virtual channel inside a frame
 5     sync_error    ``rx_sync_err`` from the PHY on either lane
 6     long_frame    a RAW10 line beyond ``frame_lines`` lines in a frame
 7     overflow      the pixel FIFO of the packet unit overflowed
 8     cut_line      a burst end inside a region line, from revision D (see Burst end)
-===== ============= ===================================================================
+===== ============= =====================================================================
 
 The first abort of a measurement sets ``abort_cause`` and ``stat_error`` and ends the
 measurement. Both stay until ``cmd_clear`` or the next accepted start. Cause 8 drops no bytes,
@@ -200,8 +202,8 @@ Projector and camera
 the next rising edge of ``proj_step`` (before the ``strap[3]`` inversion). They are stable
 while ``proj_step`` is high and change only at its falling edge, to name the pattern after
 that. Pattern ``k`` is frequency ``k / 4``, phase ``k mod 4``. The projector is at pattern 0
-after reset and after every complete measurement. After reset, ``proj_freq`` and
-``proj_phase`` name pattern 1.
+after reset and after every complete measurement. After ``rst_n`` and after a soft reset,
+``proj_freq`` and ``proj_phase`` name pattern 1.
 
 * ``cmd_start`` accepted: ``cam_trig`` rises in the next cycle or the one after and stays
   high for exactly 100 ``clk_ref`` cycles (1 us at 100 MHz, 869.6 ns at 115 MHz).
@@ -216,9 +218,9 @@ after reset and after every complete measurement. After reset, ``proj_freq`` and
 * After an abort, once a pulse in progress has ended, the chip issues one extra
   ``proj_step`` with pattern 0 named, so the projector returns to pattern 0, and names
   pattern 1 at its falling edge. No trigger follows.
-* ``soft_reset`` and ``rst_n`` stop any pulse at once and issue no step. After a soft reset
-  in the middle of a measurement the host must return the projection head to pattern 0
-  itself.
+* ``soft_reset`` and ``rst_n`` stop any pulse at once and issue no step. After ``rst_n`` or a
+  soft reset in the middle of a measurement or of an abort's return, the host must return the
+  projection head to pattern 0 itself.
 
 So in a complete measurement the projector sees exactly twelve steps.
 
@@ -227,7 +229,8 @@ Frames and the region
 
 After the start, frames count only from a frame start packet (data type 0x00) of the
 virtual channel that ``strap[1:0]`` selects. A frame end (0x01) of that channel ends the
-frame. Lines are RAW10 long packets (data type 0x2B) of that channel, counted from 0 after
+frame, and one outside a frame does nothing (such as the end of a frame that a start met in
+its middle). Lines are RAW10 long packets (data type 0x2B) of that channel, counted from 0 after
 the frame start. Lines ``roi_row`` to ``roi_row + 31`` are region lines, and columns
 ``roi_col & ~3`` to ``(roi_col & ~3) + 127`` of each are region pixels. A region line is
 complete when its payload holds all 128 region pixels and its CRC matches. Several packets
@@ -411,23 +414,31 @@ Start, abort and overlap
 * A start during the final pass of the previous measurement is accepted. The new
   measurement accumulates in the other accumulator bank, because every measurement begins
   in the bank that the last final pass did not read. The final pass runs to its end.
+* A measurement accumulates until frame 11's last pixels have entered the accumulator, a few
+  cycles after its frame end. A start at that point is either dropped (``start_dropped``)
+  or accepted into the other bank.
 * An abort ends the accumulation, sets ``stat_error`` and ``abort_cause``, and leaves a phase
-  pass or the fitter of a previous measurement running to its end.
+  pass or the fitter of a previous measurement running to its end. A phase pass of the aborted
+  measurement that has not begun is dropped, and one that has begun runs to its end.
 * After any reset or abort the packet unit drops bytes until both ``rx_valid`` have been low
   for 8 consecutive cycles (a burst end). This is longer than any gap between bytes of a burst
   and shorter than the low-power state between packets, so the unit restarts at a packet header.
-  The abort for a cut line (cause 8) is the exception: it comes at a burst end and drops nothing.
+  After ``rst_n`` these cycles count from the 2nd ``clk_ref`` edge after its release, so a burst
+  whose first byte is sampled on the 10th edge or later is taken. After a transfer that releases
+  ``soft_reset`` they count from the 4th edge after ``spi_cs_n`` rises (the copy's edge), so a
+  burst is taken from the 12th edge. The abort for a cut line (cause 8) is the exception: it
+  comes at a burst end and drops nothing.
 
 Burst end
 ---------
 
-A burst end is both ``rx_valid`` low for 8 consecutive ``clk_ref`` cycles, counted at the PHY
-outputs (80 ns at 100 MHz, 69.6 ns at 115 MHz). From revision D a burst end returns the packet
-unit to the header phase with no header bytes gathered, and a packet that it cuts is dropped. A
-legal stream puts every packet whole inside one burst, so it never meets this rule and gives the
-results of release 1.4. The rule catches bytes that start in the middle of a packet, such as a
-PHY enabled in mid-burst, a header that the ECC miscorrects or a lane that drops out, which
-would otherwise cost the bursts that follow.
+A burst end is 8 consecutive ``clk_ref`` cycles with both ``rx_valid`` and both ``rx_sync_err``
+low, counted at the PHY outputs (80 ns at 100 MHz, 69.6 ns at 115 MHz). From revision D a burst end
+returns the packet unit to the header phase with no header bytes gathered, and a packet that it
+cuts is dropped. A legal stream puts every packet whole inside one burst, so it never meets this
+rule and gives the results of release 1.4. The rule catches bytes that start in the middle of a
+packet, such as a PHY enabled in mid-burst, a header that the ECC miscorrects or a lane that drops
+out, which would otherwise cost the bursts that follow.
 
 A packet is cut when the burst ends while a long packet is still in its payload or its two CRC
 bytes, or after one to three bytes of a header. The cut packet is handled as follows:
@@ -449,11 +460,12 @@ bytes, or after one to three bytes of a header. The cut packet is handled as fol
 
 The cut abort drops no bytes, because the unit is already back at the header when it aborts. A
 header whose first byte follows the cut burst after 8 or more idle cycles is taken and counted,
-as after any burst end. The count and the abort both reach the register
-bank at the 10th edge after the one that samples the cut burst's last byte at the PHY outputs. A
-sync error or a reset before the burst end drops the packet first, so nothing is cut. A clear
-that reaches the register bank on or before that edge leaves ``crc_errors`` at 1, as for any
-count (see Link counters).
+as after any burst end. The count reaches the register
+bank at the 10th edge after the one that samples the cut burst's last byte at the PHY outputs, and
+``stat_error`` and ``abort_cause`` change at the 11th, when pattern 0 is named. A sync error or a
+reset before the burst end drops the packet first, so nothing is cut. A clear that reaches the
+register bank on or before the 10th edge leaves ``crc_errors`` at 1, as for any count (see Link
+counters).
 
 Up to release 1.4 a burst end only ended a drop. A long packet's word count and a partly gathered
 header ran on into the next burst, so a cut line took its remaining bytes and CRC from there, a
@@ -479,8 +491,9 @@ For example, a measurement is in frame 2 with ``roi_row`` = 0, and the camera se
 the frame, a RAW10 line of the selected channel with a word count of 170. The link drops out after
 the header and 100 payload bytes, so both ``rx_valid`` stay low after the edge that samples the
 104th byte (edge 0). The 8th idle sample is edge 8, and at edge 10 ``crc_errors`` goes from 0 to 1
-and the packet unit aborts with cause 8. ``stat_error`` rises, ``abort_cause`` reads 8, the pixel
-FIFO is emptied and the return step follows, and the frame's region pixels are not used. The next
+and the packet unit aborts with cause 8. At edge 11 ``stat_error`` rises and ``abort_cause`` reads
+8, the pixel FIFO is emptied and the return step follows, and the frame's region pixels are not
+used. The next
 burst, a frame end 9 idle cycles after the 104th byte, is taken as a header, and since no
 measurement runs it counts in no counter. Up to release 1.4 the line took that frame end's four
 bytes as payload and ran on into the following bursts until its 170 bytes and two CRC bytes had
@@ -536,7 +549,10 @@ Resets
 ================= ===================================== ============================================
 reset             what it clears                        minimum length
 ================= ===================================== ============================================
-``rst_n`` low     everything, configuration included    50 ns with ``clk_ref`` running
+``rst_n`` low     every register, configuration         50 ns with ``clk_ref`` running
+                  included; CAL and the phase map keep
+                  their contents, which are unknown
+                  after power-up
 ``soft_reset``    the measurement pipeline, status,     one valid transfer with 1, then one with 0;
                   counters and the pending request;     the core sees at least 2 cycles
                   configuration and CAL are kept
@@ -553,8 +569,8 @@ phase passes and fitter stop, ``stat_ready``, ``stat_error`` and the status fiel
 to their reset values, and the packet unit restarts at a burst end. The configuration, the
 ring, the PHY controls and the contents of CAL and the phase map are kept.
 
-``spi_cs_n`` high acts only on the ``spi_sck`` side. It ends a transfer; a transfer with too
-few edges leaves a wrong code in ``cmd_code`` and is dropped.
+``spi_cs_n`` high acts only on the ``spi_sck`` side. It ends a transfer. A transfer with
+too few edges is copied only if it leaves ``0x5A`` in ``cmd_code`` (see Register ring).
 
 In test mode the reset synchronizer's output follows ``rst_n`` directly and the clear from
 ``spi_cs_n`` is held off, so the tester controls every register.

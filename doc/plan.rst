@@ -1325,8 +1325,9 @@ signal              function
 =================== =================================================================================
 
 The abort cause was already 4 bits wide in ``csi_rx``, ``step_seq`` and the ring, so cause 8 needs
-no change outside the packet unit. The count and the abort land at the 10th ``clk_ref`` edge after
-the edge that samples the cut burst's last byte at the PHY outputs.
+no change outside the packet unit. The count lands at the 10th ``clk_ref`` edge after the edge that
+samples the cut burst's last byte at the PHY outputs, and ``stat_error`` and ``abort_cause`` change
+at the 11th, when pattern 0 is named.
 
 The model takes the rule in both of its packet units (the measurement parser and the link
 counters), and its tests cover each edge of the interface's table. The testbench's run
