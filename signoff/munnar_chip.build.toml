@@ -86,10 +86,10 @@ reason = "The ring stands still while spi_cs_n is high, and the register bank co
 
 [[crossing]]
 scheme = "other"
-from = ["u_core.u_regs.*", "u_core.vc", "u_core.lane_swap"]
-to = ["u_core.u_ring.*"]
+from = ["u_core.u_regs.held_*", "u_core.u_regs.ring_armed", "u_core.vc", "u_core.lane_swap"]
+to = ["u_core.u_ring.ring*", "u_core.u_ring.started"]
 modes = ["func"]
-reason = "The register bank freezes the snapshot while its synchronized spi_cs_n is low, and the host leaves 50 ns from spi_cs_n falling to the first sck edge, so the ring loads a still snapshot. The sampled straps change only after reset, and the arm level settles long before that edge too."
+reason = "The held snapshot registers load only while the synchronized spi_cs_n is high and stand still while it is low, and the host leaves 50 ns from spi_cs_n falling to the first sck edge, so the ring loads a still snapshot. The sampled straps (vc, lane_swap) change only after reset, and ring_armed rises once after reset while spi_cs_n is high, so it has settled before the first sck edge."
 
 [[crossing]]
 scheme = "synchroniser"
