@@ -536,6 +536,7 @@ include checks/bench_periods.mk
 include checks/grade.mk
 include checks/grade_baseline.mk
 include checks/burst_end.mk
+include checks/abort_return.mk
 
 clean-flow:
 	rm -rf $(BUILD)

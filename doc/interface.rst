@@ -411,6 +411,12 @@ Start, abort and overlap
 
 * A start while a measurement accumulates frames is dropped and sets ``start_dropped``.
 * A start while ``soft_reset`` is 1 is dropped and sets ``start_dropped``.
+* A start during an abort's return is dropped and sets ``start_dropped``, because the projector
+  still shows the aborted measurement's pattern. This holds for a start whose copy comes on the
+  edge on which ``stat_error`` rises or on any later edge before the one on which the return
+  step rises, with or without a step pulse in progress at the abort. A start whose copy comes on
+  the edge on which the return step rises, or later, is accepted, and ``cam_trig`` rises on the
+  next edge.
 * A start during the final pass of the previous measurement is accepted. The new
   measurement accumulates in the other accumulator bank, because every measurement begins
   in the bank that the last final pass did not read. The final pass runs to its end.

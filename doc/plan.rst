@@ -321,7 +321,9 @@ step_seq
 
 Takes ``cmd_start``, the latched configuration, the packet unit's events, the units' busy
 signals and ``result_done``. It drives ``meas_start``, ``meas_active``, the accumulator's bank
-and step, the passes, the projector and camera outputs and the status.
+and step, the passes, the projector and camera outputs and the status. A start is taken only
+when no measurement accumulates and no abort's return step is still to come (``return_waiting``
+or ``step_gap``), and is otherwise dropped with ``start_dropped_pulse``.
 
 Bank order
 ~~~~~~~~~~

@@ -1,6 +1,7 @@
 // Measurement sequencer.
 // An accepted start latches the configuration, picks the accumulator bank and triggers the camera
-// for frame 0. Every frame end steps the projector and, up to frame 10, triggers the camera again,
+// for frame 0. A start is dropped while a measurement accumulates and while an abort's return
+// step is still to come. Every frame end steps the projector and, up to frame 10, triggers the camera again,
 // and after frames 3, 7 and 11 a phase pass of that frequency is requested. An abort ends the
 // accumulation and brings the projector back to pattern 0 with one extra step.
 
@@ -61,6 +62,7 @@ module step_seq (
   localparam logic [1:0] FINAL_FREQ = 2'd2;
 
   logic start_accepted;
+  logic return_busy;
   logic frame_done;
   logic frame_step;
   logic last_frame;
@@ -68,7 +70,9 @@ module step_seq (
   logic start_bank;
   logic final_bank;
 
-  assign start_accepted = cmd_start && !meas_active;
+  // From the abort until the return step rises the projector still shows the aborted
+  // measurement's pattern, so a start in that window is dropped like one during accumulation.
+  assign start_accepted = cmd_start && !meas_active && !return_busy;
   assign frame_done = frame_end && meas_active;
   assign frame_step = frame_complete && meas_active;
   assign last_frame = (frame_count == LAST_FRAME);
@@ -93,7 +97,7 @@ module step_seq (
       start_dropped_pulse <= 1'b0;
     end else begin
       meas_start <= start_accepted;
-      start_dropped_pulse <= cmd_start && meas_active;
+      start_dropped_pulse <= cmd_start && (meas_active || return_busy);
       if (start_accepted) begin
         meas_active <= 1'b1;
         frame_count <= '0;
@@ -274,6 +278,9 @@ module step_seq (
   logic [3:0] pattern_next;
 
   assign pattern_after = (pattern == LAST_PATTERN) ? 4'd0 : pattern + 4'd1;
+  // The return sequence: a pulse in progress at the abort, then the 100 cycles with pattern 0
+  // named. It ends on the edge on which the return step rises.
+  assign return_busy = return_waiting || step_gap;
 
   always_comb begin
     proj_step_next = proj_step;

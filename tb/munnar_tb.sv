@@ -360,6 +360,9 @@ module munnar_tb;
   bit result_buffer;
   bit result_matched;
 
+  // Cycles from the slot of a sync error to the rise of stat_error, taken from the first abort
+  int abort_latency;
+
   // Checks at every clock
 
   always @(negedge clk_ref) begin
@@ -1717,6 +1720,215 @@ module munnar_tb;
       expect_abort(cause, steps_before);
     endtask
 
+    // Starts during an abort's return
+
+    // A measurement aborted by a sync error on both lanes after `frames` frames and the end of
+    // one more, either while that frame's step is high or 130 cycles after the trigger behind it
+    // has ended. A start can be timed so that its copy comes `offset` edges from the abort, from
+    // the fall of the step in progress or from the return step. An accepted start leaves its
+    // measurement running for the caller.
+    task automatic return_probe(input int frames, input bit in_pulse, input string reference, input int offset);
+      ring_status_t snapshot;
+      ring_config_t sent;
+      longint frame_end;
+      longint sync_slot;
+      longint abort_edge;
+      longint fall_edge;
+      longint return_edge;
+      longint copy_edge;
+      int triggers_before;
+      int steps_before;
+      int waited;
+      bit timed;
+      bit seen;
+      bit accepted;
+      string what;
+
+      timed = reference != "";
+      plain_plans();
+      start_measurement(snapshot);
+      camera(frames);
+      camera_ready(frames);
+      // Without a pulse in progress the abort comes after the trigger that follows the frame's step.
+      steps_before = step_base + frames + 1;
+      triggers_before = trig_count + !in_pulse;
+      error_rise_cycle = 0;
+      return_seen = 0;
+
+      // Last frame, then the sync error at a known slot
+      queue_frame(plans[frames]);
+      frame_end = slot_cycle(end_mark(frames));
+      sync_slot = frame_end + (in_pulse ? 40 : 2 * PULSE_CYCLES + STEP_LIMIT + 130);
+      push_idle(int'(sync_slot - longint'(cycle)) - 1 - lane_queue.size());
+      push_sync_error(2'b11);
+      push_idle(LP_GAP);
+      abort_edge = sync_slot + abort_latency;
+      fall_edge = 0;
+      copy_edge = 0;
+
+      // The start is shifted in ahead and released once its copy edge is known. The copy acts on
+      // the 4th edge after spi_cs_n rises, which timed_transfer counts as 1 + CLEAR_EDGE.
+      fork
+        drain();
+        if (timed) begin
+          sent = without_commands(shadow);
+          sent.cmd_start = 1;
+          while (cycle + transfer_lead() < abort_edge - 1 - CLEAR_EDGE)
+            @(negedge clk_ref);
+          transfer_shift(sent, snapshot);
+          if (in_pulse) begin
+            wait_step(steps_before, 2 * transfer_lead(), seen);
+            if (!seen)
+              fail($sformatf("no proj_step after frame %0d", frames));
+            fall_edge = step_rise_cycle + PULSE_CYCLES;
+          end
+          if (reference == "abort")
+            copy_edge = abort_edge + offset;
+          else if (reference == "step fall")
+            copy_edge = fall_edge + offset;
+          else
+            copy_edge = (in_pulse ? fall_edge : abort_edge) + PULSE_CYCLES + offset;
+          if (cycle >= copy_edge - 1 - CLEAR_EDGE)
+            fail("bench error: the timed start was shifted in after its release cycle");
+          while (cycle < copy_edge - 1 - CLEAR_EDGE)
+            @(negedge clk_ref);
+          transfer_release(sent);
+        end
+      join
+
+      // Through the return step's pulse
+      waited = 0;
+      while (!(error_rise_cycle != 0 && return_seen) && waited < 4 * PULSE_CYCLES) begin
+        @(negedge clk_ref);
+        waited++;
+      end
+      cycles(4);
+      if (error_rise_cycle == 0 || !return_seen) begin
+        fail($sformatf("no abort or no return step after the sync error %0d cycles after frame %0d ended",
+                       sync_slot - frame_end, frames));
+        return;
+      end
+      if (abort_latency < 0)
+        abort_latency = int'(error_rise_cycle - sync_slot);
+      else if (error_rise_cycle != abort_edge)
+        fail($sformatf("bench error: stat_error rose %0d cycles after the sync error, not %0d",
+                       longint'(error_rise_cycle) - sync_slot, abort_latency));
+      if (error_in_pulse != in_pulse)
+        fail($sformatf("bench error: the abort came %0s a step pulse", in_pulse ? "outside" : "during"));
+      if (timed && in_pulse && fall_edge != return_low_from)
+        fail("bench error: the step in progress fell on another edge than planned");
+
+      // The interface counts the 101 cycles from the abort itself, whose first edge is the one on
+      // which stat_error rises, so the return step rises 100 edges after that one.
+      abort_edge = error_rise_cycle;
+      return_edge = (in_pulse ? return_low_from : abort_edge) + PULSE_CYCLES;
+      if (return_rise_cycle != return_edge)
+        fail($sformatf("return step rose %0d edges after %0s, expected %0d",
+                       longint'(return_rise_cycle) - (return_edge - PULSE_CYCLES),
+                       in_pulse ? "the step in progress fell" : "stat_error rose", PULSE_CYCLES));
+
+      // Pins
+      accepted = timed && copy_edge >= return_edge;
+      if (timed)
+        what = $sformatf("a start copied %0d edges after the abort, the return step at %0d", copy_edge - abort_edge,
+                         return_edge - abort_edge);
+      else
+        what = "an abort with no start in its return";
+      if (trig_count != triggers_before + accepted) begin
+        if (trig_count > triggers_before && trig_rise_cycle <= return_edge)
+          fail($sformatf("cam_trig rose during the return, %0d edges after the abort, with %0s",
+                         longint'(trig_rise_cycle) - abort_edge, what));
+        else
+          fail($sformatf("%0d cam_trig pulses after the abort with %0s", trig_count - triggers_before, what));
+      end else if (accepted && trig_rise_cycle != copy_edge + 1) begin
+        fail($sformatf("cam_trig rose %0d edges after the copy of %0s", longint'(trig_rise_cycle) - copy_edge, what));
+      end
+      expect_equal({"stat_error pin after ", what}, stat_error, !accepted);
+
+      // Status
+      status(snapshot);
+      expect_equal({"start_dropped after ", what}, snapshot.start_dropped, timed && !accepted);
+      expect_equal({"measuring after ", what}, snapshot.measuring, accepted);
+      expect_equal({"error after ", what}, snapshot.error, !accepted);
+      expect_equal({"abort_cause after ", what}, snapshot.abort_cause, accepted ? CAUSE_NONE : CAUSE_SYNC_ERROR);
+      expect_equal({"frame_count after ", what}, snapshot.frame_count, accepted ? 0 : frames + 1);
+      if (timed)
+        $display("[%t] %0s: %0s", $realtime, what, snapshot.measuring ? "accepted" : "dropped");
+      else
+        $display("[%t] stat_error rose %0d cycles after the sync error, the return step %0d edges later", $realtime,
+                 abort_latency, return_edge - abort_edge);
+
+      if (accepted) begin
+        expect_equal("pattern named by the return step", return_named, 4'b0000);
+        expect_equal("pattern named after the return step", named_after_return, 4'b0001);
+        trig_base = triggers_before;
+        step_base = step_count;
+        ready_base = ready_rises;
+        for (int i = 1; i < MARKS; i++) mark_cycle[i] = 0;
+      end else if (snapshot.measuring) begin
+        // A start taken in the return leaves its measurement running. A soft reset ends it, so
+        // that the next probe starts from a known state.
+        shadow.soft_reset = 1;
+        status(snapshot);
+        shadow.soft_reset = 0;
+        status(snapshot);
+        projector_pattern = 0;
+      end else begin
+        expect_abort(CAUSE_SYNC_ERROR, steps_before);
+      end
+    endtask
+
+    task automatic return_starts();
+      int errors_before;
+      int steps_before;
+
+      // Abort latency, from an abort with no start in its return
+      abort_latency = -1;
+      return_probe(0, 0, "", 0);
+
+      // No pulse in progress, the first abort after frame 9. One edge before the abort the
+      // measurement still accumulates.
+      return_probe(9, 0, "abort", 0);
+      return_probe(1, 0, "abort", -1);
+      return_probe(0, 0, "abort", 1);
+      return_probe(0, 0, "abort", 50);
+      return_probe(1, 0, "return step", -1);
+
+      // Start on the return step's edge, and its measurement to the end
+      errors_before = errors;
+      return_probe(0, 0, "return step", 0);
+      capture_expectation(0);
+      camera(12);
+      finish_measurement(0, errors_before);
+
+      // Pulse in progress
+      return_probe(0, 1, "abort", 0);
+      return_probe(2, 1, "step fall", -1);
+      return_probe(0, 1, "step fall", 0);
+      return_probe(0, 1, "step fall", 50);
+      return_probe(0, 1, "return step", -1);
+
+      // Start on the return step's edge, then an abort of its measurement after frame 0
+      return_probe(1, 1, "return step", 0);
+      camera(1);
+      camera_ready(1);
+      cycles(PULSE_CYCLES + 30);
+      steps_before = step_count;
+      push_sync_error(2'b11);
+      push_idle(LP_GAP);
+      drain();
+      expect_abort(CAUSE_SYNC_ERROR, steps_before);
+    endtask
+
+    task automatic run_abort_return();
+      load_case("workload");
+      bring_up({2'b00, case_vc});
+      configure_region();
+      load_cal();
+      camera_delay = 4;
+      return_starts();
+    endtask
+
     task automatic run_frame_errors();
       int steps_before;
       bit buffer;
@@ -1810,6 +2022,10 @@ module munnar_tb;
       check_means(0, snapshot);
       check_rows(0, buffer, 8);
       check_map(0, 8);
+
+      // The sign-off command takes at most twelve runs, so the starts in an abort's return run
+      // here as well as alone in abort_return.
+      return_starts();
     endtask
 
     // Soft reset released inside a long packet of zero pixels, at a fraction (per mille) of its slots
@@ -3066,6 +3282,7 @@ module munnar_tb;
     ready_rise_cycle = 0;
     error_rise_cycle = 0;
     error_in_pulse = 0;
+    abort_latency = -1;
     named_after_error = 0;
     return_due = 0;
     return_pending = 0;
@@ -3136,6 +3353,7 @@ module munnar_tb;
       "burst_region": host.run_burst_end("region");
       "burst_gap":    host.run_burst_end("gap");
       "burst_frame":  host.run_burst_end("frame");
+      "abort_return": host.run_abort_return();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -53,6 +53,9 @@ step bench_periods_test make test-bench-periods
 # the burst-end runs seen failing on the RTL of 4c15397, all but the guard
 step burst_end_test make test-burst-end
 
+# starts in an abort's return seen accepted by the step sequencer of release 1.5
+step abort_return_test make test-abort-return
+
 # no unknown control output after reset
 step four_state make four-state
 
