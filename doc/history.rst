@@ -705,6 +705,8 @@ builds revision C and then the fix on it:
      - ``make release-build RELEASE_COMMIT=0f77c35 RELEASE_GOALS="signoff handoff"``
    * - 1.3 and 1.4 (commit 4f8078f)
      - ``make release-build RELEASE_COMMIT=4f8078f RELEASE_GOALS="signoff handoff"``
+   * - 1.5 (commit 401be32)
+     - ``make release-build RELEASE_COMMIT=401be32 RELEASE_GOALS="signoff handoff"``
 
 In the work tree under ``build/`` the command finds no specification lock and reports that check as
 not applicable.

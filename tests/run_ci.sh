@@ -102,7 +102,7 @@ step clear_mutants make clear-mutants
 # mutants of the burst-end rule, each through the runs that must catch it
 step burst_end_mutants make burst-end-mutants
 
-# the command's mutant survivors proved equal to the RTL, which stands in for its mutants row
+# the command's mutant survivors (1, 10, 13 and 30) proved equal to the RTL
 step prove_mutants make prove-mutants
 
 # the mask comparison seen failing on a moved base-layer shape

@@ -14,7 +14,12 @@ for 115 MHz (`clk_ref` at 8.696 ns). One die serves both grades, and the `clk_re
 the grade. The same layout is signed at 100 MHz by `signoff/munnar_chip.toml` and at 115 MHz by
 `signoff/munnar_chip_115.toml`. The sync outputs' pulses are counted in `clk_ref` cycles, so their
 widths follow the grade (the interface, Projector and camera). Release 1.5 is commit 401be32, and run 075 is its release run: both levels from a clean checkout
-with an empty build folder and the specification lock beside it. Earlier releases, the head's runs
+with an empty build folder and the specification lock beside it.
+
+Release 1.6 is release 1.5's design with one fix: a start during an abort's return is dropped and
+sets `start_dropped`, so that frame 0 is never exposed before the projector is back at pattern 0
+(the interface, Start, abort and overlap). Its layout is a new run of the same flow. The figures
+below are release 1.5's (run 075) until 1.6's release run is recorded. Earlier releases, the head's runs
 up to run 069 and their notes are in [doc/history.rst](doc/history.rst).
 
 <img src="runs/revision_d_chip_small.png" alt="Finished layout of release 1.5, run 075" width="320">
@@ -65,7 +70,10 @@ Figures from the PHY rest on views written from its data sheet and are estimates
 ## Status
 
 No release is signed off: only `SIGNOFF PASS` would be. Release 1.5 (commit 401be32, run 075) gives
-`SIGNOFF OPEN` at both levels. Closed for 1.5:
+`SIGNOFF OPEN` at both levels. On the sources of 1.6 the command's mutants pass at both levels, 26
+of 30 with survivors 1, 10, 13 and 30 proved equal by `make prove-mutants` (run 078), and the
+testbench's run `abort_return` fails on release 1.5's sequencer (`make test-abort-return`). Closed
+for 1.5:
 
 * Every 115 MHz timing target: setup +0.198 ns with the PHY's controls, hold +0.085 ns and
   +0.225 ns at the PHY controls, every PHY pin met; and every 100 MHz target on the same layout.
@@ -80,9 +88,6 @@ Open:
 * The command's tool rows in `signoff/pending`. For gatesim, power and ir its gate-level netlist
   drives each inout pad's port from itself, and `make gate-sim`, `make gate-periods`, `make
   power-ir` and `make power-ir-115` stand in.
-* Mutants: 25 of 30 against a bar of 26. Survivor 9 inverts the soft-reset value of `out_error`,
-  the pad register in front of `stat_error`, which no testbench run reads during a soft reset. The
-  testbench is locked for this release, so the miss is listed in `signoff/pending`.
 * The PHY clock pin could aim about 0.04 ns later, which would balance setup (+0.198 ns) and hold
   (+0.225 ns) over their targets; the layout keeps the aim of release 1.2.
 * `ACC0`, `ACC1` and `ACC3` are clocked early by less than their windows (0.00, 0.00 and 0.08 ns),
