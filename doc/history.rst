@@ -6,8 +6,9 @@ D. Release 1.0 is the first layout, release 1.1 adds the link CRC error counter 
 routed database, release 1.2 (revision B) is a new layout of 1.1 that draws less power, release 1.3
 (revision C) adds spare cells and decaps to that layout, and release 1.4 (revision C1) is a
 metal-only fix on revision C. The head then took release 1.4's function and revision D's burst-end
-rule, which release 1.5 builds at 100 and 115 MHz. The figures and notes below are those of the
-releases and of the head's layout up to run 069. Runs are named by their number in the table of
+rule, which release 1.5 builds at 100 and 115 MHz, and release 1.6 drops a start during an abort's
+return. The figures and notes below are those of the releases before 1.6 and of the head's layout
+up to run 069. Runs are named by their number in the table of
 ``runs/README.rst``, and each run's record in ``runs/`` gives the reports behind its figures.
 
 Pictures
@@ -24,6 +25,166 @@ same layout, drawn by ``flow/scripts/cell_picture.py`` (``make cell-picture``): 
 19 spare clusters in red and the decaps in blue. ``doc/floorplan.png`` shows release 1.0's
 placement. The head's layout of run 068 is in ``runs/head_chip.png`` and ``runs/head_cells.png``,
 drawn the same way.
+
+Release 1.5 (revision D)
+------------------------
+
+Release 1.5 is commit 401be32, and run 075 is its release run: both levels from a clean checkout
+with an empty build folder and the specification lock beside it. It carries release 1.4's function
+and the burst-end rule, with a layout built for 115 MHz, and the same layout is signed at 100 MHz
+and at 115 MHz. Both levels gave ``SIGNOFF OPEN``, 25 passed, with the mutants open (25 of 30
+against a bar of 26: survivor 9 inverted the soft-reset value of ``out_error``, which no run of
+that release's locked testbench read during a soft reset) and the command's tool rows gatesim,
+power and ir. Release 1.6 replaces it. Setup is at the slow corner (1.08 V, 125 C) and hold at
+the fast one, and release 1.4's figures are from run 058.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - 1.4 at 100 MHz
+     - 1.5 at 100 MHz
+     - 1.5 at 115 MHz
+   * - verdict
+     - 1.4's or better, only the command's tool rows open
+     - ``SIGNOFF OPEN``, 26 passed, open gatesim, power and ir (run 058)
+     - ``SIGNOFF OPEN``, 25 passed, open mutants (a listed miss), gatesim, power and ir (run 075)
+     - the same (run 075)
+   * - setup at slow, ``func``
+     - +0.5 ns at 100 MHz, +0.15 ns at 115 MHz
+     - +1.542 ns (run 058)
+     - +1.394 ns at ``spi_miso`` on ``sck``, +1.502 ns on ``clk`` (run 075)
+     - +0.198 ns at the PHY's ``settle[2]``, +0.355 ns off the PHY (run 075)
+   * - hold at fast
+     - +0.05 ns, and +0.10 ns at the PHY controls at 115 MHz
+     - +0.104 ns (run 058)
+     - +0.085 ns (run 075)
+     - +0.085 ns, +0.225 ns at the PHY controls (run 075)
+   * - PHY boundary setup and hold
+     - every PHY pin met at both corners
+     - 1.595 ns, 0.151 ns, 32 pins met (run 058)
+     - 1.502 ns, 0.225 ns, 32 pins met (run 075)
+     - 0.198 ns, 0.225 ns, 32 pins met (run 075)
+   * - power, run 030's method
+     - at most 7.90 mW at 100 MHz, reported at 115 MHz
+     - 7.650 mW, 12.074 mW with the SRAMs' access-count estimate (run 058)
+     - 7.830 mW, 12.258 mW with the estimate (run 075)
+     - 8.720 mW, 13.485 mW with the estimate, from the workload at 8.696 ns (run 075)
+   * - static drop per rail
+     - at most 3%
+     - VDD 0.123%, VSS 0.106% (run 058)
+     - VDD 0.240%, VSS 0.104% (run 075)
+     - VDD 0.274%, VSS 0.118% (run 075)
+   * - utilization with the spares
+     - 52% of the free core, plus or minus 2 points
+     - 53.7% (run 058)
+     - 53.5%, 528,059 um2 (run 075)
+     - the same layout
+   * - spare clusters, farthest register
+     - 121 cells a cluster, every register within 300 um
+     - 19 clusters, 291 um (run 053, kept by 1.4), 8 spares used (run 058)
+     - 20 clusters, 287 um (run 075)
+     - the same layout
+   * - spare hop
+     - +0.5 ns left at 100 MHz, reported at 115 MHz
+     - +0.872 ns at 250 um (run 053, kept by 1.4)
+     - +0.888 ns at 271 um (run 075)
+     - costs 0.771 ns; 9,100 of 9,630 endpoints keep 0.921 ns (run 075)
+   * - decap
+     - reported
+     - 1,099 pF estimated (run 053, kept by 1.4)
+     - 1,122 pF estimated (run 075)
+     - the same layout
+   * - signal trees
+     - at most four buffer levels
+     - ring reset tree in 2 levels (run 053, kept by 1.4)
+     - reset 4, ring reset 2, scan enable 4 levels (run 075)
+     - the same layout
+   * - scan chains
+     - four of equal length
+     - 4 x 1,115 (run 058)
+     - 4 x 1,117, ordered by the clock tree (run 075)
+     - the same layout
+   * - scan shift
+     - every chain at 20 MHz
+     - 20 of 20 (run 058)
+     - 20 of 20 (run 075)
+     - the same layout
+   * - gate-level runs
+     - every run on both netlists at the level's period
+     - 11 of 11 synthesized, 12 of 12 routed (run 058)
+     - 12 of 12 synthesized, 13 of 13 routed at 10 ns (run 075)
+     - 12 of 12 synthesized, 13 of 13 routed at 8.696 ns, and 12 of 12 routed at 9.091 and 8.333 ns
+       (run 075)
+   * - DRC, LVS, antennas
+     - 0 counted with density, pass, pass
+     - 0, 26 of 26, pass (run 058)
+     - 0, 26 of 26, pass (run 075)
+     - the same layout
+   * - coverage
+     - 90% of lines and branches
+     - 99.73%, 99.24% (run 058)
+     - 99.73%, 99.24% (run 075)
+     - the same (run 075)
+   * - mutants
+     - 85% of 30, 70% of 20 in control
+     - 26 of 30, 20 of 20 (run 058)
+     - 25 of 30, missed (survivor 9, above), 20 of 20 (run 075)
+     - the same (run 075)
+   * - highest clock, core and PHY window
+     - reported from the sign-off slacks
+     - not measured
+     -
+     - core 117.8 MHz at +0.15 ns (119.9 MHz at 0); PHY window 115.6 MHz with the pin as aimed,
+       117.3 MHz aimed to balance (run 075)
+   * - burst-end runs
+     - pass at every period, RTL and gate level
+     - no such rule
+     - pass at 10 ns, RTL and both netlists (run 075)
+     - pass at 8.696 ns and at 9.091 and 8.333 ns (run 075, CI)
+   * - throughput
+     - at least 1000 pixels per kcycle
+     - 1000 (run 058)
+     - 1000 (run 075)
+     - 1000 (run 075)
+   * - result latency
+     - at most 10,000 cycles
+     - 4,191 (run 058)
+     - 4,191 cycles, 41.9 us (run 075)
+     - 4,191 cycles, 36.4 us (run 075)
+   * - step ready
+     - at most 12 cycles
+     - 5 (run 058)
+     - 5 (run 075)
+     - 5 (run 075)
+   * - PHY keep-out and VDDA/VSSA isolation
+     - no cell or stripe, only PHY nets
+     - 9 of 9 checks (run 058)
+     - pass (run 075)
+     - the same layout
+   * - port register skew
+     - the larger of 3% of the period and 0.5 ns
+     - 0.090 ns (run 058)
+     - 0.043 ns for the 8 pad registers (run 075)
+     - the same (run 075)
+   * - cells
+     - at most 45,000
+     - 22,648 and 2,299 spares (run 058)
+     - 22,938 and 2,420 spares (run 075)
+     - the same layout
+   * - die outline
+     - at most 7,507,600 um2
+     - 6,916,900 um2 (run 058)
+     - 6,916,900 um2 (run 075)
+     - the same layout
+   * - routing layers
+     - signals on Metal1 to Metal5
+     - Metal2 to Metal5 (run 058)
+     - Metal2 to Metal5 (run 075)
+     - the same layout
+
+Figures from the PHY rest on views written from its data sheet and are estimates.
 
 The head before release 1.5
 ---------------------------
@@ -707,6 +868,8 @@ builds revision C and then the fix on it:
      - ``make release-build RELEASE_COMMIT=4f8078f RELEASE_GOALS="signoff handoff"``
    * - 1.5 (commit 401be32)
      - ``make release-build RELEASE_COMMIT=401be32 RELEASE_GOALS="signoff handoff"``
+   * - 1.6 (commit 0f31c29)
+     - ``make release-build RELEASE_COMMIT=0f31c29 RELEASE_GOALS="signoff handoff"``
 
 In the work tree under ``build/`` the command finds no specification lock and reports that check as
 not applicable.

@@ -84,6 +84,10 @@ run   commit     stage reached    WNS (ns)     TNS (ns)  hold (ns)  overflow DRC
 073   4f8078f    sign-off         +1.542       0         +0.104     0        0          22592 1868         release_rebuilds.rst
 074   see below  GDS              >= 0         0         +0.10      0        0 (router) 22938 1868         revision_d_closure.rst
 075   401be32    sign-off         +0.198       0         +0.085     0        0          22938 1868         revision_d_closure.rst
+076   05b31a0    GDS              +0.198       0         +0.085     n/a      n/a        n/a   1868         abort_return.rst
+077   3a80490    crossings        n/a          n/a       n/a        n/a      n/a        n/a   1868         abort_return.rst
+078   see below  sign-off (115)   +0.230       0         +0.103     0        0          22924 1868         abort_return.rst
+079   0f31c29    sign-off         +0.230       0         +0.103     0        0          22924 1868         abort_return.rst
 ===== ========== ================ ============ ========= ========== ======== ========== ===== ============ ======================
 
 Runs 001 and 002 were made on the tree of commit 9003f21 just before its last change, which
@@ -183,3 +187,12 @@ Run 073 rebuilt release 1.4 from its commit. Run 075 is release 1.5's run: a cle
 ``make handoff``, and runs/signoff.csv holds its figures under ``munnar_chip`` and
 ``munnar_chip_115``. Its WNS is at 8.696 ns; at 100 MHz it is +1.394 ns.
 
+Runs 076 to 079 are release 1.6, with records in abort_return.rst, on a machine that replaced the
+one of the earlier runs. Run 076 rebuilt commit 05b31a0 up to the GDS and timed it at 115 MHz with
+run 075's figures, and ran the crossings check with the ring's named entry at both levels. Run 077
+ran the crossings check on a probe netlist whose snapshot reads a live counter. Run 078 built the
+fixed sources (the working tree of 46d555d) up to the GDS and signed them at 115 MHz in every check
+but the mutants, and ran the mutants at both levels. Run 079 is release 1.6's run: a clean clone
+of commit 0f31c29 with an empty build folder and the lock beside it, ``make signoff
+RECORD=--record`` and ``make handoff``, and runs/signoff.csv holds its figures under
+``munnar_chip`` and ``munnar_chip_115``. Its WNS is at 8.696 ns; at 100 MHz it is +1.534 ns.

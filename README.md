@@ -9,89 +9,96 @@ reads gap and flush per row, and their means, over an SPI register ring. The die
 square with a 56-pad ring, nine SRAM macros and the PHY, which sits in the south-west corner of
 the core under one of the two SRAM stacks.
 
-Release 1.5 (revision D) carries release 1.4's function and the burst-end rule, with a layout built
-for 115 MHz (`clk_ref` at 8.696 ns). One die serves both grades, and the `clk_ref` frequency chooses
-the grade. The same layout is signed at 100 MHz by `signoff/munnar_chip.toml` and at 115 MHz by
-`signoff/munnar_chip_115.toml`. The sync outputs' pulses are counted in `clk_ref` cycles, so their
-widths follow the grade (the interface, Projector and camera). Release 1.5 is commit 401be32, and run 075 is its release run: both levels from a clean checkout
-with an empty build folder and the specification lock beside it.
+Release 1.6 (revision D) carries release 1.5's function with one fix: a start during an abort's
+return is dropped and sets `start_dropped`, so that frame 0 is never exposed before the projector
+is back at pattern 0 (the interface, Start, abort and overlap). Its layout is a new run of release
+1.5's flow, built for 115 MHz (`clk_ref` at 8.696 ns). One die serves both grades, and the
+`clk_ref` frequency chooses the grade. The same layout is signed at 100 MHz by
+`signoff/munnar_chip.toml` and at 115 MHz by `signoff/munnar_chip_115.toml`. The sync outputs'
+pulses are counted in `clk_ref` cycles, so their widths follow the grade (the interface, Projector
+and camera). Release 1.6 is commit 0f31c29, and run 079 is its release run: both levels from a
+clean checkout with an empty build folder and the specification lock beside it. Earlier releases,
+the head's runs up to run 069 and their notes are in [doc/history.rst](doc/history.rst).
 
-Release 1.6 is release 1.5's design with one fix: a start during an abort's return is dropped and
-sets `start_dropped`, so that frame 0 is never exposed before the projector is back at pattern 0
-(the interface, Start, abort and overlap). Its layout is a new run of the same flow. The figures
-below are release 1.5's (run 075) until 1.6's release run is recorded. Earlier releases, the head's runs
-up to run 069 and their notes are in [doc/history.rst](doc/history.rst).
+<img src="runs/release_1_6_chip_small.png" alt="Finished layout of release 1.6, run 079" width="320">
 
-<img src="runs/revision_d_chip_small.png" alt="Finished layout of release 1.5, run 075" width="320">
-
-The picture shows release 1.5's finished layout from run 075 (fill hidden); `runs/revision_d_chip.png`
-is the full-size picture and `runs/revision_d_cells.png` shows the placed cells with the 20 spare
-clusters in red and the decaps in blue.
+The picture shows release 1.6's finished layout from run 079 (fill hidden);
+`runs/release_1_6_chip.png` is the full-size picture and `runs/release_1_6_cells.png` shows the
+placed cells with the spare clusters in red and the decaps in blue.
 
 ## Targets and results
 
 Setup is at the slow corner (1.08 V, 125 C) and hold at the fast one, with extracted parasitics,
-5% derates and the specification's uncertainty. Release 1.4's figures are from run 058 (commit
-ab359dd), release 1.5's from run 075 (commit 401be32), where both levels signed one layout. Targets
-are the specification's limits and those of the plan for release 1.5.
+5% derates and the specification's uncertainty. Release 1.6's figures are from run 079 (commit
+0f31c29), where both levels signed one layout, and release 1.5's at 115 MHz from run 075 (commit
+401be32). Targets are the specification's limits and those of the plan for release 1.5, which
+release 1.6 keeps. [doc/history.rst](doc/history.rst) gives release 1.5's figures at 100 MHz and
+release 1.4's.
 
-| figure | target | 1.4 at 100 MHz | 1.5 at 100 MHz | 1.5 at 115 MHz |
+| figure | target | 1.5 at 115 MHz | 1.6 at 100 MHz | 1.6 at 115 MHz |
 |---|---|---|---|---|
-| verdict | 1.4's or better, only the command's tool rows open | `SIGNOFF OPEN`, 26 passed, open gatesim, power and ir (run 058) | `SIGNOFF OPEN`, 25 passed, open mutants (a listed miss), gatesim, power and ir (run 075) | the same (run 075) |
-| setup at slow, `func` | +0.5 ns at 100 MHz, +0.15 ns at 115 MHz | +1.542 ns (run 058) | +1.394 ns at `spi_miso` on `sck`, +1.502 ns on `clk` (run 075) | +0.198 ns at the PHY's `settle[2]`, +0.355 ns off the PHY (run 075) |
-| hold at fast | +0.05 ns, and +0.10 ns at the PHY controls at 115 MHz | +0.104 ns (run 058) | +0.085 ns (run 075) | +0.085 ns, +0.225 ns at the PHY controls (run 075) |
-| PHY boundary setup and hold | every PHY pin met at both corners | 1.595 ns, 0.151 ns, 32 pins met (run 058) | 1.502 ns, 0.225 ns, 32 pins met (run 075) | 0.198 ns, 0.225 ns, 32 pins met (run 075) |
-| power, run 030's method | at most 7.90 mW at 100 MHz, reported at 115 MHz | 7.650 mW, 12.074 mW with the SRAMs' access-count estimate (run 058) | 7.830 mW, 12.258 mW with the estimate (run 075) | 8.720 mW, 13.485 mW with the estimate, from the workload at 8.696 ns (run 075) |
-| static drop per rail | at most 3% | VDD 0.123%, VSS 0.106% (run 058) | VDD 0.240%, VSS 0.104% (run 075) | VDD 0.274%, VSS 0.118% (run 075) |
-| utilization with the spares | 52% of the free core, plus or minus 2 points | 53.7% (run 058) | 53.5%, 528,059 um2 (run 075) | the same layout |
-| spare clusters, farthest register | 121 cells a cluster, every register within 300 um | 19 clusters, 291 um (run 053, kept by 1.4), 8 spares used (run 058) | 20 clusters, 287 um (run 075) | the same layout |
-| spare hop | +0.5 ns left at 100 MHz, reported at 115 MHz | +0.872 ns at 250 um (run 053, kept by 1.4) | +0.888 ns at 271 um (run 075) | costs 0.771 ns; 9,100 of 9,630 endpoints keep 0.921 ns (run 075) |
-| decap | reported | 1,099 pF estimated (run 053, kept by 1.4) | 1,122 pF estimated (run 075) | the same layout |
-| signal trees | at most four buffer levels | ring reset tree in 2 levels (run 053, kept by 1.4) | reset 4, ring reset 2, scan enable 4 levels (run 075) | the same layout |
-| scan chains | four of equal length | 4 x 1,115 (run 058) | 4 x 1,117, ordered by the clock tree (run 075) | the same layout |
-| scan shift | every chain at 20 MHz | 20 of 20 (run 058) | 20 of 20 (run 075) | the same layout |
-| gate-level runs | every run on both netlists at the level's period | 11 of 11 synthesized, 12 of 12 routed (run 058) | 12 of 12 synthesized, 13 of 13 routed at 10 ns (run 075) | 12 of 12 synthesized, 13 of 13 routed at 8.696 ns, and 12 of 12 routed at 9.091 and 8.333 ns (run 075) |
-| DRC, LVS, antennas | 0 counted with density, pass, pass | 0, 26 of 26, pass (run 058) | 0, 26 of 26, pass (run 075) | the same layout |
-| coverage | 90% of lines and branches | 99.73%, 99.24% (run 058) | 99.73%, 99.24% (run 075) | the same (run 075) |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 (run 058) | 25 of 30, missed (survivor 9, see Status), 20 of 20 (run 075) | the same (run 075) |
-| highest clock, core and PHY window | reported from the sign-off slacks | not measured | | core 117.8 MHz at +0.15 ns (119.9 MHz at 0); PHY window 115.6 MHz with the pin as aimed, 117.3 MHz aimed to balance (run 075) |
-| burst-end runs | pass at every period, RTL and gate level | no such rule | pass at 10 ns, RTL and both netlists (run 075) | pass at 8.696 ns and at 9.091 and 8.333 ns (run 075, CI) |
-| throughput | at least 1000 pixels per kcycle | 1000 (run 058) | 1000 (run 075) | 1000 (run 075) |
-| result latency | at most 10,000 cycles | 4,191 (run 058) | 4,191 cycles, 41.9 us (run 075) | 4,191 cycles, 36.4 us (run 075) |
-| step ready | at most 12 cycles | 5 (run 058) | 5 (run 075) | 5 (run 075) |
-| PHY keep-out and VDDA/VSSA isolation | no cell or stripe, only PHY nets | 9 of 9 checks (run 058) | pass (run 075) | the same layout |
-| port register skew | the larger of 3% of the period and 0.5 ns | 0.090 ns (run 058) | 0.043 ns for the 8 pad registers (run 075) | the same (run 075) |
-| cells | at most 45,000 | 22,648 and 2,299 spares (run 058) | 22,938 and 2,420 spares (run 075) | the same layout |
-| die outline | at most 7,507,600 um2 | 6,916,900 um2 (run 058) | 6,916,900 um2 (run 075) | the same layout |
-| routing layers | signals on Metal1 to Metal5 | Metal2 to Metal5 (run 058) | Metal2 to Metal5 (run 075) | the same layout |
+| verdict | only the command's tool rows open | `SIGNOFF OPEN`, 25 passed, open mutants (a listed miss), gatesim, power and ir (run 075) | `SIGNOFF OPEN`, 26 passed, open gatesim, power and ir (run 079) | the same (run 079) |
+| setup at slow, `func` | +0.5 ns at 100 MHz, +0.15 ns at 115 MHz | +0.198 ns at the PHY's `settle[2]`, +0.355 ns off the PHY | +1.534 ns at the PHY's `settle[5]`, +1.549 ns off the PHY | +0.230 ns at the PHY's `settle[5]`, +0.245 ns off the PHY (`ACC2` `A_DIN[31]`) |
+| hold at fast | +0.05 ns, and +0.10 ns at the PHY controls at 115 MHz | +0.085 ns, +0.225 ns at the PHY controls | +0.103 ns (`CAL` `A_DIN[13]`) | +0.103 ns, +0.153 ns at the PHY controls (`settle[1]`) |
+| PHY boundary setup and hold | every PHY pin met at both corners | 0.198 ns, 0.225 ns, 32 pins met | 1.518 ns, 0.143 ns by the project's check, 32 pins met | 0.214 ns, 0.143 ns by the project's check, 32 pins met |
+| power, run 030's method | at most 7.90 mW at 100 MHz, reported at 115 MHz | 8.720 mW, 13.485 mW with the SRAMs' access-count estimate | 7.900 mW (7.8999 mW unrounded, at the bound), 12.327 mW with the estimate | 8.806 mW, 13.567 mW with the estimate, from the workload at 8.696 ns |
+| static drop per rail | at most 3% | VDD 0.274%, VSS 0.118% | VDD 0.108%, VSS 0.103% | VDD 0.122%, VSS 0.118% |
+| utilization with the spares | 52% of the free core, plus or minus 2 points | 53.5%, 528,059 um2 | 53.4%, 526,316 um2 | the same layout |
+| spare clusters, farthest register | 121 cells a cluster, every register within 300 um | 20 clusters, 287 um | 18 clusters of 121 cells, 291 um | the same layout |
+| spare hop | +0.5 ns left at 100 MHz, reported at 115 MHz | costs 0.771 ns; 9,100 of 9,630 endpoints keep 0.921 ns | +1.256 ns at 213 um (+1.349 ns with a buffered return) | costs 0.465 ns; 9,410 of 9,629 endpoints keep 0.615 ns |
+| decap | reported | 1,122 pF estimated | 1,113 pF estimated | the same layout |
+| signal trees | at most four buffer levels | reset 4, ring reset 2, scan enable 4 levels | reset 4, ring reset 2, scan enable 4 levels | the same layout |
+| scan chains | four of equal length | 4 x 1,117, ordered by the clock tree | 4 x 1,117, ordered by the clock tree | the same layout |
+| scan shift | every chain at 20 MHz | 20 of 20 | 20 of 20 | the same layout |
+| gate-level runs | every run on both netlists at the level's period | 12 of 12 synthesized, 13 of 13 routed at 8.696 ns, 12 of 12 routed at 9.091 and 8.333 ns | 12 of 12 synthesized, 13 of 13 routed at 10 ns | 12 of 12 synthesized, 13 of 13 routed at 8.696 ns, and 12 of 12 routed at 9.091 and 8.333 ns |
+| DRC, LVS, antennas | 0 counted with density, pass, pass | 0, 26 of 26, pass | 0, 26 of 26, pass | the same layout |
+| coverage | 90% of lines and branches | 99.73%, 99.24% | 99.73%, 99.24% | the same |
+| mutants | 85% of 30, 70% of 20 in control | 25 of 30, missed, 20 of 20 | 26 of 30, 20 of 20 | the same |
+| highest clock, core and PHY window | reported from the sign-off slacks | core 117.8 MHz at +0.15 ns (119.9 MHz at 0); PHY window 115.6 MHz with the pin as aimed, 117.3 MHz aimed to balance | | core 116.3 MHz at +0.15 ns (118.3 MHz at 0); PHY window 116.1 MHz with the pin as aimed, 116.8 MHz aimed to balance |
+| starts in an abort's return | dropped with `start_dropped`, no `cam_trig` before the return step | accepted, `cam_trig` 1 edge after the abort (`make test-abort-return`) | dropped: `abort_return` and `frame_errors` pass on the RTL in both simulators, and `frame_errors` on both netlists | the same at 8.696, 9.091 and 8.333 ns |
+| burst-end runs | pass at every period, RTL and gate level | pass at 8.696 ns and at 9.091 and 8.333 ns | pass at 10 ns, RTL and both netlists | pass at 8.696 ns and at 9.091 and 8.333 ns |
+| throughput | at least 1000 pixels per kcycle | 1000 | 1000 | 1000 |
+| result latency | at most 10,000 cycles | 4,191 cycles, 36.4 us | 4,191 cycles, 41.9 us | 4,191 cycles, 36.4 us |
+| step ready | at most 12 cycles | 5 | 5 | 5 |
+| PHY keep-out and VDDA/VSSA isolation | no cell or stripe, only PHY nets | pass | 9 of 9 checks | the same layout |
+| port register skew | the larger of 3% of the period and 0.5 ns | 0.043 ns for the 8 pad registers | 0.103 ns over the 43 registers at `clk` ports (slow), 0.107 ns by the command | the same layout |
+| cells | at most 45,000 | 22,938 and 2,420 spares | 22,924 and 2,178 spares | the same layout |
+| die outline | at most 7,507,600 um2 | 6,916,900 um2 | 6,916,900 um2 | the same layout |
+| routing layers | signals on Metal1 to Metal5 | Metal2 to Metal5 | Metal2 to Metal5 | the same layout |
 
 Figures from the PHY rest on views written from its data sheet and are estimates.
 
 ## Status
 
-No release is signed off: only `SIGNOFF PASS` would be. Release 1.5 (commit 401be32, run 075) gives
-`SIGNOFF OPEN` at both levels. On the sources of 1.6 the command's mutants pass at both levels, 26
-of 30 with survivors 1, 10, 13 and 30 proved equal by `make prove-mutants` (run 078), and the
-testbench's run `abort_return` fails on release 1.5's sequencer (`make test-abort-return`). Closed
-for 1.5:
+No release is signed off: only `SIGNOFF PASS` would be. Release 1.6 (commit 0f31c29, run 079)
+gives `SIGNOFF OPEN` at both levels, with only the command's tool rows open. Closed for 1.6:
 
-* Every 115 MHz timing target: setup +0.198 ns with the PHY's controls, hold +0.085 ns and
-  +0.225 ns at the PHY controls, every PHY pin met; and every 100 MHz target on the same layout.
-* The moves of the plan (Release 1.5, Closure at 115 MHz): a register beside each east pad, the
-  SRAMs clocked early, the chains ordered by the clock tree (hold cells at scan inputs from 353 to
-  1), the PHY's registers beside the keep-out, and no repeater that drives nothing.
-* Power at 100 MHz under 7.90 mW, and power and drop at 115 MHz from the workload at 8.696 ns.
-* Release 1.4 rebuilt from 4f8078f with run 058's figures (run 073, `runs/release_rebuilds.rst`).
+* A start during an abort's return is dropped and sets `start_dropped`, with or without a step
+  pulse in progress at the abort. The testbench's run `abort_return` checks the edges around the
+  window, and fails on release 1.5's sequencer (`make test-abort-return`, in CI).
+* The command's mutants pass at both levels, 26 of 30 and 20 of 20 in control. Survivors 1, 10, 13
+  and 30 are proved equal to the RTL by `make prove-mutants`.
+* The register ring's crossing entry names its sources and destinations (the held snapshot,
+  `ring_armed`, `vc` and `lane_swap` into the ring and `started`), and a netlist that feeds a live
+  counter into the snapshot fails the crossings check (run 077).
+* Every timing target at both grades on the one layout, power at 100 MHz within 7.90 mW, and
+  power and drop at 115 MHz from the workload at 8.696 ns (run 079).
 
 Open:
 
 * The command's tool rows in `signoff/pending`. For gatesim, power and ir its gate-level netlist
-  drives each inout pad's port from itself, and `make gate-sim`, `make gate-periods`, `make
-  power-ir` and `make power-ir-115` stand in.
-* The PHY clock pin could aim about 0.04 ns later, which would balance setup (+0.198 ns) and hold
-  (+0.225 ns) over their targets; the layout keeps the aim of release 1.2.
-* `ACC0`, `ACC1` and `ACC3` are clocked early by less than their windows (0.00, 0.00 and 0.08 ns),
-  and the signal trees keep about 50 buffers above their fanout floors.
+  drives each inout pad's port from itself (seen again in run 079), and `make gate-sim`, `make
+  gate-periods`, `make power-ir` and `make power-ir-115` stand in.
+* The testbench's run `abort_return` is not in the command's list of runs, which holds at most
+  twelve. `frame_errors` runs the same cases at its end, so the command's bench, coverage,
+  mutants and gate-level runs include them.
+* Power at 100 MHz is at its bound with nothing to spare: 7.8999 mW against 7.90 mW, 0.070 mW
+  above release 1.5's layout (run 075) on the same workload. The next layout change that adds
+  switching cells can cross it.
+* The PHY clock pin's aim leaves setup 0.080 ns and hold 0.053 ns over their targets at 115 MHz
+  (the command's figures), so an earlier aim of about 0.01 ns would balance them.
+* `ACC3` is clocked 0.10 ns early, under its window of 0.20 to 0.40 ns, and the signal trees keep
+  about 50 buffers above their fanout floors (run 075; not counted again in run 079).
 * Earlier items: R34's weakness, the decap target, 1.4's router markers, the crc_line mutant
   proofs, `abort_flush.running` listed as equivalent by argument, and the testbench weaknesses of
   `runs/merge_1_4.rst` (the 20 ns race, back_to_back's drop rule).
@@ -112,8 +119,8 @@ signal trees, spares, the spare hop at 100 MHz and its report at 115 MHz, gate-l
 and drop). Each step is a target of its own, and make runs them all with `-k`.
 `RECORD=--record` writes both levels to `runs/signoff.csv`. For a release, run it from a clean checkout with
 `build` empty or a link to an empty folder. `make handoff` then writes the hand-off set of both grades into
-`build/flow/15_handoff`, as the integration notes list it; `runs/handoff/release_1.5_MANIFEST.txt` is
-run 075's manifest. `make release-build` builds an earlier
+`build/flow/15_handoff`, as the integration notes list it; `runs/handoff/release_1.6_MANIFEST.txt` is
+run 079's manifest. `make release-build` builds an earlier
 release from its commit in a work tree under `build/release/`, with the command that
 [doc/history.rst](doc/history.rst) gives for each release.
 
