@@ -93,7 +93,7 @@ Run 079: the release run
 
 Run 079 is release 1.6's run: a clean clone of commit 0f31c29 with an empty build folder and the
 lock beside it, ``make signoff RECORD=--record PNR_THREADS=8 THREADS=4 SIGNOFF_CORES=8`` and then
-``make handoff``. It repeats run 078's layout figure for figure. The verdicts::
+``make handoff``. Its finished DEF equals run 078's, byte for byte. The verdicts::
 
     SIGNOFF OPEN munnar_chip (not signed off): 26 passed; open: gatesim, power, ir; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF OPEN munnar_chip_115 (not signed off): 26 passed; open: gatesim, power, ir; not applicable: frozen, rebuilt, levels, faults, record

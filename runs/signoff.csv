@@ -2,33 +2,33 @@ name,figure,value
 munnar_chip,bench_pixels_per_kcycle,1000
 munnar_chip,bench_result_latency_cycles,4191
 munnar_chip,bench_step_latency_cycles,5
-munnar_chip,cell_area_um2,528059
+munnar_chip,cell_area_um2,526316
 munnar_chip,core_area_um2,3.48756e+06
 munnar_chip,die_area_um2,6.9169e+06
-munnar_chip,excepted_endpoints,1566
+munnar_chip,excepted_endpoints,1564
 munnar_chip,exceptions,12
-munnar_chip,hold_slack_ns,0.085013
+munnar_chip,hold_slack_ns,0.103246
 munnar_chip,max_delays_ns,30
 munnar_chip,period_ns,10
-munnar_chip,setup_slack_ns,1.39415
-munnar_chip,synth_cells,22938
-munnar_chip,timed_endpoints,32663
-munnar_chip,wire_length_um,1.62015e+06
+munnar_chip,setup_slack_ns,1.534
+munnar_chip,synth_cells,22924
+munnar_chip,timed_endpoints,32662
+munnar_chip,wire_length_um,1.57172e+06
 munnar_chip_115,bench_pixels_per_kcycle,1000
 munnar_chip_115,bench_result_latency_cycles,4191
 munnar_chip_115,bench_step_latency_cycles,5
-munnar_chip_115,cell_area_um2,528059
+munnar_chip_115,cell_area_um2,526316
 munnar_chip_115,core_area_um2,3.48756e+06
 munnar_chip_115,die_area_um2,6.9169e+06
-munnar_chip_115,excepted_endpoints,1754
+munnar_chip_115,excepted_endpoints,1752
 munnar_chip_115,exceptions,13
-munnar_chip_115,hold_slack_ns,0.085013
+munnar_chip_115,hold_slack_ns,0.103246
 munnar_chip_115,max_delays_ns,56.088
 munnar_chip_115,period_ns,8.696
-munnar_chip_115,setup_slack_ns,0.197896
-munnar_chip_115,synth_cells,22938
-munnar_chip_115,timed_endpoints,32663
-munnar_chip_115,wire_length_um,1.62015e+06
+munnar_chip_115,setup_slack_ns,0.230003
+munnar_chip_115,synth_cells,22924
+munnar_chip_115,timed_endpoints,32662
+munnar_chip_115,wire_length_um,1.57172e+06
 munnar_chip_eco1,bench_pixels_per_kcycle,1000
 munnar_chip_eco1,bench_result_latency_cycles,4191
 munnar_chip_eco1,bench_step_latency_cycles,5
