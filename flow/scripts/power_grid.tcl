@@ -289,6 +289,85 @@ foreach net [[block] getNets] {
 }
 puts "power grid: $removed via arrays taken off the bond pads"
 
+# The grid's connections also put TopVia2 arrays where a pad's own pin shapes of the net lie on
+# both layers of the via: on the 3 um strip at the outer edge of the supply and analog pads, and
+# on the core-side TopMetal2 pin of the core supply pads. The pad's layout joins those metals
+# with TopVia2 cuts of its own, which the grid's cuts overlap and crowd (rules TV2.a and TV2.b),
+# so every grid via that lies wholly inside such a pair of the pad's pin shapes is taken out.
+proc pad_pin_boxes {inst net} {
+    set boxes {}
+    set transform [$inst getTransform]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne $net} {
+            continue
+        }
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach shape [$mpin getGeometry] {
+                set layer [$shape getTechLayer]
+                if {$layer eq "NULL"} {
+                    continue
+                }
+                set rect [odb::Rect]
+                $rect init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+                $transform apply $rect
+                lappend boxes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+            }
+        }
+    }
+    return $boxes
+}
+
+proc inside_pin {boxes layer x0 y0 x1 y1} {
+    foreach box $boxes {
+        lassign $box name bx0 by0 bx1 by1
+        if {$name eq $layer && $x0 >= $bx0 && $y0 >= $by0 && $x1 <= $bx1 && $y1 <= $by1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set pad_insts [dict values [pad_cells]]
+set removed 0
+foreach net [[block] getNets] {
+    if {![$net isSpecial]} {
+        continue
+    }
+    set pads_of_net {}
+    foreach pad $pad_insts {
+        set boxes [pad_pin_boxes $pad $net]
+        if {$boxes ne {}} {
+            lappend pads_of_net [list $pad $boxes]
+        }
+    }
+    if {$pads_of_net eq {}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} {
+                continue
+            }
+            set via [$sbox getTechVia]
+            if {$via eq "NULL"} {
+                set via [$sbox getBlockVia]
+            }
+            set bottom [[$via getBottomLayer] getName]
+            set top [[$via getTopLayer] getName]
+            set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            foreach entry $pads_of_net {
+                lassign $entry pad boxes
+                if {[inside_pin $boxes $bottom {*}$box] && [inside_pin $boxes $top {*}$box]} {
+                    odb::dbSBox_destroy $sbox
+                    incr removed
+                    break
+                }
+            }
+        }
+    }
+}
+puts "power grid: $removed via arrays taken off the pads' own pin shapes"
+
 # Bridges from the supply bond pads to their pads. They are drawn after the grid, whose
 # connections would otherwise put TopVia2 arrays onto the bond pads (560 markers of the
 # recommended rule Pad.gR in run 009). On Metal2 the bridge is six fingers with gaps of 2 um,
