@@ -442,6 +442,29 @@ $(GDS_DIR)/chip.png: $(GDS_DIR)/munnar_chip.gds flow/scripts/picture.py
 	QT_QPA_PLATFORM=offscreen python3 flow/scripts/picture.py --gds $< --layers $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
 		--out $@ --small $(GDS_DIR)/chip_small.png 2>&1 | tee $(GDS_DIR)/picture.log
 
+# The kit's main deck and its extra rules on the pad ring, cut out of the finished GDS in windows:
+# the frame from the die edge to a line in the gap between the pads and the core rows. The
+# sign-off command reads no cut inside a pad. Beside it, the cuts of the layout's vias against the
+# cuts inside the kit's pads, SRAMs and the PHY view. The test builds the kit's supply pad with and
+# without a TopVia2 cut that overlaps the pad's own, and both checks must fail on the second.
+PAD_RING_GDS ?= $(GDS_DIR)/munnar_chip.gds
+PAD_RING_OUT ?= $(BUILD)/pad_ring_drc
+PAD_RING_CORES ?= 8
+
+.PHONY: pad-ring-drc cut-clash test-pad-ring-drc
+
+pad-ring-drc:
+	python3 checks/pad_ring_drc.py --gds $(PAD_RING_GDS) --top $(TOP) --work $(PAD_RING_OUT) \
+		--report $(PAD_RING_OUT).rpt --cores $(PAD_RING_CORES)
+
+cut-clash:
+	@mkdir -p $(BUILD)
+	python3 checks/cut_clash.py --gds $(PAD_RING_GDS) --top $(TOP) --report $(BUILD)/cut_clash.rpt
+
+test-pad-ring-drc:
+	python3 checks/tests/test_pad_ring_drc.py --io-gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
+		--work $(BUILD)/test_pad_ring_drc --cores $(THREADS)
+
 # the placed cells of the finished chip, with the spare clusters in red and the decaps in blue
 cell-picture: $(FINISH_DIR)/cells.png
 
@@ -466,7 +489,7 @@ SIGNOFF_TIMING = timing/func/slow_1p08V_125C/sta.tsv
 SIGNOFF_STEPS := signoff-run-100 signoff-run-115 signoff-checks-100 signoff-checks-115 scan-shift signoff-trees \
 	signoff-spares spare-hop-100 spare-hop-115 test-spare-hop-endpoints gate-sim gate-periods test-gate-periods \
 	power-ir power-ir-115 test-standin power-breakdown power-breakdown-115 buffer-census test-breakdown \
-	test-breakdown-spares cell-picture signoff-spare-mapping
+	test-breakdown-spares cell-picture signoff-spare-mapping pad-ring-drc cut-clash test-pad-ring-drc
 
 .PHONY: signoff-steps $(SIGNOFF_STEPS)
 .NOTPARALLEL: signoff-steps

@@ -3,7 +3,7 @@
 MASK_DIR ?= $(BUILD)/masks
 MASK_THREADS ?= 3
 
-.PHONY: fingerprints check-fingerprints mask-compare test-mask-compare test-mask-compare-chip
+.PHONY: fingerprints check-fingerprints mask-compare mask-xor test-mask-compare test-mask-compare-chip
 
 # Tables of every layer of the finished GDS and of the finished DEF. A metal-only fix starts from
 # a released build whose tables are committed beside the fix.
@@ -39,6 +39,15 @@ mask-compare:
 	@test -n "$(MASK_BEFORE)" -a -n "$(MASK_AFTER)" || { echo "mask-compare: set MASK_BEFORE and MASK_AFTER"; exit 1; }
 	python3 flow/scripts/mask_compare.py --top $(TOP) --threads $(MASK_THREADS) --report $(MASK_DIR)/masks.rpt \
 		masks $(MASK_BEFORE) $(MASK_AFTER) --allow $(MASK_ALLOWED)
+
+# The merged geometry of chosen layers of the same two GDS files, compared by XOR: a layer whose
+# drawn shapes changed can still give the same mask where the shapes taken out lay inside others.
+MASK_XOR_LAYERS ?= TopMetal1=126/0 TopMetal2=134/0
+
+mask-xor:
+	@test -n "$(MASK_BEFORE)" -a -n "$(MASK_AFTER)" || { echo "mask-xor: set MASK_BEFORE and MASK_AFTER"; exit 1; }
+	python3 flow/scripts/mask_xor.py $(MASK_BEFORE) $(MASK_AFTER) --top $(TOP) $(addprefix --layer ,$(MASK_XOR_LAYERS)) \
+		--report $(MASK_DIR)/xor.rpt
 
 # the comparison seen failing on a moved GatPoly shape, on a small chip and on the finished one
 test-mask-compare:

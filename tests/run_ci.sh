@@ -105,6 +105,9 @@ step burst_end_mutants make burst-end-mutants
 # the command's mutant survivors (1, 10, 13 and 30) proved equal to the RTL
 step prove_mutants make prove-mutants
 
+# the pad ring DRC seen failing on a TopVia2 cut that overlaps a supply pad's own
+step pad_ring_drc_test make test-pad-ring-drc
+
 # the mask comparison seen failing on a moved base-layer shape
 step mask_compare_test make test-mask-compare
 
