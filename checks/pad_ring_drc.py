@@ -276,6 +276,10 @@ def same_box(first, second):
 
 def main():
     args = parse_args()
+    # the kit's runner works in each window's folder, so every path it gets is absolute
+    args.gds = os.path.abspath(args.gds)
+    args.work = os.path.abspath(args.work)
+    args.report = os.path.abspath(args.report)
     os.makedirs(args.work, exist_ok=True)
     layout = db.Layout()
     layout.read(args.gds)
