@@ -521,6 +521,15 @@ supply pins, and Metal1 rails along the rows. No strap enters the PHY keep-out. 
 VDD and VSS pins are reached by short wires across it. VDDA and VSSA join only their four
 pads and the PHY's south pins. Signals route on Metal1 to Metal5.
 
+The grid puts no via onto a pad's own pins. Where a pad's pin of a net lies on both layers of a
+via, as on the 3 um strip at the outer edge of the supply and analog pads and on the core-side
+TopMetal2 pin of the core supply pads, the pad's layout joins the two metals with TopVia2 cuts of
+its own, and a second array there would overlap and crowd them (rules TV2.a and TV2.b). The
+power grid stage takes such arrays out, as it takes them off the bond pads. The sign-off
+command reads no cut inside a pad, so the kit's main deck and its extra rules run on the pad
+ring cut out of the finished GDS (``make pad-ring-drc``), and the cuts of the layout's vias are
+compared with those inside the pads, SRAMs and the PHY view (``make cut-clash``).
+
 Clock tree
 ~~~~~~~~~~
 

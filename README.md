@@ -109,14 +109,19 @@ The test command is `make ci`, which `.ci/run` calls after installing its packag
 `tests/run_ci.sh`, which ends on a line `ci: N passed, N failed`. The script runs the model's tests,
 the sign-off command's function checks, the testbench at the four `clk_ref` periods in both
 simulators, the four-state check, the flow through scan stitching with its checks and equivalence,
-the command's early checks of both levels, and the layout and mutant tests.
+the command's early checks of both levels, and the layout and mutant tests, among them the pad
+ring DRC and cut comparison seen failing on a supply pad with a TopVia2 cut over its own
+(`make test-pad-ring-drc`).
 
 `make signoff` builds everything that is out of date up to the finished GDS, runs the sign-off
 command on `signoff/munnar_chip.toml` (100 MHz, into `build/signoff/full`) and on
 `signoff/munnar_chip_115.toml` (115 MHz, into `build/signoff/full_115`), and then the project's own
 checks at each grade (PHY keep-out and boundary, clock targets with each SRAM's offset, scan shift,
 signal trees, spares, the spare hop at 100 MHz and its report at 115 MHz, gate-level runs, power
-and drop). Each step is a target of its own, and make runs them all with `-k`.
+and drop), and on the finished GDS the kit's main deck and extra rules on the pad ring in windows
+(`make pad-ring-drc`) and the cuts of the layout's vias against those inside the pads, SRAMs and
+the PHY view (`make cut-clash`), which the command cannot see. Each step is a target of its own,
+and make runs them all with `-k`.
 `RECORD=--record` writes both levels to `runs/signoff.csv`. For a release, run it from a clean checkout with
 `build` empty or a link to an empty folder. `make handoff` then writes the hand-off set of both grades into
 `build/flow/15_handoff`, as the integration notes list it; `runs/handoff/release_1.6_MANIFEST.txt` is
