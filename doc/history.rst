@@ -6,9 +6,9 @@ D. Release 1.0 is the first layout, release 1.1 adds the link CRC error counter 
 routed database, release 1.2 (revision B) is a new layout of 1.1 that draws less power, release 1.3
 (revision C) adds spare cells and decaps to that layout, and release 1.4 (revision C1) is a
 metal-only fix on revision C. The head then took release 1.4's function and revision D's burst-end
-rule, which release 1.5 builds at 100 and 115 MHz, and release 1.6 drops a start during an abort's
-return. The figures and notes below are those of the releases before 1.6 and of the head's layout
-up to run 069. Runs are named by their number in the table of
+rule, which release 1.5 builds at 100 and 115 MHz, release 1.6 drops a start during an abort's
+return, and release 1.7 keeps the power grid's via arrays off the pads' own pin shapes. The figures
+and notes below are those of the releases before 1.7 and of the head's layout up to run 069. Runs are named by their number in the table of
 ``runs/README.rst``, and each run's record in ``runs/`` gives the reports behind its figures.
 
 Pictures
@@ -25,6 +25,140 @@ same layout, drawn by ``flow/scripts/cell_picture.py`` (``make cell-picture``): 
 19 spare clusters in red and the decaps in blue. ``doc/floorplan.png`` shows release 1.0's
 placement. The head's layout of run 068 is in ``runs/head_chip.png`` and ``runs/head_cells.png``,
 drawn the same way.
+
+Release 1.6
+-----------
+
+Release 1.6 is commit 0f31c29, and run 079 is its release run: both levels from a clean checkout
+with an empty build folder and the specification lock beside it. It carries release 1.5's function
+with a start during an abort's return dropped and flagged (the interface, Start, abort and
+overlap), on a new run of release 1.5's flow. Both levels gave ``SIGNOFF OPEN``, 26 passed, with
+only the command's tool rows gatesim, power and ir open. Release 1.7 replaces it: its grid puts no
+TopVia2 array onto the pads' own pin shapes, where release 1.6's broke the kit's rules TV2.a and
+TV2.b at 22 places that the command does not read (``runs/pad_ring_drc.rst``). Figures are run
+079's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - 1.6 at 100 MHz
+     - 1.6 at 115 MHz
+   * - verdict
+     - only the command's tool rows open
+     - ``SIGNOFF OPEN``, 26 passed, open gatesim, power and ir (run 079)
+     - the same (run 079)
+   * - setup at slow, ``func``
+     - +0.5 ns at 100 MHz, +0.15 ns at 115 MHz
+     - +1.534 ns at the PHY's ``settle[5]``, +1.549 ns off the PHY
+     - +0.230 ns at the PHY's ``settle[5]``, +0.245 ns off the PHY (``ACC2`` ``A_DIN[31]``)
+   * - hold at fast
+     - +0.05 ns, and +0.10 ns at the PHY controls at 115 MHz
+     - +0.103 ns (``CAL`` ``A_DIN[13]``)
+     - +0.103 ns, +0.153 ns at the PHY controls (``settle[1]``)
+   * - PHY boundary setup and hold
+     - every PHY pin met at both corners
+     - 1.518 ns, 0.143 ns by the project's check, 32 pins met
+     - 0.214 ns, 0.143 ns by the project's check, 32 pins met
+   * - power, run 030's method
+     - at most 7.90 mW at 100 MHz, reported at 115 MHz
+     - 7.900 mW (7.8999 mW unrounded, at the bound), 12.327 mW with the estimate
+     - 8.806 mW, 13.567 mW with the estimate, from the workload at 8.696 ns
+   * - static drop per rail
+     - at most 3%
+     - VDD 0.108%, VSS 0.103%
+     - VDD 0.122%, VSS 0.118%
+   * - utilization with the spares
+     - 52% of the free core, plus or minus 2 points
+     - 53.4%, 526,316 um2
+     - the same layout
+   * - spare clusters, farthest register
+     - 121 cells a cluster, every register within 300 um
+     - 18 clusters of 121 cells, 291 um
+     - the same layout
+   * - spare hop
+     - +0.5 ns left at 100 MHz, reported at 115 MHz
+     - +1.256 ns at 213 um (+1.349 ns with a buffered return)
+     - costs 0.465 ns; 9,410 of 9,629 endpoints keep 0.615 ns
+   * - decap
+     - reported
+     - 1,113 pF estimated
+     - the same layout
+   * - signal trees
+     - at most four buffer levels
+     - reset 4, ring reset 2, scan enable 4 levels
+     - the same layout
+   * - scan chains
+     - four of equal length
+     - 4 x 1,117, ordered by the clock tree
+     - the same layout
+   * - scan shift
+     - every chain at 20 MHz
+     - 20 of 20
+     - the same layout
+   * - gate-level runs
+     - every run on both netlists at the level's period
+     - 12 of 12 synthesized, 13 of 13 routed at 10 ns
+     - 12 of 12 synthesized, 13 of 13 routed at 8.696 ns, and 12 of 12 routed at 9.091 and 8.333 ns
+   * - DRC, LVS, antennas
+     - 0 counted with density, pass, pass
+     - 0, 26 of 26, pass
+     - the same layout
+   * - coverage
+     - 90% of lines and branches
+     - 99.73%, 99.24%
+     - the same
+   * - mutants
+     - 85% of 30, 70% of 20 in control
+     - 26 of 30, 20 of 20
+     - the same
+   * - highest clock, core and PHY window
+     - reported from the sign-off slacks
+     -
+     - core 116.3 MHz at +0.15 ns (118.3 MHz at 0); PHY window 116.1 MHz with the pin as aimed, 116.8 MHz aimed to balance
+   * - starts in an abort's return
+     - dropped with ``start_dropped``, no ``cam_trig`` before the return step
+     - dropped: ``abort_return`` and ``frame_errors`` pass on the RTL in both simulators, and ``frame_errors`` on both netlists
+     - the same at 8.696, 9.091 and 8.333 ns
+   * - burst-end runs
+     - pass at every period, RTL and gate level
+     - pass at 10 ns, RTL and both netlists
+     - pass at 8.696 ns and at 9.091 and 8.333 ns
+   * - throughput
+     - at least 1000 pixels per kcycle
+     - 1000
+     - 1000
+   * - result latency
+     - at most 10,000 cycles
+     - 4,191 cycles, 41.9 us
+     - 4,191 cycles, 36.4 us
+   * - step ready
+     - at most 12 cycles
+     - 5
+     - 5
+   * - PHY keep-out and VDDA/VSSA isolation
+     - no cell or stripe, only PHY nets
+     - 9 of 9 checks
+     - the same layout
+   * - port register skew
+     - the larger of 3% of the period and 0.5 ns
+     - 0.103 ns over the 43 registers at ``clk`` ports (slow), 0.107 ns by the command
+     - the same layout
+   * - cells
+     - at most 45,000
+     - 22,924 and 2,178 spares
+     - the same layout
+   * - die outline
+     - at most 7,507,600 um2
+     - 6,916,900 um2
+     - the same layout
+   * - routing layers
+     - signals on Metal1 to Metal5
+     - Metal2 to Metal5
+     - the same layout
+
+Figures from the PHY rest on views written from its data sheet and are estimates.
 
 Release 1.5 (revision D)
 ------------------------
@@ -870,6 +1004,8 @@ builds revision C and then the fix on it:
      - ``make release-build RELEASE_COMMIT=401be32 RELEASE_GOALS="signoff handoff"``
    * - 1.6 (commit 0f31c29)
      - ``make release-build RELEASE_COMMIT=0f31c29 RELEASE_GOALS="signoff handoff"``
+   * - 1.7 (commit e9d4e88)
+     - ``make release-build RELEASE_COMMIT=e9d4e88 RELEASE_GOALS="signoff handoff"``
 
 In the work tree under ``build/`` the command finds no specification lock and reports that check as
 not applicable.

@@ -88,6 +88,9 @@ run   commit     stage reached    WNS (ns)     TNS (ns)  hold (ns)  overflow DRC
 077   3a80490    crossings        n/a          n/a       n/a        n/a      n/a        n/a   1868         abort_return.rst
 078   see below  sign-off (115)   +0.230       0         +0.103     0        0          22924 1868         abort_return.rst
 079   0f31c29    sign-off         +0.230       0         +0.103     0        0          22924 1868         abort_return.rst
+080   d997e17    GDS              +0.19        0         +0.10      n/a      n/a        n/a   1868         pad_ring_drc.rst
+081   see below  GDS, drc, lvs    +0.19        0         +0.10      n/a      0          n/a   1868         pad_ring_drc.rst
+082   e9d4e88    sign-off         +0.230       0         +0.103     0        0          22924 1868         pad_ring_drc.rst
 ===== ========== ================ ============ ========= ========== ======== ========== ===== ============ ======================
 
 Runs 001 and 002 were made on the tree of commit 9003f21 just before its last change, which
@@ -196,3 +199,14 @@ but the mutants, and ran the mutants at both levels. Run 079 is release 1.6's ru
 of commit 0f31c29 with an empty build folder and the lock beside it, ``make signoff
 RECORD=--record`` and ``make handoff``, and runs/signoff.csv holds its figures under
 ``munnar_chip`` and ``munnar_chip_115``. Its WNS is at 8.696 ns; at 100 MHz it is +1.534 ns.
+
+Runs 080 to 082 are release 1.7, with records in pad_ring_drc.rst, on a machine that replaced the
+one of the earlier runs. Run 080 rebuilt commit d997e17 to the GDS, whose hand-off netlist and LEF
+equal release 1.6's, and ran the new pad ring checks on it. Run 081 built the fixed flow (2ec3966
+with the checks of ff85c1d) to the GDS, ran the pad ring checks, the command's drc and lvs at 115
+MHz and the mask comparisons against run 080. Its WNS and hold are the flow's estimates with
+extracted wires. Run 082 is release 1.7's run: a clean clone of commit e9d4e88 with an empty build
+folder and the lock beside it, ``make signoff RECORD=--record`` and ``make handoff``, and
+runs/signoff.csv holds its figures under ``munnar_chip`` and ``munnar_chip_115``, which equal run
+079's. Its WNS is at 8.696 ns; at 100 MHz it is +1.534 ns. Its DRC column is the command's count;
+the pad ring DRC counts 45 markers of a recommended rule, a listed miss.
