@@ -96,8 +96,9 @@ Open:
   the bond pads' openings lie within 11.2 um of the Activ of the I/O cells, against which the
   signal bond pads stand and from which the supply bond pads stand 4.5 um clear. Meeting it needs
   every bond pad's opening about 9.3 um clear of its cell's edge, and so a bridge at every signal
-  pad, which release 1.7 does not change (runs/pad_ring_drc.rst). `make signoff` therefore ends on
-  that step's failure; every other step passes (run 082). The same check lists, without counting
+  pad, which release 1.7 does not change (runs/pad_ring_drc.rst). The miss stands in
+  `signoff/pending` as `pad_ring_drc`, and `make signoff` ends on that step's failure; every other
+  step passes (run 082). The same check lists, without counting
   them, the Pad.kR markers that the flow platform's bond pad cell gives alone (TopVia2 under its
   own opening) and the 359 Pad.fR markers where a bond pad meets its I/O cell, which the command
   notes and does not count either.
